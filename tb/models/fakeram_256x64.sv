@@ -1,0 +1,33 @@
+// ============================================================================
+// fakeram_256x64.sv  Tag SRAM simulation model
+// ============================================================================
+
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] mem [0:255];
+  logic [63:0] flip;
+
+  // Read errors are injected on the read port only, so that the stored word
+  // stays intact and the error disappears when injection is switched off.
+  assign flip = (sram_fault_pkg::tag_flip_on && addr_in == sram_fault_pkg::tag_flip_address) ? sram_fault_pkg::tag_flip_mask : 64'd0;
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in] ^ flip;
+    end else begin
+      // output is undefined after a cycle without a read
+      rd_out <= ~rd_out;
+    end
+  end
+
+endmodule
