@@ -1,0 +1,262 @@
+.. ============================================================================
+.. design_review.rst  Review findings and their fixes
+.. ============================================================================
+
+=============================
+Indigobird-SKC Design Review
+=============================
+
+1 Scope
+=======
+
+Indigobird-SKC caches storage keys for eight cores in eight partition copies
+and serializes key changes through the top level. Before design work the Block
+Specification was reviewed by engineers who had no part in writing it and
+were given only the requirements and the specification. They worked concrete
+cases through it step by step, recomputed its budgets and reported only faults
+they could show with a failing case. The specification was then fixed. A
+second round on the fixed specification found six more faults, which are
+entered as DR-17 to DR-22.
+
+The "Covered by" column names the testbench run (``test=NAME``), the flow
+script or report that would catch each fault, or "open" where none exists
+yet.
+
+2 First Round
+=============
+
+The findings of the first round are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A store to frame A leaves a merge entry for bank 0, set 5, way 2 while
+       both ports keep bank 0 busy. A fill of frame B evicts way 2 and sends
+       A's castout with C = 0, and the entry then drains into B. Memory
+       records A as unchanged.
+     - critical
+     - A fill holds new lookups to its set at X, waits until no lookup to the
+       set is in R or P, folds the victim's merge entry into the castout and
+       removes it, and only then writes.
+     - ``test=review``, pipeline model invariant that every C set by a store
+       reaches the key SRAM or a castout
+   * - DR-2
+     - A probe dispatched between a drain's read and write reads C = 0 after
+       the entry has retired. A lookup between a fill's read and write misses
+       again, and the second fill installs the frame in a second way, so a
+       later key change updates only one of them.
+     - critical
+     - No lookup to the set of a read-modify-write is dispatched between its
+       read and its write. Merge and miss entries retire only at their write.
+     - ``test=review``
+   * - DR-3
+     - Two ports working inside one frame take every slot of one bank, so a
+       drain never gets its write. Fills and key changes behind it wait
+       without bound, and ``kack`` stops all key sets.
+     - critical
+     - A read-modify-write writes two slots after its read, ahead of lookups,
+       and holds the bank for at most three slots. Slot priority is key
+       change, fill, drain above the high-water mark, lookup, other drains.
+     - ``test=review``, pipeline model deadlock check with a lookup offered
+       every cycle
+   * - DR-4
+     - The merge buffer is checked at X but allocated at P. At 31 of 32
+       entries, X lets two stores through while four more are in R and P, so
+       occupancy reaches 37 and five change bits are lost. The miss queue has
+       the same gap.
+     - critical
+     - X stops dispatching lookups other than probes once ``MERGE_DEPTH`` - 6
+       entries are in use. A miss that finds the miss queue full gets the
+       retry code and sends no miss request.
+     - ``test=review``, ``test=retry``
+   * - DR-5
+     - With ``kc_ready`` low, K1 waits in the commit queue while K2 is
+       granted. A copy that keeps only one change forgets K1's frame, misses
+       on it, installs memory's old key and keeps it after K1 commits. With a
+       two-entry queue the third grant has no room either.
+     - critical
+     - The top grants only while fewer than four changes are granted and not
+       yet sent their commit. Each copy lists four acknowledged changes,
+       retired by ``kcb_commit``, and misses to a listed frame install its
+       newest byte.
+     - ``test=review`` (``kc_ready`` low for 200 cycles), message model with
+       a blocked commit channel
+   * - DR-6
+     - With synchronous reset and an enable built only from gated state, the
+       copy's gate stays shut through reset and the gated flops never reset,
+       so ``rsp_valid``, ``miss_valid`` and ``kack`` are unknown. From idle a
+       registered enable opens a cycle late, so X cannot reach the SRAMs in
+       time and the key-change loop takes 9 cycles.
+     - critical
+     - Reset forces every enable on. The enables take the accepted lookups,
+       the fill and ``kcb_valid`` at the pins. The copy's reset lasts at least
+       two cycles.
+     - four-state reset script, ``test=review`` (idle then one lookup at t+5,
+       key set with every copy idle)
+   * - DR-7
+     - Ready rises in the first cycle after reset and a lookup reads random
+       valid, tag and parity bits from the SRAMs. Unloaded frames answer with
+       parity errors and castouts send random R and C to memory.
+     - critical
+     - After every core reset each bank writes all 256 sets invalid with good
+       parity. Lookup and fill ready stay low for those 256 cycles. A core
+       reset discards uncommitted key sets, which the cores repeat.
+     - ``test=reset_core``
+   * - DR-8
+     - Synthesis removes the unread ``spo`` bit from the skid buffers and
+       pipeline registers. Spare flops cannot hold it for a request that waits
+       behind a bank conflict or arrives while the gate is shut.
+     - critical for revision B
+     - The request travels whole to P, where its parity check reads ``spo``,
+       so revision A carries ``spo`` for a function of its own and revision B
+       adds only gates.
+     - ``test=review`` (revision A parity on ``spo``), open (revision B
+       cases and frozen check)
+   * - DR-9
+     - An AHB access during a core reset stalls the bus, because the crossing
+       carries only request and acknowledge and ``hclk`` cannot see the reset.
+     - major
+     - The core domain's reset state is synchronized into ``hclk``. Accesses
+       then end with ERROR and a transfer already crossing is abandoned.
+     - ``test=reset_core``
+   * - DR-10
+     - ``kack_perr`` in loop cycle 5 needs the key SRAM read in cycle 4. A
+       lookup or read-modify-write holding that slot pushes the loop past 8
+       cycles.
+     - major
+     - The key change's read goes in cycle 4 ahead of lookups. A
+       read-modify-write in flight or an older lookup to the frame counts as
+       contention.
+     - ``test=workload`` (interval under full traffic), ``test=errors``
+   * - DR-11
+     - A tree balanced at the copies' clock pins leaves their registers late
+       by the copy's insertion delay, 150 to 200 ps at SS. Skew reaches 150 ps
+       against 100, and every broadcast bit misses hold by about 40 ps at FF.
+     - critical
+     - The tree is balanced at the copies' leaves using the insertion delay in
+       their abstracts. Top register branches get a matching delay. Skew is
+       split 40 ps top, 40 ps copy, 20 ps match.
+     - flat timing script at SS and FF
+   * - DR-12
+     - About 4,000 flops ran on free clocks, and SLVT leaks about six times
+       more at SS than at TT. Idle power came to 23 to 28% of full load
+       at SS, hidden by judging it at TT.
+     - critical
+     - Idle power, full load and IR drop are judged at SS. The copy's input
+       registers get their own gate enabled by the port valids, the top's
+       pipelines are gated on their valids, and leakage at SS is budgeted.
+     - idle-power script
+   * - DR-13
+     - The tree builder balances gated and free branches of one copy only
+       coarsely, and port registers sat on both kinds at both edges, so 40 ps
+       inside a copy cannot be met.
+     - major
+     - Two gates of the same cell stand side by side at the clock entry. Only
+       the ready and enable registers run free, on a branch padded to a gate's
+       delay.
+     - clock-tree report
+   * - DR-14
+     - The SRAM timing and power come from a typical-only view. At SS the
+       kit's cells are 1.45 times slower, and the views already give about
+       2.3 mW per macro.
+     - minor
+     - R is planned with 316 ps and keeps 76 ps of extra slack at SS. The
+       analysis adds 0.7 mW to each 256x64 and nothing to each 256x32. Both
+       are marked as estimates.
+     - open (timing with the SRAMs derated by 1.45 at SS, SRAM power per
+       instance from the workload)
+   * - DR-15
+     - The planned spare groups contain a MUX2, which the kit does not have.
+     - minor
+     - Spare groups use AO22, AOI22 and OAI22.
+     - open
+   * - DR-16
+     - The top's chains were twice as long as a copy's.
+     - minor
+     - The top has four chains in the core domain.
+     - scan shift script
+
+3 Second Round
+==============
+
+The findings of the second round are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-17
+     - Castouts are not ordered against commits. A store after a key change
+       sets C in the listed frame, and its castout with C = 1 reaches memory
+       before the commit, which writes C = 0. Or a castout made before the key
+       set waits on ``miss_ready`` and reaches memory after the commit with
+       the old bits.
+     - critical
+     - A castout of a listed frame is held until the frame's ``kcb_commit``.
+       ``kack`` waits until any older castout of the frame has been accepted.
+       Memory applies castouts and commits in the order it accepts them.
+     - ``test=review2``, message model
+   * - DR-18
+     - Nothing in revision A reads ``kack_perr``, so synthesis removes its
+       return path. Revision B's sticky bit then has no input, and a
+       metal-only change cannot restore it.
+     - critical for revision B
+     - Revision A shows each change's flags in ``STATUS.KPERR_LAST``. The
+       sticky bit goes at ``STATUS[0]``, where write-data bit 0 exists because
+       ``CTRL[0]`` is writable.
+     - ``test=errors`` (revision A), open (revision B)
+   * - DR-19
+     - A fill cannot finish until its castout is sent on the miss port. A core
+       that holds ``miss_ready`` low until its fill is taken deadlocks the
+       copy.
+     - critical
+     - Each of the four miss entries has its own castout register and is
+       freed only when its castout is accepted. Taking a fill never depends
+       on ``miss_ready``.
+     - ``test=review2`` (one miss at a time, each waiting for its fill),
+       ``test=backpressure``
+   * - DR-20
+     - An AHB write just after ``hrst_n`` rises has its address phase in the
+       synchronizer's reset stretch. It is answered OKAY and lost.
+     - major
+     - The address-phase capture registers have no reset and keep sampling.
+       ``ahb_readyout`` goes low only for a captured transfer, which is
+       performed after the reset.
+     - ``test=reset_ahb``
+   * - DR-21
+     - The spare flop meant for the sticky bit hangs on a gated leaf. The gate
+       is shut when the parity error arrives, so revision B would miss it.
+     - critical for revision B
+     - The spare flops beside ``regs`` sit on an ungated ``clk`` leaf. The
+       leaf is checked in the placed design.
+     - open (placed-design check of the spare flops' clock)
+   * - DR-22
+     - ``kcb_commit`` carries no data. A copy's input gate can be shut when it
+       arrives and lose it, or stay open for a second edge and take it twice,
+       so the key-change list goes wrong.
+     - critical
+     - ``kcb_commit`` at the pin is in the input gate's enable, and registered
+       terms keep the gate open while a skid buffer or input register holds a
+       valid or a commit.
+     - ``test=review2`` (commit with every copy idle)
+
+4 Model-Checking Findings
+=========================
+
+The rows of this section come from the Murphi models of the key-change
+protocol, one of the messages between the cores, the top, the copies and
+memory, and one of a bank's pipeline cycle by cycle. Each row will give the
+counterexample, the rule added to the Block Specification and the testbench
+case made from it. No rows have been entered yet.
