@@ -1,0 +1,131 @@
+# =============================================================================
+# own.mk  Project checks beside the sign-off command
+# =============================================================================
+
+ROOT  ?= $(CURDIR)
+BUILD ?= build
+
+OWN_DIR      := $(BUILD)/own
+OWN_PART_DIR := $(BUILD)/flow_part/results/asap7/skc_part/base
+OWN_TOP_DIR  := $(BUILD)/flow_top/results/asap7/skc_top/base
+OWN_ODB      = openroad -python -no_splash -exit
+OWN_CASES    := tests/cases/targets
+
+# the latest database of each level, final first
+OWN_STAGES   := 6_final.odb 5_route.odb 4_cts.odb 3_place.odb 3_3_place_gp.odb
+OWN_PART_ODB ?= $(firstword $(wildcard $(addprefix $(OWN_PART_DIR)/,$(OWN_STAGES))))
+OWN_TOP_ODB  ?= $(firstword $(wildcard $(addprefix $(OWN_TOP_DIR)/,$(OWN_STAGES))))
+
+# sign-off's views of the routed levels, for power and flat timing
+OWN_PART_FINAL   ?= $(BUILD)/signoff/skc_part/layout/final.v
+OWN_TOP_FINAL    ?= $(BUILD)/signoff/skc_top/layout/final.v
+OWN_PART_SPEF_SS ?= $(BUILD)/signoff/skc_part/parasitics/SS.spef
+OWN_PART_SPEF_FF ?= $(BUILD)/signoff/skc_part/parasitics/FF.spef
+OWN_TOP_SPEF_SS  ?= $(BUILD)/signoff/skc_top/parasitics/SS.spef
+OWN_TOP_SPEF_FF  ?= $(BUILD)/signoff/skc_top/parasitics/FF.spef
+
+# netlists for a gate-level reset check, when wanted: top first, then the partition
+XCHECK_NETLISTS ?=
+
+.PHONY: xcheck scan-shift scan-shift-part scan-shift-top targets-part targets-top idle-power flat-timing \
+        own-bad-inputs
+
+# The database must exist: an absent input fails the check.
+define own_need
+	@if [ -z "$(1)" ] || [ ! -f "$(1)" ]; then echo "$(2) FAIL: not run, no database of $(3) in $(4)"; exit 1; fi
+endef
+
+# -----------------------------------------------------------------------------
+# Simulations
+# -----------------------------------------------------------------------------
+xcheck:
+	cd $(ROOT) && python3 scripts/sim/xcheck --out $(OWN_DIR)/xcheck
+	$(if $(XCHECK_NETLISTS),cd $(ROOT) && python3 scripts/sim/xcheck $(addprefix --netlist ,$(XCHECK_NETLISTS)) \
+	  --out $(OWN_DIR)/xcheck_netlist)
+
+scan-shift: scan-shift-part scan-shift-top
+
+scan-shift-part:
+	$(call own_need,$(OWN_PART_ODB),SCAN,skc_part,$(OWN_PART_DIR))
+	cd $(ROOT) && python3 scripts/sim/scan_shift --odb $(OWN_PART_ODB) --top skc_part --chains 4 \
+	  --out $(OWN_DIR)/scan_part
+
+# The top's copies are read from the partition's netlist that the step above wrote.
+scan-shift-top: scan-shift-part
+	$(call own_need,$(OWN_TOP_ODB),SCAN,skc_top,$(OWN_TOP_DIR))
+	cd $(ROOT) && python3 scripts/sim/scan_shift --odb $(OWN_TOP_ODB) \
+	  --netlist $(OWN_DIR)/scan_part/$(basename $(notdir $(OWN_PART_ODB))).v --top skc_top --chains 37 \
+	  --out $(OWN_DIR)/scan_top
+
+# -----------------------------------------------------------------------------
+# Targets read from the databases
+# -----------------------------------------------------------------------------
+targets-part:
+	$(call own_need,$(OWN_PART_ODB),TARGETS,skc_part,$(OWN_PART_DIR))
+	@cd $(ROOT) && mkdir -p $(OWN_DIR) && status=0; \
+	for check in "outline.py $(OWN_PART_ODB)" "threshold.py --part $(OWN_PART_ODB)" "spares.py $(OWN_PART_ODB)"; do \
+	  $(OWN_ODB) scripts/targets/$$check > $(OWN_DIR)/check.log 2>&1 || status=1; \
+	  grep -v -e ORD-0039 -e 'swig/python' -e '^\[INFO ODB' $(OWN_DIR)/check.log; \
+	done; \
+	exit $$status
+
+targets-top:
+	$(call own_need,$(OWN_TOP_ODB),TARGETS,skc_top,$(OWN_TOP_DIR))
+	$(call own_need,$(OWN_PART_ODB),TARGETS,skc_part,$(OWN_PART_DIR))
+	@cd $(ROOT) && mkdir -p $(OWN_DIR) && status=0; \
+	for check in "channels.py $(OWN_TOP_ODB)" "threshold.py --part $(OWN_PART_ODB) --top $(OWN_TOP_ODB)" \
+	             "spares.py $(OWN_TOP_ODB)"; do \
+	  $(OWN_ODB) scripts/targets/$$check > $(OWN_DIR)/check.log 2>&1 || status=1; \
+	  grep -v -e ORD-0039 -e 'swig/python' -e '^\[INFO ODB' $(OWN_DIR)/check.log; \
+	done; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Power and flat timing
+# -----------------------------------------------------------------------------
+# Extracted parasitics are used only with the final database, otherwise the
+# placement gives an estimate that the result line marks.
+idle-power:
+	$(call own_need,$(OWN_PART_ODB),IDLE_POWER,skc_part,$(OWN_PART_DIR))
+	cd $(ROOT) && python3 scripts/targets/idle_power.py --odb $(OWN_PART_ODB) \
+	  $(if $(and $(filter %6_final.odb,$(OWN_PART_ODB)),$(wildcard $(OWN_PART_SPEF_SS))),--spef $(OWN_PART_SPEF_SS)) \
+	  --out $(OWN_DIR)/idle_power
+
+flat-timing:
+	cd $(ROOT) && python3 scripts/targets/flat_timing.py --top-netlist $(OWN_TOP_FINAL) --part-netlist $(OWN_PART_FINAL) \
+	  --top-spef SS=$(OWN_TOP_SPEF_SS) --top-spef FF=$(OWN_TOP_SPEF_FF) \
+	  --part-spef SS=$(OWN_PART_SPEF_SS) --part-spef FF=$(OWN_PART_SPEF_FF) --out $(OWN_DIR)/flat_timing
+
+# -----------------------------------------------------------------------------
+# Each check must fail on its bad input
+# -----------------------------------------------------------------------------
+# A run passes here only when the check prints its own FAIL line for the fault
+# that the input holds, so a check that cannot run does not count as caught.
+# $(1) name, $(2) command, $(3) expected text
+define own_expect_fail
+	@cd $(ROOT) && log=$(OWN_DIR)/bad/$(1).log; mkdir -p $(OWN_DIR)/bad; \
+	if $(2) > $$log 2>&1; then echo "bad input $(1): check passed, expected a failure"; exit 1; fi; \
+	if ! grep -q -E '$(strip $(3))' $$log; then echo "bad input $(1): failed for another reason ($$log)"; tail -n 5 $$log; exit 1; fi; \
+	echo "bad input $(1): failed as expected: $$(grep -m1 -E '$(strip $(3))' $$log)"
+endef
+
+OWN_SYNTH_NETLIST ?= $(OWN_PART_DIR)/1_2_yosys.v
+
+own-bad-inputs:
+	$(call own_expect_fail,xcheck,python3 scripts/sim/xcheck --patch $(OWN_CASES)/xcheck_ks_in_no_reset.patch \
+	  --out $(OWN_DIR)/bad/xcheck,XCHECK FAIL: [0-9]+ unknown)
+	$(call own_expect_fail,scan_shift,python3 scripts/sim/scan_shift --netlist $(OWN_CASES)/scan_small_broken.v \
+	  --top scan_broken_top --chains 4 --out $(OWN_DIR)/bad/scan_shift,SCAN FAIL: [0-9]+ of [0-9]+ shifted bits wrong)
+	$(call own_expect_fail,outline,$(OWN_ODB) scripts/targets/outline.py $(OWN_CASES)/outline_bad.def,\
+	  OUTLINE FAIL: utilization .*aspect)
+	$(call own_expect_fail,channels,$(OWN_ODB) scripts/targets/channels.py $(OWN_CASES)/channels_bad.def,\
+	  CHANNELS FAIL: wider than)
+	$(call own_expect_fail,threshold,$(OWN_ODB) scripts/targets/threshold.py --part $(OWN_CASES)/threshold_bad.def,\
+	  THRESHOLD FAIL: skc_part SLVT)
+	$(call own_expect_fail,spares,$(OWN_ODB) scripts/targets/spares.py $(OWN_CASES)/spares_bad.def,\
+	  SPARES FAIL: [0-9]+ flops farther)
+	$(call own_expect_fail,idle_power,python3 scripts/targets/idle_power.py --netlist $(OWN_SYNTH_NETLIST) \
+	  --edit $(OWN_CASES)/idle_power_gates_open.sed --out $(OWN_DIR)/bad/idle_power,IDLE_POWER FAIL: idle is)
+	$(call own_expect_fail,flat_timing,python3 scripts/targets/flat_timing.py \
+	  --top-netlist $(OWN_DIR)/bad/absent/final.v --part-netlist $(OWN_CASES)/scan_small.v \
+	  --no-spef --out $(OWN_DIR)/bad/flat_timing,FLAT_TIMING FAIL: not run)
