@@ -1,0 +1,87 @@
+{
+  "top": "skc_part",
+  "files": [
+    "rtl/clk_gate.sv",
+    "rtl/sram_tag.sv",
+    "rtl/sram_key.sv",
+    "rtl/lk_xbar.sv",
+    "rtl/lk_cmp.sv",
+    "rtl/lk_prot.sv",
+    "rtl/lk_pipe.sv",
+    "rtl/bank_ctl.sv",
+    "rtl/rc_merge.sv",
+    "rtl/miss_fill.sv",
+    "rtl/kchg.sv",
+    "rtl/skc_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "skc_tb",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/rst_sync.sv",
+      "rtl/rst_pipe.sv",
+      "rtl/ks_in.sv",
+      "rtl/ks_arb.sv",
+      "rtl/kc_bcast.sv",
+      "rtl/kc_ack.sv",
+      "rtl/kc_commit.sv",
+      "rtl/ahb_cdc.sv",
+      "rtl/ahb_if.sv",
+      "rtl/regs.sv",
+      "rtl/skc_top.sv",
+      "tb/models/sram_fault_pkg.sv",
+      "tb/skc_bench_pkg.sv",
+      "tb/skc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=review",
+      "+test=review2",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=retry",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +verilator+rand+reset+2"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/skc_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/skc_part/config.mk",
+    "sdc": [
+      "constraints/skc_part.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

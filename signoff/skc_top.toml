@@ -1,0 +1,75 @@
+# ============================================================================
+# skc_top.toml  Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/skc_top.limits.toml"
+design  = "designs/skc_top.json"
+patience = 4
+
+# ----------------------------------------------------------------------------
+# Results of the flow
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/flow_top/results/asap7/skc_top/base/1_2_yosys.v"
+odb   = "build/flow_top/results/asap7/skc_top/base/6_final.odb"
+gds   = "build/flow_top/results/asap7/skc_top/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/skc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/skc_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/sram_fault_pkg.sv", "tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/sram_fault_pkg.sv", "tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "skc_part"
+lef  = "build/flow_part/results/asap7/skc_part/base/skc_part.lef"
+gds  = "build/flow_part/results/asap7/skc_part/base/6_final.gds"
+lib  = { slow = "build/flow_part/views/skc_part_SS.lib", typical = "build/flow_part/views/skc_part_TT.lib", fast = "build/flow_part/views/skc_part_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "hrst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, released through the two-flop reset synchronizers"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The views give 2.15 mW of clock power at 800 MHz and 0.13 mW of leakage; the
+# specification assumes 3 mW for the 256x64 arrays, so 0.7 mW is added there.
+[power]
+macro_mw.fakeram_256x64 = 0.7

@@ -1,0 +1,968 @@
+// ============================================================================
+// skc_tb_tests.svh  Test sequences of the top bench
+// ============================================================================
+
+  // ==========================================================================
+  // Shared steps
+  // ==========================================================================
+
+  function automatic kbyte_t clean_byte(int key);
+    return {4'(key), 1'b0, 1'b0, 1'b0};
+  endfunction
+
+  // frames in one set of one copy, each cached with a chosen byte
+  task automatic fill_set(int c, int set, int bank, int tag_base, int count, bit fetch);
+    for (int k = 0; k < count; k++) begin
+      frame_t frame;
+      frame = make_frame(tag_base + k, set, bank);
+      sb.preset(frame, {4'(k + 3), 1'b0, 1'b0, 1'b0});
+      bring_in(c, frame, fetch);
+    end
+  endtask
+
+  task automatic key_set_now(int core, frame_t frame, kbyte_t value);
+    key_queue[core].items.push_back({value, frame});
+  endtask
+
+  task automatic wait_commits(longint target, int max_cycles);
+    int waited;
+    waited = 0;
+    while (sb.commits < target && waited < max_cycles) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (sb.commits < target) sb.fail($sformatf("cycle %0d: only %0d of %0d commits", cycle, sb.commits, target));
+  endtask
+
+  task automatic wait_offered(int max_cycles);
+    int waited;
+    waited = 0;
+    while (sb.offered_set == null && waited < max_cycles) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (sb.offered_set == null) sb.fail($sformatf("cycle %0d: no commit offered within %0d cycles", cycle, max_cycles));
+  endtask
+
+  task automatic wait_sent(int c, frame_t frame, int max_cycles);
+    for (int waited = 0; waited < max_cycles; waited++) begin
+      foreach (sb.copies[c].entries[i]) if (sb.copies[c].entries[i].frame == frame && sb.copies[c].entries[i].sent) return;
+      @(posedge clk);
+    end
+    sb.fail($sformatf("copy %0d: miss of frame %010h not sent within %0d cycles", c, frame, max_cycles));
+  endtask
+
+  task automatic check_latency(int c, int p, int expected, string what);
+    if (sb.copies[c].last_latency[p] != expected)
+      sb.fail($sformatf("%s: copy %0d port %0d answered after %0d cycles, expected %0d", what, c, p, sb.copies[c].last_latency[p], expected));
+  endtask
+
+  // probe every frame of a list in every copy, which checks keys against memory
+  task automatic probe_all(FrameList list, int copies_mask);
+    for (int c = 0; c < 8; c++) begin
+      if (!copies_mask[c]) continue;
+      foreach (list.items[i]) push_lookup(c, list.items[i][0], simple_request(list.items[i], 1'b0, 1'b1, 4'd0));
+    end
+    wait_idle(copies_mask, 3000);
+  endtask
+
+  // ==========================================================================
+  // Sustained workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    longint start;
+    longint accepted_before [8];
+    longint window;
+    int     lookups_figure;
+    int     commit_start;
+    int     interval_figure;
+    FrameList fresh;
+
+    limit_cycles = 20000;
+    build_pools(32, 40, 4);
+    for (int c = 0; c < 8; c++) begin
+      traffic_on[c] = 1;
+      split[c]      = 1;
+      store_pct[c]  = 25;
+      probe_pct[c]  = 25;
+      bad_pmil[c]   = 2;
+      fill_min[c]   = 10;
+      fill_max[c]   = 40;
+    end
+
+    // warm-up and mixed traffic with key sets
+    wait_cycles(1500);
+    key_on  = 1;
+    key_pct = 8;
+    wait_cycles(4500);
+
+    // let fills and merge entries drain
+    stop_traffic();
+    wait_all(3000);
+    wait_cycles(100);
+
+    // peak rate: fetches and probes to referenced frames, one bank per port
+    build_hot();
+    peak_mode = 1;
+    for (int c = 0; c < 8; c++) traffic_on[c] = 1;
+    wait_cycles(20);
+    for (int c = 0; c < 8; c++) accepted_before[c] = sb.copies[c].accepted_count;
+    sb.latency_max = 0;
+    sb.measure     = 1;
+    start          = cycle;
+    wait_cycles(2000);
+    window         = cycle - start;
+    sb.measure     = 0;
+    lookups_figure = 100000;
+    for (int c = 0; c < 8; c++) begin
+      int figure;
+      figure = int'((sb.copies[c].accepted_count - accepted_before[c]) * 1000 / window);
+      if (figure < lookups_figure) lookups_figure = figure;
+    end
+
+    // every core sets keys while lookups go on
+    fresh = new();
+    commit_start = sb.commit_cycles.size();
+    for (int k = 0; k < 6; k++) begin
+      for (int c = 0; c < 8; c++) begin
+        frame_t frame;
+        frame = make_frame(3000 + c * 10 + k, (k * 13 + c * 3) % 200, (c + k) % 2);
+        fresh.items.push_back(frame);
+        key_set_now(c, frame, {4'($urandom_range(15)), 1'b0, 1'b0, 1'b0});
+      end
+    end
+    wait_commits(sb.commits + 48, 2000);
+    interval_figure = 0;
+    for (int i = commit_start + 9; i < sb.commit_cycles.size(); i++) begin
+      int gap;
+      gap = int'(sb.commit_cycles[i] - sb.commit_cycles[i - 1]);
+      if (gap > interval_figure) interval_figure = gap;
+    end
+
+    // mixed traffic again
+    peak_mode = 0;
+    key_on    = 1;
+    wait_cycles(1500);
+    stop_traffic();
+    wait_all(3000);
+    probe_all(fresh, 8'h0F);
+
+    $display("FIGURE lookups_per_kcycle %0d", lookups_figure);
+    $display("FIGURE lookup_latency_cycles %0d", sb.latency_max);
+    $display("FIGURE keyset_interval_cycles %0d", interval_figure);
+    if (lookups_figure < 2000) sb.fail($sformatf("peak rate %0d lookups per 1000 cycles, expected 2000", lookups_figure));
+    if (sb.latency_max != LATENCY) sb.fail($sformatf("latency without bank conflict %0d cycles", sb.latency_max));
+    if (interval_figure > 8) sb.fail($sformatf("key-set interval %0d cycles with every core requesting", interval_figure));
+  endtask
+
+  // ==========================================================================
+  // Core reset alone in mid-traffic
+  // ==========================================================================
+
+  longint ahb_start [$];
+  longint ahb_end   [$];
+  bit     ahb_error [$];
+  bit     ahb_loop;
+
+  task automatic ahb_reader();
+    while (ahb_loop) begin
+      logic [31:0] data;
+      bit          error;
+      longint      first;
+      first = cycle;
+      ahb_transfer(1'b0, REG_ID, 3'b010, 32'd0, data, error);
+      ahb_start.push_back(first);
+      ahb_end.push_back(cycle);
+      ahb_error.push_back(error);
+      if (!error && data !== 32'h534B_0001) sb.fail($sformatf("cycle %0d: ID read started in cycle %0d answered OKAY with %08h", cycle, first, data));
+    end
+  endtask
+
+  task automatic test_reset_core();
+    longint fall;
+    longint rise;
+    int     errors_in_reset;
+    logic [31:0] data;
+    bit     error;
+    FrameList probe_list;
+
+    limit_cycles = 9000;
+    build_pools(16, 16, 1);
+    for (int c = 0; c < 8; c++) begin
+      traffic_on[c] = 1;
+      rate[c]       = 70;
+    end
+    key_on  = 1;
+    key_pct = 30;
+    wait_cycles(900);
+
+    // remember cached frames, to show the sweep cleared them
+    probe_list = new();
+    foreach (pool[0][0].items[i]) if (cached(0, pool[0][0].items[i])) probe_list.items.push_back(pool[0][0].items[i]);
+
+    ahb_loop = 1;
+    fork
+      ahb_reader();
+    join_none
+    wait_cycles(40);
+
+    // reset in mid-traffic, with AHB reads running
+    rst_n <= 1'b0;
+    @(posedge clk);
+    fall = cycle;
+    wait_cycles(40);
+    rst_n <= 1'b1;
+    @(posedge clk);
+    rise = cycle;
+
+    // accesses in the first cycle after reset: lookups on every port and an AHB write
+    for (int c = 0; c < 8; c++) begin
+      traffic_on[c] = 0;
+      push_lookup(c, 0, simple_request(make_frame(77, 9, 0), 1'b0, 1'b0, 4'd0));
+      push_lookup(c, 1, simple_request(make_frame(77, 9, 1), 1'b1, 1'b0, 4'd0));
+    end
+    key_on = 0;
+    wait_cycles(300);
+    for (int c = 0; c < 8; c++) begin
+      for (int p = 0; p < 2; p++) begin
+        if (sb.copies[c].last_accept[p] < rise + 256 || sb.copies[c].last_accept[p] > rise + 271)
+          sb.fail($sformatf("copy %0d port %0d: first lookup after reset accepted in cycle %0d, reset ended in cycle %0d", c, p, sb.copies[c].last_accept[p], rise));
+      end
+    end
+    ahb_loop = 0;
+    wait_cycles(60);
+
+    // ERROR for every read wholly inside the reset, OKAY well after it
+    errors_in_reset = 0;
+    foreach (ahb_start[i]) begin
+      if (ahb_start[i] >= fall + 8 && ahb_end[i] <= rise) begin
+        errors_in_reset++;
+        if (!ahb_error[i]) sb.fail($sformatf("AHB read in cycles %0d to %0d, during core reset, answered OKAY", ahb_start[i], ahb_end[i]));
+      end
+      if (ahb_start[i] >= rise + 22 && ahb_error[i]) sb.fail($sformatf("AHB read in cycles %0d to %0d, after core reset, answered ERROR", ahb_start[i], ahb_end[i]));
+    end
+    if (errors_in_reset == 0) sb.fail("no AHB read fell inside the core reset");
+
+    // registers of the core domain are back at their reset values
+    ahb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'd0, "CTRL after core reset");
+    ahb_expect(REG_KSCOUNT, 32'hFFFF_FFFF, 32'(sb.commits), "KSCOUNT after core reset");
+
+    // previously cached frames miss after the sweep
+    foreach (probe_list.items[i]) push_lookup(0, probe_list.items[i][0], simple_request(probe_list.items[i], 1'b0, 1'b1, 4'd0));
+    wait_idle(8'h01, 2000);
+
+    // traffic again, and a core reset with an AHB access in the first cycle after
+    for (int c = 0; c < 8; c++) traffic_on[c] = 1;
+    key_on = 1;
+    wait_cycles(600);
+    @(posedge hclk);
+    rst_n <= 1'b0;
+    repeat (6) @(posedge hclk);
+    rst_n <= 1'b1;
+    ahb_transfer(1'b1, REG_CTRL, 3'b010, 32'd1, data, error);
+    if (!error) begin
+      sb.hold       = 1;
+      sb.hold_since = cycle;
+      ahb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'd1, "CTRL written in the first cycle after core reset");
+      set_hold(1'b0);
+    end
+    wait_cycles(800);
+  endtask
+
+  // ==========================================================================
+  // AHB reset alone in mid-traffic
+  // ==========================================================================
+
+  task automatic test_reset_ahb();
+    logic [31:0] data;
+    bit error;
+    longint commits_before;
+
+    limit_cycles = 8000;
+    build_pools(16, 24, 2);
+    for (int c = 0; c < 8; c++) begin
+      traffic_on[c] = 1;
+      rate[c]       = 80;
+    end
+    key_on  = 1;
+    key_pct = 25;
+    wait_cycles(700);
+    ahb_expect(REG_ID, 32'hFFFF_FFFF, 32'h534B_0001, "ID");
+
+    // AHB reset while lookups and key sets go on
+    commits_before = sb.commits;
+
+    // write queued behind the reset, so it goes out in the first cycle after
+    // hrst_n rises, with HREADY high
+    fork
+      ahb_reset(8);
+    join_none
+    @(posedge hclk);
+    ahb_transfer(1'b1, REG_CTRL, 3'b010, 32'd1, data, error);
+    if (error) sb.fail("AHB write in the first cycle after hrst_n rose answered ERROR");
+    sb.hold       = 1;
+    sb.hold_since = cycle;
+    ahb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'd1, "CTRL written in the first cycle after AHB reset");
+    set_hold(1'b0);
+    wait_cycles(600);
+    if (sb.commits == commits_before) sb.fail("no key set committed across the AHB reset");
+
+    // a second AHB reset, with an idle first cycle and then a read
+    ahb_reset(5);
+    repeat (3) @(posedge hclk);
+    ahb_expect(REG_ID, 32'hFFFF_FFFF, 32'h534B_0001, "ID after AHB reset");
+    wait_cycles(600);
+    stop_traffic();
+    wait_all(3000);
+    ahb_expect(REG_KSCOUNT, 32'hFFFF_FFFF, 32'(sb.commits), "KSCOUNT");
+  endtask
+
+  // ==========================================================================
+  // Design-review cases
+  // ==========================================================================
+
+  // DR-6: idle copies answer in five cycles, and key changes take eight
+  task automatic review_idle();
+    frame_t frame;
+    longint first_grant;
+    KeySet  sets [$];
+    int     base;
+
+    for (int c = 0; c < 8; c++) bring_in(c, make_frame(400, 30, 0), 1'b1);
+    wait_all(2000);
+    wait_cycles(20);
+    for (int c = 0; c < 8; c++) push_lookup(c, 0, simple_request(make_frame(400, 30, 0), 1'b0, 1'b0, 4'd0));
+    wait_cycles(12);
+    for (int c = 0; c < 8; c++) check_latency(c, 0, LATENCY, "hit after 20 idle cycles");
+    wait_cycles(20);
+    for (int c = 0; c < 8; c++) push_lookup(c, 1, simple_request(make_frame(401 + c, 31, 1), 1'b0, 1'b0, 4'd0));
+    wait_cycles(12);
+    for (int c = 0; c < 8; c++) check_latency(c, 1, LATENCY, "miss after 20 idle cycles");
+    wait_all(2000);
+    wait_cycles(20);
+
+    // both ports on bank 0 in one cycle: port 0 first after reset, then the loser
+    for (int round = 0; round < 3; round++) begin
+      for (int c = 0; c < 8; c++) begin
+        push_lookup(c, 0, simple_request(make_frame(400, 30, 0), 1'b0, 1'b1, 4'd0));
+        push_lookup(c, 1, simple_request(make_frame(430 + round, 30 + round, 0), 1'b0, 1'b1, 4'd0));
+      end
+      wait_cycles(14);
+      for (int c = 0; c < 8; c++) begin
+        check_latency(c, round % 2, LATENCY, "winner of a bank conflict");
+        check_latency(c, 1 - round % 2, LATENCY + 1, "loser of a bank conflict");
+      end
+      wait_all(2000);
+      wait_cycles(10);
+    end
+
+    // one key set per core with every copy idle
+    base = sb.all_sets.size();
+    for (int c = 0; c < 8; c++) key_set_now(c, make_frame(420 + c, 32 + c, c % 2), clean_byte(c));
+    wait_all(2000);
+    for (int i = base; i < sb.all_sets.size(); i++) sets.push_back(sb.all_sets[i]);
+    sets.sort() with (item.granted);
+    for (int i = 1; i < sets.size(); i++) begin
+      if (sets[i].granted - sets[i - 1].granted != 8)
+        sb.fail($sformatf("idle key sets granted %0d cycles apart, expected 8", sets[i].granted - sets[i - 1].granted));
+      if (sets[i].committed - sets[i - 1].committed != 8)
+        sb.fail($sformatf("idle key sets committed %0d cycles apart, expected 8", sets[i].committed - sets[i - 1].committed));
+    end
+  endtask
+
+  // DR-1: stores to a full set under bank-saturating traffic, then evictions
+  task automatic review_store_evict(int c);
+    FrameList busy;
+    busy = new();
+    for (int k = 0; k < 8; k++) begin
+      frame_t frame;
+      frame = make_frame(600 + k, 100 + k, 0);
+      busy.items.push_back(frame);
+      bring_in(c, frame, 1'b1);
+    end
+    fill_set(c, 5, 0, 700, 4, 1'b0);
+
+    // both ports stream fetches into bank 0
+    pool[c][0].items = busy.items;
+    pool[c][1].items = busy.items;
+    store_pct[c]  = 0;
+    probe_pct[c]  = 50;
+    traffic_on[c] = 1;
+    wait_cycles(30);
+    for (int k = 0; k < 4; k++) push_lookup(c, k % 2, simple_request(make_frame(700 + k, 5, 0), 1'b1, 1'b0, 4'd0));
+    wait_cycles(10);
+    for (int k = 0; k < 3; k++) begin
+      push_lookup(c, 0, simple_request(make_frame(800 + k, 5, 0), 1'b0, 1'b0, 4'd0));
+      wait_cycles(120);
+    end
+    traffic_on[c] = 0;
+    store_pct[c]  = 25;
+    probe_pct[c]  = 20;
+    wait_idle(1 << c, 2000);
+    for (int k = 0; k < 4; k++) bring_in(c, make_frame(810 + k, 5, 0), 1'b0);
+    wait_idle(1 << c, 2000);
+    for (int k = 0; k < 4; k++) begin
+      kbyte_t stored;
+      stored = sb.mem_get(make_frame(700 + k, 5, 0));
+      if (!stored[0]) sb.fail($sformatf("frame %010h: change bit of a store lost on eviction", make_frame(700 + k, 5, 0)));
+    end
+  endtask
+
+  // DR-2: lookups and probes at offsets 0 to 5 around a drain and a fill
+  task automatic review_offsets(int c);
+    for (int k = 0; k <= 5; k++) begin
+      frame_t frame;
+      frame = make_frame(900 + k, 20 + k, 1);
+      sb.preset(frame, {4'd5, 1'b0, 1'b1, 1'b0});
+      bring_in(c, frame, 1'b0);
+      wait_idle(1 << c, 500);
+      push_lookup(c, 1, simple_request(frame, 1'b1, 1'b0, 4'd0));
+      wait_cycles(k + 1);
+      push_lookup(c, 0, simple_request(frame, 1'b0, 1'b1, 4'd0));
+      push_lookup(c, 1, simple_request(frame, 1'b0, 1'b0, 4'd5));
+      wait_idle(1 << c, 500);
+    end
+    fill_min[c] = 20;
+    fill_max[c] = 20;
+    for (int k = 0; k <= 5; k++) begin
+      frame_t frame;
+      frame = make_frame(950 + k, 40 + k, 1);
+      push_lookup(c, 1, simple_request(frame, 1'b0, 1'b0, 4'd0));
+      wait_sent(c, frame, 200);
+      wait_cycles(18 + k);
+      push_lookup(c, 0, simple_request(frame, 1'b0, 1'b1, 4'd0));
+      push_lookup(c, 1, simple_request(frame, 1'b1, 1'b0, 4'd0));
+      wait_cycles(1);
+      push_lookup(c, 0, simple_request(frame, 1'b0, 1'b0, 4'd0));
+      wait_idle(1 << c, 500);
+    end
+    fill_min[c] = 8;
+    fill_max[c] = 40;
+  endtask
+
+  // DR-3: 500 cycles of one-bank traffic with a key change and a fill into it
+  task automatic review_one_bank(int c);
+    frame_t target;
+    longint commits_before;
+    longint count [2];
+    target = make_frame(1200, 60, 0);
+    bring_in(c, target, 1'b1);
+    bring_in(c, make_frame(1201, 61, 0), 1'b1);
+    pool[c][0].items.delete();
+    pool[c][0].items.push_back(target);
+    pool[c][0].items.push_back(make_frame(1201, 61, 0));
+    pool[c][1].items = pool[c][0].items;
+    store_pct[c]  = 30;
+    probe_pct[c]  = 20;
+    traffic_on[c] = 1;
+    count[0] = sb.copies[c].accepted_port[0];
+    count[1] = sb.copies[c].accepted_port[1];
+    wait_cycles(100);
+    commits_before = sb.commits;
+    key_set_now(3, target, {4'd7, 1'b0, 1'b0, 1'b0});
+    wait_cycles(100);
+    push_lookup(c, 0, simple_request(make_frame(1202, 62, 0), 1'b0, 1'b0, 4'd0));
+    wait_cycles(100);
+    if (sb.commits == commits_before) sb.fail("key change into a one-bank stream not committed within 200 cycles");
+    wait_cycles(200);
+    traffic_on[c] = 0;
+    store_pct[c]  = 25;
+    count[0] = sb.copies[c].accepted_port[0] - count[0];
+    count[1] = sb.copies[c].accepted_port[1] - count[1];
+
+    // two ports on one bank share it, one lookup a cycle in alternation
+    if (count[0] + count[1] < 400 || count[0] < 180 || count[1] < 180)
+      sb.fail($sformatf("one-bank stream on copy %0d: %0d and %0d lookups accepted in 500 cycles", c, count[0], count[1]));
+    wait_idle(1 << c, 2000);
+  endtask
+
+  // DR-4: stores at peak rate to 40 clean frames, then every change bit in memory
+  task automatic review_peak_stores(int c);
+    FrameList clean;
+    clean = new();
+    for (int b = 0; b < 2; b++) begin
+      for (int s = 0; s < 5; s++) begin
+        for (int w = 0; w < 4; w++) begin
+          frame_t frame;
+          frame = make_frame(1300 + w, 120 + s, b);
+          sb.preset(frame, {4'(w + 1), 1'b0, 1'b1, 1'b0});
+          clean.items.push_back(frame);
+          push_lookup(c, b, simple_request(frame, 1'b0, 1'b1, 4'd0));
+        end
+      end
+    end
+    wait_idle(1 << c, 3000);
+    foreach (clean.items[i]) if (!cached(c, clean.items[i])) bring_in(c, clean.items[i], 1'b0);
+    // stores on one port and, a cycle behind, probes of the same frames on the
+    // other, so that probes meet stores held back by the merge buffer
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i <= clean.items.size(); i++) begin
+        if (i < clean.items.size()) push_lookup(c, round, simple_request(clean.items[i], 1'b1, 1'b0, 4'd0));
+        if (i > 0) push_lookup(c, 1 - round, simple_request(clean.items[i - 1], 1'b0, 1'b1, 4'd0));
+        wait_cycles(1);
+      end
+      wait_idle(1 << c, 3000);
+    end
+    wait_idle(1 << c, 3000);
+    foreach (clean.items[i]) push_lookup(c, clean.items[i][0], simple_request(clean.items[i], 1'b0, 1'b1, 4'd0));
+    wait_idle(1 << c, 3000);
+
+    // evict all forty, so that their change bits travel to memory
+    for (int b = 0; b < 2; b++) begin
+      for (int s = 0; s < 5; s++) begin
+        for (int w = 0; w < 4; w++) push_lookup(c, b, simple_request(make_frame(1350 + w, 120 + s, b), 1'b0, 1'b1, 4'd0));
+      end
+    end
+    wait_idle(1 << c, 3000);
+    for (int round = 0; round < 3; round++) begin
+      for (int b = 0; b < 2; b++) begin
+        for (int s = 0; s < 5; s++) begin
+          for (int w = 0; w < 4; w++) begin
+            frame_t frame;
+            frame = make_frame(1350 + w, 120 + s, b);
+            if (!cached(c, frame)) push_lookup(c, b, simple_request(frame, 1'b0, 1'b1, 4'd0));
+          end
+        end
+      end
+      wait_idle(1 << c, 3000);
+    end
+    foreach (clean.items[i]) begin
+      kbyte_t stored;
+      stored = sb.mem_get(clean.items[i]);
+      if (!stored[0] && !cached(c, clean.items[i])) sb.fail($sformatf("frame %010h: change bit of a peak-rate store never reached memory", clean.items[i]));
+    end
+  endtask
+
+  // DR-5: kc_ready low for 200 cycles while every core sets a key
+  task automatic review_commit_stall(int miss_copy);
+    FrameList keyed;
+    longint start;
+    frame_t first;
+    logic [31:0] status;
+    keyed = new();
+    for (int c = 0; c < 8; c++) keyed.items.push_back(make_frame(1500 + c, 70 + c, c % 2));
+    foreach (keyed.items[i]) begin
+      for (int c = 0; c < 3; c++) if (c != miss_copy) bring_in(c, keyed.items[i], 1'b1);
+    end
+    wait_all(2000);
+
+    kc_ready_force = 0;
+    start = cycle;
+    for (int c = 0; c < 8; c++) key_set_now(c, keyed.items[c], {4'(c + 8), 1'b1, 1'b0, 1'b0});
+    wait_offered(100);
+    first = sb.offered_set.frame;
+    push_lookup(miss_copy, first[0], simple_request(first, 1'b0, 1'b0, 4'd0));
+    wait_idle(1 << miss_copy, 300);
+    push_lookup(miss_copy, first[0], simple_request(first, 1'b0, 1'b1, 4'd0));
+    while (cycle - start < 150) @(posedge clk);
+    ahb_read(REG_STATUS, status);
+    if (status[3:1] != 3'd4) sb.fail($sformatf("STATUS.OUTSTANDING %0d with commits stalled, expected 4", status[3:1]));
+    if (!status[4]) sb.fail("STATUS.COMMIT_WAIT clear while kc_ready is low");
+    while (cycle - start < 200) @(posedge clk);
+    kc_ready_force = -1;
+    wait_all(2000);
+    probe_all(keyed, 8'h0F);
+  endtask
+
+  // DR-8 in revision A: spo only enters the parity check
+  task automatic review_spo(int c);
+    frame_t frame;
+    frame = make_frame(1600, 90, 0);
+    sb.preset(frame, {4'd9, 1'b1, 1'b1, 1'b0});
+    bring_in(c, frame, 1'b0);
+    wait_idle(1 << c, 500);
+    wait_cycles(20);
+    push_lookup(c, 0, make_request(frame, 1'b1, 1'b0, 4'd3, 1'b0, 1'b1, 1'b0));
+    wait_cycles(10);
+    push_lookup(c, 0, make_request(frame, 1'b0, 1'b0, 4'd3, 1'b0, 1'b1, 1'b0));
+    push_lookup(c, 1, make_request(frame, 1'b1, 1'b0, 4'd3, 1'b0, 1'b1, 1'b0));
+    push_lookup(c, 0, make_request(frame, 1'b0, 1'b0, 4'd3, 1'b1, 1'b1, 1'b0));
+    push_lookup(c, 1, make_request(frame, 1'b1, 1'b0, 4'd3, 1'b0, 1'b1, 1'b1));
+    wait_idle(1 << c, 500);
+  endtask
+
+  task automatic test_review();
+    limit_cycles = 24000;
+    build_pools(8, 8, 0);
+    review_idle();
+    review_store_evict(0);
+    review_offsets(0);
+    review_one_bank(0);
+    review_peak_stores(0);
+    review_commit_stall(0);
+    review_commit_stall(3);
+    review_spo(0);
+    review_store_evict(5);
+  endtask
+
+  // ==========================================================================
+  // Second review: castouts against commits, miss port stalls, commit timing
+  // ==========================================================================
+
+  // castout of a listed frame held until its commit
+  task automatic castout_held(int c, int set);
+    frame_t listed;
+    kbyte_t value;
+    listed = make_frame(2000, set, 0);
+    fill_set(c, set, 0, 2000, 4, 1'b1);
+    wait_idle(1 << c, 1000);
+    kc_ready_force = 0;
+    value = {4'd12, 1'b0, 1'b0, 1'b0};
+    key_set_now(1, listed, value);
+    wait_offered(200);
+    push_lookup(c, 0, simple_request(listed, 1'b1, 1'b0, 4'd0));
+    wait_idle(1 << c, 500);
+    for (int k = 0; k < 4; k++) begin
+      push_lookup(c, 0, simple_request(make_frame(2100 + k, set, 0), 1'b0, 1'b1, 4'd0));
+      wait_idle(1 << c, 500);
+      wait_cycles(30);
+    end
+    wait_cycles(100);
+    kc_ready_force = -1;
+    wait_all(2000);
+    wait_cycles(50);
+    begin
+      kbyte_t stored;
+      stored = sb.mem_get(listed);
+      if (stored[6:3] != 4'd12 || !stored[0]) sb.fail($sformatf("frame %010h: memory holds %s after commit and castout", listed, byte_text(stored)));
+    end
+  endtask
+
+  // acknowledgement waits for an older castout of the frame
+  task automatic castout_before_change(int c, int set);
+    longint start;
+    fill_set(c, set, 0, 2200, 4, 1'b1);
+    for (int k = 0; k < 4; k++) push_lookup(c, 0, simple_request(make_frame(2200 + k, set, 0), 1'b1, 1'b0, 4'd0));
+    wait_idle(1 << c, 500);
+    fill_min[c] = 30;
+    fill_max[c] = 30;
+    push_lookup(c, 0, simple_request(make_frame(2300, set, 0), 1'b0, 1'b0, 4'd0));
+    wait_sent(c, make_frame(2300, set, 0), 200);
+    miss_ready_force[c] = 0;
+    wait_cycles(60);
+    for (int k = 0; k < 4; k++) key_set_now(k + 2, make_frame(2200 + k, set, 0), {4'(k + 4), 1'b0, 1'b1, 1'b0});
+    start = cycle;
+    wait_cycles(150);
+    miss_ready_force[c] = -1;
+    fill_min[c] = 8;
+    fill_max[c] = 40;
+    wait_all(3000);
+  endtask
+
+  // the core takes one miss at a time and waits for its fill
+  task automatic one_miss_at_a_time(int c, int set);
+    fill_set(c, set, 1, 2400, 4, 1'b1);
+    for (int k = 0; k < 4; k++) push_lookup(c, 1, simple_request(make_frame(2400 + k, set, 1), 1'b1, 1'b0, 4'd0));
+    wait_idle(1 << c, 500);
+    miss_ready_mode[c] = 1;
+    push_lookup(c, 0, simple_request(make_frame(2500, set, 1), 1'b0, 1'b0, 4'd0));
+    push_lookup(c, 1, simple_request(make_frame(2501, set, 1), 1'b0, 1'b0, 4'd0));
+    push_lookup(c, 0, simple_request(make_frame(2502, set + 1, 1), 1'b0, 1'b0, 4'd0));
+    wait_idle(1 << c, 2000);
+    push_lookup(c, 0, simple_request(make_frame(2500, set, 1), 1'b0, 1'b0, 4'd0));
+    push_lookup(c, 1, simple_request(make_frame(2501, set, 1), 1'b0, 1'b0, 4'd0));
+    wait_idle(1 << c, 2000);
+    miss_ready_mode[c] = 0;
+  endtask
+
+  // commits meeting the copy's input gate at every offset from a burst's end
+  task automatic commit_offsets(int c);
+    for (int x = -1; x < 10; x++) begin
+      frame_t first;
+      frame_t second;
+      int     set;
+      longint release_cycle;
+      set    = 150 + x;
+      first  = make_frame(2600 + x, set, 0);
+      second = make_frame(2700 + x, set + 20, 1);
+      fill_set(c, set, 0, 2610 + x * 8, 3, 1'b1);
+      bring_in(c, first, 1'b1);
+      wait_all(1000);
+      kc_ready_force = 0;
+      key_set_now(1, first, {4'd13, 1'b0, 1'b1, 1'b1});
+      key_set_now(2, second, {4'd14, 1'b1, 1'b0, 1'b0});
+      wait_offered(200);
+      wait_cycles(40);
+
+      // a burst on the copy that ends x cycles after the commit is taken
+      release_cycle = cycle + 12;
+      if (x >= 0) begin
+        pool[c][0].items.delete();
+        pool[c][0].items.push_back(make_frame(2610 + x * 8, set, 0));
+        pool[c][1].items = pool[c][0].items;
+        store_pct[c]  = 0;
+        traffic_on[c] = 1;
+      end
+      while (cycle < release_cycle) @(posedge clk);
+      kc_ready_force = 1;
+      @(posedge clk);
+      kc_ready_force = 0;
+      if (x >= 0) begin
+        wait_cycles(x);
+        traffic_on[c] = 0;
+      end
+      store_pct[c] = 25;
+      wait_cycles(30);
+
+      // the second change is still listed: a miss on it installs its byte
+      push_lookup(c, 1, simple_request(second, 1'b0, 1'b0, 4'd0));
+      wait_idle(1 << c, 500);
+      push_lookup(c, 1, simple_request(second, 1'b0, 1'b1, 4'd0));
+      wait_idle(1 << c, 500);
+
+      // the first change is committed: its castout is not held
+      for (int k = 0; k < 4; k++) push_lookup(c, 0, simple_request(make_frame(2800 + k + x * 8, set, 0), 1'b0, 1'b1, 4'd0));
+      wait_idle(1 << c, 500);
+      kc_ready_force = -1;
+      wait_all(1000);
+    end
+  endtask
+
+  task automatic test_review2();
+    limit_cycles = 30000;
+    build_pools(8, 8, 0);
+    castout_held(0, 10);
+    castout_held(2, 11);
+    castout_before_change(0, 12);
+    castout_before_change(4, 13);
+    one_miss_at_a_time(0, 14);
+    one_miss_at_a_time(4, 16);
+    commit_offsets(0);
+    commit_offsets(6);
+  endtask
+
+  // ==========================================================================
+  // Parity errors and AHB errors
+  // ==========================================================================
+
+  task automatic test_errors();
+    logic [31:0] data;
+    bit          error;
+    frame_t      frame;
+    longint      grants_before;
+
+    limit_cycles = 12000;
+    build_pools(8, 8, 0);
+
+    // request parity errors under random traffic
+    for (int c = 0; c < 8; c++) begin
+      bad_pmil[c]   = 150;
+      rate[c]       = 60;
+      traffic_on[c] = 1;
+    end
+    key_on = 1;
+    wait_cycles(800);
+    stop_traffic();
+    wait_all(2000);
+    for (int c = 0; c < 8; c++) bad_pmil[c] = 0;
+
+    // tag parity on set 240 in copies 0 and 1
+    for (int c = 0; c < 2; c++) begin
+      bring_in(c, make_frame(3100, 240, 0), 1'b1);
+      bring_in(c, make_frame(3101, 240, 1), 1'b1);
+    end
+    wait_all(1000);
+    wait_cycles(10);
+    sram_fault_pkg::tag_flip_address = 8'd240;
+    sram_fault_pkg::tag_flip_mask    = 64'h0000_0001_0000_0000;
+    sram_fault_pkg::tag_flip_on      = 1'b1;
+    sb.inject_tag(1'b1, 8'd240);
+    wait_cycles(4);
+    for (int c = 0; c < 2; c++) begin
+      push_lookup(c, 0, simple_request(make_frame(3100, 240, 0), 1'b1, 1'b0, 4'd0));
+      push_lookup(c, 1, simple_request(make_frame(3101, 240, 1), 1'b0, 1'b1, 4'd0));
+      push_lookup(c, 0, simple_request(make_frame(3102, 240, 0), 1'b0, 1'b0, 4'd0));
+      push_lookup(c, 1, simple_request(make_frame(3103, 240, 0), 1'b1, 1'b0, 4'd0));
+    end
+    wait_idle(8'h03, 500);
+    wait_cycles(4);
+    sram_fault_pkg::tag_flip_on = 1'b0;
+    sb.inject_tag(1'b0, 8'd240);
+    wait_cycles(4);
+    for (int c = 0; c < 2; c++) push_lookup(c, 0, simple_request(make_frame(3100, 240, 0), 1'b0, 1'b1, 4'd0));
+    wait_idle(8'h03, 500);
+
+    // key parity on set 241 in copies 0, 2 and 5, then a key change reporting it
+    frame = make_frame(3200, 241, 0);
+    sb.preset(frame, {4'd6, 1'b0, 1'b1, 1'b0});
+    bring_in(0, frame, 1'b0);
+    bring_in(2, frame, 1'b0);
+    bring_in(5, frame, 1'b0);
+    wait_all(1000);
+    wait_cycles(10);
+    sram_fault_pkg::key_flip_address = 8'd241;
+    sram_fault_pkg::key_flip_mask    = 32'h0101_0101;
+    sram_fault_pkg::key_flip_on      = 1'b1;
+    sb.inject_key(1'b1, 8'd241, 7'h01);
+    wait_cycles(4);
+    push_lookup(0, 0, simple_request(frame, 1'b0, 1'b1, 4'd0));
+    push_lookup(2, 0, simple_request(frame, 1'b1, 1'b0, 4'd0));
+    push_lookup(5, 0, simple_request(frame, 1'b0, 1'b0, 4'd6));
+    wait_all(500);
+    key_set_now(7, frame, {4'd2, 1'b0, 1'b0, 1'b0});
+    wait_all(500);
+    wait_cycles(10);
+    sram_fault_pkg::key_flip_on = 1'b0;
+    sb.inject_key(1'b0, 8'd241, 7'h01);
+    wait_cycles(4);
+    ahb_read(REG_STATUS, data);
+    if (data[15:8] !== 8'b0010_0101) sb.fail($sformatf("STATUS.KPERR_LAST %08b after key parity errors in copies 0, 2 and 5", data[15:8]));
+    if (data[0] !== 1'b0) sb.fail("STATUS.KPERR set in revision A");
+    for (int c = 0; c < 8; c++) push_lookup(c, 0, simple_request(frame, 1'b0, 1'b1, 4'd0));
+    wait_all(500);
+    key_set_now(6, make_frame(3201, 242, 1), {4'd3, 1'b0, 1'b0, 1'b0});
+    wait_all(500);
+    wait_cycles(10);
+    ahb_expect(REG_STATUS, 32'h0000_FF01, 32'd0, "STATUS.KPERR_LAST after a clean key change");
+
+    // AHB: identity, CTRL bits, unused offsets, refused sizes and alignments
+    ahb_expect(REG_ID, 32'hFFFF_FFFF, 32'h534B_0001, "ID");
+    ahb_store(REG_CTRL, 32'hFFFF_FFFE);
+    ahb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'd0, "CTRL after writing its unused bits");
+    ahb_store(12'h010, 32'hFFFF_FFFF);
+    ahb_expect(12'h010, 32'hFFFF_FFFF, 32'd0, "unused offset 010");
+    ahb_expect(12'hFFC, 32'hFFFF_FFFF, 32'd0, "unused offset FFC");
+    ahb_expect(12'h800, 32'hFFFF_FFFF, 32'd0, "unused offset 800");
+    ahb_transfer(1'b1, 12'h005, 3'b010, 32'd1, data, error);
+    if (!error) sb.fail("unaligned word write answered OKAY");
+    ahb_transfer(1'b1, REG_CTRL, 3'b000, 32'd1, data, error);
+    if (!error) sb.fail("byte write answered OKAY");
+    ahb_transfer(1'b1, REG_CTRL, 3'b001, 32'd1, data, error);
+    if (!error) sb.fail("halfword write answered OKAY");
+    ahb_transfer(1'b0, 12'h002, 3'b010, 32'd0, data, error);
+    if (!error) sb.fail("unaligned word read answered OKAY");
+    ahb_transfer(1'b0, REG_ID, 3'b001, 32'd0, data, error);
+    if (!error) sb.fail("halfword read answered OKAY");
+    ahb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'd0, "CTRL after refused writes");
+    ahb_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_0000, "STATUS when idle");
+    ahb_expect(REG_KSCOUNT, 32'hFFFF_FFFF, 32'(sb.commits), "KSCOUNT");
+
+    // CTRL.HOLD stops grants
+    set_hold(1'b1);
+    ahb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'd1, "CTRL.HOLD");
+    grants_before = sb.grants;
+    for (int c = 0; c < 4; c++) key_set_now(c, make_frame(3300 + c, 243, c % 2), clean_byte(c));
+    wait_cycles(120);
+    if (sb.grants != grants_before) sb.fail("key sets granted while CTRL.HOLD is set");
+    ahb_expect(REG_STATUS, 32'h0000_001E, 32'd0, "STATUS with CTRL.HOLD set");
+    set_hold(1'b0);
+    wait_all(1000);
+
+    // COMMIT_WAIT and OUTSTANDING with kc_ready low
+    kc_ready_force = 0;
+    key_set_now(4, make_frame(3310, 244, 0), clean_byte(9));
+    key_set_now(5, make_frame(3311, 245, 1), clean_byte(10));
+    wait_cycles(80);
+    ahb_expect(REG_STATUS, 32'h0000_001E, 32'h0000_0014, "STATUS with two commits waiting");
+    kc_ready_force = -1;
+    wait_all(1000);
+    wait_cycles(10);
+    ahb_expect(REG_KSCOUNT, 32'hFFFF_FFFF, 32'(sb.commits), "KSCOUNT");
+    ahb_expect(REG_STATUS, 32'h0000_001F, 32'd0, "STATUS after commits");
+  endtask
+
+  // ==========================================================================
+  // Back-pressure on every port
+  // ==========================================================================
+
+  task automatic test_backpressure();
+    limit_cycles = 12000;
+    build_pools(16, 24, 2);
+    for (int c = 0; c < 8; c++) begin
+      traffic_on[c]     = 1;
+      rate[c]           = 40 + 8 * c;
+      miss_ready_pct[c] = 20 + 10 * c;
+      fill_min[c]       = 5;
+      fill_max[c]       = 60 + 20 * c;
+      bad_pmil[c]       = 5;
+    end
+    miss_ready_mode[3] = 1;
+    key_on       = 1;
+    key_pct      = 30;
+    kc_ready_pct = 25;
+    wait_cycles(2500);
+    kc_ready_force = 0;
+    for (int c = 0; c < 8; c++) miss_ready_force[c] = 0;
+    wait_cycles(300);
+    kc_ready_force = -1;
+    for (int c = 0; c < 8; c++) miss_ready_force[c] = -1;
+    wait_cycles(2500);
+  endtask
+
+  // ==========================================================================
+  // Full miss queue answered with the retry code
+  // ==========================================================================
+
+  task automatic test_retry();
+    limit_cycles = 8000;
+    for (int c = 0; c < 8; c++) begin
+      fill_min[c] = 150;
+      fill_max[c] = 150;
+    end
+    for (int c = 0; c < 8; c++) begin
+      for (int k = 0; k < 6; k++) push_lookup(c, k % 2, simple_request(make_frame(4000 + k, 10 + k, k % 2), 1'b0, k == 5, 4'd0));
+      push_lookup(c, 0, simple_request(make_frame(4000, 10, 0), 1'b1, 1'b0, 4'd0));
+      push_lookup(c, 1, simple_request(make_frame(4001, 11, 1), 1'b0, 1'b1, 4'd0));
+    end
+    wait_cycles(60);
+    for (int c = 0; c < 8; c++) begin
+      if (sb.copies[c].retries < 2) sb.fail($sformatf("copy %0d: %0d retry codes for six misses with four entries", c, sb.copies[c].retries));
+      if (sb.copies[c].miss_requests != 4) sb.fail($sformatf("copy %0d: %0d miss requests for six misses with four entries", c, sb.copies[c].miss_requests));
+    end
+    wait_all(2000);
+
+    // the cores repeat, and the queue has room again
+    for (int c = 0; c < 8; c++) begin
+      fill_min[c] = 8;
+      fill_max[c] = 30;
+      for (int k = 0; k < 6; k++) push_lookup(c, k % 2, simple_request(make_frame(4000 + k, 10 + k, k % 2), 1'b0, 1'b0, 4'd0));
+    end
+    wait_all(2000);
+    for (int c = 0; c < 8; c++) for (int k = 0; k < 6; k++) push_lookup(c, k % 2, simple_request(make_frame(4000 + k, 10 + k, k % 2), 1'b0, 1'b1, 4'd0));
+    wait_all(2000);
+
+    // retries under load on copy 0 with slow fills
+    build_pools(4, 40, 2);
+    fill_min[0] = 100;
+    fill_max[0] = 200;
+    traffic_on[0] = 1;
+    wait_cycles(1500);
+    traffic_on[0] = 0;
+  endtask
+
+  // ==========================================================================
+  // Random mix
+  // ==========================================================================
+
+  task automatic test_random();
+    limit_cycles = 14000;
+    build_pools(8 + $urandom_range(24), 8 + $urandom_range(32), $urandom_range(4));
+    for (int c = 0; c < 8; c++) begin
+      traffic_on[c]     = 1;
+      rate[c]           = 30 + $urandom_range(70);
+      split[c]          = $urandom_range(1);
+      store_pct[c]      = $urandom_range(50);
+      probe_pct[c]      = $urandom_range(40);
+      bad_pmil[c]       = $urandom_range(10);
+      miss_ready_pct[c] = 50 + $urandom_range(50);
+      fill_min[c]       = 5 + $urandom_range(20);
+      fill_max[c]       = fill_min[c] + $urandom_range(100);
+    end
+    key_on       = 1;
+    key_pct      = 5 + $urandom_range(40);
+    kc_ready_pct = 30 + $urandom_range(70);
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_cycles(1200);
+      for (int c = 0; c < 8; c++) begin
+        split[c]     = $urandom_range(1);
+        store_pct[c] = $urandom_range(60);
+      end
+      if (seed % 2 == 0 && phase == 1) begin
+        rst_n <= 1'b0;
+        wait_cycles(5);
+        rst_n <= 1'b1;
+        wait_cycles(300);
+      end
+    end
+  endtask
