@@ -732,8 +732,11 @@ is sent as usual.
 12.11 AHB accesses during each reset
 ------------------------------------
 
-During a core reset each transfer gets ERROR and a transfer already crossing
-is abandoned with ERROR. Register contents are reset. During an AHB reset the
+During a core reset each transfer gets ERROR. A transfer that is crossing
+when ``rst_n`` falls ends in one of two ways. If the core side had not yet
+performed it, it is abandoned with ERROR. If the core side had performed it
+before the reset, it completes with OKAY, and a read returns the value it read
+before the reset. Register contents are reset. During an AHB reset the
 core domain keeps running, and a transfer captured in the reset is performed
 after it (section 11.2).
 

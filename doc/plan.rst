@@ -150,7 +150,8 @@ The cores repeat each key set for which they have not seen ``ks_done``.
 Reference and change bits held only in the cache are lost with it, as in any
 reset of the cache. While the core domain is in reset, its reset state is
 synchronized into ``hclk``, so an AHB access gets an ERROR response and a
-transfer already crossing is abandoned with ERROR.
+transfer already crossing is abandoned with ERROR, unless the core side had
+performed it before the reset, in which case it completes with OKAY.
 
 An AHB reset leaves the core domain untouched. The address-phase capture
 registers of ``ahb_if`` have no reset and keep sampling. A transfer whose

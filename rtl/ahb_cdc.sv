@@ -99,11 +99,12 @@ module ahb_cdc (
     end
   end
 
-  // read data, held until the next access
+  // Read data has no reset. A read performed just before a core reset is still
+  // answered OKAY with the value it read, so the reset must not clear it.
   logic response_enable;
   logic response_clk;
 
-  assign response_enable = !rst_n | (access & !write);
+  assign response_enable = access & !write;
 
   clk_gate u_response_gate (
     .clk         (clk),
@@ -113,11 +114,7 @@ module ahb_cdc (
   );
 
   always_ff @(posedge response_clk) begin
-    if (!rst_n) begin
-      response_data <= '0;
-    end else begin
-      response_data <= read_data;
-    end
+    response_data <= read_data;
   end
 
   // --------------------------------------------------------------------------

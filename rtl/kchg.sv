@@ -259,8 +259,17 @@ module kchg (
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // State is arbitrary until the first reset, so the checks arm there.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk_core) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (checks_armed && rst_n) begin
       assert (!(input_valid && work_valid));
       assert (!(work_valid && work_phase == READ && !r_kchg_valid[work_bank]));
       assert (!(list_push && (&shifted_valid)));

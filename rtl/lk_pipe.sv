@@ -241,8 +241,17 @@ module lk_pipe (
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // State is arbitrary until the first reset, so the checks arm there.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && r_valid && !r_drain && !tag_error) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n && r_valid && !r_drain && !tag_error) begin
       assert ((hit_vector & (hit_vector - 4'd1)) == 4'd0);
     end
   end

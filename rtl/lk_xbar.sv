@@ -218,8 +218,17 @@ module lk_xbar (
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // State is arbitrary until the first reset, so the checks arm there.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk_core) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (checks_armed && rst_n) begin
       assert (!(o_valid[0] && o_valid[1] && o_port[0] == o_port[1]));
     end
   end

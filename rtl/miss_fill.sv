@@ -382,8 +382,17 @@ module miss_fill (
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // State is arbitrary until the first reset, so the checks arm there.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk_core) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (checks_armed && rst_n) begin
       assert (!(miss_allocate[0] && !miss_room[0]));
       assert (!(miss_allocate[1] && !miss_room[1]));
       assert (!(fill_finish && !fill_hit));

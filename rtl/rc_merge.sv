@@ -222,8 +222,17 @@ module rc_merge #(
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // State is arbitrary until the first reset, so the checks arm there.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       assert (!(allocate[0] && allocate[1] && (free_pick[0] == free_pick[1])));
       assert (!(allocate[0] && entry_valid == '1));
       assert (!(allocate[1] && entry_valid == '1));
