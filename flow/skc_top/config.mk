@@ -1,0 +1,70 @@
+# =============================================================================
+# config.mk  ORFS settings for the skc_top level
+# =============================================================================
+
+export DESIGN_NAME             = skc_top
+export DESIGN_NICKNAME         = skc_top
+export PLATFORM                = asap7
+
+TOP_FLOW_DIR                  := $(SKC_ROOT)/flow/skc_top
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND      = slang
+export VERILOG_FILES           = $(SKC_TOP_RTL)
+export SDC_FILE                = $(SKC_TOP_SDC)
+export CORNER                  = WC
+export ASAP7_USE_VT            = RVT LVT
+
+# Hierarchy is kept so that every cell carries its unit's name, which the
+# placement regions select by.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# The partition is a hardened macro here: its abstract and timing view stand
+# in for its RTL, which is therefore left out of VERILOG_FILES.
+export ADDITIONAL_LEFS         = $(SKC_PART_LEF)
+export ADDITIONAL_LIBS         = $(SKC_PART_LIB)
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+-include $(SKC_TOP_BUILD)/floorplan/floorplan.mk
+
+export TOP_FLOORPLAN_TCL       = $(SKC_TOP_BUILD)/floorplan/floorplan.tcl
+export FOOTPRINT_TCL           = $(TOP_FLOW_DIR)/footprint.tcl
+
+# Keep-outs around the copies: no rows within 1.08 um (20 sites) of a copy's
+# side or 0.54 um (2 rows) of its edges with pins.
+export MACRO_ROWS_HALO_X       = 1.08
+export MACRO_ROWS_HALO_Y       = 0.54
+
+export PDN_TCL                 = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL            = $(TOP_FLOW_DIR)/bumps.tcl
+export TOP_BUMP_FILE           = $(SKC_TOP_BUILD)/floorplan/bumps.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export PLACE_DENSITY           = 0.55
+export DONT_BUFFER_PORTS       = 1
+export PRE_GLOBAL_PLACE_TCL    = $(TOP_FLOW_DIR)/port_buffers.tcl
+export GPL_TIMING_DRIVEN       = 0
+
+# The congestion estimate counts the copies as tiles with no room below M7,
+# so two thirds of the die reads overflowed whatever the placement. Inflating
+# cells against it only keeps the regions from converging.
+export GPL_ROUTABILITY_DRIVEN  = 0
+
+# Repair buffers dropped over a copy join the nearest region before they are
+# legalized, and may then move up to half a copy's height (46.7 um).
+export PRE_DETAIL_PLACE_TCL    = $(TOP_FLOW_DIR)/join_regions.tcl
+export DETAIL_PLACEMENT_ARGS   = -max_displacement {50 50}
+
+# -----------------------------------------------------------------------------
+# Routing and reports
+# -----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7
+export PRE_FINAL_REPORT_TCL    = $(TOP_FLOW_DIR)/layer_rc.tcl

@@ -1,0 +1,45 @@
+# =============================================================================
+# pdn.tcl  Top power grid with the M8 and M9 mesh
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Supply nets
+# -----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Die grid
+# -----------------------------------------------------------------------------
+# The rails, M5 and M6 match the partition's own grid. M7 also carries the
+# top's vertical signals, so its straps stay narrow and 10.8 um apart. M8 and
+# M9 carry no signals and form a dense mesh under the bumps.
+define_pdn_grid -name top -voltage_domains CORE
+
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.1   -pitch 5.4  -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.1   -pitch 5.4  -offset 1.0
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# The default via arrays between M6 and M7, and between M8 and M9, break the
+# cut spacing of the deck, so both get an explicit cut pitch.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# -----------------------------------------------------------------------------
+# Partition copies
+# -----------------------------------------------------------------------------
+# The copies' supply pins are their M6 straps, reached from the die's M7.
+define_pdn_grid -name part -macro -cells skc_part -voltage_domains CORE
+add_pdn_connect -grid part -layers {M6 M7} -cut_pitch {0.34 0.08}

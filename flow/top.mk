@@ -1,0 +1,130 @@
+# =============================================================================
+# top.mk  skc_top flow from synthesis to placement
+# =============================================================================
+
+ROOT  ?= $(CURDIR)
+BUILD ?= build
+
+TOP_FLOW    := $(abspath $(ROOT))/flow/skc_top
+TOP_BUILD   := $(abspath $(BUILD))/flow_top
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/skc_top/base
+TOP_CORES   := 4
+
+TOP_SYNTH_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
+TOP_PLACE_ODB     := $(TOP_RESULTS)/3_place.odb
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+TOP_RTL ?= $(addprefix $(abspath $(ROOT))/rtl/, \
+             skc_top.sv ks_in.sv ks_arb.sv kc_bcast.sv kc_ack.sv kc_commit.sv \
+             ahb_if.sv ahb_cdc.sv regs.sv rst_sync.sv rst_pipe.sv \
+             clk_gate.sv sync_2ff.sv)
+TOP_SDC ?= $(abspath $(ROOT))/constraints/skc_top.sdc
+
+# The partition's abstract and slow timing view are written here from its
+# placed database.
+TOP_PART_ODB   ?= $(abspath $(BUILD))/flow_part/results/asap7/skc_part/base/3_place.odb
+TOP_PART_VIEWS := $(TOP_BUILD)/part_views
+TOP_PART_LEF   := $(TOP_PART_VIEWS)/skc_part.lef
+TOP_PART_LIB   := $(TOP_PART_VIEWS)/skc_part_slow.lib
+
+# Yosys maps flops to DFFHQx4, which has no scan twin. The platform assigns
+# DONT_USE_CELLS unconditionally, so the list goes on the command line.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+
+# -----------------------------------------------------------------------------
+# Floorplan units
+# -----------------------------------------------------------------------------
+TOP_WEST_UNITS  ?= u_ahb_if u_ahb_cdc u_kc_commit u_regs u_core_rst_sync u_ahb_rst_sync
+
+TOP_CELL_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                 $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+# -----------------------------------------------------------------------------
+# ORFS call
+# -----------------------------------------------------------------------------
+TOP_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+             DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
+             WORK_HOME=$(TOP_BUILD) \
+             NUM_CORES=$(TOP_CORES) \
+             SKC_ROOT=$(abspath $(ROOT)) \
+             SKC_TOP_BUILD=$(TOP_BUILD) \
+             SKC_TOP_RTL="$(TOP_RTL)" \
+             SKC_TOP_SDC=$(TOP_SDC) \
+             SKC_PART_LEF=$(TOP_PART_LEF) \
+             SKC_PART_LIB=$(TOP_PART_LIB) \
+             DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+# A stage runs again when the hash of its inputs, which include the stamp of
+# the stage before, differs from its own stamp, or when its result is missing.
+# $(1) inputs, $(2) stamp, $(3) result
+define top_stage_hash
+for file in $(1); do \
+  test -f $$file || { echo "$@: missing input $$file"; exit 1; }; \
+done; \
+hash=$$(cat $(1) | sha1sum | cut -c1-40); \
+if [ -f $(3) ] && [ "$$hash" = "$$(cat $(2) 2>/dev/null)" ]; then echo "$@: up to date"; exit 0; fi; \
+rm -f $(2)
+endef
+
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) $(TOP_PART_LEF) $(TOP_PART_LIB) \
+                   $(TOP_FLOW)/config.mk $(abspath $(ROOT))/flow/top.mk
+
+TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth.stamp $(TOP_FLOW)/floorplan.py \
+                       $(TOP_FLOW)/footprint.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/bumps.tcl
+
+TOP_PLACE_INPUTS = $(TOP_BUILD)/floorplan.stamp $(TOP_FLOW)/port_buffers.tcl \
+                   $(TOP_FLOW)/join_regions.tcl \
+                   $(TOP_FLOW)/report_place.tcl \
+                   $(TOP_FLOW)/picture.py
+
+TOP_VIEW_INPUTS = $(TOP_PART_ODB) $(TOP_FLOW)/part_views.tcl \
+                  $(abspath $(ROOT))/constraints/skc_part.func.sdc \
+                  $(abspath $(ROOT))/constraints/skc_part.sdc
+
+.PHONY: top-part-views top-synth top-floorplan top-place
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+top-part-views:
+	@mkdir -p $(TOP_PART_VIEWS)
+	@$(call top_stage_hash,$(TOP_VIEW_INPUTS),$(TOP_BUILD)/part_views.stamp,$(TOP_PART_LIB)); \
+	TOP_PART_ODB=$(TOP_PART_ODB) TOP_PART_VIEWS=$(TOP_PART_VIEWS) SKC_ROOT=$(abspath $(ROOT)) \
+	  openroad -no_init -no_splash -threads $(TOP_CORES) -exit $(TOP_FLOW)/part_views.tcl \
+	  > $(TOP_PART_VIEWS)/part_views.log 2>&1 && \
+	test -s $(TOP_PART_LEF) && test -s $(TOP_PART_LIB) && \
+	echo $$hash > $(TOP_BUILD)/part_views.stamp || \
+	{ echo "top-part-views: failed, see $(TOP_PART_VIEWS)/part_views.log"; exit 1; }
+
+top-synth: top-part-views
+	@$(call top_stage_hash,$(TOP_SYNTH_INPUTS),$(TOP_BUILD)/synth.stamp,$(TOP_SYNTH_NETLIST)); \
+	$(TOP_ORFS) clean_synth && \
+	$(TOP_ORFS) synth && \
+	echo $$hash > $(TOP_BUILD)/synth.stamp
+
+top-floorplan: top-synth
+	@$(call top_stage_hash,$(TOP_FLOORPLAN_INPUTS),$(TOP_BUILD)/floorplan.stamp,$(TOP_RESULTS)/2_floorplan.odb); \
+	mkdir -p $(TOP_BUILD)/floorplan && \
+	python3 $(TOP_FLOW)/floorplan.py \
+	  --part-lef $(TOP_PART_LEF) \
+	  --cell-lefs $(TOP_CELL_LEFS) \
+	  --netlist $(TOP_SYNTH_NETLIST) \
+	  --west-units "$(TOP_WEST_UNITS)" \
+	  --out-mk $(TOP_BUILD)/floorplan/floorplan.mk \
+	  --out-tcl $(TOP_BUILD)/floorplan/floorplan.tcl \
+	  --out-report $(TOP_BUILD)/floorplan/floorplan.rpt && \
+	cat $(TOP_BUILD)/floorplan/floorplan.rpt && \
+	$(TOP_ORFS) clean_floorplan && \
+	$(TOP_ORFS) floorplan && \
+	echo $$hash > $(TOP_BUILD)/floorplan.stamp
+
+top-place: top-floorplan
+	@$(call top_stage_hash,$(TOP_PLACE_INPUTS),$(TOP_BUILD)/place.stamp,$(TOP_PLACE_ODB)); \
+	$(TOP_ORFS) clean_place && \
+	$(TOP_ORFS) place && \
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=3_report_top && \
+	python3 $(TOP_FLOW)/picture.py $(TOP_BUILD)/reports/asap7/skc_top/base/3_top_place.geometry \
+	  $(TOP_BUILD)/skc_top_place.png && \
+	echo $$hash > $(TOP_BUILD)/place.stamp
