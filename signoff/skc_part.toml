@@ -65,29 +65,68 @@ macro_mw.fakeram_256x64 = 0.7
 # (40 ps) and the latency match (20 ps)
 [[timing.port]]
 name      = "lk*"
-modes     = ["func"]
+modes     = ["func", "shift"]
 input_ns  = [0.0, 0.53]
 output_ns = [0.0, 0.53]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
 
 [[timing.port]]
 name      = "miss*"
-modes     = ["func"]
+modes     = ["func", "shift"]
 input_ns  = [0.0, 0.53]
 output_ns = [0.0, 0.53]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
 
 [[timing.port]]
 name      = "fill*"
-modes     = ["func"]
+modes     = ["func", "shift"]
 input_ns  = [0.0, 0.53]
 output_ns = [0.0, 0.53]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
 
 # spine edge: a top register at most 150 um away, half the cycle each side
 [[timing.port]]
 name      = "kcb_*"
-modes     = ["func"]
+modes     = ["func", "shift"]
 input_ns  = [0.0, 0.625]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
 
 [[timing.port]]
 name      = "kack*"
-modes     = ["func"]
+modes     = ["func", "shift"]
 output_ns = [0.0, 0.625]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.625]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "test_mode"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.625]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+# clock input, driven from the top's tree
+[[timing.port]]
+name      = "clk"
+modes     = ["func", "shift"]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4

@@ -73,3 +73,40 @@ reason = "asynchronous resets, released through the two-flop reset synchronizers
 # specification assumes 3 mW for the 256x64 arrays, so 0.7 mW is added there.
 [power]
 macro_mw.fakeram_256x64 = 0.7
+
+# ----------------------------------------------------------------------------
+# Port drivers, loads and the budgets of shift mode
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+modes   = ["func", "shift"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# the functional budgets hold in shift mode too
+[[timing.port]]
+name      = "core*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name      = "kc_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.68]
+output_ns = [0.0, 0.68]
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+# scan ports reach the copies' chains across half the die, so the tester's
+# side gets 250 ps and the copies keep their 625 ps
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.25]
+output_ns = [0.0, 0.25]

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh  Landing checks, one line each
+# ============================================================================
+set -uo pipefail
+
+results=build/ci/results
+rm -rf "$results"
+mkdir -p "$results"
+
+# Each step writes its log and a status file, so steps can run side by side.
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    echo "passed $((SECONDS - start))" > "$results/$name"
+  else
+    echo "failed $((SECONDS - start))" > "$results/$name"
+  fi
+}
+
+# tools first, since every other step needs them
+step tools make -s tools
+
+# function and mutants at both levels, in the background
+step signoff_part_function signoff run signoff/skc_part.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_part -j 5 &
+step signoff_top_function  signoff run signoff/skc_top.toml  --only lock,design,bench,coverage,mutants --out build/ci/signoff_top -j 5 &
+
+# reference model, partition placement, floorplan and constraint checks
+step model_check     make -s model-check
+step part_gpl        make -s part-gpl
+step floorplan_check make -s check-floorplan
+step early_part      make -s early-part
+step early_top       make -s early-top-ci
+
+wait
+
+passed=0
+failed=0
+for file in "$results"/*; do
+  name=$(basename "$file")
+  read -r verdict seconds < "$file"
+  if [ "$verdict" = passed ]; then
+    passed=$((passed + 1))
+    echo "ci: $name passed ($seconds s)"
+  else
+    failed=$((failed + 1))
+    echo "ci: $name FAILED ($seconds s), last lines of build/ci/$name.log:"
+    tail -n 25 "build/ci/$name.log" | sed 's/^/    /'
+  fi
+done
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
