@@ -1,0 +1,35 @@
+.. ============================================================================
+.. README.rst  Run table of both levels
+.. ============================================================================
+
+====================
+Indigobird-SKC Runs
+====================
+
+1 Run Table
+===========
+
+The table below lists every flow run that decided something, newest last.
+Slack is setup at SS 0.63 V 100 C with 5% OCV and the specification's
+uncertainty. Before the clock tree, clocks are ideal, so hold, overflow and
+DRC are not yet measured (n/m). Area is standard-cell area without taps and
+macros.
+
+==== ============ ========== ================= ========= ======== ======= ========== ========= ========== ============
+Run  Level        RTL        Stage reached     WNS (ps)  TNS (ps) Hold    Overflow   DRC count Area (um2) Record
+==== ============ ========== ================= ========= ======== ======= ========== ========= ========== ============
+P1   skc_part     a7cac68    detailed place    +19.5     0        n/m     n/m        n/m       n/r        part_place
+P2   skc_part     a7cac68    detailed place    +63.9     0        n/m     n/m        n/m       n/r        part_place
+P3   skc_part     17dcd1d    detailed place    +37.3     0        n/m     n/m        n/m       2,522      part_place
+T1   skc_top      17dcd1d    detailed place    +113.5    0        n/m     n/m        n/m       1,152      top_place
+==== ============ ========== ================= ========= ======== ======= ========== ========= ========== ============
+
+The areas of P1 and P2 were not recorded (n/r).
+T1 used stand-in views of the partition made from P3's placed database, with
+the partition's clock latency set to zero.
+
+2 Function Runs
+===============
+
+The functional runs are recorded in function.rst. The pictures
+skc_part_placed.png and skc_top_placed.png show P3 and T1.
