@@ -422,3 +422,67 @@ should repeat it at full size.
    CE-9   A key set on a frame that no copy holds, with ``kc_ready`` low, then
           a lookup to that frame. The fill must install the new key.
    =====  ======================================================================
+
+7. RTL Against the Decisions
+============================
+
+The partition RTL was written before the models had run, and was checked
+against the decisions of section 4 afterwards. Decisions 1 and 2 describe
+memory and decision 12 is a bound, so they are left to the testbench. Table 5
+gives the result for the others.
+
+.. table:: Table 5. RTL against the decisions
+
+   ========  ========  ===============  ==========================================
+   Decision  RTL       Unit             Note
+   ========  ========  ===============  ==========================================
+   3         follows   ``kchg``         ``kcb_commit`` has its own input register
+                                        and retires the list head in every cycle
+   4         follows   ``kchg``         every pending castout of the frame counts,
+                                        held or not
+   5         changed   ``miss_fill``    see below
+   6         follows   ``miss_fill``    a filled entry no longer matches lookups
+                                        or fills
+   7         follows   ``miss_fill``    the byte register is loaded in the cycle
+                                        before the write slot, and a commit in
+                                        that cycle records the same byte
+   8         follows   ``bank_ctl``     the merge bits are read in P, which is
+                                        the write slot
+   9         follows   ``bank_ctl``     castout and entry removal in P
+   10        changed   ``kchg``         see below
+   11        follows   ``rc_merge``     X stops at ``MERGE_DEPTH`` - 6, drains go
+                                        first from ``MERGE_DEPTH`` / 2
+   ========  ========  ===============  ==========================================
+
+For decision 5, ``miss_fill`` offered castouts in the order they were made. It
+now uses the age order of the miss entries, which it already keeps for miss
+requests. A castout that is already in the port register stays there until it
+is accepted, so the order applies among the castouts that wait behind it.
+
+For decision 10, ``kchg`` requested its read as soon as the bank had no
+read-modify-write in flight, and waited for older lookups and castouts only
+before raising ``kack``. With a castout of the frame pending, the new key byte
+was written and the frame released at X long before ``kack``. The read request
+now waits for both conditions, so ``kack`` is registered in the cycle after the
+read and the write follows. The broadcast input register keeps the key set
+until the next broadcast, so the request compares its frame without a select.
+
+The old order gives the counterexample below, which the RTL showed in a
+directed simulation of one copy and which no model rule had covered.
+
+**CE-10 Change written ahead of its acknowledgement.** K0 on frame A is listed
+and a castout of A is held for it. A is filled again. K1 on A reads and
+writes at once, releases A and waits for the held castout before ``kack``. A
+store sets C. K0 commits, which releases the held castout, and a fill evicts A
+again. The new castout carries K1's key and is not held, since K0 has left the
+list and K1 is not on it yet. Memory takes it before K1's commit, and the
+commit then replaces the byte, so the store's C is lost. *Fix:* decision 10.
+The bench case keeps ``miss_ready`` low from K0's commit until the second
+eviction, and checks that every castout carries memory's key when it is
+accepted.
+
+The high-water mark of the RTL is ``MERGE_DEPTH`` / 2 (16 entries at the
+default depth), below the model's ``MERGE_DEPTH`` - 6. Drains only start
+earlier. The bound of one free entry rests on the stop at X alone, and
+``near_full`` is registered together with the count, so X sees the current
+occupancy.

@@ -74,6 +74,9 @@ module kchg (
   logic             list_pop;
 
   logic             granted;
+  logic             request_start;
+  logic             request_clear;
+  logic [1:0]       older_in_bank;
   logic             older_lookup;
   logic             result_ready;
   logic             perr_now;
@@ -92,8 +95,12 @@ module kchg (
     end
   end
 
+  // The data is taken only with kcb_valid and stays until the next broadcast,
+  // so the slot request compares the frame without a select in front.
   always_ff @(posedge clk_input) begin
-    input_data <= kcb_data;
+    if (kcb_valid) begin
+      input_data <= kcb_data;
+    end
   end
 
   assign input_frame = input_data[38:0];
@@ -102,14 +109,27 @@ module kchg (
   // Read request
   // ---------------------------------------------------------------------------
   // The change requests its bank's next slot straight from the input register
-  // to issue the read in the cycle after the broadcast arrives.
+  // to issue the read in the cycle after the broadcast arrives. It asks only
+  // once no older lookup to the frame is in R or P and no castout of the frame
+  // is pending, so kack always follows the read by one cycle and comes before
+  // the write. A change that wrote ahead of a late kack would let a castout
+  // made after its write bypass the hold for listed frames.
   assign work_bank = work_frame[0];
 
-  assign kchg_request[0] = (input_valid & ~sweep_active & ~input_data[0])
-                         | (work_valid & (work_phase == WAIT) & ~work_bank);
-  assign kchg_request[1] = (input_valid & ~sweep_active & input_data[0])
-                         | (work_valid & (work_phase == WAIT) & work_bank);
-  assign kchg_frame      = input_valid ? input_data[38:0] : work_frame;
+  assign request_start = (input_valid & ~sweep_active) | (work_valid & (work_phase == WAIT));
+
+  // older lookups to the frame
+  for (genvar b = 0; b < 2; b++) begin : g_older
+    assign older_in_bank[b] = (r_lookup_valid[b] & (r_lookup_frame[b] == input_frame))
+                            | (p_lookup_valid[b] & (p_lookup_frame[b] == input_frame));
+  end
+
+  assign older_lookup  = |older_in_bank;
+  assign request_clear = ~older_lookup & ~castout_pending;
+
+  assign kchg_request[0] = request_start & ~input_frame[0] & request_clear;
+  assign kchg_request[1] = request_start & input_frame[0] & request_clear;
+  assign kchg_frame      = input_frame;
   assign kchg_byte       = work_byte;
   assign granted         = |kchg_grant;
 
@@ -118,9 +138,6 @@ module kchg (
   // ---------------------------------------------------------------------------
   // Acknowledgement
   // ---------------------------------------------------------------------------
-  assign older_lookup = (r_lookup_valid[work_bank] & (r_lookup_frame[work_bank] == work_frame))
-                      | (p_lookup_valid[work_bank] & (p_lookup_frame[work_bank] == work_frame));
-
   assign result_ready = work_phase != WAIT;
   assign perr_now     = (work_phase == READ) ? r_kchg_perr[work_bank] : work_perr;
   assign ack_now      = work_valid & ~work_acked & result_ready & ~older_lookup & ~castout_pending;
@@ -260,7 +277,9 @@ module kchg (
   // Checks
   // ---------------------------------------------------------------------------
   // State is arbitrary until the first reset, so the checks arm there.
+  /* verilator lint_off PROCASSINIT */
   logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -271,7 +290,9 @@ module kchg (
   always_ff @(posedge clk_core) begin
     if (checks_armed && rst_n) begin
       assert (!(input_valid && work_valid));
+      assert (!(work_valid && input_frame != work_frame));
       assert (!(work_valid && work_phase == READ && !r_kchg_valid[work_bank]));
+      assert (!(work_valid && work_phase == READ && !ack_now));
       assert (!(list_push && (&shifted_valid)));
     end
   end

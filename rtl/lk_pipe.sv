@@ -44,6 +44,7 @@ module lk_pipe (
   output logic        p_victim_valid,
 
   output logic        rc_update,
+  output logic        byte_update,
   output logic        set_r,
   output logic        set_c,
   output logic        miss_request,
@@ -84,6 +85,7 @@ module lk_pipe (
   // P stage results
   logic [9:0]  response;
   logic        prot_update;
+  logic        prot_byte_update;
   logic        prot_request;
   logic        prot_allocate;
 
@@ -199,6 +201,7 @@ module lk_pipe (
     .miss_room     (miss_room),
     .response      (response),
     .rc_update     (prot_update),
+    .byte_update   (prot_byte_update),
     .set_r         (set_r),
     .set_c         (set_c),
     .miss_request  (prot_request),
@@ -206,6 +209,7 @@ module lk_pipe (
   );
 
   assign rc_update     = p_valid & p_lookup & prot_update;
+  assign byte_update   = p_valid & p_lookup & prot_byte_update;
   assign miss_request  = p_valid & p_lookup & prot_request;
   assign miss_allocate = p_valid & p_lookup & prot_allocate;
 
@@ -242,7 +246,9 @@ module lk_pipe (
   // Checks
   // ---------------------------------------------------------------------------
   // State is arbitrary until the first reset, so the checks arm there.
+  /* verilator lint_off PROCASSINIT */
   logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

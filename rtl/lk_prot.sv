@@ -14,6 +14,7 @@ module lk_prot (
   input  logic        miss_room,
   output logic [9:0]  response,
   output logic        rc_update,
+  output logic        byte_update,
   output logic        set_r,
   output logic        set_c,
   output logic        miss_request,
@@ -70,6 +71,12 @@ module lk_prot (
 
   assign rc_update = checked & hit & key_ok & allow
                    & ((set_r & ~held_r) | (set_c & ~held_c));
+
+  // The same decision on the SRAM byte alone. It equals rc_update whenever no
+  // merge entry matches, so the merge buffer allocates on it and keeps its
+  // own way match off the allocation path.
+  assign byte_update = checked & hit & key_ok & allow
+                     & ((set_r & ~key_byte[1]) | (set_c & ~key_byte[0]));
 
   // ---------------------------------------------------------------------------
   // Miss

@@ -219,7 +219,9 @@ module lk_xbar (
   // Checks
   // ---------------------------------------------------------------------------
   // State is arbitrary until the first reset, so the checks arm there.
+  /* verilator lint_off PROCASSINIT */
   logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin

@@ -60,7 +60,6 @@ module miss_fill (
   logic [3:0]            castout_offered;
   logic [3:0][45:0]      castout_data;
   logic [3:0][38:0]      castout_frame;
-  logic [3:0][3:0]       castout_older;
 
   // fill input register
   logic                  fill_held;
@@ -238,9 +237,10 @@ module miss_fill (
   assign castout_ready = castout_pending & ~castout_offered & ~castout_listed;
   assign request_ready = entry_valid & ~entry_sent & ~entry_offered;
 
+  // Castouts go in the age order of their miss entries, like miss requests.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      castout_pick[i] = castout_ready[i] & ~|(castout_ready & castout_older[i]);
+      castout_pick[i] = castout_ready[i] & ~|(castout_ready & request_older[i]);
       request_pick[i] = request_ready[i] & ~|(request_ready & request_older[i]);
     end
   end
@@ -360,11 +360,6 @@ module miss_fill (
       end else begin
         request_older[i] <= request_older[i] & ~allocate_any;
       end
-      if (fill_finish && castout_in_valid && fill_index == i[1:0]) begin
-        castout_older[i] <= castout_pending;
-      end else if (fill_finish && castout_in_valid) begin
-        castout_older[i] <= castout_older[i] & ~(4'd1 << fill_index);
-      end
     end
   end
 
@@ -383,7 +378,9 @@ module miss_fill (
   // Checks
   // ---------------------------------------------------------------------------
   // State is arbitrary until the first reset, so the checks arm there.
+  /* verilator lint_off PROCASSINIT */
   logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin

@@ -15,6 +15,7 @@ module rc_merge #(
   input  logic [1:0][7:0]       p_set,
   input  logic [1:0][1:0]       p_way,
   input  logic [1:0]            update,
+  input  logic [1:0]            byte_update,
   input  logic [1:0]            set_r,
   input  logic [1:0]            set_c,
   input  logic [1:0]            retire,
@@ -103,7 +104,7 @@ module rc_merge #(
     assign merge_r[b]   = |(way_match[b] & entry_r);
     assign merge_c[b]   = |(way_match[b] & entry_c);
     assign merge_hit[b] = |way_match[b];
-    assign allocate[b]  = update[b] & ~merge_hit[b];
+    assign allocate[b]  = byte_update[b] & ~merge_hit[b];
 
     // ---------------------------------------------------------------------------
     // Drain candidate
@@ -223,7 +224,9 @@ module rc_merge #(
   // Checks
   // ---------------------------------------------------------------------------
   // State is arbitrary until the first reset, so the checks arm there.
+  /* verilator lint_off PROCASSINIT */
   logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -234,6 +237,7 @@ module rc_merge #(
   always_ff @(posedge clk) begin
     if (checks_armed && rst_n) begin
       assert (!(allocate[0] && allocate[1] && (free_pick[0] == free_pick[1])));
+      assert ((update & ~merge_hit) == allocate);
       assert (!(allocate[0] && entry_valid == '1));
       assert (!(allocate[1] && entry_valid == '1));
     end

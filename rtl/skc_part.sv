@@ -100,6 +100,7 @@ module skc_part #(
   logic [1:0]            p_lookup_valid;
 
   logic [1:0]            rc_update;
+  logic [1:0]            byte_update;
   logic [1:0]            set_r;
   logic [1:0]            set_c;
   logic [1:0]            miss_request;
@@ -343,6 +344,7 @@ module skc_part #(
       .p_tag_word     (p_tag_word[b]),
       .p_victim_valid (p_victim_valid[b]),
       .rc_update      (rc_update[b]),
+      .byte_update    (byte_update[b]),
       .set_r          (set_r[b]),
       .set_c          (set_c[b]),
       .miss_request   (miss_request[b]),
@@ -368,6 +370,7 @@ module skc_part #(
     .p_set       (p_set),
     .p_way       (p_way),
     .update      (rc_update),
+    .byte_update (byte_update),
     .set_r       (set_r),
     .set_c       (set_c),
     .retire      (merge_retire),
@@ -415,7 +418,7 @@ module skc_part #(
     .commit_valid         (commit_valid),
     .commit_frame         (commit_frame),
     .commit_byte          (commit_byte),
-    .kchg_frame           (kchg_work_frame),
+    .kchg_frame           (kchg_frame),
     .kchg_castout_pending (kchg_castout_pending),
     .holding              (fill_holding),
     .busy                 (miss_busy)
