@@ -1,5 +1,5 @@
 # =============================================================================
-# top.mk  skc_top flow from synthesis to placement
+# top.mk  skc_top flow from synthesis to GDS
 # =============================================================================
 
 ROOT  ?= $(CURDIR)
@@ -12,6 +12,10 @@ TOP_CORES   := 4
 
 TOP_SYNTH_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACE_ODB     := $(TOP_RESULTS)/3_place.odb
+TOP_CTS_ODB       := $(TOP_RESULTS)/4_cts.odb
+TOP_ROUTE_ODB     := $(TOP_RESULTS)/5_route.odb
+TOP_FINAL_ODB     := $(TOP_RESULTS)/6_final.odb
+TOP_FINAL_GDS     := $(TOP_RESULTS)/6_final.gds
 
 # -----------------------------------------------------------------------------
 # Inputs
@@ -22,12 +26,26 @@ TOP_RTL ?= $(addprefix $(abspath $(ROOT))/rtl/, \
              clk_gate.sv sync_2ff.sv)
 TOP_SDC ?= $(abspath $(ROOT))/constraints/skc_top.sdc
 
-# The partition's abstract and slow timing view are written here from its
-# placed database.
+# The partition's own views are used once its LEF and both timing corners are
+# written. Until then stand-ins are made here from its placed database, one
+# corner a session.
 TOP_PART_ODB   ?= $(abspath $(BUILD))/flow_part/results/asap7/skc_part/base/3_place.odb
+TOP_PART_GDS   ?= $(abspath $(BUILD))/flow_part/results/asap7/skc_part/base/6_final.gds
+TOP_PART_REAL  := $(abspath $(BUILD))/flow_part/views
+TOP_PART_REAL_FILES := $(TOP_PART_REAL)/skc_part.lef $(TOP_PART_REAL)/skc_part_SS.lib $(TOP_PART_REAL)/skc_part_FF.lib
+ifeq ($(words $(wildcard $(TOP_PART_REAL_FILES))),3)
+TOP_PART_SOURCE ?= partition
+else
+TOP_PART_SOURCE ?= standin
+endif
+ifeq ($(TOP_PART_SOURCE),partition)
+TOP_PART_VIEWS := $(TOP_PART_REAL)
+else
 TOP_PART_VIEWS := $(TOP_BUILD)/part_views
-TOP_PART_LEF   := $(TOP_PART_VIEWS)/skc_part.lef
-TOP_PART_LIB   := $(TOP_PART_VIEWS)/skc_part_slow.lib
+endif
+TOP_PART_LEF      := $(TOP_PART_VIEWS)/skc_part.lef
+TOP_PART_LIB      := $(TOP_PART_VIEWS)/skc_part_SS.lib
+TOP_PART_FAST_LIB := $(TOP_PART_VIEWS)/skc_part_FF.lib
 
 # Yosys maps flops to DFFHQx4, which has no scan twin. The platform assigns
 # DONT_USE_CELLS unconditionally, so the list goes on the command line.
@@ -54,6 +72,9 @@ TOP_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOM
              SKC_TOP_SDC=$(TOP_SDC) \
              SKC_PART_LEF=$(TOP_PART_LEF) \
              SKC_PART_LIB=$(TOP_PART_LIB) \
+             SKC_PART_FAST_LIB=$(TOP_PART_FAST_LIB) \
+             SKC_PART_GDS=$(TOP_PART_GDS) \
+             SKC_PART_SOURCE=$(TOP_PART_SOURCE) \
              DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 # A stage runs again when the hash of its inputs, which include the stamp of
@@ -68,13 +89,15 @@ if [ -f $(3) ] && [ "$$hash" = "$$(cat $(2) 2>/dev/null)" ]; then echo "$@: up t
 rm -f $(2)
 endef
 
-TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) $(TOP_PART_LEF) $(TOP_PART_LIB) \
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) $(TOP_PART_LEF) $(TOP_PART_LIB) $(TOP_PART_FAST_LIB) \
                    $(TOP_FLOW)/config.mk $(abspath $(ROOT))/flow/top.mk
 
 TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth.stamp $(TOP_FLOW)/floorplan.py \
-                       $(TOP_FLOW)/footprint.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/bumps.tcl
+                       $(TOP_FLOW)/footprint.tcl $(TOP_FLOW)/scan_swap.tcl \
+                       $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/bumps.tcl
 
 TOP_PLACE_INPUTS = $(TOP_BUILD)/floorplan.stamp $(TOP_FLOW)/port_buffers.tcl \
+                   $(TOP_FLOW)/chains.tcl $(TOP_FLOW)/scan_enable.tcl \
                    $(TOP_FLOW)/join_regions.tcl \
                    $(TOP_FLOW)/report_place.tcl \
                    $(TOP_FLOW)/picture.py
@@ -83,20 +106,36 @@ TOP_VIEW_INPUTS = $(TOP_PART_ODB) $(TOP_FLOW)/part_views.tcl \
                   $(abspath $(ROOT))/constraints/skc_part.func.sdc \
                   $(abspath $(ROOT))/constraints/skc_part.sdc
 
-.PHONY: top-part-views top-synth top-floorplan top-place
+TOP_CTS_INPUTS = $(TOP_BUILD)/place.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/late_leaves.tcl \
+                 $(TOP_FLOW)/report_tree.tcl
+
+TOP_ROUTE_INPUTS = $(TOP_BUILD)/cts.stamp $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/global_route.tcl
+
+TOP_FINAL_INPUTS = $(TOP_BUILD)/route.stamp $(TOP_FLOW)/layer_rc.tcl \
+                   $(TOP_FLOW)/picture_routed.py
+
+.PHONY: top-part-views top-synth top-floorplan top-place top-cts top-route top-final
 
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
 top-part-views:
+ifeq ($(TOP_PART_SOURCE),partition)
+	@for file in $(TOP_PART_REAL_FILES); do test -s $$file || { echo "$@: missing $$file"; exit 1; }; done; \
+	echo "$@: partition views from $(TOP_PART_REAL)"
+else
 	@mkdir -p $(TOP_PART_VIEWS)
-	@$(call top_stage_hash,$(TOP_VIEW_INPUTS),$(TOP_BUILD)/part_views.stamp,$(TOP_PART_LIB)); \
-	TOP_PART_ODB=$(TOP_PART_ODB) TOP_PART_VIEWS=$(TOP_PART_VIEWS) SKC_ROOT=$(abspath $(ROOT)) \
-	  openroad -no_init -no_splash -threads $(TOP_CORES) -exit $(TOP_FLOW)/part_views.tcl \
-	  > $(TOP_PART_VIEWS)/part_views.log 2>&1 && \
-	test -s $(TOP_PART_LEF) && test -s $(TOP_PART_LIB) && \
-	echo $$hash > $(TOP_BUILD)/part_views.stamp || \
-	{ echo "top-part-views: failed, see $(TOP_PART_VIEWS)/part_views.log"; exit 1; }
+	@$(call top_stage_hash,$(TOP_VIEW_INPUTS),$(TOP_BUILD)/part_views.stamp,$(TOP_PART_FAST_LIB)); \
+	for corner in SS FF; do \
+	  TOP_PART_ODB=$(TOP_PART_ODB) TOP_PART_VIEWS=$(TOP_PART_VIEWS) TOP_PART_CORNER=$$corner \
+	    SKC_ROOT=$(abspath $(ROOT)) \
+	    openroad -no_init -no_splash -threads $(TOP_CORES) -exit $(TOP_FLOW)/part_views.tcl \
+	    > $(TOP_PART_VIEWS)/part_views_$$corner.log 2>&1 || \
+	  { echo "top-part-views: failed, see $(TOP_PART_VIEWS)/part_views_$$corner.log"; exit 1; }; \
+	done; \
+	test -s $(TOP_PART_LEF) && test -s $(TOP_PART_LIB) && test -s $(TOP_PART_FAST_LIB) && \
+	echo $$hash > $(TOP_BUILD)/part_views.stamp
+endif
 
 top-synth: top-part-views
 	@$(call top_stage_hash,$(TOP_SYNTH_INPUTS),$(TOP_BUILD)/synth.stamp,$(TOP_SYNTH_NETLIST)); \
@@ -128,3 +167,33 @@ top-place: top-floorplan
 	python3 $(TOP_FLOW)/picture.py $(TOP_BUILD)/reports/asap7/skc_top/base/3_top_place.geometry \
 	  $(TOP_BUILD)/skc_top_place.png && \
 	echo $$hash > $(TOP_BUILD)/place.stamp
+
+top-cts: top-place
+	@$(call top_stage_hash,$(TOP_CTS_INPUTS),$(TOP_BUILD)/cts.stamp,$(TOP_CTS_ODB)); \
+	$(TOP_ORFS) clean_cts && \
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/cts.tcl RUN_LOG_NAME_STEM=4_1_cts && \
+	test -s $(TOP_RESULTS)/4_1_cts.odb && \
+	$(TOP_ORFS) do-4_cts && \
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report_tree.tcl RUN_LOG_NAME_STEM=4_report_tree \
+	  TOP_TREE_ODB=$(TOP_CTS_ODB) TOP_TREE_REPORT=$(TOP_BUILD)/reports/asap7/skc_top/base/4_tree.rpt && \
+	echo $$hash > $(TOP_BUILD)/cts.stamp
+
+top-route: top-cts
+	@$(call top_stage_hash,$(TOP_ROUTE_INPUTS),$(TOP_BUILD)/route.stamp,$(TOP_ROUTE_ODB)); \
+	$(TOP_ORFS) clean_route && \
+	$(TOP_ORFS) do-route && \
+	echo $$hash > $(TOP_BUILD)/route.stamp
+
+# The partition's GDS is merged once it exists. With the stand-in views the
+# copies stay empty cells in the top's GDS.
+top-final: top-route
+	@$(call top_stage_hash,$(TOP_FINAL_INPUTS),$(TOP_BUILD)/final.stamp,$(TOP_FINAL_GDS)); \
+	$(TOP_ORFS) clean_finish && \
+	$(TOP_ORFS) do-finish && \
+	$(TOP_ORFS) do-gds && \
+	test -s $(TOP_FINAL_ODB) && test -s $(TOP_FINAL_GDS) && \
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report_tree.tcl RUN_LOG_NAME_STEM=6_report_tree \
+	  TOP_TREE_ODB=$(TOP_FINAL_ODB) TOP_TREE_REPORT=$(TOP_BUILD)/reports/asap7/skc_top/base/6_tree.rpt && \
+	klayout -zz -rd gds=$(TOP_FINAL_GDS) -rd png=$(TOP_BUILD)/skc_top_routed.png \
+	  -r $(TOP_FLOW)/picture_routed.py && \
+	echo $$hash > $(TOP_BUILD)/final.stamp

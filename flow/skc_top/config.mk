@@ -6,7 +6,7 @@ export DESIGN_NAME             = skc_top
 export DESIGN_NICKNAME         = skc_top
 export PLATFORM                = asap7
 
-TOP_FLOW_DIR                  := $(SKC_ROOT)/flow/skc_top
+export TOP_FLOW_DIR           := $(SKC_ROOT)/flow/skc_top
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -28,6 +28,13 @@ export ADDITIONAL_LEFS         = $(SKC_PART_LEF)
 export ADDITIONAL_LIBS         = $(SKC_PART_LIB)
 
 # -----------------------------------------------------------------------------
+# Corners
+# -----------------------------------------------------------------------------
+export CORNERS                 = slow fast
+export SLOW_LIB_FILES          = $(WC_NLDM_LIB_FILES) $(SKC_PART_LIB)
+export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(SKC_PART_FAST_LIB)
+
+# -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
 -include $(SKC_TOP_BUILD)/floorplan/floorplan.mk
@@ -40,6 +47,10 @@ export FOOTPRINT_TCL           = $(TOP_FLOW_DIR)/footprint.tcl
 export MACRO_ROWS_HALO_X       = 1.08
 export MACRO_ROWS_HALO_Y       = 0.54
 
+# Every top flop but the synchronizers becomes a scan flop here, and the
+# chains are stitched by location after global placement.
+export POST_FLOORPLAN_TCL      = $(TOP_FLOW_DIR)/scan_swap.tcl
+
 export PDN_TCL                 = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL            = $(TOP_FLOW_DIR)/bumps.tcl
 export TOP_BUMP_FILE           = $(SKC_TOP_BUILD)/floorplan/bumps.tcl
@@ -50,6 +61,7 @@ export TOP_BUMP_FILE           = $(SKC_TOP_BUILD)/floorplan/bumps.tcl
 export PLACE_DENSITY           = 0.55
 export DONT_BUFFER_PORTS       = 1
 export PRE_GLOBAL_PLACE_TCL    = $(TOP_FLOW_DIR)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL   = $(TOP_FLOW_DIR)/chains.tcl
 export GPL_TIMING_DRIVEN       = 0
 
 # The congestion estimate counts the copies as tiles with no room below M7,
@@ -63,8 +75,34 @@ export PRE_DETAIL_PLACE_TCL    = $(TOP_FLOW_DIR)/join_regions.tcl
 export DETAIL_PLACEMENT_ARGS   = -max_displacement {50 50}
 
 # -----------------------------------------------------------------------------
-# Routing and reports
+# Clock tree
+# -----------------------------------------------------------------------------
+# The step runs from the top's own script (cts.tcl), which reads the SDC again
+# under this name once the tree is built.
+export TOP_SDC_FILE            = $(SKC_TOP_SDC)
+export HOLD_SLACK_MARGIN       = 15
+
+# -----------------------------------------------------------------------------
+# Routing
 # -----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
+# The floorplan stores the layer adjustments in the database, so they are
+# set again right before global routing.
+export FASTROUTE_TCL           = $(TOP_FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW_DIR)/fastroute.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/global_route.tcl
+
+# -----------------------------------------------------------------------------
+# Final and GDS
+# -----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL    = $(TOP_FLOW_DIR)/layer_rc.tcl
+
+# With the stand-in views there is no partition GDS yet, and the copies stay
+# empty cells of the top's GDS.
+ifeq ($(SKC_PART_SOURCE),partition)
+export ADDITIONAL_GDS          = $(SKC_PART_GDS)
+else
+export GDS_ALLOW_EMPTY         = skc_part
+endif

@@ -14,11 +14,12 @@ foreach flavour {R L SL} {
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram7_256x32.lef
 
-# One corner only: with several loaded, every arc of the model takes the slow
-# corner's clock-to-output.
+# One corner a session: with several loaded, every arc of the model takes the
+# slow corner's clock-to-output.
+set corner $::env(TOP_PART_CORNER)
 foreach flavour {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]] 0]
   }
 }
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
@@ -40,9 +41,11 @@ set_clock_latency -source 0 [all_clocks]
 # -----------------------------------------------------------------------------
 # Views
 # -----------------------------------------------------------------------------
-set lib_file $::env(TOP_PART_VIEWS)/skc_part_slow.lib
+set lib_file $::env(TOP_PART_VIEWS)/skc_part_${corner}.lib
 write_timing_model -library_name skc_part $lib_file
-write_abstract_lef -bloat_occupied_layers $::env(TOP_PART_VIEWS)/skc_part.lef
+if { $corner == "SS" } {
+  write_abstract_lef -bloat_occupied_layers $::env(TOP_PART_VIEWS)/skc_part.lef
+}
 
 # Before the partition's tree is built, the model's clock tree path is the
 # delay of the bare clock net (6.2 ns) while its arcs assume an ideal clock,

@@ -1,0 +1,102 @@
+# =============================================================================
+# late_leaves.tcl  Free flops moved off late tree branches
+# =============================================================================
+
+# The stock tree hung two ungated flops at the west end (a synchronizer's
+# first stages) behind wire repeaters, 90 ps after every other leaf at SS.
+# An ungated flop that arrives more than 60 ps after the free branch's latest
+# leaf moves to the free leaf net nearest to it.
+source /opt/signoff/sdc.tcl
+set block [ord::get_db_block]
+
+proc late_ps { pin } {
+  set found [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
+  if { ![dict exists $found {clk slow rise}] } {
+    return ""
+  }
+  return [expr { [dict get $found {clk slow rise}] * 1e12 }]
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# A flop is ungated when no clock gate drives its clock on the way to the port
+proc behind_gate { iterm } {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [driver_of [$iterm getNet]]
+    if { $driver == "" } {
+      return 0
+    }
+    set inst [$driver getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      return 1
+    }
+    set iterm [$inst findITerm A]
+    if { $iterm == "NULL" } {
+      return 1
+    }
+  }
+  return 1
+}
+
+# -----------------------------------------------------------------------------
+# Free leaves and their latest arrival
+# -----------------------------------------------------------------------------
+report_worst_slack -max -digits 1
+set leaves {}
+set free_latest 0
+foreach net [$block getNets] {
+  if { ![string match clknet_*leaf_clk_regs [$net getName]] } {
+    continue
+  }
+  lassign [[[driver_of $net] getInst] getLocation] x y
+  lappend leaves [list $net $x $y]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set arrival [late_ps $pin]
+      if { $arrival != "" } {
+        set free_latest [expr { max($free_latest, $arrival) }]
+      }
+    }
+  }
+}
+if { [llength $leaves] == 0 } {
+  utl::error FLW 960 "no free leaf nets of clk"
+}
+
+# -----------------------------------------------------------------------------
+# Moves
+# -----------------------------------------------------------------------------
+set moved 0
+foreach pin [all_registers -clock_pins] {
+  set arrival [late_ps $pin]
+  if { $arrival == "" || $arrival < $free_latest + 60 } {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if { [behind_gate $iterm] } {
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  set nearest {}
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+    if { $nearest == {} || $distance < [lindex $nearest 0] } {
+      set nearest [list $distance $net]
+    }
+  }
+  puts [format "Late leaf: %s at %.1f ps moved to %s" [[$iterm getInst] getName] $arrival \
+    [[lindex $nearest 1] getName]]
+  $iterm disconnect
+  $iterm connect [lindex $nearest 1]
+  incr moved
+}
+puts [format "Late leaves: %d moved, free branch latest %.1f ps" $moved $free_latest]
