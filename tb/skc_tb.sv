@@ -303,6 +303,7 @@ module skc_tb;
 
   class FillQueue;
     frame_t frame[$];
+    kbyte_t value[$];
     longint due[$];
   endclass
 
@@ -449,6 +450,7 @@ module skc_tb;
       sb.core_reset();
       for (int c = 0; c < 8; c++) begin
         fills[c].frame.delete();
+        fills[c].value.delete();
         fills[c].due.delete();
         port_idle[c][0] = 0;
         port_idle[c][1] = 0;
@@ -496,8 +498,11 @@ module skc_tb;
   // Memory side: fills after a delay
   // --------------------------------------------------------------------------
 
+  // Memory reads the frame's byte when it takes the miss request, so a commit
+  // accepted between that and the fill is missing from the fill.
   function automatic void schedule_fill(int c, frame_t frame);
     fills[c].frame.push_back(frame);
+    fills[c].value.push_back(sb.mem_get(frame));
     fills[c].due.push_back(cycle + $urandom_range(fill_max[c], fill_min[c]));
   endfunction
 
@@ -533,8 +538,9 @@ module skc_tb;
         end
         if (pick >= 0 && rst_n) begin
           fill_valid[c] <= 1'b1;
-          fill[c]       <= {sb.mem_get(fills[c].frame[pick]), fills[c].frame[pick]};
+          fill[c]       <= {fills[c].value[pick], fills[c].frame[pick]};
           fills[c].frame.delete(pick);
+          fills[c].value.delete(pick);
           fills[c].due.delete(pick);
         end else begin
           fill_valid[c] <= 1'b0;
@@ -596,6 +602,11 @@ module skc_tb;
   bit          ahb_result_error;
   int          ahb_reset_cycles;
   bit          ahb_reset_active;
+
+  // core reset timed in hclk cycles from the next address phase
+  int          core_reset_delay  = -1;
+  longint      core_reset_hcycle = -1;
+  int          core_reset_left   = 0;
 
   always @(posedge hclk) begin
     hcycle = hcycle + 1;
@@ -663,6 +674,19 @@ module skc_tb;
       ahb_burst <= 3'b000;
       ahb_prot  <= 4'b0011;
       ahb_state  = AHB_ADDRESS;
+      if (core_reset_delay >= 0) begin
+        core_reset_hcycle = hcycle + core_reset_delay;
+        core_reset_delay  = -1;
+      end
+    end
+
+    if (core_reset_hcycle >= 0 && hcycle >= core_reset_hcycle) begin
+      rst_n            <= 1'b0;
+      core_reset_left   = 3;
+      core_reset_hcycle = -1;
+    end else if (core_reset_left > 0) begin
+      core_reset_left--;
+      if (core_reset_left == 0) rst_n <= 1'b1;
     end
   end
 

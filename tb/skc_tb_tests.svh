@@ -57,6 +57,125 @@
       sb.fail($sformatf("%s: copy %0d port %0d answered after %0d cycles, expected %0d", what, c, p, sb.copies[c].last_latency[p], expected));
   endtask
 
+  task automatic push_copies(int copies_mask, int p, logic [47:0] request);
+    for (int c = 0; c < 8; c++) if (copies_mask[c]) push_lookup(c, p, request);
+  endtask
+
+  task automatic bring_in_copies(int copies_mask, frame_t frame, bit fetch);
+    for (int tries = 0; tries < 12; tries++) begin
+      int missing;
+      missing = 0;
+      for (int c = 0; c < 8; c++) begin
+        if (!copies_mask[c] || (cached(c, frame) && (!fetch || held_referenced(c, frame)))) continue;
+        missing = missing | (1 << c);
+        push_lookup(c, frame[0], simple_request(frame, 1'b0, !fetch, 4'd0));
+      end
+      if (missing == 0) return;
+      wait_idle(missing, 2000);
+    end
+    sb.fail($sformatf("frame %010h could not be brought into copies %02h", frame, copies_mask));
+  endtask
+
+  // one probe in each copy of the mask, expected to hit or to miss
+  task automatic probe_expect(int copies_mask, frame_t frame, bit hit, string what);
+    longint start;
+    int     p;
+    string  outcome;
+    outcome = hit ? "hit" : "miss";
+    p       = frame[0];
+    start = cycle;
+    push_copies(copies_mask, p, simple_request(frame, 1'b0, 1'b1, 4'd0));
+    wait_idle(copies_mask, 2000);
+    for (int c = 0; c < 8; c++) begin
+      if (!copies_mask[c]) continue;
+      if (sb.copies[c].last_response[p] <= start) sb.fail($sformatf("%s: copy %0d gave no response to a probe of %010h", what, c, frame));
+      else if (sb.copies[c].last_rsp[p][0] != hit)
+        sb.fail($sformatf("%s: copy %0d answered a probe of %010h with %03h, expected a %s", what, c, frame, sb.copies[c].last_rsp[p], outcome));
+    end
+  endtask
+
+  // both ports of each copy in the mask look the frames up in every cycle
+  task automatic stream_on(int copies_mask, FrameList frames);
+    for (int c = 0; c < 8; c++) begin
+      if (!copies_mask[c]) continue;
+      pool[c][0].items = frames.items;
+      pool[c][1].items = frames.items;
+      split[c]      = 0;
+      rate[c]       = 100;
+      store_pct[c]  = 0;
+      probe_pct[c]  = 50;
+      traffic_on[c] = 1;
+    end
+  endtask
+
+  task automatic stream_off(int copies_mask);
+    for (int c = 0; c < 8; c++) begin
+      if (!copies_mask[c]) continue;
+      traffic_on[c] = 0;
+      store_pct[c]  = 25;
+      probe_pct[c]  = 20;
+    end
+    wait_idle(copies_mask, 2000);
+  endtask
+
+  // a fill already scheduled is sent from the given cycle on
+  function automatic void release_fill(int c, frame_t frame, longint at);
+    foreach (fills[c].frame[i]) if (fills[c].frame[i] == frame) fills[c].due[i] = at;
+  endfunction
+
+  task automatic hold_fills(int cycles);
+    for (int c = 0; c < 8; c++) begin
+      fill_min[c] = cycles;
+      fill_max[c] = cycles;
+    end
+  endtask
+
+  task automatic normal_fills();
+    for (int c = 0; c < 8; c++) begin
+      fill_min[c] = 8;
+      fill_max[c] = 40;
+    end
+  endtask
+
+  function automatic KeySet last_key_set(frame_t frame);
+    for (int i = sb.all_sets.size() - 1; i >= 0; i--) if (sb.all_sets[i].frame == frame) return sb.all_sets[i];
+    return null;
+  endfunction
+
+  // Contention may delay a copy's kack by at most four cycles, so a commit is
+  // offered at most four cycles later than with every copy idle.
+  longint idle_commit_latency = -1;
+
+  task automatic check_commit_latency(frame_t frame, string what);
+    KeySet ks;
+    ks = last_key_set(frame);
+    if (ks == null || ks.offered < 0) sb.fail($sformatf("%s: key set of %010h never offered on kc_valid", what, frame));
+    else if (idle_commit_latency < 0) sb.fail($sformatf("%s: no idle commit latency measured", what));
+    else if (ks.offered - ks.granted > idle_commit_latency + 4)
+      sb.fail($sformatf("%s: commit offered %0d cycles after the grant, %0d with every copy idle", what, ks.offered - ks.granted, idle_commit_latency));
+  endtask
+
+  // cycles from each copy's fill acceptance to fill_ready high again
+  task automatic fill_busy_cycles(int copies_mask, int max_cycles, output int busy [8]);
+    longint accepted [8];
+    for (int c = 0; c < 8; c++) begin
+      accepted[c] = -1;
+      busy[c]     = -1;
+    end
+    for (int waited = 0; waited < max_cycles; waited++) begin
+      bit open;
+      @(posedge clk);
+      open = 0;
+      for (int c = 0; c < 8; c++) begin
+        if (!copies_mask[c] || busy[c] >= 0) continue;
+        if (accepted[c] >= 0 && fill_ready[c]) busy[c] = int'(cycle - accepted[c]);
+        else if (accepted[c] < 0 && fill_valid[c] && fill_ready[c]) accepted[c] = cycle;
+        if (busy[c] < 0) open = 1;
+      end
+      if (!open) break;
+    end
+  endtask
+
   // probe every frame of a list in every copy, which checks keys against memory
   task automatic probe_all(FrameList list, int copies_mask);
     for (int c = 0; c < 8; c++) begin
@@ -268,6 +387,27 @@
       set_hold(1'b0);
     end
     wait_cycles(800);
+
+    // A core reset at every offset from a read's address phase. A read
+    // captured after rst_n fell cannot have been performed before the reset,
+    // so it must end in ERROR. A later one may end either way, and none may
+    // stall the bus.
+    stop_traffic();
+    wait_all(3000);
+    for (int offset = 0; offset < 12; offset++) begin
+      logic [31:0] result;
+      bit          refused;
+      core_reset_delay = offset;
+      ahb_transfer(1'b0, REG_ID, 3'b010, 32'd0, result, refused);
+      while (core_reset_hcycle >= 0 || core_reset_left > 0) @(posedge hclk);
+      if (offset <= 1 && !refused) sb.fail($sformatf("ID read captured as rst_n fell (offset %0d) answered OKAY", offset));
+      if (!refused && result !== 32'h534B_0001) sb.fail($sformatf("ID read across a core reset at offset %0d answered OKAY with %08h", offset, result));
+      wait_cycles(30);
+      ahb_transfer(1'b0, REG_ID, 3'b010, 32'd0, result, refused);
+      if (refused) sb.fail($sformatf("ID read 30 cycles after a core reset at offset %0d answered ERROR", offset));
+      else if (result !== 32'h534B_0001) sb.fail($sformatf("ID read after a core reset at offset %0d answered OKAY with %08h", offset, result));
+    end
+    wait_cycles(300);
   endtask
 
   // ==========================================================================
@@ -316,6 +456,33 @@
     stop_traffic();
     wait_all(3000);
     ahb_expect(REG_KSCOUNT, 32'hFFFF_FFFF, 32'(sb.commits), "KSCOUNT");
+
+    // Test mode with scan_en low bypasses both reset synchronizers, so the
+    // reset pins control their domains directly. It is entered with both
+    // domains in reset, and each reset is then applied alone. Only reset
+    // behaviour is judged, because every clock gate is open in test mode.
+    @(posedge clk);
+    rst_n <= 1'b0;
+    @(posedge hclk);
+    hrst_n <= 1'b0;
+    repeat (2) @(posedge hclk);
+    test_mode = 1'b1;
+    repeat (6) @(posedge hclk);
+    hrst_n <= 1'b1;
+    repeat (4) @(posedge hclk);
+    @(posedge clk);
+    rst_n <= 1'b1;
+    wait_cycles(30);
+    ahb_expect(REG_ID, 32'hFFFF_FFFF, 32'h534B_0001, "ID in test mode");
+    wait_cycles(280);
+    ahb_reset(4);
+    ahb_expect(REG_ID, 32'hFFFF_FFFF, 32'h534B_0001, "ID after an AHB reset in test mode");
+    rst_n <= 1'b0;
+    wait_cycles(5);
+    rst_n <= 1'b1;
+    wait_cycles(30);
+    ahb_expect(REG_ID, 32'hFFFF_FFFF, 32'h534B_0001, "ID after a core reset in test mode");
+    wait_cycles(300);
   endtask
 
   // ==========================================================================
@@ -342,16 +509,19 @@
     wait_all(2000);
     wait_cycles(20);
 
-    // both ports on bank 0 in one cycle: port 0 first after reset, then the loser
-    for (int round = 0; round < 3; round++) begin
+    // both ports on one bank in one cycle: port 0 first after reset, then the
+    // loser, with a pointer of its own in each bank
+    for (int round = 0; round < 6; round++) begin
+      int bank;
+      bank = round / 3;
       for (int c = 0; c < 8; c++) begin
-        push_lookup(c, 0, simple_request(make_frame(400, 30, 0), 1'b0, 1'b1, 4'd0));
-        push_lookup(c, 1, simple_request(make_frame(430 + round, 30 + round, 0), 1'b0, 1'b1, 4'd0));
+        push_lookup(c, 0, simple_request(bank == 0 ? make_frame(400, 30, 0) : make_frame(401 + c, 31, 1), 1'b0, 1'b1, 4'd0));
+        push_lookup(c, 1, simple_request(make_frame(430 + round, 30 + round, bank), 1'b0, 1'b1, 4'd0));
       end
       wait_cycles(14);
       for (int c = 0; c < 8; c++) begin
-        check_latency(c, round % 2, LATENCY, "winner of a bank conflict");
-        check_latency(c, 1 - round % 2, LATENCY + 1, "loser of a bank conflict");
+        check_latency(c, round % 3 % 2, LATENCY, "winner of a bank conflict");
+        check_latency(c, 1 - round % 3 % 2, LATENCY + 1, "loser of a bank conflict");
       end
       wait_all(2000);
       wait_cycles(10);
@@ -368,6 +538,9 @@
         sb.fail($sformatf("idle key sets granted %0d cycles apart, expected 8", sets[i].granted - sets[i - 1].granted));
       if (sets[i].committed - sets[i - 1].committed != 8)
         sb.fail($sformatf("idle key sets committed %0d cycles apart, expected 8", sets[i].committed - sets[i - 1].committed));
+    end
+    foreach (sets[i]) begin
+      if (idle_commit_latency < 0 || sets[i].offered - sets[i].granted < idle_commit_latency) idle_commit_latency = sets[i].offered - sets[i].granted;
     end
   endtask
 
@@ -478,7 +651,7 @@
   endtask
 
   // DR-4: stores at peak rate to 40 clean frames, then every change bit in memory
-  task automatic review_peak_stores(int c);
+  task automatic review_peak_stores(int copies_mask);
     FrameList clean;
     clean = new();
     for (int b = 0; b < 2; b++) begin
@@ -488,49 +661,87 @@
           frame = make_frame(1300 + w, 120 + s, b);
           sb.preset(frame, {4'(w + 1), 1'b0, 1'b1, 1'b0});
           clean.items.push_back(frame);
-          push_lookup(c, b, simple_request(frame, 1'b0, 1'b1, 4'd0));
+          push_copies(copies_mask, b, simple_request(frame, 1'b0, 1'b1, 4'd0));
         end
       end
     end
-    wait_idle(1 << c, 3000);
-    foreach (clean.items[i]) if (!cached(c, clean.items[i])) bring_in(c, clean.items[i], 1'b0);
+    wait_idle(copies_mask, 3000);
+    foreach (clean.items[i]) bring_in_copies(copies_mask, clean.items[i], 1'b0);
     // stores on one port and, a cycle behind, probes of the same frames on the
     // other, so that probes meet stores held back by the merge buffer
     for (int round = 0; round < 2; round++) begin
       for (int i = 0; i <= clean.items.size(); i++) begin
-        if (i < clean.items.size()) push_lookup(c, round, simple_request(clean.items[i], 1'b1, 1'b0, 4'd0));
-        if (i > 0) push_lookup(c, 1 - round, simple_request(clean.items[i - 1], 1'b0, 1'b1, 4'd0));
+        if (i < clean.items.size()) push_copies(copies_mask, round, simple_request(clean.items[i], 1'b1, 1'b0, 4'd0));
+        if (i > 0) push_copies(copies_mask, 1 - round, simple_request(clean.items[i - 1], 1'b0, 1'b1, 4'd0));
         wait_cycles(1);
       end
-      wait_idle(1 << c, 3000);
+      wait_idle(copies_mask, 3000);
     end
-    wait_idle(1 << c, 3000);
-    foreach (clean.items[i]) push_lookup(c, clean.items[i][0], simple_request(clean.items[i], 1'b0, 1'b1, 4'd0));
-    wait_idle(1 << c, 3000);
+    wait_idle(copies_mask, 3000);
+    foreach (clean.items[i]) push_copies(copies_mask, clean.items[i][0], simple_request(clean.items[i], 1'b0, 1'b1, 4'd0));
+    wait_idle(copies_mask, 3000);
 
     // evict all forty, so that their change bits travel to memory
     for (int b = 0; b < 2; b++) begin
       for (int s = 0; s < 5; s++) begin
-        for (int w = 0; w < 4; w++) push_lookup(c, b, simple_request(make_frame(1350 + w, 120 + s, b), 1'b0, 1'b1, 4'd0));
+        for (int w = 0; w < 4; w++) push_copies(copies_mask, b, simple_request(make_frame(1350 + w, 120 + s, b), 1'b0, 1'b1, 4'd0));
       end
     end
-    wait_idle(1 << c, 3000);
+    wait_idle(copies_mask, 3000);
     for (int round = 0; round < 3; round++) begin
       for (int b = 0; b < 2; b++) begin
         for (int s = 0; s < 5; s++) begin
           for (int w = 0; w < 4; w++) begin
             frame_t frame;
             frame = make_frame(1350 + w, 120 + s, b);
-            if (!cached(c, frame)) push_lookup(c, b, simple_request(frame, 1'b0, 1'b1, 4'd0));
+            for (int c = 0; c < 8; c++) if (copies_mask[c] && !cached(c, frame)) push_lookup(c, b, simple_request(frame, 1'b0, 1'b1, 4'd0));
           end
         end
       end
-      wait_idle(1 << c, 3000);
+      wait_idle(copies_mask, 3000);
     end
     foreach (clean.items[i]) begin
       kbyte_t stored;
       stored = sb.mem_get(clean.items[i]);
-      if (!stored[0] && !cached(c, clean.items[i])) sb.fail($sformatf("frame %010h: change bit of a peak-rate store never reached memory", clean.items[i]));
+      for (int c = 0; c < 8; c++) begin
+        if (copies_mask[c] && !stored[0] && !cached(c, clean.items[i]))
+          sb.fail($sformatf("frame %010h: change bit of a peak-rate store in copy %0d never reached memory", clean.items[i], c));
+      end
+    end
+  endtask
+
+  // Stores at full rate on both ports to clean frames of one bank, so that
+  // the bank's own merge entries pass the high-water mark and reach the stop
+  // point. Every change bit must show in later probes and reach memory.
+  task automatic review_bank_stores(int bank);
+    FrameList clean;
+    clean = new();
+    for (int s = 0; s < 12; s++) begin
+      for (int w = 0; w < 4; w++) begin
+        frame_t frame;
+        frame = make_frame(6000 + w, 130 + s, bank);
+        sb.preset(frame, {4'(w + 1), 1'b0, 1'b1, 1'b0});
+        clean.items.push_back(frame);
+        push_copies(8'hFF, w % 2, simple_request(frame, 1'b0, 1'b1, 4'd0));
+      end
+      wait_idle(8'hFF, 1000);
+    end
+    foreach (clean.items[i]) bring_in_copies(8'hFF, clean.items[i], 1'b0);
+    wait_cycles(20);
+
+    foreach (clean.items[i]) push_copies(8'hFF, i % 2, simple_request(clean.items[i], 1'b1, 1'b0, 4'd0));
+    wait_idle(8'hFF, 3000);
+    foreach (clean.items[i]) push_copies(8'hFF, i % 2, simple_request(clean.items[i], 1'b0, 1'b1, 4'd0));
+    wait_idle(8'hFF, 3000);
+
+    for (int s = 0; s < 12; s++) begin
+      for (int w = 0; w < 4; w++) push_copies(8'hFF, w % 2, simple_request(make_frame(6100 + w, 130 + s, bank), 1'b0, 1'b1, 4'd0));
+      wait_idle(8'hFF, 2000);
+    end
+    foreach (clean.items[i]) begin
+      kbyte_t stored;
+      stored = sb.mem_get(clean.items[i]);
+      if (!stored[0]) sb.fail($sformatf("frame %010h: change bit of a full-rate store never reached memory", clean.items[i]));
     end
   endtask
 
@@ -555,6 +766,15 @@
     push_lookup(miss_copy, first[0], simple_request(first, 1'b0, 1'b0, 4'd0));
     wait_idle(1 << miss_copy, 300);
     push_lookup(miss_copy, first[0], simple_request(first, 1'b0, 1'b1, 4'd0));
+
+    // with the list full, misses on the three newer changes install them too
+    while (sb.granted.size() < 3 && cycle - start < 140) @(posedge clk);
+    if (sb.granted.size() != 3) sb.fail($sformatf("%0d key sets granted behind the stalled commit, expected 3", sb.granted.size()));
+    wait_cycles(12);
+    for (int i = 0; i < sb.granted.size(); i++) push_lookup(miss_copy, sb.granted[i].frame[0], simple_request(sb.granted[i].frame, 1'b0, 1'b0, 4'd0));
+    wait_idle(1 << miss_copy, 300);
+    for (int i = 0; i < sb.granted.size(); i++) push_lookup(miss_copy, sb.granted[i].frame[0], simple_request(sb.granted[i].frame, 1'b0, 1'b1, 4'd0));
+    wait_idle(1 << miss_copy, 300);
     while (cycle - start < 150) @(posedge clk);
     ahb_read(REG_STATUS, status);
     if (status[3:1] != 3'd4) sb.fail($sformatf("STATUS.OUTSTANDING %0d with commits stalled, expected 4", status[3:1]));
@@ -582,40 +802,198 @@
     wait_idle(1 << c, 500);
   endtask
 
+  // Four misses into a full set take four different ways, because the victim
+  // pointer is round-robin per bank, so the four frames there are evicted.
+  // The first of them has its key changed under a lookup stream on the way,
+  // and its castout and refill carry the change bit that a store set after.
+  task automatic review_victims(int set, int bank);
+    frame_t   resident [4];
+    frame_t   incoming [4];
+    FrameList stream;
+    longint   target;
+    kbyte_t   stored;
+
+    for (int k = 0; k < 4; k++) begin
+      resident[k] = make_frame(5000 + k, set, bank);
+      incoming[k] = make_frame(5100 + k, set, bank);
+      sb.preset(resident[k], clean_byte(k + 3));
+      bring_in_copies(8'hFF, resident[k], 1'b1);
+    end
+
+    // CE-7: a key set while both ports of every copy look the frame up
+    stream = new();
+    stream.items.push_back(resident[0]);
+    stream_on(8'hFF, stream);
+    wait_cycles(20);
+    target = sb.commits + 1;
+    key_set_now(1, resident[0], clean_byte(11));
+    wait_commits(target, 300);
+    stream_off(8'hFF);
+    check_commit_latency(resident[0], "key set under a lookup stream to its frame");
+
+    // store, then four misses
+    push_copies(8'hFF, bank, simple_request(resident[0], 1'b1, 1'b0, 4'd0));
+    wait_idle(8'hFF, 500);
+    for (int k = 0; k < 4; k++) begin
+      push_copies(8'hFF, bank, simple_request(incoming[k], 1'b0, 1'b0, 4'd0));
+      wait_idle(8'hFF, 2000);
+    end
+    for (int k = 0; k < 4; k++) probe_expect(8'hFF, incoming[k], 1'b1, "frame filled into a full set");
+
+    // the refill carries memory's byte, change bit included
+    stored = sb.mem_get(resident[0]);
+    if (!stored[0]) sb.fail($sformatf("frame %010h: change bit of a store after its key change lost on eviction", resident[0]));
+    push_copies(8'hFF, bank, simple_request(resident[0], 1'b0, 1'b0, 4'd0));
+    wait_idle(8'hFF, 2000);
+    push_copies(8'hFF, bank, simple_request(resident[0], 1'b0, 1'b1, 4'd0));
+    wait_idle(8'hFF, 2000);
+  endtask
+
+  // CE-5 and CE-6: a fetch starts a merge entry and its drain. Probes of the
+  // other port follow it at every offset, or a store joins the entry at every
+  // offset with a probe behind it. Every probe must show the bits set before
+  // it, and the castouts must carry the change bits.
+  task automatic review_drain_offsets(int bank);
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int port = 0; port < 2; port++) begin
+        for (int k = 0; k <= 6; k++) begin
+          frame_t frame;
+          frame = make_frame(5200 + pattern * 32 + port * 16 + k, 8'hF8 + k, bank);
+          sb.preset(frame, clean_byte(5));
+          bring_in_copies(8'hFF, frame, 1'b0);
+          push_copies(8'hFF, port, simple_request(frame, 1'b0, 1'b0, 4'd0));
+          wait_cycles(k + 1);
+          if (pattern == 1) begin
+            push_copies(8'hFF, port, simple_request(frame, 1'b1, 1'b0, 4'd0));
+            wait_cycles(1);
+          end
+          push_copies(8'hFF, 1 - port, simple_request(frame, 1'b0, 1'b1, 4'd0));
+          wait_cycles(1);
+          push_copies(8'hFF, 1 - port, simple_request(frame, 1'b0, 1'b1, 4'd0));
+          wait_idle(8'hFF, 500);
+        end
+      end
+    end
+
+    // four misses into each set evict every frame above
+    for (int k = 0; k <= 6; k++) begin
+      for (int w = 0; w < 4; w++) push_copies(8'hFF, w % 2, simple_request(make_frame(5300 + w, 8'hF8 + k, bank), 1'b0, 1'b1, 4'd0));
+      wait_idle(8'hFF, 2000);
+    end
+    for (int port = 0; port < 2; port++) begin
+      for (int k = 0; k <= 6; k++) begin
+        kbyte_t stored;
+        stored = sb.mem_get(make_frame(5200 + 32 + port * 16 + k, 8'hF8 + k, bank));
+        if (!stored[0]) sb.fail($sformatf("frame %010h: change bit of a store during a drain never reached memory", make_frame(5200 + 32 + port * 16 + k, 8'hF8 + k, bank)));
+      end
+    end
+  endtask
+
+  // CE-8: a fill and a key change meet in one set under lookups to that set,
+  // at every offset. The first round, with neither traffic nor key set, gives
+  // the uncontended fill time, and contention may add at most seven cycles.
+  task automatic review_fill_change(int bank);
+    int fill_idle;
+    int busy [8];
+    fill_idle = -1;
+    for (int offset = -1; offset < 8; offset++) begin
+      frame_t   keyed;
+      frame_t   other;
+      frame_t   filled;
+      FrameList stream;
+      longint   target;
+      int       set;
+
+      set    = 8'hD8 + offset + 1;
+      keyed  = make_frame(5400 + offset + 1, set, bank);
+      other  = make_frame(5420 + offset + 1, set, bank);
+      filled = make_frame(5440 + offset + 1, set, bank);
+      sb.preset(keyed, clean_byte(4));
+      sb.preset(other, clean_byte(5));
+      bring_in_copies(8'hFF, keyed, 1'b1);
+      bring_in_copies(8'hFF, other, 1'b1);
+
+      // the miss goes out and its fill waits
+      hold_fills(3000);
+      push_copies(8'hFF, bank, simple_request(filled, 1'b0, 1'b0, 4'd0));
+      for (int c = 0; c < 8; c++) wait_sent(c, filled, 200);
+      wait_cycles(2);
+
+      target = sb.commits + 1;
+      if (offset >= 0) begin
+        stream = new();
+        stream.items.push_back(keyed);
+        stream.items.push_back(other);
+        stream_on(8'hFF, stream);
+        wait_cycles(10);
+        key_set_now(2, keyed, clean_byte(12));
+      end
+      for (int c = 0; c < 8; c++) release_fill(c, filled, cycle + (offset < 0 ? 0 : offset));
+      normal_fills();
+      fill_busy_cycles(8'hFF, 200, busy);
+      if (offset >= 0) begin
+        wait_commits(target, 300);
+        stream_off(8'hFF);
+        check_commit_latency(keyed, $sformatf("key set meeting a fill at offset %0d", offset));
+      end
+      for (int c = 0; c < 8; c++) begin
+        if (busy[c] < 0) sb.fail($sformatf("copy %0d: fill of %010h not accepted and written within 200 cycles", c, filled));
+        else if (offset < 0) begin
+          if (busy[c] > fill_idle) fill_idle = busy[c];
+        end else if (busy[c] > fill_idle + 7) begin
+          sb.fail($sformatf("copy %0d: fill meeting a key set at offset %0d held fill_ready low %0d cycles, %0d uncontended", c, offset, busy[c], fill_idle));
+        end
+      end
+      wait_idle(8'hFF, 1000);
+      probe_expect(8'hFF, filled, 1'b1, "frame filled beside a key change");
+    end
+  endtask
+
   task automatic test_review();
-    limit_cycles = 24000;
+    limit_cycles = 32000;
     build_pools(8, 8, 0);
     review_idle();
     review_store_evict(0);
     review_offsets(0);
     review_one_bank(0);
-    review_peak_stores(0);
+    review_peak_stores(8'hFF);
+    review_bank_stores(0);
+    review_bank_stores(1);
     review_commit_stall(0);
     review_commit_stall(3);
     review_spo(0);
     review_store_evict(5);
+    review_victims(8'hC9, 0);
+    review_victims(8'hCA, 1);
+    review_drain_offsets(0);
+    review_drain_offsets(1);
+    review_fill_change(0);
+    review_fill_change(1);
   endtask
 
   // ==========================================================================
   // Second review: castouts against commits, miss port stalls, commit timing
   // ==========================================================================
 
-  // castout of a listed frame held until its commit
-  task automatic castout_held(int c, int set);
+  // CE-1: castout of a listed frame held until its commit
+  task automatic castout_held(int copies_mask, int set);
     frame_t listed;
     kbyte_t value;
     listed = make_frame(2000, set, 0);
-    fill_set(c, set, 0, 2000, 4, 1'b1);
-    wait_idle(1 << c, 1000);
+    for (int k = 0; k < 4; k++) begin
+      sb.preset(make_frame(2000 + k, set, 0), {4'(k + 3), 1'b0, 1'b0, 1'b0});
+      bring_in_copies(copies_mask, make_frame(2000 + k, set, 0), 1'b1);
+    end
+    wait_idle(copies_mask, 1000);
     kc_ready_force = 0;
     value = {4'd12, 1'b0, 1'b0, 1'b0};
     key_set_now(1, listed, value);
     wait_offered(200);
-    push_lookup(c, 0, simple_request(listed, 1'b1, 1'b0, 4'd0));
-    wait_idle(1 << c, 500);
+    push_copies(copies_mask, 0, simple_request(listed, 1'b1, 1'b0, 4'd0));
+    wait_idle(copies_mask, 500);
     for (int k = 0; k < 4; k++) begin
-      push_lookup(c, 0, simple_request(make_frame(2100 + k, set, 0), 1'b0, 1'b1, 4'd0));
-      wait_idle(1 << c, 500);
+      push_copies(copies_mask, 0, simple_request(make_frame(2100 + k, set, 0), 1'b0, 1'b1, 4'd0));
+      wait_idle(copies_mask, 500);
       wait_cycles(30);
     end
     wait_cycles(100);
@@ -627,6 +1005,81 @@
       stored = sb.mem_get(listed);
       if (stored[6:3] != 4'd12 || !stored[0]) sb.fail($sformatf("frame %010h: memory holds %s after commit and castout", listed, byte_text(stored)));
     end
+  endtask
+
+  // CE-9 in every copy: a miss to a frame whose change is listed installs the
+  // listed byte. The second frame's fill comes only after the commit, carrying
+  // memory's byte from before it, and must still install the change.
+  task automatic listed_misses(int set);
+    frame_t early;
+    frame_t late;
+    longint target;
+    early = make_frame(5700, set, 0);
+    late  = make_frame(5701, set + 1, 1);
+    sb.preset(early, clean_byte(3));
+    sb.preset(late, clean_byte(3));
+    wait_all(1000);
+    target = sb.commits + 2;
+    kc_ready_force = 0;
+    key_set_now(1, early, {4'd13, 1'b0, 1'b1, 1'b0});
+    key_set_now(2, late, {4'd14, 1'b1, 1'b0, 1'b1});
+    wait_offered(200);
+    wait_cycles(30);
+
+    push_copies(8'hFF, 0, simple_request(early, 1'b0, 1'b0, 4'd0));
+    wait_idle(8'hFF, 1000);
+    push_copies(8'hFF, 0, simple_request(early, 1'b0, 1'b1, 4'd0));
+    wait_idle(8'hFF, 1000);
+
+    hold_fills(3000);
+    push_copies(8'hFF, 1, simple_request(late, 1'b0, 1'b0, 4'd0));
+    for (int c = 0; c < 8; c++) wait_sent(c, late, 200);
+    wait_cycles(4);
+    kc_ready_force = -1;
+    wait_commits(target, 300);
+    wait_cycles(20);
+    for (int c = 0; c < 8; c++) release_fill(c, late, cycle);
+    normal_fills();
+    wait_idle(8'hFF, 1000);
+    push_copies(8'hFF, 1, simple_request(late, 1'b0, 1'b1, 4'd0));
+    wait_idle(8'hFF, 1000);
+  endtask
+
+  // CE-3 and CE-4: a castout of a listed frame is held while a second key set
+  // on that frame waits for it. Copies 0 to 3 take one miss at a time, with
+  // more misses queued behind. Both key sets commit in order.
+  task automatic listed_castout_change(int set);
+    frame_t resident [4];
+    frame_t incoming [4];
+    longint target;
+    kbyte_t stored;
+    for (int k = 0; k < 4; k++) begin
+      resident[k] = make_frame(5800 + k, set, 1);
+      incoming[k] = make_frame(5900 + k, set, 1);
+      sb.preset(resident[k], clean_byte(k + 3));
+      bring_in_copies(8'hFF, resident[k], 1'b1);
+    end
+    wait_all(1000);
+    target = sb.commits + 2;
+    kc_ready_force = 0;
+    key_set_now(3, resident[0], clean_byte(9));
+    wait_offered(200);
+    push_copies(8'hFF, 1, simple_request(resident[0], 1'b1, 1'b0, 4'd0));
+    wait_idle(8'hFF, 500);
+
+    for (int c = 0; c < 4; c++) miss_ready_mode[c] = 1;
+    for (int k = 0; k < 4; k++) push_copies(8'hFF, k % 2, simple_request(incoming[k], 1'b0, 1'b0, 4'd0));
+    wait_idle(8'hFF, 3000);
+    key_set_now(4, resident[0], {4'd10, 1'b1, 1'b0, 1'b0});
+    wait_cycles(60);
+    if (sb.commits != target - 2) sb.fail("a key set committed while kc_ready was low");
+    kc_ready_force = -1;
+    wait_commits(target, 1000);
+    wait_all(3000);
+    for (int c = 0; c < 4; c++) miss_ready_mode[c] = 0;
+    stored = sb.mem_get(resident[0]);
+    if (stored != {4'd10, 1'b1, 1'b0, 1'b0}) sb.fail($sformatf("frame %010h: memory holds %s after two key sets", resident[0], byte_text(stored)));
+    for (int k = 0; k < 4; k++) probe_expect(8'hFF, incoming[k], 1'b1, "frame filled over a held castout");
   endtask
 
   // acknowledgement waits for an older castout of the frame
@@ -722,8 +1175,10 @@
   task automatic test_review2();
     limit_cycles = 30000;
     build_pools(8, 8, 0);
-    castout_held(0, 10);
-    castout_held(2, 11);
+    castout_held(8'hFF, 10);
+    castout_held(8'h04, 11);
+    listed_misses(20);
+    listed_castout_change(24);
     castout_before_change(0, 12);
     castout_before_change(4, 13);
     one_miss_at_a_time(0, 14);
@@ -810,6 +1265,38 @@
     if (data[15:8] !== 8'b0010_0101) sb.fail($sformatf("STATUS.KPERR_LAST %08b after key parity errors in copies 0, 2 and 5", data[15:8]));
     if (data[0] !== 1'b0) sb.fail("STATUS.KPERR set in revision A");
     for (int c = 0; c < 8; c++) push_lookup(c, 0, simple_request(frame, 1'b0, 1'b1, 4'd0));
+    wait_all(500);
+
+    // The same with acknowledgements a cycle apart: copy 4 looks the frame up
+    // on both ports, so an older lookup delays its kack, and copy 1 is idle.
+    frame = make_frame(3210, 246, 1);
+    sb.preset(frame, {4'd6, 1'b0, 1'b1, 1'b0});
+    bring_in(1, frame, 1'b1);
+    bring_in(4, frame, 1'b1);
+    wait_all(1000);
+    wait_cycles(10);
+    sram_fault_pkg::key_flip_address = 8'd246;
+    sram_fault_pkg::key_flip_mask    = 32'h0101_0101;
+    sram_fault_pkg::key_flip_on      = 1'b1;
+    sb.inject_key(1'b1, 8'd246, 7'h01);
+    begin
+      FrameList stream;
+      longint   target;
+      stream = new();
+      stream.items.push_back(frame);
+      stream_on(8'h10, stream);
+      wait_cycles(20);
+      target = sb.commits + 1;
+      key_set_now(0, frame, {4'd7, 1'b0, 1'b0, 1'b0});
+      wait_commits(target, 300);
+      stream_off(8'h10);
+    end
+    wait_cycles(10);
+    sram_fault_pkg::key_flip_on = 1'b0;
+    sb.inject_key(1'b0, 8'd246, 7'h01);
+    wait_cycles(4);
+    ahb_read(REG_STATUS, data);
+    if (data[15:8] !== 8'b0001_0010) sb.fail($sformatf("STATUS.KPERR_LAST %08b after key parity errors in copies 1 and 4, acknowledged in different cycles", data[15:8]));
     wait_all(500);
     key_set_now(6, make_frame(3201, 242, 1), {4'd3, 1'b0, 1'b0, 1'b0});
     wait_all(500);
