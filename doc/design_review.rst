@@ -257,6 +257,80 @@ The findings of the second round are given in the following table.
 
 The rows of this section come from the Murphi models of the key-change
 protocol, one of the messages between the cores, the top, the copies and
-memory, and one of a bank's pipeline cycle by cycle. Each row will give the
-counterexample, the rule added to the Block Specification and the testbench
-case made from it. No rows have been entered yet.
+memory, and one of a bank's pipeline cycle by cycle. CE-1 to CE-9 were found
+by running a model with one rule taken out, and CE-10 by a directed simulation
+of one copy against the rules the models settled. Each is given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CE-1
+     - A castout of a listed frame reaches memory before the change's commit,
+       and the commit then clears the change bit that a store had set.
+     - critical
+     - A castout of a listed frame is held until the frame leaves the list.
+     - ``test=review2`` (listed castouts in every copy), message model
+   * - CE-2
+     - ``kack`` is sent while a castout of the frame is pending, so memory
+       later ORs bits from before the change into the committed byte.
+     - critical
+     - ``kack`` waits until no castout of the frame is pending.
+     - ``test=review2``, message model
+   * - CE-3
+     - With one castout register per copy, a core that holds ``miss_ready``
+       low and a castout held for a listed frame deadlock the next fill.
+     - critical
+     - One castout register for each miss entry.
+     - ``test=review2``, message model deadlock check
+   * - CE-4
+     - A second change waits for a castout that only the first change's
+       commit releases, while that commit waits behind the second change.
+     - critical
+     - A copy takes ``kcb_commit`` in every cycle.
+     - ``test=review2``, message model deadlock check
+   * - CE-5
+     - A drain writes the bits it read, so a change bit merged between its
+       read and its write is lost.
+     - critical
+     - A drain writes the entry's bits as they stand in its write slot.
+     - ``test=review`` (drain offsets in both banks), pipeline model
+   * - CE-6
+     - A lookup issued inside a drain's read-write window reports C clear.
+     - major
+     - No lookup to the set between a read-modify-write's read and write
+       (the plan's rule, confirmed).
+     - ``test=review``, pipeline model
+   * - CE-7
+     - Without the hold at X, lookups to the frame starve a key change.
+     - major
+     - New lookups to the frame are held at X (the plan's rule, confirmed).
+     - ``test=review``, pipeline model bound on ``kack``
+   * - CE-8
+     - With fills granted ahead of key changes, ``kack`` misses its bound.
+     - major
+     - Key changes take the slot first (the plan's order, confirmed).
+     - ``test=review`` (fill and key set at offsets -1 to 7), pipeline model
+   * - CE-9
+     - A miss to a listed frame that does not record the listed byte installs
+       the old key.
+     - critical
+     - Misses to a listed frame record its newest byte (the plan's rule,
+       confirmed).
+     - ``test=review2`` (misses to listed frames), message model
+   * - CE-10
+     - A change writes its key and releases the frame while a castout of it is
+       still pending, so a later castout escapes the hold and reaches memory
+       before the commit.
+     - critical
+     - The read of a key change waits for the older-lookup check and for no
+       pending castout of the frame, and ``kack`` follows the read by one
+       cycle.
+     - open (directed simulation only; the bench's check that every castout
+       carries memory's key applies, with no dedicated case)

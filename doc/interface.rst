@@ -782,3 +782,37 @@ Waiting key sets stay waiting, with ``ks_ready`` low for their cores, until
 A read of ``STATUS`` or ``KSCOUNT`` returns the values in the ``clk`` cycle in
 which it is performed. Whether a commit accepted in that same cycle is counted
 is free.
+
+13 Rules Settled by the Protocol Models
+=======================================
+
+The Murphi models of the key-change protocol settled the rules below, which
+hold in addition to sections 8, 9 and 12. Each is checked by a model at its
+smallest size, and the Indigobird-SKC Protocol Models document gives the
+counterexample behind it.
+
+* Memory ORs a castout's R and C into its key byte and ignores the castout's
+  key and F. A commit replaces the whole byte. A miss reads memory's byte when
+  the miss request is accepted.
+* A copy takes ``kcb_commit`` in every cycle, also while a key change waits in
+  its broadcast input register.
+* ``kack`` waits for every pending castout of the frame, including one held
+  for an older listed change, which that change's commit releases.
+* A key change issues its read only when no older lookup to the frame is in R
+  or P, no read-modify-write is in flight in the bank and no castout of the
+  frame is pending. ``kack`` is registered in the next cycle and the key is
+  written in the slot after.
+* The miss port offers castouts in the age order of their miss entries.
+* A lookup merges with a miss entry only until the entry's fill is written.
+* A fill of an entry that recorded a listed byte installs that whole byte, as
+  held at the fill's write, and drops the fill's R and C.
+* A drain writes the merge entry's bits as they stand in its write slot. A
+  fill takes the victim's SRAM bits and merge-entry bits, and removes the
+  entry, in its write slot.
+* Drains take the slot ahead of lookups once half of the merge buffer is in
+  use (16 entries at the default depth), and X stops issuing lookups other
+  than probes at ``MERGE_DEPTH`` - 6 entries, so one entry always stays free.
+* With a lookup offered in every cycle, a fill is written at most 10 cycles
+  after its register loads (3 without contention), and ``kack`` is
+  registered at most 4 cycles after loop cycle 5, plus the cycles in which a
+  castout of the frame is pending.
