@@ -1,5 +1,5 @@
 # =============================================================================
-# part.mk  Partition flow through detailed placement
+# part.mk  Partition flow from RTL to GDS and views
 # =============================================================================
 
 ROOT  ?= $(CURDIR)
@@ -10,11 +10,17 @@ PART_FLOW    := $(ROOT)/flow/skc_part
 PART_RESULTS := $(PART_WORK)/results/asap7/skc_part/base
 PART_LOGS    := $(PART_WORK)/logs/asap7/skc_part/base
 PART_STAMPS  := $(PART_WORK)/stamps
-PART_THREADS := 4
+PART_THREADS := 5
 
 PART_SYNTH_ODB := $(PART_RESULTS)/1_synth.odb
 PART_GPL_ODB   := $(PART_RESULTS)/3_3_place_gp.odb
 PART_PLACE_ODB := $(PART_RESULTS)/3_place.odb
+PART_CTS_ODB   := $(PART_RESULTS)/4_cts.odb
+PART_GRT_ODB   := $(PART_RESULTS)/5_1_grt.odb
+PART_ROUTE_ODB := $(PART_RESULTS)/5_route.odb
+PART_FINAL_ODB := $(PART_RESULTS)/6_final.odb
+PART_FINAL_GDS := $(PART_RESULTS)/6_final.gds
+PART_VIEWS     := $(PART_WORK)/views
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can add
 # to it. DFFHQx4 has no scan twin, and the SLVT and LVT cells are kept out of
@@ -38,7 +44,8 @@ PART_OPENROAD = openroad -no_splash -threads $(PART_THREADS) -exit
 # $(1) stage, $(2) input files, $(3) settings, $(4) result, $(5) command
 define part_stage
 	@mkdir -p $(PART_STAMPS)
-	@hash=$$( (cd $(ROOT) && sha256sum $(2) && echo "$(3)") | sha256sum | cut -c1-64) || exit 1; \
+	@sums=$$(cd $(ROOT) && sha256sum $(2)) || exit 1; \
+	hash=$$( (echo "$$sums"; echo "$(3)") | sha256sum | cut -c1-64); \
 	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(PART_STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "part: $(1) is up to date"; \
 	else \
@@ -56,7 +63,7 @@ PART_SETUP   := flow/skc_part/config.mk constraints/skc_part.sdc
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
-.PHONY: part-synth part-floorplan part-gpl part-place FORCE
+.PHONY: part-synth part-floorplan part-gpl part-place part-cts part-grt part-route part-final part-views FORCE
 
 part-synth: $(PART_STAMPS)/synth
 
@@ -133,3 +140,79 @@ PART_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.l
             asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_256x32.lef)
 
 FORCE:
+
+# -----------------------------------------------------------------------------
+# Later stages on the placement as it stands
+# -----------------------------------------------------------------------------
+# With PART_UPSTREAM=0 the stages below start from the saved databases and
+# leave synthesis and placement alone, for example while the RTL is being
+# edited. The hash still covers the stamp of the stage before.
+PART_UPSTREAM ?= 1
+
+ifeq ($(PART_UPSTREAM),1)
+$(PART_STAMPS)/cts: $(PART_STAMPS)/place
+$(PART_STAMPS)/grt: $(PART_STAMPS)/cts
+$(PART_STAMPS)/route: $(PART_STAMPS)/grt
+$(PART_STAMPS)/final: $(PART_STAMPS)/route
+$(PART_STAMPS)/views: $(PART_STAMPS)/final
+endif
+
+# -----------------------------------------------------------------------------
+# Clock tree, SRAM clocks and repair at both corners
+# -----------------------------------------------------------------------------
+PART_CTS_INPUTS := $(PART_SETUP) flow/skc_part/clock_tree.tcl flow/skc_part/post_cts.tcl
+
+part-cts: $(PART_STAMPS)/cts
+
+$(PART_STAMPS)/cts: FORCE
+	$(call part_stage,cts,$(PART_STAMPS)/place $(PART_CTS_INPUTS),$(PART_DONT_USE),$(PART_CTS_ODB),\
+	  $(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-4_1_cts do-4_cts && \
+	  $(call part_check,$(PART_CTS_ODB),cts))
+
+# -----------------------------------------------------------------------------
+# Global route with repair, then detailed route and fill cells
+# -----------------------------------------------------------------------------
+PART_GRT_INPUTS := $(PART_SETUP) flow/skc_part/supplies.tcl
+
+part-grt: $(PART_STAMPS)/grt
+
+$(PART_STAMPS)/grt: FORCE
+	$(call part_stage,grt,$(PART_STAMPS)/cts $(PART_GRT_INPUTS),$(PART_DONT_USE),$(PART_GRT_ODB),\
+	  $(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-5_1_grt)
+
+part-route: $(PART_STAMPS)/route
+
+$(PART_STAMPS)/route: FORCE
+	$(call part_stage,route,$(PART_STAMPS)/grt $(PART_GRT_INPUTS),$(PART_DONT_USE),$(PART_ROUTE_ODB),\
+	  $(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# -----------------------------------------------------------------------------
+# Final database, GDS and picture
+# -----------------------------------------------------------------------------
+part-final: $(PART_STAMPS)/final
+
+$(PART_STAMPS)/final: FORCE
+	$(call part_stage,final,$(PART_STAMPS)/route $(PART_SETUP) flow/skc_part/picture.py,$(PART_DONT_USE),$(PART_FINAL_GDS),\
+	  $(PART_ORFS) DONT_USE_CELLS="$(PART_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	  klayout -zz -rd layout=$(PART_RESULTS)/6_final.def -rd png=$(PART_WORK)/skc_part_routed.png -rd routed=1 \
+	    -rd lefs="$(PART_LEFS)" -r $(PART_FLOW)/picture.py)
+
+# -----------------------------------------------------------------------------
+# Abstract and timing views for the top
+# -----------------------------------------------------------------------------
+# One session a corner: with several loaded, every view would get the slow
+# corner's clock to output.
+PART_VIEWS_INPUTS := constraints/skc_part.sdc flow/skc_part/views.tcl
+
+part-views: $(PART_STAMPS)/views
+
+$(PART_STAMPS)/views: FORCE
+	$(call part_stage,views,$(PART_STAMPS)/final $(PART_VIEWS_INPUTS),SS TT FF,$(PART_VIEWS)/skc_part_FF.lib,\
+	  mkdir -p $(PART_VIEWS) && \
+	  for corner in SS TT FF; do \
+	    VIEWS_CORNER=$$corner VIEWS_ODB=$(PART_FINAL_ODB) VIEWS_SPEF=$(PART_RESULTS)/6_final.spef \
+	      VIEWS_SDC=$(ROOT)/constraints/skc_part.sdc VIEWS_DIR=$(PART_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	      $(PART_OPENROAD) $(PART_FLOW)/views.tcl > $(PART_LOGS)/views_$$corner.log 2>&1 || { tail -n 30 $(PART_LOGS)/views_$$corner.log; exit 1; }; \
+	    grep '^views:' $(PART_LOGS)/views_$$corner.log; \
+	  done && \
+	  cp $(PART_VIEWS)/skc_part.lef $(PART_RESULTS)/skc_part.lef)

@@ -83,7 +83,7 @@ foreach first $macros {
 puts "check: [llength $macros] macros looked at"
 
 # Cells are legal only after detailed placement.
-if {$::env(CHECK_STAGE) eq "place"} {
+if {$::env(CHECK_STAGE) ne "gpl"} {
   check_placement -verbose
   puts "check: pass check_placement"
 }
@@ -111,7 +111,7 @@ if {$loose} {
 }
 # Before detailed placement only fixed instances (macros, taps, clock gates)
 # stand on the rails.
-set grid_options [expr {$::env(CHECK_STAGE) eq "place" ? {} : {-floorplanning}}]
+set grid_options [expr {$::env(CHECK_STAGE) ne "gpl" ? {} : {-floorplanning}}]
 foreach net {VDD VSS} {
   check_power_grid -net $net {*}$grid_options
 }

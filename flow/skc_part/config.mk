@@ -74,3 +74,25 @@ export GPL_TIMING_DRIVEN    = 1
 export POST_GLOBAL_PLACE_TCL = $(PART_FLOW_DIR)/spares_and_chains.tcl
 export POST_RESIZE_TCL       = $(PART_FLOW_DIR)/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(PART_FLOW_DIR)/supplies.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# Repair after the tree runs in POST_CTS_TCL, once the SDC has been read again
+# with the tree built. SDC_FILE is unset by then, so the path is passed on.
+export PART_SDC               = $(SDC_FILE)
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_R
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PART_FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL           = $(PART_FLOW_DIR)/post_cts.tcl
+
+# The SRAM inputs need about 50 ps of hold at every corner. The margin below
+# covers the few ps that sign-off reads worse than the flow.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 15
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL = $(PART_FLOW_DIR)/supplies.tcl
+export POST_DETAIL_ROUTE_TCL = $(PART_FLOW_DIR)/supplies.tcl

@@ -5,6 +5,7 @@
 import pya
 
 # Run as: klayout -zz -rd layout=PLACED.def -rd lefs="A.lef B.lef" -rd png=OUT.png -r picture.py
+# Add -rd routed=1 for a routed DEF, whose signal metals are then drawn too.
 
 # Outlines of cells and macros, the straps, and the pins; the low metals only
 # hide the placement at this scale.
@@ -16,6 +17,17 @@ STYLE = {
     "M4.OBS": (0xc060c0, 0x502050, 0),
     "M4.PIN": (0xff80ff, 0xff80ff, 0),
 }
+
+# Signal metals of a routed DEF, dim so that the straps stay readable. The
+# picture is drawn smaller, because the wires make the PNG larger.
+ROUTED_STYLE = {
+    "M2": (0x304870, 0x304870, 0),
+    "M3": (0x5070a0, 0x5070a0, 0),
+    "M4": (0x806040, 0x806040, 0),
+}
+is_routed = globals().get("routed") == "1"
+if is_routed:
+    STYLE.update(ROUTED_STYLE)
 
 # -----------------------------------------------------------------------------
 # Read the DEF against the kit's LEFs
@@ -54,4 +66,7 @@ for index in cell_view.layout().layer_indexes():
 # -----------------------------------------------------------------------------
 view.max_hier()
 view.zoom_fit()
-view.save_image(png, 1800, 1250)
+if is_routed:
+    view.save_image(png, 1100, 760)
+else:
+    view.save_image(png, 1800, 1250)
