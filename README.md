@@ -12,34 +12,39 @@ AHB-Lite registers. The block holds eight copies and 48 SRAM macros.
 ![Placed top level, run T1](runs/skc_top_placed.png)
 
 The picture shows run T1: the eight copies in two rows (south row mirrored),
-the spine between them and the AHB and commit logic at the west end.
+the spine between them and the AHB and commit logic at the west end. The
+routed partition of run P4 is in `runs/skc_part_routed.png`.
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size at 1.25 ns. The clock trees, routing, GDS and whole sign-off runs are not
-done yet, and the open items stand in `signoff/pending`.
+**Status: not signed off.** The partition is routed to GDS with its
+abstract views (run P4), and misses setup at SS by 4.6 ps on one SRAM address
+net. The top reached global route on stand-in views of the partition (run T2)
+and was stopped there. No level has a whole `signoff` verdict yet, and the
+open items stand in `signoff/pending`.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure, with the run that made it (runs are listed in `runs/README.rst`). The
-RTL of every figure is commit 17dcd1d.
+figure, with the run that made it (runs are listed in `runs/README.rst`; P4
+rests on RTL commit 17dcd1d, T2 on e77825c, the bench figures on e77825c).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz (1.25 ns) | placed, partition +37.3 ps, top +113.5 ps at SS (ideal clocks) | P3, T1 |
-| AHB clock | 400 MHz, asynchronous | placed, +603.8 ps at SS | T1 |
+| Core clock, partition | 800 MHz (1.25 ns), no negative slack | setup -4.6 ps at SS, routed and extracted | P4 |
+| Core clock, top | 800 MHz, no negative slack | -299.9 ps at global route, repair stopped | T2 |
+| AHB clock | 400 MHz, asynchronous | +603.8 ps at placement | T1 |
+| Hold at SS and FF, partition | no negative slack | +20.9 ps (SS), +10.6 ps (FF) | P4 |
 | Lookups per copy | 2 a cycle (2,000 per kcycle) | 2,000 per kcycle | bench, test=workload |
 | Lookup latency | at most 5 cycles | 5 cycles | bench, test=workload |
 | Key-change loop | 8 cycles grant to grant | 8 cycles | bench, test=workload |
-| Partition utilization | 54% | 48.5% (open) | P3 |
-| Partition aspect | about 3:2 | 1.47 | P3 |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 and 18, partition 27 and 19 | function runs |
+| Partition utilization | 54% | 49.5% (open) | P4 |
+| Partition aspect | about 3:2 | 1.47 | P4 |
 | Top channels | at most 12 um | 11.88 um (spine), 7.88 um (channels) | T1 |
-| Skew across the hierarchy | at most 100 ps | not measured (no clock tree) | open |
-| SLVT share | at most 28% | 0% (partition 9.6% LVT) | P3, T1 |
+| Skew in the core domain | at most 100 ps across the hierarchy | 118 ps at SS on stand-in views (open); copy's own spread 50 ps against its 40 ps share | T2, P4 |
+| SLVT share | at most 28% | 0.3% in the partition | P4 |
 | Idle standard-cell power | at most 15% of full load | 3.9%, estimate before the clock tree | own check on P3 |
-| Static IR drop | 3% (1.0% copy, 2.0% top) | not measured | open |
+| Static IR drop | 3% (1.0% copy, 2.0% top) | copy about 1.4%, from the flow's own analysis (open) | P4 |
 | Spare groups | 2% of cell area, every flop within 30 um | partition 1.97%, 23.8 um; top none (open) | P3, T1 |
-| Setup and hold, both modes, SS and FF | no negative slack | hold not measured | open |
 
 ## Using the repository
 
