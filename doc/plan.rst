@@ -44,15 +44,34 @@ The block is hardened at two levels, which the following table lists.
 Level       Instances           Planned cells Macros per instance                  Signal       Supply
 =========== =================== ============= ==================================== ============ ==================
 skc_part    u_part0 to u_part7  22,000 each   4 fakeram_256x64, 2 fakeram7_256x32  M1 to M6     M1, M2, M5, M6
-skc_top     1                   12,000 own    8 skc_part (48 SRAMs in all)         M1 to M7     M8 and M9 mesh
+skc_top     1                   9,000 own     8 skc_part (48 SRAMs in all)         M1 to M7     M8 and M9 mesh
 =========== =================== ============= ==================================== ============ ==================
 
-The planned total is 188,000 cells and 48 SRAM macros. The partition is one
-design, hardened once and placed eight times. The top instantiates it with no
+The planned total was 188,000 cells and 48 SRAM macros, and is 185,000 cells
+since the top's correction below. The partition is one design, hardened once
+and placed eight times. The top instantiates it with no
 parameter override, so the merge-buffer depth is the default of the parameter
-``MERGE_DEPTH``. The depth is planned at 32 entries and may lie anywhere from
-16 to 48. It moves the copy's size more than any other choice and has no
+``MERGE_DEPTH``. The depth was planned at 32 entries and may lie anywhere
+from 16 to 48. It moves the copy's size more than any other choice and has no
 effect on the peak rate.
+
+The first synthesis set the depth at 48 and corrected the top's planned size.
+The following table gives the cell counts, with taps left out of the placed
+figures.
+
+============================== =============== =============== ==============
+Level and depth                Synthesized     Placed          Planned
+============================== =============== =============== ==============
+skc_part, ``MERGE_DEPTH`` 32   18,793          18,165          22,000
+skc_part, ``MERGE_DEPTH`` 48   20,825          20,799          22,000
+skc_top, own cells             6,014           9,028           9,000
+============================== =============== =============== ==============
+
+At 32 entries the copy came out 3,800 cells under its estimate, so the depth
+was set to 48, the largest accepted value, which brings the copy nearest to
+22,000 cells. The top's own logic has 1,480 flops, and its placed count
+includes about 2,300 port buffers and 700 repair buffers. The top is planned
+at 9,000 cells from here on, because nothing is padded to reach a size.
 
 1.2 Performance
 ---------------
@@ -788,8 +807,8 @@ Review.
 15 RTL Freeze
 =============
 
-The RTL is not frozen yet. At freeze the outline of each level is added to its
-limits, coverage joins the checks run on every change, and the figures of
-section 12 are derived again from the synthesis results. After freeze each
+The RTL is not frozen yet. Coverage already runs on every change. At freeze
+the outline of each level is added to its limits, and the figures of section
+12 are derived again from the synthesis results. After freeze each
 change to revision A is made as an ECO, and the frozen RTL and scripts stay as
 they are so that the database can be rebuilt.

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module skc_part #(
-  parameter int MERGE_DEPTH = 32
+  parameter int MERGE_DEPTH = 48
 ) (
   input  logic        clk,
   input  logic        rst_n,
