@@ -16,8 +16,9 @@ the spine between them and the AHB and commit logic at the west end. The
 routed partition of run P4 is in `runs/skc_part_routed.png`.
 
 **Status: not signed off.** The partition is routed to GDS with its
-abstract views (run P4), and misses setup at SS by 4.6 ps on one SRAM address
-net. The top reached global route on stand-in views of the partition (run T2)
+abstract views (run P4, merge depth 32), and misses setup at SS by 4.6 ps on
+one SRAM address net. The current RTL sets the merge depth at 48, which is
+placed (run P5) and not yet routed. The top reached global route on stand-in views of the partition (run T2)
 and was stopped there. No level has a whole `signoff` verdict yet, and the
 open items stand in `signoff/pending`.
 
@@ -37,7 +38,7 @@ rests on RTL commit 17dcd1d, T2 on e77825c, the bench figures on e77825c).
 | Lookup latency | at most 5 cycles | 5 cycles | bench, test=workload |
 | Key-change loop | 8 cycles grant to grant | 8 cycles | bench, test=workload |
 | Mutants | 26 of 30, 14 of 20 in control | top 28 and 18, partition 27 and 19 | function runs |
-| Partition utilization | 54% | 49.5% (open) | P4 |
+| Partition utilization | 54% | 50.3% at merge depth 48 (open) | P5 |
 | Partition aspect | about 3:2 | 1.47 | P4 |
 | Top channels | at most 12 um | 11.88 um (spine), 7.88 um (channels) | T1 |
 | Skew in the core domain | at most 100 ps across the hierarchy | 118 ps at SS on stand-in views (open); copy's own spread 50 ps against its 40 ps share | T2, P4 |
