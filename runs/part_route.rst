@@ -62,8 +62,12 @@ which together break the 40 ps share.
 4 Sign-Off Run
 ==============
 
-A whole signoff run was started on P4. When this record was written, lock,
-placement, grid, size, structure, design, equiv and lvs had passed, antenna
-was not applicable (the kit has no antenna rules), and the rest were still
-running. The rtl check is expected to fail, because the RTL has changed since
-P4's synthesis (commit e77825c).
+A whole signoff run was started on P4 and was stopped before its verdict, so
+it left no report. Before it stopped it had printed passes for lock,
+placement, grid, size, structure, design, equiv and lvs, and antenna as not
+applicable (the kit has no antenna rules). Its timing agreed with the flow's:
+setup -4.6 ps at SS in functional mode, hold +20.9 ps at SS, +10.6 ps at FF
+and +17.0 ps at TT, and shift mode met. Its routing tile report also showed M2
+spacing markers near (39.6, 55.0) um that the router had not reported, which
+were not looked into. The rtl check was expected to fail, because the RTL has
+changed since P4's synthesis (commit e77825c).
