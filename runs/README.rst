@@ -37,5 +37,5 @@ of the stopped repair on global-route parasitics.
 2 Function Runs
 ===============
 
-The functional runs are recorded in function.rst. The pictures
+The functional runs have a record of their own (function). The pictures
 skc_part_placed.png and skc_top_placed.png show P3 and T1.
