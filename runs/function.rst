@@ -42,17 +42,18 @@ its mutant.
     FAIL  mutants      1 of 2 items passed, 994 s
             fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent)
 
-The following table compares the runs before and after, on the RTL of commit
-e77825c for the second column.
+The following table compares the runs before and after the sharper bench,
+on the RTL of commit e77825c, and again after the merge depth was set to 48.
+Coverage of lines and branches was 100% at both levels in the depth-48 runs.
 
-=========================== ============== ==============
-Level and draw              First run      After
-=========================== ============== ==============
-skc_top, all modules        22 of 30       28 of 30
-skc_top, control logic      16 of 20       18 of 20
-skc_part, all modules       not run        27 of 30
-skc_part, control logic     not run        19 of 20
-=========================== ============== ==============
+=========================== ============== ============== ==============
+Level and draw              First run      After          Depth 48
+=========================== ============== ============== ==============
+skc_top, all modules        22 of 30       28 of 30       27 of 30
+skc_top, control logic      16 of 20       18 of 20       18 of 20
+skc_part, all modules       not run        27 of 30       26 of 30
+skc_part, control logic     not run        19 of 20       20 of 20
+=========================== ============== ============== ==============
 
 The survivors left are a one-cycle later effect of CTRL.HOLD, which the
 specification does not time, merge-buffer entries above 26 in one bank, which

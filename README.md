@@ -26,7 +26,8 @@ open items stand in `signoff/pending`.
 
 The table gives each target of the specification against the latest measured
 figure, with the run that made it (runs are listed in `runs/README.rst`; P4
-rests on RTL commit 17dcd1d, T2 on e77825c, the bench figures on e77825c).
+rests on RTL commit 17dcd1d, T2 and P5 on e77825c, the bench and mutant figures on
+e3d079d, which sets the merge depth at 48).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -37,7 +38,7 @@ rests on RTL commit 17dcd1d, T2 on e77825c, the bench figures on e77825c).
 | Lookups per copy | 2 a cycle (2,000 per kcycle) | 2,000 per kcycle | bench, test=workload |
 | Lookup latency | at most 5 cycles | 5 cycles | bench, test=workload |
 | Key-change loop | 8 cycles grant to grant | 8 cycles | bench, test=workload |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 and 18, partition 27 and 19 | function runs |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 and 18, partition 26 and 20 (merge depth 48) | function runs |
 | Partition utilization | 54% | 50.3% at merge depth 48 (open) | P5 |
 | Partition aspect | about 3:2 | 1.47 | P4 |
 | Top channels | at most 12 um | 11.88 um (spine), 7.88 um (channels) | T1 |
