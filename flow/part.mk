@@ -10,7 +10,7 @@ PART_FLOW    := $(ROOT)/flow/skc_part
 PART_RESULTS := $(PART_WORK)/results/asap7/skc_part/base
 PART_LOGS    := $(PART_WORK)/logs/asap7/skc_part/base
 PART_STAMPS  := $(PART_WORK)/stamps
-PART_THREADS := 5
+PART_THREADS := 8
 
 PART_SYNTH_ODB := $(PART_RESULTS)/1_synth.odb
 PART_GPL_ODB   := $(PART_RESULTS)/3_3_place_gp.odb

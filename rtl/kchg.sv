@@ -26,6 +26,7 @@ module kchg (
 
   input  logic [1:0]       r_kchg_valid,
   input  logic [1:0]       r_kchg_perr,
+  input  logic [1:0][38:0] issue_lookup_frame,
   input  logic [1:0]       r_lookup_valid,
   input  logic [1:0][38:0] r_lookup_frame,
   input  logic [1:0]       p_lookup_valid,
@@ -76,6 +77,9 @@ module kchg (
   logic             granted;
   logic             request_start;
   logic             request_clear;
+  logic [38:0]      next_frame;
+  logic [1:0]       r_match;
+  logic [1:0]       p_match;
   logic [1:0]       older_in_bank;
   logic             older_lookup;
   logic             result_ready;
@@ -118,10 +122,25 @@ module kchg (
 
   assign request_start = (input_valid & ~sweep_active) | (work_valid & (work_phase == WAIT));
 
-  // older lookups to the frame
+  // Older lookups to the frame. The frames entering R and P are compared one
+  // cycle ahead with the frame that the input register holds next, so that
+  // the request starts from registers and not from a 39-bit compare behind
+  // the R and P registers. R loads its frame from issue_lookup_frame for a
+  // lookup and P from R, and the input register loads only with kcb_valid,
+  // which also enables both gated clocks in that cycle; the check below
+  // compares the result with the direct compare in every cycle.
+  assign next_frame = kcb_valid ? kcb_data[38:0] : input_data[38:0];
+
+  always_ff @(posedge clk_core) begin
+    for (int b = 0; b < 2; b++) begin
+      r_match[b] <= issue_lookup_frame[b] == next_frame;
+      p_match[b] <= r_lookup_frame[b] == next_frame;
+    end
+  end
+
   for (genvar b = 0; b < 2; b++) begin : g_older
-    assign older_in_bank[b] = (r_lookup_valid[b] & (r_lookup_frame[b] == input_frame))
-                            | (p_lookup_valid[b] & (p_lookup_frame[b] == input_frame));
+    assign older_in_bank[b] = (r_lookup_valid[b] & r_match[b])
+                            | (p_lookup_valid[b] & p_match[b]);
   end
 
   assign older_lookup  = |older_in_bank;
@@ -294,6 +313,10 @@ module kchg (
       assert (!(work_valid && work_phase == READ && !r_kchg_valid[work_bank]));
       assert (!(work_valid && work_phase == READ && !ack_now));
       assert (!(list_push && (&shifted_valid)));
+      for (int b = 0; b < 2; b++) begin
+        assert (older_in_bank[b] == ((r_lookup_valid[b] & (r_lookup_frame[b] == input_frame))
+                                   | (p_lookup_valid[b] & (p_lookup_frame[b] == input_frame))));
+      end
     end
   end
 

@@ -447,6 +447,7 @@ module skc_part #(
     .kchg_grant      (kchg_grant),
     .r_kchg_valid    (r_kchg_valid),
     .r_kchg_perr     (r_kchg_perr),
+    .issue_lookup_frame ({lookup_request[1][38:0], lookup_request[0][38:0]}),
     .r_lookup_valid  (r_lookup_valid),
     .r_lookup_frame  (r_frame),
     .p_lookup_valid  (p_lookup_valid),

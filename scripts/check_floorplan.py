@@ -189,8 +189,11 @@ def check_macros(report, design, masters, settings):
         flush = all(abs(edges[name][side] - core[side]) < FLUSH_UM for name in names)
         report.judge("tag SRAMs flush", flush, f"bank {bank} against the {'west' if bank == 0 else 'east'} core edge")
         upper, lower = sorted(names, key=lambda name: -edges[name][1])
-        stacked = abs(edges[upper][3] - core[3]) < FLUSH_UM and abs(edges[lower][3] - edges[upper][1]) < FLUSH_UM
-        report.judge("tag SRAMs stacked", stacked, f"bank {bank} stacked down from the north core edge")
+        gap = edges[upper][1] - edges[lower][3]
+        stacked = abs(edges[upper][3] - core[3]) < FLUSH_UM and abs(gap - settings["tag_gap"]) < FLUSH_UM
+        report.judge("tag SRAMs stacked", stacked,
+                     f"bank {bank} stacked down from the north core edge, {gap:.3f} um apart "
+                     f"(wanted {settings['tag_gap']} um)")
 
     west, east = sorted(keys, key=lambda name: edges[name][0])
     back_to_back = abs(edges[west][2] - edges[east][0]) < FLUSH_UM and abs(edges[west][1] - edges[east][1]) < FLUSH_UM

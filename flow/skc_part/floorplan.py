@@ -41,6 +41,12 @@ HALO_X = 1.08
 HALO_Y = 0.54
 SOUTH_BAND_MIN = 6.48
 
+# The stacked tag SRAMs stand apart by a gap of eight rows, on the M4 track
+# grid as well as the row grid. Abutted, a pin wire of the upper SRAM's lowest
+# pins came within M4 spacing of the lower one's outline (two router markers
+# in the first routed copy).
+TAG_GAP = 2.16
+
 TAG_MASTER = "fakeram_256x64"
 KEY_MASTER = "fakeram7_256x32"
 
@@ -89,7 +95,7 @@ def outline(logic_area, macro_area, tag_height):
 
     # The two tag SRAMs stand one above the other, flush with the north edge,
     # with a band below them for the spine-edge logic.
-    height = max(height, 2 * tag_height + SOUTH_BAND_MIN)
+    height = max(height, 2 * tag_height + TAG_GAP + SOUTH_BAND_MIN)
     width = max(width, height * ASPECT)
 
     # Rows must end where the core top is on the M4 track grid, so that SRAM
@@ -115,12 +121,12 @@ def macro_slots(core, tag, key):
     # Key SRAMs back to back on the centre line, level with the middle of the
     # tag stacks, so that each bank's compare logic sits between its three.
     middle = snap((x0 + x1) / 2, SITE_WIDTH * 8)
-    key_y = snap(y1 - tag_h - key_h / 2, M4_PITCH)
+    key_y = snap(y1 - tag_h - TAG_GAP / 2 - key_h / 2, M4_PITCH)
     return [
-        {"slot": "bank0_tag_upper", "master": TAG_MASTER, "bank": 0, "orient": "MY", "x": x0, "y": y1 - tag_h},
-        {"slot": "bank0_tag_lower", "master": TAG_MASTER, "bank": 0, "orient": "MY", "x": x0, "y": y1 - 2 * tag_h},
-        {"slot": "bank1_tag_upper", "master": TAG_MASTER, "bank": 1, "orient": "R0", "x": x1 - tag_w, "y": y1 - tag_h},
-        {"slot": "bank1_tag_lower", "master": TAG_MASTER, "bank": 1, "orient": "R0", "x": x1 - tag_w, "y": y1 - 2 * tag_h},
+        {"slot": "bank0_tag_upper", "master": TAG_MASTER, "bank": 0, "orient": "MY", "x": x0, "y": round(y1 - tag_h, 4)},
+        {"slot": "bank0_tag_lower", "master": TAG_MASTER, "bank": 0, "orient": "MY", "x": x0, "y": round(y1 - 2 * tag_h - TAG_GAP, 4)},
+        {"slot": "bank1_tag_upper", "master": TAG_MASTER, "bank": 1, "orient": "R0", "x": x1 - tag_w, "y": round(y1 - tag_h, 4)},
+        {"slot": "bank1_tag_lower", "master": TAG_MASTER, "bank": 1, "orient": "R0", "x": x1 - tag_w, "y": round(y1 - 2 * tag_h - TAG_GAP, 4)},
         {"slot": "bank0_key", "master": KEY_MASTER, "bank": 0, "orient": "R0", "x": middle - key_w, "y": key_y},
         {"slot": "bank1_key", "master": KEY_MASTER, "bank": 1, "orient": "MY", "x": middle, "y": key_y},
     ]
@@ -224,6 +230,7 @@ def main():
         "target_utilization": UTILIZATION,
         "target_aspect": ASPECT,
         "halo": [HALO_X, HALO_Y],
+        "tag_gap": TAG_GAP,
         "pin_layer": "M5",
         "macros": macro_slots(core, tag, key),
         "pins": pin_groups(die, core, tag[0]),
