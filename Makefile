@@ -68,6 +68,17 @@ check-floorplan: part-gpl
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 
-signoff: part-final top-final
-	signoff run signoff/skc_part.toml
-	signoff run signoff/skc_top.toml
+# Every step runs even when an earlier one fails, and the target fails when
+# any did. The top starts once the partition's views are written.
+SIGNOFF_CORES ?= 8
+
+signoff: part-views
+	@status=0; \
+	$(MAKE) --no-print-directory top-final || status=1; \
+	signoff run signoff/skc_part.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/skc_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	for target in scan-shift xcheck targets-part targets-top idle-power flat-timing; do \
+	  $(MAKE) --no-print-directory $$target \
+	    XCHECK_NETLISTS="$(OWN_TOP_FINAL) $(OWN_PART_FINAL)" || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status

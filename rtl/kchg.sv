@@ -77,7 +77,10 @@ module kchg (
   logic             granted;
   logic             request_start;
   logic             request_clear;
-  logic [38:0]      next_frame;
+  logic [1:0]       r_match_new;
+  logic [1:0]       r_match_old;
+  logic [1:0]       p_match_new;
+  logic [1:0]       p_match_old;
   logic [1:0]       r_match;
   logic [1:0]       p_match;
   logic [1:0]       older_in_bank;
@@ -128,14 +131,19 @@ module kchg (
   // the R and P registers. R loads its frame from issue_lookup_frame for a
   // lookup and P from R, and the input register loads only with kcb_valid,
   // which also enables both gated clocks in that cycle; the check below
-  // compares the result with the direct compare in every cycle.
-  assign next_frame = kcb_valid ? kcb_data[38:0] : input_data[38:0];
+  // compares the result with the direct compare in every cycle. Both frames
+  // are compared and kcb_valid selects last, because it arrives at the
+  // port's budget and fans out to every bit of a select placed first.
+  for (genvar b = 0; b < 2; b++) begin : g_match
+    assign r_match_new[b] = issue_lookup_frame[b] == kcb_data[38:0];
+    assign r_match_old[b] = issue_lookup_frame[b] == input_data[38:0];
+    assign p_match_new[b] = r_lookup_frame[b] == kcb_data[38:0];
+    assign p_match_old[b] = r_lookup_frame[b] == input_data[38:0];
+  end
 
   always_ff @(posedge clk_core) begin
-    for (int b = 0; b < 2; b++) begin
-      r_match[b] <= issue_lookup_frame[b] == next_frame;
-      p_match[b] <= r_lookup_frame[b] == next_frame;
-    end
+    r_match <= ({2{kcb_valid}} & r_match_new) | ({2{~kcb_valid}} & r_match_old);
+    p_match <= ({2{kcb_valid}} & p_match_new) | ({2{~kcb_valid}} & p_match_old);
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_older

@@ -53,6 +53,7 @@ module ks_in #(
   logic held_enable;
   logic forward_enable;
   logic control_clk;
+  logic relay_clk;
   logic held_clk;
   logic forward_clk;
 
@@ -65,6 +66,17 @@ module ks_in #(
     .enable      (control_enable),
     .test_enable (test_enable),
     .gated_clk   (control_clk)
+  );
+
+  // The relay registers sit at the spine's quarter point, up to 180 um from
+  // the pin registers, so they get a gate of their own with the same enable.
+  // On one gate, the gated net spanned both places and its registers spread
+  // by 260 ps.
+  clk_gate u_relay_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (test_enable),
+    .gated_clk   (relay_clk)
   );
 
   clk_gate u_held_gate (
@@ -90,15 +102,21 @@ module ks_in #(
   // its grant and stays low for at least one cycle before the next one.
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
-      held_valid    <= 1'b0;
+      held_valid <= 1'b0;
+      ks_done    <= 1'b0;
+    end else begin
+      held_valid <= held_next;
+      ks_done    <= done_next;
+    end
+  end
+
+  always_ff @(posedge relay_clk) begin
+    if (!rst_n) begin
       request_valid <= 1'b0;
       take_q        <= 1'b0;
-      ks_done       <= 1'b0;
     end else begin
-      held_valid    <= held_next;
       request_valid <= held_valid;
       take_q        <= take;
-      ks_done       <= done_next;
     end
   end
 
