@@ -332,5 +332,5 @@ following table.
      - The read of a key change waits for the older-lookup check and for no
        pending castout of the frame, and ``kack`` follows the read by one
        cycle.
-     - open (directed simulation only; the bench's check that every castout
-       carries memory's key applies, with no dedicated case)
+     - ``test=ce10`` (copies 0 and 5; the only run that fails on the RTL
+       with the read issued ahead of the castout check)

@@ -421,6 +421,10 @@ should repeat it at full size.
           set. Both must complete within the bounds of decision 12.
    CE-9   A key set on a frame that no copy holds, with ``kc_ready`` low, then
           a lookup to that frame. The fill must install the new key.
+   CE-10  A castout of A held for K0, A filled again, K1 on A, a store to A,
+          then K0's commit with ``miss_ready`` low until A is evicted again.
+          Both castouts must carry memory's key, and memory must end with
+          K1's key and C set (``test=ce10``).
    =====  ======================================================================
 
 7. RTL Against the Decisions

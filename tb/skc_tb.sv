@@ -951,6 +951,7 @@ module skc_tb;
       "reset_ahb":    test_reset_ahb();
       "review":       test_review();
       "review2":      test_review2();
+      "ce10":         test_ce10();
       "errors":       test_errors();
       "backpressure": test_backpressure();
       "retry":        test_retry();

@@ -1188,6 +1188,153 @@
   endtask
 
   // ==========================================================================
+  // CE-10: castout made between a key change's write and its kack
+  // ==========================================================================
+
+  // castouts of a frame accepted on one copy's miss port
+  task automatic count_castouts(int c, frame_t frame, int expected, int max_cycles, output int count);
+    count = 0;
+    for (int waited = 0; waited < max_cycles && count < expected; waited++) begin
+      @(posedge clk);
+      if (miss_valid[c] && miss_ready[c] && miss[c][46] && miss[c][38:0] == frame) count++;
+    end
+  endtask
+
+  // A store answered as a hit under the second change's key
+  function automatic bit stored_under(int c, int p, kbyte_t value);
+    logic [9:0] rsp;
+    rsp = sb.copies[c].last_rsp[p];
+    return rsp[0] && !rsp[1] && !rsp[2] && rsp[9:6] == value[6:3];
+  endfunction
+
+  // K0 on frame A is listed and A's castout is held for it. A is filled
+  // again, and three evictions leave its way next in the bank's round-robin
+  // order. K1 on A and a store to A follow. K0 commits with miss_ready low,
+  // which releases the held castout, and a fill evicts A again. Memory takes
+  // both castouts of A before K1 commits, and each must carry memory's key.
+  task automatic change_before_castout(int c, int set, int bank, int base);
+    frame_t resident [4];
+    frame_t sweep    [4];
+    frame_t later    [4];
+    frame_t spare    [4];
+    frame_t listed;
+    kbyte_t first_change;
+    kbyte_t second_change;
+    kbyte_t stored;
+    longint target;
+    longint grants_before;
+    int     busy [8];
+    int     count;
+    bit     shown;
+    bit     hit;
+    int     p;
+
+    for (int k = 0; k < 4; k++) begin
+      resident[k] = make_frame(base + k, set, bank);
+      sweep[k]    = make_frame(base + 10 + k, set, bank);
+      later[k]    = make_frame(base + 20 + k, set, bank);
+      spare[k]    = make_frame(base + 30 + k, set, bank);
+    end
+    listed        = resident[0];
+    p             = bank;
+    first_change  = {4'd12, 1'b0, 1'b0, 1'b0};
+    second_change = {4'd9, 1'b0, 1'b1, 1'b0};
+
+    for (int k = 0; k < 4; k++) begin
+      sb.preset(resident[k], clean_byte(k + 3));
+      bring_in(c, resident[k], 1'b1);
+    end
+    wait_all(1000);
+
+    // K0 listed, its commit held back
+    kc_ready_force = 0;
+    target = sb.commits + 1;
+    key_set_now(1, listed, first_change);
+    wait_offered(200);
+
+    // every way evicted, A's castout held
+    for (int k = 0; k < 4; k++) begin
+      push_lookup(c, p, simple_request(sweep[k], 1'b0, 1'b1, 4'd0));
+      wait_idle(1 << c, 500);
+      wait_cycles(10);
+    end
+
+    // A filled again with K0's byte, then three more evictions
+    push_lookup(c, p, simple_request(listed, 1'b0, 1'b0, 4'd0));
+    wait_idle(1 << c, 500);
+    for (int k = 0; k < 3; k++) begin
+      push_lookup(c, p, simple_request(later[k], 1'b0, 1'b1, 4'd0));
+      wait_idle(1 << c, 500);
+      wait_cycles(10);
+    end
+    probe_expect(1 << c, listed, 1'b1, "CE-10 frame refilled under a listed change");
+
+    // fourth miss sent, its fill kept back
+    hold_fills(3000);
+    push_lookup(c, p, simple_request(later[3], 1'b0, 1'b1, 4'd0));
+    wait_sent(c, later[3], 200);
+    normal_fills();
+
+    // K1 and a store to A
+    grants_before = sb.grants;
+    key_set_now(2, listed, second_change);
+    for (int waited = 0; waited < 100 && sb.grants == grants_before; waited++) @(posedge clk);
+    if (sb.grants == grants_before) sb.fail($sformatf("CE-10 copy %0d: second key set on %010h not granted", c, listed));
+    wait_cycles(12);
+    push_lookup(c, p, simple_request(listed, 1'b1, 1'b0, 4'd0));
+    wait_cycles(12);
+
+    // K0 commits while miss_ready is low
+    miss_ready_force[c] = 0;
+    wait_cycles(2);
+    kc_ready_force = 1;
+    wait_commits(target, 100);
+    kc_ready_force = -1;
+
+    // the held castout reaches the port
+    shown = 0;
+    for (int waited = 0; waited < 60 && !shown; waited++) begin
+      @(posedge clk);
+      shown = miss_valid[c] && miss[c][46] && miss[c][38:0] == listed;
+    end
+    if (!shown) sb.fail($sformatf("CE-10 copy %0d: castout of %010h not offered after the first commit", c, listed));
+
+    // A evicted again while memory still refuses castouts
+    release_fill(c, later[3], cycle);
+    fill_busy_cycles(1 << c, 200, busy);
+    if (busy[c] < 0) sb.fail($sformatf("CE-10 copy %0d: fill of %010h not taken and written", c, later[3]));
+    wait_cycles(4);
+    miss_ready_force[c] = -1;
+    count_castouts(c, listed, 2, 100, count);
+    if (count != 2) sb.fail($sformatf("CE-10 copy %0d: %0d castouts of %010h after the first commit, expected 2", c, count, listed));
+    wait_all(2000);
+
+    // The store's change bit must reach memory after K1's commit. A store
+    // held back by K1 misses, so the core repeats it until it hits.
+    hit = stored_under(c, p, second_change);
+    for (int tries = 0; tries < 4 && !hit; tries++) begin
+      push_lookup(c, p, simple_request(listed, 1'b1, 1'b0, 4'd0));
+      wait_idle(1 << c, 500);
+      hit = stored_under(c, p, second_change);
+    end
+    if (!hit) sb.fail($sformatf("CE-10 copy %0d: no store to %010h hit under the second key", c, listed));
+    for (int k = 0; k < 4; k++) begin
+      push_lookup(c, p, simple_request(spare[k], 1'b0, 1'b1, 4'd0));
+      wait_idle(1 << c, 500);
+    end
+    wait_all(2000);
+    stored = sb.mem_get(listed);
+    if (stored[6:3] != second_change[6:3] || !stored[0])
+      sb.fail($sformatf("CE-10 copy %0d: frame %010h: memory holds %s, the store's change bit is lost", c, listed, byte_text(stored)));
+  endtask
+
+  task automatic test_ce10();
+    limit_cycles = 12000;
+    change_before_castout(0, 60, 0, 6400);
+    change_before_castout(5, 61, 1, 6500);
+  endtask
+
+  // ==========================================================================
   // Parity errors and AHB errors
   // ==========================================================================
 
