@@ -63,7 +63,7 @@ PART_SETUP   := flow/skc_part/config.mk constraints/skc_part.sdc
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
-.PHONY: part-synth part-floorplan part-gpl part-place part-cts part-grt part-route part-final part-views FORCE
+.PHONY: part-synth part-floorplan part-gpl part-place part-cts part-grt part-route part-final part-eco part-views FORCE
 
 part-synth: $(PART_STAMPS)/synth
 
@@ -89,7 +89,7 @@ $(PART_STAMPS)/floorplan: $(PART_STAMPS)/synth FORCE
 # -----------------------------------------------------------------------------
 # Global placement, spares and chains, then the flow's checks
 # -----------------------------------------------------------------------------
-PART_GPL_INPUTS := $(PART_SETUP) flow/part.mk flow/skc_part/spares_and_chains.tcl flow/skc_part/chains.tcl flow/skc_part/supplies.tcl \
+PART_GPL_INPUTS := $(PART_SETUP) flow/skc_part/spares_and_chains.tcl flow/skc_part/chains.tcl flow/skc_part/supplies.tcl \
                    flow/skc_part/spares.tcl \
                    flow/skc_part/check.tcl flow/skc_part/slow_libs.tcl constraints/skc_part.func.sdc \
                    constraints/skc_part.shift.sdc
@@ -120,7 +120,7 @@ endef
 # -----------------------------------------------------------------------------
 # Repair and detailed placement, checks, report and picture
 # -----------------------------------------------------------------------------
-PART_PLACE_INPUTS := $(PART_SETUP) flow/part.mk flow/skc_part/check.tcl flow/skc_part/report.tcl flow/skc_part/picture.py \
+PART_PLACE_INPUTS := $(PART_SETUP) flow/skc_part/check.tcl flow/skc_part/report.tcl flow/skc_part/picture.py \
                      flow/skc_part/slow_libs.tcl flow/skc_part/supplies.tcl \
                      constraints/skc_part.func.sdc
 
@@ -154,7 +154,7 @@ $(PART_STAMPS)/cts: $(PART_STAMPS)/place
 $(PART_STAMPS)/grt: $(PART_STAMPS)/cts
 $(PART_STAMPS)/route: $(PART_STAMPS)/grt
 $(PART_STAMPS)/final: $(PART_STAMPS)/route
-$(PART_STAMPS)/views: $(PART_STAMPS)/final
+$(PART_STAMPS)/views: $(PART_STAMPS)/eco
 endif
 
 # -----------------------------------------------------------------------------
@@ -198,6 +198,35 @@ $(PART_STAMPS)/final: FORCE
 	    -rd lefs="$(PART_LEFS)" -r $(PART_FLOW)/picture.py)
 
 # -----------------------------------------------------------------------------
+# Timing ECO on the routed database
+# -----------------------------------------------------------------------------
+# The last setup and hold misses are repaired on the routed copy with its
+# extracted parasitics. New and resized cells are legalized around locked
+# ones, only the touched nets are routed again, and the result goes through
+# the flow's final report and GDS as the eco variant.
+PART_ECO_RESULTS := $(PART_WORK)/results/asap7/skc_part/eco
+PART_ECO_ODB     := $(PART_ECO_RESULTS)/6_final.odb
+PART_ECO_GDS     := $(PART_ECO_RESULTS)/6_final.gds
+PART_ECO_MARGINS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10
+
+ifeq ($(PART_UPSTREAM),1)
+$(PART_STAMPS)/eco: $(PART_STAMPS)/final
+endif
+
+part-eco: $(PART_STAMPS)/eco
+
+$(PART_STAMPS)/eco: FORCE
+	$(call part_stage,eco,$(PART_STAMPS)/final $(PART_SETUP) flow/skc_part/eco.tcl flow/skc_part/picture.py,$(PART_DONT_USE) $(PART_ECO_MARGINS),$(PART_ECO_GDS),\
+	  mkdir -p $(PART_ECO_RESULTS) && rm -f $(PART_ECO_RESULTS)/6_1_fill.odb $(PART_ECO_ODB) $(PART_ECO_GDS) && \
+	  cp $(PART_FINAL_ODB) $(PART_ECO_RESULTS)/5_eco_in.odb && cp $(PART_RESULTS)/6_final.sdc $(PART_ECO_RESULTS)/5_eco_in.sdc && \
+	  $(PART_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(PART_DONT_USE)" $(PART_ECO_MARGINS) ECO_SPEF=$(PART_RESULTS)/6_final.spef \
+	    run RUN_SCRIPT=$(PART_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_eco && \
+	  test -s $(PART_ECO_RESULTS)/6_1_fill.odb && \
+	  $(PART_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(PART_DONT_USE)" do-6_report do-gds && \
+	  klayout -zz -rd layout=$(PART_ECO_RESULTS)/6_final.def -rd png=$(PART_WORK)/skc_part_routed.png -rd routed=1 \
+	    -rd lefs="$(PART_LEFS)" -r $(PART_FLOW)/picture.py)
+
+# -----------------------------------------------------------------------------
 # Abstract and timing views for the top
 # -----------------------------------------------------------------------------
 # One session a corner: with several loaded, every view would get the slow
@@ -207,12 +236,12 @@ PART_VIEWS_INPUTS := constraints/skc_part.sdc flow/skc_part/views.tcl
 part-views: $(PART_STAMPS)/views
 
 $(PART_STAMPS)/views: FORCE
-	$(call part_stage,views,$(PART_STAMPS)/final $(PART_VIEWS_INPUTS),SS TT FF,$(PART_VIEWS)/skc_part_FF.lib,\
+	$(call part_stage,views,$(PART_STAMPS)/eco $(PART_VIEWS_INPUTS),SS TT FF,$(PART_VIEWS)/skc_part_FF.lib,\
 	  mkdir -p $(PART_VIEWS) && \
 	  for corner in SS TT FF; do \
-	    VIEWS_CORNER=$$corner VIEWS_ODB=$(PART_FINAL_ODB) VIEWS_SPEF=$(PART_RESULTS)/6_final.spef \
+	    VIEWS_CORNER=$$corner VIEWS_ODB=$(PART_ECO_ODB) VIEWS_SPEF=$(PART_ECO_RESULTS)/6_final.spef \
 	      VIEWS_SDC=$(ROOT)/constraints/skc_part.sdc VIEWS_DIR=$(PART_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	      $(PART_OPENROAD) $(PART_FLOW)/views.tcl > $(PART_LOGS)/views_$$corner.log 2>&1 || { tail -n 30 $(PART_LOGS)/views_$$corner.log; exit 1; }; \
 	    grep '^views:' $(PART_LOGS)/views_$$corner.log; \
 	  done && \
-	  cp $(PART_VIEWS)/skc_part.lef $(PART_RESULTS)/skc_part.lef)
+	  cp $(PART_VIEWS)/skc_part.lef $(PART_ECO_RESULTS)/skc_part.lef)
