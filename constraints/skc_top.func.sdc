@@ -11,4 +11,7 @@ set_case_analysis 0 [get_ports scan_en]
 # Test mode bypasses the reset synchronizers and opens the clock gates.
 set_case_analysis 0 [get_ports test_mode]
 
+# Both test pins keep their scan budget only where they are held.
+set test_pins_held 1
+
 source [file join [file dirname [info script]] skc_top.sdc]

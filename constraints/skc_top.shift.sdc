@@ -11,4 +11,7 @@ set_case_analysis 1 [get_ports scan_en]
 # both domains' resets to their pins.
 set_case_analysis 1 [get_ports test_mode]
 
+# Both test pins keep their scan budget only where they are held.
+set test_pins_held 1
+
 source [file join [file dirname [info script]] skc_top.sdc]

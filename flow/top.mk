@@ -30,7 +30,7 @@ TOP_SDC ?= $(abspath $(ROOT))/constraints/skc_top.sdc
 # written. Until then stand-ins are made here from its placed database, one
 # corner a session.
 TOP_PART_ODB   ?= $(abspath $(BUILD))/flow_part/results/asap7/skc_part/base/3_place.odb
-TOP_PART_GDS   ?= $(abspath $(BUILD))/flow_part/results/asap7/skc_part/base/6_final.gds
+TOP_PART_GDS   ?= $(abspath $(BUILD))/flow_part/results/asap7/skc_part/eco/6_final.gds
 TOP_PART_REAL  := $(abspath $(BUILD))/flow_part/views
 TOP_PART_REAL_FILES := $(TOP_PART_REAL)/skc_part.lef $(TOP_PART_REAL)/skc_part_SS.lib $(TOP_PART_REAL)/skc_part_FF.lib
 ifeq ($(words $(wildcard $(TOP_PART_REAL_FILES))),3)
@@ -97,6 +97,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth.stamp $(TOP_FLOW)/floorplan.py \
                        $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/bumps.tcl
 
 TOP_PLACE_INPUTS = $(TOP_BUILD)/floorplan.stamp $(TOP_FLOW)/port_buffers.tcl \
+                   $(TOP_FLOW)/spares_and_chains.tcl $(TOP_FLOW)/spares.tcl \
                    $(TOP_FLOW)/chains.tcl $(TOP_FLOW)/scan_enable.tcl \
                    $(TOP_FLOW)/join_regions.tcl \
                    $(TOP_FLOW)/report_place.tcl \
@@ -106,7 +107,9 @@ TOP_VIEW_INPUTS = $(TOP_PART_ODB) $(TOP_FLOW)/part_views.tcl \
                   $(abspath $(ROOT))/constraints/skc_part.func.sdc \
                   $(abspath $(ROOT))/constraints/skc_part.sdc
 
-TOP_CTS_INPUTS = $(TOP_BUILD)/place.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/late_leaves.tcl \
+TOP_CTS_INPUTS = $(TOP_BUILD)/place.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/copy_tree.tcl \
+                 $(TOP_FLOW)/balance_leaves.tcl \
+                 $(TOP_FLOW)/late_leaves.tcl \
                  $(TOP_FLOW)/report_tree.tcl
 
 TOP_ROUTE_INPUTS = $(TOP_BUILD)/cts.stamp $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/global_route.tcl

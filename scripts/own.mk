@@ -125,6 +125,8 @@ own-bad-inputs:
 	  THRESHOLD FAIL: skc_part SLVT)
 	$(call own_expect_fail,spares,$(OWN_ODB) scripts/targets/spares.py $(OWN_CASES)/spares_bad.def,\
 	  SPARES FAIL: [0-9]+ flops farther)
+	$(call own_expect_fail,spares_gated,$(OWN_ODB) scripts/targets/spares.py $(OWN_CASES)/spares_gated_bad.def,\
+	  SPARES FAIL: .*(free clock|gated clock))
 	$(call own_expect_fail,idle_power,python3 scripts/targets/idle_power.py --netlist $(OWN_SYNTH_NETLIST) \
 	  --edit $(OWN_CASES)/idle_power_gates_open.sed --out $(OWN_DIR)/bad/idle_power,IDLE_POWER FAIL: idle is)
 	$(call own_expect_fail,flat_timing,python3 scripts/targets/flat_timing.py \

@@ -61,7 +61,8 @@ export TOP_BUMP_FILE           = $(SKC_TOP_BUILD)/floorplan/bumps.tcl
 export PLACE_DENSITY           = 0.55
 export DONT_BUFFER_PORTS       = 1
 export PRE_GLOBAL_PLACE_TCL    = $(TOP_FLOW_DIR)/port_buffers.tcl
-export POST_GLOBAL_PLACE_TCL   = $(TOP_FLOW_DIR)/chains.tcl
+# Spare groups go in first, so that their flops join the chains.
+export POST_GLOBAL_PLACE_TCL   = $(TOP_FLOW_DIR)/spares_and_chains.tcl
 export GPL_TIMING_DRIVEN       = 0
 
 # The congestion estimate counts the copies as tiles with no room below M7,

@@ -12,22 +12,26 @@ set_dont_use $::env(DONT_USE_CELLS)
 # -----------------------------------------------------------------------------
 # Tree
 # -----------------------------------------------------------------------------
-# The copies are sinks of the stock tree, which reads each copy's insertion
-# delay from the clock tree path of its Liberty view and delays the branch of
-# the top's registers to match.
-#
+# The stock tree serves the top's registers and clock gates only. The copies
+# get their own H-tree after it, balanced at their leaves.
+source $::env(TOP_FLOW_DIR)/copy_tree.tcl
+detach_copies
+
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed
-# from M4 upwards, and M5 has 19. Macro sinks (the copies and the clock gates) are
+# from M4 upwards, and M5 has 19. Macro sinks (the clock gates) are
 # clustered only within 40 um, because the default diameter of 274 um hung
-# copies on one leaf across a quarter of the die.
+# them on one leaf across a quarter of the die.
 set_wire_rc -clock -layer M5
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -macro_clustering_size 4 -macro_clustering_max_diameter 40
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 source $::env(TOP_FLOW_DIR)/late_leaves.tcl
+source $::env(TOP_FLOW_DIR)/balance_leaves.tcl
+
+build_copy_tree
+balance_copy_leaves
 estimate_parasitics -placement
 
 source $::env(TOP_FLOW_DIR)/join_regions.tcl

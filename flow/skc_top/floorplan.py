@@ -152,6 +152,7 @@ def main():
     parser.add_argument("--centre-units", default="u_ks_arb u_kc_bcast u_kc_ack u_rst_pipe")
     parser.add_argument("--repeater-units", default="u_kc_bcast u_kc_ack")
     parser.add_argument("--keyset-unit", default="g_ks_in")
+    parser.add_argument("--relay-cells", default="u_ks_in/request u_ks_in/take_q u_ks_in/u_forward_gate u_ks_in/u_relay_gate")
     parser.add_argument("--centre-width", type=float, default=48.0)
     parser.add_argument("--repeater-width", type=float, default=24.0)
     parser.add_argument("--keyset-width", type=float, default=24.0)
@@ -205,6 +206,9 @@ def main():
                      for side in range(2)]
     centre_area = sum(areas.below(unit) for unit in centre_units) - sum(repeater_area)
     keyset_area = [areas.below(f"{args.keyset_unit}[{core}]") for core in range(8)]
+    relay_cells = args.relay_cells.split()
+    relay_area = [sum(areas.below(f"{args.keyset_unit}[{core}].{cell}") for cell in relay_cells)
+                  for core in range(8)]
     areas.unknown.discard("skc_part")
     if areas.unknown:
         sys.exit("floorplan: no LEF size for " + " ".join(sorted(areas.unknown)[:8]))
@@ -260,33 +264,52 @@ def main():
         return snap_down(middle - width / 2, site_width), snap_up(middle + width / 2, site_width)
 
     # Key-set registers whose channel meets the centre or a repeater are
-    # placed with that region, so that no two regions overlap.
+    # placed with that region, so that no two regions overlap. The relay
+    # stage of every other core stands at the quarter point on its side, so
+    # that neither of its two spine legs is longer than the broadcast's.
     anchors = [("repeater0", quarter[0], args.repeater_width, repeater_area[0],
                 [rf"^{unit}/g_repeater\\\[0\\\]" for unit in repeater_units]),
                ("repeater1", quarter[1], args.repeater_width, repeater_area[1],
                 [rf"^{unit}/g_repeater\\\[1\\\]" for unit in repeater_units]),
                ("centre", centre, args.centre_width, centre_area,
                 [rf"^{unit}/" for unit in centre_units])]
-    joined = set()
+    joined = {}
+    for name, middle, width, _, _ in anchors:
+        for core in range(8):
+            if abs(channel_middle[core % 4] - middle) < (width + args.keyset_width) / 2:
+                joined[core] = name
+    relay_anchor = {}
+    for core in range(8):
+        if core in joined:
+            relay_anchor[core] = joined[core]
+        else:
+            relay_anchor[core] = "repeater0" if channel_middle[core % 4] < centre else "repeater1"
+
+    def relay_patterns(core):
+        return [rf"^{args.keyset_unit}\\\[{core}\\\]\.{cell}" for cell in relay_cells]
+
     regions = []
     for name, middle, width, area, patterns in anchors:
         for core in range(8):
-            if abs(channel_middle[core % 4] - middle) < (width + args.keyset_width) / 2:
-                joined.add(core)
+            if joined.get(core) == name:
                 area += keyset_area[core]
                 patterns = patterns + [rf"^{args.keyset_unit}\\\[{core}\\\]\."]
+            elif relay_anchor[core] == name:
+                area += relay_area[core]
+                patterns = relay_patterns(core) + patterns
         x0, x1 = span(middle, area, spine_rows, width)
         regions.append((name, x0, spine_y, x1, north_y, patterns, area, (x1 - x0) * spine_rows))
     for core in range(8):
         if core in joined:
             continue
         middle = channel_middle[core % 4]
-        x0, x1 = span(middle, keyset_area[core], spine_rows / 2, args.keyset_width)
+        area = keyset_area[core] - relay_area[core]
+        x0, x1 = span(middle, area, spine_rows / 2, args.keyset_width)
         if core % 4 == 0:
             x0, x1 = west, west + (x1 - x0)
         y0, y1 = (spine_middle, north_y) if core < 4 else (spine_y, spine_middle)
         patterns = [rf"^{args.keyset_unit}\\\[{core}\\\]\."]
-        regions.append((f"keyset{core}", x0, y0, x1, y1, patterns, keyset_area[core],
+        regions.append((f"keyset{core}", x0, y0, x1, y1, patterns, area,
                         (x1 - x0) * spine_rows / 2))
     regions.append(("west_end", 0, strip, west, die_height - strip,
                     [rf"^({'|'.join(west_units)})/"], west_area,

@@ -152,26 +152,113 @@ foreach region $floorplan(regions) {
   set members($name) 0
 }
 
+proc region_by_name { name } {
+  upvar 1 floorplan floorplan
+  foreach region $floorplan(regions) {
+    foreach pattern [lindex $region 5] {
+      if { [regexp $pattern $name] } {
+        return [lindex $region 0]
+      }
+    }
+  }
+  return west_end
+}
+
+proc is_register { inst } {
+  return [regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]
+}
+
+set cells {}
 foreach inst [$block getInsts] {
   if { [$inst isFixed] || ![[$inst getMaster] isCore] } {
     continue
   }
-  set name  [$inst getName]
+  lappend cells $inst
+  set home([$inst getName]) [region_by_name [$inst getName]]
+}
+
+# A unit whose registers stand in more than one region (a repeater, a
+# key-set relay) has gates that the names alone would send to the wrong one:
+# the inverter behind a quarter-point flop belongs to the centre by name and
+# carried every broadcast bit there and back along the spine. Such gates
+# follow the register they feed, else the one that feeds them.
+foreach inst $cells {
+  if { [is_register $inst] } {
+    set unit [lindex [split [$inst getName] /] 0]
+    dict lappend unit_regions $unit $home([$inst getName])
+  }
+}
+set split_units {}
+dict for {unit names} $unit_regions {
+  if { [llength [lsort -unique $names]] > 1 } {
+    lappend split_units $unit
+  }
+}
+
+proc neighbour_regions { inst direction } {
+  upvar 1 home home settled settled
   set found {}
-  foreach region $floorplan(regions) {
-    foreach pattern [lindex $region 5] {
-      if { [regexp $pattern $name] } {
-        set found [lindex $region 0]
-        break
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    if { ($direction == "loads" && ![$iterm isOutputSignal]) ||
+         ($direction == "drivers" && ![$iterm isInputSignal]) } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if { $peer == $inst || ![info exists settled([$peer getName])] } {
+        continue
+      }
+      if { ($direction == "loads" && [$other isInputSignal]) ||
+           ($direction == "drivers" && [$other isOutputSignal]) } {
+        lappend found $home([$peer getName])
       }
     }
-    if { $found != {} } {
-      break
+  }
+  return [lsort -unique $found]
+}
+
+foreach inst $cells {
+  if { [is_register $inst] || ![regexp {/_\d+_$} [$inst getName]] ||
+       [lindex [split [$inst getName] /] 0] ni $split_units } {
+    set settled([$inst getName]) 1
+  } else {
+    lappend loose $inst
+  }
+}
+set followed 0
+for {set pass 0} {$pass < 3 && [info exists loose]} {incr pass} {
+  set placed {}
+  foreach inst $loose {
+    set regions [neighbour_regions $inst loads]
+    if { [llength $regions] != 1 } {
+      set regions [neighbour_regions $inst drivers]
+    }
+    if { [llength $regions] == 1 } {
+      lappend placed [list $inst [lindex $regions 0]]
     }
   }
-  if { $found == {} } {
-    set found west_end
+  foreach entry $placed {
+    lassign $entry inst region
+    set home([$inst getName]) $region
+    set settled([$inst getName]) 1
+    incr followed
   }
+  set remaining {}
+  foreach inst $loose {
+    if { ![info exists settled([$inst getName])] } {
+      lappend remaining $inst
+    }
+  }
+  set loose $remaining
+}
+puts "Region follow: [llength $split_units] split units, $followed gates follow their registers"
+
+foreach inst $cells {
+  set found $home([$inst getName])
   $group($found) addInst $inst
   incr members($found)
 }

@@ -51,8 +51,22 @@ proc behind_gate { iterm } {
 report_worst_slack -max -digits 1
 set leaves {}
 set free_latest 0
+# With few free flops the tree has no leaf buffers, and the flops hang on
+# the branch nets, so every net of the free tree that clocks a flop counts.
+# The underscore keeps hclk's nets (..._hclk_regs) out, so that no flop
+# changes clock domain.
 foreach net [$block getNets] {
-  if { ![string match clknet_*leaf_clk_regs [$net getName]] } {
+  if { ![string match clknet_*_clk_regs [$net getName]] } {
+    continue
+  }
+  set clocks_flop 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] == "CLK" &&
+         [string match SDF* [[[$iterm getInst] getMaster] getName]] } {
+      set clocks_flop 1
+    }
+  }
+  if { !$clocks_flop } {
     continue
   }
   lassign [[[driver_of $net] getInst] getLocation] x y

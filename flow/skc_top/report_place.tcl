@@ -151,7 +151,10 @@ set segments {
   "ack repeater to ack centre"  {^u_kc_ack/g_repeater}          {^u_kc_ack/(?!g_repeater)}
   "collect and grant"           {^u_kc_ack/(?!g_repeater)}      {^u_ks_arb/}
   "arbiter to arbiter"          {^u_ks_arb/}                    {^u_ks_arb/}
-  "key-set register to arbiter" {^g_ks_in}                      {^u_ks_arb/}
+  "key-set pin to relay"        {^g_ks_in.*/held}               {^g_ks_in.*/request}
+  "key-set relay to arbiter"    {^g_ks_in.*/request}            {^u_ks_arb/}
+  "arbiter to take relay"       {^u_ks_arb/}                    {^g_ks_in.*/take_q}
+  "take relay to pin"           {^g_ks_in.*/take_q}             {^g_ks_in.*/(held|ks_ready)}
 }
 puts $report ""
 puts $report [format "%-30s %6s %10s %10s  %s" "key-change loop" "ends" "slack ps" "span um" "150 um"]

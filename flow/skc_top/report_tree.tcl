@@ -64,10 +64,15 @@ puts $report "stage $stage, copy views from [file dirname $::env(SKC_PART_LIB)]"
 
 foreach corner {slow fast} {
   set top_times {}
+  set named {}
   foreach pin [all_registers -clock_pins] {
+    if { [[[$pin instance] cell] name] == "skc_part" } {
+      continue
+    }
     set times [late_arrivals $pin]
     if { [dict exists $times $corner] } {
       lappend top_times [dict get $times $corner]
+      lappend named [list [dict get $times $corner] [get_full_name $pin]]
     }
   }
   if { [llength $top_times] == 0 } {
@@ -81,6 +86,10 @@ foreach corner {slow fast} {
   puts $report "corner $corner"
   puts $report [format "%-22s %6d  min %7.1f  mean %7.1f  max %7.1f  skew %6.1f ps" \
     "top registers" [llength $top_times] $top_low $top_mean $top_high [expr { $top_high - $top_low }]]
+  set named [lsort -real -index 0 $named]
+  foreach entry [concat [lrange $named 0 2] [lrange $named end-2 end]] {
+    puts $report [format "  %7.1f ps  %s" {*}$entry]
+  }
 
   set leaf_times {}
   set pin_times {}

@@ -5,7 +5,10 @@
 
 # A spare group is every instance named spare_<number>_<kind>, as the flow
 # names them. Reach is the Manhattan distance from a flop's centre to the
-# centre of the nearest group.
+# centre of the nearest group. Where a regs unit is present (the top), every
+# spare flop must sit on a free clock leaf, because the top's gated nets are
+# local to one unit and a spare on one stretches it, and one of them must be
+# within reach of regs' ungated registers.
 
 import re
 import sys
@@ -82,7 +85,55 @@ print(f"SPARES farthest flop {worst:.1f} um from a group, {len(far)} beyond {REA
 for distance, name in sorted(far, reverse=True)[:5]:
     print(f"SPARES   {name} {distance:.1f} um")
 
+# Spare flops on a free leaf beside regs, whose CTRL and STATUS run ungated
+def ungated(inst):
+    """True when the flop's clock reaches a port through buffers and inverters only."""
+    term = inst.findITerm("CLK")
+    for _ in range(64):
+        net = term.getNet() if term else None
+        if net is None:
+            return False
+        if net.getBTerms():
+            return True
+        drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+        if len(drivers) != 1:
+            return False
+        driver = drivers[0].getInst()
+        if driver.getMaster().getName().startswith("ICG"):
+            return False
+        term = driver.findITerm("A")
+    return False
+
+
+regs = [inst for inst in flops if inst.getName().startswith("u_regs/")]
+free_regs = [inst for inst in regs if ungated(inst)]
+spare_flops = [inst for members in groups.values() for inst in members if kit.FLOP.match(inst.getMaster().getName())]
+gated_spares = [inst for inst in spare_flops if not ungated(inst)]
+free_spares = []
+if free_regs:
+    points = [centre(inst) for inst in free_regs]
+    regs_x = sum(x for x, _ in points) / len(points)
+    regs_y = sum(y for _, y in points) / len(points)
+    for members in groups.values():
+        for inst in members:
+            if kit.FLOP.match(inst.getMaster().getName()) and ungated(inst):
+                x, y = centre(inst)
+                if abs(x - regs_x) + abs(y - regs_y) <= REACH_UM:
+                    free_spares.append(inst)
+if regs:
+    print(f"SPARES {len(spare_flops) - len(gated_spares)} of {len(spare_flops)} spare flops on a free clock leaf")
+    for inst in gated_spares[:5]:
+        print(f"SPARES   {inst.getName()} on gated net {inst.findITerm('CLK').getNet().getName()}")
+    print(f"SPARES {len(free_spares)} spare flops on a free clock leaf within {REACH_UM:.0f} um of regs "
+          f"({len(free_regs)} free regs flops)")
+
 problems = []
+if regs and not free_regs:
+    problems.append("no regs flop on a free clock leaf")
+elif regs and not free_spares:
+    problems.append(f"no spare flop on a free clock leaf within {REACH_UM:.0f} um of regs")
+if regs and gated_spares:
+    problems.append(f"{len(gated_spares)} spare flops on a gated clock")
 if share < SHARE_MIN:
     problems.append(f"spares are {share:.2f}% of the standard-cell area, below {SHARE_MIN:.0f}%")
 if far:
