@@ -60,6 +60,33 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# The chains are stitched after the ports are buffered, so each chain's last
+# flop drives its scan_out port straight. A buffer beside the port is added
+# here.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach port [$block getBTerms] {
+  if {![string match {scan_out*} [$port getName]]} continue
+  set net [$port getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set index [string map {scan_out "" [ "" ] ""} [$port getName]]
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
+  set fed [odb::dbNet_create $block scan_out_buffered_$index]
+  $port disconnect
+  $port connect $fed
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $fed
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$box xMin], [$core xMax] - [$buffer_master getWidth]))}]
+  set y [expr {max([$core yMin], min([$box yMin], [$core yMax] - [$buffer_master getHeight]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "eco: [$buffer getName] drives [$port getName]"
+}
+
+repair_design
 repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -repair_tns 100 -verbose
 
@@ -114,11 +141,6 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
-estimate_parasitics -global_routing
-puts "eco: after, global-route estimate of the new wires"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
