@@ -807,8 +807,25 @@ Review.
 15 RTL Freeze
 =============
 
-The RTL is not frozen yet. Coverage already runs on every change. At freeze
-the outline of each level is added to its limits, and the figures of section
-12 are derived again from the synthesis results. After freeze each
-change to revision A is made as an ECO, and the frozen RTL and scripts stay as
-they are so that the database can be rebuilt.
+The RTL is frozen at commit 7007517, the last commit that changed ``rtl/``.
+The first full pass of both levels called for three changes, all in that
+commit or the one before it: the key change's older-lookup compare is made a
+cycle ahead and registered (a 14-level path into the tag SRAM address), the
+broadcast's valid selects last in that compare (the port budget), and the
+key-set relay registers have a clock gate of their own at the spine's quarter
+point. Line and branch coverage are 100% at both levels and run in CI.
+
+A later change to the RTL needs a reason from a report, a review finding or a
+failing test. Each change to revision A after freeze is made as an ECO, and
+the frozen RTL and scripts stay as they are so that the database can be
+rebuilt.
+
+The following table gives the outline of each level at freeze, which joins
+its locked limits.
+
+========= ============================ ==================== ===================
+Level     Die (um)                     Core (um)            Run
+========= ============================ ==================== ===================
+skc_part  140.076 x 95.580             138.996 x 94.500     P7
+skc_top   592.812 x 211.140            592.812 x 210.600    T3
+========= ============================ ==================== ===================
