@@ -13,40 +13,41 @@ AHB-Lite registers. The block holds eight copies and 48 SRAM macros.
 
 The picture shows run T1: the eight copies in two rows (south row mirrored),
 the spine between them and the AHB and commit logic at the west end. The
-routed partition of run P4 is in `runs/skc_part_routed.png`.
+routed copy of run P7 is in `runs/skc_part_routed.png`.
 
-**Status: not signed off.** The partition is routed to GDS with its
-abstract views (run P4, merge depth 32), and misses setup at SS by 4.6 ps on
-one SRAM address net. The current RTL sets the merge depth at 48, which is
-placed (run P5) and not yet routed. The top reached global route on stand-in views of the partition (run T2)
-and was stopped there. No level has a whole `signoff` verdict yet, and the
-open items stand in `signoff/pending`.
+**Status: not signed off.** The partition `skc_part` gives SIGNOFF PASS on
+its own (run P7, RTL frozen at commit 7007517): routed, repaired by the ECO
+stage on the routed database, and written to GDS. The top `skc_top` has been
+taken through global route on P7's views (run T3) with -65.9 ps setup and
+-253.9 ps hold left after repair, and its detailed route has not yet given a
+database with a whole `signoff` verdict. The open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure, with the run that made it (runs are listed in `runs/README.rst`; P4
-rests on RTL commit 17dcd1d, T2 and P5 on e77825c, the bench and mutant figures on
-e3d079d, which sets the merge depth at 48).
+figure, with the run that made it (runs are listed in `runs/README.rst`; P7
+and T3 rest on RTL commit 7007517).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 800 MHz (1.25 ns), no negative slack | setup -4.6 ps at SS, routed and extracted | P4 |
-| Core clock, top | 800 MHz, no negative slack | -299.9 ps at global route, repair stopped | T2 |
+| Core clock, partition | 800 MHz (1.25 ns), no negative slack | setup +5.5 ps at SS, sign-off | P7 |
+| Hold, partition | no negative slack at SS and FF | +28.5 ps (SS), +10.0 ps (FF), sign-off | P7 |
+| Core clock, top | 800 MHz, no negative slack | -65.9 ps at global route after repair (open) | T3 |
+| Hold, top | no negative slack | -253.9 ps at global route after repair (open) | T3 |
 | AHB clock | 400 MHz, asynchronous | +603.8 ps at placement | T1 |
-| Hold at SS and FF, partition | no negative slack | +20.9 ps (SS), +10.6 ps (FF) | P4 |
 | Lookups per copy | 2 a cycle (2,000 per kcycle) | 2,000 per kcycle | bench, test=workload |
 | Lookup latency | at most 5 cycles | 5 cycles | bench, test=workload |
 | Key-change loop | 8 cycles grant to grant | 8 cycles | bench, test=workload |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 and 18, partition 26 and 20 (merge depth 48) | function runs |
-| Partition utilization | 54% | 50.3% at merge depth 48 (open) | P5 |
-| Partition aspect | about 3:2 | 1.47 | P4 |
-| Top channels | at most 12 um | 11.88 um (spine), 7.88 um (channels) | T1 |
-| Skew in the core domain | at most 100 ps across the hierarchy | 118 ps at SS on stand-in views (open); copy's own spread 50 ps against its 40 ps share | T2, P4 |
-| SLVT share | at most 28% | 0.3% in the partition | P4 |
-| Idle standard-cell power | at most 15% of full load | 3.9%, estimate before the clock tree | own check on P3 |
-| Static IR drop | 3% (1.0% copy, 2.0% top) | copy about 1.4%, from the flow's own analysis (open) | P4 |
-| Spare groups | 2% of cell area, every flop within 30 um | partition 1.97%, 23.8 um; top none (open) | P3, T1 |
+| Mutants | 26 of 30, 14 of 20 in control | partition 86.7% and 100% in control (sign-off); top 27 and 18 | P7, function runs |
+| Partition utilization | 54% | 50.2% (open: set by the stacked tag SRAMs) | P7 |
+| Partition aspect | about 3:2 | 1.466 | P7 |
+| Top channels | at most 12 um | 11.88 um (spine), 8.10 um (channels) | T3 |
+| Skew in the core domain | at most 100 ps across the hierarchy | copy 37.3 ps at SS (sign-off, share 40 ps); across the hierarchy 80.4 ps (SS) and 93.1 ps (FF) after the top's tree on placement parasitics, not yet on routed parasitics | P7, T3 |
+| SLVT share | at most 28% | 0.4% in the partition | P7 |
+| Idle standard-cell power | at most 15% of full load | 3.1% at SS, extracted | own check on P7 |
+| Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.53% (sign-off); top not yet run | P7 |
+| Spare groups | 2% of cell area, every flop within 30 um | partition 1.91%, 25.3 um (open); top 2.15% after the tree | P7, T3 |
 
 ## Using the repository
 
@@ -63,6 +64,8 @@ installs the Murphi checker `rumur` from the distribution's packages.
 | `make model-check` | the reference model against the workload's transaction log |
 | `make model` | the Murphi models of the key-change protocol (outside CI) |
 | `make part-place`, `make top-place` | each level through detailed placement |
+| `make part-eco`, `make part-views` | the partition to its ECO'd GDS, then its LEF and timing views |
+| `make signoff` | every level from a clean checkout to GDS, `signoff` on each, then every own check (outside CI) |
 | `make xcheck`, `make targets-part`, `make idle-power` | own checks of targets that `signoff` does not measure |
 
 `build/` is a link to a cache folder made by hand, and every stage reruns when
