@@ -241,7 +241,9 @@ The findings of the second round are given in the following table.
      - critical for revision B
      - The spare flops beside ``regs`` sit on an ungated ``clk`` leaf. The
        leaf is checked in the placed design.
-     - open (placed-design check of the spare flops' clock)
+     - ``make targets-top`` (spares.py: every top spare flop on a free clock
+       leaf, and one within 30 um of the ungated registers of ``regs``),
+       passed on T3 after the tree; bad input ``spares_gated_bad.def``
    * - DR-22
      - ``kcb_commit`` carries no data. A copy's input gate can be shut when it
        arrives and lose it, or stay open for a second edge and take it twice,
