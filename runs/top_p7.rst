@@ -1,0 +1,131 @@
+.. ============================================================================
+.. top_p7.rst  Top level on the routed copy's views, run T3
+.. ============================================================================
+
+==========================================
+Top Level on the Routed Copy's Views, T3
+==========================================
+
+1 Setup
+=======
+
+T3 took the top (RTL 7007517) from synthesis to GDS on the LEF, timing views
+and GDS of the routed copy P7 (140.076 x 95.580 um). The die is 592.812 x
+211.140 um with an 11.88 um spine, 8.10 um channels and 4.05 um edge strips.
+Each core's key-set relay cells are placed in a region at the spine quarter
+point of its side. Spare groups are added after global placement, and their
+flops hang on free clock leaves.
+
+Before T3, six runs on P4's views settled the flow changes below. Each was
+stopped at the clock tree or in global route.
+
+2 Fixes Before T3
+=================
+
+The flow SDC gave ``test_mode`` and ``scan_en`` a clock-referenced input
+delay, which T2 read as false setup misses. The flow leaves both free now,
+and the sign-off modes keep the scan budget with their case analysis.
+
+Global route in T2 reached zero overflow only without derating. Counted by
+layer at x = 200 um, the spine's routes were 186 on M2, 206 on M4 and 109 on
+M6, against about 195, 185 and 119 tracks, so M4 was the layer over capacity.
+The long buses on M4 and M6 take no pin access, so those two layers are no
+longer derated, while M2, M3, M5 and M7 keep the platform's 0.25. The
+following table gives the overflow that was left on P4's views.
+
+=================================== ===================
+Global-route adjustment             Overflow left
+=================================== ===================
+0.25 on every layer, 1 iteration    9,550
+0.10 on M4 and M6, 30 iterations    252
+0.0 on M4 and M6, 30 iterations     0
+=================================== ===================
+
+``ks_in``'s relay registers shared a clock gate with its pin registers, 180
+um away, and that gated net spread its registers over 260 ps. The RTL now
+gives them a gate of their own (commit 7007517). Free flops at the west end
+hung on leaf nets with an average sink wire of 246 um (CTS-0100/0101), and
+early clock groups are now padded with delay buffers to the latest group.
+
+The copies hang on an H-tree of their own, from the west clock pin along the
+spine to the middle of the copies' pins and then to each half and each
+column, with repeaters at most 60 um apart. On P7's views a first version,
+with one branch buffer for each half, carried 110 fF on each branch once
+routed, and the copies' pins saw 1,806 ps of slew. The leaves are balanced to
+the top registers' mean at SS with the views' insertion delay of 264.7 ps.
+
+3 Results
+=========
+
+The following table gives T3's figures at SS, with hold as the worse of SS
+and FF.
+
+=============================== ================== ========== ===========
+Stage                           Setup WNS / TNS    Hold       Overflow
+=============================== ================== ========== ===========
+Clock tree, repaired            +27.2 / 0 ps       +14.9 ps   n/m
+Global route, before repair     -1,097.6 ps        -288.5 ps  0
+Global route, repaired          -65.9 / -299.3 ps  -253.9 ps  0
+=============================== ================== ========== ===========
+
+The tree step balanced the copies' leaves at 893.6 ps against the top
+registers' 897.0 ps with 6 delay buffers. Global route used 266,620 um of
+wire.
+
+4 Causes
+========
+
+The hold misses are in each ``ks_in`` between ``held_valid``, on its control
+gate, and ``ks_ready`` on the free clock. At FF the launch clock arrives at
+476.6 ps and the capture clock at 864.0 ps. One stage of the free clock's
+H-tree, ``clkbuf_1_0_2_clk_regs``, drives 79.6 fF once globally routed and
+takes 355 ps there, because the clock nets detour around the spine's buses.
+The hold repair inserted 2 buffers and stopped (RSZ-0064).
+
+The setup misses are on the reset pipeline (``u_rst_pipe``), the enable of a
+repeater's clock gate in ``u_kc_ack``, which its reset term drives, and the
+upper bits of the register file's key-set counter.
+
+A repeat of the tree with buffers at most 60 um apart on the stock tree
+(``-distance_between_buffers 60``) gave +8.5 ps setup and -59.9 ps hold after
+the tree, and its global route ended with 3 overflowed gcells (GRT-0116).
+
+5 Detailed Route
+================
+
+Detailed route was started on the repaired global route, with the misses
+above, because this pass must reach a routed database. The following table
+gives the router's violation counts by optimization iteration.
+
+========== ===========
+Iteration  Violations
+========== ===========
+0          7,081
+1          2,170
+2          1,682
+3          663
+4          549
+5          361
+6          313
+7          292
+========== ===========
+
+Of the 436 violations in the router's report after iteration 5, 181 lie at
+the die edge and 209 involve VDD or VSS: port pins on M4 (west edge) and M5
+(south and north edges) short to supply shapes there, for example
+``ahb_addr[3]`` at x = 0.25 um and ``core7_ks[27]`` at y = 0.25 um. These do
+not clear by routing, so the pin placement must keep off the supply shapes.
+The rest cluster in the spine centre (x 300 to 350 um, 160 of them) and at
+the west quarter point (x 200 to 250 um, 71), where the arbiter and the
+relay regions are densest. End-of-line keep-out (142), metal spacing (129)
+and shorts (103) are the main kinds.
+
+6 Unchecked
+===========
+
+The run had not ended its detailed route when this record was written, so
+T3 has no routed database, GDS, DRC count, IR drop or whole signoff run.
+Flat timing across the hierarchy, the top's chain flush and the four-state
+check on the final netlists wait for that database. The top's chain flush on
+the tree's database stopped because a net and an instance shared a name,
+which the final stage now renames.
