@@ -113,8 +113,13 @@ Iteration  Violations
 Of the 436 violations in the router's report after iteration 5, 181 lie at
 the die edge and 209 involve VDD or VSS: port pins on M4 (west edge) and M5
 (south and north edges) short to supply shapes there, for example
-``ahb_addr[3]`` at x = 0.25 um and ``core7_ks[27]`` at y = 0.25 um. These do
-not clear by routing, so the pin placement must keep off the supply shapes.
+``ahb_addr[3]`` at x = 0.25 um and ``core7_ks[27]`` at y = 0.25 um. On the
+floorplan database no signal pin lies within 0.03 um of a supply wire on its
+own layer (0 of 2,365 pin shapes), so the shorts are made by the router's
+access wires, where they meet the ends of the M5 straps at the strip's edge
+and the via stacks under the first M5 strap, 0.3 um from the west edge. A
+trial that moved the M5 straps to start 2.7 um in and kept north and south
+pins off their tracks was run only through the floorplan.
 The rest cluster in the spine centre (x 300 to 350 um, 160 of them) and at
 the west quarter point (x 200 to 250 um, 71), where the arbiter and the
 relay regions are densest. End-of-line keep-out (142), metal spacing (129)
