@@ -94,8 +94,14 @@ the tree, and its global route ended with 3 overflowed gcells (GRT-0116).
 ================
 
 Detailed route was started on the repaired global route, with the misses
-above, because this pass must reach a routed database. The following table
-gives the router's violation counts by optimization iteration.
+above, because this pass must reach a routed database. The first attempt, on
+6 threads with the flow's 64 iterations, was stopped after iteration 7, since
+its counts were no longer falling fast and most of what was left cannot
+clear by routing (below). It was repeated on 12 threads with the router's
+last iteration set to 7 through the environment
+(``DETAILED_ROUTE_END_ITERATION=8``), which the committed flow does not
+hold. Both gave the same counts, which the following table gives by
+optimization iteration.
 
 ========== ===========
 Iteration  Violations
@@ -128,8 +134,28 @@ and shorts (103) are the main kinds.
 6 Unchecked
 ===========
 
-The run had not ended its detailed route when this record was written, so
-T3 has no routed database, GDS, DRC count, IR drop or whole signoff run.
+The repeated detailed route ended with 292 violations, and the database was
+filled and taken through the flow's final stage to GDS, with the copies'
+GDS merged. The following table gives the flow's final report on extracted
+parasitics, which reads one SPEF for both corners.
+
+=============================== ==========================================
+Figure                          Value
+=============================== ==========================================
+Setup WNS / TNS                 -7.86 / -15.12 ps
+Hold, worst                     -188.84 ps
+Static IR drop (flow's own)     1.77% on VDD, 1.64% on VSS (share 2.0%)
+Top registers at SS             914.8 to 1,261.6 ps, mean 954.2 ps
+Copy leaves minus top mean      -27.1 ps (SS), -14.6 ps (FF)
+Skew across the hierarchy       355.2 ps (SS), 300.1 ps (FF)
+Router violations left          292
+=============================== ==========================================
+
+Routed, the latest top registers are the status bits of ``u_regs``
+(``status_kperr_last``, 1,261.6 ps at SS), 300 ps after the mean, and the
+earliest is a ``ks_ready`` on the free clock. The picture
+skc_top_routed.png shows the routed spine, channels and strips with the
+copies as their abstracts.
 Flat timing across the hierarchy, the top's chain flush and the four-state
 check on the final netlists wait for that database. The top's chain flush on
 the tree's database stopped because a net and an instance shared a name,
