@@ -160,3 +160,50 @@ Flat timing across the hierarchy, the top's chain flush and the four-state
 check on the final netlists wait for that database. The top's chain flush on
 the tree's database stopped because a net and an instance shared a name,
 which the final stage now renames.
+
+7 Sign-Off Run
+==============
+
+The whole signoff run on T3's final database and GDS gave the following
+results by check (the run's own lines, shortened).
+
+============ ======= ===========================================================
+Check        Result  Figure or cause
+============ ======= ===========================================================
+lock         PASS
+placement    PASS
+size         PASS    cells inside skc_part not counted
+structure    FAIL    39 unread inputs not listed under [[allow]] (``ahb_burst``,
+                     ``ahb_prot`` and 34 more)
+design       PASS
+equiv        PASS    compared with ``scan_en`` and ``test_mode`` at 0
+parasitics   PASS
+electrical   FAIL    324 pins over the slew limit at SS, worst ``wire3193/A``
+                     0.877 ns and ``clkbuf_2_0_0_clk_regs/A`` 0.600 ns (0.32)
+slack        OPEN    setup -7.9 ps at SS (``u_rst_pipe`` to ``u_part4/rst_n``,
+                     2 endpoints); hold -120.0 ps (SS), -171.5 ps (TT),
+                     -190.9 ps (FF), all in ``ks_in`` into ``ks_ready``
+corners      PASS
+crossings    FAIL    47 crossings of the AHB bridge with no [[crossing]] entry
+grid         PASS
+clocks       FAIL    port skew 286.5 ps at SS against 62.5 ps (``u_regs``
+                     status bits late); clock slew 109.6 ps at TT on a spare
+                     flop against 60 ps
+constrained  PASS
+sdc          PASS
+macros       PASS
+coverage     PASS
+bench        PASS    14 of 14
+lvs          OPEN    18 shorts, from the router's violations
+rtl          PASS
+power, ir    ERROR   the configuration named the SRAMs' added power at the
+                     top, where the SRAMs are not macros of the layout
+gatesim      PASS
+routing      OPEN    the router's violations, 20 of 24 rule items
+mutants      PASS
+============ ======= ===========================================================
+
+After the run, the configuration gained the AHB bridge's three crossing
+entries (its request and acknowledge synchronizers, and the address, write
+and read data that they qualify) and lost the top's SRAM power entry. Neither
+change has been judged by a run yet.

@@ -65,14 +65,29 @@ from   = ["rst_n", "hrst_n"]
 modes  = ["func"]
 reason = "asynchronous resets, released through the two-flop reset synchronizers"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_cdc.acked", "u_ahb_cdc.armed", "u_ahb_if.request"]
+reason = "four-phase request and acknowledge of the AHB bridge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_if.request_address", "u_ahb_if.request_write", "u_ahb_if.request_write_bit"]
+to     = ["u_ahb_cdc.address", "u_ahb_cdc.write", "u_ahb_cdc.write_bit"]
+reason = "held in hclk while the request is up, and taken in clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_cdc.response_data"]
+to     = ["u_ahb_if.ahb_rdata"]
+reason = "held in clk while the acknowledge is up, and taken in hclk only after the synchronized acknowledge"
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
-# The views give 2.15 mW of clock power at 800 MHz and 0.13 mW of leakage; the
-# specification assumes 3 mW for the 256x64 arrays, so 0.7 mW is added there.
-[power]
-macro_mw.fakeram_256x64 = 0.7
+# The SRAMs lie inside the copies, whose own runs add their 0.7 mW each, so
+# the top names no macro power.
 
 # ----------------------------------------------------------------------------
 # Port drivers, loads and the budgets of shift mode

@@ -11,7 +11,6 @@ foreach lib $::env(FLAT_LIBS) {
 read_verilog $::env(FLAT_PART_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design skc_top
-read_sdc $::env(FLAT_SDC)
 
 # parasitics, each copy under its own path
 if {[info exists ::env(FLAT_TOP_SPEF)]} {
@@ -23,6 +22,13 @@ if {[info exists ::env(FLAT_TOP_SPEF)]} {
 } else {
   puts "FLAT parasitics none"
 }
+
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC measures only once it is told that the tree is built. Read without
+# that, they counted from an ideal clock and every port path missed by the
+# clock's latency.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
 # sign-off's on-chip variation
