@@ -17,11 +17,12 @@ routed copy of run P7 is in `runs/skc_part_routed.png`.
 
 **Status: not signed off.** The partition `skc_part` gives SIGNOFF PASS on
 its own (run P7, RTL frozen at commit 7007517): routed, repaired by the ECO
-stage on the routed database, and written to GDS. The top `skc_top` has been
-taken through global route on P7's views (run T3) with -65.9 ps setup and
--253.9 ps hold left after repair, and its detailed route has not yet given a
-database with a whole `signoff` verdict. The open items stand in
-`signoff/pending`.
+stage on the routed database, and written to GDS. The top `skc_top` (run T3)
+is routed to GDS on P7's views with 292 router violations left, and its
+whole `signoff` run fails structure, electrical, crossings and clocks and
+leaves slack, lvs and routing open (setup -7.9 ps, hold -190.9 ps at FF).
+The open items stand in `signoff/pending` and the causes in
+`runs/top_p7.rst`.
 
 ## Targets and results
 
@@ -33,8 +34,8 @@ and T3 rest on RTL commit 7007517).
 |---|---|---|---|
 | Core clock, partition | 800 MHz (1.25 ns), no negative slack | setup +5.5 ps at SS, sign-off | P7 |
 | Hold, partition | no negative slack at SS and FF | +28.5 ps (SS), +10.0 ps (FF), sign-off | P7 |
-| Core clock, top | 800 MHz, no negative slack | -65.9 ps at global route after repair (open) | T3 |
-| Hold, top | no negative slack | -253.9 ps at global route after repair (open) | T3 |
+| Core clock, top | 800 MHz, no negative slack | -7.9 ps at SS, sign-off on the routed top (open) | T3 |
+| Hold, top | no negative slack | -190.9 ps at FF, sign-off on the routed top (open) | T3 |
 | AHB clock | 400 MHz, asynchronous | +603.8 ps at placement | T1 |
 | Lookups per copy | 2 a cycle (2,000 per kcycle) | 2,000 per kcycle | bench, test=workload |
 | Lookup latency | at most 5 cycles | 5 cycles | bench, test=workload |
@@ -43,11 +44,12 @@ and T3 rest on RTL commit 7007517).
 | Partition utilization | 54% | 50.2% (open: set by the stacked tag SRAMs) | P7 |
 | Partition aspect | about 3:2 | 1.466 | P7 |
 | Top channels | at most 12 um | 11.88 um (spine), 8.10 um (channels) | T3 |
-| Skew in the core domain | at most 100 ps across the hierarchy | copy 37.3 ps at SS (sign-off, share 40 ps); across the hierarchy 80.4 ps (SS) and 93.1 ps (FF) after the top's tree on placement parasitics, not yet on routed parasitics | P7, T3 |
+| Skew in the core domain | at most 100 ps across the hierarchy | copy 37.3 ps at SS (sign-off, share 40 ps); across the hierarchy 355.2 ps (SS) and 300.1 ps (FF) on the routed top (open) | P7, T3 |
 | SLVT share | at most 28% | 0.4% in the partition | P7 |
 | Idle standard-cell power | at most 15% of full load | 3.1% at SS, extracted | own check on P7 |
-| Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.53% (sign-off); top not yet run | P7 |
+| Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.53% (sign-off); top 1.77% from the flow's own analysis, sign-off's not run | P7, T3 |
 | Spare groups | 2% of cell area, every flop within 30 um | partition 1.91%, 25.3 um (open); top 2.15% after the tree | P7, T3 |
+| Scan chains | every chain flushes | copy 4 chains (2,396 flops), top 37 chains (20,690 flops), both clean | P7, T3 |
 
 ## Using the repository
 
