@@ -9,11 +9,13 @@ requests from the eight cores, broadcasts each change to all copies, collects
 the eight acknowledgements, commits the key toward memory and holds the
 AHB-Lite registers. The block holds eight copies and 48 SRAM macros.
 
-![Placed top level, run T1](runs/skc_top_placed.png)
+![Routed top level, run T3](runs/skc_top_routed.png)
 
-The picture shows run T1: the eight copies in two rows (south row mirrored),
-the spine between them and the AHB and commit logic at the west end. The
-routed copy of run P7 is in `runs/skc_part_routed.png`.
+The picture shows run T3: the eight copies as their abstracts in two rows
+(south row mirrored), the routed spine between them, the channels and edge
+strips, and the AHB and commit logic at the west end. The routed copy of run
+P7 is in `runs/skc_part_routed.png`, and the placed top of run T1 in
+`runs/skc_top_placed.png`.
 
 **Status: not signed off.** The partition `skc_part` gives SIGNOFF PASS on
 its own (run P7, RTL frozen at commit 7007517): routed, repaired by the ECO
