@@ -200,10 +200,28 @@ power, ir    ERROR   the configuration named the SRAMs' added power at the
                      top, where the SRAMs are not macros of the layout
 gatesim      PASS
 routing      OPEN    the router's violations, 20 of 24 rule items
-mutants      PASS
+mutants      PASS    86.7%, 90% in control
+drc          OPEN    112 violations of the deck (M4 bends and spacing at the
+                     west-edge pins, spacing in the spine centre)
+levels       FAIL    only because the pending row for it had nothing under it:
+                     the copies' own run passes
+record       ERROR   the run was not made with ``--record``
 ============ ======= ===========================================================
+
+The verdict line was this.
+
+::
+
+    SIGNOFF FAIL skc_top (not signed off): 18 passed; failed: structure, crossings, power, ir, clocks, electrical, levels, record; open: routing, drc, lvs, slack; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures are 11,798 placed cells of the top's own, 1,577.7 um2 of
+standard-cell area, 248,382 um of wire, 157,145 cells at all levels, clock
+skew 325.9 ps and clock latency 894.2 ps at SS. The 39 unread inputs are
+``ahb_burst``, ``ahb_prot``, ``ahb_trans[0]`` and ``ahb_wdata[31:1]``, which
+the configuration now allows with their reasons.
 
 After the run, the configuration gained the AHB bridge's three crossing
 entries (its request and acknowledge synchronizers, and the address, write
-and read data that they qualify) and lost the top's SRAM power entry. Neither
-change has been judged by a run yet.
+and read data that they qualify) and the two allowances for unread inputs,
+and lost the top's SRAM power entry. None of these has been judged by a run
+yet.

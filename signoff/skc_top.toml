@@ -46,6 +46,20 @@ gds  = "build/flow_part/results/asap7/skc_part/eco/6_final.gds"
 lib  = { slow = "build/flow_part/views/skc_part_SS.lib", typical = "build/flow_part/views/skc_part_TT.lib", fast = "build/flow_part/views/skc_part_FF.lib" }
 
 # ----------------------------------------------------------------------------
+# Inputs that the design does not read
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_burst", "ahb_prot", "ahb_trans[0]"]
+reason = "an AHB-Lite register slave needs neither burst nor protection information, and HTRANS[1] alone tells a transfer from IDLE and BUSY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_wdata[1]", "ahb_wdata[2]", "ahb_wdata[3]", "ahb_wdata[4]", "ahb_wdata[5]", "ahb_wdata[6]", "ahb_wdata[7]", "ahb_wdata[8]", "ahb_wdata[9]", "ahb_wdata[10]", "ahb_wdata[11]", "ahb_wdata[12]", "ahb_wdata[13]", "ahb_wdata[14]", "ahb_wdata[15]", "ahb_wdata[16]", "ahb_wdata[17]", "ahb_wdata[18]", "ahb_wdata[19]", "ahb_wdata[20]", "ahb_wdata[21]", "ahb_wdata[22]", "ahb_wdata[23]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
+reason = "the only writable register bit is CTRL.HOLD (bit 0), and every other register is read-only in revision A"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
