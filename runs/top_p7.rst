@@ -225,3 +225,28 @@ entries (its request and acknowledge synchronizers, and the address, write
 and read data that they qualify) and the two allowances for unread inputs,
 and lost the top's SRAM power entry. None of these has been judged by a run
 yet.
+
+8 Flat Timing
+=============
+
+The flat timing script links both levels' signoff netlists and reads each
+copy's signoff parasitics under its own path. Its first run read the top's
+SDC before the tree was declared built, so the port budgets counted from an
+ideal clock and every port path missed by the clock's latency (-684.3 ps
+setup, -822.7 ps hold); that run is void. The script now declares the tree
+built first. Repeated at SS in functional mode, it printed these lines.
+
+::
+
+    FLAT registers 20636
+    FLAT arrival earliest 880.3 u_part7/u_merge.drain_set[14]$_DFF_P_/CLK
+    FLAT arrival latest 1261.6 u_regs/status_kperr_last[2]$_SDFFE_PN0P_/CLK
+    FLAT spread 381.3
+    FLAT slack setup -29.3
+    FLAT slack hold -17.2
+    FLAT slack broadcast_hold 165.6
+
+The worst setup paths across the boundary run from ``u_rst_pipe/rst_n`` into
+the copies' clock-gate enables (u_part4 and u_part0), and the worst hold
+paths from the ``core*_fill`` ports into ``u_miss.fill_data``. Hold into the
+broadcast input registers passes with 165.6 ps.
