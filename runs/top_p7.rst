@@ -250,3 +250,13 @@ The worst setup paths across the boundary run from ``u_rst_pipe/rst_n`` into
 the copies' clock-gate enables (u_part4 and u_part0), and the worst hold
 paths from the ``core*_fill`` ports into ``u_miss.fill_data``. Hold into the
 broadcast input registers passes with 165.6 ps.
+
+9 Own Target Checks
+===================
+
+On T3's final database the channel check passes (widest 11.880 um, the
+spine), the threshold check passes (SLVT 0.0% at the top and 0.4% over all
+190,606 cells) and the spare check passes (24 groups, 2.15% of the
+standard-cell area, every flop within 24.9 um, all 48 spare flops on free
+clock leaves, 14 of them within 30 um of the ungated ``regs`` flops). The
+chain flush passes through all 37 chains (5,025 bits, 20,690 flops).

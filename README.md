@@ -47,10 +47,10 @@ and T3 rest on RTL commit 7007517).
 | Partition aspect | about 3:2 | 1.466 | P7 |
 | Top channels | at most 12 um | 11.88 um (spine), 8.10 um (channels) | T3 |
 | Skew in the core domain | at most 100 ps across the hierarchy | copy 37.3 ps at SS (sign-off, share 40 ps); across the hierarchy 355.2 ps (SS) and 300.1 ps (FF) on the routed top (open) | P7, T3 |
-| SLVT share | at most 28% | 0.4% in the partition | P7 |
+| SLVT share | at most 28% | 0.4% in the partition, 0.0% at the top, 0.4% overall | P7, T3 |
 | Idle standard-cell power | at most 15% of full load | 3.1% at SS, extracted | own check on P7 |
 | Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.53% (sign-off); top 1.77% from the flow's own analysis, sign-off's not run | P7, T3 |
-| Spare groups | 2% of cell area, every flop within 30 um | partition 1.91%, 25.3 um (open); top 2.15% after the tree | P7, T3 |
+| Spare groups | 2% of cell area, every flop within 30 um | partition 1.91%, 25.3 um (open); top 2.15%, 24.9 um, every spare flop on a free leaf | P7, T3 |
 | Scan chains | every chain flushes | copy 4 chains (2,396 flops), top 37 chains (20,690 flops), both clean | P7, T3 |
 
 ## Using the repository
