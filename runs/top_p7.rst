@@ -259,4 +259,6 @@ spine), the threshold check passes (SLVT 0.0% at the top and 0.4% over all
 190,606 cells) and the spare check passes (24 groups, 2.15% of the
 standard-cell area, every flop within 24.9 um, all 48 spare flops on free
 clock leaves, 14 of them within 30 um of the ungated ``regs`` flops). The
-chain flush passes through all 37 chains (5,025 bits, 20,690 flops).
+chain flush passes through all 37 chains (5,025 bits, 20,690 flops). The
+four-state check in Icarus on both levels' signoff netlists passes: 37,475
+control samples known from reset cycle 16 to 420 cycles after release.
