@@ -251,6 +251,13 @@ the copies' clock-gate enables (u_part4 and u_part0), and the worst hold
 paths from the ``core*_fill`` ports into ``u_miss.fill_data``. Hold into the
 broadcast input registers passes with 165.6 ps.
 
+In shift mode at SS the flat run read +8,720.7 ps setup and +107.6 ps hold
+across the boundary. Its arrival spread printed as infinite and its
+broadcast hold as none, because clock gates held open by ``SE`` pass no
+clock edge in OpenSTA, so those two figures are not measured in shift mode.
+The FF corner was not reached: the run stopped at its 45-minute time-out
+after the two SS modes, each of which took about 20 minutes.
+
 9 Own Target Checks
 ===================
 
