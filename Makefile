@@ -74,7 +74,7 @@ SIGNOFF_CORES ?= 8
 
 signoff: part-views
 	@status=0; \
-	$(MAKE) --no-print-directory top-final || status=1; \
+	$(MAKE) --no-print-directory top-eco || status=1; \
 	signoff run signoff/skc_part.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/skc_top.toml -j $(SIGNOFF_CORES) || status=1; \
 	for target in scan-shift xcheck targets-part targets-top idle-power flat-timing; do \

@@ -12,8 +12,8 @@ patience = 4
 
 [files]
 synth = "build/flow_top/results/asap7/skc_top/base/1_2_yosys.v"
-odb   = "build/flow_top/results/asap7/skc_top/base/6_final.odb"
-gds   = "build/flow_top/results/asap7/skc_top/base/6_final.gds"
+odb   = "build/flow_top/results/asap7/skc_top/eco/6_final.odb"
+gds   = "build/flow_top/results/asap7/skc_top/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -23,8 +23,14 @@ detach_copies
 # them on one leaf across a quarter of the die.
 set_wire_rc -clock -layer M5
 repair_clock_inverters
+set cts_args {}
+if { [info exists ::env(TOP_CTS_BUFFER_DISTANCE)] && $::env(TOP_CTS_BUFFER_DISTANCE) ne "" } {
+  lappend cts_args -distance_between_buffers $::env(TOP_CTS_BUFFER_DISTANCE)
+}
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
-  -macro_clustering_size 4 -macro_clustering_max_diameter 40
+  -macro_clustering_size 4 -macro_clustering_max_diameter 40 {*}$cts_args
+source $::env(TOP_FLOW_DIR)/clock_buffers.tcl
+estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
 source $::env(TOP_FLOW_DIR)/late_leaves.tcl

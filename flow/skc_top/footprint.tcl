@@ -28,6 +28,33 @@ proc on_track { value pitch offset } {
   return [expr { round(($value - $offset) / $pitch) * $pitch + $offset }]
 }
 
+# The die grid's M5 straps (pdn.tcl: VDD and VSS from 1.35 um, 0.12 um wide,
+# 0.072 um apart, every 5.4 um) run to the die edge through the strips. A
+# north or south pin on M5 within reach of one shorted to it in the router,
+# so each such pin moves along its tracks until it is clear.
+set ::m5_strap_offset 1.35
+set ::m5_strap_span   0.312
+set ::m5_strap_pitch  5.4
+set ::m5_strap_clear  0.1
+
+proc strap_clear { x } {
+  global m5_strap_offset m5_strap_span m5_strap_pitch m5_strap_clear
+  set phase [expr { fmod($x - $m5_strap_offset + $m5_strap_clear + $m5_strap_pitch * 100, $m5_strap_pitch) }]
+  return [expr { $phase > $m5_strap_span + 2 * $m5_strap_clear }]
+}
+
+proc clear_of_straps { x } {
+  global m5_strap_offset m5_strap_span m5_strap_pitch m5_strap_clear
+  for {set shift 0} {$shift < 20} {incr shift} {
+    foreach candidate [list [expr { $x + $shift * 0.048 }] [expr { $x - $shift * 0.048 }]] {
+      if { [strap_clear $candidate] } {
+        return $candidate
+      }
+    }
+  }
+  utl::error FLW 902 "no track clear of the M5 straps near x $x"
+}
+
 proc spread_pins { names layer side low high } {
   upvar 1 die_x0 die_x0 die_y0 die_y0 die_x1 die_x1 die_y1 die_y1
   set count [llength $names]
@@ -35,16 +62,35 @@ proc spread_pins { names layer side low high } {
     return
   }
   set step [expr { ($high - $low) / $count }]
+
+  # North and south pins take only tracks clear of the M5 straps
+  set tracks {}
+  if { $side != "west" } {
+    set first [on_track $low 0.048 0.012]
+    for {set track 0} {$first + $track * 0.048 <= $high} {incr track} {
+      set x [expr { round(($first + $track * 0.048) * 1000) / 1000.0 }]
+      if { $x >= $low && [strap_clear $x] } {
+        lappend tracks $x
+      }
+    }
+    if { [llength $tracks] < $count } {
+      utl::error FLW 903 "$count pins but [llength $tracks] clear tracks from $low to $high"
+    }
+  }
+
   set index 0
   foreach name $names {
     set along [expr { $low + $step * ($index + 0.5) }]
+    if { $side != "west" } {
+      set along [lindex $tracks [expr { int(($index + 0.5) * [llength $tracks] / $count) }]]
+    }
     switch $side {
       north {
-        set location [list [on_track $along 0.048 0.012] $die_y1]
+        set location [list $along $die_y1]
         set size {0.024 0.2}
       }
       south {
-        set location [list [on_track $along 0.048 0.012] $die_y0]
+        set location [list $along $die_y0]
         set size {0.024 0.2}
       }
       west {
@@ -91,6 +137,9 @@ foreach bterm [$block getBTerms] {
   set layer [[$shape getTechLayer] getName]
   set box   [$iterm getBBox]
   set x     [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+  if { $layer == "M5" } {
+    set x [clear_of_straps $x]
+  }
   set y     [expr { $core < 4 ? $die_y1 : $die_y0 }]
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.024 0.2} \
     -force_to_die_boundary

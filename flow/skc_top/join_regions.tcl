@@ -68,3 +68,25 @@ foreach inst [$block getInsts] {
   incr joined
 }
 puts "Region join: $joined cells joined a region, $free left free in channels"
+
+# -----------------------------------------------------------------------------
+# Padding in the spine centre
+# -----------------------------------------------------------------------------
+# Every request bus of the eight key-set inputs ends at the arbiter in the
+# centre region, and its cells were legalized against each other at the
+# region's west end (88% of a 4 um bin in T3's placement, against a density
+# of 55%). T3's router left 111 of its 292 violations in that 4 x 12 um spot
+# after eight iterations. Each cell of the region keeps one free site on
+# either side, which spreads them along the region (47% filled in T3) and
+# leaves room for pin access.
+foreach group [$block getGroups] {
+  if { [$group getName] ne "centre" } {
+    continue
+  }
+  set padded 0
+  foreach inst [$group getInsts] {
+    dpl::set_padding_inst $inst 1 1
+    incr padded
+  }
+  puts "Region join: $padded cells of the centre region padded by one site a side"
+}

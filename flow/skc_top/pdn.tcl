@@ -14,14 +14,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 # Die grid
 # -----------------------------------------------------------------------------
-# The rails, M5 and M6 match the partition's own grid. M7 also carries the
-# top's vertical signals, so its straps stay narrow and 10.8 um apart. M8 and
-# M9 carry no signals and form a dense mesh under the bumps.
+# The rails and M6 match the partition's own grid. The first M5 strap stands
+# 1.35 um from the west edge: at 0.3 um (T3) its via stacks from the rails
+# met the router's access to the west pins on M4. Each strap's stacks also
+# take M4 tracks in their gcell column, and at 2.7 um a strap fell at
+# x = 305.1 um, the centre region's west side, where all the west key-set
+# buses enter it, and global routing overflowed there (trial on T3's views).
+# At 1.35 um the straps stand at 303.75 and 309.15 um, clear of that spot.
+# M7 also carries the top's vertical signals, so its straps stay narrow and
+# 10.8 um apart. M8 and M9 carry no signals and form a dense mesh under the
+# bumps.
 define_pdn_grid -name top -voltage_domains CORE
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 1.35
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.1   -pitch 5.4  -offset 1.0

@@ -69,6 +69,7 @@ installs the Murphi checker `rumur` from the distribution's packages.
 | `make model` | the Murphi models of the key-change protocol (outside CI) |
 | `make part-place`, `make top-place` | each level through detailed placement |
 | `make part-eco`, `make part-views` | the partition to its ECO'd GDS, then its LEF and timing views |
+| `make top-final`, `make top-eco` | the top to its routed GDS, then the ECO stage on the routed database (sign-off reads the ECO's GDS) |
 | `make signoff` | every level from a clean checkout to GDS, `signoff` on each, then every own check (outside CI) |
 | `make xcheck`, `make targets-part`, `make idle-power` | own checks of targets that `signoff` does not measure |
 
