@@ -113,7 +113,11 @@ def main():
                     problems.append(f"{corner}: report_clock_skew gave no figure")
                 elif max(skews) > SKEW_LIMIT_PS:
                     problems.append(f"{corner}: report_clock_skew {max(skews):.1f} ps")
-            judged = ["hold", "broadcast_hold"] + (["setup"] if corner == "SS" else [])
+            # In shift mode scan_en selects every register's scan input, so
+            # no functional path reaches the broadcast registers; their scan
+            # inputs' hold counts under "hold".
+            judged = ["hold"] + (["broadcast_hold"] if mode == "func" else []) + \
+                     (["setup"] if corner == "SS" else [])
             for name in judged:
                 if slacks.get(name) is None:
                     problems.append(f"{corner} {mode}: no {name} path across the boundary")
