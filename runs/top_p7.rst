@@ -255,8 +255,28 @@ In shift mode at SS the flat run read +8,720.7 ps setup and +107.6 ps hold
 across the boundary. Its arrival spread printed as infinite and its
 broadcast hold as none, because clock gates held open by ``SE`` pass no
 clock edge in OpenSTA, so those two figures are not measured in shift mode.
-The FF corner was not reached: the run stopped at its 45-minute time-out
-after the two SS modes, each of which took about 20 minutes.
+The first run did not reach the FF corner: it stopped at its 45-minute
+time-out after the two SS modes. A second run on copies of the same signoff
+netlists and parasitics, with the script's time-out at an hour a mode, took
+26 minutes for SS functional, 4 for SS shift and about 15 for both FF modes,
+and printed the following table.
+
+::
+
+    FLAT_TIMING corner mode    spread ps  skew ps  setup ps  hold ps  bcast hold ps
+    FLAT_TIMING SS     func        381.3    510.1     -29.3    -17.2          165.6
+    FLAT_TIMING SS     shift         inf    510.1    8720.7    107.6           none
+    FLAT_TIMING FF     func        338.3    395.0     358.2    -22.5           92.1
+    FLAT_TIMING FF     shift         inf    395.0    9046.0     13.9           none
+
+At FF in functional mode the worst hold paths run from the core request and
+fill ports into the copies' input registers (``core1_lk0_req[41]`` into
+``u_part1/u_xbar.back[41]``, -22.5 ps), where the copy alone had +10.0 ps
+against its own port budget; the latest clock is again ``u_regs``'s status
+bits (828.3 ps against 489.9 ps for the earliest). The script counted the
+broadcast hold of shift mode (none) as a failure; it now judges that figure
+in functional mode only, since scan_en selects every scan input in shift
+mode.
 
 9 Own Target Checks
 ===================
