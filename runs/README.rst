@@ -28,12 +28,14 @@ T2   skc_top      e77825c    global route      -299.9    n/r      -272.6  0     
 P6   skc_part     9a2e85d    detailed place    +26.7     0        n/m     n/m        n/m       2,883      part_p7
 P7   skc_part     7007517    routed, ECO, GDS  +5.5      0        +10.0   0          0         2,989      part_p7
 T3   skc_top      7007517    routed, GDS       -7.9      -15.1    -190.9  0          112       1,578      top_p7
+P8   skc_part     7007517    P7 + spare ECO    +5.5      0        +10.0   0          0         3,047      part_p7
 ==== ============ ========== ================= ========= ======== ======= ========== ========= ========== ============
 
 The areas of P1 and P2 were not recorded (n/r). P4's hold is the worst of SS
 and FF, from extracted parasitics, and its DRC count is the router's markers. P5 is the copy at
 ``MERGE_DEPTH`` 48. P7's figures are signoff's, from its whole run (SIGNOFF
 PASS), and its area leaves out 48.3 um2 of taps.
+P8 is P7's routed database through the ECO stage with the spare top-up; its figures are signoff's (SIGNOFF PASS) and its area counts every standard cell but taps, fill and decaps, as the spare check does.
 T3 used P7's views and GDS. Its figures are signoff's (whole run, SIGNOFF FAIL), its TNS the flow's final report, and its DRC count the deck's.
 T1 and T2 used stand-in views of the partition made from P3's placed
 database, with the partition's clock latency set to zero. T2's slack is that

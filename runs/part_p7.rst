@@ -115,7 +115,41 @@ groups cover 1.91% of the cell area against 2%, with every flop within
 25.3 um (spares.py), because the hold buffers and the tree were added after
 the spares were sized.
 
-5 Unchecked
+5 P8: Spare Top-up
+==================
+
+The spare groups are sized at 2% of the cell area after global placement,
+and the tree and the hold buffers came after them, so P7 ended at 1.91%. The
+ECO stage now adds groups of gates alone (a tie cell, NAND2, NOR2, INV,
+AOI22, OAI22 and AO22, no flop, so the clock tree is not touched) beside the
+existing groups in name order, after the timing repair and before
+legalization, until spares make 2.2% of the cell area. P8 is P7's routed
+database through that ECO stage: it added 14 groups (2.22% of 3,047.2 um2)
+and rerouted 61 nets, and the router ended with no violation.
+
+Its whole signoff run gave SIGNOFF PASS with 27 checks and was recorded
+(runs/signoff.csv). The following table gives its figures.
+
+============================== ==========================
+Figure                         Value
+============================== ==========================
+Setup slack, SS                +5.5 ps
+Hold slack, SS / TT / FF       +30.2 / +17.6 / +10.0 ps
+Clock skew, SS                 37.3 ps (share 40 ps)
+Clock latency, SS              284.0 ps
+Static IR drop, SS             0.53% (share 1.0%)
+Power, workload                21.3 mW
+Cell area                      3,047.2 um2
+Wire                           184,799 um
+DRC (deck)                     0
+============================== ==========================
+
+The spare check (spares.py) on P8's database passes: 55 groups, 2.22% of
+the standard-cell area, every flop within 23.5 um of a group. The outline
+check gives 50.3% and an aspect of 1.466. The top's T4 uses P8's views and
+GDS.
+
+6 Unchecked
 ===========
 
 The utilization of 50.2% is below the specification's 54%, inside the

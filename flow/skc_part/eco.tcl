@@ -90,6 +90,80 @@ repair_design
 repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -repair_tns 100 -verbose
 
+# -----------------------------------------------------------------------------
+# Spare top-up
+# -----------------------------------------------------------------------------
+# The spare groups are sized at 2% of the cell area after global placement;
+# the clock tree and the hold repair then grow the cells, so that P7 ended at
+# 1.91%. Groups of gates alone (no flop, so the clock tree stays as it is)
+# are added beside the existing groups, in name order, until spares make
+# ECO_SPARE_SHARE of the cell area.
+set top_up_cells {
+  nand  NAND2x1_ASAP7_75t_R
+  nor   NOR2x1_ASAP7_75t_R
+  inv   INVx1_ASAP7_75t_R
+  aoi   AOI22x1_ASAP7_75t_R
+  oai   OAI22x1_ASAP7_75t_R
+  ao    AO22x1_ASAP7_75t_R
+}
+proc eco_areas {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0.0
+  set spares 0.0
+  set groups {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|FILLERxp5|DECAP)\w*_ASAP7_75t_} [$master getName]]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cells [expr {$cells + $area}]
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> number]} {
+      set spares [expr {$spares + $area}]
+      if {[string match *_tie [$inst getName]]} {
+        dict set groups [scan $number %d] $inst
+      }
+    }
+  }
+  return [list $cells $spares $groups]
+}
+lassign [eco_areas $block] cell_area spare_area spare_groups
+set top_up {}
+if {![dict size $spare_groups]} {
+  utl::error FLW 961 "eco: no spare group to top up"
+}
+set anchors [lsort -integer [dict keys $spare_groups]]
+set next [expr {[lindex $anchors end] + 1}]
+set dbu [$block getDbUnitsPerMicron]
+set added 0
+while {$spare_area < $::env(ECO_SPARE_SHARE) * $cell_area} {
+  set anchor [dict get $spare_groups [lindex $anchors [expr {$added % [llength $anchors]}]]]
+  lassign [$anchor getLocation] x y
+  set x [expr {$x + 3 * $dbu}]
+  set prefix spare_[format %02d $next]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] ${prefix}_tie]
+  set low [odb::dbNet_create $block ${prefix}_low]
+  [$tie findITerm L] connect $low
+  lappend top_up $tie
+  foreach {kind cell} $top_up_cells {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${prefix}_$kind]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        $iterm connect $low
+      }
+    }
+    lappend top_up $inst
+  }
+  foreach inst [lrange $top_up end-6 end] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  incr next
+  incr added
+  lassign [eco_areas $block] cell_area spare_area spare_groups
+}
+puts "eco: $added gate-only spare groups added, spares [format %.2f [expr {100.0 * $spare_area / $cell_area}]]%\
+ of [format %.1f $cell_area] um2"
+
 foreach inst $unlocked {
   if {[dict exists $before [$inst getName]] &&
       [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
@@ -140,6 +214,9 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
+foreach inst $top_up {
+  $inst setDoNotTouch 1
+}
 check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -14,12 +14,13 @@ AHB-Lite registers. The block holds eight copies and 48 SRAM macros.
 The picture shows run T3: the eight copies as their abstracts in two rows
 (south row mirrored), the routed spine between them, the channels and edge
 strips, and the AHB and commit logic at the west end. The routed copy of run
-P7 is in `runs/skc_part_routed.png`, and the placed top of run T1 in
+P8 is in `runs/skc_part_routed.png`, and the placed top of run T1 in
 `runs/skc_top_placed.png`.
 
 **Status: not signed off.** The partition `skc_part` gives SIGNOFF PASS on
-its own (run P7, RTL frozen at commit 7007517): routed, repaired by the ECO
-stage on the routed database, and written to GDS. The top `skc_top` (run T3)
+its own (run P8, RTL frozen at commit 7007517): routed, repaired by the ECO
+stage on the routed database, topped up with spare groups there, and written
+to GDS. The top `skc_top` (run T3)
 is routed to GDS on P7's views with 292 router violations left, and its
 whole `signoff` run fails structure, electrical, crossings and clocks and
 leaves slack, lvs and routing open (setup -7.9 ps, hold -190.9 ps at FF).
@@ -34,8 +35,8 @@ and T3 rest on RTL commit 7007517).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 800 MHz (1.25 ns), no negative slack | setup +5.5 ps at SS, sign-off | P7 |
-| Hold, partition | no negative slack at SS and FF | +28.5 ps (SS), +10.0 ps (FF), sign-off | P7 |
+| Core clock, partition | 800 MHz (1.25 ns), no negative slack | setup +5.5 ps at SS, sign-off | P8 |
+| Hold, partition | no negative slack at SS and FF | +30.2 ps (SS), +10.0 ps (FF), sign-off | P8 |
 | Core clock, top | 800 MHz, no negative slack | -7.9 ps at SS, sign-off on the routed top (open) | T3 |
 | Hold, top | no negative slack | -190.9 ps at FF, sign-off on the routed top (open) | T3 |
 | AHB clock | 400 MHz, asynchronous | +603.8 ps at placement | T1 |
@@ -50,7 +51,7 @@ and T3 rest on RTL commit 7007517).
 | SLVT share | at most 28% | 0.4% in the partition, 0.0% at the top, 0.4% overall | P7, T3 |
 | Idle standard-cell power | at most 15% of full load | 3.1% at SS, extracted | own check on P7 |
 | Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.53% (sign-off); top 1.77% from the flow's own analysis, sign-off's not run | P7, T3 |
-| Spare groups | 2% of cell area, every flop within 30 um | partition 1.91%, 25.3 um (open); top 2.15%, 24.9 um, every spare flop on a free leaf | P7, T3 |
+| Spare groups | 2% of cell area, every flop within 30 um | partition 2.22%, 23.5 um; top 2.15%, 24.9 um, every spare flop on a free leaf | P8, T3 |
 | Scan chains | every chain flushes | copy 4 chains (2,396 flops), top 37 chains (20,690 flops), both clean | P7, T3 |
 
 ## Using the repository
