@@ -66,6 +66,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The routing layers and capacity adjustments of the flow's global route
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_design
 repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
