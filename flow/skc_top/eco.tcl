@@ -73,6 +73,89 @@ repair_design
 repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -repair_tns 100 -verbose
 
+# -----------------------------------------------------------------------------
+# Edge pins beside the M5 straps
+# -----------------------------------------------------------------------------
+# The die grid's M5 straps run to the north and south edges, and a pin on M5
+# whose edge is less than 0.1 um from one leaves the router no legal access
+# (T3: shorts; T4: 98 spacing violations at 0.054 to 0.066 um). Each such pin
+# moves along the edge to the nearest free M5 track that is clear, and its
+# net is routed again.
+set die   [$block getDieArea]
+set dbu   [$block getDbUnitsPerMicron]
+set clear [expr { round(0.1 * $dbu) }]
+set pitch [expr { round(0.048 * $dbu) }]
+set straps {}
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDY] < 10 * $dbu } {
+        continue
+      }
+      lappend straps [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+proc eco_near_strap { x0 x1 } {
+  upvar 1 straps straps clear clear
+  foreach strap $straps {
+    lassign $strap s0 s1
+    if { $x1 + $clear > $s0 && $x0 - $clear < $s1 } {
+      return 1
+    }
+  }
+  return 0
+}
+set edge_pins {}
+foreach port [$block getBTerms] {
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      if { [[$box getTechLayer] getName] ne "M5" } {
+        continue
+      }
+      if { [$box yMin] == [$die yMin] || [$box yMax] == [$die yMax] } {
+        lappend edge_pins [list $port [$box xMin] [$box xMax] [expr { [$box yMin] == [$die yMin] }]]
+      }
+    }
+  }
+}
+set taken [dict create]
+foreach entry $edge_pins {
+  lassign $entry port x0 x1 south
+  dict set taken [list $south [expr { ($x0 + $x1) / 2 }]] 1
+}
+set moved_pins {}
+foreach entry $edge_pins {
+  lassign $entry port x0 x1 south
+  if { ![eco_near_strap $x0 $x1] } {
+    continue
+  }
+  set centre [expr { ($x0 + $x1) / 2 }]
+  set target {}
+  for {set step 1} {$step <= 12 && $target == {}} {incr step} {
+    foreach sign {-1 1} {
+      set shift [expr { $sign * $step * $pitch }]
+      set candidate [expr { $centre + $shift }]
+      if { ![dict exists $taken [list $south $candidate]] &&
+           ![eco_near_strap [expr { $x0 + $shift }] [expr { $x1 + $shift }]] } {
+        set target $candidate
+        break
+      }
+    }
+  }
+  if { $target == {} } {
+    utl::error FLW 962 "eco: no clear M5 track near [$port getName]"
+  }
+  dict unset taken [list $south $centre]
+  dict set taken [list $south $target] 1
+  set y [expr { $south ? [$die yMin] : [$die yMax] }]
+  place_pin -pin_name [$port getName] -layer M5 \
+    -location [list [expr { $target / double($dbu) }] [expr { $y / double($dbu) }]] \
+    -pin_size {0.024 0.2} -force_to_die_boundary
+  lappend moved_pins [$port getNet]
+}
+puts "eco: [llength $moved_pins] edge pins moved clear of the M5 straps"
+
 # Every cell that was there before and kept its master is locked, so that
 # legalization moves only new and resized ones; new cells over a copy join
 # the nearest region first.
@@ -107,6 +190,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $moved_pins {
+  dict set touched [$net getName] $net
 }
 dict for {name pins} [net_state $block] {
   if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
