@@ -29,6 +29,7 @@ P6   skc_part     9a2e85d    detailed place    +26.7     0        n/m     n/m   
 P7   skc_part     7007517    routed, ECO, GDS  +5.5      0        +10.0   0          0         2,989      part_p7
 T3   skc_top      7007517    routed, GDS       -7.9      -15.1    -190.9  0          112       1,578      top_p7
 P8   skc_part     7007517    P7 + spare ECO    +5.5      0        +10.0   0          0         3,047      part_p7
+T4   skc_top      7007517    global route      +3.1      0        +3.5    0          n/m       n/r        top_t4
 ==== ============ ========== ================= ========= ======== ======= ========== ========= ========== ============
 
 The areas of P1 and P2 were not recorded (n/r). P4's hold is the worst of SS
@@ -37,6 +38,7 @@ and FF, from extracted parasitics, and its DRC count is the router's markers. P5
 PASS), and its area leaves out 48.3 um2 of taps.
 P8 is P7's routed database through the ECO stage with the spare top-up; its figures are signoff's (SIGNOFF PASS) and its area counts every standard cell but taps, fill and decaps, as the spare check does.
 T3 used P7's views and GDS. Its figures are signoff's (whole run, SIGNOFF FAIL), its TNS the flow's final report, and its DRC count the deck's.
+T4 used P8's views and GDS; its figures are the flow's own after the repair on global-route parasitics, and its detailed route was still running when this table was written (488 router violations after iteration 10).
 T1 and T2 used stand-in views of the partition made from P3's placed
 database, with the partition's clock latency set to zero. T2's slack is that
 of the stopped repair on global-route parasitics.

@@ -20,12 +20,16 @@ P8 is in `runs/skc_part_routed.png`, and the placed top of run T1 in
 **Status: not signed off.** The partition `skc_part` gives SIGNOFF PASS on
 its own (run P8, RTL frozen at commit 7007517): routed, repaired by the ECO
 stage on the routed database, topped up with spare groups there, and written
-to GDS. The top `skc_top` (run T3)
-is routed to GDS on P7's views with 292 router violations left, and its
-whole `signoff` run fails structure, electrical, crossings and clocks and
-leaves slack, lvs and routing open (setup -7.9 ps, hold -190.9 ps at FF).
-The open items stand in `signoff/pending` and the causes in
-`runs/top_p7.rst`.
+to GDS. The top's last whole `signoff` run is T3's (on P7's views), which
+fails: 292 router violations, hold -190.9 ps at FF and port skew 286.5 ps,
+both from one free-clock net that detoured 407 um round a channel. Run T4,
+on P8's views, moves the tree's buffers out of the channels, moves the die
+grid's M5 straps clear of the west pins and the centre, and pads the centre
+region: its global route has no overflow and, once repaired, +3.1 ps setup
+and +3.5 ps hold (T3: -65.9 and -253.9 ps), and its skew across the
+hierarchy after the tree is 54.5 ps at SS. Its detailed route levels off
+near 500 violations, most of them where the west key-set buses meet the
+arbiter (`runs/top_t4.rst`). The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -47,7 +51,7 @@ and T3 rest on RTL commit 7007517).
 | Partition utilization | 54% | 50.2% (open: set by the stacked tag SRAMs) | P7 |
 | Partition aspect | about 3:2 | 1.466 | P7 |
 | Top channels | at most 12 um | 11.88 um (spine), 8.10 um (channels) | T3 |
-| Skew in the core domain | at most 100 ps across the hierarchy | copy 37.3 ps at SS (sign-off, share 40 ps); across the hierarchy 355.2 ps (SS) and 300.1 ps (FF) on the routed top (open) | P7, T3 |
+| Skew in the core domain | at most 100 ps across the hierarchy | copy 37.3 ps at SS (sign-off, share 40 ps); across the hierarchy 54.5 ps (SS) and 61.1 ps (FF) after the tree on placement parasitics (T4), 355.2 ps (SS) and 300.1 ps (FF) on the routed T3 (open) | P8, T3, T4 |
 | SLVT share | at most 28% | 0.4% in the partition, 0.0% at the top, 0.4% overall | P7, T3 |
 | Idle standard-cell power | at most 15% of full load | 3.1% at SS, extracted | own check on P7 |
 | Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.53% (sign-off); top 1.77% from the flow's own analysis, sign-off's not run | P7, T3 |
