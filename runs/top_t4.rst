@@ -140,6 +140,12 @@ with a maximum density of 45% over the spine from x = 300.5 to 316 um before
 global placement. The global placer honoured it: the cells there filled 23%
 of the spine from 302 to 312 um (T4: 51% at the same step) and 47% from 312
 to 330 um (T4: 52%). The detailed placer then stopped (DPL-0033), because it
-takes the blockage as a hard one. The blockage must therefore be removed
-between global and detailed placement; that and the density to use are for
-the next run.
+takes the blockage as a hard one. A second trial removed the blockage after
+global placement (in the hook that adds the spares and stitches the chains):
+placement was legal, and at its end the cells filled 29% of the spine from
+302 to 312 um (T4: 58%) and 48% from 312 to 330 um (T4: 53%), with the same
+average displacement (0.3 um). The flow now does this for the next run; it
+has been judged through placement only.
+
+The floorplan's model of the M5 straps is also corrected for the next run,
+so that north and south pins are placed clear of them from the start.

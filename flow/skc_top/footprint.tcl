@@ -28,23 +28,25 @@ proc on_track { value pitch offset } {
   return [expr { round(($value - $offset) / $pitch) * $pitch + $offset }]
 }
 
-# The die grid's M5 straps (pdn.tcl: VDD and VSS from 1.35 um, 0.12 um wide,
-# 0.072 um apart, every 5.4 um) run to the die edge through the strips. A
-# north or south pin on M5 within reach of one shorted to it in the router,
-# so each such pin moves along its tracks until it is clear.
-set ::m5_strap_offset 1.35
-set ::m5_strap_span   0.312
-set ::m5_strap_pitch  5.4
-set ::m5_strap_clear  0.1
+# The die grid's M5 straps (pdn.tcl: VSS centred on 1.35 um and VDD beside
+# it, each 0.12 um wide and 0.072 um apart, every 5.4 um) run to the die edge
+# through the strips. A north or south pin on M5 within reach of one shorted
+# to it in the router, so each such pin moves along its tracks until its
+# edge is 0.1 um clear of both. T4's floorplan took the pair to start at the
+# offset rather than 0.06 um before it, and 98 pins stood 0.054 to 0.066 um
+# from a strap.
+set ::m5_strap_start [expr { 1.35 - 0.06 }]
+set ::m5_strap_span  0.312
+set ::m5_strap_pitch 5.4
+set ::m5_strap_clear [expr { 0.1 + 0.012 }]
 
 proc strap_clear { x } {
-  global m5_strap_offset m5_strap_span m5_strap_pitch m5_strap_clear
-  set phase [expr { fmod($x - $m5_strap_offset + $m5_strap_clear + $m5_strap_pitch * 100, $m5_strap_pitch) }]
+  global m5_strap_start m5_strap_span m5_strap_pitch m5_strap_clear
+  set phase [expr { fmod($x - $m5_strap_start + $m5_strap_clear + $m5_strap_pitch * 100, $m5_strap_pitch) }]
   return [expr { $phase > $m5_strap_span + 2 * $m5_strap_clear }]
 }
 
 proc clear_of_straps { x } {
-  global m5_strap_offset m5_strap_span m5_strap_pitch m5_strap_clear
   for {set shift 0} {$shift < 20} {incr shift} {
     foreach candidate [list [expr { $x + $shift * 0.048 }] [expr { $x - $shift * 0.048 }]] {
       if { [strap_clear $candidate] } {

@@ -48,3 +48,24 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "Port buffers: $strip_count in the strips, $west_count in the west end"
+
+# -----------------------------------------------------------------------------
+# Density at the arbiter's west side
+# -----------------------------------------------------------------------------
+# All four west key-set buses enter the centre region from the west, and in
+# T4 the placer packed its west end (63% of the spine from x = 302 to 312 um
+# at global route, with one free site a side) so densely that the router
+# left 310 violations there. A blockage with a maximum density of 45% over
+# the region's first 14 um, for global placement only, spreads those cells
+# (23% there in a placement trial); spares_and_chains.tcl removes it again,
+# because the legalizer would take it as a hard blockage.
+set centre_region [$block findRegion centre]
+if { $centre_region == "NULL" } {
+  utl::error FLW 930 "no centre region for the placement blockage"
+}
+set centre_box [lindex [$centre_region getBoundaries] 0]
+set dbu [$block getDbUnitsPerMicron]
+set centre_blockage [odb::dbBlockage_create $block \
+  [expr { [$centre_box xMin] - round(1.8 * $dbu) }] [$centre_box yMin] \
+  [expr { [$centre_box xMin] + round(13.7 * $dbu) }] [$centre_box yMax]]
+$centre_blockage setMaxDensity 45
