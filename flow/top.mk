@@ -119,7 +119,10 @@ TOP_FINAL_INPUTS = $(TOP_BUILD)/route.stamp $(TOP_FLOW)/layer_rc.tcl \
                    $(TOP_FLOW)/picture_routed.py
 
 # The ECO's margins and the router's last iteration are part of its inputs.
-TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 DETAILED_ROUTE_END_ITERATION=30
+# The ECO's router has its own changes to route; in T4 the flow's router
+# left about 500 violations that came from the placement (runs: top_t4) and
+# took 7 to 9 minutes an iteration at that count, so the ECO stops after 5.
+TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 DETAILED_ROUTE_END_ITERATION=5
 TOP_ECO_RESULTS  := $(TOP_BUILD)/results/asap7/skc_top/eco
 TOP_ECO_ODB      := $(TOP_ECO_RESULTS)/6_final.odb
 TOP_ECO_GDS      := $(TOP_ECO_RESULTS)/6_final.gds

@@ -98,7 +98,7 @@ export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/global_route.tcl
 # In T3 the router's count fell from 7,081 to 292 over its first eight
 # iterations, which took 66 minutes on 12 threads, and most of what was left
 # lay where the die grid met the edge pins. The route stops after 20; what
-# is left is routed again by the ECO stage (eco.tcl).
+# is left goes to the ECO stage (eco.tcl).
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # -----------------------------------------------------------------------------
