@@ -8,7 +8,8 @@ BUILD ?= build
 TOP_FLOW    := $(abspath $(ROOT))/flow/skc_top
 TOP_BUILD   := $(abspath $(BUILD))/flow_top
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/skc_top/base
-TOP_CORES   := 4
+# Runs repeat exactly only at one thread count; T4 and later run on 8.
+TOP_CORES   := 8
 
 TOP_SYNTH_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACE_ODB     := $(TOP_RESULTS)/3_place.odb
