@@ -38,7 +38,7 @@ and FF, from extracted parasitics, and its DRC count is the router's markers. P5
 PASS), and its area leaves out 48.3 um2 of taps.
 P8 is P7's routed database through the ECO stage with the spare top-up; its figures are signoff's (SIGNOFF PASS) and its area counts every standard cell but taps, fill and decaps, as the spare check does.
 T3 used P7's views and GDS. Its figures are signoff's (whole run, SIGNOFF FAIL), its TNS the flow's final report, and its DRC count the deck's.
-T4 used P8's views and GDS; its figures are the flow's own after the repair on global-route parasitics, and its detailed route was still running when this table was written (488 router violations after iteration 10).
+T4 used P8's views and GDS; its figures are the flow's own after the repair on global-route parasitics, and its detailed route stood at 352 router violations after iteration 13 when the machine was shut down; it has no routed database.
 T1 and T2 used stand-in views of the partition made from P3's placed
 database, with the partition's clock latency set to zero. T2's slack is that
 of the stopped repair on global-route parasitics.

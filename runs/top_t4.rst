@@ -114,7 +114,14 @@ Iteration  T3           T4
 8          n/r          531
 9          n/r          512
 10         n/r          488
+11         n/r          470
+12         n/r          352
+13         n/r          352
 ========== ============ ============
+
+The run ended during iteration 14, when the machine it ran on was shut
+down, so T4 has no routed database, final report, ECO or GDS. Its build
+folder did not survive, and the next run (T5) started again from synthesis.
 
 After iteration 10 the router's report placed 310 of the 488 violations in
 the spine between x = 300 and 325 um, 100 at the die edge and 74 at the west
