@@ -1,0 +1,100 @@
+.. ============================================================================
+.. top_t5.rst  Top level on P8's views, run T5
+.. ============================================================================
+
+===================================
+Top Level on P8's Views, Run T5
+===================================
+
+1 Setup
+=======
+
+T5 took the top (RTL 7007517) from synthesis to GDS on the LEF, timing views
+and GDS of the copy P8, on 8 threads, from an empty build folder. It carries
+every change of T4 (runs: top_t4) and the two made for it after T4's router
+counts:
+
+- The floorplan's model of the die grid's M5 straps is centred on the strap
+  offset, as pdngen places them, so that north and south pins are placed at
+  least 0.1 um clear of a strap from the start.
+- Global placement sees a placement blockage with a maximum density of 45%
+  over the spine from 1.8 um west to 13.7 um east of the centre region's west
+  side, where the four west key-set buses meet the arbiter; the hook after
+  global placement removes it before legalization.
+
+The partition was rebuilt first from the same inputs (section 6).
+
+2 Clock Tree
+============
+
+The clock-buffer step made 12 moves out of the channels in 4 passes. After the tree,
+on placement parasitics, the flow's tree report read:
+
+=========================== ============ ============
+Figure                      SS           FF
+=========================== ============ ============
+Top registers (1,468)       898.8..951.1 510.9..577.3
+Copy clock pins             587.9..589.9 332.0..333.7
+Copy view insertion         305.2        174.7
+Copy leaves                 893.1..895.1 506.7..508.4
+Copy leaves - top mean      -19.1        -15.3
+Skew across the hierarchy   58.0         70.6
+=========================== ============ ============
+
+The latest top registers are spare flops (``spare_14``). The repair after the
+tree took setup from -61.3 to +6.7 ps and hold from -94.6 to +14.9 ps with
+250 hold buffers.
+
+3 Global Route
+==============
+
+Global routing ended with no overflow on any layer (266,445 um). Before its
+repair, setup read -25.1 ps and hold -32.6 ps (T4: -14.0 and -39.6); the
+repair buffered 120 nets for slew (237 buffers) and inserted 192 hold
+buffers (T4: 2,614), after which setup read -5.1 ps (TNS -9.0 ps) and hold
++14.2 ps.
+
+4 Detailed Route
+================
+
+Detailed route started on the repaired global route (0 overflow, -5.1 ps
+setup, +14.2 ps hold) on 8 threads and ran all 20 of its iterations in
+2 h 2 min. The following table gives the router's counts by optimization
+iteration beside T4's (which ended after iteration 13).
+
+========== ============ ============
+Iteration  T4           T5
+========== ============ ============
+0          7,811        6,816
+1          2,479        1,742
+2          2,206        1,530
+3          1,134        504
+4          834          281
+5          667          114
+6          604          93
+7          563          60
+8          531          51
+10         488          36
+13         352          26
+14         n/r          4
+16         n/r          2
+19         n/r          1
+========== ============ ============
+
+The one violation left is M2 spacing between the net ``net1253`` and the
+abstract of ``u_part6`` at (305.09, 88.63) um, on the copy's edge at the
+centre region's west side. The flow's final report, on its extracted
+parasitics, read setup -1.7 ps (TNS -1.7 ps) and hold -12.5 ps, the latter
+from the port ``core5_ks[5]`` into ``g_ks_in[5].u_ks_in/held[5]``.
+
+6 Partition Rebuilt
+===================
+
+The copy was rebuilt for T5 from an empty build folder, from the same
+inputs as P8 and on the same 8 threads. Its own checks on the rebuilt ECO
+database read as P8's: 3,047.2 um2 of standard cells, 55 spare groups
+(2.22%, every flop within 23.5 um), SLVT 0.4%, and the chain flush passed
+(384 bits through 4 chains, 2,396 flops). A whole ``signoff run`` on it, at
+version 1.6d of the command, gave SIGNOFF PASS with 28 checks (setup
++5.5 ps, hold +10.0 ps, 21.298 mW, the same figures as P8's run), so T5's
+views come from the signed-off copy.
