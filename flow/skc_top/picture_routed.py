@@ -7,7 +7,9 @@ import pya
 # Run as: klayout -zz -rd gds=6_final.gds -rd png=OUT.png -r picture_routed.py
 
 # Only the top's own wires are drawn. The copies show as frames, since their
-# contents would cover the spine at this scale.
+# contents would cover the spine at this scale. KLayout draws a cell's own
+# shapes from hierarchy level 1, so the view shows levels 0 and 1: the top's
+# wires, and the frames of its child cells (the copies and the grid's vias).
 STYLE = {
     (20, 0): 0x3060c0,
     (30, 0): 0x30a0a0,
@@ -23,7 +25,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "true")
 view.set_config("cell-box-color", "#404040")
-view.max_hier_levels = 0
+view.max_hier_levels = 1
 view.clear_layers()
 
 for (layer, datatype), colour in STYLE.items():
