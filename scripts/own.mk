@@ -15,8 +15,8 @@ OWN_CASES    := tests/cases/targets
 OWN_STAGES   := 6_final.odb 5_route.odb 4_cts.odb 3_place.odb 3_3_place_gp.odb
 OWN_PART_ODB ?= $(firstword $(wildcard $(BUILD)/flow_part/results/asap7/skc_part/eco/6_final.odb \
                   $(addprefix $(OWN_PART_DIR)/,$(OWN_STAGES))))
-OWN_TOP_ODB  ?= $(firstword $(wildcard $(BUILD)/flow_top/results/asap7/skc_top/eco/6_final.odb \
-                  $(addprefix $(OWN_TOP_DIR)/,$(OWN_STAGES))))
+# the top is signed off on the flow's own routed database, as signoff reads it
+OWN_TOP_ODB  ?= $(firstword $(wildcard $(addprefix $(OWN_TOP_DIR)/,$(OWN_STAGES))))
 
 # sign-off's views of the routed levels, for power and flat timing
 OWN_PART_FINAL   ?= $(BUILD)/signoff/skc_part/layout/final.v

@@ -10,10 +10,13 @@ patience = 4
 # Results of the flow
 # ----------------------------------------------------------------------------
 
+# The flow's own routed database. The ECO stage (make top-eco) is left out:
+# in T5 its router began at 9,210 violations after rerouting 594 nets, against
+# one left by the flow's router (runs: top_t5).
 [files]
 synth = "build/flow_top/results/asap7/skc_top/base/1_2_yosys.v"
-odb   = "build/flow_top/results/asap7/skc_top/eco/6_final.odb"
-gds   = "build/flow_top/results/asap7/skc_top/eco/6_final.gds"
+odb   = "build/flow_top/results/asap7/skc_top/base/6_final.odb"
+gds   = "build/flow_top/results/asap7/skc_top/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
