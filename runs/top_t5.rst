@@ -87,6 +87,20 @@ centre region's west side. The flow's final report, on its extracted
 parasitics, read setup -1.7 ps (TNS -1.7 ps) and hold -12.5 ps, the latter
 from the port ``core5_ks[5]`` into ``g_ks_in[5].u_ks_in/held[5]``.
 
+5 ECO Stage
+===========
+
+The ECO stage read the flow's final database and parasitics (setup -4.3 ps,
+hold -10.4 ps there), buffered 134 nets for slew (172 buffers), mended 10
+setup endpoints and inserted 75 hold buffers, moved no edge pin, and
+destroyed the wires of the 594 nets it touched. Its router then counted
+9,210 violations after its first iteration, against 252 in the copy's ECO by
+the same script (P8) and 6,816 in T5's own first detailed route, although
+all other nets kept their wires; the cause was not found. With 5 iterations
+allowed it could not come near the flow's one violation, so the run was
+stopped there, and sign-off reads the flow's own routed database
+(``base/6_final``), not the ECO's.
+
 6 Partition Rebuilt
 ===================
 
@@ -98,3 +112,38 @@ database read as P8's: 3,047.2 um2 of standard cells, 55 spare groups
 version 1.6d of the command, gave SIGNOFF PASS with 28 checks (setup
 +5.5 ps, hold +10.0 ps, 21.298 mW, the same figures as P8's run), so T5's
 views come from the signed-off copy.
+
+7 Sign-off Run
+==============
+
+``signoff run signoff/skc_top.toml -j 8 --record`` (version 1.6d) on the
+flow's routed database and GDS of T5 gave these results (the copies are
+timed by P8's views):
+
+SIGNOFF_TABLE
+
+8 Flat Timing
+=============
+
+The flat timing script linked the netlists and parasitics of this sign-off
+run and of the rebuilt copy's run. Its table:
+
+FLAT_TABLE
+
+FLAT_TEXT
+
+9 Own Target Checks
+===================
+
+On T5's routed database the channel check passes (widest 11.880 um, the
+spine; the channels 8.100 um), the threshold check passes (SLVT 0.0% at the
+top and 0.4% over all 190,828 cells), and the spare check passes (24 groups,
+2.21% of the standard-cell area, every flop within 26.1 um, all 48 spare
+flops on free clock leaves, 14 of them within 30 um of the ungated ``regs``
+flops). The chain flush passes through all 37 chains (5,025 bits, 20,690
+flops), and the four-state check in Icarus on both levels' sign-off netlists
+passes (37,475 control samples known from reset cycle 16 to 420 cycles after
+release). The flow's tree report on the routed database gives the skew
+across the hierarchy as 70.9 ps at SS and 82.7 ps at FF (copy leaves 4.0
+and 6.4 ps before the top registers' mean; the latest top registers are
+spare flops).
