@@ -14,3 +14,19 @@ skc_part,setup_slack_ns,0.005492
 skc_part,synth_cells,21350
 skc_part,timed_endpoints,10342
 skc_part,wire_length_um,184799
+skc_top,bench_keyset_interval_cycles,8
+skc_top,bench_lookup_latency_cycles,5
+skc_top,bench_lookups_per_kcycle,2000
+skc_top,cell_area_um2,1533.41
+skc_top,core_area_um2,124846
+skc_top,die_area_um2,125166
+skc_top,excepted_endpoints,308
+skc_top,exceptions,10
+skc_top,hold_slack_ns,-0.023119
+skc_top,max_delays_ns,1.25
+skc_top,period_ns,1.25
+skc_top,power_mw,172.045
+skc_top,setup_slack_ns,0.001634
+skc_top,synth_cells,6014
+skc_top,timed_endpoints,10744
+skc_top,wire_length_um,247720

@@ -120,7 +120,45 @@ views come from the signed-off copy.
 flow's routed database and GDS of T5 gave these results (the copies are
 timed by P8's views):
 
-SIGNOFF_TABLE
+=============== ============================================================
+Check           Result
+=============== ============================================================
+slack           open: setup met at every corner (+1.6 ps at SS); hold
+                -23.1 ps (SS), -21.6 ps (TT), -19.2 ps (FF) from the
+                ``core*_ks`` ports into ``ks_in`` ``held`` registers, on
+                21, 41 and 54 of 4,649 endpoints
+electrical      fail: slew over 320 ps on 344 pins at SS (worst 506.1 ps at
+                ``g_ks_in[0].u_ks_in/_230_/A``, the request registers' x1
+                scan-flop outputs and their loads), 6 at TT and 4 at FF
+                (``u_kc_ack``, 378.8 ps)
+clocks          fail: clock slew 60.6 ps at TT against 60 ps on 5 of 1,532
+                pins (``u_regs/status_kperr_last[3]``)
+routing         open: one M2 spacing violation between ``net1253`` and the
+                abstract of ``u_part6`` at (305.094, 88.641) um
+ir              fail: 16.5% (VDD) and 16.1% (VSS), with the M8 pins as the
+                supply, since the configuration named no sources yet (below)
+drc             passed on the 264 of 1,320 windows that the run drew; failed
+                only on the pending row left from T3
+lvs             passed; failed only on the pending row left from T3
+power           passed: 172.04 mW, each copy counted with its own 21.3 mW
+other groups    passed: lock, size, structure, design, parasitics, corners,
+                placement, crossings, grid, equiv, constrained, exceptions,
+                sdc, coverage, rtl, macros, bench, gatesim, mutants, levels,
+                goals
+=============== ============================================================
+
+Its figures went to ``runs/signoff.csv`` (``--record``): 6,014 synthesized
+cells, 1,533.4 um2 of standard cells, 247,720 um of wire, 10,744 timed
+endpoints. The stale rows for drc and lvs are removed.
+
+The run had no ``[power]`` sources, so the drop was read with the supply on
+the 78 M8 pin shapes. The plan puts the supply at bumps on M9 (Indigobird-SKC
+Block Specification, section 9 Power Grid); the floorplan's ``bumps.tcl``
+writes their 92 points, which the configuration now lists. ``signoff run
+signoff/skc_top.toml -j 4 --only ir`` with them read 2.07% on VDD (13.0 mV at
+``u_part0``) and 2.37% on VSS (14.9 mV at ``u_part6``), against the top's
+2.0% share; the worst points are the single load points at which the run
+counts each copy's whole current.
 
 8 Flat Timing
 =============
@@ -128,9 +166,34 @@ SIGNOFF_TABLE
 The flat timing script linked the netlists and parasitics of this sign-off
 run and of the rebuilt copy's run. Its table:
 
-FLAT_TABLE
+::
 
-FLAT_TEXT
+    FLAT_TIMING corner mode    spread ps  skew ps  setup ps  hold ps  bcast hold ps
+    FLAT_TIMING SS     func         96.9    408.1      34.9    -22.4          142.6
+    FLAT_TIMING SS     shift         inf    399.4    8769.0     94.7           none
+    FLAT_TIMING FF     func        117.2    258.3     357.8    -23.8           70.3
+    FLAT_TIMING FF     shift         inf    258.3    9074.5     42.8           none
+
+Setup across the boundary now passes (T3: -29.3 ps). The worst hold paths
+run from the core fill and request ports into the copies' input registers:
+``core1_fill[31]`` into ``u_part1/u_miss.fill_data[31]`` at SS (-22.4 ps;
+launch at 828.0 ps, capture leaf at 968.8 ps) and ``core1_lk0_req[41]`` into
+``u_part1/u_xbar.back[41]`` at FF (-23.8 ps), the same paths and about the
+same figures as on T3 (-17.2 and -22.5 ps). The top's own run, with the
+copy's views, passes them, so the views read these paths about 23 ps more
+kindly than the flat netlist does; the cause is not established. The
+arrival spread over every ``clk`` register is 96.9 ps at SS and 117.2 ps at
+FF, where the latest register is the spare flop ``spare_14_flop1`` (627.2
+ps) and the earliest a copy register (510.0 ps). The ``report_clock_skew``
+column is OpenSTA's own figure, which reads well above the spread, as on
+T3; the script fails on either above 100 ps, so it failed at SS on that
+figure and at FF on both, and on hold at both corners. In shift mode the spread prints as infinite
+and the broadcast hold as none, because clock gates held open by ``SE`` pass
+no clock edge in OpenSTA; neither figure is measured in shift mode. The
+script read the netlist and parasitics written by a first whole run on the
+same database and GDS, stopped after its layout-versus-schematic check to
+free the cores, whose configuration differed from the committed one only in
+its name.
 
 9 Own Target Checks
 ===================

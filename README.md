@@ -9,40 +9,43 @@ requests from the eight cores, broadcasts each change to all copies, collects
 the eight acknowledgements, commits the key toward memory and holds the
 AHB-Lite registers. The block holds eight copies and 48 SRAM macros.
 
-![Routed top level, run T3](runs/skc_top_routed.png)
+![Routed top level, run T5](runs/skc_top_routed.png)
 
-The picture shows run T3: the eight copies as their abstracts in two rows
-(south row mirrored), the routed spine between them, the channels and edge
-strips, and the AHB and commit logic at the west end. The routed copy of run
-P8 is in `runs/skc_part_routed.png`, and the placed top of run T1 in
+The picture shows run T5 from its GDS: the eight copies as frames in two
+rows (south row mirrored), the top's routing in the spine, channels and edge
+strips, the AHB and commit logic at the west end, and the frames of the
+grid's via cells. The routed copy of run P8 is in
+`runs/skc_part_routed.png`, and the placed top of run T1 in
 `runs/skc_top_placed.png`.
 
 **Status: not signed off.** The partition `skc_part` gives SIGNOFF PASS on
-its own (run P8, RTL frozen at commit 7007517): routed, repaired by the ECO
-stage on the routed database, topped up with spare groups there, and written
-to GDS. The top's last whole `signoff` run is T3's (on P7's views), which
-fails: 292 router violations, hold -190.9 ps at FF and port skew 286.5 ps,
-both from one free-clock net that detoured 407 um round a channel. Run T4,
-on P8's views, moves the tree's buffers out of the channels, moves the die
-grid's M5 straps clear of the west pins and the centre, and pads the centre
-region: its global route has no overflow and, once repaired, +3.1 ps setup
-and +3.5 ps hold (T3: -65.9 and -253.9 ps), and its skew across the
-hierarchy after the tree is 54.5 ps at SS. Its detailed route levels off
-near 500 violations, most of them where the west key-set buses meet the
-arbiter (`runs/top_t4.rst`). The open items stand in `signoff/pending`.
+its own (run P8, RTL frozen at commit 7007517, and again when rebuilt from an
+empty build folder for T5): routed, repaired by the ECO stage on the routed
+database, topped up with spare groups there, and written to GDS. The top's
+last whole `signoff` run is T5's, on P8's views, which fails (SIGNOFF FAIL,
+`runs/top_t5.rst`). Its global route had no overflow, its detailed route came
+down from 6,816 to one violation in 20 iterations, setup is met at every
+corner, LVS passes, and the skew across the hierarchy from the tree report is
+70.9 ps at SS. Open are hold on the core key-set ports into `ks_in`
+(-23.1 ps), slew on 344 pins at SS, clock slew 0.6 ps over at TT, static drop
+2.07% and 2.37% against the top's 2.0% share, and, flat across both levels,
+hold -23.8 ps into the copies' input registers and an arrival spread of
+117.2 ps at FF. The ECO stage meant to repair the first three did not
+converge on T5 (its router started at 9,210 violations), so sign-off reads
+the flow's own routed database. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure, with the run that made it (runs are listed in `runs/README.rst`; P7
-and T3 rest on RTL commit 7007517).
+figure, with the run that made it (runs are listed in `runs/README.rst`; P8
+and T5 rest on RTL commit 7007517).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 800 MHz (1.25 ns), no negative slack | setup +5.5 ps at SS, sign-off | P8 |
 | Hold, partition | no negative slack at SS and FF | +30.2 ps (SS), +10.0 ps (FF), sign-off | P8 |
-| Core clock, top | 800 MHz, no negative slack | -7.9 ps at SS, sign-off on the routed top (open) | T3 |
-| Hold, top | no negative slack | -190.9 ps at FF, sign-off on the routed top (open) | T3 |
+| Core clock, top | 800 MHz, no negative slack | met at every corner, sign-off on the routed top; flat across the hierarchy +34.9 ps at SS | T5 |
+| Hold, top | no negative slack | -23.1 ps at SS, sign-off on the routed top; flat -23.8 ps at FF (open) | T5 |
 | AHB clock | 400 MHz, asynchronous | +603.8 ps at placement | T1 |
 | Lookups per copy | 2 a cycle (2,000 per kcycle) | 2,000 per kcycle | bench, test=workload |
 | Lookup latency | at most 5 cycles | 5 cycles | bench, test=workload |
@@ -50,13 +53,13 @@ and T3 rest on RTL commit 7007517).
 | Mutants | 26 of 30, 14 of 20 in control | partition 86.7% and 100% in control (sign-off); top 27 and 18 | P7, function runs |
 | Partition utilization | 54% | 50.2% (open: set by the stacked tag SRAMs) | P7 |
 | Partition aspect | about 3:2 | 1.466 | P7 |
-| Top channels | at most 12 um | 11.88 um (spine), 8.10 um (channels) | T3 |
-| Skew in the core domain | at most 100 ps across the hierarchy | copy 37.3 ps at SS (sign-off, share 40 ps); across the hierarchy 54.5 ps (SS) and 61.1 ps (FF) after the tree on placement parasitics (T4), 355.2 ps (SS) and 300.1 ps (FF) on the routed T3 (open) | P8, T3, T4 |
-| SLVT share | at most 28% | 0.4% in the partition, 0.0% at the top, 0.4% overall | P7, T3 |
+| Top channels | at most 12 um | 11.88 um (spine), 8.10 um (channels) | T5 |
+| Skew in the core domain | at most 100 ps across the hierarchy | copy 37.3 ps at SS (sign-off, share 40 ps); across the hierarchy on the routed top 70.9 ps (SS) and 82.7 ps (FF) from the tree report, flat over every register 96.9 ps (SS) and 117.2 ps (FF, open) | P8, T5 |
+| SLVT share | at most 28% | 0.4% in the partition, 0.0% at the top, 0.4% overall | P8, T5 |
 | Idle standard-cell power | at most 15% of full load | 3.1% at SS, extracted | own check on P7 |
-| Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.53% (sign-off); top 1.77% from the flow's own analysis, sign-off's not run | P7, T3 |
-| Spare groups | 2% of cell area, every flop within 30 um | partition 2.22%, 23.5 um; top 2.15%, 24.9 um, every spare flop on a free leaf | P8, T3 |
-| Scan chains | every chain flushes | copy 4 chains (2,396 flops), top 37 chains (20,690 flops), both clean | P7, T3 |
+| Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.53% (sign-off); top 2.07% (VDD) and 2.37% (VSS) at sign-off with the supply at the plan's bumps (open) | P8, T5 |
+| Spare groups | 2% of cell area, every flop within 30 um | partition 2.22%, 23.5 um; top 2.21%, 26.1 um, every spare flop on a free leaf | P8, T5 |
+| Scan chains | every chain flushes | copy 4 chains (2,396 flops), top 37 chains (20,690 flops), both clean | P8, T5 |
 
 ## Using the repository
 
@@ -74,7 +77,7 @@ installs the Murphi checker `rumur` from the distribution's packages.
 | `make model` | the Murphi models of the key-change protocol (outside CI) |
 | `make part-place`, `make top-place` | each level through detailed placement |
 | `make part-eco`, `make part-views` | the partition to its ECO'd GDS, then its LEF and timing views |
-| `make top-final`, `make top-eco` | the top to its routed GDS, then the ECO stage on the routed database (sign-off reads the ECO's GDS) |
+| `make top-final`, `make top-eco` | the top to its routed GDS (which sign-off reads), then the ECO stage on the routed database (not yet converging) |
 | `make signoff` | every level from a clean checkout to GDS, `signoff` on each, then every own check (outside CI) |
 | `make xcheck`, `make targets-part`, `make idle-power` | own checks of targets that `signoff` does not measure |
 
