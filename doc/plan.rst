@@ -368,7 +368,7 @@ key set made before it.
 7.1 Block
 ---------
 
-The block is a rectangle of about 576 um by 202 um (about 2.9:1), lying
+The block is a rectangle of about 554 um by 211 um (about 2.6:1), lying
 between two rows of four cores. The copies sit in two rows of four. The north
 row is placed R0 with its core edge to the north. The south row is mirrored
 (MX) with its core edge to the south. A spine 12 um wide runs between the rows
@@ -379,14 +379,14 @@ following table, with ``x`` running east from the west edge.
 ======================= =================== ==============================================================
 Region                  Size                Contents
 ======================= =================== ==============================================================
-west column             8 x 202 um          AHB front end, commit queue, clock and reset entry,
+west column             8 x 211 um          AHB front end, commit queue, clock and reset entry,
                                             ``kc_*``, ``ahb_*`` and test pins, key-set buses of cores 0, 4
-copies, north row       4 of 136 x 91 um    ``u_part0`` to ``u_part3`` from west to east, R0
-copies, south row       4 of 136 x 91 um    ``u_part4`` to ``u_part7`` from west to east, MX
-spine                   568 x 12 um         ``ks_in``, ``ks_arb``, ``kc_bcast``, ``kc_ack``, ``regs``,
+copies, north row       4 of 130 x 96 um    ``u_part0`` to ``u_part3`` from west to east, R0
+copies, south row       4 of 130 x 96 um    ``u_part4`` to ``u_part7`` from west to east, MX
+spine                   546 x 12 um         ``ks_in``, ``ks_arb``, ``kc_bcast``, ``kc_ack``, ``regs``,
                                             ``rst_pipe``
 channels                3 per row, 8 um     key-set bus of the core whose copy lies east of the channel
-strips                  576 x 4 um, N and S port buffers of the core ports
+strips                  554 x 4 um, N and S port buffers of the core ports
 ======================= =================== ==============================================================
 
 Each core's key-set bus runs from its pins on the outer edge, down the 8 um
@@ -410,12 +410,12 @@ north).
 =============== ================ ============ =================== ===========================
 Macro           Cell             Orientation  Lower-left (um)     Pins face
 =============== ================ ============ =================== ===========================
-bank 0, tag 0   fakeram_256x64   MY           (0.00, 49.00)       east, toward bank 0 logic
-bank 0, tag 1   fakeram_256x64   MY           (0.00, 7.00)        east
-bank 0, key     fakeram7_256x32  R0           (59.64, 28.00)      west, toward bank 0 logic
-bank 1, key     fakeram7_256x32  MY           (68.00, 28.00)      east, toward bank 1 logic
-bank 1, tag 0   fakeram_256x64   R0           (119.28, 49.00)     west, toward bank 1 logic
-bank 1, tag 1   fakeram_256x64   R0           (119.28, 7.00)      west
+bank 0, tag 0   fakeram_256x64   MY           (0.54, 53.04)       east, toward bank 0 logic
+bank 0, tag 1   fakeram_256x64   MY           (0.54, 8.88)        east
+bank 0, key     fakeram7_256x32  R0           (56.87, 30.96)      west, toward bank 0 logic
+bank 1, key     fakeram7_256x32  MY           (65.23, 30.96)      east, toward bank 1 logic
+bank 1, tag 0   fakeram_256x64   R0           (113.20, 53.04)     west, toward bank 1 logic
+bank 1, tag 1   fakeram_256x64   R0           (113.20, 8.88)      west
 =============== ================ ============ =================== ===========================
 
 The tag stacks are flush with the side edges and the core edge, which leaves
@@ -424,9 +424,9 @@ line, level with the middle of the tag stacks, so each bank's compare logic
 sits between its three macros. The band above them holds the crossbar and the
 core-edge registers, and the band below holds ``rc_merge``, ``kchg`` and the
 clock gates. Rows are cut 1.08 um (two sites) beside each macro and 0.54 um
-(two rows) above and below it. The coordinates are planned values. The
-floorplan script computes them from the synthesized area and snaps them to
-the placement grid.
+(two rows) above and below it. The floorplan script computes the coordinates
+from the synthesized area and snaps them to the placement grid. Those in the
+table are the script's for the outline of section 12.1.
 
 7.3 Pins
 --------
@@ -442,7 +442,7 @@ following table.
 =================================== ======= ==============================
 Edge                                Pins    Pitch
 =================================== ======= ==============================
-copy, core edge                     219     0.62 um over 136 um
+copy, core edge                     219     0.43 um over 94 um
 copy, spine edge                    62      test and reset west of ``clk``,
                                             broadcast and acknowledgement
                                             east of it
@@ -503,8 +503,8 @@ skc_top   M8, M9           5.4 um         dense mesh over the whole die, under t
 
 Supply enters through bumps on M9 at a pitch of 50 um for each net in both
 directions, one source point a bump. The two nets alternate along x, 25 um
-apart, and the array is centred on the die. Over the planned 576 by 202 um
-die that gives 23 columns by 4 rows, about 90 bumps in all. Each bump feeds
+apart, and the array is centred on the die. Over the 554 by 211 um die of
+section 12.2 that gives 22 columns by 4 rows, about 88 bumps in all. Each bump feeds
 the nearest M9 strap of its own net. The pitches above are those of the grid
 scripts and are planned values until the drop is analysed.
 
@@ -590,43 +590,55 @@ kit's views. The first synthesis corrects them.
 12.1 Partition outline
 ----------------------
 
-The copy is sized for 54% utilization after timing repair, counting cells,
-taps and macros. The derivation is given in the following table.
+The copy is sized for 54% utilization of cells, taps and macros over the
+core. The cell area is taken from synthesis, with the growth measured on the
+routed copy P8 from the scan netlist to routing (3.8%, spares apart). The
+first outline allowed 15% for that growth and left P8 at 50.2%, on a die of
+13,388.5 um\ :sup:`2`. The derivation is given in the following table.
 
 =========================================================== ===============================
 Item                                                        Area
 =========================================================== ===============================
-22,000 cells at 0.12 um\ :sup:`2` average                   2,640 um\ :sup:`2`
-timing repair, 15% of the cell area                         396 um\ :sup:`2`
-spare groups, 2% of the cell area after repair              61 um\ :sup:`2`
-4 x fakeram_256x64 at 16.72 x 42.0 um                       2,809 um\ :sup:`2`
-2 x fakeram7_256x32 at 8.36 x 42.0 um                       702 um\ :sup:`2`
-tap cells, about 2,000 at 0.029 um\ :sup:`2`                59 um\ :sup:`2`
-total after repair                                          6,667 um\ :sup:`2`
-core at 54%                                                 12,346 um\ :sup:`2`
-3:2 outline                                                 136 x 91 um, 12,376 um\ :sup:`2`
+synthesized cells, 2,314 flops swapped to ``SDFHx1``        2,868.7 um\ :sup:`2`
+timing repair, tree and hold buffers, 4%                    114.7 um\ :sup:`2`
+spare groups, 2% of the cell area after repair              59.7 um\ :sup:`2`
+4 x fakeram_256x64 at 16.72 x 42.0 um                       2,809.0 um\ :sup:`2`
+2 x fakeram7_256x32 at 8.36 x 42.0 um                       702.2 um\ :sup:`2`
+tap cells, 350 rows with one every 50 um and two end caps   46.8 um\ :sup:`2`
+total after repair                                          6,601.1 um\ :sup:`2`
+core at 54%                                                 12,224 um\ :sup:`2`
 =========================================================== ===============================
 
-The average of 0.12 um\ :sup:`2` assumes about one cell in ten is a scan flop
-(``SDFHx1`` is 0.36 um\ :sup:`2`) and the rest are gates and buffers of 0.04
-to 0.13 um\ :sup:`2` on the 0.27 um row. The macro sizes are those of the
-kit's LEF views. The floorplan script repeats this derivation from the
-synthesized area, with the same allowances for repair and spares.
+A 3:2 core of that area would be 135.4 um wide and 90.3 um high, which is
+lower than the tag stacks allow. Two tag SRAMs of 42.0 um, their 2.16 um gap
+and the 6.48 um band under them need 92.64 um. The core top must also lie on
+the M4 track grid, so that the pins of the SRAMs flush with it fall on
+tracks, and that allows 342 or 350 rows. The core is therefore 350 rows
+(94.50 um) high, and its width follows from the area: 129.384 um. With the
+margins of 0.54 um the die is 130.464 x 95.580 um, 12,469.7 um\ :sup:`2`
+against the goal of 12,500 um\ :sup:`2`, with an aspect of 1.365.
+
+Reaching 3:2 would need the band to move beside the key SRAMs. That band
+holds ``rc_merge``, ``kchg``, the clock gates and the spine-edge registers,
+which must stay on the spine edge where the broadcast and reset pins are, so
+the height is kept and the aspect falls below 3:2. The floorplan script
+repeats this derivation from the synthesized area.
 
 12.2 Block outline
 ------------------
 
 The block's size follows from the copies and the top's regions:
 
-* width: 8 um west column + 4 x 136 um + 3 x 8 um channels = 576 um
-* height: 4 um strip + 91 um + 12 um spine + 91 um + 4 um strip = 202 um
+* width: 8.208 um west end + 4 x 130.464 um + 3 x 8.1 um channels = 554.364 um
+* height: 4.05 um strip + 95.58 um + 11.88 um spine + 95.58 um + 4.05 um strip = 211.14 um
 
-The top's own area outside the copies is 576 x 202 - 8 x 12,376, about 17,300
+The die is 117,049 um\ :sup:`2` against the goal of 118,000 um\ :sup:`2`.
+The top's own area outside the copies is 117,049 - 8 x 12,470, about 17,300
 um\ :sup:`2`. Its 12,000 cells need about 1,600 um\ :sup:`2`, and the top is
-limited by routing rather than by area. The spine centre lies at x = 292 um
-and the quarter points at x = 150 um and x = 434 um. A quarter point is 142 um
-from the centre and at most 80 um from the spine pins of the two copies on
-each side of it, and the commit queue is 284 um from the centre, reached in
+limited by routing rather than by area. The spine centre lies at x = 281 um
+and the quarter points at x = 144 um and x = 418 um. A quarter point is 137 um
+from the centre and at most 75 um from the spine pins of the two copies on
+each side of it, and the commit queue is 273 um from the centre, reached in
 two register stages. No loop segment therefore spans more than 150 um.
 
 12.3 Port budgets
@@ -826,6 +838,6 @@ its locked limits.
 ========= ============================ ==================== ===================
 Level     Die (um)                     Core (um)            Run
 ========= ============================ ==================== ===================
-skc_part  140.076 x 95.580             138.996 x 94.500     P7
-skc_top   592.812 x 211.140            592.812 x 210.600    T3
+skc_part  130.464 x 95.580             129.384 x 94.500     P9
+skc_top   554.364 x 211.140            554.364 x 210.600    T6
 ========= ============================ ==================== ===================

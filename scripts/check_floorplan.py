@@ -17,10 +17,19 @@ ROOT = Path(__file__).resolve().parent.parent
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
+# The specification's 54% utilization of cells, taps and macros over the core,
+# within 1.5 points: placement lacks the tree and hold buffers that routing
+# adds (about 1% of the core). About 3:2, unless the core is no taller than
+# the stacked tag SRAMs, their gap and the band under them allow, in which
+# case the width follows from the utilization and the aspect falls below 3:2.
 UTILIZATION = 0.54
-UTILIZATION_ROOM = 0.06
+UTILIZATION_ROOM = 0.015
 ASPECT = 1.5
 ASPECT_ROOM = 0.05
+TAG_GAP = 2.16
+SOUTH_BAND_MIN = 6.48
+ROW_HEIGHT = 0.27
+LIMITS = ROOT / "signoff" / "skc_part.limits.toml"
 CHAINS = 4
 SPARE_REACH_UM = 30.0
 SPARE_SHARE = 0.02
@@ -140,6 +149,15 @@ def box(design, masters, name):
     return component["x"], component["y"], component["x"] + width, component["y"] + height
 
 
+def die_goal():
+    """The die_area_um2 goal of the copy's locked limits."""
+    text = LIMITS.read_text()
+    found = re.search(r'figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([\d.]+)', text)
+    if not found:
+        sys.exit(f"check_floorplan: no die_area_um2 goal in {LIMITS}")
+    return float(found[1])
+
+
 def check_outline(report, design, masters, settings):
     die = design["die"]
     core = settings["core"]
@@ -150,8 +168,21 @@ def check_outline(report, design, masters, settings):
         report.judge("core", all(abs(a - b) < 0.01 for a, b in zip(span, core)),
                      f"rows span {span}, settings give {core}")
     aspect = (die[2] - die[0]) / (die[3] - die[1])
-    report.judge("aspect", abs(aspect - ASPECT) <= ASPECT_ROOM,
-                 f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {aspect:.3f} against {ASPECT}")
+    stack = 2 * masters[TAG_MASTER][1] + TAG_GAP + SOUTH_BAND_MIN
+    # the shortest core of whole rows on the M4 grid that holds the stack
+    stack_core = stack + 8 * ROW_HEIGHT
+    set_by_stack = core[3] - core[1] <= stack_core
+    if set_by_stack:
+        report.judge("aspect", ASPECT - 0.2 <= aspect <= ASPECT + ASPECT_ROOM,
+                     f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {aspect:.3f}; the core height "
+                     f"{core[3] - core[1]:.2f} um is set by the tag stacks ({stack:.2f} um), so the width "
+                     f"follows the utilization")
+    else:
+        report.judge("aspect", abs(aspect - ASPECT) <= ASPECT_ROOM,
+                     f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {aspect:.3f} against {ASPECT}")
+    goal = die_goal()
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    report.judge("die area", die_area <= goal, f"{die_area:.1f} um2 against at most {goal:.0f} um2")
 
     used = 0.0
     for name, component in design["components"].items():

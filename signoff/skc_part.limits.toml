@@ -30,3 +30,9 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at RTL freeze: 54% utilization of standard cells, taps and macros
+# (6,607 um2 at freeze) over the core, plus the core margin
+[[goal]]
+figure = "die_area_um2"
+max    = 12500

@@ -79,3 +79,9 @@ max    = 5
 [[goal]]
 figure = "bench_keyset_interval_cycles"
 max    = 8
+
+# outline at RTL freeze: eight copies at their 54% outline in two rows, with
+# the spine, channels, edge strips and west end of the floorplan
+[[goal]]
+figure = "die_area_um2"
+max    = 118000

@@ -22,13 +22,16 @@ MARGIN_X = 10 * SITE_WIDTH
 MARGIN_Y = 2 * ROW_HEIGHT
 
 # Scan swaps every DFFHQNx1 for an SDFHx1. Repair, the clock tree and the hold
-# buffers are allowed 15% more cell area, the middle of the 8 to 24% that
-# blocks of this kit and size grew by from the scan netlist to routing.
+# buffers are allowed 4% more cell area. The routed copy P8 grew by 3.8% from
+# the scan netlist to routing, spares apart (3,037.0 um2 of cells against
+# 2,868.7 um2 and its 2% of spares); the 15% taken before it, the middle of
+# what blocks of this kit and size grow by, left P8 3.8 points under 54%.
 DFF_AREA = 1.08 * 0.27
 SCAN_DFF_AREA = 1.35 * 0.27
-REPAIR_GROWTH = 0.15
+REPAIR_GROWTH = 0.04
 
-# Spare groups, and taps every 25 um along each row plus two end caps.
+# Spare groups, and taps every 25 um in a checkerboard, so one every 50 um
+# along each row, plus two end caps (P8: 1,595 taps in 350 rows of 139 um).
 SPARE_SHARE = 0.02
 TAP_AREA = 0.108 * 0.27
 TAP_DISTANCE = 25.0
@@ -84,26 +87,30 @@ def snap(value, grid):
 # -----------------------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------------------
-def outline(logic_area, macro_area, tag_height):
-    area = (logic_area + macro_area) / UTILIZATION
-    for _ in range(20):
-        width = math.sqrt(area * ASPECT)
-        rows = (area / width) / ROW_HEIGHT
-        taps = rows * (width / TAP_DISTANCE + 2) * TAP_AREA
-        area = (logic_area + macro_area + taps) / UTILIZATION
-    height = area / math.sqrt(area * ASPECT)
-
-    # The two tag SRAMs stand one above the other, flush with the north edge,
-    # with a band below them for the spine-edge logic.
-    height = max(height, 2 * tag_height + TAG_GAP + SOUTH_BAND_MIN)
-    width = max(width, height * ASPECT)
-
-    # Rows must end where the core top is on the M4 track grid, so that SRAM
-    # pins flush with the top fall on tracks (rows of 8k + 6 from this origin).
-    rows = math.ceil(height / ROW_HEIGHT)
+def core_rows(height):
+    """Rows for a core at least this high whose top lies on the M4 track grid,
+    so that SRAM pins flush with the top fall on tracks (8k + 6 rows from this
+    origin)."""
+    rows = math.ceil(height / ROW_HEIGHT - 1e-9)
     while abs(((MARGIN_Y + rows * ROW_HEIGHT) / M4_PITCH) % 1) > 1e-6 and \
             abs(((MARGIN_Y + rows * ROW_HEIGHT) / M4_PITCH) % 1 - 1) > 1e-6:
         rows += 1
+    return rows
+
+
+def outline(logic_area, macro_area, tag_height):
+    """Core of the target utilization at about 3:2, or, where the tag stacks
+    set a taller core than 3:2 gives, of that height and the width that the
+    target utilization then leaves, so that the aspect falls below 3:2."""
+    stack = 2 * tag_height + TAG_GAP + SOUTH_BAND_MIN
+    area = (logic_area + macro_area) / UTILIZATION
+    for _ in range(20):
+        rows = core_rows(max(math.sqrt(area / ASPECT), stack))
+        height = rows * ROW_HEIGHT
+        width = area / height
+        taps = rows * (width / (2 * TAP_DISTANCE) + 2) * TAP_AREA
+        area = (logic_area + macro_area + taps) / UTILIZATION
+
     sites = math.ceil(width / SITE_WIDTH / 2) * 2
     core = (MARGIN_X, MARGIN_Y, round(MARGIN_X + sites * SITE_WIDTH, 4), round(MARGIN_Y + rows * ROW_HEIGHT, 4))
     die = (0.0, 0.0, round(core[2] + MARGIN_X, 4), round(core[3] + MARGIN_Y, 4))

@@ -3,6 +3,7 @@
 # outline.py  Partition utilization and aspect from the database
 # =============================================================================
 
+import re
 import sys
 from pathlib import Path
 
@@ -11,8 +12,11 @@ import odb
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import kit  # noqa: E402
 
-UTILIZATION = (50.0, 58.0)
+# 54% on the routed copy within a point. The aspect may fall below 3:2 where
+# the tag stacks set the core height and the width follows the utilization.
+UTILIZATION = (53.0, 55.0)
 ASPECT = (1.35, 1.65)
+LIMITS = Path(__file__).resolve().parents[2] / "signoff" / "skc_part.limits.toml"
 
 
 def fail(message):
@@ -49,7 +53,14 @@ utilization = 100.0 * used / (core.dx() * core.dy() / dbu / dbu)
 
 print(f"OUTLINE {block.getName()}: die {width:.2f} x {height:.2f} um, aspect {aspect:.3f}, "
       f"utilization {utilization:.1f}% ({used:.0f} of {core.dx() * core.dy() / dbu / dbu:.0f} um2)")
+goal = re.search(r'figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([\d.]+)', LIMITS.read_text())
+if not goal:
+    fail(f"no die_area_um2 goal in {LIMITS}")
+die_limit = float(goal[1])
+
 problems = []
+if width * height > die_limit:
+    problems.append(f"die {width * height:.1f} um2 over the {die_limit:.0f} um2 goal")
 if unplaced:
     problems.append(f"{unplaced} instances not placed")
 if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
@@ -59,4 +70,4 @@ if not ASPECT[0] <= aspect <= ASPECT[1]:
 if problems:
     fail("; ".join(problems))
 print(f"OUTLINE PASS: utilization {utilization:.1f}% within {UTILIZATION[0]:.0f} to {UTILIZATION[1]:.0f}%, "
-      f"aspect {aspect:.3f} within {ASPECT[0]} to {ASPECT[1]}")
+      f"aspect {aspect:.3f} within {ASPECT[0]} to {ASPECT[1]}, die {width * height:.1f} um2 within {die_limit:.0f} um2")
