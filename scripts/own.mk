@@ -112,6 +112,7 @@ define own_expect_fail
 endef
 
 OWN_SYNTH_NETLIST ?= $(OWN_PART_DIR)/1_2_yosys.v
+OWN_PART_GDS      ?= $(BUILD)/flow_part/results/asap7/skc_part/eco/6_final.gds
 
 own-bad-inputs:
 	$(call own_expect_fail,xcheck,python3 scripts/sim/xcheck --patch $(OWN_CASES)/xcheck_ks_in_no_reset.patch \
@@ -130,6 +131,8 @@ own-bad-inputs:
 	  SPARES FAIL: .*(free clock|gated clock))
 	$(call own_expect_fail,idle_power,python3 scripts/targets/idle_power.py --netlist $(OWN_SYNTH_NETLIST) \
 	  --edit $(OWN_CASES)/idle_power_gates_open.sed --out $(OWN_DIR)/bad/idle_power,IDLE_POWER FAIL: idle is)
+	$(call own_expect_fail,xor_base,$(PYTHON_EXE) tests/cases/xor_moved_cell.py $(OWN_PART_GDS) $(OWN_DIR)/bad/moved.gds && \
+	  $(PYTHON_EXE) scripts/eco/xor_base.py $(OWN_PART_GDS) $(OWN_DIR)/bad/moved.gds,XOR_BASE FAIL: [0-9]+ of [0-9]+ base layers differ)
 	$(call own_expect_fail,flat_timing,python3 scripts/targets/flat_timing.py \
 	  --top-netlist $(OWN_DIR)/bad/absent/final.v --part-netlist $(OWN_CASES)/scan_small.v \
 	  --no-spef --out $(OWN_DIR)/bad/flat_timing,FLAT_TIMING FAIL: not run)
