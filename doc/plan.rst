@@ -678,6 +678,34 @@ A registered enable term has about 955 ps. Each enable path starts at a pin
 or a leaf and ends at a gate near the root. It therefore has the period less
 that difference in latency.
 
+Hold at the copy's inputs is timed at the top through the copy's timing
+view, where each input pin carries one hold and one setup check against the
+copy's clock pin. OpenSTA's timing model leaves the partition's 5% derate out
+of those checks and times the clock pin from an ideal edge. The views script
+therefore moves each input check by the change of its worst slack between
+the derated timing, with the top's clock transition at the pin (27, 19 and
+16 ps at SS, TT and FF, the worst of T5's eight pins), and the plain timing.
+The following table gives the terms for the worst input of P8.
+
+======================================== ========== ==========
+Term                                     SS         FF
+======================================== ========== ==========
+copy insertion to the input register     303.6 ps   168.8 ps
+late derate on it (5%)                   14.0 ps    7.8 ps
+input path, pin to register              104.1 ps   55.6 ps
+early derate on it (5%)                  5.3 ps     2.8 ps
+later capture from the clock transition  9.9 ps     4.2 ps
+faster input path from data transition   -2.7 ps    -1.7 ps
+check missing from the plain view        26.5 ps    13.3 ps
+======================================== ========== ==========
+
+With the derate in the views the top's run sees these hold paths as flat
+timing does, and its hold repair pads them at the top, between the port
+buffer and the copy pin. The copy's minimum input delay stays 0 ps. The
+5% OCV of the top's tree on both launch and capture (62.9 ps at SS and
+36.5 ps at FF over 629 and 365 ps to the copy pin) is seen by the top's run,
+which times that tree, so the copy need not pad for it.
+
 12.4 R stage
 ------------
 

@@ -13,7 +13,10 @@ source /opt/signoff/sdc.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+# A gate's buffer drives one clock pin. A leaf's drives up to a dozen flops,
+# where a BUFx2 gave 60.6 ps of clock slew at TT in T5, so it is a BUFx4.
 set balance_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set leaf_master    [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set balance_tolerance 8.0
 
 proc balance_arrival_ps { pin } {
@@ -95,8 +98,8 @@ proc balance_groups {} {
   return $means
 }
 
-proc balance_insert { load_iterms name x y } {
-  upvar 1 block block dbu dbu balance_master balance_master
+proc balance_insert { load_iterms name x y master } {
+  upvar 1 block block dbu dbu
   set input [[lindex $load_iterms 0] getNet]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
@@ -104,7 +107,7 @@ proc balance_insert { load_iterms name x y } {
     $iterm disconnect
     $iterm connect $output
   }
-  set inst [odb::dbInst_create $block $balance_master $name]
+  set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
@@ -139,9 +142,11 @@ for {set round 0} {$round < 12} {incr round} {
     if { [lindex $key 0] == "gate" } {
       set inst [$block findInst [lindex $key 1]]
       set loads [list [$inst findITerm CLK]]
+      set master $balance_master
       lassign [$inst getLocation] x y
     } else {
       set loads [lindex $values 4]
+      set master $leaf_master
       set x 0
       set y 0
       foreach iterm $loads {
@@ -150,7 +155,7 @@ for {set round 0} {$round < 12} {incr round} {
         set y [expr { $y + $load_y / double([llength $loads]) }]
       }
     }
-    balance_insert $loads clock_balance$added [expr { $x / $dbu + 0.5 }] [expr { $y / $dbu }]
+    balance_insert $loads clock_balance$added [expr { $x / $dbu + 0.5 }] [expr { $y / $dbu }] $master
     incr added
     incr inserted
   }

@@ -5,20 +5,54 @@
 # The flow's own repair at this stage legalizes new buffers with its default
 # reach, which cannot leave the west end's region, so it is skipped and done
 # here with the regions joined first.
+source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# -----------------------------------------------------------------------------
+# Margins for the estimate
+# -----------------------------------------------------------------------------
+# In T5 this estimate read at most 331 ps of slew at SS where sign-off read
+# 506 ps on the extracted parasitics, against the cells' 320 ps at every
+# corner, so slew is repaired to 260 ps here.
+set_max_transition 260 [current_design]
+
+# In T5 the hold slack of the core*_ks paths into the ks_in registers fell by
+# up to 58.3 ps (SS) and 39.1 ps (FF) from this estimate to sign-off, against
+# a median of 3.7 ps over all endpoints. Their minimum input delay is lowered
+# by 60 ps for the repair only.
+set key_set_inputs [get_ports -filter "direction == input" core*_ks*]
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -min -60 $key_set_inputs
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper
 source $::env(TOP_FLOW_DIR)/join_regions.tcl
 detailed_placement -max_displacement {50 50}
+
+# Legalization moves cells by up to 50 um, so slew is repaired once more
+estimate_parasitics -global_routing
+repair_design_helper
+source $::env(TOP_FLOW_DIR)/join_regions.tcl
+detailed_placement -max_displacement {50 50}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
+set_input_delay {*}$outside -min 0 $key_set_inputs
+
+# -----------------------------------------------------------------------------
+# Result
+# -----------------------------------------------------------------------------
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+foreach corner {slow fast} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner -digits 1
+}
