@@ -30,3 +30,56 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+# -----------------------------------------------------------------------------
+# Copy edges
+# -----------------------------------------------------------------------------
+# The copies' abstracts block M1 to M6 over their core only, which leaves a
+# 0.54 um strip open along the west and east edges. In T5 the router ran a
+# riser up the channel beside u_part6 inside that strip, and its M2 jog ended
+# within spacing of the obstruction. The strips are therefore blocked up to
+# M4. M5 and M6 stay open, because the die's straps and their vias reach into
+# the strips there and would short to a blockage. This file is sourced more
+# than once per stage, so a box that is already there is not added again.
+set block    [ord::get_db_block]
+set existing {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  lappend existing [list [[$box getTechLayer] getName] \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] } {
+    continue
+  }
+  set orient [$inst getOrient]
+  if { $orient ni {R0 MX MY R180} } {
+    utl::error FLW 920 "[$inst getName] is rotated ($orient)"
+  }
+  set outline [$inst getBBox]
+  foreach obstruction [$master getObstructions] {
+    set layer [$obstruction getTechLayer]
+    if { [$layer getType] != "ROUTING" || [$layer getRoutingLevel] > 4 } {
+      continue
+    }
+    set west [$obstruction xMin]
+    set east [expr { [$master getWidth] - [$obstruction xMax] }]
+    if { $orient in {MY R180} } {
+      lassign [list $east $west] west east
+    }
+    set strips [list \
+      [list [$outline xMin] [expr { [$outline xMin] + $west }]] \
+      [list [expr { [$outline xMax] - $east }] [$outline xMax]]]
+    foreach strip $strips {
+      lassign $strip left right
+      set key [list [$layer getName] $left [$outline yMin] $right [$outline yMax]]
+      if { $right <= $left || $key in $existing } {
+        continue
+      }
+      odb::dbObstruction_create $block $layer $left [$outline yMin] $right [$outline yMax]
+      lappend existing $key
+    }
+  }
+}
