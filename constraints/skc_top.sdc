@@ -51,7 +51,14 @@ set_load 10 [all_outputs]
 # -----------------------------------------------------------------------------
 # clk: core ports of the eight cores
 # -----------------------------------------------------------------------------
-set outside [at_mean_arrival clk]
+# Flat timing of both levels names the register that the top's own run would
+# pick, since the mean over the copies' registers as well lies about 8 ps
+# (SS) to 16 ps (FF) earlier on T5.
+if {[info exists ::flat_reference_pin]} {
+  set outside [list -clock clk -reference_pin [get_pins $::flat_reference_pin]]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 set core_inputs [get_ports -filter "direction == input" core*]
 set_input_delay {*}$outside -max 470 $core_inputs

@@ -136,3 +136,9 @@ own-bad-inputs:
 	$(call own_expect_fail,flat_timing,python3 scripts/targets/flat_timing.py \
 	  --top-netlist $(OWN_DIR)/bad/absent/final.v --part-netlist $(OWN_CASES)/scan_small.v \
 	  --no-spef --out $(OWN_DIR)/bad/flat_timing,FLAT_TIMING FAIL: not run)
+	# The routed databases at SS in functional mode, against a limit of half
+	# the specification's, take about 12 minutes on one thread.
+	$(call own_expect_fail,flat_timing_skew,python3 scripts/targets/flat_timing.py --top-netlist $(OWN_TOP_FINAL) \
+	  --part-netlist $(OWN_PART_FINAL) --top-spef SS=$(OWN_TOP_SPEF_SS) --part-spef SS=$(OWN_PART_SPEF_SS) \
+	  --corner SS --mode func --limit 50 --out $(OWN_DIR)/bad/flat_timing_skew,\
+	  FLAT_TIMING FAIL: SS: skew across the hierarchy [0-9.]+ ps over the 50 ps limit)

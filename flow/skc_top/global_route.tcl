@@ -5,7 +5,6 @@
 # The flow's own repair at this stage legalizes new buffers with its default
 # reach, which cannot leave the west end's region, so it is skipped and done
 # here with the regions joined first.
-source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -19,13 +18,21 @@ report_worst_slack -min -digits 1
 # corner, so slew is repaired to 260 ps here.
 set_max_transition 260 [current_design]
 
-# In T5 the hold slack of the core*_ks paths into the ks_in registers fell by
-# up to 58.3 ps (SS) and 39.1 ps (FF) from this estimate to sign-off, against
-# a median of 3.7 ps over all endpoints. Their minimum input delay is lowered
-# by 60 ps for the repair only.
-set key_set_inputs [get_ports -filter "direction == input" core*_ks*]
-set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -min -60 $key_set_inputs
+# In T5 the hold slack of the core*_ks paths into the ks_in held registers
+# fell by up to 58.3 ps (SS) and 39.1 ps (FF) from this estimate to sign-off,
+# against a median of 3.7 ps over all endpoints. Those registers get 60 ps
+# more hold uncertainty for the repair only.
+set held_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  if { [string match {g_ks_in\[*\].u_ks_in/held*} [get_full_name $pin]] } {
+    lappend held_clock_pins $pin
+  }
+}
+if { ![llength $held_clock_pins] } {
+  utl::error FLW 931 "no ks_in held register found for the hold margin"
+}
+utl::info FLW 930 "hold margin on [llength $held_clock_pins] ks_in held registers"
+set_clock_uncertainty -hold 68 $held_clock_pins
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -44,7 +51,7 @@ detailed_placement -max_displacement {50 50}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
-set_input_delay {*}$outside -min 0 $key_set_inputs
+set_clock_uncertainty -hold 8 $held_clock_pins
 
 # -----------------------------------------------------------------------------
 # Result

@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import math
 import os
 import re
 import shutil
@@ -38,6 +39,40 @@ def pairs(values, what):
     return table
 
 
+def spread(path, text):
+    """Latency spread over the clk sinks that the run wrote, None if the table is absent or short."""
+    match = re.search(r"^FLAT sinks (\d+)", text, re.M)
+    if not match or not path.is_file():
+        return None
+    lines = path.read_text().splitlines()
+    if len(lines) != int(match[1]) or not lines:
+        return None
+    levels = {}
+    unclocked = []
+    timed = []
+    for line in lines:
+        fields = line.split("\t")
+        if len(fields) != 4:
+            return None
+        pin, _, early, late = fields
+        try:
+            early, late = float(early), float(late)
+        except ValueError:
+            return None
+        if not (math.isfinite(early) and math.isfinite(late)):
+            unclocked.append(pin)
+            continue
+        latency = (early + late) / 2
+        level = pin.split("/")[0] if pin.startswith("u_part") else "top"
+        levels.setdefault(level, []).append(latency)
+        timed.append((latency, pin))
+    if not timed:
+        return None
+    levels = dict(sorted(levels.items(), key=lambda item: (item[0] != "top", item[0])))
+    return {"spread": max(timed)[0] - min(timed)[0], "earliest": min(timed), "latest": max(timed),
+            "levels": levels, "unclocked": unclocked}
+
+
 def main():
     parser = argparse.ArgumentParser(description="flat timing of skc_top with every copy of skc_part")
     parser.add_argument("--top-netlist", required=True)
@@ -45,8 +80,16 @@ def main():
     parser.add_argument("--top-spef", action="append", default=[], help="CORNER=PATH")
     parser.add_argument("--part-spef", action="append", default=[], help="CORNER=PATH")
     parser.add_argument("--no-spef", action="store_true", help="trial run without parasitics, which never passes")
+    parser.add_argument("--limit", type=float, default=SKEW_LIMIT_PS, help="skew limit in ps, tighter only")
+    parser.add_argument("--corner", action="append", choices=CORNERS, help="time only these corners, which never passes")
+    parser.add_argument("--mode", action="append", choices=MODES, help="time only these modes, which never passes")
     parser.add_argument("--out", default="build/own/flat_timing")
     args = parser.parse_args()
+
+    if not 0 < args.limit <= SKEW_LIMIT_PS:
+        fail(f"--limit must lie above 0 and at most {SKEW_LIMIT_PS:.0f} ps")
+    corners = [corner for corner in CORNERS if corner in (args.corner or CORNERS)]
+    modes = [mode for mode in MODES if mode in (args.mode or MODES)]
 
     out = (ROOT / args.out).resolve()
     shutil.rmtree(out, ignore_errors=True)
@@ -57,7 +100,7 @@ def main():
     part_spef = pairs(args.part_spef, "--part-spef")
     needed = [args.top_netlist, args.part_netlist]
     if not args.no_spef:
-        for corner in CORNERS:
+        for corner in corners:
             if corner not in top_spef or corner not in part_spef:
                 fail(f"no parasitics at {corner} for both levels")
             needed += [top_spef[corner], part_spef[corner]]
@@ -67,11 +110,11 @@ def main():
 
     problems = []
     rows = []
-    for corner in CORNERS:
+    for corner in corners:
         libraries = kit.cell_libraries(corner) + kit.macro_libraries()
         if kit.missing(libraries):
             fail(f"kit Liberty missing: {kit.missing(libraries)[0]}")
-        for mode in MODES:
+        for mode in modes:
             env = dict(os.environ)
             env.update({
                 "FLAT_LIBS": " ".join(str(path) for path in libraries),
@@ -80,6 +123,7 @@ def main():
                 "FLAT_SDC": str(ROOT / f"constraints/skc_top.{mode}.sdc"),
                 "FLAT_COPIES": str(COPIES),
                 "FLAT_DERATE": str(DERATE),
+                "FLAT_SINKS": str(out / f"{corner}_{mode}_sinks.tsv"),
             })
             if not args.no_spef:
                 env["FLAT_TOP_SPEF"] = str(Path(top_spef[corner]).resolve())
@@ -99,20 +143,25 @@ def main():
             if re.search(r"^(Error|Warning: .*not found)", text, re.M):
                 problems.append(f"{corner} {mode}: errors or unmatched names in {log.name}")
 
-            spread = float(re.search(r"^FLAT spread (\S+)", text, re.M)[1])
-            skews = [abs(float(value)) for clock, value in
-                     re.findall(r"^Clock (\w+)\n(?:.*\n)*?\s*(-?[\d.]+) (?:setup|hold) skew", text, re.M) if clock == "clk"]
+            skew = spread(out / f"{corner}_{mode}_sinks.tsv", text)
+            if skew is None:
+                fail(f"no clock latency table at {corner} {mode}")
+            # OpenSTA's pairwise skew is printed only. It pairs leaves with the
+            # copies' clock gates, which sit a whole copy tree above them, and it
+            # adds derates and uncertainty.
+            pairwise = [abs(float(value)) for clock, value in
+                        re.findall(r"^Clock (\w+)\n(?:.*\n)*?\s*(-?[\d.]+) (?:setup|hold) skew", text, re.M)
+                        if clock == "clk"]
             slacks = {name: (None if value == "none" else float(value))
                       for name, value in re.findall(r"^FLAT slack (\w+) (\S+)", text, re.M)}
-            rows.append((corner, mode, spread, max(skews) if skews else None, slacks))
+            rows.append((corner, mode, skew, max(pairwise) if pairwise else None, slacks))
 
             if mode == "func":
-                if spread > SKEW_LIMIT_PS:
-                    problems.append(f"{corner}: clock arrivals spread over {spread:.1f} ps")
-                if not skews:
-                    problems.append(f"{corner}: report_clock_skew gave no figure")
-                elif max(skews) > SKEW_LIMIT_PS:
-                    problems.append(f"{corner}: report_clock_skew {max(skews):.1f} ps")
+                if skew["unclocked"]:
+                    problems.append(f"{corner}: {len(skew['unclocked'])} clk sinks without a clock arrival")
+                elif skew["spread"] > args.limit:
+                    problems.append(f"{corner}: skew across the hierarchy {skew['spread']:.1f} ps "
+                                    f"over the {args.limit:.0f} ps limit")
             # In shift mode scan_en selects every register's scan input, so
             # no functional path reaches the broadcast registers; their scan
             # inputs' hold counts under "hold".
@@ -124,17 +173,33 @@ def main():
                 elif slacks[name] < 0:
                     problems.append(f"{corner} {mode}: {name} slack {slacks[name]:.1f} ps")
 
-    print(f"FLAT_TIMING {'corner':<6} {'mode':<6} {'spread ps':>10} {'skew ps':>8} {'setup ps':>9} {'hold ps':>8} {'bcast hold ps':>14}")
-    for corner, mode, spread, skew, slacks in rows:
-        cells = [slacks.get(name) for name in ("setup", "hold", "broadcast_hold")]
+    print(f"FLAT_TIMING {'corner':<6} {'mode':<6} {'skew ps':>8} {'pairwise ps':>12} {'setup ps':>9} "
+          f"{'hold ps':>8} {'bcast hold ps':>14}")
+    for corner, mode, skew, pairwise, slacks in rows:
+        cells = [skew["spread"], pairwise] + [slacks.get(name) for name in ("setup", "hold", "broadcast_hold")]
         shown = ["none" if value is None else f"{value:.1f}" for value in cells]
-        print(f"FLAT_TIMING {corner:<6} {mode:<6} {spread:>10.1f} {'none' if skew is None else f'{skew:.1f}':>8} "
-              f"{shown[0]:>9} {shown[1]:>8} {shown[2]:>14}")
+        print(f"FLAT_TIMING {corner:<6} {mode:<6} {shown[0]:>8} {shown[1]:>12} {shown[2]:>9} {shown[3]:>8} {shown[4]:>14}")
+
+    print(f"FLAT_TIMING {'corner':<6} {'mode':<6} {'level':<8} {'sinks':>6} {'min ps':>8} {'mean ps':>8} "
+          f"{'max ps':>8} {'spread ps':>10}")
+    for corner, mode, skew, _, _ in rows:
+        for level, values in skew["levels"].items():
+            low, high = min(values), max(values)
+            print(f"FLAT_TIMING {corner:<6} {mode:<6} {level:<8} {len(values):>6} {low:>8.1f} "
+                  f"{sum(values) / len(values):>8.1f} {high:>8.1f} {high - low:>10.1f}")
+        print(f"FLAT_TIMING {corner:<6} {mode:<6} earliest {skew['earliest'][0]:.1f} ps at {skew['earliest'][1]}")
+        print(f"FLAT_TIMING {corner:<6} {mode:<6} latest   {skew['latest'][0]:.1f} ps at {skew['latest'][1]}")
+        if skew["unclocked"]:
+            print(f"FLAT_TIMING {corner:<6} {mode:<6} {len(skew['unclocked'])} sinks without a clock arrival, "
+                  f"first {skew['unclocked'][0]}")
+
     if args.no_spef:
         problems.append("trial without parasitics")
+    if corners != CORNERS or modes != MODES:
+        problems.append(f"only {', '.join(corners)} in {', '.join(modes)} mode timed")
     if problems:
         fail("; ".join(problems))
-    print(f"FLAT_TIMING PASS: skew within {SKEW_LIMIT_PS:.0f} ps and no negative slack across the boundary at SS and FF")
+    print(f"FLAT_TIMING PASS: skew across the hierarchy within {args.limit:.0f} ps and no negative slack across the boundary at SS and FF")
 
 
 if __name__ == "__main__":

@@ -3,7 +3,7 @@
 # =============================================================================
 # Environment: FLAT_LIBS, FLAT_TOP_NETLIST, FLAT_PART_NETLIST, FLAT_SDC,
 # FLAT_TOP_SPEF, FLAT_PART_SPEF (both optional, FLAT_NO_SPEF=1 to run without),
-# FLAT_COPIES, FLAT_DERATE.
+# FLAT_COPIES, FLAT_DERATE, FLAT_SINKS.
 
 foreach lib $::env(FLAT_LIBS) {
   read_liberty $lib
@@ -28,6 +28,39 @@ if {[info exists ::env(FLAT_TOP_SPEF)]} {
 # that, they counted from an ideal clock and every port path missed by the
 # clock's latency.
 set ::clock_tree_built 1
+
+# The top's port budgets count from the mean arrival at the top's own
+# registers, as the top's run sees them with the copies as views, so the
+# reference register is picked here among those alone.
+create_clock -name clk -period 1250 [get_ports clk]
+set_propagated_clock [get_clocks clk]
+set latencies {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set name [get_full_name $pin]
+  if {[string match u_part* $name]} {
+    continue
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {[string is double -strict $early] && [string is double -strict $late]} {
+    dict set latencies $name [expr {($early + $late) / 2.0}]
+  }
+}
+if {![dict size $latencies]} {
+  error "flat_timing: no clock arrival at any register of the top"
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+set ::flat_reference_pin ""
+set nearest 1e30
+dict for {name latency} $latencies {
+  if {abs($latency - $mean) < $nearest} {
+    set nearest [expr {abs($latency - $mean)}]
+    set ::flat_reference_pin $name
+  }
+}
+puts [format "FLAT reference %s, %.1f ps from the mean of %d top registers" \
+  $::flat_reference_pin $nearest [dict size $latencies]]
+
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
@@ -36,33 +69,22 @@ set_timing_derate -early [expr {1.0 - $::env(FLAT_DERATE)}]
 set_timing_derate -late [expr {1.0 + $::env(FLAT_DERATE)}]
 
 # -----------------------------------------------------------------------------
-# Clock arrival over every clk register
+# Clock latency at every clk sink
 # -----------------------------------------------------------------------------
-set earliest 1e30
-set latest -1e30
-set first ""
-set last ""
-set count 0
-foreach pin [all_registers -clock clk -clock_pins] {
+# Registers and SRAM clock pins of both levels, in one table for the judge.
+# Each sink's latency is the midpoint of its early and late arrival, which
+# cancels the symmetric derates and leaves the delay of the tree itself.
+set sinks [all_registers -clock clk -clock_pins]
+set table [open $::env(FLAT_SINKS) w]
+foreach pin $sinks {
   set master [get_property [get_cells -of_objects $pin] ref_name]
-  if {[string match fakeram* $master]} continue
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival eq "INF"} continue
-  incr count
-  if {$arrival < $earliest} {
-    set earliest $arrival
-    set first [get_full_name $pin]
-  }
-  if {$arrival > $latest} {
-    set latest $arrival
-    set last [get_full_name $pin]
-  }
+  puts $table [join [list [get_full_name $pin] $master \
+    [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]] "\t"]
 }
-puts "FLAT registers $count"
-puts "FLAT arrival earliest [format %.1f $earliest] $first"
-puts "FLAT arrival latest [format %.1f $latest] $last"
-puts "FLAT spread [format %.1f [expr {$latest - $earliest}]]"
+close $table
+puts "FLAT sinks [llength $sinks]"
 
+# Pairwise skew, which counts derates, uncertainty and clock gates
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 
