@@ -68,7 +68,6 @@ foreach inst [$block getInsts] {
 
 # The routing layers and capacity adjustments of the flow's global route
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 repair_design
 repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -repair_tns 100 -verbose
@@ -206,7 +205,42 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets rerouted"
-global_route -end_incremental
+
+# The incremental route counts every wire in the database as blockage and
+# routes again only the nets whose pins changed after it started. Started
+# before the repair (T5), it also counted the old wires of the touched nets,
+# found the spine overflowed and ripped up 1,224 more nets, stripping the
+# wires of 1,166 untouched ones. It therefore starts once those wires are
+# gone, with one pin of every touched net held off until then.
+set held {}
+dict for {name net} $touched {
+  set pin [lindex [$net getITerms] 0]
+  if {$pin ne ""} {
+    $pin disconnect
+    lappend held [list $pin $net]
+  }
+}
+set wired {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    lappend wired $net
+  }
+}
+global_route -start_incremental
+foreach entry $held {
+  lassign $entry pin net
+  $pin connect $net
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
+set stripped 0
+foreach net $wired {
+  if {[$net getWire] eq "NULL"} {
+    incr stripped
+  }
+}
+if {$stripped} {
+  utl::error FLW 963 "eco: global route removed the wires of $stripped untouched nets"
+}
 
 # -----------------------------------------------------------------------------
 # Detailed route, fill and supplies
