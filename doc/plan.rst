@@ -581,6 +581,85 @@ script on the routed revision A database, with its RTL change as a patch in
 ``eco/``. It is proven equivalent to the changed RTL and signed off again,
 with the base layers checked by XOR against revision A.
 
+11.3 Override in the partition
+------------------------------
+
+The override term is ``spo`` AND (key = 9), with key 9 being ``1001``. The
+RTL change ORs it into ``allow`` in ``lk_prot`` as a fourth term and adds no
+register, so the revision B netlist keeps every register of revision A under
+its own name. All five inputs are P registers of the bank,
+``p_request[45]`` and ``p_key_byte[6:3]``, so the term settles early in P
+and only its final OR lies on the allow path of section 12.5.
+
+The kit's flops have only an inverted output (QN), so the term is built from
+the QN nets. Each bank uses four cells of one spare group beside its P
+registers, as given in the following table, where QN(x) is the QN net of
+register x.
+
+========= ================================================== ============================================
+Cell      Inputs                                             Output
+========= ================================================== ============================================
+NAND2     QN(``p_key_byte[5]``), QN(``p_key_byte[4]``)       key[2] OR key[1]
+NOR2      NAND2 output, QN(``p_key_byte[3]``)                key[2:0] = ``001``
+AOI22     A1, A2 = QN(``p_request[45]``), B1, B2 =           ``spo`` AND key[3]
+          QN(``p_key_byte[6]``)
+AO22      A1 = AOI22 output, A2 = NOR2 output, B1, B2 =      revision B allow, to every load of ``allow``
+          ``allow``
+========= ================================================== ============================================
+
+The term takes three gate levels from the registers, and the allow path
+gains one AO22 and the wire to the group. In P8 the allow term of each bank
+is a single net, the output of an OR3, so the AO22 goes between that net and
+its loads. Bank 0's ``p_request[45]`` register was placed about 45 um from
+its allow logic, so one input of that bank's term is longer than the 30 um
+reach assumed in section 12.5.
+
+11.4 Sticky bit at the top
+--------------------------
+
+``regs`` sets ``KPERR`` from ``perr_valid`` and ``perr_flags`` of
+``kc_commit``, the inputs that load ``KPERR_LAST``, and clears it on the
+one-cycle ``access`` of ``ahb_cdc`` when a write to ``STATUS`` carries write
+bit 1. The next state is ``rst_n`` AND (set OR (``KPERR`` AND NOT clear)),
+where set is ``perr_valid`` AND the OR of the eight flags. A set therefore
+wins over a clear in the same cycle. The spare flop has no reset, so the core
+reset enters through its D input, as for every flop of the top. The clear
+needs no new crossing, because ``ahb_cdc`` already holds the address and
+write bit stable and performs each write in one ``clk`` cycle. The read ORs
+the bit into bit 0 of the read data at the ``STATUS`` select, where revision
+A reads 0.
+
+The bit is stored inverted, so the flop's QN is ``KPERR`` itself. Revision A
+has no select of ``STATUS`` alone, but it decodes ``address[9:2]`` = 0 AND
+``address[1]``, the select shared by ``STATUS`` and ``KSCOUNT``, and the
+``STATUS`` select is built from it and ``address[0]``. The cells come from
+three spare groups beside ``regs``, as given in the following table, where A,
+B and C name the groups and A's flop hangs on a free leaf.
+
+============ =================================================== =========================================
+Cell         Inputs                                              Output
+============ =================================================== =========================================
+A NOR2,      ``perr_flags[1:0]``, and ``perr_flags[3:2]`` on     NOR of each pair
+A AOI22      paired inputs
+A NAND2      the two outputs above                               OR of ``perr_flags[3:0]``
+B NOR2,      the same for ``perr_flags[7:4]``                    OR of ``perr_flags[7:4]``
+B AOI22,
+B NAND2
+A AO22       ``perr_valid`` with each OR                         set
+C INV        the shared ``STATUS`` and ``KSCOUNT`` select        its complement
+C NOR2       C INV output, ``address[0]``                        ``STATUS`` select
+C NAND2      ``access``, ``write``                               NOT (access AND write)
+B OAI22      paired inputs ``write_bit`` and ``STATUS`` select   NOT (write bit AND ``STATUS`` select)
+B AO22       ``KPERR`` with each of the two outputs above        ``KPERR`` AND NOT clear
+A OAI22      A1 = set, A2 = B AO22 output, B1, B2 = ``rst_n``    next state, inverted, to the flop's D
+A flop0      D as above                                          QN = ``KPERR``
+C AO22       ``STATUS`` select with ``KPERR``, and the revision  bit 0 of the read data, to the D input of
+             A read bit 0 on both B inputs                       ``response_data[0]`` in ``ahb_cdc``
+============ =================================================== =========================================
+
+In the equivalence proof the spare flop is matched to ``status_kperr`` of
+``regs`` in the changed RTL, with inverted polarity.
+
 12 Budgets
 ==========
 
@@ -732,6 +811,28 @@ revision A.
 12.6 Skew
 ---------
 
+Skew across the hierarchy is the spread, from the earliest to the latest, of
+the ``clk`` latency at the clock pins of every register and SRAM that ``clk``
+reaches, in the top and in all eight copies. The spare flops count as
+registers. The clock gates are not sinks, because each sits above the tree
+that it drives, and ``hclk`` is a domain of its own. The latency of a pin is
+the midpoint of its early and late arrival of the rising edge under the
+sign-off derates. This cancels the symmetric 5% derates, and it is the
+latency on which sign-off measures the skew of a copy.
+
+Skew is measured in functional mode on the flat netlist of both levels, with
+the extracted parasitics of the routed top and of the routed partition under
+each copy, at SS and at FF. It must be at most 100 ps at each corner. The
+derates are left out because on-chip variation is charged by every timing
+check on the part of the launch and capture clock paths that they do not
+share, and it is planned separately in the stage budgets.
+
+OpenSTA's pairwise clock skew is a different figure and is given for
+information only. It takes the late launch latency less the early capture
+latency of each pair of sequential cells joined by a path and adds the clock
+uncertainty. It also counts the gating checks, whose clock pin sits above a
+copy's whole tree, so its worst pair measures that tree rather than skew.
+
 The 100 ps limit on skew in the core domain is split as follows:
 
 * 40 ps in the top's tree, from the root to the copies' clock pins and to the
@@ -843,6 +944,13 @@ The key-change protocol is model-checked in Murphi, once as messages between
 the cores, the top, the copies and memory, and once as one bank's pipeline
 cycle by cycle. What the models find is entered in the Indigobird-SKC Design
 Review.
+
+The runs ``test=override`` and ``test=kperr_sticky`` cover the revisions
+section of the Interface Specification. They run on both revisions and
+expect the behaviour of the revision the bench is built for. The revision B
+bench is built from the changed RTL with the define ``SKC_REVISION_B`` and
+repeats every run of revision A, and the reference model takes the revision
+as an option.
 
 15 RTL Freeze
 =============

@@ -2,6 +2,7 @@
 # ============================================================================
 # skc_model.py  Transaction-level reference model of the key cache
 # ============================================================================
+import argparse
 import re
 import sys
 from dataclasses import dataclass, field
@@ -26,10 +27,13 @@ def parity_ok(request):
     return bin(request).count("1") % 2 == 1
 
 
-def allowed(request, held):
+def allowed(request, held, revision):
     access_key = (request >> 39) & 0xF
     store = (request >> 43) & 1
     fpo = (request >> 46) & 1
+    spo = (request >> 45) & 1
+    if revision == "B" and spo and held >> 3 == 9:
+        return True
     return access_key == 0 or access_key == held >> 3 or (not store and (not (held >> 2) & 1 or fpo))
 
 
@@ -248,7 +252,7 @@ class Copy:
         for present, held, applied in rec.hyps:
             if not present:
                 continue
-            allow = allowed(request, held)
+            allow = allowed(request, held, self.model.revision)
             expected = held
             if allow and not (request >> 44) & 1:
                 expected = held | 0b10 | ((request >> 43) & 1)
@@ -482,7 +486,8 @@ class Copy:
 # ============================================================================
 
 class Model:
-    def __init__(self):
+    def __init__(self, revision):
+        self.revision = revision
         self.now = 0
         self.errors = []
         self.step_id = 0
@@ -632,8 +637,8 @@ OTHER_LINES = re.compile(r"^(FIGURE \w+ \S+|BENCH PASS|test \w+: .*|- .*|)$")
 FAILED_LINES = re.compile(r"^(ERROR: .*|BENCH FAIL.*)$")
 
 
-def run(path):
-    model = Model()
+def run(path, revision="A"):
+    model = Model(revision)
     handlers = {
         "REQ": (3, lambda a: model.copies[int(a[0])].accept(int(a[1]), int(a[2], 16))),
         "RSP": (3, lambda a: model.copies[int(a[0])].response(int(a[1]), int(a[2], 16))),
@@ -702,14 +707,15 @@ def miss(model, copy, value):
 
 
 def main():
-    if len(sys.argv) != 2:
-        print("usage: skc_model.py LOG", file=sys.stderr)
-        return 2
-    model, transactions = run(sys.argv[1])
+    parser = argparse.ArgumentParser(description="Check a bench transaction log against the reference model.")
+    parser.add_argument("--revision", choices=("A", "B"), default="A", help="stepping whose allow term applies")
+    parser.add_argument("log")
+    arguments = parser.parse_args()
+    model, transactions = run(arguments.log, arguments.revision)
     for text in model.errors[:30]:
         print(f"MISMATCH {text}")
     verdict = "MODEL FAIL" if model.errors else "MODEL PASS"
-    print(f"{verdict}: {transactions} transactions, {len(model.errors)} mismatches")
+    print(f"{verdict}: revision {model.revision}, {transactions} transactions, {len(model.errors)} mismatches")
     return 1 if model.errors else 0
 
 

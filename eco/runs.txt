@@ -1,0 +1,5 @@
+# ============================================================================
+# runs.txt  Bench runs of the override and sticky parity cases
+# ============================================================================
++test=override
++test=kperr_sticky
