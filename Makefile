@@ -45,6 +45,7 @@ include models/model.mk
 include flow/part.mk
 include flow/top.mk
 include scripts/own.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Constraint checks before routing

@@ -73,7 +73,9 @@
       "+test=backpressure",
       "+test=retry",
       "+test=random +seed=1",
-      "+test=random +seed=2 +verilator+rand+reset+2"
+      "+test=random +seed=2 +verilator+rand+reset+2",
+      "+test=override",
+      "+test=kperr_sticky"
     ]
   },
   "spec": "doc/plan.rst",

@@ -253,6 +253,20 @@ The findings of the second round are given in the following table.
        terms keep the gate open while a skid buffer or input register holds a
        valid or a commit.
      - ``test=review2`` (commit with every copy idle)
+   * - DR-23
+     - A fault that leaves one merge entry too many in use, such as a second
+       copy of a bank 1 allocation, should lose an R or C bit once the buffer
+       overflows. No legal traffic overflows it. X holds non-probe lookups once
+       42 of the 48 entries are in use, and at most six allocations follow
+       from a count of 41 or less (three lookups a bank already past X), so
+       occupancy stays at or below 47 and an allocation always finds a free
+       entry. The testbench reaches 43 entries, all in one bank, with bank 0
+       up to entry 42 and bank 1 down to entry 5.
+     - note
+     - None. The entries above the stop point are the margin for lookups
+       already past X.
+     - ``test=review`` (merge buffer filled from one bank and from both);
+       overflow itself is not reachable
 
 4 Model-Checking Findings
 =========================

@@ -23,8 +23,9 @@ bus. A cycle is one period of ``clk``. A transfer on a valid/ready pair takes
 place at the rising edge that ends a cycle in which both are high, and that
 cycle is called the cycle in which the transfer is accepted.
 
-This document gives what a user of the block sees. The structure, pipeline
-and budgets behind it are in the Indigobird-SKC Block Specification.
+This document gives what a user of the block sees, in both revisions of the
+block. Section 14 gives what revision B changes. The structure, pipeline and
+budgets behind it are in the Indigobird-SKC Block Specification.
 
 2 Top-Level Ports
 =================
@@ -338,8 +339,8 @@ A hit is allowed when any of the following holds:
 * ``access_key`` equals the stored key
 * the request is a fetch (``store`` = 0) and F is 0 or ``fpo`` is 1
 
-Revision B adds one more term, ``spo`` = 1 and the stored key equal to 9.
-Revision A ignores ``spo`` except in the request parity.
+Revision B adds one more term, ``spo`` = 1 and the stored key equal to 9
+(section 14.1). Revision A ignores ``spo`` except in the request parity.
 
 7.3 Reference and change bits
 -----------------------------
@@ -554,9 +555,9 @@ given in the following table. Bits not listed read 0.
 ============ ======= =============== ============= ================================================================
 Register     Bits    Field           Access        Meaning
 ============ ======= =============== ============= ================================================================
-CTRL         0       HOLD            RW            1 stops new key-set grants, changes already granted complete
+CTRL         0       HOLD            RW            1 stops new key-set grants from a fixed cycle (section 12.14)
 STATUS       0       KPERR           RO 0 (A),     revision B: set when any copy's ``kack`` carries ``kack_perr``,
-                                     W1C (B)       cleared by writing 1
+                                     W1C (B)       cleared by writing 1 (section 14.2)
 STATUS       3:1     OUTSTANDING     RO            changes granted and not yet sent their commit, 0 to 4
 STATUS       4       COMMIT_WAIT     RO            ``kc_valid`` is 1 and ``kc_ready`` is 0
 STATUS       15:8    KPERR_LAST      RO            bit 8+n is copy n's ``kack_perr`` for the last change
@@ -566,8 +567,8 @@ KSCOUNT      31:0    COUNT           RO            number of commits accepted on
 
 Register values are sampled in the ``clk`` domain when the transfer is
 performed. All registers are in the core domain. A core reset sets each to
-its reset value and an AHB reset alone leaves them as they are. In revision B
-a set and a clear of ``STATUS.KPERR`` in the same cycle leave it set.
+its reset value and an AHB reset alone leaves them as they are. Section 14.2
+gives the set and clear rules of ``STATUS.KPERR``.
 
 11 Reset Behaviour
 ==================
@@ -771,10 +772,36 @@ the fill's byte.
 12.14 CTRL.HOLD during key sets
 -------------------------------
 
-Setting ``CTRL.HOLD`` stops new grants from the first grant decision after the
-write is performed. Changes already granted are acknowledged and committed.
-Waiting key sets stay waiting, with ``ks_ready`` low for their cores, until
-``HOLD`` is cleared.
+Setting ``CTRL.HOLD`` stops new grants, and clearing it lets them resume.
+Changes already granted are acknowledged and committed. Waiting key sets stay
+waiting, with ``ks_ready`` low for their cores, until ``HOLD`` is cleared.
+
+A write of ``HOLD`` reaches the grant decision at a fixed ``clk`` edge. The
+count starts at the ``hclk`` edge that ends the first cycle of the write's
+data phase, and E1, E2 and so on are the rising ``clk`` edges after it. The
+write is performed in the cycle that ends at E4, and grant decisions from the
+cycle that begins at E6 see the new value. These counts hold when the crossing
+is idle, which is the case when the previous transfer completed at least four
+``hclk`` cycles before the write's address phase.
+
+The effect at the ports is given in the following table. In each case no
+other key set waits, all copies have acknowledged the last change and fewer
+than four changes are outstanding.
+
+============ ========================== ================================================
+Write        Key set                    Seen at the ports
+============ ========================== ================================================
+``HOLD`` = 1 accepted at E4             granted, and its core's ``ks_ready`` is high
+                                        again from E8
+``HOLD`` = 1 accepted at E5 or later    not granted until ``HOLD`` is cleared
+``HOLD`` = 0 waiting                    granted in the cycle that begins at E6, and its
+                                        core's ``ks_ready`` is high again from E9
+============ ========================== ================================================
+
+The write crosses to ``clk`` through a two-flop synchronizer. When the
+``hclk`` edge falls within the synchronizer's resolution window of a ``clk``
+edge, the request can be taken one edge later, and every edge above is then
+one later.
 
 12.15 Register reads during key sets
 ------------------------------------
@@ -816,3 +843,93 @@ counterexample behind it.
   after its register loads (3 without contention), and ``kack`` is
   registered at most 4 cycles after loop cycle 5, plus the cycles in which a
   castout of the frame is pending.
+
+14 Revisions
+============
+
+The block is delivered in two steppings. Revision A is the first. Revision B
+is a metal-only change of revision A that adds the protection override and
+the sticky parity bit. Ports, formats, latencies, the register map and all
+other behaviour are the same in both. The differences are given in the
+following table.
+
+================================ ===================================== =========================================
+Item                             Revision A                            Revision B
+================================ ===================================== =========================================
+``spo``, request bit 45          read only by the request parity       bypasses key-controlled protection for
+                                 check                                 storage key 9 (section 14.1)
+``STATUS[0]``                    reads 0, writes ignored               ``KPERR``, sticky, cleared by writing 1
+                                                                       (section 14.2)
+``ID``                           0x534B_0001                           0x534B_0001
+================================ ===================================== =========================================
+
+Because ``ID`` is the same, software cannot tell the revisions apart through
+the registers.
+
+14.1 Protection override
+------------------------
+
+In revision B a lookup with ``spo`` = 1 bypasses key-controlled protection,
+which is the access-key match and fetch protection, for a frame whose storage
+key is 9. The term is ORed into the allow term of section 7.2, so such a
+lookup is in every respect an allowed lookup:
+
+* A hit answers outcome 5, ``{key, F, R', C', 0, 0, 1}``, whatever the access
+  key, ``store``, F and ``fpo``. The key field reads 9.
+* R and C are set as for any allowed lookup (section 7.3). A fetch sets R, a
+  store sets R and C, and a probe sets neither.
+* Outcomes 1 to 3 come first. ``spo`` is covered by the request parity, and a
+  hit way whose key byte has bad parity answers outcome 3, because a key read
+  with bad parity is not trusted.
+* A miss is not affected. Outcomes 6 to 8 apply as usual, the lookup sets no
+  R or C, and the fill installs the byte given in section 8.2. A lookup
+  repeated after the fill is judged on the installed byte.
+* The key 9 is fixed and cannot be changed by software.
+
+The override is judged on the key byte that the response reflects, in the
+frame order of section 7.5. When a key change of the frame is in flight, a
+lookup ordered before the change is judged on the old key and a lookup
+ordered after it on the new key, so a frame whose key changes from 9 loses
+the override at exactly the point where its responses start to show the new
+key. Lookups held at X until the new byte is written are judged on the new
+byte. An allowed response to a lookup with ``spo`` = 1 that shows a key other
+than 9 was therefore allowed by one of the terms of section 7.2.
+
+In revision A the flag is carried to the protection check and ignored. A
+lookup with ``spo`` = 1 and correct parity gets exactly the response and
+effects it would get with ``spo`` = 0.
+
+14.2 Sticky parity bit
+----------------------
+
+In revision B, ``STATUS[0]`` (``KPERR``) records that a key change found a
+cached key byte with bad parity in some copy. It is set when the
+acknowledgements of a change are complete and any of them carried
+``kack_perr``, in the ``clk`` cycle in which ``KPERR_LAST`` is loaded. It
+stays set until software clears it. The rules are given in the following
+table.
+
+============================================ ==================================================================
+Event                                        Effect on ``KPERR``
+============================================ ==================================================================
+change completes with ``kack_perr`` from     set, whichever copies reported it
+any copy
+word write to ``STATUS`` with bit 0 = 1      cleared in the ``clk`` cycle in which the write is performed
+word write to ``STATUS`` with bit 0 = 0      none, and the other bits of ``STATUS`` ignore every write
+set and clear in the same ``clk`` cycle      set, because a lost error is worse than one reported twice
+core reset (``rst_n``)                       cleared
+AHB reset alone (``hrst_n``)                 none
+============================================ ==================================================================
+
+The clear is an ordinary register write. It crosses from ``hclk`` to ``clk``
+through the request and acknowledge handshake of section 10.1, which holds
+the write bit stable until it is sampled in ``clk``, and takes effect in the
+single ``clk`` cycle in which the write is performed. The write is answered
+OKAY after that cycle. A read performed in the cycle of a set returns
+the bit as it was before the set, and the next read returns 1. The bit is
+held on the free-running ``clk``, so a set is recorded while the AHB side is
+idle and every gated clock of the block is shut.
+
+In revision A ``STATUS[0]`` reads 0 and a write to it is ignored.
+``KPERR_LAST`` gives the copies that reported bad parity for the last
+completed change in both revisions.

@@ -857,6 +857,18 @@ most 15% of full load. Both powers, and IR drop, are judged at SS 0.63 V
 100 C. The SRAMs are not standard cells. Their clock pins sit behind gate B,
 so they draw only leakage when idle.
 
+Every clock gate of the block is shut from the 300th idle cycle on. The block
+is idle while no input valid is high, no AHB transfer or reset is under way,
+no miss, castout or commit is on offer, every miss request has had its fill
+and every key set its ``ks_done``. The longest waits are a merge bank that
+drains from its stop point at about four cycles an entry, and the 256-cycle
+SRAM sweep after a core reset. Gate A of a copy opens at the edge that ends
+the first cycle in which a lookup or fill is offered, and gate B at the edge
+that ends the cycle in which one is accepted. The testbench checks both for
+each of the 69 gates by name, the first at the end of every run outside test
+mode and the second in ``test=errors``, so the idle window of the power
+analysis must start at least 300 cycles after the last traffic.
+
 When the block is idle, only the following toggle:
 
 * the clock trunk from the west edge to the eight copies and the top's gates

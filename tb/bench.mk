@@ -40,7 +40,7 @@ BENCH_LIST := $(BENCH_DIR)/sources.txt
 BENCH_LIST_NOW := $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES)
 $(shell mkdir -p $(BENCH_DIR); echo '$(BENCH_LIST_NOW)' | cmp -s - $(BENCH_LIST) || echo '$(BENCH_LIST_NOW)' > $(BENCH_LIST))
 
-$(BENCH_PROGRAM): $(BENCH_LIST) $(BENCH_DIR)/cells.sv $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) $(ROOT)/tb/skc_tb_tests.svh
+$(BENCH_PROGRAM): $(BENCH_LIST) $(BENCH_DIR)/cells.sv $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) $(ROOT)/tb/skc_tb_tests.svh $(ROOT)/tb/skc_tb_revb.svh
 	cd $(ROOT) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j $(BENCH_THREADS) \
 	  -CFLAGS $(BENCH_OPT) --top-module skc_tb -I$(ROOT) --Mdir $(abspath $(BENCH_DIR))/obj -o skc_tb \

@@ -538,6 +538,8 @@ package skc_bench_pkg;
         Eviction ev;
         ev = set_rec.evictions[i];
         if (ev.determined || ev.fill_cycle > sb.now - 3) continue;
+        // a fill accepted before the frame's last hit did not evict it
+        if (last_hit.exists(frame) && last_hit[frame] > ev.fill_cycle) continue;
         check_victim_hits(frame, ev);
         ev.determined = 1;
         ev.victim     = frame;
@@ -1248,5 +1250,27 @@ package skc_bench_pkg;
     endfunction
 
   endclass
+
+  // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  // Every clock-gate cell of the design carries a bound checker, which
+  // registers here and counts the gate's output pulses.
+  string  gate_names  [$];
+  longint gate_pulses [$];
+  realtime gate_last  [$];
+
+  function automatic int gate_register(string name);
+    gate_names.push_back(name);
+    gate_pulses.push_back(0);
+    gate_last.push_back(-1.0);
+    return gate_names.size() - 1;
+  endfunction
+
+  function automatic void gate_pulse(int index, realtime at);
+    gate_pulses[index]++;
+    gate_last[index] = at;
+  endfunction
 
 endpackage

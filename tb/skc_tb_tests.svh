@@ -949,8 +949,61 @@
     end
   endtask
 
+  // Fetches and stores at full rate to 64 clean frames of one bank, so that
+  // the bank's own merge entries pass the high-water mark and reach the stop
+  // point, about 40 deep. Probes then check every R and C bit.
+  task automatic merge_deep(int bank, int base);
+    FrameList clean;
+    clean = new();
+    for (int s = 0; s < 16; s++) begin
+      for (int w = 0; w < 4; w++) begin
+        frame_t frame;
+        frame = make_frame(base + w, 160 + s, bank);
+        sb.preset(frame, clean_byte(w + 2));
+        clean.items.push_back(frame);
+        push_copies(8'hFF, w % 2, simple_request(frame, 1'b0, 1'b1, 4'd0));
+      end
+      wait_idle(8'hFF, 1000);
+    end
+    foreach (clean.items[i]) bring_in_copies(8'hFF, clean.items[i], 1'b0);
+    wait_cycles(20);
+
+    foreach (clean.items[i]) push_copies(8'hFF, i % 2, simple_request(clean.items[i], i % 4 == 3, 1'b0, 4'd0));
+    wait_idle(8'hFF, 3000);
+    foreach (clean.items[i]) push_copies(8'hFF, i % 2, simple_request(clean.items[i], 1'b0, 1'b1, 4'd0));
+    wait_idle(8'hFF, 3000);
+  endtask
+
+  // The same on both banks at once, one port for each, which brings the
+  // buffer as a whole to its stop point.
+  task automatic merge_deep_both(int base);
+    FrameList clean [2];
+    for (int b = 0; b < 2; b++) begin
+      clean[b] = new();
+      for (int s = 0; s < 12; s++) begin
+        for (int w = 0; w < 4; w++) begin
+          frame_t frame;
+          frame = make_frame(base + w, 160 + s, b);
+          sb.preset(frame, clean_byte(w + 6));
+          clean[b].items.push_back(frame);
+        end
+      end
+    end
+    for (int s = 0; s < 12; s++) begin
+      for (int w = 0; w < 4; w++) for (int b = 0; b < 2; b++) push_copies(8'hFF, b, simple_request(clean[b].items[4 * s + w], 1'b0, 1'b1, 4'd0));
+      wait_idle(8'hFF, 1000);
+    end
+    for (int b = 0; b < 2; b++) foreach (clean[b].items[i]) bring_in_copies(8'hFF, clean[b].items[i], 1'b0);
+    wait_cycles(20);
+
+    for (int b = 0; b < 2; b++) foreach (clean[b].items[i]) push_copies(8'hFF, b, simple_request(clean[b].items[i], i % 4 == 1, 1'b0, 4'd0));
+    wait_idle(8'hFF, 3000);
+    for (int b = 0; b < 2; b++) foreach (clean[b].items[i]) push_copies(8'hFF, b, simple_request(clean[b].items[i], 1'b0, 1'b1, 4'd0));
+    wait_idle(8'hFF, 3000);
+  endtask
+
   task automatic test_review();
-    limit_cycles = 32000;
+    limit_cycles = 36000;
     build_pools(8, 8, 0);
     review_idle();
     review_store_evict(0);
@@ -959,6 +1012,9 @@
     review_peak_stores(8'hFF);
     review_bank_stores(0);
     review_bank_stores(1);
+    merge_deep(1, 7000);
+    merge_deep(0, 7010);
+    merge_deep_both(7020);
     review_commit_stall(0);
     review_commit_stall(3);
     review_spo(0);
@@ -1338,6 +1394,78 @@
   // Parity errors and AHB errors
   // ==========================================================================
 
+  // A write of CTRL.HOLD with the crossing idle, and a key set offered so
+  // that it is accepted at clk edge E<accept_edge>. E1 is the first clk edge
+  // after the hclk edge that ends the write's first data cycle, which the
+  // bench's clocks never meet together.
+  task automatic hold_write_timed(bit value, int core, int accept_edge, frame_t frame, output longint first);
+    int starts;
+    wait_cycles(20);
+    starts = ahb_data_starts;
+    fork
+      set_hold(value);
+      begin
+        while (ahb_data_starts == starts) @(negedge clk);
+        first = ahb_data_start_cycle;
+        if (accept_edge > 0) begin
+          while (cycle < first + accept_edge - 2) @(negedge clk);
+          key_set_now(core, frame, clean_byte(core + 4));
+        end
+      end
+    join
+  endtask
+
+  // HOLD acts on the grant from the cycle at E6 (Indigobird-SKC Interface
+  // Specification, section 12.14). A key set accepted at E4 is granted and
+  // ks_ready is high from E8, while one accepted at E5 waits. Clearing HOLD
+  // grants the waiting set, with ks_ready high from E9.
+  task automatic hold_timing();
+    frame_t early;
+    frame_t late;
+    KeySet  ks;
+    longint first;
+
+    early = make_frame(3320, 246, 0);
+    late  = make_frame(3321, 247, 1);
+    hold_write_timed(1'b1, 2, 4, early, first);
+    wait_cycles(20);
+    ks = last_key_set(early);
+    if (ks == null || ks.accepted != first + 4) sb.fail("HOLD timing: key set not accepted at E4");
+    else if (ks.granted != first + 8) sb.fail($sformatf("HOLD set with a key set accepted at E4: ks_ready high from E%0d, expected E8", ks.granted - first));
+    set_hold(1'b0);
+    wait_all(1000);
+
+    hold_write_timed(1'b1, 3, 5, late, first);
+    wait_cycles(60);
+    ks = last_key_set(late);
+    if (ks == null || ks.accepted != first + 5) sb.fail("HOLD timing: key set not accepted at E5");
+    else if (ks.granted >= 0) sb.fail($sformatf("HOLD set with a key set accepted at E5: granted, ks_ready high from E%0d", ks.granted - first));
+
+    hold_write_timed(1'b0, 0, 0, late, first);
+    wait_cycles(10);
+    if (ks != null && ks.granted != first + 9) sb.fail($sformatf("HOLD cleared with a key set waiting: ks_ready high from E%0d, expected E9", ks.granted - first));
+    wait_all(1000);
+  endtask
+
+  // After a long idle every gate is shut. A lookup on each port, a key set
+  // from each core and a register read must then open every gate.
+  task automatic gates_wake();
+    longint      pulses_before [$];
+    logic [31:0] data;
+    gates_shut("idle before traffic");
+    foreach (gate_pulses[i]) pulses_before.push_back(gate_pulses[i]);
+    for (int c = 0; c < 8; c++) begin
+      push_lookup(c, 0, simple_request(make_frame(7100 + c, 180, 0), 1'b0, 1'b1, 4'd0));
+      push_lookup(c, 1, simple_request(make_frame(7100 + c, 181, 1), 1'b0, 1'b1, 4'd0));
+      key_set_now(c, make_frame(7120 + c, 182, c % 2), clean_byte(c));
+    end
+    ahb_read(REG_STATUS, data);
+    wait_all(2000);
+    foreach (gate_index[n]) begin
+      if (gate_pulses[gate_index[n]] == pulses_before[gate_index[n]]) sb.fail($sformatf("clock gate %s stayed shut under traffic", gate_text(n)));
+    end
+  endtask
+
   task automatic test_errors();
     logic [31:0] data;
     bit          error;
@@ -1410,7 +1538,7 @@
     wait_cycles(4);
     ahb_read(REG_STATUS, data);
     if (data[15:8] !== 8'b0010_0101) sb.fail($sformatf("STATUS.KPERR_LAST %08b after key parity errors in copies 0, 2 and 5", data[15:8]));
-    if (data[0] !== 1'b0) sb.fail("STATUS.KPERR set in revision A");
+    kperr_check_and_clear(data, "after key parity errors in copies 0, 2 and 5");
     for (int c = 0; c < 8; c++) push_lookup(c, 0, simple_request(frame, 1'b0, 1'b1, 4'd0));
     wait_all(500);
 
@@ -1444,6 +1572,7 @@
     wait_cycles(4);
     ahb_read(REG_STATUS, data);
     if (data[15:8] !== 8'b0001_0010) sb.fail($sformatf("STATUS.KPERR_LAST %08b after key parity errors in copies 1 and 4, acknowledged in different cycles", data[15:8]));
+    kperr_check_and_clear(data, "after key parity errors in copies 1 and 4");
     wait_all(500);
     key_set_now(6, make_frame(3201, 242, 1), {4'd3, 1'b0, 1'b0, 1'b0});
     wait_all(500);
@@ -1482,6 +1611,8 @@
     ahb_expect(REG_STATUS, 32'h0000_001E, 32'd0, "STATUS with CTRL.HOLD set");
     set_hold(1'b0);
     wait_all(1000);
+    hold_timing();
+    gates_wake();
 
     // COMMIT_WAIT and OUTSTANDING with kc_ready low
     kc_ready_force = 0;
