@@ -368,7 +368,7 @@ key set made before it.
 7.1 Block
 ---------
 
-The block is a rectangle of about 554 um by 211 um (about 2.6:1), lying
+The block is a rectangle of about 555 um by 211 um (about 2.6:1), lying
 between two rows of four cores. The copies sit in two rows of four. The north
 row is placed R0 with its core edge to the north. The south row is mirrored
 (MX) with its core edge to the south. A spine 12 um wide runs between the rows
@@ -708,16 +708,18 @@ repeats this derivation from the synthesized area.
 
 The block's size follows from the copies and the top's regions:
 
-* width: 8.208 um west end + 4 x 130.464 um + 3 x 8.1 um channels = 554.364 um
+* width: 8.208 um west end + 4 x 130.464 um + 3 x 8.208 um channels = 554.688 um
 * height: 4.05 um strip + 95.58 um + 11.88 um spine + 95.58 um + 4.05 um strip = 211.14 um
 
-The die is 117,049 um\ :sup:`2` against the goal of 118,000 um\ :sup:`2`.
-The top's own area outside the copies is 117,049 - 8 x 12,470, about 17,300
-um\ :sup:`2`. Its 12,000 cells need about 1,600 um\ :sup:`2`, and the top is
-limited by routing rather than by area. The spine centre lies at x = 281 um
-and the quarter points at x = 144 um and x = 418 um. A quarter point is 137 um
-from the centre and at most 75 um from the spine pins of the two copies on
-each side of it, and the commit queue is 273 um from the centre, reached in
+The channels and the west end are whole numbers of the 0.108 um column
+that the floorplan script snaps them to. The die is 117,117 um\ :sup:`2`
+against the goal of 118,000 um\ :sup:`2` (T6). The top's own area outside
+the copies is 117,117 - 8 x 12,470, about 17,360 um\ :sup:`2`. Its 12,000
+cells need about 1,600 um\ :sup:`2`, and the top is limited by routing
+rather than by area. The spine centre lies at x = 305.0 um and the quarter
+points at x = 190.4 um and x = 419.6 um. A quarter point is 114.6 um from
+the centre and at most 75 um from the spine pins of the two copies on each
+side of it, and the commit queue is about 297 um from the centre, reached in
 two register stages. No loop segment therefore spans more than 150 um.
 
 12.3 Port budgets
@@ -987,5 +989,5 @@ its locked limits.
 Level     Die (um)                     Core (um)            Run
 ========= ============================ ==================== ===================
 skc_part  130.464 x 95.580             129.384 x 94.500     P9
-skc_top   554.364 x 211.140            554.364 x 210.600    T6
+skc_top   554.688 x 211.140            554.688 x 210.600    T6
 ========= ============================ ==================== ===================
