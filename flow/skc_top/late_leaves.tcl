@@ -88,7 +88,16 @@ if { [llength $leaves] == 0 } {
 # -----------------------------------------------------------------------------
 # Moves
 # -----------------------------------------------------------------------------
+# A flop moves only to a free leaf within 30 um, and a leaf takes at most four
+# of them. In T6's first tree 48 flops qualified and all went to one leaf net
+# across the spine, which came out 380 ps after the rest once balanced. A flop
+# with no leaf near it stays where it is, and the balance step meets it.
+set reach_um 30.0
+set per_leaf 4
+set dbu [$block getDbUnitsPerMicron]
+set taken {}
 set moved 0
+set kept 0
 foreach pin [all_registers -clock_pins] {
   set arrival [late_ps $pin]
   if { $arrival == "" || $arrival < $free_latest + 60 } {
@@ -102,15 +111,26 @@ foreach pin [all_registers -clock_pins] {
   set nearest {}
   foreach leaf $leaves {
     lassign $leaf net leaf_x leaf_y
-    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
-    if { $nearest == {} || $distance < [lindex $nearest 0] } {
+    if { [dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= $per_leaf } {
+      continue
+    }
+    set distance [expr { (abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu) }]
+    if { $distance <= $reach_um && ($nearest == {} || $distance < [lindex $nearest 0]) } {
       set nearest [list $distance $net]
     }
   }
-  puts [format "Late leaf: %s at %.1f ps moved to %s" [[$iterm getInst] getName] $arrival \
-    [[lindex $nearest 1] getName]]
+  if { $nearest == {} } {
+    puts [format "Late leaf: %s at %.1f ps kept, no free leaf within %.0f um" \
+      [[$iterm getInst] getName] $arrival $reach_um]
+    incr kept
+    continue
+  }
+  set net [lindex $nearest 1]
+  puts [format "Late leaf: %s at %.1f ps moved to %s, %.1f um away" [[$iterm getInst] getName] $arrival \
+    [$net getName] [lindex $nearest 0]]
   $iterm disconnect
-  $iterm connect [lindex $nearest 1]
+  $iterm connect $net
+  dict incr taken [$net getName]
   incr moved
 }
-puts [format "Late leaves: %d moved, free branch latest %.1f ps" $moved $free_latest]
+puts [format "Late leaves: %d moved, %d kept, free branch latest %.1f ps" $moved $kept $free_latest]
