@@ -24,13 +24,15 @@ step() {
 # tools first, since every other step needs them
 step tools make -s tools
 
-# function and mutants at both levels, in the background
+# Function and mutants at both levels and the reference model run in the
+# background. The top's mutants are the longest step (24 minutes at five
+# cores), so the top gets six cores and placement four.
 step signoff_part_function signoff run signoff/skc_part.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_part -j 5 &
-step signoff_top_function  signoff run signoff/skc_top.toml  --only lock,design,bench,coverage,mutants --out build/ci/signoff_top -j 5 &
+step signoff_top_function  signoff run signoff/skc_top.toml  --only lock,design,bench,coverage,mutants --out build/ci/signoff_top -j 6 &
+step model_check           make -s model-check BENCH_THREADS=2 &
 
-# reference model, partition placement, floorplan and constraint checks
-step model_check     make -s model-check
-step part_gpl        make -s part-gpl
+# partition placement, floorplan and constraint checks
+step part_gpl        make -s part-gpl PART_THREADS=4
 step floorplan_check make -s check-floorplan
 step early_part      make -s early-part
 step early_top       make -s early-top-ci
