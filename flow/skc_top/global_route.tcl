@@ -5,7 +5,6 @@
 # The flow's own repair at this stage legalizes new buffers with its default
 # reach, which cannot leave the west end's region, so it is skipped and done
 # here with the regions joined first.
-set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -40,26 +39,24 @@ set_clock_uncertainty -hold 68 $held_clock_pins
 # -----------------------------------------------------------------------------
 global_route -start_incremental
 repair_design_helper
-repair_timing_helper
 source $::env(TOP_FLOW_DIR)/join_regions.tcl
-
-# The key-set regions are 24 x 6 um, and T6's hold buffers for the margin
-# above overfilled them (76 cells left unplaced). Those buffers stay outside
-# every region, beside it in the spine or the channel.
-set freed 0
-foreach group [$block getGroups] {
-  if { ![string match keyset* [$group getName]] } {
-    continue
-  }
-  foreach inst [$group getInsts] {
-    if { [regexp {(^|/)hold[0-9]+$} [$inst getName]] } {
-      $group removeInst $inst
-      incr freed
-    }
-  }
-}
-utl::info FLW 932 "$freed hold buffers kept out of the key-set regions"
 detailed_placement -max_displacement {50 50}
+
+# The hold repair legalizes its own buffers before they can join a region,
+# and a buffer dropped in the west end, which meets the copies and the
+# key-set regions on its east side, then has no free site within its reach:
+# T6's first repair stopped so with 76 cells unplaced (DPL-0036). A pass that
+# stops is therefore followed by the join and a legalization, and repeated.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set stopped [catch {repair_timing_helper} message]
+  source $::env(TOP_FLOW_DIR)/join_regions.tcl
+  detailed_placement -max_displacement {50 50}
+  if { !$stopped } {
+    break
+  }
+  utl::warn FLW 933 "repair pass $pass stopped: $message"
+  estimate_parasitics -global_routing
+}
 
 # Legalization moves cells by up to 50 um, so slew is repaired once more
 estimate_parasitics -global_routing
