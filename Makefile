@@ -46,6 +46,7 @@ include flow/part.mk
 include flow/top.mk
 include scripts/own.mk
 include eco/eco.mk
+include eco/eco_part.mk
 
 # ----------------------------------------------------------------------------
 # Constraint checks before routing
