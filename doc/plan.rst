@@ -866,10 +866,10 @@ and every key set its ``ks_done``. The longest waits are a merge bank that
 drains from its stop point at about four cycles an entry, and the 256-cycle
 SRAM sweep after a core reset. Gate A of a copy opens at the edge that ends
 the first cycle in which a lookup or fill is offered, and gate B at the edge
-that ends the cycle in which one is accepted. The testbench checks both for
-each of the 69 gates by name, the first at the end of every run outside test
-mode and the second in ``test=errors``, so the idle window of the power
-analysis must start at least 300 cycles after the last traffic.
+that ends the cycle in which one is accepted. The idle-power check judges
+every clock-gate cell of the gate-level netlist. Its ``GCLK`` must not toggle
+in the idle window, which starts at least 300 cycles after the last traffic,
+and must toggle in the load window.
 
 When the block is idle, only the following toggle:
 

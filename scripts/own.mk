@@ -29,7 +29,7 @@ OWN_TOP_SPEF_FF  ?= $(BUILD)/signoff/skc_top/parasitics/FF.spef
 # netlists for a gate-level reset check, when wanted: top first, then the partition
 XCHECK_NETLISTS ?=
 
-.PHONY: xcheck scan-shift scan-shift-part scan-shift-top targets-part targets-top idle-power flat-timing \
+.PHONY: xcheck scan-shift scan-shift-part scan-shift-top targets-part targets-top idle-power idle-power-block flat-timing \
         own-bad-inputs
 
 # The database must exist: an absent input fails the check.
@@ -93,6 +93,15 @@ idle-power:
 	  $(if $(and $(filter %6_final.odb,$(OWN_PART_ODB)),$(wildcard $(OWN_PART_SPEF_SS))),--spef $(OWN_PART_SPEF_SS)) \
 	  --out $(OWN_DIR)/idle_power
 
+# The whole block, every copy flat in the top with sign-off's netlists and
+# parasitics. Its gate-level builds are long (over an hour on T5's netlists),
+# so it is not yet part of make signoff.
+OWN_THREADS ?= 4
+
+idle-power-block:
+	cd $(ROOT) && python3 scripts/targets/idle_power.py --top-netlist $(OWN_TOP_FINAL) --part-netlist $(OWN_PART_FINAL) \
+	  --top-spef $(OWN_TOP_SPEF_SS) --part-spef $(OWN_PART_SPEF_SS) --threads $(OWN_THREADS) --out $(OWN_DIR)/idle_power_block
+
 flat-timing:
 	cd $(ROOT) && python3 scripts/targets/flat_timing.py --top-netlist $(OWN_TOP_FINAL) --part-netlist $(OWN_PART_FINAL) \
 	  --top-spef SS=$(OWN_TOP_SPEF_SS) --top-spef FF=$(OWN_TOP_SPEF_FF) \
@@ -131,6 +140,9 @@ own-bad-inputs:
 	  SPARES FAIL: .*(free clock|gated clock))
 	$(call own_expect_fail,idle_power,python3 scripts/targets/idle_power.py --netlist $(OWN_SYNTH_NETLIST) \
 	  --edit $(OWN_CASES)/idle_power_gates_open.sed --out $(OWN_DIR)/bad/idle_power,IDLE_POWER FAIL: idle is)
+	$(call own_expect_fail,idle_power_gate,python3 scripts/targets/idle_power.py --netlist $(OWN_SYNTH_NETLIST) \
+	  --edit $(OWN_CASES)/idle_power_gate_input_open.sed --out $(OWN_DIR)/bad/idle_power_gate,\
+	  IDLE_POWER FAIL: clock gate u_gate_input\.u_icg)
 	$(call own_expect_fail,xor_base,$(PYTHON_EXE) tests/cases/xor_moved_cell.py $(OWN_PART_GDS) $(OWN_DIR)/bad/moved.gds && \
 	  $(PYTHON_EXE) scripts/eco/xor_base.py $(OWN_PART_GDS) $(OWN_DIR)/bad/moved.gds,XOR_BASE FAIL: [0-9]+ of [0-9]+ base layers differ)
 	$(call own_expect_fail,flat_timing,python3 scripts/targets/flat_timing.py \

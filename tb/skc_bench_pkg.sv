@@ -1251,26 +1251,4 @@ package skc_bench_pkg;
 
   endclass
 
-  // ==========================================================================
-  // Clock gates
-  // ==========================================================================
-
-  // Every clock-gate cell of the design carries a bound checker, which
-  // registers here and counts the gate's output pulses.
-  string  gate_names  [$];
-  longint gate_pulses [$];
-  realtime gate_last  [$];
-
-  function automatic int gate_register(string name);
-    gate_names.push_back(name);
-    gate_pulses.push_back(0);
-    gate_last.push_back(-1.0);
-    return gate_names.size() - 1;
-  endfunction
-
-  function automatic void gate_pulse(int index, realtime at);
-    gate_pulses[index]++;
-    gate_last[index] = at;
-  endfunction
-
 endpackage

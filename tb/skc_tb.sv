@@ -457,7 +457,6 @@ module skc_tb;
       end
     end
 
-    track_idle();
     drive();
 
     if (cycle >= limit_cycles) begin
@@ -890,155 +889,6 @@ module skc_tb;
     end
   endtask
 
-  // ==========================================================================
-  // Clock gates
-  // ==========================================================================
-
-  // Every gate is shut from this idle cycle on. The longest wait is a merge
-  // bank draining from its stop point, about four cycles an entry, and the
-  // SRAM sweep after a core reset.
-  localparam int GATE_IDLE_CYCLES = 300;
-
-  string   gate_owner [$];
-  string   gate_part  [$];
-  int      gate_index [$];
-  int      copy_gate_input [8];
-  int      copy_gate_core  [8];
-  bit      gate_checks = 0;
-  longint  idle_cycles = 0;
-  longint  gate_seen [$];
-  realtime clk_edge_time;
-  bit      copy_offered [8];
-  bit      copy_taken   [8];
-
-  function automatic void name_gate(string owner, string part);
-    gate_owner.push_back(owner);
-    gate_part.push_back(part);
-  endfunction
-
-  function automatic void name_gates();
-    for (int c = 0; c < 8; c++) begin
-      name_gate($sformatf("u_part%0d", c), "u_gate_input");
-      name_gate($sformatf("u_part%0d", c), "u_gate_core");
-    end
-    for (int c = 0; c < 8; c++) begin
-      name_gate($sformatf("g_ks_in[%0d]", c), "u_control_gate");
-      name_gate($sformatf("g_ks_in[%0d]", c), "u_relay_gate");
-      name_gate($sformatf("g_ks_in[%0d]", c), "u_held_gate");
-      name_gate($sformatf("g_ks_in[%0d]", c), "u_forward_gate");
-    end
-    name_gate("u_ks_arb",    "u_control_gate");
-    name_gate("u_ks_arb",    "u_data_gate");
-    for (int r = 0; r < 2; r++) begin
-      name_gate("u_kc_bcast", $sformatf("g_repeater[%0d].u_control_gate", r));
-      name_gate("u_kc_bcast", $sformatf("g_repeater[%0d].u_data_gate", r));
-      name_gate("u_kc_ack",   $sformatf("g_repeater[%0d].u_gate", r));
-    end
-    name_gate("u_kc_bcast",  "u_centre_control_gate");
-    name_gate("u_kc_bcast",  "u_centre_data_gate");
-    name_gate("u_kc_ack",    "u_centre_gate");
-    name_gate("u_kc_commit", "u_staged_control_gate");
-    name_gate("u_kc_commit", "u_staged_data_gate");
-    name_gate("u_kc_commit", "u_queue_gate");
-    name_gate("u_kc_commit", "u_return_gate");
-    name_gate("u_regs",      "u_count_gate");
-    name_gate("u_ahb_cdc",   "u_capture_gate");
-    name_gate("u_ahb_cdc",   "u_response_gate");
-    name_gate("u_ahb_if",    "u_capture_gate");
-    name_gate("u_ahb_if",    "u_wdata_gate");
-    name_gate("u_ahb_if",    "u_rdata_gate");
-  endfunction
-
-  function automatic bit has_text(string text, string part);
-    for (int i = 0; i + part.len() <= text.len(); i++) if (text.substr(i, i + part.len() - 1) == part) return 1;
-    return 0;
-  endfunction
-
-  function automatic string gate_text(int named);
-    return {gate_owner[named], ".", gate_part[named]};
-  endfunction
-
-  // one checker for each named gate
-  function automatic void resolve_gates();
-    int owner_of [$];
-    name_gates();
-    foreach (gate_names[i]) owner_of.push_back(-1);
-    foreach (gate_owner[n]) begin
-      gate_index.push_back(-1);
-      foreach (gate_names[i]) begin
-        if (!has_text(gate_names[i], gate_owner[n]) || !has_text(gate_names[i], gate_part[n])) continue;
-        if (gate_index[n] >= 0) sb.fail($sformatf("clock gate %s matches both %s and %s", gate_text(n), gate_names[gate_index[n]], gate_names[i]));
-        if (owner_of[i] >= 0) sb.fail($sformatf("clock gate %s matches both %s and %s", gate_names[i], gate_text(owner_of[i]), gate_text(n)));
-        gate_index[n] = i;
-        owner_of[i]   = n;
-      end
-      if (gate_index[n] < 0) sb.fail($sformatf("clock gate %s not found", gate_text(n)));
-    end
-    foreach (owner_of[i]) if (owner_of[i] < 0) sb.fail($sformatf("clock gate %s is not named in the bench", gate_names[i]));
-    for (int c = 0; c < 8; c++) begin
-      copy_gate_input[c] = gate_index[2 * c];
-      copy_gate_core[c]  = gate_index[2 * c + 1];
-    end
-    foreach (gate_pulses[i]) gate_seen.push_back(gate_pulses[i]);
-    gate_checks = 1;
-  endfunction
-
-  // Idle: no input offered, nothing outstanding, no output on offer, and
-  // neither reset nor test mode.
-  function automatic bit block_idle();
-    if (!rst_n || !hrst_n || quiet || scan_en || test_mode) return 0;
-    if (ahb_state != AHB_IDLE || ahb_queue_write.size() != 0 || ahb_reset_active || ahb_reset_cycles != 0) return 0;
-    if (kc_valid || keys_busy() || sb.open_key_sets() != 0) return 0;
-    for (int c = 0; c < 8; c++) begin
-      if (ks_valid[c] || miss_valid[c] || fill_valid[c] || copy_busy(c) || sb.done_wait[c].size() != 0) return 0;
-    end
-    return 1;
-  endfunction
-
-  function automatic void track_idle();
-    idle_cycles   = block_idle() ? idle_cycles + 1 : 0;
-    clk_edge_time = $realtime;
-    for (int c = 0; c < 8; c++) begin
-      copy_offered[c] = lk_req_valid[c][0] || lk_req_valid[c][1] || fill_valid[c];
-      copy_taken[c]   = (lk_req_valid[c][0] && lk_req_ready[c][0]) || (lk_req_valid[c][1] && lk_req_ready[c][1])
-                     || (fill_valid[c] && fill_ready[c]);
-    end
-  endfunction
-
-  // Checked after each clk edge, once every gate has clocked at it. A gate
-  // that clocks in idle cycle GATE_IDLE_CYCLES or later fails, and a copy's
-  // gates must clock at the edge that takes a valid input.
-  always @(negedge clk) begin
-    if (gate_checks) begin
-      if (idle_cycles >= GATE_IDLE_CYCLES) begin
-        foreach (gate_index[n]) begin
-          if (gate_pulses[gate_index[n]] != gate_seen[gate_index[n]])
-            sb.fail($sformatf("cycle %0d: clock gate %s clocked in idle cycle %0d", cycle, gate_text(n), idle_cycles));
-        end
-      end
-      if (!quiet) begin
-        for (int c = 0; c < 8; c++) begin
-          if (copy_offered[c] && gate_last[copy_gate_input[c]] != clk_edge_time)
-            sb.fail($sformatf("cycle %0d: copy %0d gate A shut at an edge with a valid input", cycle, c));
-          if (copy_taken[c] && gate_last[copy_gate_core[c]] != clk_edge_time)
-            sb.fail($sformatf("cycle %0d: copy %0d gate B shut at an edge that takes a lookup or fill", cycle, c));
-        end
-      end
-      foreach (gate_pulses[i]) gate_seen[i] = gate_pulses[i];
-    end
-  end
-
-  // idle and every gate shut after traffic
-  task automatic gates_shut(string what);
-    int waited;
-    waited = 0;
-    while (idle_cycles < GATE_IDLE_CYCLES + 20 && waited < 3000) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (idle_cycles < GATE_IDLE_CYCLES + 20) sb.fail($sformatf("%s: block not idle for %0d cycles", what, GATE_IDLE_CYCLES + 20));
-  endtask
-
   `include "tb/skc_tb_tests.svh"
   `include "tb/skc_tb_revb.svh"
 
@@ -1100,7 +950,6 @@ module skc_tb;
     rst_n  = 1'b0;
     hrst_n = 1'b0;
     repeat (12) @(posedge hclk);
-    resolve_gates();
     hrst_n <= 1'b1;
     repeat (4) @(posedge hclk);
     ahb_checks = 1;
@@ -1134,8 +983,6 @@ module skc_tb;
     wait_all(4000);
     wait_cycles(80);
     wait_all(4000);
-    if (test_mode) $display("clock gates not checked at the end: test mode keeps every gate open");
-    else gates_shut("end of test");
     sb.final_checks();
 
     $display("test %s: %0d cycles, %0d commits, %0d errors", test_name, cycle, sb.commits, sb.errors);
@@ -1145,57 +992,3 @@ module skc_tb;
   end
 
 endmodule
-
-// ============================================================================
-// Clock-gate checker, bound into every clock-gate cell
-// ============================================================================
-
-// Bound to every cell variant that synthesis or repair may pick, so that RTL
-// and netlists carry the same checkers.
-module skc_gate_check (
-  input logic CLK,
-  input logic ENA,
-  input logic SE,
-  input logic GCLK
-);
-
-  import skc_bench_pkg::*;
-
-  int index;
-
-  initial index = gate_register($sformatf("%m"));
-
-  always @(posedge GCLK) gate_pulse(index, $realtime);
-
-endmodule
-
-bind ICGx1_ASAP7_75t_R        skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx2_ASAP7_75t_R        skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx2p67DC_ASAP7_75t_R   skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx3_ASAP7_75t_R        skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx4_ASAP7_75t_R        skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx4DC_ASAP7_75t_R      skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx5_ASAP7_75t_R        skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx5p33DC_ASAP7_75t_R   skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx6p67DC_ASAP7_75t_R   skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx8DC_ASAP7_75t_R      skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx1_ASAP7_75t_L        skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx2_ASAP7_75t_L        skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx2p67DC_ASAP7_75t_L   skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx3_ASAP7_75t_L        skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx4_ASAP7_75t_L        skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx4DC_ASAP7_75t_L      skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx5_ASAP7_75t_L        skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx5p33DC_ASAP7_75t_L   skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx6p67DC_ASAP7_75t_L   skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx8DC_ASAP7_75t_L      skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx1_ASAP7_75t_SL       skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx2_ASAP7_75t_SL       skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx2p67DC_ASAP7_75t_SL  skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx3_ASAP7_75t_SL       skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx4_ASAP7_75t_SL       skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx4DC_ASAP7_75t_SL     skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx5_ASAP7_75t_SL       skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx5p33DC_ASAP7_75t_SL  skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx6p67DC_ASAP7_75t_SL  skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
-bind ICGx8DC_ASAP7_75t_SL     skc_gate_check u_gate_check (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));

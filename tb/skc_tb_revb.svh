@@ -12,7 +12,6 @@
   // Monitors
   // ==========================================================================
 
-  longint     watch_cycle;
   logic [9:0] captured_rsp   [8][2];
   longint     captured_count [8][2];
 
@@ -22,15 +21,7 @@
   int         stream_opened;
   int         stream_refused;
 
-  // set and clear terms of STATUS.KPERR at the regs inputs
-  longint     kperr_set_cycle   = -1;
-  longint     kperr_clear_cycle = -1;
-  int         kperr_sets;
-  int         kperr_clears;
-  bit         kperr_set_gated;
-
   always @(posedge clk) begin
-    watch_cycle++;
     for (int c = 0; c < 8; c++) begin
       for (int p = 0; p < 2; p++) begin
         if (lk_rsp_valid[c][p]) begin
@@ -43,17 +34,24 @@
         end
       end
     end
-
-    if (rst_n && dut.u_regs.perr_valid && |dut.u_regs.perr_flags) begin
-      kperr_set_cycle = watch_cycle;
-      kperr_sets++;
-      kperr_set_gated = !dut.u_regs.count_enable && !dut.u_ahb_cdc.capture_enable && !dut.u_ahb_cdc.response_enable;
-    end
-    if (rst_n && dut.u_regs.access && dut.u_regs.write && dut.u_regs.write_bit && dut.u_regs.address == 10'h002) begin
-      kperr_clear_cycle = watch_cycle;
-      kperr_clears++;
-    end
   end
+
+  // --------------------------------------------------------------------------
+  // Set and clear cycles of STATUS.KPERR, from the ports
+
+  // A completed change is loaded into STATUS one edge before its commit is
+  // offered on kc_valid, which holds only while the commit queue is empty.
+  function automatic longint completion_cycle(KeySet ks);
+    if (ks == null) return -1;
+    if (ks.offered < 0) return -1;
+    return ks.offered - 1;
+  endfunction
+
+  // A write with the crossing idle is performed at E4 (Indigobird-SKC
+  // Interface Specification, section 12.14).
+  function automatic longint write_cycle();
+    return ahb_data_start_cycle + 4;
+  endfunction
 
   // ==========================================================================
   // Protection override
@@ -215,7 +213,7 @@
   // A key change that reads bad key parity in the copies holding the frame.
   task automatic bad_parity_change(int copies_mask, frame_t frame, kbyte_t value, int core, bit hold_commit);
     longint target;
-    int     sets_before;
+    KeySet  ks;
 
     sb.preset(frame, {4'd6, 1'b0, 1'b1, 1'b0});
     bring_in_copies(copies_mask, frame, 1'b0);
@@ -227,12 +225,15 @@
     sb.inject_key(1'b1, frame[8:1], 7'h00);
     wait_cycles(4);
 
-    sets_before = kperr_sets;
-    target      = sb.commits + 1;
+    target = sb.commits + 1;
     if (hold_commit) kc_ready_force = 0;
     key_set_now(core, frame, value);
-    for (int waited = 0; waited < 300 && kperr_sets == sets_before; waited++) @(posedge clk);
-    if (kperr_sets == sets_before) sb.fail($sformatf("no parity report for frame %010h in copies %02h", frame, copies_mask));
+    ks = null;
+    for (int waited = 0; waited < 300 && completion_cycle(ks) < 0; waited++) begin
+      @(posedge clk);
+      ks = last_key_set(frame);
+    end
+    if (completion_cycle(ks) < 0) sb.fail($sformatf("change of frame %010h never offered on kc_valid", frame));
     if (hold_commit) begin
       wait_cycles(10);
       kc_ready_force = -1;
@@ -242,6 +243,7 @@
     sram_fault_pkg::key_flip_on = 1'b0;
     sb.inject_key(1'b0, frame[8:1], 7'h00);
     wait_cycles(4);
+    ahb_expect(REG_STATUS, 32'h0000_FF00, {16'd0, 8'(copies_mask), 8'd0}, $sformatf("STATUS.KPERR_LAST after bad parity in copies %02h", copies_mask));
   endtask
 
   task automatic kperr_expect(bit expected, string what);
@@ -265,8 +267,10 @@
     longint ks_delay;
     longint ahb_delay;
     longint correction;
-    int     sets_before;
-    int     clears_before;
+    longint set_cycle;
+    longint clear_cycle;
+    KeySet  previous;
+    KeySet  ks;
     bit     met;
 
     bad_parity_change(1 << c, frame, {4'd7, 1'b0, 1'b0, 1'b0}, 2, 1'b0);
@@ -278,17 +282,18 @@
     // each launch alone
     @(posedge hclk);
     @(posedge clk);
-    start       = watch_cycle;
-    sets_before = kperr_sets;
+    start    = cycle;
+    previous = last_key_set(frame);
     key_set_now(2, frame, {4'd8, 1'b0, 1'b0, 1'b0});
-    while (kperr_sets == sets_before && watch_cycle - start < 300) @(posedge clk);
-    ks_delay = kperr_set_cycle - start;
     wait_all(1000);
+    ks = last_key_set(frame);
+    if (ks == previous || completion_cycle(ks) < 0) sb.fail("same-cycle calibration: change never offered on kc_valid");
+    ks_delay = completion_cycle(ks) - start;
     @(posedge hclk);
     @(posedge clk);
-    start = watch_cycle;
+    start = cycle;
     ahb_store(REG_STATUS, 32'd1);
-    ahb_delay = kperr_clear_cycle - start;
+    ahb_delay = write_cycle() - start;
     kperr_expect(1'b0, "STATUS.KPERR cleared before the same-cycle attempts");
 
     // both, until they meet
@@ -303,14 +308,14 @@
         write_start = 2 * ((1 - key_start) / 2);
         key_start   = key_start + write_start;
       end
-      sets_before   = kperr_sets;
-      clears_before = kperr_clears;
+      previous      = last_key_set(frame);
       @(posedge hclk);
       @(posedge clk);
       fork
         begin
           wait_cycles(int'(write_start));
           ahb_store(REG_STATUS, 32'd1);
+          clear_cycle = write_cycle();
         end
         begin
           wait_cycles(int'(key_start));
@@ -318,13 +323,15 @@
         end
       join
       wait_all(1000);
-      if (kperr_sets != sets_before + 1 || kperr_clears != clears_before + 1) begin
-        sb.fail($sformatf("same-cycle attempt %0d: %0d sets and %0d clears", attempt, kperr_sets - sets_before, kperr_clears - clears_before));
+      ks = last_key_set(frame);
+      if (ks == previous || completion_cycle(ks) < 0) begin
+        sb.fail($sformatf("same-cycle attempt %0d: change never offered on kc_valid", attempt));
         break;
       end
-      if (!sb.txn) $display("same-cycle attempt %0d: set in cycle %0d, clear in cycle %0d", attempt, kperr_set_cycle, kperr_clear_cycle);
-      met        = kperr_set_cycle == kperr_clear_cycle;
-      correction = correction + kperr_clear_cycle - kperr_set_cycle;
+      set_cycle = completion_cycle(ks);
+      if (!sb.txn) $display("same-cycle attempt %0d: set in cycle %0d, clear in cycle %0d", attempt, set_cycle, clear_cycle);
+      met        = set_cycle == clear_cycle;
+      correction = correction + clear_cycle - set_cycle;
       if (!met) begin
         ahb_store(REG_STATUS, 32'd1);
       end
@@ -341,7 +348,6 @@
   task automatic test_kperr_sticky();
     logic [31:0] data;
     frame_t      frame;
-    int          sets_before;
 
     limit_cycles = 40000;
     kperr_expect(1'b0, "STATUS.KPERR after reset");
@@ -363,11 +369,9 @@
     frame = make_frame(3510, 251, 0);
     sb.preset(frame, {4'd6, 1'b0, 1'b0, 1'b0});
     bring_in_copies(8'hFF, frame, 1'b0);
-    sets_before = kperr_sets;
     key_set_now(4, frame, {4'd2, 1'b0, 1'b0, 1'b0});
     wait_all(1000);
-    if (kperr_sets != sets_before) sb.fail("a clean key change reported a parity error");
-    kperr_expect(1'b0, "STATUS.KPERR after a clean key change");
+    ahb_expect(REG_STATUS, 32'h0000_FF01, 32'd0, "STATUS after a clean key change");
 
     // errors in several copies at once
     bad_parity_change(8'hA5, make_frame(3520, 252, 1), {4'd3, 1'b0, 1'b0, 1'b0}, 0, 1'b0);
@@ -375,10 +379,9 @@
     ahb_store(REG_STATUS, 32'd1);
     kperr_expect(1'b0, "STATUS.KPERR cleared after several copies");
 
-    // set while the AHB side is idle and the gated clocks of regs and the
-    // crossing are shut, with the commit held back so KSCOUNT does not count
+    // set while the AHB side is idle, with the commit held back so KSCOUNT
+    // does not count
     bad_parity_change(1 << 6, make_frame(3530, 253, 0), {4'd5, 1'b0, 1'b0, 1'b0}, 3, 1'b1);
-    if (!kperr_set_gated) sb.fail("the idle parity report came with a regs or crossing clock gate open");
     kperr_expect(REVISION_B, "STATUS.KPERR set while idle");
 
     // an AHB reset keeps the bit

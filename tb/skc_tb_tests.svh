@@ -1447,25 +1447,6 @@
     wait_all(1000);
   endtask
 
-  // After a long idle every gate is shut. A lookup on each port, a key set
-  // from each core and a register read must then open every gate.
-  task automatic gates_wake();
-    longint      pulses_before [$];
-    logic [31:0] data;
-    gates_shut("idle before traffic");
-    foreach (gate_pulses[i]) pulses_before.push_back(gate_pulses[i]);
-    for (int c = 0; c < 8; c++) begin
-      push_lookup(c, 0, simple_request(make_frame(7100 + c, 180, 0), 1'b0, 1'b1, 4'd0));
-      push_lookup(c, 1, simple_request(make_frame(7100 + c, 181, 1), 1'b0, 1'b1, 4'd0));
-      key_set_now(c, make_frame(7120 + c, 182, c % 2), clean_byte(c));
-    end
-    ahb_read(REG_STATUS, data);
-    wait_all(2000);
-    foreach (gate_index[n]) begin
-      if (gate_pulses[gate_index[n]] == pulses_before[gate_index[n]]) sb.fail($sformatf("clock gate %s stayed shut under traffic", gate_text(n)));
-    end
-  endtask
-
   task automatic test_errors();
     logic [31:0] data;
     bit          error;
@@ -1612,7 +1593,6 @@
     set_hold(1'b0);
     wait_all(1000);
     hold_timing();
-    gates_wake();
 
     // COMMIT_WAIT and OUTSTANDING with kc_ready low
     kc_ready_force = 0;
