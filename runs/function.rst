@@ -55,10 +55,42 @@ skc_part, all modules       not run        27 of 30       26 of 30
 skc_part, control logic     not run        19 of 20       20 of 20
 =========================== ============== ============== ==============
 
-The survivors left are a one-cycle later effect of CTRL.HOLD, which the
-specification does not time, merge-buffer entries above 26 in one bank, which
-the high-water drains keep from being reached, a duplicate merge entry that
-shows only on overflow, and power-only clock-gate enables.
+Later cases answered three of those survivors. The merge buffer is filled to
+43 entries in one bank (``merge_deep`` in ``test=review``), so the entries
+above 26 are reached, and CTRL.HOLD's timing at the ports is checked exactly
+(``hold_timing`` in ``test=errors``, Interface Specification section 12.14).
+The figures below are those of the clean-clone trial of commit 19a454f, on
+RTL 7007517.
+
+=========================== ============== ===============================
+Level and draw              Depth 48       Ports-only bench (19a454f)
+=========================== ============== ===============================
+skc_top, all modules        27 of 30       27 of 30
+skc_top, control logic      18 of 20       18 of 20
+skc_part, all modules       26 of 30       27 of 30
+skc_part, control logic     20 of 20       20 of 20
+=========================== ============== ===============================
+
+A bench that named the clock gates inside the design and bound a checker to
+every gate cell caught 28 of 30 at both levels, but sign-off's design check
+refuses a bench that reaches inside the design, so it was taken out. The
+gates' idle behaviour is judged instead by the idle-power script on the
+gate-level netlist. The survivors left are given in the following table.
+
+============ ========================= ============================================
+Level        Mutant                    Why no port shows it
+============ ========================= ============================================
+skc_part 9   gate B enable stuck at 1  power only, judged by the idle-power script
+skc_part 12  duplicate merge entry     shows only on overflow, which no legal
+                                       traffic reaches (DR-23)
+skc_part 19  entry_bank[25] stuck at 0 delays bank 0 drains behind a bank 1 entry;
+                                       no effect at the ports was found
+skc_top 24   drain pick of u_part5     not analysed
+skc_top 25   kchg r_match_new[1]       not analysed
+skc_top 30   kchg work_valid DONE term not analysed
+skc_top 96   return_enable reset term  power only (the return gate's enable)
+skc_top 97   return_enable outstanding power only (the return gate's enable)
+============ ========================= ============================================
 
 3 Protocol Models
 =================
