@@ -143,7 +143,9 @@ The findings of the first round are given in the following table.
      - The tree is balanced at the copies' leaves using the insertion delay in
        their abstracts. Top register branches get a matching delay. Skew is
        split 40 ps top, 40 ps copy, 20 ps match.
-     - flat timing script at SS and FF
+     - flat timing script at SS and FF; on T5 with P8, the last routed top,
+       95.2 ps at SS and 111.5 ps at FF (open: late spare flops at the west
+       end), broadcast hold +142.6 ps (SS) and +70.3 ps (FF)
    * - DR-12
      - About 4,000 flops ran on free clocks, and SLVT leaks about six times
        more at SS than at TT. Idle power came to 23 to 28% of full load
@@ -152,7 +154,8 @@ The findings of the first round are given in the following table.
      - Idle power, full load and IR drop are judged at SS. The copy's input
        registers get their own gate enabled by the port valids, the top's
        pipelines are gated on their valids, and leakage at SS is budgeted.
-     - idle-power script
+     - idle-power script; on P9, one copy at SS with extracted parasitics,
+       3.1% of full load with both gates shut (the whole block not measured)
    * - DR-13
      - The tree builder balances gated and free branches of one copy only
        coarsely, and port registers sat on both kinds at both edges, so 40 ps
@@ -161,7 +164,7 @@ The findings of the first round are given in the following table.
      - Two gates of the same cell stand side by side at the clock entry. Only
        the ready and enable registers run free, on a branch padded to a gate's
        delay.
-     - clock-tree report
+     - clock-tree report; sign-off's skew of the copy on P9 is port registers within 14.9 ps of the mean arrival at SS (sign-off, at most 62.5 ps)
    * - DR-14
      - The SRAM timing and power come from a typical-only view. At SS the
        kit's cells are 1.45 times slower, and the views already give about

@@ -85,3 +85,36 @@ Bank                 Worst path through allow        P8         P9
 
 Both banks meet the 150 ps in P9. The paths through the second use of allow
 (allow AND store, ``_36570_`` and ``_35164_``) have +763.5 and +714.6 ps.
+
+5 Sign-off
+==========
+
+A whole ``signoff run signoff/skc_part.toml -j 4 --record`` on P9, with the
+bench that observes only the ports, gives SIGNOFF PASS (28 checks passed;
+frozen, antenna, rebuilt, levels, faults and record not applicable). An
+earlier whole run on the same database failed its design check, because the
+bench then reached inside the design, and its gate-level runs stopped on a
+clock-gate name. The figures are given in the following table.
+
+======================== ==================================================
+Figure                   P9, sign-off
+======================== ==================================================
+Setup, SS / TT / FF      +6.8 / +198.2 / +289.5 ps
+Hold, SS / TT / FF       +25.6 / +17.0 / +10.3 ps
+Clock slew, TT           23.6 ps (at most 60)
+Port register skew, SS   14.9 ps from the mean (at most 62.5)
+Static drop, VDD / VSS   0.36% / 0.34% (at most 1.0%)
+Power, SS, workload      21.301 mW
+Die / cell area          12,470 / 3,044.2 um2
+Mutants                  27 of 30, control 20 of 20
+======================== ==================================================
+
+::
+
+    PASS  slack        36 of 36 items passed, 459 s
+    PASS  drc          3 of 3 items passed, 4807 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS skc_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Not run on P9: flat timing with the top (no routed T6), the scan-chain flush
+at the top, the four-state check on its netlist, and revision B.

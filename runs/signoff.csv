@@ -2,18 +2,18 @@ name,figure,value
 skc_part,bench_keyset_interval_cycles,8
 skc_part,bench_lookup_latency_cycles,5
 skc_part,bench_lookups_per_kcycle,2000
-skc_part,cell_area_um2,3047.25
-skc_part,core_area_um2,13135.1
-skc_part,die_area_um2,13388.5
+skc_part,cell_area_um2,3044.22
+skc_part,core_area_um2,12226.8
+skc_part,die_area_um2,12469.7
 skc_part,excepted_endpoints,0
 skc_part,exceptions,4
-skc_part,hold_slack_ns,0.010027
+skc_part,hold_slack_ns,0.010297
 skc_part,period_ns,1.25
-skc_part,power_mw,21.298
-skc_part,setup_slack_ns,0.005492
+skc_part,power_mw,21.301
+skc_part,setup_slack_ns,0.006831
 skc_part,synth_cells,21350
 skc_part,timed_endpoints,10342
-skc_part,wire_length_um,184799
+skc_part,wire_length_um,179420
 skc_top,bench_keyset_interval_cycles,8
 skc_top,bench_lookup_latency_cycles,5
 skc_top,bench_lookups_per_kcycle,2000

@@ -21,7 +21,7 @@ grid's via cells. The routed copy of run P9, at the 54% outline, is in
 **Status: not signed off.** The partition `skc_part` was re-floorplanned to
 the specification's 54% utilization (run P9, 130.464 x 95.580 um, 12,469.7
 um2 against the 12,500 um2 goal) and routed clean; its whole `signoff` run
-is recorded in `runs/part_p9.rst` (P9_VERDICT). The top's last whole
+is recorded in `runs/part_p9.rst` (SIGNOFF PASS, 28 checks passed). The top's last whole
 `signoff` run is still T5's, on the old copy P8 (SIGNOFF FAIL,
 `runs/top_t5.rst`). Its successor T6, at the new block outline (554.688 x
 211.14 um, 117,117 um2 against 118,000 um2) and with the fixes for hold, slew,
@@ -40,8 +40,8 @@ T5 and T6 rest on RTL commit 7007517).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 800 MHz (1.25 ns), no negative slack | P9_SETUP | P9 |
-| Hold, partition | no negative slack at SS and FF | P9_HOLD | P9 |
+| Core clock, partition | 800 MHz (1.25 ns), no negative slack | +6.8 ps at SS, +198.2 ps at TT, +289.5 ps at FF, sign-off | P9 |
+| Hold, partition | no negative slack at SS and FF | +25.6 ps (SS), +17.0 ps (TT), +10.3 ps (FF), sign-off | P9 |
 | Core clock, top | 800 MHz, no negative slack | met at every corner, sign-off on the routed top; flat across the hierarchy +34.9 ps at SS | T5 |
 | Hold, top | no negative slack | -23.1 ps at SS, sign-off on the routed top; flat -23.8 ps at FF, -4.0 ps with the top's own reference register (open) | T5 |
 | AHB clock | 400 MHz, asynchronous | +877.1 ps at SS, sign-off on the routed top | T5 |
@@ -54,10 +54,10 @@ T5 and T6 rest on RTL commit 7007517).
 | Partition aspect | about 3:2 | 1.365 (height set by the stacked tag SRAMs, plan section 12.1) | P9 |
 | Block die area | at most 118,000 um2 | 117,117 um2 at T6's floorplan; T5 (routed) 125,166 um2 (open) | T6, T5 |
 | Top channels | at most 12 um | 11.88 um (spine), 8.21 um (channels) | T6 floorplan |
-| Skew in the core domain | at most 100 ps across the hierarchy | copy P9_SKEW; flat over every clk register and SRAM 95.2 ps (SS) and 111.5 ps (FF, open) | P9, T5 with P8 |
+| Skew in the core domain | at most 100 ps across the hierarchy | copy port registers within 14.9 ps of the mean arrival at SS (sign-off, at most 62.5 ps); flat over every clk register and SRAM 95.2 ps (SS) and 111.5 ps (FF, open) | P9, T5 with P8 |
 | SLVT share | at most 28% | 0.6% in the partition, 0.0% at the top | P9, T5 |
 | Idle standard-cell power | at most 15% of full load | 3.1% of one copy at SS, extracted, both gates shut; the whole block not measured (its gate-level build took over an hour) | own check on P9 |
-| Static IR drop | 3% (1.0% copy, 2.0% top) | copy P9_IR; top 2.07% (VDD) and 2.37% (VSS) at sign-off on T5 (open) | P9, T5 |
+| Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.36% (VDD) and 0.34% (VSS) at sign-off; top 2.07% (VDD) and 2.37% (VSS) at sign-off on T5 (open) | P9, T5 |
 | Spare groups | 2% of cell area, every flop within 30 um | partition 2.22%, 23.9 um; top 2.21%, 26.1 um | P9, T5 |
 | Allow endpoint, revision B | 150 ps of setup slack at SS | +188.4 ps (bank 0), +153.6 ps (bank 1) | P9 |
 | Scan chains | every chain flushes | copy 4 chains (2,396 flops) clean; top 37 chains clean | P9, T5 |
