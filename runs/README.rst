@@ -32,7 +32,7 @@ P8   skc_part     7007517    P7 + spare ECO    +5.5      0        +10.0   0     
 T4   skc_top      7007517    global route      +3.1      0        +3.5    0          n/m       n/r        top_t4
 P8r  skc_part     7007517    P8 rebuilt        +5.5      0        +10.0   0          0         3,047      top_t5
 T5   skc_top      7007517    routed, GDS       +1.6      0        -23.1   0          0         1,533         top_t5
-P9   skc_part     7007517    routed, ECO, GDS  +6.8        0        +10.3   0          0         3,044      part_p9
+P9   skc_part     7007517    routed, ECO, GDS  +6.8      0        +10.3   0          0         3,044      part_p9
 T6   skc_top      7007517    global route      -34.7     n/r      -176.5  0          n/m       n/r        top_t6
 ==== ============ ========== ================= ========= ======== ======= ========== ========= ========== ============
 
