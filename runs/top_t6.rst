@@ -80,12 +80,38 @@ and after it OpenROAD spent over 40 minutes in the incremental global route
 of the dirty nets without output; it was left running when this was
 written, and T6 has no routed database.
 
-4 Next Steps
+4 Trial of the Repair on T6's Tree
+==================================
+
+A standalone run of the hook on T6's 4_cts.odb (3 threads, outside the flow)
+confirmed that the regions had room (west end 24% full of members, key-set
+regions 22 to 24%) and that the hold repair's own legalizer, which keeps
+non-members out of every region, was what failed. With the groups taken off
+their regions for the hold repair and put back before the new cells join
+them, every legalization placed all cells.
+
+=========================== ======================= =======================
+Figure (estimate)           60 ps key-set margin    margin removed
+=========================== ======================= =======================
+Placement failures          0 in 10 legalizations   0 in 4
+Hold buffers                1,882                   172
+Hold TNS at the repair      -29,388 ps start        -930 ps start
+Worst setup / hold after    +0.2 / -81.8 ps         no result (GRT-0232)
+Slew over 260 ps            1 (clock net, 526.9)    no result
+Run time                    26 min                  stopped at 37 min
+=========================== ======================= =======================
+
+The worst hold, ``spare_00_flop0/SI`` (a shift path timed with ``scan_en``
+free), is the late west-end spare flop again: its leaf is fed through a
+clock net of 527 ps slew into ``wire3016``, which no repair of data nets
+touches. The hook now releases the groups for the hold repair (this trial's
+change); it has not run in the flow.
+
+5 Next Steps
 ============
 
-The late west-end spare flops are behind both the FF skew and most of the
-hold repair at the west end. They need a clock leaf of their own from a
-point of the tree whose arrival is near the target, which the balance step
-can then delay. The hold buffers of the west end need a legal home: either
-the repair's new cells join their region before its legalization, or the
-key-set regions leave room at the spine's west end.
+The late west-end spare flops are behind the FF skew, the one clock-net
+slew and the worst hold. They need a clock leaf of their own from a point of
+the tree whose arrival is near the target, which the balance step can then
+delay. The 60 ps key-set margin costs about 1,900 hold buffers and should be
+narrowed to the paths that lost slack in T5, after which T6 can be routed.

@@ -44,19 +44,27 @@ detailed_placement -max_displacement {50 50}
 
 # The hold repair legalizes its own buffers before they can join a region,
 # and a buffer dropped in the west end, which meets the copies and the
-# key-set regions on its east side, then has no free site within its reach:
-# T6's first repair stopped so with 76 cells unplaced (DPL-0036). A pass that
-# stops is therefore followed by the join and a legalization, and repeated.
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set stopped [catch {repair_timing_helper} message]
-  source $::env(TOP_FLOW_DIR)/join_regions.tcl
-  detailed_placement -max_displacement {50 50}
-  if { !$stopped } {
-    break
+# key-set regions on its east side, has no free site within the legalizer's
+# reach (T6 stopped with 57 to 76 cells unplaced, DPL-0036). The groups are
+# therefore taken off their regions for the repair, so that its legalizer
+# sees no region, and put back before the new cells join them.
+set block    [ord::get_db_block]
+set released {}
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    $region removeGroup $group
+    lappend released $region $group
   }
-  utl::warn FLW 933 "repair pass $pass stopped: $message"
-  estimate_parasitics -global_routing
 }
+utl::info FLW 934 "[expr { [llength $released] / 2 }] groups released for the hold repair"
+
+repair_timing_helper
+
+foreach {region group} $released {
+  $region addGroup $group
+}
+source $::env(TOP_FLOW_DIR)/join_regions.tcl
+detailed_placement -max_displacement {50 50}
 
 # Legalization moves cells by up to 50 um, so slew is repaired once more
 estimate_parasitics -global_routing
