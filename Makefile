@@ -19,6 +19,7 @@ help:
 	@echo "part-gpl        partition through global placement"
 	@echo "part-place      partition through detailed placement"
 	@echo "top-place       top through detailed placement"
+	@echo "handoff         hand-off views of both levels and revisions"
 	@echo "signoff         every level from a clean checkout, then signoff"
 
 # ----------------------------------------------------------------------------
@@ -47,6 +48,7 @@ include flow/top.mk
 include scripts/own.mk
 include eco/eco.mk
 include eco/eco_part.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Constraint checks before routing

@@ -1,171 +1,395 @@
 .. ============================================================================
-.. integration.rst  Notes for chip integration
+.. integration.rst  Hand-off views and chip integration data
 .. ============================================================================
 
-================================
-Indigobird-SKC Integration Notes
-================================
+=======================================
+Indigobird-SKC Integration Datasheet
+=======================================
 
 1 Design
 ========
 
 Indigobird-SKC is the storage-key cache and key-update engine of the
-eight-core processor. It is delivered as one hard block, ``skc_top``, that
+eight-core processor. It is delivered as one hard block, ``skc_top``, which
 contains eight placed copies of the hard partition ``skc_part``, one for each
-core, and 48 SRAM macros. It sits between two rows of four cores. Each core
-connects to the block edge that faces it, and the key-commit port and the
-AHB-Lite slave connect at the west end. Ports, formats and behaviour are
-specified in the Indigobird-SKC Interface Specification, and the floorplan
-and budgets in the Indigobird-SKC Block Specification.
+core, and 48 SRAM macros. The block lies between two rows of four cores. Each
+core connects to the block edge that faces it, and the key-commit port, the
+AHB-Lite slave, the clocks, the resets and the test pins connect at the west
+end. Ports, formats and behaviour are given in the Indigobird-SKC Interface
+Specification, and the floorplan, clocking and budgets in the Indigobird-SKC
+Block Specification.
 
-Nothing physical has been built yet. All sizes and positions below are
-planned and will be corrected by the first synthesis. Each hand-off view is
-marked with its state in section 7.
+The block is not signed off. The partition is signed off as run P9. The top's
+last routed and signed-off run is T5, which was built on the earlier copy P8
+and at an earlier outline, and its sign-off failed. The top's run at the
+present outline has not finished routing. Figures of the top below are
+therefore T5's unless stated otherwise, and they are to be replaced by those
+of the final top run.
 
-2 Outline and Pin Sides
-=======================
+2 Deliverables
+==============
 
-The block is a rectangle of about 576 um by 202 um. Its pins are placed as
+2.1 Views
+---------
+
+Both levels are delivered in both revisions. ``make handoff`` writes every
+view from the routed databases into ``build/handoff/<revision>/<level>/``,
+where the revision is ``A`` or ``B`` and the level is ``skc_part`` or
+``skc_top``. None of these files is committed. The views of each level are
 given in the following table.
 
-=========== =========================================================== ======= =======
-Edge        Pins                                                        Count   Layer
-=========== =========================================================== ======= =======
-north       ports of cores 0 to 3 and scan ports of copies 0 to 3        1,104   M5
-south       ports of cores 4 to 7 and scan ports of copies 4 to 7        1,104   M5
-west        ``clk``, ``hclk``, ``rst_n``, ``hrst_n``, ``kc_*``,          157     M4
+=========================== ======================================================= ==================================
+File                        Content                                                 Written from
+=========================== ======================================================= ==================================
+``<level>.gds``             full layout of the level, the copy's layout merged      the flow's final GDS, checked
+                            into the top's
+``<level>.lef``             abstract with pins, supply pins and blockages           the routed database, SS session
+``<level>_SS.lib``          timing view at SS 0.63 V 100 C                          one session with SS alone
+``<level>_TT.lib``          timing view at TT                                       one session with TT alone
+``<level>_FF.lib``          timing view at FF                                       one session with FF alone
+``<level>.v``               netlist with scan stitched, without taps, fill and      the routed database
+                            decaps
+``<level>.spef``            parasitics of the routed level                          extraction of the routed database
+``<level>.func.sdc``        constraints of functional mode                          the committed mode SDC, resolved
+``<level>.shift.sdc``       constraints of scan shift mode                          the committed mode SDC, resolved
+``manifest.txt``            source databases and a SHA-256 sum of each file         the target
+``logs/``                   one log a session                                       the target
+=========================== ======================================================= ==================================
+
+The databases are those that sign-off reads. They are given in the following
+table, with the target that builds each.
+
+========= ========== ========================================================== ==========================
+Revision  Level      Database and layout                                        Built by
+========= ========== ========================================================== ==========================
+A         skc_part   ``build/flow_part/results/asap7/skc_part/eco/6_final.*``    ``make part-eco``
+A         skc_top    ``build/flow_top/results/asap7/skc_top/base/6_final.*``     ``make top-final``
+B         skc_part   ``build/flow_part/results/asap7/skc_part/revb/6_final.*``   ``make part-eco-b``
+B         skc_top    ``build/flow_top/results/asap7/skc_top/revb/6_final.*``     ``make top-eco-b``
+========= ========== ========================================================== ==========================
+
+The target does not build the databases. A missing database or layout stops
+its level with a line starting ``HANDOFF FAIL`` that names the file and the
+target that writes it, before anything of that level is written.
+
+2.2 How the views are written
+-----------------------------
+
+Each timing view is written in an OpenROAD session with only its corner
+loaded. With several corners in one session the fast view would take the
+slow corner's delays and hide hold misses at the level above. The views are
+written from the shared SDC of the level with no driving cell on the ports,
+because ``write_timing_model`` counts the clock port's driving cell into
+every arc. The copy's views come from its own views script, which moves each
+input check by the copy's 5% derate and the clock transition that the top's
+tree delivers at the copy's pin (Block Specification, section 12.3).
+
+``write_timing_model`` leaves ``set_timing_derate`` out of the model, and it
+also gives different clock-to-output arcs when the timing has been updated
+earlier in the session (the copy's ``kack`` reads 493.2 ps against 481.1 ps at
+SS, P9). Both levels' views are therefore written before any timing update,
+as the copy's views have always been. The top's views carry no derate in
+their input checks. The largest amount missing is logged by each session and
+given in section 5.3.
+
+The kit has a single set of extraction rules, so one SPEF is delivered for
+each level and serves SS, TT and FF, as in sign-off. On P9 the extracted SPEF
+equals sign-off's SS, TT and FF parasitics and the flow's own, and the
+netlist equals the flow's final netlist.
+
+The mode SDC files are the committed constraints read on the routed level
+with all three corners loaded and written out again by OpenSTA. Each port
+budget then names the register whose clock arrival is nearest the mean at
+every corner as its reference pin, and the file needs no helper of the
+sign-off tool. The comments and written reasons of the committed
+constraints are not carried into the written files.
+
+The kit's SRAMs have an abstract and timing views but no layout, so the
+``fakeram_256x64`` and ``fakeram7_256x32`` cells are empty in both levels'
+GDS. The layout check accepts only those two cells empty and fails on any
+other empty cell, for example a copy whose layout was not merged into the
+top.
+
+3 Outline and Pins
+==================
+
+3.1 Outline
+-----------
+
+The outlines are given in the following table.
+
+=========== ============================ ===================== ========================
+Level       Die (um)                     Area (um2)            Run
+=========== ============================ ===================== ========================
+skc_part    130.464 x 95.580             12,469.7              P9
+skc_top     554.688 x 211.140            117,117               T6 floorplan
+=========== ============================ ===================== ========================
+
+The top routes signals on M2 to M7, and M8 and M9 carry its supply mesh. The
+copy routes signals on M1 to M6 and is blocked through M6. The chip routes no
+signal over the block.
+
+3.2 Pins
+--------
+
+The block's pins are placed as given in the following table.
+
+=========== ============================================================= ======= =======
+Edge        Pins                                                          Count   Layer
+=========== ============================================================= ======= =======
+north       ports of cores 0 to 3 and scan ports of copies 0 to 3         1,104   M5
+south       ports of cores 4 to 7 and scan ports of copies 4 to 7         1,104   M5
+west        ``clk``, ``hclk``, ``rst_n``, ``hrst_n``, ``kc_*``,           157     M4
             ``ahb_*``, ``scan_en``, ``test_mode``, ``scan_in[4:0]``,
             ``scan_out[4:0]``
-east        none                                                        0
-=========== =========================================================== ======= =======
+east        none                                                          0
+=========== ============================================================= ======= =======
 
-Each core's lookup, miss and fill pins (219) lie straight above, or below,
-the matching pins of its copy. Its key-set pins (49) and its copy's scan pins
-(8) lie over the channel west of the copy, which runs to the spine. On the
-west edge the AHB pins, ``hclk`` and ``hrst_n`` lie north of the spine,
-``clk``, ``rst_n`` and the test pins at the spine, and the key-commit pins
-south of it.
-Port buffers for the core ports stand in 4 um strips along the north and south
-edges. Each core port meets one buffer between the pin and the copy.
+Each core's lookup, miss and fill pins lie straight above, or below, the
+matching pins of its copy. Its key-set pins and its copy's scan pins lie over
+the channel west of the copy. On the west edge the AHB pins, ``hclk`` and
+``hrst_n`` lie north of the spine, ``clk``, ``rst_n`` and the test pins at the
+spine, and the key-commit pins south of it. Each core port meets one port
+buffer in the 4.05 um strip along the north or south edge.
 
-The block routes signals on M1 to M7, and M8 and M9 carry its supply mesh.
-The chip routes no signal over the block.
+3.3 Copies
+----------
 
-3 Copies
-========
+The copies are placed as given in the following table, in block coordinates
+with the origin at the south-west corner (T6 floorplan).
 
-The eight copies are placed as given in the following table, in block
-coordinates with the origin at the south-west corner.
-
-=========== ======== =================== ============ ================================
+=========== ======== =================== ============ ================
 Instance    Core     Lower-left (um)     Orientation  Core edge faces
-=========== ======== =================== ============ ================================
-u_part0     0        (8, 107)            R0           north
-u_part1     1        (152, 107)          R0           north
-u_part2     2        (296, 107)          R0           north
-u_part3     3        (440, 107)          R0           north
-u_part4     4        (8, 4)              MX           south
-u_part5     5        (152, 4)            MX           south
-u_part6     6        (296, 4)            MX           south
-u_part7     7        (440, 4)            MX           south
-=========== ======== =================== ============ ================================
+=========== ======== =================== ============ ================
+u_part0     0        (8.208, 111.510)    R0           north
+u_part1     1        (146.880, 111.510)  R0           north
+u_part2     2        (285.552, 111.510)  R0           north
+u_part3     3        (424.224, 111.510)  R0           north
+u_part4     4        (8.208, 4.050)      MX           south
+u_part5     5        (146.880, 4.050)    MX           south
+u_part6     6        (285.552, 4.050)    MX           south
+u_part7     7        (424.224, 4.050)    MX           south
+=========== ======== =================== ============ ================
 
-Each copy is about 136 um by 91 um. The spine, 12 um wide, runs between the
-two rows. West of each copy lies an 8 um channel, or for ``u_part0`` and
-``u_part4`` the 8 um west column.
+The spine, 11.88 um wide, runs between the two rows. West of each copy lies
+an 8.208 um channel, or for ``u_part0`` and ``u_part4`` the 8.208 um west end.
+The copy has 219 pins on its core edge and 62 on its spine edge.
 
-4 Clocks and Resets
-===================
-
-``clk`` enters on the west edge at the spine and ``hclk`` on the west edge
-north of it. The block builds
-its own clock trees from these pins and reports its insertion delay in its
-Liberty views. The clocks are given in the following table.
-
-========== =================== ================================= ==========================
-Clock      Functional          Shift mode                        Relation
-========== =================== ================================= ==========================
-clk        800 MHz (1.25 ns)   100 MHz (10 ns) from the tester   the cores' clock
-hclk       400 MHz (2.5 ns)    100 MHz (10 ns) from the tester   asynchronous to ``clk``
-========== =================== ================================= ==========================
-
-``rst_n`` and ``hrst_n`` are asynchronous and active low, and each is
-synchronized inside the block. Each must be held low for at least two cycles
-of its own clock with that clock running, because the block's flops are
-reset synchronously. Either may be asserted alone. The block's behaviour in
-each case is given in the Interface Specification, section 11. In test mode
-the synchronizers are bypassed, and the reset pins control their domains
-directly.
-
-5 Supply
+4 Clocks
 ========
 
-The block has one supply, VDD and VSS at 0.63 V at the SS corner. Supply
-enters through bumps on M9 at a pitch of 50 um for each net in both
-directions. The two nets alternate along x, 25 um apart, and the array is
-centred on the die, which gives 23 columns by 4 rows over the planned outline.
-Each bump is one source point and feeds the nearest M9 strap of its own net.
-The M8 and M9 mesh under the bumps repeats every 5.4 um, so a bump placed
-anywhere on the block lies within 3 um of a strap of its net.
+4.1 Clocks and modes
+--------------------
 
-The block takes 3% of the supply as static IR drop at SS, measured from the
-bumps. It splits this as 2.0% in the top's grid, from the bumps to the copies'
-M6 pins, and 1.0% inside each copy. Any drop above the bumps, in the package
-or the chip grid, is outside the block's share. The analysis takes 3 mW for
-each ``fakeram_256x64`` and 2.3 mW, its own view's figure, for each
-``fakeram7_256x32``, about 132 mW of SRAM load for the block. That figure
-rests on a typical-only SRAM view and is an estimate.
+Two clocks enter on the west edge. The block builds its own trees from these
+pins. The clocks in each mode are given in the following table.
 
-6 Partition Abstracts
-=====================
+========== ================== ================== ============ ============ ==========================
+Clock      func               shift              Setup unc.   Hold unc.    Relation
+========== ================== ================== ============ ============ ==========================
+clk        1.25 ns (800 MHz)  10 ns (100 MHz)    35 ps        8 ps         the cores' clock
+hclk       2.5 ns (400 MHz)   10 ns (100 MHz)    75 ps        8 ps         asynchronous to ``clk``
+========== ================== ================== ============ ============ ==========================
 
-The top is built on abstracts of the partition, and the same abstracts are
-delivered. They are listed in the following table.
+Functional mode holds ``scan_en`` and ``test_mode`` at 0, and shift mode
+holds both at 1. Every path between ``clk`` and ``hclk`` ends at a two-flop
+synchronizer or at a register that takes data held behind a synchronized
+handshake, and is bounded by a maximum delay of 1,250 ps without clock
+latency. Timing is signed off at SS 0.63 V 100 C with hold checked at FF as
+well, with 5% on-chip variation on cells and nets and 10% on the SRAMs.
 
-============================ ============================================== ================
-Abstract                     Content                                        State
-============================ ============================================== ================
-``skc_part`` LEF             outline, pins on the core and spine edges,     not built yet
-                             M6 supply pins, blockage through M6
-``skc_part`` Liberty, SS     timing and power at SS 0.63 V 100 C            not built yet
-``skc_part`` Liberty, TT     timing and power at TT                         not built yet
-``skc_part`` Liberty, FF     timing and power at FF                         not built yet
-============================ ============================================== ================
+4.2 Insertion delay and skew
+----------------------------
 
-Each Liberty view is written in its own tool session with only its corner
-loaded, because a session with several corners gives every view the slow
-clock-to-output. The views are written from an SDC that sets no driving cell
-on the clock port, so that the driver's delay is not counted into every arc.
-The partition's port budgets used for its constraints are derived in the
-Block Specification, section 12.3.
+Each latency below is the midpoint of the early and late arrival of the
+rising edge, with no driving cell and no transition at the clock pin, as in
+the timing views. The copy's insertion delay is the mean arrival at its
+registers from its ``clk`` pin. The top's figures were read by the hand-off
+views script on T5. They are given in the following table.
 
-7 Hand-off Views
+=============================================== ================= ================= ================= ======
+Figure                                          SS                TT                FF                Run
+=============================================== ================= ================= ================= ======
+copy insertion, in its views                    252.1 ps          177.7 ps          136.3 ps          P9
+top, ``clk`` pin to the copies' ``clk`` pins    582.4 to 615.1    428.9 to 453.5    338.8 to 358.9    T5
+top, ``clk`` mean at its own registers          885.7 ps          656.5 ps          522.4 ps          T5
+top, ``clk`` range at its own registers         867.9 to 934.3    637.2 to 715.6    503.9 to 584.2    T5
+top, ``hclk`` mean at its registers             169.6 ps          122.1 ps          94.8 ps           T5
+=============================================== ================= ================= ================= ======
+
+These insertion delays lie inside the block and are part of every
+clock-to-output arc and input check of the top's views. With the
+``BUFx4_ASAP7_75t_R`` that the constraints assume on the clock pins, the
+mean at the top's registers is 899.7 ps for ``clk`` and 196.5 ps for
+``hclk`` at SS (T5).
+
+The top balances its tree at the copies' leaves, so each copy's insertion in
+its views enters the top's tree. A copy rebuilt with a different insertion
+needs the top's tree balanced again.
+
+Skew in the core domain is the spread of the latency over every register
+and SRAM that ``clk`` reaches, in the top and in all eight copies, and must
+be at most 100 ps at each corner (Block Specification, section 12.6). The
+copy's port registers must lie within 30 ps of its mean arrival. The
+measured figures are given in the following table.
+
+=================================================== ========================= ======== ============
+Figure                                              Measured                  Limit    Run
+=================================================== ========================= ======== ============
+copy port registers from the copy's mean arrival    14.9 ps, worst corner     30 ps    P9
+flat, every ``clk`` register and SRAM               95.2 ps SS, 111.5 ps FF   100 ps   T5 with P8
+top tree report, top registers and copy leaves      61.2 ps SS, 94.7 ps FF    100 ps   T6, placed
+=================================================== ========================= ======== ============
+
+The flat figure at FF is over the limit and open.
+
+5 Port Budgets
+==============
+
+5.1 Top
+-------
+
+All budgets count from the mean clock arrival at the registers of the level.
+Every minimum delay is 0 ps. The top's budgets outside its pins are given in
+the following table.
+
+=================================== ====== ============== ============== ====================
+Ports                               Clock  func           shift          Note
+=================================== ====== ============== ============== ====================
+``core<n>_*``                       clk    470 ps         470 ps         inputs and outputs
+``kc_valid``, ``kc_data``,          clk    680 ps         680 ps
+``kc_ready``
+``ahb_*``                           hclk   1,250 ps       1,250 ps
+``scan_in``, ``scan_out``           clk,   250 ps         250 ps         bit 4 on ``hclk``
+                                    hclk
+``scan_en``, ``test_mode``          none   case analysis  case analysis  held by the tester
+``rst_n``, ``hrst_n``               none   1,250 ps       1,250 ps       maximum delay, no
+                                                                         hold check
+=================================== ====== ============== ============== ====================
+
+The constraints assume a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF
+on each output. The scan ports get 250 ps because a scan pin on the west edge
+may reach a copy half the die away, and the copy expects its scan inputs
+625 ps into the cycle.
+
+5.2 Partition
+-------------
+
+The copy's budgets, derived in the Block Specification, section 12.3, are
+given in the following table. They are the same in both modes, and every
+minimum delay is 0 ps.
+
+================================================ ======= ============ =============
+Ports                                            Edge    Input delay  Output delay
+================================================ ======= ============ =============
+``lk*``, ``miss*``, ``fill*``                    core    530 ps       530 ps
+``rst_n``, ``kcb_valid``, ``kcb_data``,          spine   625 ps
+``kcb_commit``
+``kack``, ``kack_perr``                          spine                625 ps
+``scan_en``, ``test_mode``, ``scan_in``,         spine   625 ps       625 ps
+``scan_out``
+================================================ ======= ============ =============
+
+The copy's constraints assume a ``BUFx4_ASAP7_75t_R`` driving each input and
+4 fF on each output.
+
+5.3 Derate in the top's views
+-----------------------------
+
+The top's views are written without the 5% derate (section 2.2). The
+largest change of an input's worst slack between the derated and the plain
+timing, which the views' input checks therefore lack, is given in the
+following table (T5).
+
+======== ======================================= =======================================
+Corner   Hold                                    Setup
+======== ======================================= =======================================
+SS       58.1 ps (``core4_ks[39]``)              67.1 ps (``core0_ks_valid``)
+TT       44.5 ps (``core6_ks_valid``)            45.3 ps (``core0_ks_valid``)
+FF       35.4 ps (``core6_ks_valid``)            37.5 ps (``core0_ks_valid``)
+======== ======================================= =======================================
+
+The chip must allow this margin at the key-set inputs, or time the block
+flat from the netlists and SPEF of both levels with the delivered mode SDC.
+The copy's views do not have this gap, because their input checks are moved
+by the derate.
+
+6 Reset Sequence
 ================
 
-The Makefile is to build the hand-off views for both levels and both
-revisions from a clean checkout. Its targets for them are not written yet.
-The views are listed in the following table.
+Both resets are asynchronous and active low, and each is synchronized inside
+the block by a two-flop reset synchronizer that asserts at once and releases
+on its clock. Each reset must be held low for at least two cycles of its own
+clock with that clock running. Either may be asserted alone, and the behaviour
+of every port in each case is given in the Interface Specification, section
+11. The core reset proceeds as given in the following table, where r is the
+first ``clk`` edge at which ``rst_n`` is high again.
 
-============ ============================================== ====================== ==============
-View         Content                                        Levels                 State
-============ ============================================== ====================== ==============
-database     routed OpenROAD database                       ``skc_part``, top      not built yet
-GDS          full layout with the SRAM layouts merged       ``skc_part``, top      not built yet
-LEF          abstract for placement and routing above it    ``skc_part``, top      not built yet
-Liberty      SS, TT and FF, one session each                ``skc_part``, top      not built yet
-netlist      Verilog, with scan stitched                    ``skc_part``, top      not built yet
-SPEF         extracted parasitics of the routed design      ``skc_part``, top      not built yet
-SDC          constraints of ``func`` and ``shift``          ``skc_part``, top      not built yet
-============ ============================================== ====================== ==============
+==================================== ========================================================
+Step                                 Timing
+==================================== ========================================================
+``rst_n`` low                        at least 2 ``clk`` cycles, ``clk`` running
+all copies leave reset               in the same cycle, through three register stages
+``ks_ready`` high                    at most 10 cycles after r
+SRAM sweep                           256 cycles in all 48 macros at once
+``lk*_req_ready``, ``fill_ready``    high from 256 to 270 cycles after r
+AHB transfers                        OKAY from 10 ``hclk`` cycles after ``rst_n`` rises
+==================================== ========================================================
 
-The block is not signed off. Until it is, each view is delivered with the
-list of open sign-off items that stands against it.
+``hrst_n`` must be held low for at least two ``hclk`` cycles with ``hclk``
+running. It leaves the core domain and the register contents as they are.
+In test mode both synchronizers are bypassed and each reset pin controls its
+domain directly.
+
+7 Supply
+========
+
+7.1 Supply pins and bumps
+-------------------------
+
+The block has one supply, VDD and VSS, at 0.63 V at the SS corner. Supply
+enters through bumps on M9, one source point a bump, each feeding the nearest
+M9 strap of its net. The bumps lie at 50 um pitch for each net in both
+directions, with the two nets alternating along x about 25 um apart, and each
+is moved onto the nearest strap of its net. The copy's supply pins are its
+M6 straps, which the top's M7 straps reach. The 88 bumps of the T6
+floorplan are given in the following table, in block coordinates.
+
+====== ================================================================================== ===================================
+Net    x (um)                                                                             y (um)
+====== ================================================================================== ===================================
+VDD    14.5, 63.1, 117.1, 165.7, 214.3, 262.9, 316.9, 365.5, 414.1, 462.7, 516.7            30.57, 80.57, 130.57, 180.57
+VSS    38.8, 87.4, 141.4, 190.0, 238.6, 287.2, 341.2, 389.8, 438.4, 492.4, 541.0            30.57, 80.57, 130.57, 180.57
+====== ================================================================================== ===================================
+
+A floorplan that moves the M9 straps moves the bumps, and the list is then
+written again from the final top run. The top's LEF gives its supply pins
+only as the grid's ends at the die edge on M1, M2, M6 and M8 (T5), and holds
+no bump, so the table above is the supply interface of the block.
+
+7.2 Drop shares
+---------------
+
+The block takes 3% of the supply as static IR drop at SS, measured from the
+bumps, 18.9 mV on each rail. Drop in the package and in the chip's grid above
+the bumps is outside this share. The shares and the measured drop are given
+in the following table.
+
+============================================ ============ ==================== ========
+Share                                        Limit        Measured VDD / VSS   Run
+============================================ ============ ==================== ========
+top, bumps to the copies' M6 pins and cells  2.0%         2.07% / 2.37%        T5
+copy, M6 pins to its cells and macros        1.0%         0.36% / 0.34%        P9
+============================================ ============ ==================== ========
+
+T5's figure was read at its own outline with 92 bumps and is over the share.
+It is open until the final top run is signed off.
 
 8 Scan
 ======
 
-The block has 37 scan chains, all on the ``scan_in`` and ``scan_out`` buses.
-They are listed in the following table.
+The block has 37 scan chains on the ``scan_in`` and ``scan_out`` buses. They
+are listed in the following table.
 
 =============== =================================== =========
 Bits            Chain                               Clock
@@ -175,33 +399,66 @@ Bits            Chain                               Clock
 5+4n+c          copy n, chain c, for c = 0 to 3     clk
 =============== =================================== =========
 
-``scan_en`` and ``test_mode`` are both held at 1 while the chains shift, at
-100 MHz on both clock ports. All clock gates open while either is high. The
-synchronizers are not on any chain. No chain crosses a clock domain.
+T5's 37 chains hold 20,690 flops. Each copy holds 2,396 of them on its four
+chains (P8 and P9 alike), which leaves 1,522 on the top's five chains.
 
-9 Revisions
-===========
+``scan_en`` and ``test_mode`` are both held at 1 while the chains shift, at
+100 MHz on both clock ports. Every clock gate is open while either is high.
+The synchronizers are on no chain, and no chain crosses a clock domain. The
+kit's scan flop has only an inverted output, so each chain inverts along its
+length. Every chain of T5 and of P9 was flushed in simulation.
+
+9 SRAMs
+=======
+
+Each copy holds four ``fakeram_256x64`` tag SRAMs and two ``fakeram7_256x32``
+key SRAMs, 48 in the block. The kit gives them a typical view only, so every
+corner times them with a 10% derate and every figure in the following table
+is an estimate.
+
+============================================== ================== ==========================
+Figure (estimate)                              Value              Basis
+============================================== ================== ==========================
+clock to output, typical view                  218 ps             the kit's view
+clock to output with the derate                240 ps             sign-off's 10%
+R-stage allowance at SS                        316 ps             1.45 times the typical
+                                                                  view, as the kit's cells
+power of a ``fakeram_256x64`` at 800 MHz       3 mW               specification
+power of a ``fakeram7_256x32`` at 800 MHz      2 mW               specification, exceeded by
+                                                                  its own view
+SRAM power of one copy, workload               16.3 mW            sign-off's power, P9
+SRAM power of the block                        about 132 mW       specification
+============================================== ================== ==========================
+
+Each R-stage endpoint of the copy keeps at least 76 ps of setup slack at SS,
+which covers the difference between the derated SRAM view and the planned
+allowance. The whole copy draws 21.3 mW at SS with the workload (P9), and the
+block 172.0 mW (T5), each counting its SRAMs as above.
+
+10 Revisions
+============
 
 Two revisions are delivered. They are compared in the following table.
 
 ================= ================================================= =========================================
 Item              Revision A                                        Revision B
 ================= ================================================= =========================================
-``spo`` request   ignored, except in the request parity             a lookup with ``spo`` set is allowed when
+``spo`` request   read only by the request parity check             a lookup with ``spo`` set is allowed when
 bit                                                                 the storage key is 9
 ``STATUS[0]``     reads 0                                           sticky key parity error, write 1 to clear
-cells and base    as built                                          identical to revision A below M1, changes
-layers                                                              in M1 and above, spare cells rewired
-outline, pins     as in sections 2 and 3                            identical to revision A
-Liberty           as built                                          written again from the routed revision B
-state             not built yet                                     not built yet
+layers            as built                                          identical below M1, spare cells rewired
+                                                                    in M1 and above
+outline, pins     as in section 3                                   identical to revision A
+timing views      written from revision A                           written again from revision B's database
+state             copy signed off (P9), top open                    not signed off
 ================= ================================================= =========================================
 
-Revision B's layers below M1 are checked by XOR against revision A. Its pins
-and outline do not change. Its LEF matches revision A's, and the chip's
-floorplan holds for both.
+Revision B's pins and outline do not change, so the chip's floorplan holds
+for both. The LEF written from revision B of the copy on P9 is identical to
+revision A's. Its timing views and SPEF are its own. Revision B of the copy has been built on P9 and is not signed off,
+and revision B of the top has not been routed.
 
-10 What the Chip Must Provide
+11 What the Chip Must Provide
 =============================
 
 The block relies on the following from its neighbours:
@@ -216,3 +473,56 @@ The block relies on the following from its neighbours:
 * The AHB master presents IDLE while ``hrst_n`` is low and accepts wait
   states of up to 16 ``hclk`` cycles.
 * Both clocks run while their resets are asserted.
+
+12 Verification State
+=====================
+
+``make handoff`` was run in a build folder of its own on P9 and T5 as
+revision A, and with P8 and T5 in place of revision B to exercise that path.
+Revision B's level targets were then run on revision B of the copy built on
+P9, which is not signed off. T5 was built on P8, so its views and SDC in the
+revision A slot paired it with a copy it was not built on, and their slack is
+not quoted. Each session ran on one thread, two at a time (``make -j2``), on
+a shared machine. The steps took the times given in
+the following table.
+
+=============================== =============================== ====================
+Step                            Sessions                        Time a session
+=============================== =============================== ====================
+parasitics and netlist          1 a level                       20 to 30 s
+layout check and copy           1 a level, KLayout              2 to 4 s
+copy's views                    3 a revision                    64 to 84 s
+top's views                     3 a revision                    24 to 31 s
+mode SDC, copy                  2 a revision                    81 to 121 s
+mode SDC, top                   2 a revision                    72 to 80 s
+whole target, four levels       24 OpenROAD sessions            11 min 56 s
+=============================== =============================== ====================
+
+The results were compared as follows:
+
+* On P9 the copy's LEF and its SS, TT and FF views are identical to P9's
+  signed-off views apart from their dates. The SPEF equals sign-off's
+  parasitics and the flow's own, and the netlist equals the flow's final
+  netlist.
+* On P9 the session that writes the functional SDC reports +6.8 ps of setup
+  and +10.3 ps of hold slack, sign-off's figures for P9.
+* On T5 the netlist and the SPEF equal the flow's own. The session that
+  writes its functional SDC, with the copy's views written from P8's
+  database, reports +1.0 ps of setup and -22.2 ps of hold slack over the
+  three corners, against sign-off's +1.6 ps and -23.1 ps at SS.
+* On revision B of the copy on P9 the LEF is identical to revision A's, the
+  views give an insertion of 252.2, 177.8 and 136.4 ps at SS, TT and FF, and
+  the session that writes the functional SDC reports +7.0 ps of setup and
+  +10.3 ps of hold slack. Its level took 4 min 9 s.
+* ``make handoff-bad-inputs`` stops the target on an empty build folder with
+  ``HANDOFF FAIL`` before anything is written, and fails the layout check on
+  a top GDS whose copy was emptied.
+
+The following were not run:
+
+* the target on a revision B top, since none has been routed
+* the target on the final top run at the present outline, so the top's
+  figures above are T5's at its own outline of 592.812 x 211.14 um
+* any tool reading the delivered LEF, Liberty or SDC apart from the session
+  that wrote it, and any sign-off run on the delivered files
+* a comparison of the top's views against flat timing of both levels
