@@ -142,13 +142,13 @@ The spine-edge ports are given in the following table.
 Port               Dir   Width Clock  Budget     Use
 ================== ===== ===== ====== ========== ==========================================
 clk                in    1            none       core clock
-rst_n              in    1     clk    400 ps     synchronous reset, active low, two cycles
+rst_n              in    1     clk    625 ps     synchronous reset, active low, two cycles
                                                  or more
-kcb_valid          in    1     clk    800 ps     key-change broadcast, one cycle
-kcb_data           in    46    clk    800 ps     key set (section 4.5)
-kcb_commit         in    1     clk    800 ps     retire the oldest listed change, one cycle
-kack               out   1     clk    800 ps     change acknowledged, one cycle
-kack_perr          out   1     clk    800 ps     cached key byte had bad parity, with kack
+kcb_valid          in    1     clk    625 ps     key-change broadcast, one cycle
+kcb_data           in    46    clk    625 ps     key set (section 4.5)
+kcb_commit         in    1     clk    625 ps     retire the oldest listed change, one cycle
+kack               out   1     clk    625 ps     change acknowledged, one cycle
+kack_perr          out   1     clk    625 ps     cached key byte had bad parity, with kack
 scan_en            in    1     static none
 test_mode          in    1     static none
 scan_in            in    4     clk    shift only
