@@ -66,13 +66,13 @@ foreach {region group} $released {
 source $::env(TOP_FLOW_DIR)/join_regions.tcl
 detailed_placement -max_displacement {50 50}
 
-# Legalization moves cells by up to 50 um, so slew is repaired once more
-estimate_parasitics -global_routing
-repair_design_helper
-source $::env(TOP_FLOW_DIR)/join_regions.tcl
-detailed_placement -max_displacement {50 50}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
+# A second slew repair after this legalization (1,548 cells moved, at most
+# 29.8 um, in T7) ran for over 20 minutes without output, because every
+# repeater it made routed the dirty nets again. Slew is only reported here,
+# and sign-off's electrical check judges it on the extracted parasitics.
 
 set_clock_uncertainty -hold 8 $held_clock_pins
 
