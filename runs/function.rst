@@ -75,7 +75,45 @@ A bench that named the clock gates inside the design and bound a checker to
 every gate cell caught 28 of 30 at both levels, but sign-off's design check
 refuses a bench that reaches inside the design, so it was taken out. The
 gates' idle behaviour is judged instead by the idle-power script on the
-gate-level netlist. The survivors left are given in the following table.
+gate-level netlist.
+
+Sign-off's mutant check was run again at both levels on commit fe9615d,
+whose RTL is still that of 7007517. The top level caught 27 of 30 and 18 of 20,
+with survivors 24, 25 and 30 over all modules, and the copy caught 27 of 30
+and 20 of 20, with survivors 9, 12 and 19. Four of these survivors were then
+answered by cases inside existing runs, as given in the following table. Each
+case was run with its mutant applied by hand to a copy of the RTL, with the
+RTL's own assertions left out as in sign-off's mutants, and failed. All twelve
+runs pass on the unchanged RTL with its assertions. Sign-off's mutant check
+has not been run with these cases yet.
+
+============ ========================================= ==================================================
+Mutant       Change                                    Case that fails with it
+============ ========================================= ==================================================
+skc_top 24   u_part5 never drains a bank 0 entry       ``merge_drained`` in ``test=review``. After
+             held in entry 29                          ``merge_deep`` on bank 0, probes under key parity
+                                                       errors read each byte as the key SRAM holds it,
+                                                       and those entries lack R and C.
+skc_top 25   u_part4 misses an older bank 1 lookup     ``older_probe_offsets`` in ``test=errors``. One
+             in R when the broadcast arrives           probe at every offset from a key set must delay
+                                                       its commit by exactly two cycles at most (Block
+                                                       Specification, section 6), and the mutant gives one.
+skc_top 30   u_part0 keeps a change taken in the       ``sweep_change_refill`` in ``test=reset_core``.
+             sweep after it is acknowledged            After the commit a refill of the frame installs
+                                                       the change's byte and loses the R bit that the
+                                                       copy's castout returned to memory.
+skc_part 19  bank 0 drains wait while entry 25 holds   ``drain_behind_other_bank`` in ``test=review``.
+             a bank 1 entry                            Bank 1, kept busy, holds entry 25 while bank 0 is
+                                                       idle, and bank 0's bytes are then read under key
+                                                       parity errors.
+============ ========================================= ==================================================
+
+The cases for 24 and 19 see the mutant only through the key parity errors
+that the SRAM models inject. Without them both mutants change only when
+entries drain, and the bench does not check drain timing. The case for 19
+relies on the buffer layout that its traffic produces, so a change in drain
+or allocation timing can take it out of reach while it still passes. The
+survivors left are given in the following table.
 
 ============ ========================= ============================================
 Level        Mutant                    Why no port shows it
@@ -83,11 +121,6 @@ Level        Mutant                    Why no port shows it
 skc_part 9   gate B enable stuck at 1  power only, judged by the idle-power script
 skc_part 12  duplicate merge entry     shows only on overflow, which no legal
                                        traffic reaches (DR-23)
-skc_part 19  entry_bank[25] stuck at 0 delays bank 0 drains behind a bank 1 entry;
-                                       no effect at the ports was found
-skc_top 24   drain pick of u_part5     not analysed
-skc_top 25   kchg r_match_new[1]       not analysed
-skc_top 30   kchg work_valid DONE term not analysed
 skc_top 96   return_enable reset term  power only (the return gate's enable)
 skc_top 97   return_enable outstanding power only (the return gate's enable)
 ============ ========================= ============================================

@@ -298,6 +298,45 @@
     end
   endtask
 
+  // A key set broadcast during the sweep is acknowledged without a read and
+  // committed. Once it is committed nothing of it may remain in copy 0, so a
+  // later refill of its frame installs memory's byte, including the R bit
+  // that copy 0's own castout returned to memory.
+  task automatic sweep_change_refill();
+    frame_t frame;
+    longint rise;
+    longint target;
+    KeySet  ks;
+    kbyte_t stored;
+
+    stop_traffic();
+    wait_all(3000);
+    frame = make_frame(3400, 250, 0);
+    rst_n <= 1'b0;
+    wait_cycles(4);
+    rst_n <= 1'b1;
+    @(posedge clk);
+    rise   = cycle;
+    target = sb.commits + 1;
+    key_set_now(0, frame, clean_byte(5));
+    wait_commits(target, 200);
+    ks = last_key_set(frame);
+    if (ks == null || ks.granted < 0 || ks.granted > rise + 200)
+      sb.fail("key set after a core reset not granted during the sweep");
+    while (cycle < rise + 300) @(posedge clk);
+
+    bring_in(0, frame, 1'b1);
+    stored = sb.mem_get(frame);
+    for (int k = 0; k < 8 && !stored[1]; k++) begin
+      bring_in(0, make_frame(3401 + k, 250, 0), 1'b0);
+      wait_idle(8'h01, 1000);
+      stored = sb.mem_get(frame);
+    end
+    if (!stored[1]) sb.fail($sformatf("frame %010h not cast out with its R bit after a key set in the sweep", frame));
+    bring_in(0, frame, 1'b0);
+    probe_expect(8'h01, frame, 1'b1, "refill after a key set committed in the sweep");
+  endtask
+
   task automatic test_reset_core();
     longint fall;
     longint rise;
@@ -408,6 +447,7 @@
       else if (result !== 32'h534B_0001) sb.fail($sformatf("ID read after a core reset at offset %0d answered OKAY with %08h", offset, result));
     end
     wait_cycles(300);
+    sweep_change_refill();
   endtask
 
   // ==========================================================================
@@ -974,6 +1014,25 @@
     wait_idle(8'hFF, 3000);
   endtask
 
+  // Probes of merge_deep's frames with the parity bits of their key words
+  // flipped answer the bytes as the key SRAM holds them. The idle cycles
+  // before must have drained every merge entry, however deep it was.
+  task automatic merge_drained(int bank, int base, int sets, int copies_mask);
+    wait_cycles(200);
+    for (int s = 0; s < sets; s++) begin
+      sram_fault_pkg::key_flip_address = 8'(160 + s);
+      sram_fault_pkg::key_flip_mask    = 32'h8080_8080;
+      sram_fault_pkg::key_flip_on      = 1'b1;
+      sb.inject_key(1'b1, 8'(160 + s), 7'h00);
+      wait_cycles(4);
+      for (int w = 0; w < 4; w++) push_copies(copies_mask, w % 2, simple_request(make_frame(base + w, 160 + s, bank), 1'b0, 1'b1, 4'd0));
+      wait_idle(copies_mask, 500);
+      sram_fault_pkg::key_flip_on = 1'b0;
+      sb.inject_key(1'b0, 8'(160 + s), 7'h00);
+      wait_cycles(4);
+    end
+  endtask
+
   // The same on both banks at once, one port for each, which brings the
   // buffer as a whole to its stop point.
   task automatic merge_deep_both(int base);
@@ -1002,8 +1061,73 @@
     wait_idle(8'hFF, 3000);
   endtask
 
+  // port 0 of copy 0 has nothing queued or outstanding
+  task automatic wait_port0_idle(int max_cycles);
+    for (int waited = 0; waited < max_cycles; waited++) begin
+      if (directed[0][0].items.size() == 0 && sb.copies[0].ports[0].request.size() == 0) return;
+      @(posedge clk);
+    end
+    sb.fail($sformatf("cycle %0d: copy 0 port 0 did not drain within %0d cycles", cycle, max_cycles));
+  endtask
+
+  // Copy 0 stores to 40 clean frames of bank 0, which fill its merge buffer
+  // from the bottom, and then to 120 clean frames of bank 1 while port 0
+  // keeps bank 0 busy with probes. Bank 1's entries move in below and among
+  // bank 0's. Port 1 then keeps bank 1 busy with probes, so bank 1 keeps its
+  // entries, while bank 0 is idle and must drain every entry of its own.
+  // Probes under key parity errors then read bank 0's bytes from the SRAM.
+  task automatic drain_behind_other_bank();
+    frame_t zero [$];
+    frame_t one [$];
+    frame_t hot [2];
+
+    for (int s = 0; s < 10; s++) begin
+      for (int w = 0; w < 4; w++) begin
+        zero.push_back(make_frame(7100 + w, 180 + s, 0));
+        sb.preset(zero[$], clean_byte(w + 2));
+      end
+    end
+    for (int s = 0; s < 30; s++) begin
+      for (int w = 0; w < 4; w++) begin
+        one.push_back(make_frame(7200 + w, 190 + s, 1));
+        sb.preset(one[$], clean_byte(w + 2));
+      end
+    end
+    hot[0] = make_frame(7300, 230, 0);
+    hot[1] = make_frame(7300, 230, 1);
+    for (int b = 0; b < 2; b++) bring_in(0, hot[b], 1'b1);
+    foreach (zero[i]) push_lookup(0, i % 2, simple_request(zero[i], 1'b0, 1'b1, 4'd0));
+    foreach (one[i]) push_lookup(0, i % 2, simple_request(one[i], 1'b0, 1'b1, 4'd0));
+    wait_idle(8'h01, 8000);
+    foreach (zero[i]) bring_in(0, zero[i], 1'b0);
+    foreach (one[i]) bring_in(0, one[i], 1'b0);
+    wait_cycles(200);
+
+    foreach (zero[i]) push_lookup(0, i % 2, simple_request(zero[i], 1'b1, 1'b0, 4'd0));
+    for (int k = 0; k < 300; k++) push_lookup(0, 0, simple_request(hot[0], 1'b0, 1'b1, 4'd0));
+    foreach (one[i]) push_lookup(0, 1, simple_request(one[i], 1'b1, 1'b0, 4'd0));
+    for (int k = 0; k < 800; k++) push_lookup(0, 1, simple_request(hot[1], 1'b0, 1'b1, 4'd0));
+    wait_port0_idle(2000);
+    wait_cycles(200);
+
+    for (int s = 0; s < 10; s++) begin
+      sram_fault_pkg::key_flip_address = 8'(180 + s);
+      sram_fault_pkg::key_flip_mask    = 32'h8080_8080;
+      sram_fault_pkg::key_flip_on      = 1'b1;
+      sb.inject_key(1'b1, 8'(180 + s), 7'h00);
+      wait_cycles(4);
+      for (int w = 0; w < 4; w++) push_lookup(0, 0, simple_request(zero[4 * s + w], 1'b0, 1'b1, 4'd0));
+      wait_port0_idle(500);
+      sram_fault_pkg::key_flip_on = 1'b0;
+      sb.inject_key(1'b0, 8'(180 + s), 7'h00);
+      wait_cycles(4);
+    end
+    if (directed[0][1].items.size() == 0) sb.fail("copy 0: bank 1 probes ended before bank 0's bytes were read");
+    wait_idle(8'h01, 4000);
+  endtask
+
   task automatic test_review();
-    limit_cycles = 36000;
+    limit_cycles = 44000;
     build_pools(8, 8, 0);
     review_idle();
     review_store_evict(0);
@@ -1014,6 +1138,8 @@
     review_bank_stores(1);
     merge_deep(1, 7000);
     merge_deep(0, 7010);
+    merge_drained(0, 7010, 16, 8'hFF);
+    drain_behind_other_bank();
     merge_deep_both(7020);
     review_commit_stall(0);
     review_commit_stall(3);
@@ -1447,6 +1573,42 @@
     wait_all(1000);
   endtask
 
+  // One probe of a frame in copy 4 at every offset from a key set on it. The
+  // probe that X dispatches in the cycle the broadcast reaches the copy is
+  // then in R and in P, and the change reads the set only after it has left,
+  // so that commit comes exactly two cycles later than one with no probe
+  // near. No single probe delays a commit by more.
+  task automatic older_probe_offsets();
+    frame_t frame;
+    longint shortest;
+    longint longest;
+
+    frame = make_frame(3230, 249, 1);
+    sb.preset(frame, clean_byte(6));
+    bring_in(4, frame, 1'b1);
+    wait_all(1000);
+    shortest = -1;
+    longest  = -1;
+    for (int offset = 0; offset < 10; offset++) begin
+      KeySet  ks;
+      longint latency;
+      key_set_now(0, frame, clean_byte(offset + 1));
+      wait_cycles(offset);
+      push_lookup(4, 1, simple_request(frame, 1'b0, 1'b1, 4'd0));
+      wait_all(1000);
+      ks = last_key_set(frame);
+      if (ks == null || ks.offered < 0) begin
+        sb.fail($sformatf("key set with a probe at offset %0d never offered on kc_valid", offset));
+        continue;
+      end
+      latency = ks.offered - ks.granted;
+      if (shortest < 0 || latency < shortest) shortest = latency;
+      if (latency > longest) longest = latency;
+    end
+    if (longest - shortest != 2)
+      sb.fail($sformatf("one older probe in copy 4 delayed a commit by at most %0d cycles, expected exactly 2", longest - shortest));
+  endtask
+
   task automatic test_errors();
     logic [31:0] data;
     bit          error;
@@ -1547,6 +1709,7 @@
       wait_commits(target, 300);
       stream_off(8'h10);
     end
+
     wait_cycles(10);
     sram_fault_pkg::key_flip_on = 1'b0;
     sb.inject_key(1'b0, 8'd246, 7'h01);
@@ -1555,6 +1718,7 @@
     if (data[15:8] !== 8'b0001_0010) sb.fail($sformatf("STATUS.KPERR_LAST %08b after key parity errors in copies 1 and 4, acknowledged in different cycles", data[15:8]));
     kperr_check_and_clear(data, "after key parity errors in copies 1 and 4");
     wait_all(500);
+    older_probe_offsets();
     key_set_now(6, make_frame(3201, 242, 1), {4'd3, 1'b0, 1'b0, 1'b0});
     wait_all(500);
     wait_cycles(10);
