@@ -93,10 +93,10 @@ idle-power:
 	  $(if $(and $(filter %6_final.odb,$(OWN_PART_ODB)),$(wildcard $(OWN_PART_SPEF_SS))),--spef $(OWN_PART_SPEF_SS)) \
 	  --out $(OWN_DIR)/idle_power
 
-# The whole block, every copy flat in the top with sign-off's netlists and
-# parasitics. Its gate-level builds are long (over an hour on T5's netlists),
-# so it is not yet part of make signoff.
-OWN_THREADS ?= 4
+# The whole block with sign-off's netlists and parasitics, the copy built once
+# as a hierarchical block for all eight instances. Builds, both windows and
+# both power runs took 17 minutes on two threads with T5 and P9.
+OWN_THREADS ?= 2
 
 idle-power-block:
 	cd $(ROOT) && python3 scripts/targets/idle_power.py --top-netlist $(OWN_TOP_FINAL) --part-netlist $(OWN_PART_FINAL) \

@@ -24,7 +24,6 @@ MODELS = ["tb/models/sram_fault_pkg.sv", "tb/models/fakeram_256x64.sv", "tb/mode
 GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad"]
 COPIES = 8
 SUPPLY = "VDD"
-SAIF_TIMES = re.compile(r"\((T0|T1|TZ|TX|TB|TC) (\d+)\)")
 
 # Every gate must be shut from the 300th idle cycle after traffic or reset.
 # The partition's idle window opens 50 cycles after its 256-cycle SRAM sweep,
@@ -32,6 +31,16 @@ SAIF_TIMES = re.compile(r"\((T0|T1|TZ|TX|TB|TC) (\d+)\)")
 BLOCK_IDLE_START = 600
 CLOCK_GATE = re.compile(r"^\s*(ICGx\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 GATE_OUTPUT = re.compile(r"\.GCLK\(\s*(\\\S+|[\w\[\]]+)\s*\)")
+
+# netlist syntax as OpenROAD writes it
+DECLARATION = re.compile(r"^\s*(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s*)?"
+                         r"((?:\\\S+|\w+)(?:\s*,\s*(?:\\\S+|\w+))*)\s*;", re.M)
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+PIN_START = re.compile(r"(?:^|,)\s*\.\w+\(")
+BUS_ITEM = re.compile(r"\\\S+\s|1'b[01]|[\w\[\]]+")
+CONSTANT = re.compile(r"1'b([01])")
+KIT_PRIMITIVE = re.compile(r"^\s*(altos_\w+)\s*\((.*?)\);\n", re.M)
 
 
 def fail(message):
@@ -100,21 +109,19 @@ def apply_edit(netlist, edit, out, name=None):
     return edited
 
 
-def cell_models(out, verilator=False):
+def write_if_changed(path, text):
+    """An unchanged file keeps its date, so that Verilator can skip a build."""
+    if not path.is_file() or path.read_text() != text:
+        path.write_text(text)
+    return path
+
+
+def cell_models(out):
     prepared = out / "cells.prepared.v"
     result = run([sys.executable, str(ROOT / "scripts/sim/cells.py"), str(prepared)], out / "cells.log")
     if result.returncode != 0:
         fail("cell models could not be prepared (cells.log)")
-    text = prepared.read_text()
-    # Only the nets between cells are wanted in the activity file, and
-    # tracing every model's inner wires would double its size.
-    if verilator:
-        text = "/* verilator tracing_off */\n" + text
-    # An unchanged file keeps its date, so that Verilator can skip a build.
-    cells = out / "cells.v"
-    if not cells.is_file() or cells.read_text() != text:
-        cells.write_text(text)
-    return cells
+    return write_if_changed(out / "cells.v", prepared.read_text())
 
 
 def parse_power(phase, text, log):
@@ -179,12 +186,15 @@ def clock_gates(netlist):
     return gates
 
 
-def gate_failures(gates, idle, load):
+def gate_failures(gates, idle, load, no_load=()):
     """Lines for gates that clock in the idle window or stay shut under load.
 
     gates maps a gate to its GCLK net, and idle and load map nets to their
-    toggle counts in each window."""
+    toggle counts in each window. Gates under a prefix in no_load are not
+    judged in the load window."""
     failures = []
+    for gate in sorted(gate for gate in gates if gate.startswith(tuple(no_load)) if no_load):
+        print(f"IDLE_POWER gates: {gate} not judged under load, its side has no traffic in the workload")
     for gate, net in sorted(gates.items()):
         if net not in idle or net not in load:
             failures.append(f"clock gate {gate}: no activity of its GCLK net {net} in the "
@@ -192,7 +202,7 @@ def gate_failures(gates, idle, load):
             continue
         if idle[net] != 0:
             failures.append(f"clock gate {gate}: GCLK ({net}) toggled {idle[net]} times in the idle window")
-        if load[net] == 0:
+        if load[net] == 0 and not (no_load and gate.startswith(tuple(no_load))):
             failures.append(f"clock gate {gate}: GCLK ({net}) never toggled in the load window")
     shut = sum(1 for net in gates.values() if idle.get(net) == 0)
     opened = sum(1 for net in gates.values() if load.get(net, 0) > 0)
@@ -226,31 +236,6 @@ def vcd_toggles(vcd, scope, nets):
                     toggles[code] = toggles.get(code, 0) + 1
                 values[code] = line[0]
     return {net: toggles.get(code, 0) for code in values for net in codes[code]}
-
-
-def saif_toggles(saif, scopes):
-    """{(scope, net): TC} of every net directly in the given SAIF instance paths."""
-    counts = {}
-    path = []
-    depth = 0
-    opened = []
-    with open(saif) as activity:
-        for line in activity:
-            text = line.strip()
-            instance = re.match(r"\(INSTANCE\s+(\S+)", text)
-            if instance:
-                path.append(plain(instance[1]))
-                opened.append(depth)
-            elif "(T0" in text and tuple(path) in scopes:
-                toggle = re.search(r"\(TC (\d+)\)", text)
-                if not toggle:
-                    raise ValueError(f"no toggle count for {text[:80]}")
-                counts[(tuple(path), plain(text.lstrip("(").split(" (T0")[0]))] = int(toggle[1])
-            depth += text.count("(") - text.count(")")
-            while opened and depth <= opened[-1]:
-                opened.pop()
-                path.pop()
-    return counts
 
 
 # -----------------------------------------------------------------------------
@@ -327,37 +312,335 @@ def part_mode(args, out, libraries):
 
 
 # -----------------------------------------------------------------------------
-# Whole block, every copy flat inside skc_top
+# Whole block, the top and its copies
 # -----------------------------------------------------------------------------
+# A trace of the flat block makes Verilator write code for every net of every
+# copy, about 400 MB of C++ whose build was stopped after an hour. The copy is
+# built instead as a hierarchical block, compiled once for its eight
+# instances. Verilator traces nothing inside such a block, so each netlist
+# module carries its own probe, a DPI call that counts the toggles and the
+# time high of every net.
 
-def saif_window(before, after, window):
-    """Activity between the ends of two runs of one program, as SAIF."""
-    with open(before) as first, open(after) as second, open(window, "w") as out:
-        for line_before, line_after in zip(first, second, strict=True):
-            times_before = SAIF_TIMES.findall(line_before)
-            times_after = SAIF_TIMES.findall(line_after)
-            if line_after.lstrip().startswith("(DURATION"):
-                length = int(line_after.split()[1].rstrip(")")) - int(line_before.split()[1].rstrip(")"))
-                if length <= 0:
-                    raise ValueError("the window has no length")
-                out.write(f"(DURATION {length})\n")
-            elif times_after:
-                name_before = line_before.split(" (T0")[0]
-                name_after = line_after.split(" (T0")[0]
-                if name_before != name_after or [key for key, _ in times_before] != [key for key, _ in times_after]:
-                    raise ValueError(f"nets differ: {name_before.strip()} and {name_after.strip()}")
-                counts = [int(value) - int(value_before) for (_, value), (_, value_before) in zip(times_after, times_before)]
-                if min(counts) < 0:
-                    raise ValueError(f"{name_after.strip()} counts back")
-                fields = " ".join(f"({key} {count})" for (key, _), count in zip(times_after, counts))
-                out.write(f"{name_after} {fields})\n")
-            elif line_before != line_after:
-                raise ValueError(f"files differ at {line_after.strip()[:80]}")
+COUNTER = r"""
+#include <cstdint>
+#include <cstdio>
+#include <cstring>
+#include <map>
+#include <string>
+#include <vector>
+#include "svdpi.h"
+#include "verilated.h"
+
+// Several evaluations can fall in one time step, so a sample is held until
+// time moves on and only the settled value of each step is counted.
+struct Probe {
+  std::string scope;
+  int nets = 0;
+  int words = 0;
+  bool first = true;
+  uint64_t pending_time = 0;
+  std::vector<uint32_t> pending, settled;
+  std::vector<uint64_t> toggles, high, since;
+};
+
+static std::map<svScope, Probe> probes;
+static bool closed = false;
+
+static void commit(Probe& probe) {
+  if (probe.first) {
+    probe.settled = probe.pending;
+    probe.first = false;
+    return;
+  }
+  for (int word = 0; word < probe.words; word++) {
+    uint32_t changed = probe.pending[word] ^ probe.settled[word];
+    while (changed) {
+      int bit = __builtin_ctz(changed);
+      int net = word * 32 + bit;
+      changed &= changed - 1;
+      if ((probe.settled[word] >> bit) & 1) probe.high[net] += probe.pending_time - probe.since[net];
+      probe.since[net] = probe.pending_time;
+      probe.toggles[net]++;
+    }
+  }
+  probe.settled = probe.pending;
+}
+
+static void sample(int nets, const svBitVecVal* values) {
+  svScope scope = svGetScope();
+  Probe& probe = probes[scope];
+  uint64_t now = Verilated::threadContextp()->time();
+  if (probe.nets == 0) {
+    probe.scope = svGetNameFromScope(scope);
+    probe.nets = nets;
+    probe.words = (nets + 31) / 32;
+    probe.pending.assign(values, values + probe.words);
+    probe.settled = probe.pending;
+    probe.toggles.assign(nets, 0);
+    probe.high.assign(nets, 0);
+    probe.since.assign(nets, 0);
+    probe.pending_time = now;
+    return;
+  }
+  if (now != probe.pending_time) {
+    commit(probe);
+    probe.pending_time = now;
+  }
+  std::memcpy(probe.pending.data(), values, probe.words * sizeof(uint32_t));
+}
+
+extern "C" void activity_close() {
+  if (closed) return;
+  closed = true;
+  const char* argument = Verilated::commandArgsPlusMatch("activity=");
+  if (!argument || !*argument) return;
+  FILE* dump = std::fopen(argument + std::strlen("+activity="), "w");
+  if (!dump) return;
+  uint64_t now = Verilated::threadContextp()->time();
+  std::fprintf(dump, "DURATION %llu\n", (unsigned long long)now);
+  for (auto& entry : probes) {
+    Probe& probe = entry.second;
+    commit(probe);
+    std::fprintf(dump, "SCOPE %s %d\n", probe.scope.c_str(), probe.nets);
+    for (int net = 0; net < probe.nets; net++) {
+      uint64_t high = probe.high[net];
+      if ((probe.settled[net / 32] >> (net % 32)) & 1) high += now - probe.since[net];
+      std::fprintf(dump, "%llu %llu\n", (unsigned long long)probe.toggles[net], (unsigned long long)high);
+    }
+  }
+  std::fprintf(dump, "END\n");
+  std::fclose(dump);
+}
+"""
+
+
+def kit_primitive(found):
+    """A kit flop or latch primitive as an always block of its state."""
+    kind = found[1]
+    pins = [pin.strip() for pin in found[2].split(",")]
+    state = f"{pins[0]}_state"
+    if kind == "altos_dff":
+        body = f"always @(posedge {pins[2]}) {state} <= {pins[3]};"
+    elif kind == "altos_dff_sr_0":
+        body = (f"always @(posedge {pins[2]} or posedge {pins[4]} or posedge {pins[5]})\n"
+                f"\t\tif ({pins[5]}) {state} <= 1'b0; else if ({pins[4]}) {state} <= 1'b1; else {state} <= {pins[3]};")
+    elif kind == "altos_latch":
+        body = f"always_latch if ({pins[2]}) {state} = {pins[3]};"
+    else:
+        return found[0]
+    return f"\treg {state};\n\t{body}\n\tassign {pins[0]} = {state};\n"
+
+
+def cycle_models(out):
+    """Kit cell models for Verilator, two-state and without timing checks.
+
+    The kit's flops and latches are table primitives with X handling, which
+    Verilator expands into several conditions for every edge. They become
+    plain always blocks, and the gates that feed only timing checks are
+    dropped."""
+    text = cell_models(out).read_text()
+    text = re.sub(r"^primitive\b.*?^endprimitive\b", "", text, flags=re.S | re.M)
+    text = re.sub(r"^\s*// Timing\b.*?(?=^endmodule\b)", "", text, flags=re.S | re.M)
+    text = re.sub(r"^\s*altos_\w+_err\s*\(.*?\);\n", "", text, flags=re.M)
+    text = KIT_PRIMITIVE.sub(kit_primitive, text)
+    left = sorted(set(KIT_PRIMITIVE.findall(text)))
+    if left:
+        fail(f"kit primitive {left[0][0]} has no model for Verilator")
+    return write_if_changed(out / "cycle_cells.v", text)
+
+
+def read_design(netlist, module):
+    """Nets in probe order, ports and cells of one module of a netlist."""
+    text = Path(netlist).read_text()
+    start = re.search(rf"^module\s+{module}\b", text, re.M)
+    end = text.find("\nendmodule", start.end()) if start else -1
+    if end < 0:
+        fail(f"no module {module} in {netlist}")
+    body = text[start.end():end]
+
+    nets = []
+    references = []
+    ports = set()
+    known = set()
+    for kind, high, low, names in DECLARATION.findall(body):
+        for name in re.split(r"\s*,\s*", names.strip()):
+            if not high:
+                bits = [None]
             else:
-                out.write(line_after)
+                step = 1 if int(high) >= int(low) else -1
+                bits = range(int(low), int(high) + step, step)
+            for bit in bits:
+                key = plain(name) + ("" if bit is None else f"[{bit}]")
+                if key in known:
+                    fail(f"net {key} is declared twice in {netlist}")
+                known.add(key)
+                nets.append(key)
+                references.append((f"{name} " if name.startswith("\\") else name) + ("" if bit is None else f"[{bit}]"))
+                if kind != "wire":
+                    ports.add(key)
+
+    cells = []
+    for master, instance, pins in INSTANCE.findall(body):
+        connections = []
+        found = CONNECTION.findall(pins)
+        if len(found) != len(PIN_START.findall(pins)):
+            fail(f"unparsed connection of {plain(instance)} in {netlist}")
+        for pin, net in found:
+            if not net:
+                continue
+            if net.startswith("{"):
+                items = BUS_ITEM.findall(net[1:-1])
+                pairs = [(f"{pin}[{len(items) - 1 - index}]", item) for index, item in enumerate(items)]
+            else:
+                pairs = [(pin, net)]
+            for name, item in pairs:
+                item = plain(item)
+                if item not in known and not CONSTANT.fullmatch(item):
+                    fail(f"{plain(instance)} pin {name} is on {item}, which is not a net of {module}")
+                connections.append((name, item))
+        cells.append((master, plain(instance), connections))
+    if not cells:
+        fail(f"no cells in {module} of {netlist}")
+    return {"text": text, "end": end, "nets": nets, "position": {net: index for index, net in enumerate(nets)},
+            "references": references, "ports": ports, "cells": cells}
 
 
-def block_power(phase, saif, scope, args, netlists, out, libraries):
+def probe_netlist(design, module, out):
+    """The netlist with a probe that reports every net of each instance."""
+    width = len(design["nets"])
+    # Every net goes on its own line, since Verilator's preprocessor stops
+    # at 40,000 tokens on one line.
+    values = ",\n".join(f"    {reference}" for reference in reversed(design["references"]))
+    probe = ("\n\n  // activity probe\n"
+             f"  import \"DPI-C\" context function void activity_sample_{module}(input bit [{width - 1}:0] values);\n"
+             "  import \"DPI-C\" context function void activity_close();\n"
+             f"  wire [{width - 1}:0] activity_values;\n"
+             f"  assign activity_values = {{\n{values}}};\n"
+             f"  always @(activity_values) activity_sample_{module}(activity_values);\n"
+             "  final activity_close();")
+    text = design["text"]
+    return write_if_changed(out / f"{module}.probed.v", text[:design["end"]] + probe + text[design["end"]:])
+
+
+def read_activity(path):
+    """Duration and {scope: [(toggles, time high)]} of one probe dump."""
+    scopes = {}
+    with open(path) as dump:
+        head = dump.readline().split()
+        if len(head) != 2 or head[0] != "DURATION":
+            raise ValueError(f"no duration in {path}")
+        for line in dump:
+            fields = line.split()
+            if fields == ["END"]:
+                return int(head[1]), scopes
+            if len(fields) != 3 or fields[0] != "SCOPE":
+                raise ValueError(f"unparsed line in {path}: {line.strip()[:80]}")
+            rows = []
+            for _ in range(int(fields[2])):
+                toggles, high = dump.readline().split()
+                rows.append((int(toggles), int(high)))
+            scopes[fields[1]] = rows
+    raise ValueError(f"{path} ends without its END line")
+
+
+def activity_window(before, after, bench):
+    """{instance path: [(toggles, time high)]} between the ends of two runs."""
+    start, first = read_activity(before)
+    stop, second = read_activity(after)
+    if sorted(first) != sorted(second):
+        raise ValueError("the runs report different instances")
+    duration = stop - start
+    if duration <= 0:
+        raise ValueError("the window has no length")
+    window = {}
+    for scope, rows in second.items():
+        if scope != bench and not scope.startswith(bench + "."):
+            raise ValueError(f"instance {scope} is outside {bench}")
+        counts = [(toggles - toggles_before, high - high_before)
+                  for (toggles_before, high_before), (toggles, high) in zip(first[scope], rows, strict=True)]
+        if any(toggles < 0 or not 0 <= high <= duration for toggles, high in counts):
+            raise ValueError(f"{scope} counts back")
+        # a hierarchical block names its own scope after the module
+        path = scope[len(bench) + 1:].removesuffix(".skc_part").replace(".", "/")
+        if path in window:
+            raise ValueError(f"instance {path} is reported twice")
+        window[path] = counts
+    return duration, window
+
+
+def without_slashes(netlist, spef, out):
+    """Copies of the top's netlist and parasitics with no slash inside a name.
+
+    The top keeps flattened names with a slash (g_ks_in[0].u_ks_in/_000_),
+    and OpenSTA's SAIF reader takes no slash in a name, escaped or not. Each
+    such slash becomes a dot in both files, which changes no connection."""
+    text = Path(netlist).read_text()
+    names = set(re.findall(r"\\\S+", text))
+    renamed = re.sub(r"\\\S+", lambda found: found[0].replace("/", "."), text)
+    if len(set(re.findall(r"\\\S+", renamed))) != len(names):
+        fail(f"names of {netlist} collide once their slashes become dots")
+    lines = []
+    with open(spef) as parasitics:
+        for line in parasitics:
+            if "/" in line and not line.startswith("*DIVIDER"):
+                if not re.match(r"\*\d+ \S+$", line.strip()):
+                    fail(f"{spef} has a slash outside its name map: {line.strip()[:80]}")
+                line = line.replace("/", "\\.")
+            lines.append(line)
+    return (write_if_changed(out / "skc_top.renamed.v", renamed),
+            write_if_changed(out / "skc_top.renamed.spef", "".join(lines)))
+
+
+def saif_name(name):
+    return re.sub(r"([\[\]])", r"\\\1", name)
+
+
+def write_saif(path, scope, duration, window, designs):
+    """SAIF of the window, one entry for every pin of every leaf cell."""
+    top, part = designs
+    copies = [instance for master, instance, _ in top["cells"] if master == "skc_part"]
+    if len(copies) != COPIES or sorted(window) != sorted([""] + copies):
+        raise ValueError(f"{len(window)} instances counted, expected skc_top and {COPIES} copies")
+
+    def row(name, toggles, high):
+        return f"({saif_name(name)} (T0 {duration - high}) (T1 {high}) (TX 0) (TC {toggles}))"
+
+    def level(saif, design, counts, depth):
+        values = dict(zip(design["nets"], counts, strict=True))
+        pad = " " * depth
+        saif.write(f"{pad}(NET\n")
+        for net in design["nets"]:
+            if net in design["ports"]:
+                saif.write(f"{pad} {row(net, *values[net])}\n")
+        saif.write(f"{pad})\n")
+        for master, instance, connections in design["cells"]:
+            if master == "skc_part":
+                continue
+            saif.write(f"{pad}(INSTANCE {saif_name(instance)}\n{pad} (NET\n")
+            for pin, net in connections:
+                constant = CONSTANT.fullmatch(net)
+                toggles, high = (0, duration * int(constant[1])) if constant else values[net]
+                saif.write(f"{pad}  {row(pin, toggles, high)}\n")
+            saif.write(f"{pad} )\n{pad})\n")
+
+    names = scope.split("/")
+    with open(path, "w") as saif:
+        saif.write(f'(SAIFILE\n(SAIFVERSION "2.0")\n(DIRECTION "backward")\n(DIVIDER / )\n(TIMESCALE 1ps)\n'
+                   f"(DURATION {duration})\n")
+        for depth, name in enumerate(names):
+            saif.write(f"{' ' * depth}(INSTANCE {saif_name(name)}\n")
+        depth = len(names)
+        level(saif, top, window[""], depth)
+        for copy in copies:
+            saif.write(f"{' ' * depth}(INSTANCE {saif_name(copy)}\n")
+            level(saif, part, window[copy], depth + 1)
+            saif.write(f"{' ' * depth})\n")
+        for depth in reversed(range(len(names))):
+            saif.write(f"{' ' * depth})\n")
+        saif.write(")\n")
+
+
+def block_power(phase, saif, scope, args, netlists, spef, out, libraries):
     env = dict(os.environ)
     env.update({
         "POWER_LIBS": " ".join(str(path) for path in libraries),
@@ -365,7 +648,7 @@ def block_power(phase, saif, scope, args, netlists, out, libraries):
         "POWER_NETLIST": str(netlists[0]),
         "POWER_PART_NETLIST": str(netlists[1]),
         "POWER_TOP": "skc_top",
-        "POWER_SPEF": str(Path(args.top_spef).resolve()),
+        "POWER_SPEF": str(spef),
         "POWER_PART_SPEF": str(Path(args.part_spef).resolve()),
         "POWER_COPIES": str(COPIES),
         "POWER_SAIF": str(saif),
@@ -401,85 +684,94 @@ def block_mode(args, out, libraries):
         if edited == [None, None]:
             fail(f"sed script {args.edit} changed nothing")
         netlists = [new or old for new, old in zip(edited, netlists)]
+    netlists[0], spef = without_slashes(netlists[0], Path(args.top_spef).resolve(), out)
 
-    # gate-level builds of the idle bench and the workload bench
-    cells = cell_models(out, verilator=True)
-    models = [str(ROOT / name) for name in MODELS] + [str(cells)] + [str(path) for path in reversed(netlists)]
-    # the bench includes its tests by a path from the repository
+    # probed netlists and their builds
+    designs = (read_design(netlists[0], "skc_top"), read_design(netlists[1], "skc_part"))
+    probed = [probe_netlist(design, module, out) for design, module in zip(designs, ("skc_top", "skc_part"))]
+    counter = COUNTER + "".join(
+        f'extern "C" void activity_sample_{module}(const svBitVecVal* values) {{ sample({len(design["nets"])}, values); }}\n'
+        for design, module in zip(designs, ("skc_top", "skc_part")))
+    config = write_if_changed(out / "copies.vlt", '`verilator_config\nhier_block -module "skc_part"\n')
+    sources = ([str(config)] + [str(ROOT / name) for name in MODELS] + [str(cycle_models(out))]
+               + [str(path) for path in reversed(probed)] + [str(write_if_changed(out / "activity.cpp", counter))])
+    width = max(65536, *(len(design["nets"]) for design in designs))
     benches = {
         "idle": ("top_idle_tb", ["scripts/sim/top_idle_tb.sv"]),
         "load": ("top_load_tb", ["tb/skc_bench_pkg.sv", "tb/skc_tb.sv", "scripts/sim/top_load_tb.sv"]),
     }
-    # Verilator leaves signals named with a leading underscore out of the
-    # trace, and those are most nets of a synthesized netlist.
-    # The trace set-up of a flat netlist is one straight function of several
-    # MB, which GCC took over 20 minutes a file to optimize, so the code
-    # that runs once is compiled without optimization. Both benches build
-    # side by side, and Verilator splits its code into one file per job.
+    # Code built without optimization compiled in 60% of the default's time
+    # on one copy, and the simulations still take under two minutes. The
+    # bench includes its tests by a path from the repository.
     jobs = []
-    for phase, (top, sources) in benches.items():
-        jobs.append((["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "--timescale", "1ns/1ps",
+    for phase, (top, files) in benches.items():
+        jobs.append((["verilator", "--binary", "--timing", "--hierarchical", "--timescale", "1ns/1ps",
+                      "--max-num-width", str(width),
                       "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
-                      "-j", str(max(1, args.threads // 2)), "-MAKEFLAGS", "OPT_SLOW=-O0", f"-I{ROOT}", "--top-module", top,
-                      "--Mdir", str(out / f"obj_{phase}"), "-o", "bench"] + models + sources,
-                     out / f"build_{phase}.log", None, ROOT))
+                      "-j", str(max(1, args.threads // 2)), "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
+                      f"-I{ROOT}", "--top-module", top, "--Mdir", str(out / f"obj_{phase}"), "-o", "bench"]
+                     + sources + files, out / f"build_{phase}.log", None, ROOT))
     for phase, result in zip(benches, run_all(jobs, args.threads)):
         if result.returncode != 0 or not (out / f"obj_{phase}/bench").is_file():
             fail(f"Verilator could not build the {phase} bench (build_{phase}.log)")
+    built = time.time()
 
     # Each activity window is the difference between a run to its end and
-    # a run stopped at its start, since the dump counts from time zero.
+    # a run stopped at its start, since the probes count from time zero.
     plusargs = {"idle": [f"+start={BLOCK_IDLE_START}", f"+window={args.idle_window}"],
                 "load": [f"+window={args.load_window}", "+test=workload"]}
     jobs = []
     for phase in benches:
         for part in ("before", "after"):
             extra = ["+before"] if part == "before" else []
-            jobs.append(([str(out / f"obj_{phase}/bench"), f"+saif={out / f'{phase}_{part}.saif'}"]
+            jobs.append(([str(out / f"obj_{phase}/bench"), f"+activity={out / f'{phase}_{part}.act'}"]
                          + plusargs[phase] + extra, out / f"sim_{phase}_{part}.log", None))
     results = run_all(jobs, args.threads)
-    cycles = {}
+    scopes = {"idle": "top_idle_tb/dut", "load": "top_load_tb/bench/dut"}
+    windows = {}
     for index, phase in enumerate(benches):
+        cycles = {}
         for part, result in zip(("before", "after"), results[2 * index:2 * index + 2]):
             text = result.stdout + result.stderr
             marks = re.findall(r"^POWER (start|stop) at cycle (\d+)", text, re.M)
             verdict = "BENCH PASS" if phase == "load" and args.load_window == 0 else "POWER PASS"
-            if result.returncode != 0 or len(marks) != 2 or not (out / f"{phase}_{part}.saif").is_file() \
+            if result.returncode != 0 or len(marks) != 2 or not (out / f"{phase}_{part}.act").is_file() \
                     or (part == "after" and verdict not in text.splitlines()):
                 fail(f"the {phase} simulation ({part}) did not finish (sim_{phase}_{part}.log)")
-            cycles[(phase, part)] = [int(value) for _, value in marks]
-        if cycles[(phase, "before")][1] != cycles[(phase, "after")][0]:
+            cycles[part] = [int(value) for _, value in marks]
+        if cycles["before"][1] != cycles["after"][0]:
             fail(f"the {phase} runs disagree on the start of the window")
-        start, stop = cycles[(phase, "after")]
+        start, stop = cycles["after"]
         figures = re.findall(r"^FIGURE (\w+) (\d+)", results[2 * index + 1].stdout, re.M)
         print(f"IDLE_POWER {phase} window: cycles {start} to {stop} ({stop - start} cycles)"
               + "".join(f", {name} {value}" for name, value in figures))
         try:
-            saif_window(out / f"{phase}_before.saif", out / f"{phase}_after.saif", out / f"{phase}.saif")
-        except (ValueError, IndexError) as error:
+            duration, window = activity_window(out / f"{phase}_before.act", out / f"{phase}_after.act",
+                                               scopes[phase].replace("/", "."))
+            write_saif(out / f"{phase}.saif", scopes[phase], duration, window, designs)
+        except (ValueError, OSError) as error:
             fail(f"{phase} activity window: {error}")
+        windows[phase] = window
+    simulated = time.time()
 
     # every gate of the top and of each copy
-    scopes = {"idle": "top_idle_tb/dut", "load": "top_load_tb/bench/dut"}
-    gates = {}
-    for name, net in clock_gates(netlists[0]).items():
-        gates[name] = ((), net)
+    copies = sorted(name for name in windows["idle"] if name)
+    gate_nets = {name: ("", net) for name, net in clock_gates(netlists[0]).items()}
     for name, net in clock_gates(netlists[1]).items():
-        for copy in range(COPIES):
-            gates[f"u_part{copy}/{name}"] = ((f"u_part{copy}",), net)
+        for copy in copies:
+            gate_nets[f"{copy}/{name}"] = (copy, net)
     toggles = {}
-    for phase in benches:
-        root = tuple(scopes[phase].split("/"))
-        try:
-            counts = saif_toggles(out / f"{phase}.saif", {root + inner for inner, _ in gates.values()})
-        except ValueError as error:
-            fail(f"{phase} activity window: {error}")
-        toggles[phase] = {f"{'/'.join(inner + (net,))}": counts[root + inner, net]
-                          for inner, net in gates.values() if (root + inner, net) in counts}
-    gate_nets = {name: "/".join(inner + (net,)) for name, (inner, net) in gates.items()}
+    for phase, window in windows.items():
+        counts = {}
+        for copy, net in gate_nets.values():
+            design = designs[1] if copy else designs[0]
+            if net in design["position"]:
+                counts["/".join(filter(None, (copy, net)))] = window[copy][design["position"][net]][0]
+        toggles[phase] = counts
+    gate_paths = {name: "/".join(filter(None, path)) for name, path in gate_nets.items()}
 
     # power of both windows
-    jobs = [block_power(phase, out / f"{phase}.saif", scopes[phase], args, netlists, out, libraries)
+    jobs = [block_power(phase, out / f"{phase}.saif", scopes[phase], args, netlists, spef, out, libraries)
             for phase in benches]
     figures = {}
     for phase, result in zip(benches, run_all(jobs, args.threads)):
@@ -489,6 +781,13 @@ def block_mode(args, out, libraries):
             fail(f"OpenSTA stopped on the {phase} run ({log})")
         if re.search(r"^Error", text, re.M):
             fail(f"OpenSTA reported errors on the {phase} run ({log})")
+        # An edited netlist leaves the parasitics of the pins it moved, so
+        # those warnings are only counted then.
+        misplaced = re.findall(r"^Warning.*\.spef", text, re.M)
+        if misplaced and not args.edit:
+            fail(f"OpenSTA could not place all parasitics on the {phase} run ({log})")
+        if misplaced:
+            print(f"IDLE_POWER {phase}: {len(misplaced)} parasitics warnings on the edited netlist ({log})")
         groups, parasitics, share = parse_power(phase, text, log)
         copies = instance_rows(text, "copies")
         macros = instance_rows(text, "macros")
@@ -507,9 +806,13 @@ def block_mode(args, out, libraries):
         print(f"IDLE_POWER {phase:<6} {SUPPLY:<6} {total * 1e3:>9.4f} {leakage * 1e3:>11.4f} {clock * 1e3:>9.4f} "
               f"{(total - sum(per_copy)) * 1e3:>8.4f} {sum(per_copy) * 1e3:>10.4f} {min(per_copy) * 1e3:>9.4f} "
               f"{max(per_copy) * 1e3:>9.4f} {100 * figures[phase][2]:>9.1f}%")
-    print(f"IDLE_POWER run time {time.time() - started:.0f} s")
+    finished = time.time()
+    print(f"IDLE_POWER run time {finished - started:.0f} s (builds {built - started:.0f} s, "
+          f"simulations {simulated - built:.0f} s, power {finished - simulated:.0f} s)")
     note = f"whole block, SS, parasitics {figures['load'][1]}, on {args.top_netlist} with {args.part_netlist}"
-    judge(rows, note, gate_failures(gate_nets, toggles["idle"], toggles["load"]))
+    # The workload makes no AHB transfer, so the AHB side's gates open only in
+    # reset. They are still judged shut through the idle window.
+    judge(rows, note, gate_failures(gate_paths, toggles["idle"], toggles["load"], no_load=("u_ahb_if.", "u_ahb_cdc.", "u_ahb_if/", "u_ahb_cdc/")))
 
 
 def main():
@@ -531,12 +834,12 @@ def main():
     parser.add_argument("--out", default="build/own/idle_power")
     args = parser.parse_args()
 
-    # The whole block's gate-level builds take the better part of an hour,
-    # so they are kept and Verilator skips them while their inputs are
-    # unchanged.
+    # The whole block's builds and their generated sources are kept, so
+    # that Verilator skips a build while its inputs are unchanged.
     out = (ROOT / args.out).resolve()
     block = bool(args.top_netlist or args.part_netlist)
-    kept = {"obj_idle", "obj_load", "cells.v"} if block else set()
+    kept = {"obj_idle", "obj_load", "cells.v", "cycle_cells.v", "skc_top.probed.v", "skc_part.probed.v",
+            "activity.cpp", "copies.vlt", "skc_top.renamed.v", "skc_top.renamed.spef"} if block else set()
     if out.is_dir():
         for path in out.iterdir():
             if path.name not in kept:
