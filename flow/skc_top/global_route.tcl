@@ -67,6 +67,14 @@ source $::env(TOP_FLOW_DIR)/join_regions.tcl
 detailed_placement -max_displacement {50 50}
 
 check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
+
+# In T6 and T7 the incremental route of the repaired nets spent over 30
+# minutes in the maze router's overflow passes without output. Its passes
+# are bounded here, and what overflow is left goes to the detailed router.
+grt::set_verbose 1
+grt::set_congestion_iterations 10
+grt::set_allow_congestion 1
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 # A second slew repair after this legalization (1,548 cells moved, at most
