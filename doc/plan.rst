@@ -462,6 +462,14 @@ at their pins. Each copy's insertion delay at SS and at FF is taken from its
 abstract, and the branches that feed top registers get a matching delay built
 from the same gate and buffer cells as the copy's tree.
 
+The top's free flops (synchronizers, ``regs``, ready flags and spare flops)
+are few and lie along the die's edges, so the stock tree reaches them by long
+branch nets whose wire delay does not scale with the corner. A free flop more
+than 30 um from the driver of its clock net is given a leaf of its own, a
+buffer beside it fed from the nearest ungated tree buffer that is early
+enough, with a repeater every 50 um. Every clock group is then delayed at SS
+to the latest group.
+
 Each copy has two clock gates of the same cell side by side at its clock
 entry. Gate A clocks the skid buffers, the fill input register and the
 broadcast input register. Its enable is the OR of ``lk0_req_valid``,

@@ -1,0 +1,51 @@
+.. ============================================================================
+.. top_t7.rst  Top level on P9's views, run T7
+.. ============================================================================
+
+===================================
+Top Level on P9's Views, Run T7
+===================================
+
+1 Setup
+=======
+
+T7 is T6 (same synthesis, floorplan and placement, commit a2be27a and RTL
+7007517, on P9's LEF, views and GDS, 8 threads) with a new tree step and the
+global-route repair that T6 could not finish. The tree step was changed after
+T6's tree report had shown where the top's skew came from.
+
+The top's ungated flops (the synchronizers, ``regs``, the key-set ready flags
+and the spare flops in the west column and along the spine) hung on branch
+nets of the stock tree that ran from the die's middle to its edges. One such
+net in the west column drove six flops and two balance buffers over about
+170 um, with 150 to 224 ps of clock slew at its far pins and 48 ps of wire
+delay at every corner. The balance step matches groups at SS, where cell
+delay dominates, so at FF the wire kept these flops 77 ps after the mean.
+
+Each free flop more than 30 um from the driver of its clock net now gets a
+leaf of its own. Such flops are grouped by 15 um square, and each group gets a
+BUFx4 at its centre, fed from the nearest ungated tree buffer whose arrival
+leaves room below the latest clock group, with a repeater every 50 um of the
+path. The balance step then delays the new leaves like any other group, and
+tree buffers left without a load are removed.
+
+2 Clock Tree
+============
+
+The step made 18 leaves with 22 buffers and removed 6 tree buffers that
+served only far flops. The balance step needed 163 delay buffers (T6: 275).
+The figures below are from the flow's tree report on the placed database.
+
+=========================== =============== =============== ===============
+Tree report (placement)     T6 SS           T7 SS           T7 FF
+=========================== =============== =============== ===============
+Top registers (1,468)       820.7..881.9    816.7..859.0    460.2..503.4
+Copy view insertion         283.3           283.3           152.7
+Copy leaves - top mean      -7.5            +1.7            -12.7
+Skew across the hierarchy   61.2            42.3            43.2
+Tree buffers                367             363             363
+=========================== =============== =============== ===============
+
+T6 read 94.7 ps across the hierarchy at FF. The worst clock slew at a top
+flop fell from 224 ps to 54 ps (SS, placement estimate). After the tree's
+own repair setup read +14.2 ps and hold +11.1 ps (T6: +12.2 and -7.7 ps).
