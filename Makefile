@@ -48,6 +48,7 @@ include flow/top.mk
 include scripts/own.mk
 include eco/eco.mk
 include eco/eco_part.mk
+include eco/eco_top.mk
 include flow/handoff.mk
 
 # ----------------------------------------------------------------------------

@@ -114,7 +114,8 @@ TOP_CTS_INPUTS = $(TOP_BUILD)/place.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/copy_t
                  $(TOP_FLOW)/late_leaves.tcl \
                  $(TOP_FLOW)/report_tree.tcl
 
-TOP_ROUTE_INPUTS = $(TOP_BUILD)/cts.stamp $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/global_route.tcl
+TOP_ROUTE_INPUTS = $(TOP_BUILD)/cts.stamp $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/global_route.tcl \
+                   $(TOP_FLOW)/grt_resume.tcl
 
 TOP_FINAL_INPUTS = $(TOP_BUILD)/route.stamp $(TOP_FLOW)/layer_rc.tcl \
                    $(TOP_FLOW)/picture_routed.py
@@ -197,7 +198,11 @@ top-cts: top-place
 top-route: top-cts
 	@$(call top_stage_hash,$(TOP_ROUTE_INPUTS),$(TOP_BUILD)/route.stamp,$(TOP_ROUTE_ODB)); \
 	$(TOP_ORFS) clean_route && \
-	$(TOP_ORFS) do-route && \
+	$(TOP_ORFS) do-5_1_grt && \
+	test -s $(TOP_RESULTS)/5_1_grt_repaired.odb && \
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/grt_resume.tcl RUN_LOG_NAME_STEM=5_1_grt_resume && \
+	test -s $(TOP_RESULTS)/5_1_grt.odb && \
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	echo $$hash > $(TOP_BUILD)/route.stamp
 
 # The partition's GDS is merged once it exists. With the stand-in views the

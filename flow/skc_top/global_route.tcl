@@ -67,30 +67,12 @@ source $::env(TOP_FLOW_DIR)/join_regions.tcl
 detailed_placement -max_displacement {50 50}
 
 check_placement -verbose
+set_clock_uncertainty -hold 8 $held_clock_pins
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
 
-# In T6 and T7 the incremental route of the repaired nets spent over 30
-# minutes in the maze router's overflow passes without output. Its passes
-# are bounded here, and what overflow is left goes to the detailed router.
-grt::set_verbose 1
-grt::set_congestion_iterations 10
-grt::set_allow_congestion 1
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
-
-# A second slew repair after this legalization (1,548 cells moved, at most
-# 29.8 um, in T7) ran for over 20 minutes without output, because every
-# repeater it made routed the dirty nets again. Slew is only reported here,
-# and sign-off's electrical check judges it on the extracted parasitics.
-
-set_clock_uncertainty -hold 8 $held_clock_pins
-
-# -----------------------------------------------------------------------------
-# Result
-# -----------------------------------------------------------------------------
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-foreach corner {slow fast} {
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner -digits 1
-}
+# The incremental route of the repaired nets stalled in the maze router's
+# overflow passes in T6 and T7 (27 minutes without output, with its passes
+# bounded too), while a full route of the top takes under four minutes. The
+# stage therefore ends here, and grt_resume.tcl routes the repaired database
+# afresh and writes the stage's result.
+exit 0
