@@ -3,7 +3,7 @@
 # ============================================================================
 
 include = "signoff/skc_part.limits.toml"
-design  = "designs/skc_part.json"
+design  = "designs/skc_part_b.json"
 
 # ----------------------------------------------------------------------------
 # Results of the revision B ECO
