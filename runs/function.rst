@@ -86,7 +86,8 @@ case was run with its mutant applied by hand to a copy of the RTL, with the
 RTL's own assertions left out as in sign-off's mutants, and failed. All twelve
 runs pass on the unchanged RTL with its assertions. With these cases (commit
 4382b8d) sign-off's bench passed 16 of 16 at the top, and its mutant check at
-the top caught 30 of 30 and 19 of 20, the one survivor being 96.
+the top caught 30 of 30 and 19 of 20, the one survivor being 96, and at the
+copy 28 of 30 and 20 of 20, the survivors being 9 and 12.
 
 ============ ========================================= ==================================================
 Mutant       Change                                    Case that fails with it

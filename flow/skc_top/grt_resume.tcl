@@ -11,8 +11,12 @@ load_design 5_1_grt_repaired.odb 4_cts.sdc
 
 source $::env(TOP_FLOW_DIR)/fastroute.tcl
 pin_access
+
+# T7 after its repairs (4,185 more nets, most of them hold buffers on the
+# key-set paths) kept 332 overflowed edges, at most 2 tracks over, after 30
+# passes. The detailed router takes those.
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
-  -congestion_iterations 30 -verbose
+  -congestion_iterations 30 -allow_congestion -verbose
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
