@@ -20,8 +20,10 @@ set_max_transition 260 [current_design]
 
 # In T5 the hold slack of the core*_ks paths into the ks_in held registers
 # fell by up to 58.3 ps (SS) and 39.1 ps (FF) from this estimate to sign-off,
-# against a median of 3.7 ps over all endpoints. Those registers get 60 ps
-# more hold uncertainty for the repair only.
+# against a median of 3.7 ps over all endpoints. Hold binds at FF, so those
+# registers get 40 ps more hold uncertainty for the repair only. With 60 ps,
+# T7's repair added about 3,500 hold buffers, mostly in the spine, and the
+# spine's nets then detoured up to 2.7 ns of slew in a fresh global route.
 set held_clock_pins {}
 foreach pin [all_registers -clock_pins] {
   if { [string match {g_ks_in\[*\].u_ks_in/held*} [get_full_name $pin]] } {
@@ -32,7 +34,7 @@ if { ![llength $held_clock_pins] } {
   utl::error FLW 931 "no ks_in held register found for the hold margin"
 }
 utl::info FLW 930 "hold margin on [llength $held_clock_pins] ks_in held registers"
-set_clock_uncertainty -hold 68 $held_clock_pins
+set_clock_uncertainty -hold 48 $held_clock_pins
 
 # -----------------------------------------------------------------------------
 # Repair
