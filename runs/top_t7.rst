@@ -49,3 +49,39 @@ Tree buffers                367             363             363
 T6 read 94.7 ps across the hierarchy at FF. The worst clock slew at a top
 flop fell from 224 ps to 54 ps (SS, placement estimate). After the tree's
 own repair setup read +14.2 ps and hold +11.1 ps (T6: +12.2 and -7.7 ps).
+
+3 Global Route with 60 ps of Key-Set Margin
+===========================================
+
+Global routing of the tree's database ended with no overflow (255,293 um,
+13,273 nets) after 18 extra passes. Before repair setup read -35.7 ps and
+hold -18.5 ps. The slew repair buffered 381 nets (701 buffers). With the
+groups released, the hold repair placed every buffer it made (T6's
+failure), found 815 endpoints and took 27 to 31 minutes, most of it on
+``g_ks_in[1].u_ks_in/held[10]/SI`` at -40.7 ps, and ended at -3.3 ps within
+its margins.
+
+Two later steps did not finish. The second slew repair, with each repeater
+routed incrementally, ran over 20 minutes without output and was removed.
+The incremental route of the repaired nets then ran 27 minutes in the maze
+router's overflow passes, again without output, also with its passes
+bounded to 10. The flow now writes the repaired database and routes it
+afresh (``grt_resume.tcl``). That route showed the cause:
+
+=========================== =============== ===============
+Global route                before repair   after repair
+=========================== =============== ===============
+Nets                        13,273          17,458
+Wire length                 255,293 um      347,689 um
+Overflowed edges            0               332 (max 2)
+Worst slew (estimate)       n/a             2,740 ps
+Worst setup (estimate)      -35.7 ps        -3,127 ps
+=========================== =============== ===============
+
+The repairs had added about 4,200 cells, about 3,500 of them hold buffers
+on the key-set paths, which the 60 ps of extra uncertainty on the 376 held
+registers asks for. They sit in the key-set regions of the spine, whose
+buses were already the die's most crowded, and the router detoured the
+spine's other nets (``u_ks_arb``, ``u_kc_bcast``) around them. The detailed
+route on that guide was stopped. The margin is now 40 ps, which covers the
+39.1 ps that T5 lost at FF, where hold binds.
