@@ -9,7 +9,7 @@ Top Level on P9's Views, Run T7
 1 Setup
 =======
 
-T7 is T6 (same synthesis, floorplan and placement, commit a2be27a and RTL
+T7 is T6 (same synthesis, floorplan and placement, RTL
 7007517, on P9's LEF, views and GDS, 8 threads) with a new tree step and the
 global-route repair that T6 could not finish. The tree step was changed after
 T6's tree report had shown where the top's skew came from.
@@ -78,10 +78,28 @@ Worst slew (estimate)       n/a             2,740 ps
 Worst setup (estimate)      -35.7 ps        -3,127 ps
 =========================== =============== ===============
 
-The repairs had added about 4,200 cells, about 3,500 of them hold buffers
-on the key-set paths, which the 60 ps of extra uncertainty on the 376 held
-registers asks for. They sit in the key-set regions of the spine, whose
+The repairs had added 4,185 nets, of which 701 came from the slew repair
+and the rest from the hold repair on the key-set paths, which the 60 ps of
+extra uncertainty on the 376 held registers asks for. They sit in the key-set regions of the spine, whose
 buses were already the die's most crowded, and the router detoured the
 spine's other nets (``u_ks_arb``, ``u_kc_bcast``) around them. The detailed
 route on that guide was stopped. The margin is now 40 ps, which covers the
 39.1 ps that T5 lost at FF, where hold binds.
+
+4 Global Route with 40 ps of Key-Set Margin
+===========================================
+
+With the margin at 40 ps the hold repair found 811 endpoints and ended with
+every hold slack above its margins in 689 s (RSZ-0032: 605 hold buffers).
+The fresh global route of the repaired database then had no overflow.
+
+=========================== =============== =============== ===============
+Global route                before repair   60 ps margin    40 ps margin
+=========================== =============== =============== ===============
+Nets                        13,273          17,458          16,075
+Wire length                 255,293 um      347,689 um      261,460 um
+Overflowed edges            0               332             0
+Worst setup (estimate)      -35.7 ps        -3,127 ps       +1.1 ps
+Worst hold (estimate)       -18.5 ps        n/a             +4.1 ps
+Slew over 320 ps            n/a             many, to 2,740  none
+=========================== =============== =============== ===============
