@@ -18,19 +18,20 @@ grid's via cells. The routed copy of run P9, at the 54% outline, is in
 `runs/skc_part_routed.png`, and the placed top of run T1 in
 `runs/skc_top_placed.png`.
 
-**Status: not signed off.** The partition `skc_part` was re-floorplanned to
-the specification's 54% utilization (run P9, 130.464 x 95.580 um, 12,469.7
-um2 against the 12,500 um2 goal) and routed clean; its whole `signoff` run
-is recorded in `runs/part_p9.rst` (SIGNOFF PASS, 28 checks passed). The top's last whole
-`signoff` run is still T5's, on the old copy P8 (SIGNOFF FAIL,
-`runs/top_t5.rst`). Its successor T6, at the new block outline (554.688 x
-211.14 um, 117,117 um2 against 118,000 um2) and with the fixes for hold, slew,
-clock slew, drop and the M2 marker that T5's sign-off asked for, has a clock
-tree (`runs/top_t6.rst`) but did not get through its repair on global-route
-parasitics: hold buffers that the repair drops in the west end find no legal
-site there. Revision B exists as ECO patches, a bench, and a metal-only ECO
-of the copy tried on P8; it is not signed off. The open items stand in
-`signoff/pending`.
+**Status: not signed off.** The partition `skc_part` is signed off at the
+specification's 54% utilization (run P9, 130.464 x 95.580 um, 12,469.7 um2
+against the 12,500 um2 goal; SIGNOFF PASS, `runs/part_p9.rst`). Its revision
+B, built on P9 by a metal-only ECO, reads SIGNOFF OPEN (run P9B,
+`runs/part_p9b.rst`): every check passes except equivalence, where sign-off's
+prover leaves four parity registers undecided that our own SAT run proves.
+The top's last whole `signoff` run is still T5's, on the old copy P8 (SIGNOFF
+FAIL, `runs/top_t5.rst`). Its successor T7 at the new block outline (554.688
+x 211.14 um, 117,117 um2 against 118,000 um2) has a tree with 42.3 ps (SS) and
+43.2 ps (FF) of skew across the hierarchy on its placement and a global route
+with no overflow and positive setup and hold on the estimate; its detailed
+route was running when this was written (`runs/top_t7.rst`). The top's
+revision B ECO is written and tried on T5, where its router stops on an
+untouched pin. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -48,18 +49,18 @@ T5 and T6 rest on RTL commit 7007517).
 | Lookups per copy | 2 a cycle (2,000 per kcycle) | 2,000 per kcycle | bench, test=workload |
 | Lookup latency | at most 5 cycles | 5 cycles | bench, test=workload |
 | Key-change loop | 8 cycles grant to grant | 8 cycles | bench, test=workload |
-| Mutants | 26 of 30, 14 of 20 in control | partition 27 of 30 and 20 of 20; top 27 of 30 and 18 of 20 | CI trial of 19a454f |
+| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | sign-off's mutant check on 4382b8d |
 | Partition utilization | 54% | 54.0% (routed) | P9 |
 | Partition die area | at most 12,500 um2 | 12,469.7 um2 | P9 |
 | Partition aspect | about 3:2 | 1.365 (height set by the stacked tag SRAMs, plan section 12.1) | P9 |
-| Block die area | at most 118,000 um2 | 117,117 um2 at T6's floorplan; T5 (routed) 125,166 um2 (open) | T6, T5 |
+| Block die area | at most 118,000 um2 | 117,117 um2 (T6's floorplan, routed in T7); T5 (signed off) 125,166 um2 (open) | T7, T5 |
 | Top channels | at most 12 um | 11.88 um (spine), 8.21 um (channels) | T6 floorplan |
-| Skew in the core domain | at most 100 ps across the hierarchy | copy port registers within 14.9 ps of the mean arrival at SS (sign-off, at most 62.5 ps); flat over every clk register and SRAM 95.2 ps (SS) and 111.5 ps (FF, open) | P9, T5 with P8 |
+| Skew in the core domain | at most 100 ps across the hierarchy | copy port registers within 14.9 ps of the mean arrival at SS (sign-off, at most 62.5 ps); top registers against the copies' leaves 42.3 ps (SS) and 43.2 ps (FF) on T7's placement; flat over every clk register and SRAM 95.2 ps (SS) and 111.5 ps (FF) on T5 with P8 (open) | P9, T7, T5 |
 | SLVT share | at most 28% | 0.6% in the partition, 0.0% at the top | P9, T5 |
-| Idle standard-cell power | at most 15% of full load | 3.1% of one copy at SS, extracted, both gates shut; the whole block not measured (its gate-level build took over an hour) | own check on P9 |
+| Idle standard-cell power | at most 15% of full load | 3.1% of one copy at SS, extracted, both gates shut; whole block 6.1% on T5 with P9 (method only, T5 was routed with P8's views) | own checks on P9, T5 |
 | Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.36% (VDD) and 0.34% (VSS) at sign-off; top 2.07% (VDD) and 2.37% (VSS) at sign-off on T5 (open) | P9, T5 |
 | Spare groups | 2% of cell area, every flop within 30 um | partition 2.22%, 23.9 um; top 2.21%, 26.1 um | P9, T5 |
-| Allow endpoint, revision B | 150 ps of setup slack at SS | +188.4 ps (bank 0), +153.6 ps (bank 1) | P9 |
+| Allow endpoint, revision B | 150 ps of setup slack at SS | +188.4 ps (bank 0), +153.6 ps (bank 1) before the change; +77.3 ps and +95.1 ps through the override | P9, P9B |
 | Scan chains | every chain flushes | copy 4 chains (2,396 flops) clean; top 37 chains clean | P9, T5 |
 
 ## Using the repository
