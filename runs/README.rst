@@ -35,6 +35,7 @@ T5   skc_top      7007517    routed, GDS       +1.6      0        -23.1   0     
 P9   skc_part     7007517    routed, ECO, GDS  +6.8      0        +10.3   0          0         3,044      part_p9
 T6   skc_top      7007517    global route      -34.7     n/r      -176.5  0          n/m       n/r        top_t6
 P9B  skc_part     7007517    P9 + revision B   +7.0      0        +10.3   0          0         3,044      part_p9b
+T5B  skc_top      7007517    T5 + revision B   n/m       n/m      n/m     n/m        291       n/r        top_t5b
 ==== ============ ========== ================= ========= ======== ======= ========== ========= ========== ============
 
 The areas of P1 and P2 were not recorded (n/r). P4's hold is the worst of SS
@@ -48,6 +49,7 @@ P8r is P8 rebuilt from an empty build folder for T5, with the same figures under
 T5 used P8r's views and GDS. Its figures are signoff's, from its whole run on the flow's routed database (SIGNOFF FAIL); hold is the worst corner's (SS), and its DRC count the deck's on the 264 of 1,320 windows that the run drew (the router left one M2 spacing violation).
 P9 is the copy at the 54% outline (12,469.7 um2); its figures are signoff's, from its whole run, and its area counts every standard cell but taps, fill and decaps.
 P9B is P9's routed database through revision B's metal-only ECO; its figures are signoff's, from its whole run (SIGNOFF OPEN, equivalence of four parity registers undecided).
+T5B is the top's revision B ECO tried on T5's routed database, stopped after the router's first iteration; its DRC count is the router's.
 T6 used P9's views at the new block outline; its figures are the flow's before the repair on global-route parasitics, which stopped on unplaceable hold buffers at the west end, so it has no routed database.
 T1 and T2 used stand-in views of the partition made from P3's placed
 database, with the partition's clock latency set to zero. T2's slack is that
