@@ -143,9 +143,11 @@ The findings of the first round are given in the following table.
      - The tree is balanced at the copies' leaves using the insertion delay in
        their abstracts. Top register branches get a matching delay. Skew is
        split 40 ps top, 40 ps copy, 20 ps match.
-     - flat timing script at SS and FF; on T5 with P8, the last routed top,
-       95.2 ps at SS and 111.5 ps at FF (open: late spare flops at the west
-       end), broadcast hold +142.6 ps (SS) and +70.3 ps (FF)
+     - flat timing script at SS and FF; on T5 with P8, the last signed-off
+       top, 95.2 ps at SS and 111.5 ps at FF (open: late spare flops at the
+       west end), broadcast hold +142.6 ps (SS) and +70.3 ps (FF); T7's tree
+       report, with those flops on leaves of their own, 42.3 ps (SS) and
+       43.2 ps (FF) on its placement (flat not yet run on T7)
    * - DR-12
      - About 4,000 flops ran on free clocks, and SLVT leaks about six times
        more at SS than at TT. Idle power came to 23 to 28% of full load
@@ -155,7 +157,8 @@ The findings of the first round are given in the following table.
        registers get their own gate enabled by the port valids, the top's
        pipelines are gated on their valids, and leakage at SS is budgeted.
      - idle-power script; on P9, one copy at SS with extracted parasitics,
-       3.1% of full load with both gates shut (the whole block not measured)
+       3.1% of full load with both gates shut; the whole block on T5 with P9
+       6.1% (method only, since T5 was routed with P8's views)
    * - DR-13
      - The tree builder balances gated and free branches of one copy only
        coarsely, and port registers sat on both kinds at both edges, so 40 ps
