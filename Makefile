@@ -74,7 +74,8 @@ check-floorplan: part-gpl
 # ----------------------------------------------------------------------------
 
 # Every step runs even when an earlier one fails, and the target fails when
-# any did. The top starts once the partition's views are written. The top is
+# any did. The top starts once the partition's views are written, and each
+# revision B is a metal-only ECO on its level's routed revision A. The top is
 # signed off on the flow's routed database (top-final); its ECO stage does not
 # yet converge (runs: top_t5).
 SIGNOFF_CORES ?= 8
@@ -82,9 +83,11 @@ SIGNOFF_CORES ?= 8
 signoff: part-views
 	@status=0; \
 	$(MAKE) --no-print-directory top-final || status=1; \
-	signoff run signoff/skc_part.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/skc_top.toml -j $(SIGNOFF_CORES) || status=1; \
-	for target in scan-shift xcheck targets-part targets-top idle-power flat-timing; do \
+	$(MAKE) --no-print-directory eco-tree-b part-synth-b part-eco-b top-synth-b top-eco-b || status=1; \
+	for config in skc_part skc_top skc_part_b skc_top_b; do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) || status=1; \
+	done; \
+	for target in scan-shift xcheck targets-part targets-top idle-power idle-power-block flat-timing handoff; do \
 	  $(MAKE) --no-print-directory $$target \
 	    XCHECK_NETLISTS="$(OWN_TOP_FINAL) $(OWN_PART_FINAL)" || { echo "signoff: $$target failed"; status=1; }; \
 	done; \

@@ -82,7 +82,7 @@ installs the Murphi checker `rumur` from the distribution's packages.
 | `make top-final`, `make top-eco` | the top to its routed GDS (which sign-off reads), then the ECO stage on the routed database (its router not yet seen to converge) |
 | `make eco-tree-b`, `make bench-b`, `make part-eco-b`, `make top-eco-b` | revision B: the patched tree, its bench, and each level's metal-only ECO (the top's router does not yet finish, runs: top_t5b) |
 | `make handoff`, `make handoff-bad-inputs` | hand-off views of both levels and revisions into `build/handoff/`, and the target's bad-input checks |
-| `make signoff` | every level from a clean checkout to GDS, `signoff` on each, then every own check (outside CI) |
+| `make signoff` | both levels and both revisions from a clean checkout to GDS, `signoff` on all four configurations, every own check and the hand-off views (outside CI) |
 | `make xcheck`, `make targets-part`, `make idle-power`, `make flat-timing` | own checks of targets that `signoff` does not measure |
 
 `build/` is a link to a cache folder made by hand, and every stage reruns when
