@@ -41,17 +41,48 @@ foreach net [[ord::get_db_block] getNets] {
 # M4. M5 and M6 stay open, because the die's straps and their vias reach into
 # the strips there and would short to a blockage. This file is sourced more
 # than once per stage, so a box that is already there is not added again.
+#
+# The floorplan step sources this file before the copies are placed, when
+# every copy stands at the origin. In T7 that left strips at x = 0 and
+# x = 129.9 um over the west column and the south strip, whose cells and
+# pins then shorted to them (about 500 of the router's 1,172 markers after
+# five iterations). Strips are therefore made only for placed copies, and any
+# M1 to M4 obstruction outside every placed copy is taken out again.
 set block    [ord::get_db_block]
+set placed   {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [$inst isPlaced] } {
+    lappend placed [$inst getBBox]
+  }
+}
 set existing {}
+set removed  0
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  lappend existing [list [[$box getTechLayer] getName] \
-    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set layer [$box getTechLayer]
+  if { [$layer getType] == "ROUTING" && [$layer getRoutingLevel] <= 4 } {
+    set inside 0
+    foreach outline $placed {
+      if { [$box xMin] >= [$outline xMin] && [$box xMax] <= [$outline xMax] &&
+           [$box yMin] >= [$outline yMin] && [$box yMax] <= [$outline yMax] } {
+        set inside 1
+      }
+    }
+    if { !$inside } {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+      continue
+    }
+  }
+  lappend existing [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+if { $removed } {
+  utl::info FLW 921 "$removed obstructions outside the placed copies removed"
 }
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { ![$master isBlock] } {
+  if { ![$master isBlock] || ![$inst isPlaced] } {
     continue
   }
   set orient [$inst getOrient]
