@@ -103,3 +103,31 @@ Worst setup (estimate)      -35.7 ps        -3,127 ps       +1.1 ps
 Worst hold (estimate)       -18.5 ps        n/a             +4.1 ps
 Slew over 320 ps            n/a             many, to 2,740  none
 =========================== =============== =============== ===============
+
+5 Detailed Route
+================
+
+The detailed route of the 40 ps database converged slowly, against T5's
+281 markers after its fifth iteration.
+
+=========================== ======= ======= ======= ======= ======= =======
+Router markers (iteration)  0       2       3       4       6       7
+=========================== ======= ======= ======= ======= ======= =======
+T7                          9,669   3,503   1,868   1,510   1,060   934
+T5                          6,816   1,530   504     281     93      60
+=========================== ======= ======= ======= ======= ======= =======
+
+The report after the fifth iteration (1,172 markers: 704 shorts, 240
+end-of-line keep-outs, 79 spacing) had two hot spots. About 500 lay in the
+west column (x < 25 um, y = 25 to 100 um), shorts between west-end cells'
+pins and wires and an M1 to M4 obstruction at x = 0 to 0.54 um, y = 0 to
+95.58 um. That obstruction, and a second at x = 129.9 um over the south
+strip, were copy edge strips made when the floorplan step sourced the
+routing setup before the copies were placed, so they stood at the copies'
+origin. The routing setup now makes strips only for placed copies and
+removes any outside them (8 removed on T7's tree database). The other hot
+spot, about 340 markers, lies in the spine's centre (x = 300 to 325 um),
+where the key-set buses meet the arbiter and the key-set hold buffers.
+
+The route was stopped after its seventh iteration and the route stage
+started again with the corrected setup.
