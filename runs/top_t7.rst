@@ -107,8 +107,8 @@ Slew over 320 ps            n/a             many, to 2,740  none
 5 Detailed Route
 ================
 
-The detailed route of the 40 ps database converged slowly, against T5's
-281 markers after its fifth iteration.
+The detailed route of the 40 ps database converged slowly against T5's, as the
+markers after each iteration show.
 
 =========================== ======= ======= ======= ======= ======= =======
 Router markers (iteration)  0       2       3       4       6       7
@@ -117,7 +117,7 @@ T7                          9,669   3,503   1,868   1,510   1,060   934
 T5                          6,816   1,530   504     281     93      60
 =========================== ======= ======= ======= ======= ======= =======
 
-The report after the fifth iteration (1,172 markers: 704 shorts, 240
+The router's report at iteration 5 (1,172 markers: 704 shorts, 240
 end-of-line keep-outs, 79 spacing) had two hot spots. About 500 lay in the
 west column (x < 25 um, y = 25 to 100 um), shorts between west-end cells'
 pins and wires and an M1 to M4 obstruction at x = 0 to 0.54 um, y = 0 to
