@@ -48,3 +48,23 @@ The router's stop is the one that the closing notes of ``signoff help
 closing`` describe for ECOs on a routed block, and the remedy given there
 (destroying the stopped net's wires as well) has not been tried. No timing
 of the new paths and no revision B sign-off of the top exists.
+
+3 Cause of the Markers on Untouched Nets
+========================================
+
+Of the 228 markers on untouched nets, 227 were against obstructions (213
+shorts, 13 spacing, 1 end-of-line) on M2 to M4. They are the copies' edge
+strips that the routing setup has blocked since after T5 was routed: the
+ECO sources that setup, which added 64 obstructions to T5's database, and
+127 untouched nets had T5 wires inside them. The router's options, fill and
+decap cells were compared with the flow's route and are not the cause, and
+no untouched net's wire moved in the first pass. The ECO now routes such
+nets again with the touched ones (tried through global route only).
+
+The DRT-1231 stop is not explained. It comes back at the same pin
+(``u_kc_bcast/_160_`` at SI of ``u_kc_bcast/g_repeater[0].data[18]``),
+whose only access point is on M1 at (214.245, 103.257) um while T5's wire
+ends there in an M2 piece with no via found below it. A router run that
+ripped up only nets at a marker stopped there as well. The remedy of the
+closing notes (destroying that net's wire before the route) has not been
+tried.

@@ -331,20 +331,56 @@ puts [exec python3 $::env(TOP_FLOW_DIR)/eco_b_sim.py --revision B --rtl $::env(T
 # -----------------------------------------------------------------------------
 # Wires of the touched nets
 # -----------------------------------------------------------------------------
+source $::env(FASTROUTE_TCL)
+
+# fastroute.tcl blocks the copies' open edge strips up to M4. A top routed
+# before that rule (T5) has wires inside them, which the router reads as
+# shorts and mends by moving untouched neighbours, so those nets are routed
+# again with the touched ones.
+set blockages {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  lappend blockages [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set blocked [dict create]
+set path  [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $touched [$net getName]]} continue
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  while {![dict exists $blocked [$net getName]] && [$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} continue
+      foreach blockage $blockages {
+        lassign $blockage layer left bottom right top
+        if {[$shape getTechLayer] eq $layer && [$shape xMax] > $left && [$shape xMin] < $right &&
+            [$shape yMax] > $bottom && [$shape yMin] < $top} {
+          dict set blocked [$net getName] $net
+        }
+      }
+    }
+  }
+}
+
 # As in the top's timing ECO, the incremental route starts once the touched
 # nets' wires are gone, with one pin of each held off until then, so that it
 # routes only those nets and strips no other.
-dict for {name net} $touched {
+set rerouted [dict merge $touched $blocked]
+dict for {name net} $rerouted {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
 puts "eco_b: [dict size $touched] nets rerouted: [lsort [dict keys $touched]]"
+puts "eco_b: [dict size $blocked] untouched nets rerouted out of a blockage: [lsort [dict keys $blocked]]"
 
 set held {}
 set locked [dict create]
-dict for {name net} $touched {
+dict for {name net} $rerouted {
   set pin [lindex [$net getITerms] 0]
   if {$pin ne ""} {
     set inst [$pin getInst]
@@ -363,7 +399,6 @@ foreach net [$block getNets] {
   }
 }
 
-source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 foreach entry $held {
   lassign $entry pin net
