@@ -131,3 +131,13 @@ where the key-set buses meet the arbiter and the key-set hold buffers.
 
 The route was stopped after its seventh iteration and the route stage
 started again with the corrected setup.
+
+6 Route Stage Again
+===================
+
+With the stale strips removed (FLW-0921: 8 obstructions), the route stage
+ran again from the same tree. The hold repair added 791 buffers in 704 s,
+and the fresh global route had no overflow (261,128 um), with -14.1 ps of
+setup, -10.1 ps of hold and one slew over 320 ps (``output2307/A``, 343 ps)
+on its estimate, against +1.1 ps, +4.1 ps and none before. The detailed
+route's first iteration read 1,104 markers at 20% (1,677 before).
