@@ -140,4 +140,13 @@ ran again from the same tree. The hold repair added 791 buffers in 704 s,
 and the fresh global route had no overflow (261,128 um), with -14.1 ps of
 setup, -10.1 ps of hold and one slew over 320 ps (``output2307/A``, 343 ps)
 on its estimate, against +1.1 ps, +4.1 ps and none before. The detailed
-route's first iteration read 1,104 markers at 20% (1,677 before).
+route then read 8,088, 3,061 and 3,084 markers after its iterations 0, 1
+and 2 (first run 9,669, 7,090 at half of 1, and 3,503), so the west column's
+share is gone but the rest no longer falls as T5's did (1,530 after 2). The
+spine centre, where the key-set buses meet the arbiter and now the key-set
+hold buffers too, is the likely remainder, and it was not yet analysed on
+this run's reports. The route was still running when this was written and
+will not end clean. The next steps are to read this run's marker report,
+to narrow the key-set hold margin to the endpoints that lost slack in T5
+rather than all 376 held registers, and to give the hold buffers room
+outside the spine's centre.

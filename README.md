@@ -28,8 +28,9 @@ The top's last whole `signoff` run is still T5's, on the old copy P8 (SIGNOFF
 FAIL, `runs/top_t5.rst`). Its successor T7 at the new block outline (554.688
 x 211.14 um, 117,117 um2 against 118,000 um2) has a tree with 42.3 ps (SS) and
 43.2 ps (FF) of skew across the hierarchy on its placement and a global route
-with no overflow and positive setup and hold on the estimate; its detailed
-route was running when this was written (`runs/top_t7.rst`). The top's
+with no overflow, but its detailed route, still running when this was
+written, does not converge (about 3,000 router markers after three
+iterations, most of them in the spine's centre; `runs/top_t7.rst`). The top's
 revision B ECO is written and tried on T5, where its router stops on an
 untouched pin. The open items stand in `signoff/pending`.
 
