@@ -142,11 +142,13 @@ setup, -10.1 ps of hold and one slew over 320 ps (``output2307/A``, 343 ps)
 on its estimate, against +1.1 ps, +4.1 ps and none before. The detailed
 route then read 8,088, 3,061 and 3,084 markers after its iterations 0, 1
 and 2 (first run 9,669, 7,090 at half of 1, and 3,503), so the west column's
-share is gone but the rest no longer falls as T5's did (1,530 after 2). The
-spine centre, where the key-set buses meet the arbiter and now the key-set
-hold buffers too, is the likely remainder, and it was not yet analysed on
-this run's reports. The route was still running when this was written and
+share is gone but the rest no longer falls as T5's did (1,530 after 2). In the first
+run's report the remainder lay in the spine's centre, where the key-set
+buses meet the arbiter. The repaired database holds 1,799 hold buffers, but
+only 48 of them at x = 300 to 325 um; they cluster in the west column (270)
+and at the channel mouths beside x = 138 um (306) and x = 416 um (279).
+This run's marker report was not yet written. The route was still running when this was written and
 will not end clean. The next steps are to read this run's marker report,
-to narrow the key-set hold margin to the endpoints that lost slack in T5
-rather than all 376 held registers, and to give the hold buffers room
-outside the spine's centre.
+to find what crowds the spine's centre against T5, and to narrow the
+key-set hold margin to the endpoints that lost slack in T5 rather than all
+376 held registers.
