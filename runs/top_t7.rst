@@ -127,7 +127,7 @@ routing setup before the copies were placed, so they stood at the copies'
 origin. The routing setup now makes strips only for placed copies and
 removes any outside them (8 removed on T7's tree database). The other hot
 spot, about 340 markers, lies in the spine's centre (x = 300 to 325 um),
-where the key-set buses meet the arbiter and the key-set hold buffers.
+where the key-set buses meet the arbiter.
 
 The route was stopped after its seventh iteration and the route stage
 started again with the corrected setup.

@@ -22,8 +22,8 @@ set_max_transition 260 [current_design]
 # fell by up to 58.3 ps (SS) and 39.1 ps (FF) from this estimate to sign-off,
 # against a median of 3.7 ps over all endpoints. Hold binds at FF, so those
 # registers get 40 ps more hold uncertainty for the repair only. With 60 ps,
-# T7's repair added about 3,500 hold buffers, mostly in the spine, and the
-# spine's nets then detoured up to 2.7 ns of slew in a fresh global route.
+# T7's repairs added 4,185 nets, and a fresh global route then detoured the
+# spine's nets up to 2.7 ns of slew.
 set held_clock_pins {}
 foreach pin [all_registers -clock_pins] {
   if { [string match {g_ks_in\[*\].u_ks_in/held*} [get_full_name $pin]] } {
