@@ -140,9 +140,9 @@ ran again from the same tree. The hold repair added 791 buffers in 704 s,
 and the fresh global route had no overflow (261,128 um), with -14.1 ps of
 setup, -10.1 ps of hold and one slew over 320 ps (``output2307/A``, 343 ps)
 on its estimate, against +1.1 ps, +4.1 ps and none before. The detailed
-route then read 8,088, 3,061 and 3,084 markers after its iterations 0, 1
-and 2 (first run 9,669, 7,090 at half of 1, and 3,503), so the west column's
-share is gone but the rest no longer falls as T5's did (1,530 after 2). In the first
+route then read 8,088, 3,061, 3,084 and 1,429 markers after its iterations
+0 to 3 (first run 9,669, 7,090 at half of 1, 3,503 and 1,868), against T5's
+6,816, 1,742, 1,530 and 504, so it still converges more slowly than T5. In the first
 run's report the remainder lay in the spine's centre, where the key-set
 buses meet the arbiter. The repaired database holds 1,799 hold buffers, but
 only 48 of them at x = 300 to 325 um; they cluster in the west column (270)
