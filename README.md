@@ -29,8 +29,8 @@ FAIL, `runs/top_t5.rst`). Its successor T7 at the new block outline (554.688
 x 211.14 um, 117,117 um2 against 118,000 um2) has a tree with 42.3 ps (SS) and
 43.2 ps (FF) of skew across the hierarchy on its placement and a global route
 with no overflow, but its detailed route, still running when this was
-written, does not converge (about 3,000 router markers after three
-iterations, most of them in the spine's centre; `runs/top_t7.rst`). The top's
+written, converges more slowly than T5's (1,429 router markers after four
+iterations against T5's 504; `runs/top_t7.rst`). The top's
 revision B ECO is written and tried on T5, where its router stops on an
 untouched pin. The open items stand in `signoff/pending`.
 
