@@ -25,14 +25,17 @@ step() {
 step tools make -s tools
 
 # Function and mutants at both levels and the reference model run in the
-# background. The top's mutants are the longest step (24 minutes at five
-# cores), so the top gets six cores and placement four.
-step signoff_part_function signoff run signoff/skc_part.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_part -j 5 &
-step signoff_top_function  signoff run signoff/skc_top.toml  --only lock,design,bench,coverage,mutants --out build/ci/signoff_top -j 6 &
-step model_check           make -s model-check BENCH_THREADS=2 &
+# background. In a clean-clone trial with the top on six cores, the top's
+# function step took 1,434 s and set the whole run's time, the copy's took
+# 1,052 s on five, the model 526 s on two and the copy's placement 636 s on
+# four. The top's twelve runs and fifty mutants now get eight cores, and the
+# model and placement, which had time to spare, get fewer (15 in all).
+step signoff_part_function signoff run signoff/skc_part.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_part -j 4 &
+step signoff_top_function  signoff run signoff/skc_top.toml  --only lock,design,bench,coverage,mutants --out build/ci/signoff_top -j 8 &
+step model_check           make -s model-check BENCH_THREADS=1 &
 
 # partition placement, floorplan and constraint checks
-step part_gpl        make -s part-gpl PART_THREADS=4
+step part_gpl        make -s part-gpl PART_THREADS=2
 step floorplan_check make -s check-floorplan
 step early_part      make -s early-part
 step early_top       make -s early-top-ci
