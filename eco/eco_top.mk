@@ -7,6 +7,9 @@ TOP_ECO_B_RESULTS := $(TOP_BUILD)/results/asap7/skc_top/revb
 TOP_ECO_B_ODB     := $(TOP_ECO_B_RESULTS)/6_final.odb
 TOP_ECO_B_GDS     := $(TOP_ECO_B_RESULTS)/6_final.gds
 TOP_ECO_B_SYNTH   := $(TOP_ECO_B_RESULTS)/1_2_yosys.v
+# Pins on which the ECO's router stopped (DRT-1231), and its log.
+TOP_ECO_B_ACCESS  := $(TOP_ECO_B_RESULTS)/5_eco_b_access_pins.txt
+TOP_ECO_B_LOG     := $(TOP_BUILD)/logs/asap7/skc_top/revb/5_eco_b.log
 TOP_ECO_B_RTL      = $(patsubst $(abspath $(ROOT))/rtl/%,$(abspath $(ECO_TREE))/rtl/%,$(TOP_RTL))
 TOP_ECO_B_TOOLS    = $(TOP_FLOW)/eco_b.tcl $(TOP_FLOW)/eco_b_nets.py $(TOP_FLOW)/eco_b_sim.py \
                      $(abspath $(ROOT))/flow/skc_part/eco_b_nets.py $(abspath $(ROOT))/scripts/sim/cells.py
@@ -36,14 +39,24 @@ top-synth-b: top-part-views $(ECO_TREE)/applied
 # ----------------------------------------------------------------------------
 # No placement step runs, so the fill cells stay. Only the rewired nets are
 # routed again, and the result goes through the flow's final report and GDS
-# as the revb variant, with the copies' revision B GDS merged.
+# as the revb variant, with the copies' revision B GDS merged. The router
+# can stop with DRT-1231 on an untouched pin whose access a rerouted wire
+# took ('signoff help closing', asap7); the stage then runs again with that
+# pin's net rerouted too, up to four attempts, and fails on a repeated pin.
 top-eco-b: top-final part-eco-b $(ECO_TREE)/applied
 	@$(call top_stage_hash,$(TOP_BUILD)/final.stamp $(PART_STAMPS)/eco_b $(TOP_ECO_B_TOOLS) $(TOP_ECO_B_RTL) \
 	    $(abspath $(ROOT))/eco/eco_top.mk,$(TOP_BUILD)/eco_b.stamp,$(TOP_ECO_B_GDS)); \
 	mkdir -p $(TOP_ECO_B_RESULTS) && rm -f $(TOP_ECO_B_RESULTS)/6_1_fill.odb $(TOP_ECO_B_ODB) $(TOP_ECO_B_GDS) && \
 	cp $(TOP_ECO_B_START)/6_final.odb $(TOP_ECO_B_RESULTS)/5_eco_b_in.odb && \
 	cp $(TOP_ECO_B_START)/6_final.sdc $(TOP_ECO_B_RESULTS)/5_eco_b_in.sdc && \
-	$(TOP_ECO_B_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco_b.tcl RUN_LOG_NAME_STEM=5_eco_b && \
+	rm -f $(TOP_ECO_B_ACCESS) && \
+	for attempt in 1 2 3 4; do \
+	  $(TOP_ECO_B_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco_b.tcl RUN_LOG_NAME_STEM=5_eco_b && break; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_ECO_B_LOG) | head -n 1); \
+	  test -n "$$pin" && ! grep -qxF "$$pin" $(TOP_ECO_B_ACCESS) 2>/dev/null || { echo "$@: ECO failed, see $(TOP_ECO_B_LOG)"; exit 1; }; \
+	  echo "$@: attempt $$attempt stopped at DRT-1231 on $$pin; its net is rerouted in the next"; \
+	  printf "%s\n" "$$pin" >> $(TOP_ECO_B_ACCESS); \
+	done && \
 	test -s $(TOP_ECO_B_RESULTS)/6_1_fill.odb && \
 	$(TOP_ECO_B_ORFS) do-6_report do-gds && \
 	test -s $(TOP_ECO_B_ODB) && test -s $(TOP_ECO_B_GDS) && \

@@ -365,6 +365,34 @@ foreach net [$block getNets] {
   }
 }
 
+# The router can stop with DRT-1231 on a pin of an untouched net whose
+# access the rerouted wires took. The stage then runs again with the nets of
+# the pins that it has named so far (one a line, as the router prints them)
+# rerouted too.
+set access_file $::env(RESULTS_DIR)/5_eco_b_access_pins.txt
+if {[file exists $access_file]} {
+  set stream [open $access_file r]
+  foreach pin_name [split [string trim [read $stream]] "\n"] {
+    set pin_name [string trim $pin_name]
+    if {$pin_name eq ""} continue
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 993 "eco_b: no instance for the pin $pin_name that the router named"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 994 "eco_b: no net on the pin $pin_name that the router named"
+    }
+    set net [$iterm getNet]
+    if {![dict exists $touched [$net getName]]} {
+      dict set blocked [$net getName] $net
+      puts "eco_b: [$net getName] rerouted for the pin $pin_name without access"
+    }
+  }
+  close $stream
+}
+
 # As in the top's timing ECO, the incremental route starts once the touched
 # nets' wires are gone, with one pin of each held off until then, so that it
 # routes only those nets and strips no other.
