@@ -30,7 +30,7 @@ OWN_TOP_SPEF_FF  ?= $(BUILD)/signoff/skc_top/parasitics/FF.spef
 XCHECK_NETLISTS ?=
 
 .PHONY: xcheck scan-shift scan-shift-part scan-shift-top targets-part targets-top idle-power idle-power-block flat-timing \
-        own-bad-inputs
+        equiv-rest own-bad-inputs
 
 # The database must exist: an absent input fails the check.
 define own_need
@@ -107,6 +107,14 @@ flat-timing:
 	  --top-spef SS=$(OWN_TOP_SPEF_SS) --top-spef FF=$(OWN_TOP_SPEF_FF) \
 	  --part-spef SS=$(OWN_PART_SPEF_SS) --part-spef FF=$(OWN_PART_SPEF_FF) --out $(OWN_DIR)/flat_timing
 
+# Sign-off's prover leaves four parity registers of revision B's copy
+# undecided at its 50,000 conflicts; this runs SAT longer on the rest of its
+# miter, as a stand-in while that item is open (signoff/pending).
+OWN_EQUIV_REST ?= $(BUILD)/signoff/skc_part_b/equiv
+
+equiv-rest:
+	cd $(ROOT) && python3 scripts/targets/equiv_rest.py --equiv $(OWN_EQUIV_REST)
+
 # -----------------------------------------------------------------------------
 # Each check must fail on its bad input
 # -----------------------------------------------------------------------------
@@ -145,6 +153,10 @@ own-bad-inputs:
 	  IDLE_POWER FAIL: clock gate u_gate_input\.u_icg)
 	$(call own_expect_fail,xor_base,$(PYTHON_EXE) tests/cases/xor_moved_cell.py $(OWN_PART_GDS) $(OWN_DIR)/bad/moved.gds && \
 	  $(PYTHON_EXE) scripts/eco/xor_base.py $(OWN_PART_GDS) $(OWN_DIR)/bad/moved.gds,XOR_BASE FAIL: [0-9]+ of [0-9]+ base layers differ)
+	@mkdir -p $(OWN_DIR)/bad/equiv_rest && echo "undecided registers u_case.parity" > $(OWN_DIR)/bad/equiv_rest/points.txt && \
+	  yosys-abc -q "read_blif $(OWN_CASES)/equiv_rest_differs.blif; strash; write_aiger $(OWN_DIR)/bad/equiv_rest/abc.rest.aig"
+	$(call own_expect_fail,equiv_rest,python3 scripts/targets/equiv_rest.py --equiv $(OWN_DIR)/bad/equiv_rest,\
+	  EQUIV_REST FAIL: [0-9]+ outputs of the rest are satisfiable)
 	$(call own_expect_fail,flat_timing,python3 scripts/targets/flat_timing.py \
 	  --top-netlist $(OWN_DIR)/bad/absent/final.v --part-netlist $(OWN_CASES)/scan_small.v \
 	  --no-spef --out $(OWN_DIR)/bad/flat_timing,FLAT_TIMING FAIL: not run)
