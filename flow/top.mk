@@ -117,7 +117,9 @@ TOP_CTS_INPUTS = $(TOP_BUILD)/place.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/copy_t
 TOP_ROUTE_INPUTS = $(TOP_BUILD)/cts.stamp $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/global_route.tcl \
                    $(TOP_FLOW)/grt_resume.tcl
 
-TOP_FINAL_INPUTS = $(TOP_BUILD)/route.stamp $(TOP_FLOW)/layer_rc.tcl \
+TOP_REPAIR_INPUTS = $(TOP_BUILD)/route.stamp $(TOP_FLOW)/drc_repair.tcl
+
+TOP_FINAL_INPUTS = $(TOP_BUILD)/repair.stamp $(TOP_FLOW)/layer_rc.tcl \
                    $(TOP_FLOW)/picture_routed.py
 
 # The ECO's margins and the router's last iteration are part of its inputs.
@@ -131,7 +133,7 @@ TOP_ECO_GDS      := $(TOP_ECO_RESULTS)/6_final.gds
 TOP_ECO_INPUTS    = $(TOP_BUILD)/final.stamp $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/join_regions.tcl \
                     $(TOP_FLOW)/layer_rc.tcl $(TOP_FLOW)/picture_routed.py $(TOP_BUILD)/eco.settings
 
-.PHONY: top-part-views top-synth top-floorplan top-place top-cts top-route top-final top-eco
+.PHONY: top-part-views top-synth top-floorplan top-place top-cts top-route top-repair top-final top-eco
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -202,12 +204,24 @@ top-route: top-cts
 	test -s $(TOP_RESULTS)/5_1_grt_repaired.odb && \
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/grt_resume.tcl RUN_LOG_NAME_STEM=5_1_grt_resume && \
 	test -s $(TOP_RESULTS)/5_1_grt.odb && \
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	$(TOP_ORFS) do-5_2_route && \
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_router.odb && \
+	cp $(TOP_BUILD)/reports/asap7/skc_top/base/5_route_drc.rpt $(TOP_BUILD)/reports/asap7/skc_top/base/5_route_drc_router.rpt && \
 	echo $$hash > $(TOP_BUILD)/route.stamp
+
+# What the router leaves is routed again near each marker (drc_repair.tcl),
+# as a stage of its own, so that a change to it does not repeat the router.
+top-repair: top-route
+	@$(call top_stage_hash,$(TOP_REPAIR_INPUTS),$(TOP_BUILD)/repair.stamp,$(TOP_ROUTE_ODB)); \
+	rm -f $(TOP_ROUTE_ODB) && \
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/drc_repair.tcl RUN_LOG_NAME_STEM=5_2_drc_repair && \
+	test -s $(TOP_RESULTS)/5_2_route.odb && \
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc && \
+	echo $$hash > $(TOP_BUILD)/repair.stamp
 
 # The partition's GDS is merged once it exists. With the stand-in views the
 # copies stay empty cells in the top's GDS.
-top-final: top-route
+top-final: top-repair
 	@$(call top_stage_hash,$(TOP_FINAL_INPUTS),$(TOP_BUILD)/final.stamp,$(TOP_FINAL_GDS)); \
 	$(TOP_ORFS) clean_finish && \
 	$(TOP_ORFS) do-finish && \

@@ -153,8 +153,15 @@ def main():
     parser.add_argument("--repeater-units", default="u_kc_bcast u_kc_ack")
     parser.add_argument("--keyset-unit", default="g_ks_in")
     parser.add_argument("--relay-cells", default="u_ks_in/request u_ks_in/take_q u_ks_in/u_forward_gate u_ks_in/u_relay_gate")
-    parser.add_argument("--centre-width", type=float, default=48.0)
-    parser.add_argument("--repeater-width", type=float, default=24.0)
+    # Minimum widths of the spine regions. At 48 and 24 um (T5 to T7) the
+    # centre held 47% and the repeaters 29 to 39% of the spine's rows in
+    # synthesized cells, but after scan, the tree and the hold repair the
+    # densest 10 um squares there held 65 to 71% cell area and about 23 pins
+    # a square um, and most of the detailed router's last markers lay in them
+    # (x = 300 to 325 um and 175 to 225 um in T7). A third more width spreads
+    # those cells over a third more rows' length.
+    parser.add_argument("--centre-width", type=float, default=64.0)
+    parser.add_argument("--repeater-width", type=float, default=32.0)
     parser.add_argument("--keyset-width", type=float, default=24.0)
     parser.add_argument("--site", default="asap7sc7p5t")
     parser.add_argument("--channel", type=float, default=8.0)
