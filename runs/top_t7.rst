@@ -147,8 +147,29 @@ run's report the remainder lay in the spine's centre, where the key-set
 buses meet the arbiter. The repaired database holds 1,799 hold buffers, but
 only 48 of them at x = 300 to 325 um; they cluster in the west column (270)
 and at the channel mouths beside x = 138 um (306) and x = 416 um (279).
-This run's marker report was not yet written. The route was still running when this was written and
-will not end clean. The next steps are to read this run's marker report,
-to find what crowds the spine's centre against T5, and to narrow the
-key-set hold margin to the endpoints that lost slack in T5 rather than all
-376 held registers.
+The router's markers after its iterations 0 to 14 were 8,088, 3,061,
+3,084, 1,429, 852, 610, 493, 452, 396, 296, 212, 159, 115, 86 and 85, at 10
+to 16 minutes an iteration on 8 threads, so the count had stalled near 85
+with six iterations to go.
+
+The marker report after iteration 10 (212 markers) was read by type, layer
+and place: shorts 64, end-of-line keep-outs 60, rechecks 33 and spacing 29;
+M2 92, M4 54 and M3 49. They lay in two places on the spine: x = 300 to 325
+um, y = 100 to 125 um (118 markers), inside the centre region, and x = 175
+to 225 um (76), around the west repeater region. A bin probe of the routed
+cells over 10 um squares gave 65 to 71% cell area and about 23 pins a
+square um in exactly those squares, the densest of the die (T5 had similar
+squares at x = 320 to 350 um). The centre region had been sized at 47% of
+its rows in synthesized cells, the repeaters at 29 to 39%; scan, the tree's
+buffers and the hold repair then filled them.
+
+7 End of the Run
+================
+
+The machine that held the run was replaced during iteration 15, and the
+run's databases and reports were lost with it; no routed T7 database, GDS
+or sign-off result exists. Two changes came from this run: the centre and
+repeater regions are a third wider (64 and 32 um in place of 48 and 24),
+and what the router leaves goes to a stage of its own that reroutes the
+nets named by each marker and those with wires within 1 um of one
+(``drc_repair.tcl``). The next top run (T8) takes both.
