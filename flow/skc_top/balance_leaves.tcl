@@ -119,10 +119,12 @@ proc balance_insert { load_iterms name x y master } {
 # -----------------------------------------------------------------------------
 # The target is the latest group as the tree left it. A buffer adds about
 # 20 to 30 ps at SS (more behind a long branch wire), so a group gets one
-# more only while it is early by more than twice the tolerance.
+# more only while it is early by more than twice the tolerance. Twenty
+# rounds reach about 400 to 600 ps (twelve, up to T8's first tree, left one
+# group 125 ps early).
 set added 0
 set target ""
-for {set round 0} {$round < 12} {incr round} {
+for {set round 0} {$round < 20} {incr round} {
   set means [balance_groups]
   set latest 0.0
   set earliest 1e9

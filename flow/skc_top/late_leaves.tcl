@@ -30,6 +30,8 @@ set own_step_um  50.0
 # latest group, so that a new leaf does not become the balance target.
 set own_stage_ps 30.0
 set own_room_ps  20.0
+# How far before the limit a new leaf may start without a cost for distance.
+set own_early_ps 200.0
 
 proc late_ps { pin } {
   set found [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
@@ -239,8 +241,13 @@ dict for {square iterms} $far {
       continue
     }
     # The nearest tap, and among taps as near within 10 um the latest one,
-    # which leaves the balance step the fewest buffers to add
-    set cost [expr { $distance - ($reached - $limit) / 100.0 }]
+    # which leaves the balance step the fewest buffers to add. The balance
+    # step adds one buffer (20 to 30 ps) a round, so a leaf more than
+    # own_early_ps before the limit costs a further um for every 5 ps: in the
+    # first tree of T8, spare_01's two flops took a trunk buffer 31 um away at
+    # 92.7 ps, and twelve rounds left them 125 ps before the mean.
+    set early [expr { $limit - $reached }]
+    set cost [expr { $distance + $early / 100.0 + max(0.0, $early - $own_early_ps) / 5.0 }]
     if { $best == {} || $cost < [lindex $best 0] } {
       set best [list $cost $inst $x $y $arrival $distance]
     }
