@@ -26,11 +26,14 @@ B, built on P9 by a metal-only ECO, reads SIGNOFF OPEN (run P9B,
 prover leaves four parity registers undecided that our own SAT run proves.
 The top's last whole `signoff` run is still T5's, on the old copy P8 (SIGNOFF
 FAIL, `runs/top_t5.rst`). Its successor T7 at the new block outline (554.688
-x 211.14 um, 117,117 um2 against 118,000 um2) has a tree with 42.3 ps (SS) and
+x 211.14 um, 117,117 um2 against 118,000 um2) had a tree with 42.3 ps (SS) and
 43.2 ps (FF) of skew across the hierarchy on its placement and a global route
-with no overflow, but its detailed route, still running when this was
-written, converges more slowly than T5's (1,429 router markers after four
-iterations against T5's 504; `runs/top_t7.rst`). The top's
+with no overflow; its detailed route stood at 85 router markers after
+iteration 14 when its machine was replaced, and its results were lost
+(`runs/top_t7.rst`). T8 widens the spine's centre and repeater regions where
+T7's last markers lay, adds a stage that reroutes the router's leftovers near
+each marker, and is being rebuilt from an empty build folder with the copy
+P9. The top's
 revision B ECO is written and tried on T5, where its router stops on an
 untouched pin. The open items stand in `signoff/pending`.
 
