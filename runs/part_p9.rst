@@ -118,3 +118,27 @@ Mutants                  27 of 30, control 20 of 20
 
 Not run on P9: flat timing with the top (no routed T6), the scan-chain flush
 at the top, the four-state check on its netlist, and revision B.
+
+6 Rebuilt from an Empty Build Folder
+====================================
+
+The machine that held P9's databases was replaced twice. On the second
+replacement P9 was rebuilt from the committed files (``make part-views``,
+8 threads, 62 minutes to the views) and signed off again under signoff 1.6d
+(``signoff run signoff/skc_part.toml -j 4``, 56 minutes). The figures match
+the first build's: setup +6.8 ps at SS, hold +25.6 / +17.0 / +10.3 ps at SS /
+TT / FF, port registers within 14.9 ps of the mean, clock slew 23.6 ps,
+static drop 0.36%, 21.301 mW, 12,470 um2 of die and 3,044.2 um2 of cells.
+The mutant check caught 28 of 30 (two proved equivalent) and 20 of 20 in
+control; the survivors are 9 (the core gate's enable stuck at 1, power only)
+and 12 (the duplicate merge entry, shown only on overflow).
+
+::
+
+    PASS  equiv        6 of 6 items passed, 2945 s
+    PASS  ir           2 of 2 items passed, 3194 s
+    PASS  drc          3 of 3 items passed, 3243 s
+    PASS  mutants      2 of 2 items passed, 3330 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS skc_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -46,8 +46,8 @@ twelve rounds with that group 125 ps early. The route stage of that tree was
 stopped. A tap that reaches a leaf more than 200 ps before the limit now
 costs one um more for every 5 ps, and the balance step has twenty rounds.
 That machine was then replaced in turn, and T8 was built again from an
-empty build folder, with the copy P9 rebuilt first (see section 3 of the
-copy's record for that rebuild's sign-off).
+empty build folder, with the copy P9 rebuilt first (section 6 of the
+record of P9 gives that rebuild's sign-off).
 
 3 Tree
 ======
