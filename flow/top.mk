@@ -101,6 +101,7 @@ TOP_PLACE_INPUTS = $(TOP_BUILD)/floorplan.stamp $(TOP_FLOW)/port_buffers.tcl \
                    $(TOP_FLOW)/spares_and_chains.tcl $(TOP_FLOW)/spares.tcl \
                    $(TOP_FLOW)/chains.tcl $(TOP_FLOW)/scan_enable.tcl \
                    $(TOP_FLOW)/join_regions.tcl \
+                   $(TOP_FLOW)/pre_detail_place.tcl $(TOP_FLOW)/spread_centre.tcl \
                    $(TOP_FLOW)/report_place.tcl \
                    $(TOP_FLOW)/picture.py
 

@@ -71,8 +71,9 @@ export GPL_TIMING_DRIVEN       = 0
 export GPL_ROUTABILITY_DRIVEN  = 0
 
 # Repair buffers dropped over a copy join the nearest region before they are
-# legalized, and may then move up to half a copy's height (46.7 um).
-export PRE_DETAIL_PLACE_TCL    = $(TOP_FLOW_DIR)/join_regions.tcl
+# legalized, and may then move up to half a copy's height (46.7 um). The
+# centre region's cells are spread evenly along it first.
+export PRE_DETAIL_PLACE_TCL    = $(TOP_FLOW_DIR)/pre_detail_place.tcl
 export DETAIL_PLACEMENT_ARGS   = -max_displacement {50 50}
 
 # -----------------------------------------------------------------------------
