@@ -75,3 +75,22 @@ Bank        Worst path through allow       P9         P9B
 
 The override cost 111.1 ps (bank 0) and 58.5 ps (bank 1) of the 150 ps
 that plan section 12.5 keeps for it, and both paths still meet timing.
+
+4 Rebuilt and Signed Off Again
+==============================
+
+After the machine was replaced, P9B was rebuilt on the rebuilt P9
+(``make eco-tree-b part-synth-b part-eco-b``) and signed off again under
+signoff 1.6d (``signoff run signoff/skc_part_b.toml -j 3``): SIGNOFF OPEN
+with 29 checks passed and equivalence open, the same four parity registers
+left undecided by the prover at its 50,000-conflict limit. The other figures
+match the first build's: no cell added, moved, removed or resized; setup
++7.0 ps at SS, hold +29.4 / +17.7 / +10.3 ps at SS / TT / FF, static drop
+0.36%; mutants 28 of 30, control 19 of 20. The own stand-in ``make
+equiv-rest`` on this run's miter found all four points unsatisfiable
+(4 calls, about 600,000 conflicts each, 40.7 s).
+
+::
+
+    SIGNOFF OPEN skc_part_b (not signed off): 29 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults
+    EQUIV_REST PASS: 4 unsatisfiable calls, none satisfiable or undecided, for 4 undecided points (...), 40.74 s
