@@ -11,15 +11,21 @@
 # 74% with 20 to 27 pins a square um, and 880 of the router's 888 markers
 # after its iteration 5 lay inside it (runs: top_t8).
 #
-# Each cell of the region keeps its row and its order along the row, and the
-# free space of every row is shared out evenly between its cells, so that
-# the region is filled evenly before legalization. The cells stay on the
+# An even fill of the whole region (T9) made the nets longer along the
+# spine, whose 12 um height leaves few horizontal tracks: the first global
+# route grew from 253,352 um to 277,356 um and ended with 19 overflowed
+# edges at x = 280 to 300 um. The step therefore moves each row only half
+# way: the cells keep their row and their order, and the row's fill along x
+# becomes the mean of the placed fill and an even one. T8's densest 5 um
+# bin (62% at placement, region mean 34%) then comes to about 48%, the fill
+# of T8's bins that held no router marker (45 to 47%). The cells stay on the
 # site grid and clear of each other by the one site of padding a side that
 # join_regions.tcl gives them, so the legalizer has only the tap cells to
 # step round. (A spread along x alone, off the rows, was undone by the
 # legalizer, which piled the cells at both ends of the region.) The step
 # runs once, before the placement's legalization; repair cells added later
 # are legalized near their nets by join_regions.tcl.
+set spread_share 0.5
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -73,7 +79,25 @@ foreach inst [$spread_group getInsts] {
   if { $row_y eq "" } {
     continue
   }
-  dict lappend spread_cells $row_y [list [$box xMin] [expr { [$box xMax] - [$box xMin] }] $inst]
+  # A cell placed past either end of the region counts as at that end
+  set width [expr { [$box xMax] - [$box xMin] }]
+  set left [expr { min(max([$box xMin], $spread_x0), $spread_x1 - $width - $spread_pad) }]
+  dict lappend spread_cells $row_y [list $left $width $inst]
+}
+
+# Cell width (with its padding) placed left of x in one row
+proc spread_placed_left { cells pad x } {
+  set total 0.0
+  foreach cell $cells {
+    lassign $cell left width
+    set right [expr { $left + $width + $pad }]
+    if { $x >= $right } {
+      set total [expr { $total + $width + $pad }]
+    } elseif { $x > $left } {
+      set total [expr { $total + $x - $left }]
+    }
+  }
+  return $total
 }
 
 set spread_moved 0
@@ -81,6 +105,7 @@ set spread_fullest 0.0
 set spread_largest 0.0
 set spread_span [expr { $spread_x1 - $spread_x0 }]
 dict for {row_y cells} $spread_cells {
+  set cells [lsort -integer -index 0 $cells]
   set taken 0
   foreach cell $cells {
     incr taken [expr { [lindex $cell 1] + $spread_pad }]
@@ -93,19 +118,40 @@ dict for {row_y cells} $spread_cells {
     utl::warn FLW 973 "spread_centre: row at [expr { $row_y / double($dbu) }] um is overfull, left as placed"
     continue
   }
-  set gap [expr { double($spread_span - $taken) / [llength $cells] }]
-  set start [expr { $spread_x0 + $gap / 2.0 }]
-  foreach cell [lsort -integer -index 0 $cells] {
+  # The blended fill left of x is share * even + (1 - share) * placed; each
+  # cell goes where that fill equals the width of the cells before it.
+  set before 0
+  set next_free $spread_x0
+  foreach cell $cells {
     lassign $cell x width inst
-    set sites [expr { int(($start + $spread_site - $spread_x0) / $spread_site) }]
-    set new_x [expr { $spread_x0 + $sites * $spread_site }]
+    set low  [expr { double($spread_x0) }]
+    set high [expr { double($spread_x1) }]
+    for {set step 0} {$step < 40} {incr step} {
+      set mid [expr { ($low + $high) / 2.0 }]
+      set even [expr { $taken * ($mid - $spread_x0) / double($spread_span) }]
+      set blended [expr { $spread_share * $even +
+                          (1.0 - $spread_share) * [spread_placed_left $cells $spread_pad $mid] }]
+      if { $blended < $before } {
+        set low $mid
+      } else {
+        set high $mid
+      }
+    }
+    # The padded footprint starts on a site at or after the previous one's end
+    set start [expr { max($low, $next_free) }]
+    set sites [expr { int(ceil(($start - $spread_x0) / double($spread_site) - 1e-6)) }]
+    set new_x [expr { $spread_x0 + ($sites + 1) * $spread_site }]
     set shift [expr { abs($new_x - $x) / double($dbu) }]
     if { $shift > $spread_largest } {
       set spread_largest $shift
     }
     $inst setLocation $new_x $row_y
-    set start [expr { $start + $width + $spread_pad + $gap }]
+    set next_free [expr { $new_x - $spread_site + $width + $spread_pad }]
+    incr before [expr { $width + $spread_pad }]
     incr spread_moved
+  }
+  if { $next_free > $spread_x1 } {
+    utl::warn FLW 974 "spread_centre: row at [expr { $row_y / double($dbu) }] um ends [expr { ($next_free - $spread_x1) / double($dbu) }] um past the region"
   }
 }
 puts [format "Centre spread: %d cells in %d rows, fullest row %.0f%%, largest move %.1f um" \
