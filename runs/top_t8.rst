@@ -86,3 +86,37 @@ buffers in 1,229 s and stopped at -6.8 ps against its 15 ps hold margin
 repaired database had no overflow (262,495 um, 19,107 nets, M2 at 22.4% of
 its resource) and read -6.2 ps of setup (-17.0 ps total) and +5.8 ps of
 hold on its estimate.
+
+5 Detailed Route
+================
+
+The router's markers after its iterations 0 to 13 were 7,328, 2,914,
+2,702, 1,232, 949, 824, 784, 768, 723, 519, 544, 434 and 420, at about 5
+minutes an iteration on 8 threads (T7: 8,088 to 85 after 14).
+
+The marker report after iteration 5 (888 markers: 359 end-of-line
+keep-outs, 293 shorts, 82 end-of-line spacing, 72 metal spacing, 60 cut
+spacing; M2 363, M4 263, M3 173) was read by place: 880 of the 888 lay at x
+= 290 to 310 um, y = 100 to 110 um, and 931 of their net references named
+``u_ks_arb``, 294 ``g_ks_in[2].u_ks_in`` and 94 ``g_ks_in[6].u_ks_in``. A
+bin probe of the placed and the repaired databases over 5 um of the spine
+gave the cause:
+
+=================== ================= ================= =================
+x (um)              placed            after the repairs pins per um2
+=================== ================= ================= =================
+280 .. 285          27.0%             32.5%             11.9
+290 .. 295          52.6%             63.8%             20.1
+300 .. 305          61.8%             74.4%             23.3
+310 .. 315          46.7%             68.5%             26.8
+320 .. 325          11.5%             13.4%             5.9
+330 .. 335          1.5%              1.8%              0.8
+=================== ================= ================= =================
+
+The region is 35% filled on average, but global placement, which does not
+see regions, pulls the arbiter, the broadcast and the key-set inputs of
+copies 2 and 6 to the middle of the spine where the request buses meet, and
+the legalizer keeps them there; the tree and the hold repair (1,174 hold
+buffers) then add to the same spot. The wider region of T8 was therefore
+left partly empty. The next runs spread the region's cells before
+legalization (runs: top_t9).
