@@ -92,7 +92,9 @@ hold on its estimate.
 
 The router's markers after its iterations 0 to 13 were 7,328, 2,914,
 2,702, 1,232, 949, 824, 784, 768, 723, 519, 544, 434 and 420, at about 5
-minutes an iteration on 8 threads (T7: 8,088 to 85 after 14).
+minutes an iteration on 8 threads (T7: 8,088 to 85 after 14). They read
+465 after iteration 15 and 2,386 after iteration 17, so the route was
+stopped there as not converging; T8 has no routed database.
 
 The marker report after iteration 5 (888 markers: 359 end-of-line
 keep-outs, 293 shorts, 82 end-of-line spacing, 72 metal spacing, 60 cut
