@@ -49,3 +49,34 @@ row's fill along x becomes the mean of the placed fill and an even one. On
 T8's resized placement this gave a densest bin of 45.0% and 16.6 pins a
 square um at most, with a legalized HPWL of 222,104 um (T8 218,417, T9
 224,789).
+
+==================== ================= ================= =================
+T10                  SS                FF
+==================== ================= ================= =================
+Top registers        819.6..881.1      463.4..509.8
+Copy leaves - mean   -8.2              -13.2
+Across the hierarchy 61.5              47.7
+==================== ================= ================= =================
+
+The tree figures are the flow's tree report on the placed database; the
+earliest top registers are spare flops (``spare_10``, ``spare_05``), the
+latest ``g_ks_in[7].u_ks_in``'s ``take_q`` and ``request_valid``.
+
+The first global route had no overflow (256,114 um). The slew repair
+buffered 259 nets (448 buffers). The timing repair fixed 5 setup endpoints
+and found 784 hold endpoints, and kept 5 hold buffers, stopping at -4.1 ps
+against its 15 ps margin on ``g_ks_in[2].u_ks_in/held[9]/SI`` (RSZ-0064).
+The fresh global route of the repaired database read +1.3 ps of setup and
++10.3 ps of hold on its estimate, with no overflow. After the repairs the
+5 um bins at x = 295 to 315 um held 50 to 65% again (the tree's and the
+slew repair's buffers and the key-set inputs of copy 2), against 64 to 74%
+in T8.
+
+The router's markers after its iterations 0 to 11 were 7,025, 1,977,
+1,754, 469, 322, 292, 283, 128, 125, 118, 112 and 100 (T8: 7,328, 2,914,
+2,702, 1,232, 949, 824, 784, 768, 723, 519, 544 and 434). The report after
+iteration 10 (112: 44 shorts, 39 end-of-line keep-outs, 16 spacing; M2
+68) put 108 of them at x = 295 to 310 um, y = 100 to 110 um, and four at x
+= 8.195 um, where west-column nets' M2 ends come within 0.013 um of the
+abstracts of ``u_part0`` and ``u_part4`` (the kind of spacing violation
+that T5 left against ``u_part6``).
