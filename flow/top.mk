@@ -198,8 +198,12 @@ top-cts: top-place
 	  TOP_TREE_ODB=$(TOP_CTS_ODB) TOP_TREE_REPORT=$(TOP_BUILD)/reports/asap7/skc_top/base/4_tree.rpt && \
 	echo $$hash > $(TOP_BUILD)/cts.stamp
 
+# The route stage's result is the router's database, which the repair stage
+# keeps; 5_route.odb, which the repair stage removes and writes again, made a
+# failed repair start the whole route again and clean away the router's
+# database (T10).
 top-route: top-cts
-	@$(call top_stage_hash,$(TOP_ROUTE_INPUTS),$(TOP_BUILD)/route.stamp,$(TOP_ROUTE_ODB)); \
+	@$(call top_stage_hash,$(TOP_ROUTE_INPUTS),$(TOP_BUILD)/route.stamp,$(TOP_RESULTS)/5_2_route_router.odb); \
 	$(TOP_ORFS) clean_route && \
 	$(TOP_ORFS) do-5_1_grt && \
 	test -s $(TOP_RESULTS)/5_1_grt_repaired.odb && \
