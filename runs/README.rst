@@ -37,6 +37,9 @@ T6   skc_top      7007517    global route      -34.7     n/r      -176.5  0     
 P9B  skc_part     7007517    P9 + revision B   +7.0      0        +10.3   0          0         3,044      part_p9b
 T5B  skc_top      7007517    T5 + revision B   n/m       n/m      n/m     n/m        291       n/r        top_t5b
 T7   skc_top      7007517    detailed route    -14.1     n/r      -10.1   0          85        n/r        top_t7
+T8   skc_top      7007517    detailed route    -6.2      -17.0    +5.8    0          2,386     n/r        top_t8
+T9   skc_top      7007517    global route      n/m       n/m      n/m     19         n/m       n/r        top_t9
+T10  skc_top      7007517    detailed route    +1.3      0        +10.3   0          9         n/r        top_t9
 ==== ============ ========== ================= ========= ======== ======= ========== ========= ========== ============
 
 The areas of P1 and P2 were not recorded (n/r). P4's hold is the worst of SS
@@ -52,6 +55,9 @@ P9 is the copy at the 54% outline (12,469.7 um2); its figures are signoff's, fro
 P9B is P9's routed database through revision B's metal-only ECO; its figures are signoff's, from its whole run (SIGNOFF OPEN, equivalence of four parity registers undecided).
 T5B is the top's revision B ECO tried on T5's routed database, stopped after the router's first iteration; its DRC count is the router's.
 T7 is T6's placement with a new tree; its figures are the fresh global route's estimate after repair and the router's markers after its iteration 14; the machine was replaced during iteration 15 and the run's results were lost.
+T8 is T7's outline with wider spine regions and a new tree; its figures are the fresh global route's estimate after repair and the router's markers after iteration 17, where the diverging route was stopped.
+T9 is T8 with the centre region's cells spread evenly; its first global route overflowed (19 edges) and the stage stopped.
+T10 is T8 with the centre region's cells spread half way; its figures are the fresh global route's estimate after repair and the router's markers after its last iteration (20). A failed repair stage then restarted the route stage, which cleaned away the routed database; the route was started again.
 T6 used P9's views at the new block outline; its figures are the flow's before the repair on global-route parasitics, which stopped on unplaceable hold buffers at the west end, so it has no routed database.
 T1 and T2 used stand-in views of the partition made from P3's placed
 database, with the partition's clock latency set to zero. T2's slack is that

@@ -80,3 +80,28 @@ iteration 10 (112: 44 shorts, 39 end-of-line keep-outs, 16 spacing; M2
 = 8.195 um, where west-column nets' M2 ends come within 0.013 um of the
 abstracts of ``u_part0`` and ``u_part4`` (the kind of spacing violation
 that T5 left against ``u_part6``).
+
+They then read 94, 70, 69, 43, 48 (iteration 16), 48, 44, 10 and 9 after
+iteration 20, at 1.5 to 3 minutes an iteration on 8 threads. The nine
+markers left (four metal spacing against VDD or VSS on M3 and M4, five M2
+shorts between the arbiter's, the broadcast's and copy 2's and 6's nets)
+all lay at x = 303.5 to 304.9 um, y = 100.4 to 108.0 um, beside the
+supply's vias at x = 303.8 um.
+
+4 T10: Repair Stage and Loss of the Route
+=========================================
+
+The repair stage (``drc_repair.tcl``) selected the 13 nets that the nine
+markers name and 529 more with wires within 1 um of one. Its incremental
+global route then removed the wires of 363 further nets that were not
+chosen, and the step stopped on its own check (FLW-0974), as it should. Most
+of the 529 nets passed over the markers on M5 to M7; a net now counts as
+near only when its wire lies on the marker's layer or one level above or
+below it.
+
+The failed repair stage had removed ``5_route.odb``, which the route stage
+named as its result, so the next ``make`` took the route stage as not done,
+started it again, and its clean step removed the router's database. The
+route stage now names the router's database (``5_2_route_router.odb``) as
+its result. T10's route stage was started again from the same tree, at the
+same thread count, at 20:25.
