@@ -92,7 +92,22 @@ proc bin_markers {markers margin dbu} {
   return [list $size $bins]
 }
 
-proc near_markers {shape size bins margin} {
+# A layer's level: M<n> is n and the cut V<n> above it n + 0.5
+proc layer_level {name} {
+  if {[regexp {^M(\d+)$} $name -> n]} {
+    return [expr {double($n)}]
+  }
+  if {[regexp {^V(\d+)$} $name -> n]} {
+    return [expr {$n + 0.5}]
+  }
+  utl::error FLW 977 "drc_repair: unknown layer '$name'"
+}
+
+# A shape is near a marker when it lies within the margin of the marker's
+# box on the marker's layer or one level above or below it. In T10 the nine
+# markers that the router left selected 529 nets when every layer counted,
+# most of them passing over on M5 to M7.
+proc near_markers {shape level size bins margin} {
   set sx1 [$shape xMin]
   set sy1 [$shape yMin]
   set sx2 [$shape xMax]
@@ -102,6 +117,7 @@ proc near_markers {shape size bins margin} {
       if {![dict exists $bins $bx,$by]} continue
       foreach marker [dict get $bins $bx,$by] {
         lassign $marker type layer x1 y1 x2 y2
+        if {abs([layer_level $layer] - $level) > 1.0} continue
         if {$sx2 >= $x1 - $margin && $sx1 <= $x2 + $margin &&
             $sy2 >= $y1 - $margin && $sy1 <= $y2 + $margin} {
           return 1
@@ -138,7 +154,18 @@ proc nets_to_reroute {block markers margin dbu} {
     set near 0
     while {!$near && [$iterator getNextPath $path]} {
       while {!$near && [$iterator getNextShape $piece]} {
-        set near [near_markers [$piece cget -shape] $size $bins $margin]
+        set shape [$piece cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set level [layer_level [[$via getBottomLayer] getName]]
+          set level [expr {$level + 0.5}]
+        } else {
+          set level [layer_level [[$shape getTechLayer] getName]]
+        }
+        set near [near_markers $shape $level $size $bins $margin]
       }
     }
     if {$near} {
