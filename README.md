@@ -30,10 +30,17 @@ x 211.14 um, 117,117 um2 against 118,000 um2) had a tree with 42.3 ps (SS) and
 43.2 ps (FF) of skew across the hierarchy on its placement and a global route
 with no overflow; its detailed route stood at 85 router markers after
 iteration 14 when its machine was replaced, and its results were lost
-(`runs/top_t7.rst`). T8 widens the spine's centre and repeater regions where
-T7's last markers lay, adds a stage that reroutes the router's leftovers near
-each marker, and is being rebuilt from an empty build folder with the copy
-P9. The top's
+(`runs/top_t7.rst`). T8 widened the spine's centre and repeater regions, but
+global placement, which does not see regions, still packed the centre's
+cells into a 20 um spot (62% at placement, 74% after the repairs), where
+880 of 888 router markers lay, and its route diverged (`runs/top_t8.rst`).
+T10 spreads the centre region's cells half way to an even fill before
+legalization: its global route had no overflow, +1.3 ps of setup and +10.3
+ps of hold on the estimate, and the router ended at 9 markers beside the
+centre's supply vias, against T7's 85 (`runs/top_t9.rst`). Its database was
+then lost to a flaw in the repair stage's bookkeeping, since fixed, and its
+route was started again; no routed top at the new outline has yet been
+signed off. The top's
 revision B ECO is written and tried on T5, where its router stops on an
 untouched pin. The open items stand in `signoff/pending`.
 
@@ -57,9 +64,9 @@ T5 and T6 rest on RTL commit 7007517).
 | Partition utilization | 54% | 54.0% (routed) | P9 |
 | Partition die area | at most 12,500 um2 | 12,469.7 um2 | P9 |
 | Partition aspect | about 3:2 | 1.365 (height set by the stacked tag SRAMs, plan section 12.1) | P9 |
-| Block die area | at most 118,000 um2 | 117,117 um2 (T6's floorplan, routed in T7); T5 (signed off) 125,166 um2 (open) | T7, T5 |
+| Block die area | at most 118,000 um2 | 117,117 um2 (T6's floorplan, routed to 9 router markers in T10, not yet signed off); T5 (signed off) 125,166 um2 (open) | T10, T5 |
 | Top channels | at most 12 um | 11.88 um (spine), 8.21 um (channels) | T6 floorplan |
-| Skew in the core domain | at most 100 ps across the hierarchy | copy port registers within 14.9 ps of the mean arrival at SS (sign-off, at most 62.5 ps); top registers against the copies' leaves 42.3 ps (SS) and 43.2 ps (FF) on T7's placement; flat over every clk register and SRAM 95.2 ps (SS) and 111.5 ps (FF) on T5 with P8 (open) | P9, T7, T5 |
+| Skew in the core domain | at most 100 ps across the hierarchy | copy port registers within 14.9 ps of the mean arrival at SS (sign-off, at most 62.5 ps); top registers against the copies' leaves 61.5 ps (SS) and 47.7 ps (FF) on T10's placement (T7: 42.3 and 43.2); flat over every clk register and SRAM 95.2 ps (SS) and 111.5 ps (FF) on T5 with P8 (open) | P9, T10, T7, T5 |
 | SLVT share | at most 28% | 0.6% in the partition, 0.0% at the top | P9, T5 |
 | Idle standard-cell power | at most 15% of full load | 3.1% of one copy at SS, extracted, both gates shut; whole block 6.1% on T5 with P9 (method only, T5 was routed with P8's views) | own checks on P9, T5 |
 | Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.36% (VDD) and 0.34% (VSS) at sign-off; top 2.07% (VDD) and 2.37% (VSS) at sign-off on T5 (open) | P9, T5 |
