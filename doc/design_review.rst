@@ -147,7 +147,8 @@ The findings of the first round are given in the following table.
        top, 95.2 ps at SS and 111.5 ps at FF (open: late spare flops at the
        west end), broadcast hold +142.6 ps (SS) and +70.3 ps (FF); T7's tree
        report, with those flops on leaves of their own, 42.3 ps (SS) and
-       43.2 ps (FF) on its placement (flat not yet run on T7)
+       43.2 ps (FF) on its placement, and T10's 61.5 ps (SS) and 47.7 ps
+       (FF) on its placement (flat not yet run on T7 or T10)
    * - DR-12
      - About 4,000 flops ran on free clocks, and SLVT leaks about six times
        more at SS than at TT. Idle power came to 23 to 28% of full load
