@@ -21,8 +21,10 @@ Block Specification.
 
 The block is not signed off. The partition is signed off as run P9. The top's
 last routed and signed-off run is T5, which was built on the earlier copy P8
-and at an earlier outline, and its sign-off failed. The top's run at the
-present outline has not finished routing. Figures of the top below are
+and at an earlier outline, and its sign-off failed. The top's runs at the
+present outline have not yet given a signed-off database: T10's router ended
+at nine markers, and that route is being run again after its database was
+lost. Figures of the top below are
 therefore T5's unless stated otherwise, and they are to be replaced by those
 of the final top run.
 
