@@ -105,3 +105,21 @@ started it again, and its clean step removed the router's database. The
 route stage now names the router's database (``5_2_route_router.odb``) as
 its result. T10's route stage was started again from the same tree, at the
 same thread count, at 20:25.
+
+5 T10 Again
+===========
+
+The route stage ran again from the same tree in 75 minutes and gave the
+same figures: the same legalized HPWL (222,104 um), tree (61.5 ps and 47.7
+ps), global-route estimate (+1.3 ps setup, +10.3 ps hold) and router
+markers, ending at 9 after iteration 20.
+
+With the layer rule the repair stage selected the 13 named nets and 415
+more (529 before), and its incremental global route again removed the
+wires of 365 unchosen nets, so the stage stopped on its own check
+(FLW-0974). The repair stage therefore does not yet work on the top: the
+incremental global route rips up nets beyond those it is given even with
+one pin of each chosen net held off. For sign-off the stage was run once
+with ``REPAIR_ROUNDS=0``, which writes the router's database unchanged with
+its nine markers; that setting is not the committed default, so the stage's
+stamp was removed afterwards and the next ``make`` runs the stage again.
