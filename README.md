@@ -9,12 +9,12 @@ requests from the eight cores, broadcasts each change to all copies, collects
 the eight acknowledgements, commits the key toward memory and holds the
 AHB-Lite registers. The block holds eight copies and 48 SRAM macros.
 
-![Routed top level, run T5](runs/skc_top_routed.png)
+![Routed top level, run T10](runs/skc_top_routed.png)
 
-The picture shows run T5 from its GDS: the eight copies as frames in two
-rows (south row mirrored), the top's routing in the spine, channels and edge
-strips, the AHB and commit logic at the west end, and the frames of the
-grid's via cells. The routed copy of run P9, at the 54% outline, is in
+The picture shows run T10 from its GDS (117,117 um2, the router's database
+with its nine markers, not signed off): the eight copies in two rows (south
+row mirrored), the top's routing in the spine, channels and edge strips, the
+AHB and commit logic at the west end, and the grid's via cells. The routed copy of run P9, at the 54% outline, is in
 `runs/skc_part_routed.png`, and the placed top of run T1 in
 `runs/skc_top_placed.png`.
 
