@@ -123,3 +123,13 @@ one pin of each chosen net held off. For sign-off the stage was run once
 with ``REPAIR_ROUNDS=0``, which writes the router's database unchanged with
 its nine markers; that setting is not the committed default, so the stage's
 stamp was removed afterwards and the next ``make`` runs the stage again.
+
+The flow's tree report on T10's final database (extracted parasitics)
+reads wider than on the placement: 99.7 ps (SS) and 113.1 ps (FF) across
+the hierarchy. The copies' clock pins spread 23.8 ps (SS; 1.9 ps placed),
+their leaves sit 30.7 ps before the top registers' mean, and the top's
+registers span 853.6 to 953.3 ps at SS, from spare flops (``spare_12``,
+``spare_10``) to ``g_ks_in[1].u_ks_in``'s ``ks_ready`` (592.9 ps at FF, 54
+ps after the next latest). The balance was made on placement estimates,
+and the routed wire of the copies' clock branches and of that ready flag's
+leaf is not in them; this is T10's first cause to read for the tree.
