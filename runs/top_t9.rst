@@ -133,3 +133,34 @@ registers span 853.6 to 953.3 ps at SS, from spare flops (``spare_12``,
 ps after the next latest). The balance was made on placement estimates,
 and the routed wire of the copies' clock branches and of that ready flag's
 leaf is not in them; this is T10's first cause to read for the tree.
+
+6 T10 Sign-off (partial at the time of writing)
+===============================================
+
+``signoff run signoff/skc_top.toml -j 14`` on T10's final database
+(started 22:07). The checks that had ended when this was written:
+
+=========================== ===================================================
+Check                       T10
+=========================== ===================================================
+slack                       35 of 36: setup -18.7 ps at SS (``core6_lk1_req_valid``
+                            to ``u_part6/lk1_req_valid``, 10 of 4,651 endpoints);
+                            hold met at every corner (worst +18.0, +12.8 and
+                            +1.4 ps at SS, TT and FF in the functional mode)
+electrical                  slew over 320 ps on 126 pins at SS (worst
+                            ``g_ks_in[4].u_ks_in/_262_/A``, 393 ps), 2 at TT and
+                            2 at FF (T5: 344, 6 and 4)
+clocks                      14 of 16: port register skew 64.1 ps (TT) and 70.9
+                            ps (FF) against 62.5 ps, on
+                            ``g_ks_in[1].u_ks_in/ks_ready``
+lvs                         6 of 7: five shorts, the router's M2 and M4 markers
+                            beside the centre's supply vias
+placement, size, structure, pass
+parasitics, equiv,
+crossings, corners, design,
+grid, constrained,
+exceptions, sdc, macros, rtl
+=========================== ===================================================
+
+The hold misses into the ``ks_in`` held registers that T5 left (-23.1 ps
+at SS) are gone at every corner.
