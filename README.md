@@ -54,8 +54,8 @@ T5 and T6 rest on RTL commit 7007517).
 |---|---|---|---|
 | Core clock, partition | 800 MHz (1.25 ns), no negative slack | +6.8 ps at SS, +198.2 ps at TT, +289.5 ps at FF, sign-off | P9 |
 | Hold, partition | no negative slack at SS and FF | +25.6 ps (SS), +17.0 ps (TT), +10.3 ps (FF), sign-off | P9 |
-| Core clock, top | 800 MHz, no negative slack | met at every corner, sign-off on the routed top; flat across the hierarchy +34.9 ps at SS | T5 |
-| Hold, top | no negative slack | -23.1 ps at SS, sign-off on the routed top; flat -23.8 ps at FF, -4.0 ps with the top's own reference register (open) | T5 |
+| Core clock, top | 800 MHz, no negative slack | -18.7 ps at SS on T10's routed top (core6_lk1_req_valid into u_part6, 10 endpoints; sign-off's slack check, open); T5 met at every corner, flat +34.9 ps at SS | T10, T5 |
+| Hold, top | no negative slack | met at every corner on T10's routed top (+18.0 / +12.8 / +1.4 ps at SS / TT / FF, sign-off's slack check; whole run not finished); T5 -23.1 ps at SS | T10, T5 |
 | AHB clock | 400 MHz, asynchronous | +877.1 ps at SS, sign-off on the routed top | T5 |
 | Lookups per copy | 2 a cycle (2,000 per kcycle) | 2,000 per kcycle | bench, test=workload |
 | Lookup latency | at most 5 cycles | 5 cycles | bench, test=workload |
