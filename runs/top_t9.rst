@@ -164,3 +164,20 @@ exceptions, sdc, macros, rtl
 
 The hold misses into the ``ks_in`` held registers that T5 left (-23.1 ps
 at SS) are gone at every corner.
+
+The whole run ended at 22:37 after 30 minutes: SIGNOFF FAIL, 21 checks
+passed; failed ir and goals (only because their pending rows were no
+longer needed: the top's static drop read 1.56% against its 2.0% share and
+the die 117,117 um2 met the 118,000 um2 goal), drc (six markers, M4 bends
+and M4 spacing at x = 303.7 to 303.9 um), lvs (the five shorts) and record
+(figures still T5's); open routing (the nine router markers), slack,
+clocks and electrical as above. Mutants, bench, gatesim, power (172.0 mW),
+coverage, macros, levels and the rest passed. Sign-off's clock skew figure
+was 98.0 ps.
+
+::
+
+    SIGNOFF FAIL skc_top (not signed off): 21 passed; failed: ir, drc, lvs, goals, record; open: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The two pending rows were removed and the run started again with
+``--record`` to renew the recorded figures.

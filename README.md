@@ -64,12 +64,12 @@ T5 and T6 rest on RTL commit 7007517).
 | Partition utilization | 54% | 54.0% (routed) | P9 |
 | Partition die area | at most 12,500 um2 | 12,469.7 um2 | P9 |
 | Partition aspect | about 3:2 | 1.365 (height set by the stacked tag SRAMs, plan section 12.1) | P9 |
-| Block die area | at most 118,000 um2 | 117,117 um2 (T6's floorplan, routed to 9 router markers in T10, not yet signed off); T5 (signed off) 125,166 um2 (open) | T10, T5 |
+| Block die area | at most 118,000 um2 | 117,117 um2, goal met at sign-off on T10 (whole run SIGNOFF FAIL on other checks) | T10 |
 | Top channels | at most 12 um | 11.88 um (spine), 8.21 um (channels) | T6 floorplan |
 | Skew in the core domain | at most 100 ps across the hierarchy | copy port registers within 14.9 ps of the mean arrival at SS (sign-off, at most 62.5 ps); top registers against the copies' leaves 61.5 ps (SS) and 47.7 ps (FF) on T10's placement (T7: 42.3 and 43.2); flat over every clk register and SRAM 95.2 ps (SS) and 111.5 ps (FF) on T5 with P8 (open) | P9, T10, T7, T5 |
 | SLVT share | at most 28% | 0.6% in the partition, 0.0% at the top | P9, T5 |
 | Idle standard-cell power | at most 15% of full load | 3.1% of one copy at SS, extracted, both gates shut; whole block 6.1% on T5 with P9 (method only, T5 was routed with P8's views) | own checks on P9, T5 |
-| Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.36% (VDD) and 0.34% (VSS) at sign-off; top 2.07% (VDD) and 2.37% (VSS) at sign-off on T5 (open) | P9, T5 |
+| Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.36% (VDD) and 0.34% (VSS) at sign-off; top 1.56% at sign-off on T10 (T5: 2.07% and 2.37%) | P9, T10 |
 | Spare groups | 2% of cell area, every flop within 30 um | partition 2.22%, 23.9 um; top 2.21%, 26.1 um | P9, T5 |
 | Allow endpoint, revision B | 150 ps of setup slack at SS | +188.4 ps (bank 0), +153.6 ps (bank 1) before the change; +77.3 ps and +95.1 ps through the override | P9, P9B |
 | Scan chains | every chain flushes | copy 4 chains (2,396 flops) clean; top 37 chains clean | P9, T5 |
