@@ -39,7 +39,7 @@ T5B  skc_top      7007517    T5 + revision B   n/m       n/m      n/m     n/m   
 T7   skc_top      7007517    detailed route    -14.1     n/r      -10.1   0          85        n/r        top_t7
 T8   skc_top      7007517    detailed route    -6.2      -17.0    +5.8    0          2,386     n/r        top_t8
 T9   skc_top      7007517    global route      n/m       n/m      n/m     19         n/m       n/r        top_t9
-T10  skc_top      7007517    detailed route    +1.3      0        +10.3   0          9         n/r        top_t9
+T10  skc_top      7007517    routed, GDS       -18.7     n/r      +1.4    0          9         1,730      top_t9
 ==== ============ ========== ================= ========= ======== ======= ========== ========= ========== ============
 
 The areas of P1 and P2 were not recorded (n/r). P4's hold is the worst of SS
@@ -57,7 +57,7 @@ T5B is the top's revision B ECO tried on T5's routed database, stopped after the
 T7 is T6's placement with a new tree; its figures are the fresh global route's estimate after repair and the router's markers after its iteration 14; the machine was replaced during iteration 15 and the run's results were lost.
 T8 is T7's outline with wider spine regions and a new tree; its figures are the fresh global route's estimate after repair and the router's markers after iteration 17, where the diverging route was stopped.
 T9 is T8 with the centre region's cells spread evenly; its first global route overflowed (19 edges) and the stage stopped.
-T10 is T8 with the centre region's cells spread half way; its figures are the fresh global route's estimate after repair and the router's markers after its last iteration (20). A failed repair stage then restarted the route stage, which cleaned away the routed database; the route was started again.
+T10 is T8 with the centre region's cells spread half way; its figures are signoff's, from its whole run on the router's database (SIGNOFF FAIL), hold the worst corner's (FF), and its DRC count the router's markers (the deck found 6 on the windows it drew). Its first routed database was lost to a stage-result flaw and the route was run again with the same figures.
 T6 used P9's views at the new block outline; its figures are the flow's before the repair on global-route parasitics, which stopped on unplaceable hold buffers at the west end, so it has no routed database.
 T1 and T2 used stand-in views of the partition made from P3's placed
 database, with the partition's clock latency set to zero. T2's slack is that

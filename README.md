@@ -35,12 +35,13 @@ global placement, which does not see regions, still packed the centre's
 cells into a 20 um spot (62% at placement, 74% after the repairs), where
 880 of 888 router markers lay, and its route diverged (`runs/top_t8.rst`).
 T10 spreads the centre region's cells half way to an even fill before
-legalization: its global route had no overflow, +1.3 ps of setup and +10.3
-ps of hold on the estimate, and the router ended at 9 markers beside the
-centre's supply vias, against T7's 85 (`runs/top_t9.rst`). Its database was
-then lost to a flaw in the repair stage's bookkeeping, since fixed, and its
-route was started again; no routed top at the new outline has yet been
-signed off. The top's
+legalization; its router ended at 9 markers beside the centre's supply
+vias, against T7's 85. Its whole `signoff` run reads SIGNOFF FAIL
+(`runs/top_t9.rst`): hold is met at every corner, the static drop (1.56%)
+and the 118,000 um2 die goal are met, but the nine markers leave five
+shorts and six deck markers, setup misses by 18.7 ps at SS on one port
+path, 126 pins exceed the slew limit at SS, and one ``ks_in`` ready flag's
+clock leaf breaks the port skew limit. The top's
 revision B ECO is written and tried on T5, where its router stops on an
 untouched pin. The open items stand in `signoff/pending`.
 
