@@ -181,3 +181,9 @@ was 98.0 ps.
 
 The two pending rows were removed and the run started again with
 ``--record`` to renew the recorded figures.
+
+Own checks on T10 (``make targets-top``, on sign-off's database): channels
+pass (widest 11.88 um, limit 12), SLVT passes (0.0% at the top, 0.6%
+overall), and the spare check fails: 24 groups hold 33.9 um2 of the 1,729.7
+um2 of standard cells, 1.96% against 2% (the repairs after placement grew
+the cell area), though every flop lies within 26.5 um of a group.
