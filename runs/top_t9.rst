@@ -187,3 +187,14 @@ pass (widest 11.88 um, limit 12), SLVT passes (0.0% at the top, 0.6%
 overall), and the spare check fails: 24 groups hold 33.9 um2 of the 1,729.7
 um2 of standard cells, 1.96% against 2% (the repairs after placement grew
 the cell area), though every flop lies within 26.5 um of a group.
+
+The run with ``--record`` (22:38 to 23:06) read SIGNOFF FAIL with 23
+checks passed; failed drc and lvs, open routing, slack, clocks and
+electrical; it wrote T10's figures to ``runs/signoff.csv``.
+
+Flat timing (``make flat-timing``, on the two levels' sign-off netlists and
+SPEF) fails: skew across the hierarchy 103.1 ps (SS) and 121.1 ps (FF)
+against 100 ps, the latest register ``g_ks_in[1].u_ks_in/ks_ready``; setup
+-18.4 ps at SS; hold +26.6 ps (SS) and +4.2 ps (FF), broadcast hold +199.6
+and +110.2 ps. In the shift mode it found 20,585 sinks without a clock
+arrival, which was not read further.
