@@ -67,7 +67,7 @@ T5 and T6 rest on RTL commit 7007517).
 | Partition aspect | about 3:2 | 1.365 (height set by the stacked tag SRAMs, plan section 12.1) | P9 |
 | Block die area | at most 118,000 um2 | 117,117 um2, goal met at sign-off on T10 (whole run SIGNOFF FAIL on other checks) | T10 |
 | Top channels | at most 12 um | 11.88 um (spine), 8.21 um (channels) | T6 floorplan |
-| Skew in the core domain | at most 100 ps across the hierarchy | copy port registers within 14.9 ps of the mean arrival at SS (sign-off, at most 62.5 ps); top registers against the copies' leaves 61.5 ps (SS) and 47.7 ps (FF) on T10's placement (T7: 42.3 and 43.2); flat over every clk register and SRAM 95.2 ps (SS) and 111.5 ps (FF) on T5 with P8 (open) | P9, T10, T7, T5 |
+| Skew in the core domain | at most 100 ps across the hierarchy | copy port registers within 14.9 ps of the mean arrival at SS (sign-off, at most 62.5 ps); top registers against the copies' leaves 61.5 ps (SS) and 47.7 ps (FF) on T10's placement (T7: 42.3 and 43.2); flat over every clk register and SRAM 103.1 ps (SS) and 121.1 ps (FF) on T10 with P9, 95.2 and 111.5 ps on T5 with P8 (open) | P9, T10, T7, T5 |
 | SLVT share | at most 28% | 0.6% in the partition, 0.0% at the top | P9, T5 |
 | Idle standard-cell power | at most 15% of full load | 3.1% of one copy at SS, extracted, both gates shut; whole block 6.1% on T5 with P9 (method only, T5 was routed with P8's views) | own checks on P9, T5 |
 | Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.36% (VDD) and 0.34% (VSS) at sign-off; top 1.56% at sign-off on T10 (T5: 2.07% and 2.37%) | P9, T10 |
