@@ -7,7 +7,7 @@
 # the spine to the middle of the copies' pins, then one branch to each half.
 # Each copy's leaves lie its view's insertion delay behind its pin, so the
 # root of the faster side gets delay buffers until the copies' mean leaf
-# meets the mean of the top's registers at SS.
+# lies copy_lead_ps after the mean of the top's registers at SS.
 source /opt/signoff/sdc.tcl
 
 set db    [ord::get_db]
@@ -19,6 +19,14 @@ set tree_master  [$db findMaster BUFx12_ASAP7_75t_R]
 set delay_master [$db findMaster BUFx4_ASAP7_75t_R]
 set trunk_step   60.0
 set tolerance    10.0
+
+# The balance aims the copies' mean leaf this far after the top registers'
+# mean at SS. On T10's placement estimates the copies' leaves came 8.2 ps
+# before the mean, and on its extracted parasitics 30.7 ps before it (the
+# top's many short leaf nets gain more delay from routing than the copy
+# trunk's BUFx12 stages), which cost the setup of the inputs into the
+# copies (core6_lk1_req_valid to u_part6, -18.7 ps at SS in sign-off).
+set copy_lead_ps 20.0
 
 # -----------------------------------------------------------------------------
 # Copy views and clock pins
@@ -180,7 +188,7 @@ proc slow_arrival_ps { pin } {
 }
 
 proc leaf_difference {} {
-  upvar 1 block block view_ps view_ps
+  upvar 1 block block view_ps view_ps copy_lead_ps copy_lead_ps
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set register_times {}
@@ -200,7 +208,7 @@ proc leaf_difference {} {
   }
   set registers [expr { [tcl::mathop::+ {*}$register_times] / [llength $register_times] }]
   set leaves    [expr { [tcl::mathop::+ {*}$leaf_times] / [llength $leaf_times] }]
-  return [list [expr { $leaves - $registers }] $leaves $registers]
+  return [list [expr { $leaves - $registers - $copy_lead_ps }] $leaves $registers]
 }
 
 # A delay buffer goes between the root net of the faster side and its loads.
@@ -248,7 +256,8 @@ proc undo_delay { net name } {
 }
 
 proc balance_copy_leaves {} {
-  upvar 1 block block dbu dbu view_ps view_ps delay_master delay_master tolerance tolerance
+  upvar 1 block block dbu dbu view_ps view_ps delay_master delay_master tolerance tolerance \
+    copy_lead_ps copy_lead_ps
   set port_net [[$block findBTerm clk] getNet]
   set copy_root [[[$block findInst copy_clock_trunk0] findITerm Y] getNet]
 
@@ -271,7 +280,7 @@ proc balance_copy_leaves {} {
   set start ""
   for {set round 0} {$round < 24} {incr round} {
     lassign [leaf_difference] difference leaves registers
-    utl::info FLW 984 [format "copy leaves %.1f ps, top registers %.1f ps, difference %.1f ps" \
+    utl::info FLW 984 [format "copy leaves %.1f ps, top registers %.1f ps, %.1f ps from the target" \
       $leaves $registers $difference]
     if { $start == "" } {
       set start $difference
@@ -285,7 +294,7 @@ proc balance_copy_leaves {} {
           set copy_root [undo_delay $copy_root copy_clock_delay$added]
         }
         lassign [leaf_difference] difference leaves registers
-        utl::info FLW 984 [format "copy leaves %.1f ps, top registers %.1f ps, difference %.1f ps" \
+        utl::info FLW 984 [format "copy leaves %.1f ps, top registers %.1f ps, %.1f ps from the target" \
           $leaves $registers $difference]
       }
       break

@@ -8,8 +8,9 @@
 # 225 um and 300 to 325 um, 65 to 71% cell area in 10 um squares, about 23
 # pins a square um). This step reads the router's last report, removes the
 # wires of every net that a marker names and of every net with a wire
-# within REPAIR_MARGIN_UM of a marker, routes them again globally with the
-# rest of the wiring held, and then in detail. No cell is added, moved or
+# within REPAIR_MARGIN_UM of a marker (on the marker's layer or one level
+# from it), and routes them again in detail along their stored guides with
+# the rest of the wiring held. No cell is added, moved or
 # resized. It runs at most REPAIR_ROUNDS rounds and stops once the router
 # reports no marker.
 
@@ -200,29 +201,26 @@ for {set round 1} {$round <= $rounds && [llength $markers] > 0} {incr round} {
     }
   }
 
-  # As in the top's ECO stages: the incremental route starts once the wires
-  # are gone, with one pin of each chosen net held off until then, so that it
-  # routes only those nets and strips no other.
-  set held {}
-  dict for {name net} $chosen {
-    set pin [lindex [$net getITerms] 0]
-    if {$pin ne ""} {
-      $pin disconnect
-      lappend held [list $pin $net]
-    }
-  }
+  # The nets are routed again in detail along the guides that the database
+  # keeps from the flow's global route. An incremental global route here
+  # (T10, twice) removed the wires of 363 and 365 nets that were not chosen,
+  # even with one pin of each chosen net held off until the route began, so
+  # the step routes no net globally; a chosen net without a guide stops it.
   set wired {}
   foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
       lappend wired $net
     }
   }
-  global_route -start_incremental
-  foreach entry $held {
-    lassign $entry pin net
-    $pin connect $net
+  dict for {name net} $chosen {
+    if {![llength [$net getGuides]]} {
+      utl::error FLW 978 "drc_repair: net $name has no global-route guide"
+    }
   }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_repair_congestion_$round.rpt
+
+  set report $::env(REPORTS_DIR)/5_repair_drc_$round.rpt
+  set start [clock seconds]
+  detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
   set stripped 0
   foreach net $wired {
     if {[$net getWire] eq "NULL"} {
@@ -230,12 +228,8 @@ for {set round 1} {$round <= $rounds && [llength $markers] > 0} {incr round} {
     }
   }
   if {$stripped} {
-    utl::error FLW 974 "drc_repair: global route removed the wires of $stripped nets that were not chosen"
+    utl::error FLW 974 "drc_repair: the route removed the wires of $stripped nets that were not chosen"
   }
-
-  set report $::env(REPORTS_DIR)/5_repair_drc_$round.rpt
-  set start [clock seconds]
-  detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
   set markers [read_markers $report $dbu]
   puts "drc_repair: round $round rerouted [dict size $chosen] nets in\
  [expr {[clock seconds] - $start}] s and left [llength $markers] markers"

@@ -114,3 +114,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# -----------------------------------------------------------------------------
+# Layer capacitance of the global-route estimate
+# -----------------------------------------------------------------------------
+# The platform's layer capacitances come from small designs. On T10's
+# extracted parasitics (the final SPEF, which gives sign-off's slews), nets
+# routed mostly on M6 had a median of 0.239 fF/um and those mostly on M4
+# 0.212 (platform: 0.176 and 0.189), since the spine's buses run side by
+# side there; the request registers' 80 um M6 nets read 15.3 fF on this
+# estimate and 23.7 fF extracted, and 259 ps of slew against 393 ps at SS.
+# The other layers matched within 10%.
+set_layer_rc -layer M4 -capacitance 2.12E-01
+set_layer_rc -layer M6 -capacitance 2.39E-01

@@ -6,6 +6,7 @@
 # reach, which cannot leave the west end's region, so it is skipped and done
 # here with the regions joined first.
 set_propagated_clock [all_clocks]
+
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

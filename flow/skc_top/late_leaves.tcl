@@ -12,7 +12,8 @@
 # balance step matches groups at SS with cell delays that shrink at FF while
 # the wire's do not.
 #
-# A free flop more than own_reach_um from the driver of its clock net is far.
+# A free flop more than own_reach_um from the tree buffer that drives its
+# clock net (through any repeaters) is far.
 # Far flops are grouped by 15 um square, and each group gets a BUFx4 leaf at
 # its centre, fed from the nearest ungated clk tree buffer whose arrival
 # leaves room for the leaf below the latest clock group, with a BUFx4
@@ -70,6 +71,27 @@ proc behind_gate { iterm } {
   return 1
 }
 
+# The tree driver of a clock pin: its net's driver, or, where the tree
+# builder's net repair (-repair_clock_nets) put repeaters (wire*) on a long
+# branch, the tree buffer ahead of them. In T10 g_ks_in[1]'s ks_ready flop
+# hung 14 um from such a repeater at the end of a 190 um branch from a leaf
+# buffer in the spine's middle, so it did not count as far; after routing it
+# was the latest register of the top, 54 ps after the next at FF.
+proc tree_driver { iterm } {
+  set driver [driver_of [$iterm getNet]]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if { $driver == "" || ![string match wire* [[$driver getInst] getName]] } {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if { $input == "NULL" || [$input getNet] == "NULL" } {
+      break
+    }
+    set driver [driver_of [$input getNet]]
+  }
+  return $driver
+}
+
 proc centre_um { inst } {
   upvar 1 dbu dbu
   set box [$inst getBBox]
@@ -117,8 +139,9 @@ foreach pin [all_registers -clock_pins] {
   set driver [driver_of [$iterm getNet]]
   lassign [centre_um [$iterm getInst]] x y
   set key ""
-  if { !$gated && $driver != "" } {
-    lassign [centre_um [$driver getInst]] dx dy
+  set source [tree_driver $iterm]
+  if { !$gated && $source != "" } {
+    lassign [centre_um [$source getInst]] dx dy
     if { abs($dx - $x) + abs($dy - $y) > $own_reach_um } {
       dict lappend far [list [expr { int($x / $own_square) }] [expr { int($y / $own_square) }]] $iterm
       continue
@@ -150,7 +173,7 @@ foreach inst [$block getInsts] {
   if { $output == "NULL" || [$output getNet] == "NULL" || [[$output getNet] getSigType] != "CLOCK" } {
     continue
   }
-  if { [behind_gate [$inst findITerm A]] } {
+  if { [behind_gate [$inst findITerm A]] || [string match wire* [$inst getName]] } {
     continue
   }
   set arrival [late_ps [get_pins [$inst getName]/Y]]
@@ -291,7 +314,14 @@ for {set pass 0} {$pass < 32} {incr pass} {
       continue
     }
     set output [$inst findITerm Y]
-    if { $output == "NULL" || [$output getNet] == "NULL" || [[$output getNet] getSigType] != "CLOCK" } {
+    if { $output == "NULL" || [$output getNet] == "NULL" } {
+      continue
+    }
+    # A repeater on a clock branch may drive a net of signal type
+    set input [$inst findITerm A]
+    if { [[$output getNet] getSigType] != "CLOCK" &&
+         !([string match wire* [$inst getName]] && $input != "NULL" && [$input getNet] != "NULL" &&
+           [[$input getNet] getSigType] == "CLOCK") } {
       continue
     }
     set loads {}

@@ -23,8 +23,10 @@ set reach    30.0
 
 # The tree and hold repair add about half again to the placed cell area, and
 # the share is judged on the routed design, so the groups are counted here
-# against 3% of the placed area.
-set share 0.03
+# against a larger share of the placed area. At 3% (24 groups) T10's routed
+# design held 1.96% (33.9 of 1,729.7 um2, the placed area times 1.51), so
+# the count is taken at 3.5%.
+set share 0.035
 
 # -----------------------------------------------------------------------------
 # Cell area, flops and the free registers of regs
