@@ -95,7 +95,8 @@ TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) $(TOP_PART_LEF) $(TOP_PART_LIB) $(TOP_P
 
 TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth.stamp $(TOP_FLOW)/floorplan.py \
                        $(TOP_FLOW)/footprint.tcl $(TOP_FLOW)/scan_swap.tcl \
-                       $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/bumps.tcl
+                       $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/bumps.tcl \
+                       $(TOP_FLOW)/post_pdn.tcl $(TOP_FLOW)/centre_vias.tcl
 
 TOP_PLACE_INPUTS = $(TOP_BUILD)/floorplan.stamp $(TOP_FLOW)/port_buffers.tcl \
                    $(TOP_FLOW)/spares_and_chains.tcl $(TOP_FLOW)/spares.tcl \
@@ -112,10 +113,11 @@ TOP_VIEW_INPUTS = $(TOP_PART_ODB) $(TOP_FLOW)/part_views.tcl \
 TOP_CTS_INPUTS = $(TOP_BUILD)/place.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/copy_tree.tcl \
                  $(TOP_FLOW)/clock_buffers.tcl \
                  $(TOP_FLOW)/balance_leaves.tcl \
-                 $(TOP_FLOW)/late_leaves.tcl \
+                 $(TOP_FLOW)/late_leaves.tcl $(TOP_FLOW)/copy_hold.tcl \
                  $(TOP_FLOW)/report_tree.tcl
 
 TOP_ROUTE_INPUTS = $(TOP_BUILD)/cts.stamp $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/global_route.tcl \
+                   $(TOP_FLOW)/copy_hold.tcl \
                    $(TOP_FLOW)/grt_resume.tcl
 
 TOP_REPAIR_INPUTS = $(TOP_BUILD)/route.stamp $(TOP_FLOW)/drc_repair.tcl

@@ -52,7 +52,7 @@ export MACRO_ROWS_HALO_Y       = 0.54
 export POST_FLOORPLAN_TCL      = $(TOP_FLOW_DIR)/scan_swap.tcl
 
 export PDN_TCL                 = $(TOP_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL            = $(TOP_FLOW_DIR)/bumps.tcl
+export POST_PDN_TCL            = $(TOP_FLOW_DIR)/post_pdn.tcl
 export TOP_BUMP_FILE           = $(SKC_TOP_BUILD)/floorplan/bumps.tcl
 
 # -----------------------------------------------------------------------------

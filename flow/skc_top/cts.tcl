@@ -57,7 +57,10 @@ report_worst_slack -min -digits 1
 # -----------------------------------------------------------------------------
 # Repair at both corners
 # -----------------------------------------------------------------------------
+source $::env(TOP_FLOW_DIR)/copy_hold.tcl
+relax_copy_hold
 repair_timing_helper
+restore_copy_hold
 source $::env(TOP_FLOW_DIR)/join_regions.tcl
 detailed_placement -max_displacement {50 50}
 check_placement -verbose

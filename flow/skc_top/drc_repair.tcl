@@ -17,9 +17,9 @@
 # The route stage keeps the router's database and report as
 # 5_2_route_router.odb and 5_route_drc_router.rpt; this step reads those and
 # writes 5_2_route.odb, so that it can run again without the router.
-# Settings: markers within 1 um of a wire select its net, at most two rounds
-# of ten router iterations (overridden by REPAIR_MARGIN_UM, REPAIR_ROUNDS and
-# REPAIR_ROUTE_ITERATIONS).
+# Settings: markers within 1 um of a wire select its net, no round by
+# default (see below), ten router iterations a round (overridden by
+# REPAIR_MARGIN_UM, REPAIR_ROUNDS and REPAIR_ROUTE_ITERATIONS).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_router.odb 5_1_grt.sdc
 set block [ord::get_db_block]
@@ -32,7 +32,14 @@ proc setting {name default} {
   return $default
 }
 set margin     [expr {round([setting REPAIR_MARGIN_UM 1] * $dbu)}]
-set rounds     [setting REPAIR_ROUNDS 2]
+# On T10's routed database a new router session worked over the whole die
+# from its first pass, whatever was removed: with the 428 nets within 1 um
+# of the nine markers it read 2,244 violations after its first iteration and
+# 96 after its ninth, and with only the 13 nets that the markers name its
+# incremental first pass alone took 11 minutes on 4 threads and left 241.
+# The stage therefore runs no round unless REPAIR_ROUNDS asks for one, and
+# then passes the router's database on unchanged.
+set rounds     [setting REPAIR_ROUNDS 0]
 set iterations [setting REPAIR_ROUTE_ITERATIONS 10]
 set report $::env(REPORTS_DIR)/5_route_drc_router.rpt
 

@@ -61,7 +61,10 @@ foreach region [$block getRegions] {
 }
 utl::info FLW 934 "[expr { [llength $released] / 2 }] groups released for the hold repair"
 
+source $::env(TOP_FLOW_DIR)/copy_hold.tcl
+relax_copy_hold
 repair_timing_helper
+restore_copy_hold
 
 foreach {region group} $released {
   $region addGroup $group
