@@ -83,6 +83,11 @@ export DETAIL_PLACEMENT_ARGS   = -max_displacement {50 50}
 # under this name once the tree is built.
 export TOP_SDC_FILE            = $(SKC_TOP_SDC)
 export HOLD_SLACK_MARGIN       = 15
+# Setup fell from the global-route estimate to sign-off by 20 ps in T10
+# (+1.3 to -18.7 ps) and by more on the long key-set paths to the arbiter in
+# T11 (-36.3 ps at SS, g_ks_in[4] request_valid to u_ks_arb's outstanding
+# count), so the repairs aim 20 ps above zero.
+export SETUP_SLACK_MARGIN      = 20
 
 # -----------------------------------------------------------------------------
 # Routing

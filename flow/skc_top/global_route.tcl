@@ -16,8 +16,15 @@ report_worst_slack -min -digits 1
 # -----------------------------------------------------------------------------
 # In T5 this estimate read at most 331 ps of slew at SS where sign-off read
 # 506 ps on the extracted parasitics, against the cells' 320 ps at every
-# corner, so slew is repaired to 260 ps here.
-set_max_transition 260 [current_design]
+# corner, so slew was repaired to 260 ps here. T11, with the layer
+# capacitances of fastroute.tcl, still read 51 pins over 320 ps in sign-off
+# (worst 395 ps on g_ks_in[5].u_ks_in/_211_, a BUFx2 driving 35 fF over
+# about 150 um: 278 ps on the estimate after the fresh route, whose wire
+# capacitance was within 10% of the extraction, so the rest is the wire's
+# resistance), so the target is 230 ps, here and again after the fresh
+# route (grt_resume.tcl).
+set slew_target_ps 230
+set_max_transition $slew_target_ps [current_design]
 
 # In T5 the hold slack of the core*_ks paths into the ks_in held registers
 # fell by up to 58.3 ps (SS) and 39.1 ps (FF) from this estimate to sign-off,

@@ -20,6 +20,25 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+
+# The fresh route takes other paths than the one the repairs were judged
+# on: in T11 g_ks_in[5].u_ks_in/_211_ read 278 ps of slew on it, above the
+# repair's 260 ps target, and 395 ps in sign-off. Slew is therefore
+# repaired once more on this route, at the target of global_route.tcl, and
+# the repaired database is routed afresh again.
+set_max_transition 230 [current_design]
+set resume_before [llength [[ord::get_db_block] getInsts]]
+repair_design_helper
+set resume_added [expr { [llength [[ord::get_db_block] getInsts]] - $resume_before }]
+utl::info FLW 947 "grt_resume: the slew repair on the fresh route added $resume_added cells"
+# Resized cells may overlap too, so the legalization and the route run
+# whatever the count.
+source $::env(TOP_FLOW_DIR)/join_regions.tcl
+detailed_placement -max_displacement {50 50}
+check_placement -verbose
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_resume.rpt \
+  -congestion_iterations 30 -allow_congestion -verbose
+estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -27,6 +46,8 @@ foreach corner {slow fast} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner -digits 1
 }
 
+# The written SDC keeps the cells' own limit.
+set_max_transition 320 [current_design]
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
