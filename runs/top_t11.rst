@@ -1,0 +1,131 @@
+.. ============================================================================
+.. top_t11.rst  Top level, runs T11 to T13: estimate, tree and centre stacks
+.. ============================================================================
+
+=====================================================================
+Top Level, Runs T11 to T13: Estimate, Tree and the Centre's Stacks
+=====================================================================
+
+1 Causes Read on T10
+====================
+
+T10 (runs: top_t9) was read in full before T11 was planned. Each change
+below comes from one of these readings; the scripts and numbers are in the
+flow's comments.
+
+- Slew: the ORFS final SPEF of T10 gives sign-off's slews exactly (393.2 ps
+  on ``g_ks_in[4].u_ks_in/_262_/A``), while the global-route estimate read
+  258.7 ps there. The net (``g_ks_in[4].u_ks_in/_069_``, a request
+  register's SDFHx1 output, 80 um, 70 um of it on M6) had 15.3 fF of wire on
+  the estimate and 23.7 fF extracted. A fit of extracted wire capacitance
+  against routed length by layer over T10's nets longer than 10 um (2,986
+  nets) gave medians of 0.239 fF/um for nets mostly on M6 and 0.212 for M4
+  against the platform's 0.176 and 0.189; M2, M3 and M5 matched within
+  10%. ``fastroute.tcl`` now sets those two values for the estimate.
+- Tree: ``g_ks_in[1].u_ks_in``'s ``ks_ready`` flop hung on a 190 um branch
+  from a leaf buffer in the spine's middle (``clkbuf_3_2_0_clk_regs`` at x =
+  278.5 um, the flop at x = 137 um). The tree builder's net repair had put a
+  repeater (``wire3013``) 14 um from the flop, so the far-flop test of
+  ``late_leaves.tcl`` saw it as near; the repeater's stage took 143.6 ps at
+  FF. The test now walks through such repeaters to the tree buffer.
+- Setup into the copies: the copies' leaves sat 8.2 ps before the top
+  registers' mean on the placement estimate and 30.7 ps before it routed,
+  which cost the port-to-copy inputs their setup (-18.7 ps on
+  ``core6_lk1_req_valid``). The balance now aims the copies 20 ps after the
+  mean.
+- Spares: 24 groups came to 1.96% of the routed cell area; they are now
+  counted at 3.5% of the placed area.
+- Router markers: the 9 markers lay at x = 303.5 to 304.9 um, beside the
+  supply stacks of the M5 strap pair at x = 303.75 um (see T11 below).
+
+2 The Repair Stage on T10
+=========================
+
+The repair stage was changed to route the chosen nets along the guides that
+the database keeps (15,938 of 15,977 signal nets have them), without a
+global route, and tried on T10's router database:
+
+- Margin 1 um (13 named nets and 415 near them): the router's first
+  iteration read 2,244 violations over the whole die and its ninth 96.
+- Margin 0 (the 13 named nets): the router's incremental first pass took
+  11 minutes on 4 threads and left 241 violations.
+- ``drt::check_drc`` on T10's router database as it stands reads 187
+  violations (126 end-of-line keep-outs, mostly M2 and M3, spread over the
+  die) where the router's own last report held 9 and sign-off's deck 6.
+
+A new router session therefore works over the whole top whatever it is
+given, and starts from violations that its own session did not report. The
+stage now runs no round by default and passes the router's database on; the
+markers are to be prevented in the floorplan instead.
+
+3 T11
+=====
+
+T11 is T10 with the first five changes of section 1 (commit a366d84, 8
+threads). The tree on the placement read 57.1 ps (SS) and 43.9 ps (FF)
+across the hierarchy, the copies' leaves 15.4 ps after the mean at SS.
+
+With the new capacitances the slew repair at global route buffered 324 nets
+(618 buffers; T10 448). The timing repair took 29 minutes: it found 1,808
+hold endpoints below its margin and kept 121 hold buffers, and its setup
+repair put two hold buffers on each port-to-copy input (each about 30 ps at
+SS), so the fresh global route read -11.8 ps of setup (``u_part5``'s
+``lk1_req_valid``), +6.6 ps of hold and no overflow. The router ended at
+38 markers after iteration 20 (T10: 9); 37 of them lay at x = 303 to 305
+um, again at the strap pair of x = 303.75 um, while 1.35 um bins there
+held 56 to 61% of cells against 67.7% at x = 306 to 308 um, where no
+marker lay.
+
+The routed tree (the flow's report on the final database): 77.0 ps (SS)
+and 58.8 ps (FF) across the hierarchy (T10: 99.7 and 113.1), the copies'
+leaves 10.8 ps after the top registers' mean at SS, their pins spread by
+18.4 ps.
+
+``signoff run signoff/skc_top.toml --only slack,clocks,electrical,ir -j 6``
+on T11's final database (from a second checkout whose build folder is
+T11's):
+
+=========== ================================================================
+Check       T11
+=========== ================================================================
+slack       35 of 36: setup -36.3 ps at SS (``g_ks_in[4].u_ks_in/request_valid``
+            to ``u_ks_arb/outstanding[1]``, 18 of 4,659 endpoints, 299 ps in
+            all); hold met at every corner (+28.4, +11.1 and +0.3 ps at SS,
+            TT and FF; the FF worst ``core7_ks[3]`` into
+            ``g_ks_in[7].u_ks_in/held[3]``); setup +156.9 ps at TT and
+            +245.7 ps at FF
+clocks      every clock item met (port skew 50.9 ps, clock slew 42.7 ps,
+            skew 70.5 ps); the check failed only because the pending row
+            for it was no longer needed
+electrical  51 pins over 320 ps at SS (worst 394.9 ps on
+            ``g_ks_in[5].u_ks_in/_211_``'s loads), none at TT or FF
+ir          passed, 0.31% (this figure came from a run with the power check
+            left out, and is not compared with T10's 1.56%)
+=========== ================================================================
+
+The setup path's launch leaf (``g_ks_in[4]``'s relay gate, 879 ps) lies 141
+ps after its capture leaf (``u_ks_arb``'s control gate, 739 ps with the
+early derate), and its data runs from x = 20 um to the centre through an
+adder of the outstanding count. The slew net ``_211_`` is a BUFx2 driving
+35 fF over about 150 um: its wire capacitance on the estimate was within
+10% of the extraction, but the fresh global route had already lengthened
+it to 278 ps, above the repair's 260 ps target.
+
+4 T12
+=====
+
+T12 is T11 with two more changes (commit 5f0538e): in the centre region's
+rows only every other M5 strap pair keeps its stacks down to the rails
+(``centre_vias.tcl``: 1,000 via and patch shapes removed at x = 282.15,
+292.95, 303.75, 314.55, 325.35 and 336.15 um), and the copies' clock pins
+carry no hold uncertainty during the repairs (``copy_hold.tcl``), so that
+the port-to-copy inputs are repaired to 7 ps above sign-off's hold check
+rather than 15 ps. On T11's estimate this moved ``u_part5/lk1_req_valid``'s
+hold slack from 30.1 to 38.1 ps with its two buffers, and one buffer less
+meets the new target.
+
+The global-route repair found 1,719 hold endpoints and kept 343 hold
+buffers; the fresh route read -4.5 ps of setup (TNS -4.6 ps) and -3.1 ps of
+hold on its estimate. The router's markers after its iterations 0 to 8
+were 6,429, 1,830, 1,573, 402, 224, 128, 50, 44 and 44 (T11: 7,504, 2,249,
+1,875, 665, and 242 after iteration 10).
