@@ -126,6 +126,69 @@ meets the new target.
 
 The global-route repair found 1,719 hold endpoints and kept 343 hold
 buffers; the fresh route read -4.5 ps of setup (TNS -4.6 ps) and -3.1 ps of
-hold on its estimate. The router's markers after its iterations 0 to 8
-were 6,429, 1,830, 1,573, 402, 224, 128, 50, 44 and 44 (T11: 7,504, 2,249,
-1,875, 665, and 242 after iteration 10).
+hold on its estimate. The router's markers after its iterations 0 to 19 were 6,429, 1,830, 1,573,
+402, 224, 128, 50, 44, 44, 9, 9, 1 (eight times) and 0 after iteration 19,
+the first routed top of this outline without a marker (T10: 9, T11: 38).
+
+The final report then stopped on the supply grid (PSM-0069, VDD not
+connected): the rows at the centre region's edges (y = 99.9 and 111.24 um)
+are cut by the copies' keep-outs, and two VDD rail pieces of 6 um (x =
+278.5 to 284.4 um) had had their only stack at the strap pair of x = 282.15
+um. ``centre_vias.tcl`` now keeps a stack that is the only one of its rail
+segment (4 stacks, 16 shapes, on T11's floorplan) and runs
+``check_power_grid`` on both nets itself; that check reads PSM-0069 on
+T12's own floorplan database and passes with the new selection.
+
+To judge T12 all the same, the 16 shapes were put back by hand into T12's
+routed database (a probe script, not part of the flow: the shapes copied
+from the new selection, ``check_power_grid`` passing on both nets), and the
+flow's final report, GDS and tree report were made from it. No router run
+followed; sign-off's drc, lvs and routing checks below judged the result.
+
+The routed tree: 61.7 ps (SS) and 42.3 ps (FF) across the hierarchy, the
+copies' leaves 15.1 ps after the top registers' mean at SS, their pins
+spread by 10.8 ps.
+
+The whole ``signoff run signoff/skc_top.toml -j 8``, from a second checkout
+whose build folder is T12's (42 minutes):
+
+=========== ================================================================
+Check       T12
+=========== ================================================================
+drc         0 violations on the 247 windows that the deck drew
+lvs         clean
+routing     0 router markers
+clocks      every item met: skew 52.3 ps, port skew 35.8 ps, clock slew
+            42.2 ps
+slack       35 of 36: setup -49.2 ps at SS (``core4_ks_valid`` to
+            ``g_ks_in[4].u_ks_in/u_relay_gate/u_icg/ENA``; 14 of 4,659
+            endpoints, 250 ps in all: the key-set valid inputs of copy 4,
+            the port-to-copy ``lk1_req_valid`` inputs at -18 to -22 ps and
+            ``u_ks_arb/outstanding[1]`` at -17.7 ps); hold met at every corner
+            (+11.6, +10.6 and +6.8 ps at SS, TT and FF)
+electrical  48 pins over 320 ps at SS (worst 364.9 ps on
+            ``g_ks_in[1].u_ks_in/_299_/A``), none at TT or FF
+mutants,    passed
+bench,
+gatesim,
+coverage,
+and the rest
+levels      failed in that checkout only, which held no sign-off run of the
+            copy; the power (1.72 mW) and drop (0.39%) figures of that run
+            leave the copies out for the same reason and are not T12's
+=========== ================================================================
+
+The worst setup path starts at the port: ``input897``, the port's BUFx2,
+drives 33 fF (278 ps of slew) to a BUFx12 repeater that takes 173 ps. The
+estimate that the repairs judged did not show it: the fresh global route
+read -4.5 ps at worst.
+
+5 T13
+=====
+
+T13 is T12 with three changes (commits after 5f0538e): the repairs aim 20
+ps of setup above zero (``SETUP_SLACK_MARGIN``), slew is repaired to 230
+ps at global route, and once more after the fresh global route, whose
+database is then routed afresh again; and the corrected stack selection.
+Its fresh global route read +6.3 ps of setup and +1.9 ps of hold on the
+estimate, after the second slew repair added 33 cells.
