@@ -9,14 +9,14 @@ requests from the eight cores, broadcasts each change to all copies, collects
 the eight acknowledgements, commits the key toward memory and holds the
 AHB-Lite registers. The block holds eight copies and 48 SRAM macros.
 
-![Routed top level, run T10](runs/skc_top_routed.png)
+![Routed top level, run T12](runs/skc_top_routed.png)
 
-The picture shows run T10 from its GDS (117,117 um2, the router's database
-with its nine markers, not signed off): the eight copies in two rows (south
-row mirrored), the top's routing in the spine, channels and edge strips, the
-AHB and commit logic at the west end, and the grid's via cells. The routed copy of run P9, at the 54% outline, is in
-`runs/skc_part_routed.png`, and the placed top of run T1 in
-`runs/skc_top_placed.png`.
+The picture shows run T12 from its GDS (117,117 um2; the router ended with
+no marker): the eight copies in two rows (south row mirrored), the top's
+routing in the spine, channels and edge strips, the AHB and commit logic at
+the west end, and the grid's via cells. The routed copy of run P9, at the
+54% outline, is in `runs/skc_part_routed.png`, and the placed top of run T1
+in `runs/skc_top_placed.png`.
 
 **Status: not signed off.** The partition `skc_part` is signed off at the
 specification's 54% utilization (run P9, 130.464 x 95.580 um, 12,469.7 um2
@@ -24,26 +24,27 @@ against the 12,500 um2 goal; SIGNOFF PASS, `runs/part_p9.rst`). Its revision
 B, built on P9 by a metal-only ECO, reads SIGNOFF OPEN (run P9B,
 `runs/part_p9b.rst`): every check passes except equivalence, where sign-off's
 prover leaves four parity registers undecided that our own SAT run proves.
-The top's last whole `signoff` run is still T5's, on the old copy P8 (SIGNOFF
-FAIL, `runs/top_t5.rst`). Its successor T7 at the new block outline (554.688
-x 211.14 um, 117,117 um2 against 118,000 um2) had a tree with 42.3 ps (SS) and
-43.2 ps (FF) of skew across the hierarchy on its placement and a global route
-with no overflow; its detailed route stood at 85 router markers after
-iteration 14 when its machine was replaced, and its results were lost
-(`runs/top_t7.rst`). T8 widened the spine's centre and repeater regions, but
-global placement, which does not see regions, still packed the centre's
-cells into a 20 um spot (62% at placement, 74% after the repairs), where
-880 of 888 router markers lay, and its route diverged (`runs/top_t8.rst`).
-T10 spreads the centre region's cells half way to an even fill before
-legalization; its router ended at 9 markers beside the centre's supply
-vias, against T7's 85. Its whole `signoff` run reads SIGNOFF FAIL
-(`runs/top_t9.rst`): hold is met at every corner, the static drop (1.56%)
-and the 118,000 um2 die goal are met, but the nine markers leave five
-shorts and six deck markers, setup misses by 18.7 ps at SS on one port
-path, 126 pins exceed the slew limit at SS, and one ``ks_in`` ready flag's
-clock leaf breaks the port skew limit. The top's
-revision B ECO is written and tried on T5, where its router stops on an
-untouched pin. The open items stand in `signoff/pending`.
+
+The top at the new block outline (554.688 x 211.14 um, 117,117 um2 against
+118,000 um2) was taken through T10 to T13 (`runs/top_t9.rst`,
+`runs/top_t11.rst`). T12 is the first routed top whose router ended with no
+marker: in the spine's centre region only every other supply strap keeps its
+via stacks down to the rails, since every marker of T10 and T11 lay beside
+the stacks of one strap pair. T12's final report then found two VDD rail
+pieces cut off by that change; the flow now keeps a stack where it is a
+rail piece's only one and checks the grid's connectivity, and T12 was judged
+with those 16 shapes put back by hand into its routed database (no router
+run followed). Its whole `signoff` run reads SIGNOFF FAIL on two classes
+only: setup misses by 49.2 ps at SS on 14 endpoints (key-set and
+port-to-copy inputs and one arbiter count), and 48 pins exceed the 320 ps
+slew limit at SS. DRC (0 violations), LVS, routing, every clock item (skew
+52.3 ps, port skew 35.8 ps), hold at every corner (+6.8 ps at FF), the drop
+(1.56%), the die goal, mutants, bench, gate-level simulation and the rest
+pass. The top's revision B, a metal-only ECO on T12 (34 nets rerouted in
+15 minutes, the router ending with no marker), passes frozen, equivalence
+and LVS in its own sign-off and shares revision A's setup and slew misses.
+T13, from the committed flow, repairs with 20 ps of setup margin and a
+230 ps slew target. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -55,8 +56,8 @@ T5 and T6 rest on RTL commit 7007517).
 |---|---|---|---|
 | Core clock, partition | 800 MHz (1.25 ns), no negative slack | +6.8 ps at SS, +198.2 ps at TT, +289.5 ps at FF, sign-off | P9 |
 | Hold, partition | no negative slack at SS and FF | +25.6 ps (SS), +17.0 ps (TT), +10.3 ps (FF), sign-off | P9 |
-| Core clock, top | 800 MHz, no negative slack | -18.7 ps at SS on T10's routed top (core6_lk1_req_valid into u_part6, 10 endpoints; sign-off's slack check, open); T5 met at every corner, flat +34.9 ps at SS | T10, T5 |
-| Hold, top | no negative slack | met at every corner on T10's routed top (+18.0 / +12.8 / +1.4 ps at SS / TT / FF, sign-off's slack check; whole run not finished); T5 -23.1 ps at SS | T10, T5 |
+| Core clock, top | 800 MHz, no negative slack | -49.2 ps at SS on T12's routed top (core4_ks_valid into g_ks_in[4]'s relay gate, 14 endpoints; whole sign-off run, open); +154.4 ps at TT, +242.3 ps at FF; T10 -18.7 ps at SS | T12, T10 |
+| Hold, top | no negative slack | met at every corner on T12's routed top (+11.6 / +10.6 / +6.8 ps at SS / TT / FF, whole sign-off run); T5 -23.1 ps at SS | T12, T5 |
 | AHB clock | 400 MHz, asynchronous | +877.1 ps at SS, sign-off on the routed top | T5 |
 | Lookups per copy | 2 a cycle (2,000 per kcycle) | 2,000 per kcycle | bench, test=workload |
 | Lookup latency | at most 5 cycles | 5 cycles | bench, test=workload |
@@ -65,13 +66,13 @@ T5 and T6 rest on RTL commit 7007517).
 | Partition utilization | 54% | 54.0% (routed) | P9 |
 | Partition die area | at most 12,500 um2 | 12,469.7 um2 | P9 |
 | Partition aspect | about 3:2 | 1.365 (height set by the stacked tag SRAMs, plan section 12.1) | P9 |
-| Block die area | at most 118,000 um2 | 117,117 um2, goal met at sign-off on T10 (whole run SIGNOFF FAIL on other checks) | T10 |
+| Block die area | at most 118,000 um2 | 117,117 um2, goal met at sign-off on T12 (whole run SIGNOFF FAIL on setup and slew) | T12 |
 | Top channels | at most 12 um | 11.88 um (spine), 8.21 um (channels) | T6 floorplan |
-| Skew in the core domain | at most 100 ps across the hierarchy | copy port registers within 14.9 ps of the mean arrival at SS (sign-off, at most 62.5 ps); top registers against the copies' leaves 61.5 ps (SS) and 47.7 ps (FF) on T10's placement (T7: 42.3 and 43.2); flat over every clk register and SRAM 103.1 ps (SS) and 121.1 ps (FF) on T10 with P9, 95.2 and 111.5 ps on T5 with P8 (open) | P9, T10, T7, T5 |
+| Skew in the core domain | at most 100 ps across the hierarchy | flat over every clk register and SRAM 59.6 ps (SS) and 41.2 ps (FF) on T12 with P9 (own flat check; T10: 103.1 and 121.1); sign-off's port register skew 35.8 ps (at most 62.5 ps) and clock skew 52.3 ps on T12 | T12, T10 |
 | SLVT share | at most 28% | 0.6% in the partition, 0.0% at the top | P9, T5 |
 | Idle standard-cell power | at most 15% of full load | 3.1% of one copy at SS, extracted, both gates shut; whole block 6.1% on T5 with P9 (method only, T5 was routed with P8's views) | own checks on P9, T5 |
-| Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.36% (VDD) and 0.34% (VSS) at sign-off; top 1.56% at sign-off on T10 (T5: 2.07% and 2.37%) | P9, T10 |
-| Spare groups | 2% of cell area, every flop within 30 um | partition 2.22%, 23.9 um; top 2.21%, 26.1 um | P9, T5 |
+| Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.36% (VDD) and 0.34% (VSS) at sign-off; top 1.56% at sign-off on T12 and on T10 (T5: 2.07% and 2.37%) | P9, T12, T10 |
+| Spare groups | 2% of cell area, every flop within 30 um | partition 2.22%, 23.9 um; top 2.14%, 26.5 um (T10: 1.96%) | P9, T12 |
 | Allow endpoint, revision B | 150 ps of setup slack at SS | +188.4 ps (bank 0), +153.6 ps (bank 1) before the change; +77.3 ps and +95.1 ps through the override | P9, P9B |
 | Scan chains | every chain flushes | copy 4 chains (2,396 flops) clean; top 37 chains clean | P9, T5 |
 
