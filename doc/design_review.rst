@@ -148,7 +148,10 @@ The findings of the first round are given in the following table.
        west end), broadcast hold +142.6 ps (SS) and +70.3 ps (FF); T7's tree
        report, with those flops on leaves of their own, 42.3 ps (SS) and
        43.2 ps (FF) on its placement, and T10's 61.5 ps (SS) and 47.7 ps
-       (FF) on its placement (flat not yet run on T7 or T10)
+       (FF) on its placement; flat on T10 with P9 103.1 ps (SS) and 121.1
+       ps (FF), latest g_ks_in[1]'s ks_ready flop behind a clock repeater;
+       flat on T12 with P9 (runs: top_t11) 59.6 ps (SS) and 41.2 ps (FF),
+       met, broadcast hold +157.7 ps (SS) and +86.5 ps (FF)
    * - DR-12
      - About 4,000 flops ran on free clocks, and SLVT leaks about six times
        more at SS than at TT. Idle power came to 23 to 28% of full load

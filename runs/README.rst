@@ -40,6 +40,9 @@ T7   skc_top      7007517    detailed route    -14.1     n/r      -10.1   0     
 T8   skc_top      7007517    detailed route    -6.2      -17.0    +5.8    0          2,386     n/r        top_t8
 T9   skc_top      7007517    global route      n/m       n/m      n/m     19         n/m       n/r        top_t9
 T10  skc_top      7007517    routed, GDS       -18.7     n/r      +1.4    0          9         1,730      top_t9
+T11  skc_top      7007517    routed, GDS       -36.3     n/r      +0.3    0          38        n/r        top_t11
+T12  skc_top      7007517    routed, GDS       -49.2     n/r      +6.8    0          0         1,852      top_t11
+T12B skc_top      7007517    T12 + revision B  -49.2     n/r      n/m     0          0         n/r        top_t11
 ==== ============ ========== ================= ========= ======== ======= ========== ========= ========== ============
 
 The areas of P1 and P2 were not recorded (n/r). P4's hold is the worst of SS
@@ -58,6 +61,9 @@ T7 is T6's placement with a new tree; its figures are the fresh global route's e
 T8 is T7's outline with wider spine regions and a new tree; its figures are the fresh global route's estimate after repair and the router's markers after iteration 17, where the diverging route was stopped.
 T9 is T8 with the centre region's cells spread evenly; its first global route overflowed (19 edges) and the stage stopped.
 T10 is T8 with the centre region's cells spread half way; its figures are signoff's, from its whole run on the router's database (SIGNOFF FAIL), hold the worst corner's (FF), and its DRC count the router's markers (the deck found 6 on the windows it drew). Its first routed database was lost to a stage-result flaw and the route was run again with the same figures.
+T11 is T10 with the layer capacitances of the estimate, the repeater-aware far-flop test, the copies' leaves aimed 20 ps late and spares at 3.5%; its figures are signoff's from a run of slack, clocks, electrical and ir only, hold the worst corner's (FF), and its DRC count the router's markers.
+T12 is T11 with the centre's supply stacks thinned and the copies' inputs repaired for hold without the clock's uncertainty; its figures are signoff's, from its whole run (SIGNOFF FAIL on setup and slew at SS only) on its routed database with 16 supply shapes put back by hand after its final report's grid check failed; hold is the worst corner's (FF), DRC the deck's (0) and the router's (0).
+T12B is T12's routed database through the top's revision B metal-only ECO (34 nets rerouted, router ending with no marker); its figures are signoff's from its whole run.
 T6 used P9's views at the new block outline; its figures are the flow's before the repair on global-route parasitics, which stopped on unplaceable hold buffers at the west end, so it has no routed database.
 T1 and T2 used stand-in views of the partition made from P3's placed
 database, with the partition's clock latency set to zero. T2's slack is that
