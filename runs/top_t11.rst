@@ -186,9 +186,47 @@ read -4.5 ps at worst.
 5 T13
 =====
 
-T13 is T12 with three changes (commits after 5f0538e): the repairs aim 20
-ps of setup above zero (``SETUP_SLACK_MARGIN``), slew is repaired to 230
-ps at global route, and once more after the fresh global route, whose
-database is then routed afresh again; and the corrected stack selection.
-Its fresh global route read +6.3 ps of setup and +1.9 ps of hold on the
-estimate, after the second slew repair added 33 cells.
+T13 is T12 with three changes (commits f605b78 and b3cc30c, 8 threads):
+the repairs aim 20 ps of setup above zero (``SETUP_SLACK_MARGIN``), slew
+is repaired to 230 ps at global route and once more after the fresh global
+route, whose database is then routed afresh again, and the corrected stack
+selection (984 shapes removed, 4 stacks kept as their rail segment's only
+one; the step's grid check passed). It is the committed flow's own result,
+with no hand edit.
+
+The slew repair at global route buffered 430 nets (910 buffers); the timing
+repair took 29 minutes and kept 158 hold buffers (1,874 hold endpoints
+below its margin). The second slew repair added 33 cells, and the fresh
+global route read +6.3 ps of setup and +1.9 ps of hold on its estimate,
+with no overflow. The router's markers after iterations 0 to 20 were 6,276,
+1,750, 1,535, 371, 260, 194, 90, 88, 88, 6, 4, 3, 3 and then 1: an M2
+spacing between ``g_ks_in[7].u_ks_in/net6437`` and a copy's obstruction at
+(424.21, 54.53) um. The routed tree read 74.0 ps (SS) and 53.5 ps (FF)
+across the hierarchy, the copies' leaves 13.2 ps after the top registers'
+mean at SS.
+
+``signoff run signoff/skc_top.toml -j 8 --record`` on T13 (the checkout's
+own build folder):
+
+=========== ================================================================
+Check       T13
+=========== ================================================================
+electrical  no slew, capacitance or fanout miss at any corner (T12: 48
+            pins at SS)
+lvs         clean, the router's one marker included
+clocks      every item met
+slack       35 of 36: setup -32.2 ps at SS (``g_ks_in[4].u_ks_in/request_valid``
+            to ``u_ks_arb/outstanding[1]``, 16 of 4,659 endpoints, 247 ps in
+            all); hold met at every corner
+=========== ================================================================
+
+The setup miss is T11's path again: the request flag of the west key-set
+input (x = 20 um) runs through the spine to the arbiter's outstanding
+count at the centre, with its launch leaf (the relay gate of ``g_ks_in[4]``)
+about 140 ps after its capture leaf (the arbiter's control gate) at SS.
+Next: move the capture leaf later, by a delay on the arbiter's control-gate
+branch if its own outgoing paths have the room, or relay the flag.
+
+The top's revision B ECO (``make top-eco-b``) on T13 rerouted 34 nets in
+15 minutes (the router's first iteration read 78 violations, its last the
+one that revision A kept) and changed no cell.
