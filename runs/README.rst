@@ -42,7 +42,7 @@ T9   skc_top      7007517    global route      n/m       n/m      n/m     19    
 T10  skc_top      7007517    routed, GDS       -18.7     n/r      +1.4    0          9         1,730      top_t9
 T11  skc_top      7007517    routed, GDS       -36.3     n/r      +0.3    0          38        n/r        top_t11
 T12  skc_top      7007517    routed, GDS       -49.2     n/r      +6.8    0          0         1,852      top_t11
-T12B skc_top      7007517    T12 + revision B  -49.2     n/r      n/m     0          0         n/r        top_t11
+T12B skc_top      7007517    T12 + revision B  -49.2     n/r      +6.6    0          0         n/r        top_t11
 ==== ============ ========== ================= ========= ======== ======= ========== ========= ========== ============
 
 The areas of P1 and P2 were not recorded (n/r). P4's hold is the worst of SS

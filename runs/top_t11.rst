@@ -183,6 +183,28 @@ drives 33 fF (278 ps of slew) to a BUFx12 repeater that takes 173 ps. The
 estimate that the repairs judged did not show it: the fresh global route
 read -4.5 ps at worst.
 
+4.1 T12B: Revision B on T12
+---------------------------
+
+The top's revision B ECO (``eco_b.tcl``, run by hand with the stage's
+settings on 6 threads, since T12's database came from the hand-patched
+final) found the sticky bit's nets by function, simulated them against the
+patched RTL (160 nets over 3,000 cycles, then the rewired netlist), chose
+``spare_23_flop1`` 0.9 um from ``u_regs`` and rerouted 34 nets. Its
+incremental global route removed no other net's wires, and its router read
+94 violations after its first iteration and none after its fourth (926 s).
+No cell was added, removed, resized or moved.
+
+``signoff run signoff/skc_top_b.toml -j 6`` (54 minutes): SIGNOFF FAIL with
+27 checks passed. Frozen (base layers, placement, ports, pins, outline,
+clock tree against T12), equivalence, LVS, DRC (0), routing (0 markers),
+clocks, the bench with the revision B cases, gate-level simulation,
+mutants, power (172.2 mW) and drop (1.56%) pass, and the four cell goals
+read 0. Failed: slack (setup -49.2 ps at SS, revision A's 14 endpoints;
+hold +6.6 ps at FF), electrical (revision A's 48 slew pins) and record (no
+figures recorded for this configuration); open: levels, since the copy's
+revision B is SIGNOFF OPEN on its equivalence row.
+
 5 T13
 =====
 
