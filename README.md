@@ -27,24 +27,21 @@ prover leaves four parity registers undecided that our own SAT run proves.
 
 The top at the new block outline (554.688 x 211.14 um, 117,117 um2 against
 118,000 um2) was taken through T10 to T13 (`runs/top_t9.rst`,
-`runs/top_t11.rst`). T12 is the first routed top whose router ended with no
-marker: in the spine's centre region only every other supply strap keeps its
-via stacks down to the rails, since every marker of T10 and T11 lay beside
-the stacks of one strap pair. T12's final report then found two VDD rail
-pieces cut off by that change; the flow now keeps a stack where it is a
-rail piece's only one and checks the grid's connectivity, and T12 was judged
-with those 16 shapes put back by hand into its routed database (no router
-run followed). Its whole `signoff` run reads SIGNOFF FAIL on two classes
-only: setup misses by 49.2 ps at SS on 14 endpoints (key-set and
-port-to-copy inputs and one arbiter count), and 48 pins exceed the 320 ps
-slew limit at SS. DRC (0 violations), LVS, routing, every clock item (skew
-52.3 ps, port skew 35.8 ps), hold at every corner (+6.8 ps at FF), the drop
-(1.56%), the die goal, mutants, bench, gate-level simulation and the rest
-pass. The top's revision B, a metal-only ECO on T12 (34 nets rerouted in
-15 minutes, the router ending with no marker), passes frozen, equivalence
-and LVS in its own sign-off and shares revision A's setup and slew misses.
-T13, from the committed flow, repairs with 20 ps of setup margin and a
-230 ps slew target. The open items stand in `signoff/pending`.
+`runs/top_t11.rst`). In the spine's centre region only every other supply
+strap now keeps its via stacks down to the rails, since every router marker
+of T10 and T11 lay beside the stacks of one strap pair; T12's router then
+ended with no marker. T13 is the committed flow's own run: its whole
+`signoff` run meets slew at every corner, LVS, every clock item, hold at
+every corner, the drop (1.57%) and the die goal, and misses setup by 32.2
+ps at SS on 16 endpoints (the west key-set inputs' request flags into the
+arbiter's outstanding count); its router left one M2 spacing marker
+against a copy's obstruction. T12, judged on its routed database with 16
+supply shapes put back by hand (a flaw in the first stack selection, since
+fixed), passed DRC, LVS and routing and missed setup by 49.2 ps and slew on
+48 pins at SS. The top's revision B, a metal-only ECO that rerouted 34 nets
+and changed no cell, passes frozen, equivalence, LVS, DRC and the revision
+B bench on T12 (run T12B) and fails only on revision A's setup and slew; it
+was also built on T13. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -56,7 +53,7 @@ T5 and T6 rest on RTL commit 7007517).
 |---|---|---|---|
 | Core clock, partition | 800 MHz (1.25 ns), no negative slack | +6.8 ps at SS, +198.2 ps at TT, +289.5 ps at FF, sign-off | P9 |
 | Hold, partition | no negative slack at SS and FF | +25.6 ps (SS), +17.0 ps (TT), +10.3 ps (FF), sign-off | P9 |
-| Core clock, top | 800 MHz, no negative slack | -49.2 ps at SS on T12's routed top (core4_ks_valid into g_ks_in[4]'s relay gate, 14 endpoints; whole sign-off run, open); +154.4 ps at TT, +242.3 ps at FF; T10 -18.7 ps at SS | T12, T10 |
+| Core clock, top | 800 MHz, no negative slack | -32.2 ps at SS on T13's routed top (g_ks_in[4]'s request flag into u_ks_arb's outstanding count, 16 endpoints; whole sign-off run, open); T12 -49.2 ps, T10 -18.7 ps | T13, T12, T10 |
 | Hold, top | no negative slack | met at every corner on T12's routed top (+11.6 / +10.6 / +6.8 ps at SS / TT / FF, whole sign-off run); T5 -23.1 ps at SS | T12, T5 |
 | AHB clock | 400 MHz, asynchronous | +877.1 ps at SS, sign-off on the routed top | T5 |
 | Lookups per copy | 2 a cycle (2,000 per kcycle) | 2,000 per kcycle | bench, test=workload |
@@ -68,11 +65,11 @@ T5 and T6 rest on RTL commit 7007517).
 | Partition aspect | about 3:2 | 1.365 (height set by the stacked tag SRAMs, plan section 12.1) | P9 |
 | Block die area | at most 118,000 um2 | 117,117 um2, goal met at sign-off on T12 (whole run SIGNOFF FAIL on setup and slew) | T12 |
 | Top channels | at most 12 um | 11.88 um (spine), 8.21 um (channels) | T6 floorplan |
-| Skew in the core domain | at most 100 ps across the hierarchy | flat over every clk register and SRAM 59.6 ps (SS) and 41.2 ps (FF) on T12 with P9 (own flat check; T10: 103.1 and 121.1); sign-off's port register skew 35.8 ps (at most 62.5 ps) and clock skew 52.3 ps on T12 | T12, T10 |
+| Skew in the core domain | at most 100 ps across the hierarchy | flat over every clk register and SRAM 67.8 ps (SS) and 51.8 ps (FF) on T13 with P9 (own flat check; T12 59.6 and 41.2, T10 103.1 and 121.1); sign-off's clock items met on T13 | T13, T12, T10 |
 | SLVT share | at most 28% | 0.6% in the partition, 0.0% at the top | P9, T5 |
 | Idle standard-cell power | at most 15% of full load | 3.1% of one copy at SS, extracted, both gates shut; whole block 6.1% on T5 with P9 (method only, T5 was routed with P8's views) | own checks on P9, T5 |
 | Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.36% (VDD) and 0.34% (VSS) at sign-off; top 1.56% at sign-off on T12 and on T10 (T5: 2.07% and 2.37%) | P9, T12, T10 |
-| Spare groups | 2% of cell area, every flop within 30 um | partition 2.22%, 23.9 um; top 2.14%, 26.5 um (T10: 1.96%) | P9, T12 |
+| Spare groups | 2% of cell area, every flop within 30 um | partition 2.22%, 23.9 um; top 2.09%, 25.8 um on T13 (T12 2.14%, T10 1.96%) | P9, T13 |
 | Allow endpoint, revision B | 150 ps of setup slack at SS | +188.4 ps (bank 0), +153.6 ps (bank 1) before the change; +77.3 ps and +95.1 ps through the override | P9, P9B |
 | Scan chains | every chain flushes | copy 4 chains (2,396 flops) clean; top 37 chains clean | P9, T5 |
 
