@@ -151,7 +151,9 @@ The findings of the first round are given in the following table.
        (FF) on its placement; flat on T10 with P9 103.1 ps (SS) and 121.1
        ps (FF), latest g_ks_in[1]'s ks_ready flop behind a clock repeater;
        flat on T12 with P9 (runs: top_t11) 59.6 ps (SS) and 41.2 ps (FF),
-       met, broadcast hold +157.7 ps (SS) and +86.5 ps (FF)
+       met, broadcast hold +157.7 ps (SS) and +86.5 ps (FF); flat on T13,
+       the committed flow's run, 67.8 ps (SS) and 51.8 ps (FF), broadcast
+       hold +161.7 ps (SS) and +85.6 ps (FF)
    * - DR-12
      - About 4,000 flops ran on free clocks, and SLVT leaks about six times
        more at SS than at TT. Idle power came to 23 to 28% of full load
