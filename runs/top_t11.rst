@@ -236,11 +236,25 @@ Check       T13
 electrical  no slew, capacitance or fanout miss at any corner (T12: 48
             pins at SS)
 lvs         clean, the router's one marker included
-clocks      every item met
+clocks      every item met (skew 64.5 ps, port skew 40.6 ps, clock slew
+            42.9 ps)
+drc         0 violations on the 247 of 1,232 windows that the deck drew (the
+            router's one marker may lie outside them)
 slack       35 of 36: setup -32.2 ps at SS (``g_ks_in[4].u_ks_in/request_valid``
             to ``u_ks_arb/outstanding[1]``, 16 of 4,659 endpoints, 247 ps in
-            all); hold met at every corner
+            all); hold met at every corner (+19.2, +4.2 and +0.07 ps at SS,
+            TT and FF); setup +162.4 ps at TT and +256.4 ps at FF
 =========== ================================================================
+
+The whole run (47 minutes) read SIGNOFF FAIL with 23 checks passed; drc,
+lvs, clocks and electrical failed only because their pending rows were no
+longer needed (removed), routing and slack stayed open. Mutants, bench,
+gate-level simulation, power (172.1 mW), drop (1.56%), levels and the die
+goal passed, and the figures were written to ``runs/signoff.csv``. Own
+checks on T13: channels, SLVT and spares (2.09%, every flop within 25.8 um)
+pass; flat timing fails on setup (-26.1 ps at SS) with hold met (+24.3 and
++14.7 ps) and the skew across the hierarchy within its limit (67.8 and 51.8
+ps).
 
 The setup miss is T11's path again: the request flag of the west key-set
 input (x = 20 um) runs through the spine to the arbiter's outstanding

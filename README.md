@@ -32,7 +32,8 @@ strap now keeps its via stacks down to the rails, since every router marker
 of T10 and T11 lay beside the stacks of one strap pair; T12's router then
 ended with no marker. T13 is the committed flow's own run: its whole
 `signoff` run meets slew at every corner, LVS, every clock item, hold at
-every corner, the drop (1.57%) and the die goal, and misses setup by 32.2
+every corner (+0.07 ps at FF, with no margin), DRC (0 on the 247 of 1,232 windows
+that the deck drew), the drop (1.56%) and the die goal, and misses setup by 32.2
 ps at SS on 16 endpoints (the west key-set inputs' request flags into the
 arbiter's outstanding count); its router left one M2 spacing marker
 against a copy's obstruction. T12, judged on its routed database with 16
@@ -54,7 +55,7 @@ T5 and T6 rest on RTL commit 7007517).
 | Core clock, partition | 800 MHz (1.25 ns), no negative slack | +6.8 ps at SS, +198.2 ps at TT, +289.5 ps at FF, sign-off | P9 |
 | Hold, partition | no negative slack at SS and FF | +25.6 ps (SS), +17.0 ps (TT), +10.3 ps (FF), sign-off | P9 |
 | Core clock, top | 800 MHz, no negative slack | -32.2 ps at SS on T13's routed top (g_ks_in[4]'s request flag into u_ks_arb's outstanding count, 16 endpoints; whole sign-off run, open); T12 -49.2 ps, T10 -18.7 ps | T13, T12, T10 |
-| Hold, top | no negative slack | met at every corner on T12's routed top (+11.6 / +10.6 / +6.8 ps at SS / TT / FF, whole sign-off run); T5 -23.1 ps at SS | T12, T5 |
+| Hold, top | no negative slack | met at every corner on T13's routed top (+19.2 / +4.2 / +0.07 ps at SS / TT / FF, whole sign-off run; FF with no margin); T12 +11.6 / +10.6 / +6.8 ps | T13, T12 |
 | AHB clock | 400 MHz, asynchronous | +877.1 ps at SS, sign-off on the routed top | T5 |
 | Lookups per copy | 2 a cycle (2,000 per kcycle) | 2,000 per kcycle | bench, test=workload |
 | Lookup latency | at most 5 cycles | 5 cycles | bench, test=workload |
@@ -63,12 +64,12 @@ T5 and T6 rest on RTL commit 7007517).
 | Partition utilization | 54% | 54.0% (routed) | P9 |
 | Partition die area | at most 12,500 um2 | 12,469.7 um2 | P9 |
 | Partition aspect | about 3:2 | 1.365 (height set by the stacked tag SRAMs, plan section 12.1) | P9 |
-| Block die area | at most 118,000 um2 | 117,117 um2, goal met at sign-off on T12 (whole run SIGNOFF FAIL on setup and slew) | T12 |
+| Block die area | at most 118,000 um2 | 117,117 um2, goal met at sign-off on T13 (whole run SIGNOFF FAIL, setup open) | T13 |
 | Top channels | at most 12 um | 11.88 um (spine), 8.21 um (channels) | T6 floorplan |
 | Skew in the core domain | at most 100 ps across the hierarchy | flat over every clk register and SRAM 67.8 ps (SS) and 51.8 ps (FF) on T13 with P9 (own flat check; T12 59.6 and 41.2, T10 103.1 and 121.1); sign-off's clock items met on T13 | T13, T12, T10 |
 | SLVT share | at most 28% | 0.6% in the partition, 0.0% at the top | P9, T5 |
 | Idle standard-cell power | at most 15% of full load | 3.1% of one copy at SS, extracted, both gates shut; whole block 6.1% on T5 with P9 (method only, T5 was routed with P8's views) | own checks on P9, T5 |
-| Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.36% (VDD) and 0.34% (VSS) at sign-off; top 1.56% at sign-off on T12 and on T10 (T5: 2.07% and 2.37%) | P9, T12, T10 |
+| Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.36% (VDD) and 0.34% (VSS) at sign-off; top 1.56% at sign-off on T13, T12 and T10 (T5: 2.07% and 2.37%) | P9, T13 |
 | Spare groups | 2% of cell area, every flop within 30 um | partition 2.22%, 23.9 um; top 2.09%, 25.8 um on T13 (T12 2.14%, T10 1.96%) | P9, T13 |
 | Allow endpoint, revision B | 150 ps of setup slack at SS | +188.4 ps (bank 0), +153.6 ps (bank 1) before the change; +77.3 ps and +95.1 ps through the override | P9, P9B |
 | Scan chains | every chain flushes | copy 4 chains (2,396 flops) clean; top 37 chains clean | P9, T5 |
