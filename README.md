@@ -9,10 +9,10 @@ requests from the eight cores, broadcasts each change to all copies, collects
 the eight acknowledgements, commits the key toward memory and holds the
 AHB-Lite registers. The block holds eight copies and 48 SRAM macros.
 
-![Routed top level, run T12](runs/skc_top_routed.png)
+![Routed top level, run T13](runs/skc_top_routed.png)
 
-The picture shows run T12 from its GDS (117,117 um2; the router ended with
-no marker): the eight copies in two rows (south row mirrored), the top's
+The picture shows run T13, the committed flow's, from its GDS (117,117 um2;
+the router left one marker): the eight copies in two rows (south row mirrored), the top's
 routing in the spine, channels and edge strips, the AHB and commit logic at
 the west end, and the grid's via cells. The routed copy of run P9, at the
 54% outline, is in `runs/skc_part_routed.png`, and the placed top of run T1
