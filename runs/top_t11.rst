@@ -258,8 +258,10 @@ ps).
 
 The setup miss is T11's path again: the request flag of the west key-set
 input (x = 20 um) runs through the spine to the arbiter's outstanding
-count at the centre, with its launch leaf (the relay gate of ``g_ks_in[4]``)
-about 140 ps after its capture leaf (the arbiter's control gate) at SS.
+count at the centre, with its launch clock pin (behind the relay gate of ``g_ks_in[4]``) at
+873.1 ps and its capture clock pin (behind the arbiter's control gate) at
+730.4 ps with the early derate at SS, of which 39.5 ps come back as
+reconvergence credit.
 Next: move the capture leaf later, by a delay on the arbiter's control-gate
 branch if its own outgoing paths have the room, or relay the flag.
 
