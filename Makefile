@@ -45,6 +45,7 @@ include tb/bench.mk
 include models/model.mk
 include flow/part.mk
 include flow/top.mk
+include flow/top_eco.mk
 include scripts/own.mk
 include eco/eco.mk
 include eco/eco_part.mk
@@ -76,13 +77,12 @@ check-floorplan: part-gpl
 # Every step runs even when an earlier one fails, and the target fails when
 # any did. The top starts once the partition's views are written, and each
 # revision B is a metal-only ECO on its level's routed revision A. The top is
-# signed off on the flow's routed database (top-final); its ECO stage does not
-# yet converge (runs: top_t5).
+# signed off after its timing ECO (top-eco).
 SIGNOFF_CORES ?= 8
 
 signoff: part-views
 	@status=0; \
-	$(MAKE) --no-print-directory top-final || status=1; \
+	$(MAKE) --no-print-directory top-eco || status=1; \
 	$(MAKE) --no-print-directory eco-tree-b part-synth-b part-eco-b top-synth-b top-eco-b || status=1; \
 	for config in skc_part skc_top skc_part_b skc_top_b; do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) || status=1; \

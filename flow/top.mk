@@ -125,18 +125,7 @@ TOP_REPAIR_INPUTS = $(TOP_BUILD)/route.stamp $(TOP_FLOW)/drc_repair.tcl
 TOP_FINAL_INPUTS = $(TOP_BUILD)/repair.stamp $(TOP_FLOW)/layer_rc.tcl \
                    $(TOP_FLOW)/picture_routed.py
 
-# The ECO's margins and the router's last iteration are part of its inputs.
-# The ECO's router has its own changes to route; in T4 the flow's router
-# left about 500 violations that came from the placement (runs: top_t4) and
-# took 7 to 9 minutes an iteration at that count, so the ECO stops after 5.
-TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 DETAILED_ROUTE_END_ITERATION=5
-TOP_ECO_RESULTS  := $(TOP_BUILD)/results/asap7/skc_top/eco
-TOP_ECO_ODB      := $(TOP_ECO_RESULTS)/6_final.odb
-TOP_ECO_GDS      := $(TOP_ECO_RESULTS)/6_final.gds
-TOP_ECO_INPUTS    = $(TOP_BUILD)/final.stamp $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/join_regions.tcl \
-                    $(TOP_FLOW)/layer_rc.tcl $(TOP_FLOW)/picture_routed.py $(TOP_BUILD)/eco.settings
-
-.PHONY: top-part-views top-synth top-floorplan top-place top-cts top-route top-repair top-final top-eco
+.PHONY: top-part-views top-synth top-floorplan top-place top-cts top-route top-repair top-final
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -239,24 +228,3 @@ top-final: top-repair
 	klayout -zz -rd gds=$(TOP_FINAL_GDS) -rd png=$(TOP_BUILD)/skc_top_routed.png \
 	  -r $(TOP_FLOW)/picture_routed.py && \
 	echo $$hash > $(TOP_BUILD)/final.stamp
-
-# Slew, setup and hold are repaired once more on the routed database with its
-# extracted parasitics; the result goes through the flow's final report and
-# GDS as the eco variant, which sign-off reads.
-top-eco: top-final
-	@echo "$(TOP_ECO_SETTINGS)" > $(TOP_BUILD)/eco.settings.new; \
-	cmp -s $(TOP_BUILD)/eco.settings.new $(TOP_BUILD)/eco.settings || mv $(TOP_BUILD)/eco.settings.new $(TOP_BUILD)/eco.settings; \
-	rm -f $(TOP_BUILD)/eco.settings.new; \
-	$(call top_stage_hash,$(TOP_ECO_INPUTS),$(TOP_BUILD)/eco.stamp,$(TOP_ECO_GDS)); \
-	mkdir -p $(TOP_ECO_RESULTS) && rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_ODB) $(TOP_ECO_GDS) && \
-	cp $(TOP_FINAL_ODB) $(TOP_ECO_RESULTS)/5_eco_in.odb && cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_eco_in.sdc && \
-	$(TOP_ORFS) FLOW_VARIANT=eco $(TOP_ECO_SETTINGS) ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_eco && \
-	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb && \
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
-	test -s $(TOP_ECO_ODB) && test -s $(TOP_ECO_GDS) && \
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/report_tree.tcl RUN_LOG_NAME_STEM=6_report_tree \
-	  TOP_TREE_ODB=$(TOP_ECO_ODB) TOP_TREE_REPORT=$(TOP_BUILD)/reports/asap7/skc_top/eco/6_tree.rpt && \
-	klayout -zz -rd gds=$(TOP_ECO_GDS) -rd png=$(TOP_BUILD)/skc_top_routed.png \
-	  -r $(TOP_FLOW)/picture_routed.py && \
-	echo $$hash > $(TOP_BUILD)/eco.stamp

@@ -8,6 +8,7 @@ BUILD ?= build
 OWN_DIR      := $(BUILD)/own
 OWN_PART_DIR := $(BUILD)/flow_part/results/asap7/skc_part/base
 OWN_TOP_DIR  := $(BUILD)/flow_top/results/asap7/skc_top/base
+OWN_TOP_ECO  := $(BUILD)/flow_top/results/asap7/skc_top/eco
 OWN_ODB      = openroad -python -no_splash -exit
 OWN_CASES    := tests/cases/targets
 
@@ -15,8 +16,8 @@ OWN_CASES    := tests/cases/targets
 OWN_STAGES   := 6_final.odb 5_route.odb 4_cts.odb 3_place.odb 3_3_place_gp.odb
 OWN_PART_ODB ?= $(firstword $(wildcard $(BUILD)/flow_part/results/asap7/skc_part/eco/6_final.odb \
                   $(addprefix $(OWN_PART_DIR)/,$(OWN_STAGES))))
-# the top is signed off on the flow's own routed database, as signoff reads it
-OWN_TOP_ODB  ?= $(firstword $(wildcard $(addprefix $(OWN_TOP_DIR)/,$(OWN_STAGES))))
+# the top after its timing ECO, as signoff reads it
+OWN_TOP_ODB  ?= $(firstword $(wildcard $(OWN_TOP_ECO)/6_final.odb $(addprefix $(OWN_TOP_DIR)/,$(OWN_STAGES))))
 
 # sign-off's views of the routed levels, for power and flat timing
 OWN_PART_FINAL   ?= $(BUILD)/signoff/skc_part/layout/final.v

@@ -1,33 +1,49 @@
 # =============================================================================
-# eco.tcl  Timing and slew ECO on the routed top
+# eco.tcl  Timing ECO on the routed top
 # =============================================================================
 
 # The flow repairs the top on global-route parasitics. Once routed, nets that
-# detoured come out longer, so the last slew, setup and hold misses are
-# repaired here on the routed database with its extracted parasitics. Cells
-# already placed stay where they are, only new and resized cells are
-# legalized, and only nets whose pins changed are routed again.
+# detoured come out longer and the tree's leaves move, so the last setup and
+# hold misses are repaired here on the routed database with its extracted
+# parasitics. Cells already placed stay where they are, only new and resized
+# cells are legalized, and only nets whose pins changed (and those of the
+# flow router's last markers) are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
 set block [ord::get_db_block]
+# Each stage of the flow bars the same cells; a run script has to itself.
+set_dont_use $::env(DONT_USE_CELLS)
 
 # -----------------------------------------------------------------------------
 # Extracted parasitics and the constraints with the tree built
 # -----------------------------------------------------------------------------
 # The kit's extraction rules have one RC model, so both corners read the
-# routed database's own SPEF.
+# routed database's own SPEF. The SDC names the register nearest the mean
+# clock arrival for the port budgets when it is read, so it is read on the
+# extracted parasitics: the written SDC names the register chosen on the
+# global route, which on T13 lay 27 ps after the routed mean at SS and made
+# the copies' request inputs read +4.2 ps here against -22.9 ps with the
+# register named again (sign-off -26.3 ps). Loads set by the SDC count only
+# once the SPEF is read after them.
 set ::clock_tree_built 1
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 
-puts "eco: before"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_check_types -max_slew -max_capacitance -violators
+proc eco_report {label} {
+  puts "eco: $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_checks -path_delay max -scenes slow -format end -group_path_count 20
+  report_checks -path_delay min -scenes fast -format end -group_path_count 10
+}
+eco_report "before"
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -66,11 +82,81 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The routing layers and capacity adjustments of the flow's global route
+# The resizer tells the global router of every cell it changes, and an
+# uninitialized router crashes on that (T13: addDirtyNet in the first swap).
+# It is therefore started and ended once here, before any change, with the
+# flow's layers and adjustments; it routes nothing then.
 source $::env(FASTROUTE_TCL)
-repair_design
-repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -repair_tns 100 -verbose
+global_route -start_incremental
+global_route -end_incremental
+
+# Hold buffers on the copies' request inputs. The flow read the port budgets
+# against a register 27 ps after the routed mean (above), so it judged
+# those inputs 27 ps better for setup and about 11 ps worse for hold than
+# sign-off, and put BUFx2 hold buffers on them that sign-off finds 12 to
+# 26 ps short of setup at SS with about 25 ps of hold to spare at FF. On
+# each port-to-copy path that misses the setup margin at SS and has at
+# least eco_hold_room_ps of hold at FF, the first hold buffer is taken out
+# (a BUFx2 takes about 16 ps at FF); the hold pass below puts back what the
+# hold at FF then needs. The resizer's own buffer removal crashes on the
+# extracted parasitics (T13: stitchTrees), so this is done here.
+set eco_hold_room_ps 20.0
+proc eco_block_pin {pin} {
+  if {[$pin is_top_level_port]} { return 0 }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  return [expr {[[$inst getMaster] getType] eq "BLOCK"}]
+}
+set eco_setup_margin [sta::time_ui_sta $::env(ECO_SETUP_MARGIN)]
+set removable [dict create]
+# A search frees the paths of the one before, so each path is read out
+# before the next search.
+set candidates {}
+foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+               -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+  # A path's pins come from its endpoint back to its start.
+  set pins [lreverse [[$end path] pins]]
+  set first [lindex $pins 0]
+  if {![$first is_top_level_port] || ![eco_block_pin [$end pin]]} continue
+  set buffer ""
+  foreach pin $pins {
+    if {[$pin is_top_level_port]} continue
+    set inst [$pin instance]
+    set name [get_full_name $inst]
+    if {[string match hold* $name] && [string match BUF* [get_property $inst ref_name]]} {
+      set buffer $name
+      break
+    }
+  }
+  lappend candidates [list [get_full_name $first] [get_full_name [$end pin]] \
+                        [sta::time_sta_ui [$end slack]] $buffer]
+}
+foreach candidate $candidates {
+  lassign $candidate start end_name setup_ps buffer
+  set hold_end [lindex [find_timing_paths -path_delay min -scenes fast -to [get_pins $end_name]] 0]
+  if {$hold_end eq ""} continue
+  set hold_ps [sta::time_sta_ui [$hold_end slack]]
+  if {$buffer ne "" && $hold_ps >= $eco_hold_room_ps} {
+    dict set removable $buffer 1
+    puts [format "eco: %s on %s -> %s out (setup %.1f ps at SS, hold %.1f ps at FF)" \
+            $buffer $start $end_name $setup_ps $hold_ps]
+  } else {
+    puts [format "eco: %s -> %s kept (setup %.1f ps at SS, hold %.1f ps at FF)" \
+            $start $end_name $setup_ps $hold_ps]
+  }
+}
+if {[dict size $removable]} {
+  # remove_buffers with no instance removes every buffer in the design.
+  remove_buffers {*}[dict keys $removable]
+}
+puts "eco: [dict size $removable] hold buffers taken out"
+
+# Setup by sizing, threshold swaps, pin swaps and buffering (no cloning,
+# which spreads a change over many nets, and no buffer removal, which
+# crashes here), then hold, which does not break setup.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning \
+  -skip_buffer_removal -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+eco_report "after the repair, on the routed parasitics of unchanged nets"
 
 # -----------------------------------------------------------------------------
 # Edge pins beside the M5 straps
@@ -193,6 +279,50 @@ foreach inst [$block getInsts] {
 foreach net $moved_pins {
   dict set touched [$net getName] $net
 }
+# The flow router's last markers name their nets; those are routed again.
+set markers 0
+if {[info exists ::env(ECO_ROUTE_DRC)] && [file exists $::env(ECO_ROUTE_DRC)]} {
+  set stream [open $::env(ECO_ROUTE_DRC) r]
+  foreach line [split [read $stream] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+      set name [string map {\\ {}} $name]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 964 "eco: no net $name named by the router's report"
+      }
+      if {![$net isSpecial]} {
+        dict set touched $name $net
+        incr markers
+      }
+    }
+  }
+  close $stream
+}
+puts "eco: $markers nets of the router's markers rerouted"
+# The router can stop with DRT-1231 on a pin of an untouched net whose
+# access the rerouted wires took; the stage then runs again with the nets of
+# the pins it has named (top.mk).
+if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)]} {
+  set stream [open $::env(ECO_ACCESS_PINS) r]
+  foreach pin_name [split [string trim [read $stream]] "\n"] {
+    set pin_name [string trim $pin_name]
+    if {$pin_name eq ""} continue
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 965 "eco: no instance for the pin $pin_name that the router named"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 966 "eco: no net on the pin $pin_name that the router named"
+    }
+    set net [$iterm getNet]
+    dict set touched [$net getName] $net
+    puts "eco: [$net getName] rerouted for the pin $pin_name without access"
+  }
+  close $stream
+}
 dict for {name pins} [net_state $block] {
   if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
     dict set touched $name [$block findNet $name]
@@ -213,9 +343,15 @@ puts "eco: [dict size $touched] nets rerouted"
 # wires of 1,166 untouched ones. It therefore starts once those wires are
 # gone, with one pin of every touched net held off until then.
 set held {}
+set locked [dict create]
 dict for {name net} $touched {
   set pin [lindex [$net getITerms] 0]
   if {$pin ne ""} {
+    set inst [$pin getInst]
+    if {![dict exists $locked [$inst getName]]} {
+      dict set locked [$inst getName] [list $inst [$inst isDoNotTouch]]
+    }
+    $inst setDoNotTouch 0
     $pin disconnect
     lappend held [list $pin $net]
   }
@@ -226,10 +362,16 @@ foreach net [$block getNets] {
     lappend wired $net
   }
 }
+# The routing layers and capacity adjustments of the flow's global route
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 foreach entry $held {
   lassign $entry pin net
   $pin connect $net
+}
+dict for {name entry} $locked {
+  lassign $entry inst state
+  $inst setDoNotTouch $state
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
 set stripped 0
@@ -245,8 +387,10 @@ if {$stripped} {
 # -----------------------------------------------------------------------------
 # Detailed route, fill and supplies
 # -----------------------------------------------------------------------------
+set start [clock seconds]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
