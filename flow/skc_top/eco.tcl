@@ -75,10 +75,12 @@ proc net_state {block} {
 remove_fillers
 set before [cell_state $block]
 set nets_before [net_state $block]
+# By name: the repair removes instances, and their handles then dangle
+# (T13: a crash on the first use after the repair).
 set unlocked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend unlocked $inst
+    lappend unlocked [$inst getName]
   }
 }
 
@@ -153,9 +155,14 @@ puts "eco: [dict size $removable] hold buffers taken out"
 # Setup by sizing, threshold swaps, pin swaps and buffering (no cloning,
 # which spreads a change over many nets, and no buffer removal, which
 # crashes here), then hold, which does not break setup.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning \
-  -skip_buffer_removal -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# A second round takes back the setup that the hold buffers' load costs
+# (T13: kc_ready's hold buffers left u_kc_commit's queue gate enable at
+# +5.1 ps after the first).
+foreach round {1 2} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning \
+    -skip_buffer_removal -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
 eco_report "after the repair, on the routed parasitics of unchanged nets"
 
 # -----------------------------------------------------------------------------
@@ -244,18 +251,19 @@ puts "eco: [llength $moved_pins] edge pins moved clear of the M5 straps"
 # Every cell that was there before and kept its master is locked, so that
 # legalization moves only new and resized ones; new cells over a copy join
 # the nearest region first.
-foreach inst $unlocked {
-  if {[dict exists $before [$inst getName]] &&
-      [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+set locked_now {}
+foreach name $unlocked {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
+    lappend locked_now $name
   }
 }
 source $::env(TOP_FLOW_DIR)/join_regions.tcl
 detailed_placement -max_displacement {50 50}
-foreach inst $unlocked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach name $locked_now {
+  [$block findInst $name] setPlacementStatus PLACED
 }
 check_placement -verbose
 
