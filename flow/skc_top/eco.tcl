@@ -294,13 +294,16 @@ if {[info exists ::env(ECO_ROUTE_DRC)] && [file exists $::env(ECO_ROUTE_DRC)]} {
   foreach line [split [read $stream] "\n"] {
     if {![regexp {^\s*srcs:} $line]} continue
     foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
-      set name [string map {\\ {}} $name]
+      # The report writes the database's own name, escapes included.
       set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
       if {$net eq "NULL"} {
         utl::error FLW 964 "eco: no net $name named by the router's report"
       }
       if {![$net isSpecial]} {
-        dict set touched $name $net
+        dict set touched [$net getName] $net
         incr markers
       }
     }
