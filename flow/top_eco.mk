@@ -18,13 +18,14 @@ TOP_ECO_ACCESS   := $(TOP_ECO_RESULTS)/5_eco_access_pins.txt
 TOP_ECO_LOG      := $(TOP_BUILD)/logs/asap7/skc_top/eco/5_eco.log
 TOP_ECO_INPUTS    = $(TOP_BUILD)/final.stamp $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/join_regions.tcl \
                     $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/layer_rc.tcl $(TOP_FLOW)/picture_routed.py \
-                    $(TOP_BUILD)/eco.settings
+                    $(TOP_BUILD)/eco.settings $(abspath $(ROOT))/flow/top_eco.mk
 
 .PHONY: top-eco
 
 # Setup and hold are repaired once more on the routed database with its
 # extracted parasitics; the result goes through the flow's final report and
-# GDS as the eco variant, which sign-off reads. The router can stop with
+# GDS as the eco variant, which sign-off reads, and its SDC (with the port
+# budgets' register named on the extracted parasitics) is the final one. The router can stop with
 # DRT-1231 on an untouched pin whose access a rerouted wire took ('signoff
 # help closing', asap7); the stage then runs again with that pin's net
 # rerouted too, up to four attempts, and fails on a repeated pin.
@@ -48,6 +49,7 @@ top-eco: top-final
 	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb && \
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
 	test -s $(TOP_ECO_ODB) && test -s $(TOP_ECO_GDS) && \
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc && \
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/report_tree.tcl RUN_LOG_NAME_STEM=6_report_tree \
 	  TOP_TREE_ODB=$(TOP_ECO_ODB) TOP_TREE_REPORT=$(TOP_BUILD)/reports/asap7/skc_top/eco/6_tree.rpt && \
 	klayout -zz -rd gds=$(TOP_ECO_GDS) -rd png=$(TOP_BUILD)/skc_top_routed.png \
