@@ -20,11 +20,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The kit's extraction rules have one RC model, so both corners read the
 # routed database's own SPEF. The SDC names the register nearest the mean
 # clock arrival for the port budgets when it is read, so it is read on the
-# extracted parasitics: the written SDC names the register chosen on the
-# global route, which on T13 lay 27 ps after the routed mean at SS and made
-# the copies' request inputs read +4.2 ps here against -22.9 ps with the
-# register named again (sign-off -26.3 ps). Loads set by the SDC count only
-# once the SPEF is read after them.
+# extracted parasitics: the written SDC names the register chosen on
+# earlier parasitics (on T13 at the tree stage, g_ks_in[6].u_ks_in/held[1],
+# 27 ps before the routed mean at SS), which made the copies' request
+# inputs read +4.2 ps here against -22.9 ps with the register named again
+# (sign-off -26.3 ps). Loads set by the SDC count only once the SPEF is
+# read after them.
 set ::clock_tree_built 1
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
@@ -93,7 +94,7 @@ global_route -start_incremental
 global_route -end_incremental
 
 # Hold buffers on the copies' request inputs. The flow read the port budgets
-# against a register 27 ps after the routed mean (above), so it judged
+# against a register 27 ps before the routed mean (above), so it judged
 # those inputs 27 ps better for setup and about 11 ps worse for hold than
 # sign-off, and put BUFx2 hold buffers on them that sign-off finds 12 to
 # 26 ps short of setup at SS with about 25 ps of hold to spare at FF. On
