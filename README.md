@@ -9,40 +9,42 @@ requests from the eight cores, broadcasts each change to all copies, collects
 the eight acknowledgements, commits the key toward memory and holds the
 AHB-Lite registers. The block holds eight copies and 48 SRAM macros.
 
-![Routed top level, run T13](runs/skc_top_routed.png)
+![Routed top level, run T13E](runs/skc_top_routed.png)
 
-The picture shows run T13, the committed flow's, from its GDS (117,117 um2;
-the router left one marker): the eight copies in two rows (south row mirrored), the top's
-routing in the spine, channels and edge strips, the AHB and commit logic at
-the west end, and the grid's via cells. The routed copy of run P9, at the
-54% outline, is in `runs/skc_part_routed.png`, and the placed top of run T1
-in `runs/skc_top_placed.png`.
+The picture shows run T13E from its GDS (117,117 um2, router clean): the
+eight copies in two rows (south row mirrored), the top's routing in the
+spine, channels and edge strips, the AHB and commit logic at the west end,
+and the grid's via cells. The routed copy of run P9, at the 54% outline, is
+in `runs/skc_part_routed.png`, and the placed top of run T1 in
+`runs/skc_top_placed.png`.
 
-**Status: not signed off.** The partition `skc_part` is signed off at the
+**Status: revision A is signed off at both levels; the block is not
+released.** The partition `skc_part` reads SIGNOFF PASS at the
 specification's 54% utilization (run P9, 130.464 x 95.580 um, 12,469.7 um2
-against the 12,500 um2 goal; SIGNOFF PASS, `runs/part_p9.rst`). Its revision
-B, built on P9 by a metal-only ECO, reads SIGNOFF OPEN (run P9B,
-`runs/part_p9b.rst`): every check passes except equivalence, where sign-off's
-prover leaves four parity registers undecided that our own SAT run proves.
+against the 12,500 um2 goal, `runs/part_p9.rst`). The top `skc_top` reads
+SIGNOFF PASS on run T13E (commit 0cf9341, whole run with `--record`,
+`runs/top_t13e.rst`): T13, the committed flow's routed top at the block
+outline (554.688 x 211.14 um, 117,117 um2 against 118,000 um2), through the
+timing ECO on its routed database (`make top-eco`), with setup +1.3 ps at
+SS and hold +5.1 ps at FF, no slew miss, clocks, LVS, DRC (0 on the 247 of
+1,232 windows that the deck drew), routing, drop (1.56%), power (172.1 mW),
+mutants, bench and the die goal met.
 
-The top at the new block outline (554.688 x 211.14 um, 117,117 um2 against
-118,000 um2) was taken through T10 to T13 (`runs/top_t9.rst`,
-`runs/top_t11.rst`). In the spine's centre region only every other supply
-strap now keeps its via stacks down to the rails, since every router marker
-of T10 and T11 lay beside the stacks of one strap pair; T12's router then
-ended with no marker. T13 is the committed flow's own run: its whole
-`signoff` run meets slew at every corner, LVS, every clock item, hold at
-every corner (+0.07 ps at FF, with no margin), DRC (0 on the 247 of 1,232 windows
-that the deck drew), the drop (1.56%) and the die goal, and misses setup by 32.2
-ps at SS on 16 endpoints (the west key-set inputs' request flags into the
-arbiter's outstanding count); its router left one M2 spacing marker
-against a copy's obstruction. T12, judged on its routed database with 16
-supply shapes put back by hand (a flaw in the first stack selection, since
-fixed), passed DRC, LVS and routing and missed setup by 49.2 ps and slew on
-48 pins at SS. The top's revision B, a metal-only ECO that rerouted 34 nets
-and changed no cell, passes frozen, equivalence, LVS, DRC and the revision
-B bench on T12 (run T12B) and fails only on revision A's setup and slew; it
-was also built on T13. The open items stand in `signoff/pending`.
+T13 itself had missed setup by 32.2 ps at SS. Its cause was read on the
+routed database: the flow named the port budgets' reference register once,
+at the tree stage, and on the routed parasitics that register's clock
+arrived 27 ps before the mean that sign-off measures, so the flow judged the
+copies' request inputs 27 ps better for setup and put hold buffers on them
+that sign-off did not need. The ECO reads the constraints on the extracted
+parasitics, takes out one such buffer on each input that misses setup with
+20 ps of hold to spare, and repairs the rest by sizing and threshold swaps.
+
+Revision B of the copy (run P9B, `runs/part_p9b.rst`) reads SIGNOFF OPEN:
+every check passes except equivalence, where sign-off's prover leaves four
+parity registers undecided that our own SAT run proves (a 'tool:' row,
+tried again under signoff 1.6d). The top's revision B on T13E is in the
+sign-off run recorded in `runs/top_t13e.rst`. The open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -54,9 +56,9 @@ T5 and T6 rest on RTL commit 7007517).
 |---|---|---|---|
 | Core clock, partition | 800 MHz (1.25 ns), no negative slack | +6.8 ps at SS, +198.2 ps at TT, +289.5 ps at FF, sign-off | P9 |
 | Hold, partition | no negative slack at SS and FF | +25.6 ps (SS), +17.0 ps (TT), +10.3 ps (FF), sign-off | P9 |
-| Core clock, top | 800 MHz, no negative slack | -32.2 ps at SS on T13's routed top (g_ks_in[4]'s request flag into u_ks_arb's outstanding count, 16 endpoints; whole sign-off run, open); T12 -49.2 ps, T10 -18.7 ps | T13, T12, T10 |
-| Hold, top | no negative slack | met at every corner on T13's routed top (+19.2 / +4.2 / +0.07 ps at SS / TT / FF, whole sign-off run; FF with no margin); T12 +11.6 / +10.6 / +6.8 ps | T13, T12 |
-| AHB clock | 400 MHz, asynchronous | +877.1 ps at SS, sign-off on the routed top | T5 |
+| Core clock, top | 800 MHz, no negative slack | +1.3 ps at SS, +161.2 ps at TT, +251.5 ps at FF (kc_ready into u_kc_commit's queue gate enable; whole sign-off run, SIGNOFF PASS); T13 before the ECO -32.2 ps | T13E, T13 |
+| Hold, top | no negative slack | +9.3 / +8.9 / +5.1 ps at SS / TT / FF, whole sign-off run | T13E |
+| AHB clock | 400 MHz, asynchronous | +877.4 ps at SS, +973.6 ps at TT, +1,029.8 ps at FF (worst hclk setup path in sign-off's report, whole run) | T13E |
 | Lookups per copy | 2 a cycle (2,000 per kcycle) | 2,000 per kcycle | bench, test=workload |
 | Lookup latency | at most 5 cycles | 5 cycles | bench, test=workload |
 | Key-change loop | 8 cycles grant to grant | 8 cycles | bench, test=workload |
@@ -64,15 +66,15 @@ T5 and T6 rest on RTL commit 7007517).
 | Partition utilization | 54% | 54.0% (routed) | P9 |
 | Partition die area | at most 12,500 um2 | 12,469.7 um2 | P9 |
 | Partition aspect | about 3:2 | 1.365 (height set by the stacked tag SRAMs, plan section 12.1) | P9 |
-| Block die area | at most 118,000 um2 | 117,117 um2, goal met at sign-off on T13 (whole run SIGNOFF FAIL, setup open) | T13 |
+| Block die area | at most 118,000 um2 | 117,117 um2, goal met in the whole sign-off run (SIGNOFF PASS) | T13E |
 | Top channels | at most 12 um | 11.88 um (spine), 8.21 um (channels) | T6 floorplan |
-| Skew in the core domain | at most 100 ps across the hierarchy | flat over every clk register and SRAM 67.8 ps (SS) and 51.8 ps (FF) on T13 with P9 (own flat check; T12 59.6 and 41.2, T10 103.1 and 121.1); sign-off's clock items met on T13 | T13, T12, T10 |
+| Skew in the core domain | at most 100 ps across the hierarchy | flat over every clk register and SRAM 67.8 ps (SS) and 51.8 ps (FF) on T13 with P9 (own flat check; T12 59.6 and 41.2, T10 103.1 and 121.1); sign-off's clock items met on T13E (skew 64.5 ps, port skew 40.6 ps, clock slew 42.9 ps) | T13, T13E |
 | SLVT share | at most 28% | 0.6% in the partition, 0.0% at the top | P9, T5 |
 | Idle standard-cell power | at most 15% of full load | 3.1% of one copy at SS, extracted, both gates shut; whole block 6.1% on T5 with P9 (method only, T5 was routed with P8's views) | own checks on P9, T5 |
-| Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.36% (VDD) and 0.34% (VSS) at sign-off; top 1.56% at sign-off on T13, T12 and T10 (T5: 2.07% and 2.37%) | P9, T13 |
-| Spare groups | 2% of cell area, every flop within 30 um | partition 2.22%, 23.9 um; top 2.09%, 25.8 um on T13 (T12 2.14%, T10 1.96%) | P9, T13 |
+| Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.36% (VDD) and 0.34% (VSS) at sign-off; top 1.53% (VDD) and 1.56% (VSS) at sign-off (T5: 2.07% and 2.37%) | P9, T13E |
+| Spare groups | 2% of cell area, every flop within 30 um | partition 2.22%, 23.9 um; top 2.09%, 25.8 um | P9, T13E |
 | Allow endpoint, revision B | 150 ps of setup slack at SS | +188.4 ps (bank 0), +153.6 ps (bank 1) before the change; +77.3 ps and +95.1 ps through the override | P9, P9B |
-| Scan chains | every chain flushes | copy 4 chains (2,396 flops) clean; top 37 chains clean | P9, T5 |
+| Scan chains | every chain flushes | copy 4 chains (2,396 flops) clean; top 37 chains (20,698 flops) clean | P9, T13E |
 
 ## Using the repository
 
