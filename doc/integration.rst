@@ -19,14 +19,14 @@ end. Ports, formats and behaviour are given in the Indigobird-SKC Interface
 Specification, and the floorplan, clocking and budgets in the Indigobird-SKC
 Block Specification.
 
-The block is not signed off. The partition is signed off as run P9. The top's
-last routed and signed-off run is T5, which was built on the earlier copy P8
-and at an earlier outline, and its sign-off failed. The top's runs at the
-present outline have not yet given a signed-off database: T10's router ended
-at nine markers, and that route is being run again after its database was
-lost. Figures of the top below are
-therefore T5's unless stated otherwise, and they are to be replaced by those
-of the final top run.
+Revision A is signed off at both levels, and the block is not yet released.
+The partition is signed off as run P9. The top is signed off as run T13E,
+which is the routed top T13 at the present outline taken through the timing
+ECO on its routed database (``make top-eco``). The whole sign-off run of
+T13E at commit 0cf9341 reads SIGNOFF PASS. Figures of the top below are
+T13E's unless another run is named. The hand-off views have not yet been
+rebuilt from T13E, so the figures read from them are still those of T5, a
+top built on the earlier copy P8 at an earlier outline.
 
 2 Deliverables
 ==============
@@ -65,11 +65,13 @@ table, with the target that builds each.
 Revision  Level      Database and layout                                        Built by
 ========= ========== ========================================================== ==========================
 A         skc_part   ``build/flow_part/results/asap7/skc_part/eco/6_final.*``    ``make part-eco``
-A         skc_top    ``build/flow_top/results/asap7/skc_top/base/6_final.*``     ``make top-final``
+A         skc_top    ``build/flow_top/results/asap7/skc_top/eco/6_final.*``      ``make top-eco``
 B         skc_part   ``build/flow_part/results/asap7/skc_part/revb/6_final.*``   ``make part-eco-b``
 B         skc_top    ``build/flow_top/results/asap7/skc_top/revb/6_final.*``     ``make top-eco-b``
 ========= ========== ========================================================== ==========================
 
+The top's revision A database is the routed top after its timing ECO, and
+revision B of each level starts from the signed-off database of revision A.
 The target does not build the databases. A missing database or layout stops
 its level with a line starting ``HANDOFF FAIL`` that names the file and the
 target that writes it, before anything of that level is written.
@@ -124,7 +126,7 @@ The outlines are given in the following table.
 Level       Die (um)                     Area (um2)            Run
 =========== ============================ ===================== ========================
 skc_part    130.464 x 95.580             12,469.7              P9
-skc_top     554.688 x 211.140            117,117               T6 floorplan
+skc_top     554.688 x 211.140            117,117               T13E
 =========== ============================ ===================== ========================
 
 The top routes signals on M2 to M7, and M8 and M9 carry its supply mesh. The
@@ -199,31 +201,48 @@ synchronizer or at a register that takes data held behind a synchronized
 handshake, and is bounded by a maximum delay of 1,250 ps without clock
 latency. Timing is signed off at SS 0.63 V 100 C with hold checked at FF as
 well, with 5% on-chip variation on cells and nets and 10% on the SRAMs.
+The worst slack in functional mode, from the whole sign-off run of each
+level, is given in the following table.
+
+=========== ================================ ================================ ======
+Level       Setup, SS / TT / FF              Hold, SS / TT / FF               Run
+=========== ================================ ================================ ======
+skc_part    +6.8 / +198.2 / +289.5 ps        +25.6 / +17.0 / +10.3 ps         P9
+skc_top     +1.3 / +161.2 / +251.5 ps        +9.3 / +8.9 / +5.1 ps            T13E
+=========== ================================ ================================ ======
+
+The top's worst setup path at every corner runs from ``kc_ready`` to the
+enable of the clock gate of ``u_kc_commit``'s queue (T13E).
 
 4.2 Insertion delay and skew
 ----------------------------
 
 Each latency below is the midpoint of the early and late arrival of the
-rising edge, with no driving cell and no transition at the clock pin, as in
-the timing views. The copy's insertion delay is the mean arrival at its
-registers from its ``clk`` pin. The top's figures were read by the hand-off
-views script on T5. They are given in the following table.
+rising edge, apart from the row of the flow's tree report. The copy's
+insertion delay is the mean arrival at its registers from its ``clk`` pin.
+The rows of the hand-off views script have no driving cell and no transition
+at the clock pin, as in the timing views. They are T5's, because the views
+have not yet been rebuilt from T13E. Sign-off's rows have the
+``BUFx4_ASAP7_75t_R`` that the constraints assume on the clock pins. The tree
+report gives late arrivals with the constraints' driving cell and late
+derate, at SS and FF only. The figures are given in the following table.
 
-=============================================== ================= ================= ================= ======
-Figure                                          SS                TT                FF                Run
-=============================================== ================= ================= ================= ======
-copy insertion, in its views                    252.1 ps          177.7 ps          136.3 ps          P9
-top, ``clk`` pin to the copies' ``clk`` pins    582.4 to 615.1    428.9 to 453.5    338.8 to 358.9    T5
-top, ``clk`` mean at its own registers          885.7 ps          656.5 ps          522.4 ps          T5
-top, ``clk`` range at its own registers         867.9 to 934.3    637.2 to 715.6    503.9 to 584.2    T5
-top, ``hclk`` mean at its registers             169.6 ps          122.1 ps          94.8 ps           T5
-=============================================== ================= ================= ================= ======
+====================================================== ================= ================= ================= ======
+Figure                                                 SS                TT                FF                Run
+====================================================== ================= ================= ================= ======
+copy insertion, in its views                           252.1 ps          177.7 ps          136.3 ps          P9
+top, ``clk`` pin to the copies' ``clk`` pins, views    582.4 to 615.1    428.9 to 453.5    338.8 to 358.9    T5
+top, ``clk`` mean at its own registers, views          885.7 ps          656.5 ps          522.4 ps          T5
+top, ``clk`` range at its own registers, views         867.9 to 934.3    637.2 to 715.6    503.9 to 584.2    T5
+top, ``hclk`` mean at its registers, views             169.6 ps          122.1 ps          94.8 ps           T5
+top, ``clk`` mean at its own registers, sign-off       800.7 ps          590.3 ps          467.5 ps          T13E
+top, ``clk`` range at its own registers, sign-off      776.8 to 841.4    562.4 to 615.4    432.9 to 484.6    T13E
+top, ``hclk`` mean at its registers, sign-off          195.4 ps          137.8 ps          105.4 ps          T13E
+top, ``clk`` late at the copies' ``clk`` pins, tree    579.2 to 594.2    not reported      330.6 to 336.4    T13E
+====================================================== ================= ================= ================= ======
 
 These insertion delays lie inside the block and are part of every
-clock-to-output arc and input check of the top's views. With the
-``BUFx4_ASAP7_75t_R`` that the constraints assume on the clock pins, the
-mean at the top's registers is 899.7 ps for ``clk`` and 196.5 ps for
-``hclk`` at SS (T5).
+clock-to-output arc and input check of the top's views.
 
 The top balances its tree at the copies' leaves, so each copy's insertion in
 its views enters the top's tree. A copy rebuilt with a different insertion
@@ -233,17 +252,27 @@ Skew in the core domain is the spread of the latency over every register
 and SRAM that ``clk`` reaches, in the top and in all eight copies, and must
 be at most 100 ps at each corner (Block Specification, section 12.6). The
 copy's port registers must lie within 30 ps of its mean arrival. The
-measured figures are given in the following table.
+measured figures are given in the following table, where the limits of the
+top's port registers and clock slew are sign-off's.
 
 =================================================== ========================= ======== ============
 Figure                                              Measured                  Limit    Run
 =================================================== ========================= ======== ============
 copy port registers from the copy's mean arrival    14.9 ps, worst corner     30 ps    P9
-flat, every ``clk`` register and SRAM               95.2 ps SS, 111.5 ps FF   100 ps   T5 with P8
-top tree report, top registers and copy leaves      61.2 ps SS, 94.7 ps FF    100 ps   T6, placed
+top port registers from the top's mean arrival      40.6 ps, worst corner     62.5 ps  T13E
+sign-off, the top's own ``clk`` registers           64.5 ps SS, 51.8 ps FF    100 ps   T13E
+flat, every ``clk`` register and SRAM               68.1 ps SS, 51.8 ps FF    100 ps   T13E with P9
+top tree report, top registers and copy leaves      74.0 ps SS, 53.5 ps FF    100 ps   T13E
+clock slew at the top's clock pins                  42.9 ps, TT               60 ps    T13E
 =================================================== ========================= ======== ============
 
-The flat figure at FF is over the limit and open.
+The flat figures come from the project's flat timing of both netlists with
+sign-off's SPEF (T13E with P9), which also reads +6.4 ps of setup at SS and
++11.5 ps of hold at FF across the boundary. In shift mode that run leaves
+20,585 registers without a clock arrival, because OpenSTA passes no edge
+through a clock gate whose test enable is held at 1. Sign-off times those
+registers itself ('signoff help closing', asap7), and its clock check
+counts the same 1,548 clock pins in shift mode as in functional mode.
 
 5 Port Budgets
 ==============
@@ -301,7 +330,8 @@ The copy's constraints assume a ``BUFx4_ASAP7_75t_R`` driving each input and
 The top's views are written without the 5% derate (section 2.2). The
 largest change of an input's worst slack between the derated and the plain
 timing, which the views' input checks therefore lack, is given in the
-following table (T5).
+following table. The views have not yet been rebuilt from T13E, so the
+figures are T5's.
 
 ======== ======================================= =======================================
 Corner   Hold                                    Setup
@@ -364,10 +394,11 @@ VDD    14.5, 63.1, 117.1, 165.7, 214.3, 262.9, 316.9, 365.5, 414.1, 462.7, 516.7
 VSS    38.8, 87.4, 141.4, 190.0, 238.6, 287.2, 341.2, 389.8, 438.4, 492.4, 541.0            30.57, 80.57, 130.57, 180.57
 ====== ================================================================================== ===================================
 
-A floorplan that moves the M9 straps moves the bumps, and the list is then
-written again from the final top run. The top's LEF gives its supply pins
-only as the grid's ends at the die edge on M1, M2, M6 and M8 (T5), and holds
-no bump, so the table above is the supply interface of the block.
+T13E's drop was measured from these 88 bumps, 44 on each net. A floorplan
+that moves the M9 straps moves the bumps, and the list is then written
+again. The top's LEF gives its supply pins only as the grid's ends at the
+die edge on M1, M2, M6 and M8 (T5), and holds no bump, so the table above is
+the supply interface of the block.
 
 7.2 Drop shares
 ---------------
@@ -380,12 +411,11 @@ in the following table.
 ============================================ ============ ==================== ========
 Share                                        Limit        Measured VDD / VSS   Run
 ============================================ ============ ==================== ========
-top, bumps to the copies' M6 pins and cells  2.0%         2.07% / 2.37%        T5
+top, bumps to the copies' M6 pins and cells  2.0%         1.53% / 1.56%        T13E
 copy, M6 pins to its cells and macros        1.0%         0.36% / 0.34%        P9
 ============================================ ============ ==================== ========
 
-T5's figure was read at its own outline with 92 bumps and is over the share.
-It is open until the final top run is signed off.
+Both levels are within their shares.
 
 8 Scan
 ======
@@ -401,14 +431,15 @@ Bits            Chain                               Clock
 5+4n+c          copy n, chain c, for c = 0 to 3     clk
 =============== =================================== =========
 
-T5's 37 chains hold 20,690 flops. Each copy holds 2,396 of them on its four
-chains (P8 and P9 alike), which leaves 1,522 on the top's five chains.
+T13E's 37 chains hold 20,698 flops. Each copy holds 2,396 of them on its
+four chains (P9), which leaves 1,530 on the top's five chains.
 
 ``scan_en`` and ``test_mode`` are both held at 1 while the chains shift, at
 100 MHz on both clock ports. Every clock gate is open while either is high.
 The synchronizers are on no chain, and no chain crosses a clock domain. The
 kit's scan flop has only an inverted output, so each chain inverts along its
-length. Every chain of T5 and of P9 was flushed in simulation.
+length. Every chain of T13E and of P9 was flushed in simulation by the
+project's own scan check (``make scan-shift``).
 
 9 SRAMs
 =======
@@ -435,7 +466,7 @@ SRAM power of the block                        about 132 mW       specification
 Each R-stage endpoint of the copy keeps at least 76 ps of setup slack at SS,
 which covers the difference between the derated SRAM view and the planned
 allowance. The whole copy draws 21.3 mW at SS with the workload (P9), and the
-block 172.0 mW (T5), each counting its SRAMs as above.
+block 172.1 mW (T13E), each counting its SRAMs as above.
 
 10 Revisions
 ============
@@ -452,13 +483,19 @@ layers            as built                                          identical be
                                                                     in M1 and above
 outline, pins     as in section 3                                   identical to revision A
 timing views      written from revision A                           written again from revision B's database
-state             copy signed off (P9), top open                    not signed off
+state             signed off at both levels (P9, T13E)              copy SIGNOFF OPEN (P9B), top's sign-off
+                                                                    recorded with T13E
 ================= ================================================= =========================================
 
 Revision B's pins and outline do not change, so the chip's floorplan holds
 for both. The LEF written from revision B of the copy on P9 is identical to
-revision A's. Its timing views and SPEF are its own. Revision B of the copy has been built on P9 and is not signed off,
-and revision B of the top has not been routed.
+revision A's. Its timing views and SPEF are its own. Revision B of the copy
+(P9B) reads SIGNOFF OPEN on equivalence alone, where sign-off's prover leaves
+the next states of four parity registers undecided. The project's own SAT
+run proves all four equal, and the item is held open as a limit of the
+tool.
+Revision B of the top is built by ``make top-eco-b`` from T13E's database,
+and its sign-off is recorded in the run record Top Level, T13E and T14.
 
 11 What the Chip Must Provide
 =============================
@@ -482,11 +519,10 @@ The block relies on the following from its neighbours:
 ``make handoff`` was run in a build folder of its own on P9 and T5 as
 revision A, and with P8 and T5 in place of revision B to exercise that path.
 Revision B's level targets were then run on revision B of the copy built on
-P9, which is not signed off. T5 was built on P8, so its views and SDC in the
-revision A slot paired it with a copy it was not built on, and their slack is
-not quoted. Each session ran on one thread, two at a time (``make -j2``), on
-a shared machine. The steps took the times given in
-the following table.
+P9 (P9B). T5 was built on P8, so its views and SDC in the revision A slot
+paired it with a copy it was not built on, and their slack is not quoted. Each session ran on one thread, two at a time (``make -j2``), on
+a shared machine. The hand-off views have not yet been rebuilt from T13E.
+The steps took the times given in the following table.
 
 =============================== =============================== ====================
 Step                            Sessions                        Time a session
@@ -522,9 +558,10 @@ The results were compared as follows:
 
 The following were not run:
 
-* the target on a revision B top, since none has been routed
-* the target on the final top run at the present outline, so the top's
-  figures above are T5's at its own outline of 592.812 x 211.14 um
+* the target on revision B of the top, which is built from T13E's database
+* the target on T13E, so the top's figures above that are read from the
+  views (sections 4.2, 5.3 and 7.1) are T5's at its own outline of
+  592.812 x 211.14 um
 * any tool reading the delivered LEF, Liberty or SDC apart from the session
   that wrote it, and any sign-off run on the delivered files
 * a comparison of the top's views against flat timing of both levels

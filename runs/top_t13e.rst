@@ -98,3 +98,61 @@ detailed route              394 violations after the first iteration, 0
 final report                setup +4.8 ps, hold +2.5 ps (the flow's
                             report, one SPEF for both corners)
 =========================== =============================================
+
+``signoff run signoff/skc_top.toml -j 8 --record`` on T13E at commit
+0cf9341 read SIGNOFF PASS with 29 checks passed (42 minutes). Its figures
+went to ``runs/signoff.csv``.
+
+=========== ================================================================
+Check       T13 (before the ECO)          T13E
+=========== ================================================================
+slack       setup -32.2 ps at SS (16      setup +1.3 ps at SS (``kc_ready``
+            endpoints), hold +0.07 ps     to ``u_kc_commit``'s queue gate
+            at FF                         enable), +161.2 ps at TT, +251.5
+                                          ps at FF; hold +9.3, +8.9 and
+                                          +5.1 ps at SS, TT and FF
+electrical  met                           met (worst slew 317 ps at SS
+                                          against 320 ps)
+routing     one M2 spacing marker         clean
+drc         0 on 247 of 1,232 windows     0 on 247 of 1,232 windows
+clocks      met                           met (skew 64.5 ps, port skew 40.6
+                                          ps, clock slew 42.9 ps)
+ir          1.56%                         1.53% (VDD), 1.56% (VSS)
+power       172.1 mW                      172.1 mW
+mutants     30 of 30, 20 of 20 control    30 of 30, 20 of 20 control
+=========== ================================================================
+
+Own checks on T13E: channels (11.88 um), SLVT (0.0% at the top), spares
+(2.09%, every flop within 25.8 um), the scan flush of both levels (37
+chains and 20,698 flops at the top) and the four-state check on both
+netlists pass.
+
+4 T14: the SDC Read Again at Global Route
+=========================================
+
+T14 took T13's tree (``4_cts.odb``) through the global-route repair with
+the SDC read again on each global route's parasitics, so that the repair
+judges the port inputs against the register that the routed top would
+name. The repair added 327 hold buffers (T13: 158) in 610 s (T13: 1,728 s),
+the fresh route read +4.6 ps of setup and hold, and the router ended with
+no marker. The flow's final report, which still counts from the register
+named on the global route, read -27.0 ps of setup (``core7_lk1_req_valid``
+into ``u_part7``, with two hold buffers on the input) and -7.0 ps of hold
+(``kc_ready``).
+
+T14E, the same ECO on T14, took out six hold buffers, resized 21 cells,
+added 27 hold buffers and rerouted 91 nets (router clean after 742 s).
+Sign-off's slack and electrical checks alone read setup +1.0 ps at SS, hold
++2.6 ps, and one slew miss (``wire2661/A``, 334.6 ps at SS against 320 ps).
+T14 thus brings no gain over T13E and is not part of the committed flow. The
+hold at FF on the copies' request inputs still asks for buffers at the
+global route that the routed top does not need; the ECO remains the stage
+that settles them.
+
+``make flat-timing`` on T13E with P9 (sign-off's netlists and SPEF of both
+levels) passes. Skew across the hierarchy is 68.1 ps at SS and 51.8 ps at
+FF, setup across the boundary +6.4 ps at SS and hold +15.0 ps (SS) and
++11.5 ps (FF). In shift mode the script leaves 20,585 registers without a
+clock arrival, because OpenSTA passes no edge through a clock gate whose
+test enable is held at 1; its shift figures therefore cover only the 107
+ungated registers, and the gated ones rest on sign-off's own shift mode.
