@@ -87,7 +87,7 @@ signoff: part-views
 	for config in skc_part skc_top skc_part_b skc_top_b; do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) || status=1; \
 	done; \
-	for target in scan-shift xcheck targets-part targets-top idle-power idle-power-block flat-timing equiv-rest handoff; do \
+	for target in scan-shift xcheck targets-part targets-top idle-power idle-power-block flat-timing equiv-rest xor-base handoff; do \
 	  $(MAKE) --no-print-directory $$target \
 	    XCHECK_NETLISTS="$(OWN_TOP_FINAL) $(OWN_PART_FINAL)" || { echo "signoff: $$target failed"; status=1; }; \
 	done; \

@@ -30,7 +30,7 @@ OWN_TOP_SPEF_FF  ?= $(BUILD)/signoff/skc_top/parasitics/FF.spef
 # netlists for a gate-level reset check, when wanted: top first, then the partition
 XCHECK_NETLISTS ?=
 
-.PHONY: xcheck scan-shift scan-shift-part scan-shift-top targets-part targets-top idle-power idle-power-block flat-timing \
+.PHONY: xor-base xcheck scan-shift scan-shift-part scan-shift-top targets-part targets-top idle-power idle-power-block flat-timing \
         equiv-rest own-bad-inputs
 
 # The database must exist: an absent input fails the check.
@@ -115,6 +115,14 @@ OWN_EQUIV_REST ?= $(BUILD)/signoff/skc_part_b/equiv
 
 equiv-rest:
 	cd $(ROOT) && python3 scripts/targets/equiv_rest.py --equiv $(OWN_EQUIV_REST)
+
+# Revision B of each level against revision A, below M1
+OWN_FLOW_TOP := $(BUILD)/flow_top/results/asap7/skc_top
+OWN_FLOW_PART := $(BUILD)/flow_part/results/asap7/skc_part
+
+xor-base:
+	cd $(ROOT) && $(PYTHON_EXE) scripts/eco/xor_base.py $(OWN_FLOW_PART)/eco/6_final.gds $(OWN_FLOW_PART)/revb/6_final.gds
+	cd $(ROOT) && $(PYTHON_EXE) scripts/eco/xor_base.py $(OWN_FLOW_TOP)/eco/6_final.gds $(OWN_FLOW_TOP)/revb/6_final.gds
 
 # -----------------------------------------------------------------------------
 # Each check must fail on its bad input
