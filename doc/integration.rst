@@ -24,9 +24,9 @@ The partition is signed off as run P9. The top is signed off as run T13E,
 which is the routed top T13 at the present outline taken through the timing
 ECO on its routed database (``make top-eco``). The whole sign-off run of
 T13E at commit 0cf9341 reads SIGNOFF PASS. Figures of the top below are
-T13E's unless another run is named. The hand-off views have not yet been
-rebuilt from T13E, so the figures read from them are still those of T5, a
-top built on the earlier copy P8 at an earlier outline.
+T13E's unless another run is named. The hand-off views were built from
+T13E and P9 for revision A and from their revision B databases for
+revision B.
 
 2 Deliverables
 ==============
@@ -221,8 +221,7 @@ Each latency below is the midpoint of the early and late arrival of the
 rising edge, apart from the row of the flow's tree report. The copy's
 insertion delay is the mean arrival at its registers from its ``clk`` pin.
 The rows of the hand-off views script have no driving cell and no transition
-at the clock pin, as in the timing views. They are T5's, because the views
-have not yet been rebuilt from T13E. Sign-off's rows have the
+at the clock pin, as in the timing views. Sign-off's rows have the
 ``BUFx4_ASAP7_75t_R`` that the constraints assume on the clock pins. The tree
 report gives late arrivals with the constraints' driving cell and late
 derate, at SS and FF only. The figures are given in the following table.
@@ -231,10 +230,10 @@ derate, at SS and FF only. The figures are given in the following table.
 Figure                                                 SS                TT                FF                Run
 ====================================================== ================= ================= ================= ======
 copy insertion, in its views                           252.1 ps          177.7 ps          136.3 ps          P9
-top, ``clk`` pin to the copies' ``clk`` pins, views    582.4 to 615.1    428.9 to 453.5    338.8 to 358.9    T5
-top, ``clk`` mean at its own registers, views          885.7 ps          656.5 ps          522.4 ps          T5
-top, ``clk`` range at its own registers, views         867.9 to 934.3    637.2 to 715.6    503.9 to 584.2    T5
-top, ``hclk`` mean at its registers, views             169.6 ps          122.1 ps          94.8 ps           T5
+top, ``clk`` pin to the copies' ``clk`` pins, views    534.4 to 548.9    394.4 to 402.5    311.9 to 316.5    T13E
+top, ``clk`` mean at its own registers, views          787.9 ps          582.1 ps          461.7 ps          T13E
+top, ``clk`` range at its own registers, views         764.0 to 828.5    554.2 to 607.1    427.1 to 478.9    T13E
+top, ``hclk`` mean at its registers, views             170.0 ps          122.3 ps          94.9 ps           T13E
 top, ``clk`` mean at its own registers, sign-off       800.7 ps          590.3 ps          467.5 ps          T13E
 top, ``clk`` range at its own registers, sign-off      776.8 to 841.4    562.4 to 615.4    432.9 to 484.6    T13E
 top, ``hclk`` mean at its registers, sign-off          195.4 ps          137.8 ps          105.4 ps          T13E
@@ -330,15 +329,14 @@ The copy's constraints assume a ``BUFx4_ASAP7_75t_R`` driving each input and
 The top's views are written without the 5% derate (section 2.2). The
 largest change of an input's worst slack between the derated and the plain
 timing, which the views' input checks therefore lack, is given in the
-following table. The views have not yet been rebuilt from T13E, so the
-figures are T5's.
+following table (T13E).
 
 ======== ======================================= =======================================
 Corner   Hold                                    Setup
 ======== ======================================= =======================================
-SS       58.1 ps (``core4_ks[39]``)              67.1 ps (``core0_ks_valid``)
-TT       44.5 ps (``core6_ks_valid``)            45.3 ps (``core0_ks_valid``)
-FF       35.4 ps (``core6_ks_valid``)            37.5 ps (``core0_ks_valid``)
+SS       58.0 ps (``core2_ks[40]``)              61.9 ps (``core4_ks_valid``)
+TT       41.1 ps (``core2_ks[40]``)              47.9 ps (``core4_ks_valid``)
+FF       31.8 ps (``core4_ks[33]``)              38.0 ps (``core4_ks_valid``)
 ======== ======================================= =======================================
 
 The chip must allow this margin at the key-set inputs, or time the block
@@ -397,7 +395,7 @@ VSS    38.8, 87.4, 141.4, 190.0, 238.6, 287.2, 341.2, 389.8, 438.4, 492.4, 541.0
 T13E's drop was measured from these 88 bumps, 44 on each net. A floorplan
 that moves the M9 straps moves the bumps, and the list is then written
 again. The top's LEF gives its supply pins only as the grid's ends at the
-die edge on M1, M2, M6 and M8 (T5), and holds no bump, so the table above is
+die edge on M1, M2, M6 and M8 (T13E), and holds no bump, so the table above is
 the supply interface of the block.
 
 7.2 Drop shares
@@ -516,13 +514,12 @@ The block relies on the following from its neighbours:
 12 Verification State
 =====================
 
-``make handoff`` was run in a build folder of its own on P9 and T5 as
-revision A, and with P8 and T5 in place of revision B to exercise that path.
-Revision B's level targets were then run on revision B of the copy built on
-P9 (P9B). T5 was built on P8, so its views and SDC in the revision A slot
-paired it with a copy it was not built on, and their slack is not quoted. Each session ran on one thread, two at a time (``make -j2``), on
-a shared machine. The hand-off views have not yet been rebuilt from T13E.
-The steps took the times given in the following table.
+``make -j2 handoff`` was run in the signed-off build folder on P9 and T13E as
+revision A and on P9B and T13E's revision B as revision B. The whole target
+took about 8 minutes there. An earlier run in a build folder of its own, on
+P9 and T5 (a top built on the copy P8 at an earlier outline), gave the
+session times in the following table, each session on one thread, two at a
+time, on a shared machine. The steps took the times given in the following table.
 
 =============================== =============================== ====================
 Step                            Sessions                        Time a session
@@ -544,10 +541,10 @@ The results were compared as follows:
   netlist.
 * On P9 the session that writes the functional SDC reports +6.8 ps of setup
   and +10.3 ps of hold slack, sign-off's figures for P9.
-* On T5 the netlist and the SPEF equal the flow's own. The session that
-  writes its functional SDC, with the copy's views written from P8's
-  database, reports +1.0 ps of setup and -22.2 ps of hold slack over the
-  three corners, against sign-off's +1.6 ps and -23.1 ps at SS.
+* On T13E the session that writes the functional SDC reports +4.8 ps of
+  setup and +5.1 ps of hold slack over the three corners, against
+  sign-off's +1.3 ps (SS) and +5.1 ps (FF). Revision B of the top reports
+  +4.8 ps and +4.9 ps.
 * On revision B of the copy on P9 the LEF is identical to revision A's, the
   views give an insertion of 252.2, 177.8 and 136.4 ps at SS, TT and FF, and
   the session that writes the functional SDC reports +7.0 ps of setup and
@@ -558,10 +555,7 @@ The results were compared as follows:
 
 The following were not run:
 
-* the target on revision B of the top, which is built from T13E's database
-* the target on T13E, so the top's figures above that are read from the
-  views (sections 4.2, 5.3 and 7.1) are T5's at its own outline of
-  592.812 x 211.14 um
+* a comparison of T13E's delivered netlist and SPEF against the flow's own
 * any tool reading the delivered LEF, Liberty or SDC apart from the session
   that wrote it, and any sign-off run on the delivered files
 * a comparison of the top's views against flat timing of both levels

@@ -15,35 +15,40 @@ uncertainty. Before the clock tree, clocks are ideal, so hold, overflow and
 DRC are not yet measured (n/m). Area is standard-cell area without taps and
 macros.
 
-==== ============ ========== ================= ========= ======== ======= ========== ========= ========== ============
-Run  Level        RTL        Stage reached     WNS (ps)  TNS (ps) Hold    Overflow   DRC count Area (um2) Record
-==== ============ ========== ================= ========= ======== ======= ========== ========= ========== ============
-P1   skc_part     a7cac68    detailed place    +19.5     0        n/m     n/m        n/m       n/r        part_place
-P2   skc_part     a7cac68    detailed place    +63.9     0        n/m     n/m        n/m       n/r        part_place
-P3   skc_part     17dcd1d    detailed place    +37.3     0        n/m     n/m        n/m       2,522      part_place
-T1   skc_top      17dcd1d    detailed place    +113.5    0        n/m     n/m        n/m       1,152      top_place
-P4   skc_part     17dcd1d    routed, GDS       -4.6      -4.6     +10.6   0          2         2,631      part_route
-P5   skc_part     e77825c    detailed place    -23.2     -453.4   n/m     n/m        n/m       2,868      part_depth48
-T2   skc_top      e77825c    global route      -299.9    n/r      -272.6  0          n/m       1,636      top_route
-P6   skc_part     9a2e85d    detailed place    +26.7     0        n/m     n/m        n/m       2,883      part_p7
-P7   skc_part     7007517    routed, ECO, GDS  +5.5      0        +10.0   0          0         2,989      part_p7
-T3   skc_top      7007517    routed, GDS       -7.9      -15.1    -190.9  0          112       1,578      top_p7
-P8   skc_part     7007517    P7 + spare ECO    +5.5      0        +10.0   0          0         3,047      part_p7
-T4   skc_top      7007517    global route      +3.1      0        +3.5    0          n/m       n/r        top_t4
-P8r  skc_part     7007517    P8 rebuilt        +5.5      0        +10.0   0          0         3,047      top_t5
-T5   skc_top      7007517    routed, GDS       +1.6      0        -23.1   0          0         1,533         top_t5
-P9   skc_part     7007517    routed, ECO, GDS  +6.8      0        +10.3   0          0         3,044      part_p9
-T6   skc_top      7007517    global route      -34.7     n/r      -176.5  0          n/m       n/r        top_t6
-P9B  skc_part     7007517    P9 + revision B   +7.0      0        +10.3   0          0         3,044      part_p9b
-T5B  skc_top      7007517    T5 + revision B   n/m       n/m      n/m     n/m        291       n/r        top_t5b
-T7   skc_top      7007517    detailed route    -14.1     n/r      -10.1   0          85        n/r        top_t7
-T8   skc_top      7007517    detailed route    -6.2      -17.0    +5.8    0          2,386     n/r        top_t8
-T9   skc_top      7007517    global route      n/m       n/m      n/m     19         n/m       n/r        top_t9
-T10  skc_top      7007517    routed, GDS       -18.7     n/r      +1.4    0          9         1,730      top_t9
-T11  skc_top      7007517    routed, GDS       -36.3     n/r      +0.3    0          38        n/r        top_t11
-T12  skc_top      7007517    routed, GDS       -49.2     n/r      +6.8    0          0         1,852      top_t11
-T12B skc_top      7007517    T12 + revision B  -49.2     n/r      +6.6    0          0         n/r        top_t11
-==== ============ ========== ================= ========= ======== ======= ========== ========= ========== ============
+===== ============ ========== ================= ========= ======== ======= ========== ========= ========== ============
+Run   Level        RTL        Stage reached     WNS (ps)  TNS (ps) Hold    Overflow   DRC count Area (um2) Record
+===== ============ ========== ================= ========= ======== ======= ========== ========= ========== ============
+P1    skc_part     a7cac68    detailed place    +19.5     0        n/m     n/m        n/m       n/r        part_place
+P2    skc_part     a7cac68    detailed place    +63.9     0        n/m     n/m        n/m       n/r        part_place
+P3    skc_part     17dcd1d    detailed place    +37.3     0        n/m     n/m        n/m       2,522      part_place
+T1    skc_top      17dcd1d    detailed place    +113.5    0        n/m     n/m        n/m       1,152      top_place
+P4    skc_part     17dcd1d    routed, GDS       -4.6      -4.6     +10.6   0          2         2,631      part_route
+P5    skc_part     e77825c    detailed place    -23.2     -453.4   n/m     n/m        n/m       2,868      part_depth48
+T2    skc_top      e77825c    global route      -299.9    n/r      -272.6  0          n/m       1,636      top_route
+P6    skc_part     9a2e85d    detailed place    +26.7     0        n/m     n/m        n/m       2,883      part_p7
+P7    skc_part     7007517    routed, ECO, GDS  +5.5      0        +10.0   0          0         2,989      part_p7
+T3    skc_top      7007517    routed, GDS       -7.9      -15.1    -190.9  0          112       1,578      top_p7
+P8    skc_part     7007517    P7 + spare ECO    +5.5      0        +10.0   0          0         3,047      part_p7
+T4    skc_top      7007517    global route      +3.1      0        +3.5    0          n/m       n/r        top_t4
+P8r   skc_part     7007517    P8 rebuilt        +5.5      0        +10.0   0          0         3,047      top_t5
+T5    skc_top      7007517    routed, GDS       +1.6      0        -23.1   0          0         1,533         top_t5
+P9    skc_part     7007517    routed, ECO, GDS  +6.8      0        +10.3   0          0         3,044      part_p9
+T6    skc_top      7007517    global route      -34.7     n/r      -176.5  0          n/m       n/r        top_t6
+P9B   skc_part     7007517    P9 + revision B   +7.0      0        +10.3   0          0         3,044      part_p9b
+T5B   skc_top      7007517    T5 + revision B   n/m       n/m      n/m     n/m        291       n/r        top_t5b
+T7    skc_top      7007517    detailed route    -14.1     n/r      -10.1   0          85        n/r        top_t7
+T8    skc_top      7007517    detailed route    -6.2      -17.0    +5.8    0          2,386     n/r        top_t8
+T9    skc_top      7007517    global route      n/m       n/m      n/m     19         n/m       n/r        top_t9
+T10   skc_top      7007517    routed, GDS       -18.7     n/r      +1.4    0          9         1,730      top_t9
+T11   skc_top      7007517    routed, GDS       -36.3     n/r      +0.3    0          38        n/r        top_t11
+T12   skc_top      7007517    routed, GDS       -49.2     n/r      +6.8    0          0         1,852      top_t11
+T12B  skc_top      7007517    T12 + revision B  -49.2     n/r      +6.6    0          0         n/r        top_t11
+T13   skc_top      7007517    routed, GDS       -32.2     n/r      +0.07   0          1         n/r        top_t11
+T14   skc_top      7007517    routed, GDS       -27.0     n/r      -7.0    0          0         n/r        top_t13e
+T13E  skc_top      7007517    T13 + timing ECO  +1.3      0        +5.1    0          0         1,891      top_t13e
+T14E  skc_top      7007517    T14 + timing ECO  +1.0      n/r      +2.6    0          n/m       n/r        top_t13e
+T13EB skc_top      7007517    T13E + revision B +0.5      0        +4.9    0          0         1,891      top_t13e
+===== ============ ========== ================= ========= ======== ======= ========== ========= ========== ============
 
 The areas of P1 and P2 were not recorded (n/r). P4's hold is the worst of SS
 and FF, from extracted parasitics, and its DRC count is the router's markers. P5 is the copy at
@@ -68,6 +73,11 @@ T6 used P9's views at the new block outline; its figures are the flow's before t
 T1 and T2 used stand-in views of the partition made from P3's placed
 database, with the partition's clock latency set to zero. T2's slack is that
 of the stopped repair on global-route parasitics.
+T13's figures are signoff's, from its whole run (SIGNOFF FAIL); hold is the worst corner's (FF), and its DRC count the router's.
+T14 is T13's tree through the global route with the constraints read again on each route; its figures are the flow's final report, which still counts the port budgets from the register named on the global route.
+T13E is T13's routed database through the timing ECO; its figures are signoff's, from its whole run (SIGNOFF PASS), hold is the worst corner's (FF), and its area is sign-off's standard-cell area.
+T14E is T14's routed database through the same ECO; its figures are sign-off's slack and electrical checks alone (one slew miss at SS).
+T13EB is T13E through the top's revision B ECO; its figures are signoff's, from its whole run (SIGNOFF OPEN on the copy's revision B only).
 
 2 Function Runs
 ===============

@@ -2,9 +2,9 @@
 .. top_t13e.rst  Top level, T13E and T14: the port budgets' register and the ECO
 .. ============================================================================
 
-=====================================================================
+======================================================================
 Top Level, T13E and T14: the Port Budgets' Register and the Timing ECO
-=====================================================================
+======================================================================
 
 1 Cause Read on T13
 ===================
@@ -103,9 +103,9 @@ final report                setup +4.8 ps, hold +2.5 ps (the flow's
 0cf9341 read SIGNOFF PASS with 29 checks passed (42 minutes). Its figures
 went to ``runs/signoff.csv``.
 
-=========== ================================================================
+=========== ============================= =====================================
 Check       T13 (before the ECO)          T13E
-=========== ================================================================
+=========== ============================= =====================================
 slack       setup -32.2 ps at SS (16      setup +1.3 ps at SS (``kc_ready``
             endpoints), hold +0.07 ps     to ``u_kc_commit``'s queue gate
             at FF                         enable), +161.2 ps at TT, +251.5
@@ -120,7 +120,7 @@ clocks      met                           met (skew 64.5 ps, port skew 40.6
 ir          1.56%                         1.53% (VDD), 1.56% (VSS)
 power       172.1 mW                      172.1 mW
 mutants     30 of 30, 20 of 20 control    30 of 30, 20 of 20 control
-=========== ================================================================
+=========== ============================= =====================================
 
 Own checks on T13E: channels (11.88 um), SLVT (0.0% at the top), spares
 (2.09%, every flop within 25.8 um), the scan flush of both levels (37

@@ -62,19 +62,20 @@ T5 and T6 rest on RTL commit 7007517).
 | Lookups per copy | 2 a cycle (2,000 per kcycle) | 2,000 per kcycle | bench, test=workload |
 | Lookup latency | at most 5 cycles | 5 cycles | bench, test=workload |
 | Key-change loop | 8 cycles grant to grant | 8 cycles | bench, test=workload |
-| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | sign-off's mutant check on 4382b8d |
+| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 20 of 20 (P9); top 30 of 30 and 20 of 20 (T13E whole run) | sign-off's mutant check, P9, T13E |
 | Partition utilization | 54% | 54.0% (routed) | P9 |
 | Partition die area | at most 12,500 um2 | 12,469.7 um2 | P9 |
 | Partition aspect | about 3:2 | 1.365 (height set by the stacked tag SRAMs, plan section 12.1) | P9 |
 | Block die area | at most 118,000 um2 | 117,117 um2, goal met in the whole sign-off run (SIGNOFF PASS) | T13E |
 | Top channels | at most 12 um | 11.88 um (spine), 8.21 um (channels) | T6 floorplan |
-| Skew in the core domain | at most 100 ps across the hierarchy | flat over every clk register and SRAM 67.8 ps (SS) and 51.8 ps (FF) on T13 with P9 (own flat check; T12 59.6 and 41.2, T10 103.1 and 121.1); sign-off's clock items met on T13E (skew 64.5 ps, port skew 40.6 ps, clock slew 42.9 ps) | T13, T13E |
+| Skew in the core domain | at most 100 ps across the hierarchy | flat over every clk register and SRAM 68.1 ps (SS) and 51.8 ps (FF) with P9 (own flat check, which also reads setup +6.4 ps and hold +11.5 ps across the boundary); sign-off's clock items met (skew 64.5 ps, port skew 40.6 ps, clock slew 42.9 ps) | T13E |
 | SLVT share | at most 28% | 0.6% in the partition, 0.0% at the top | P9, T5 |
-| Idle standard-cell power | at most 15% of full load | 3.1% of one copy at SS, extracted, both gates shut; whole block 6.1% on T5 with P9 (method only, T5 was routed with P8's views) | own checks on P9, T5 |
+| Idle standard-cell power | at most 15% of full load | whole block 6.0% at SS (2.50 against 41.65 mW, extracted, 69 of 69 clock gates shut in the idle window); one copy 3.1% | own checks on T13E with P9, P9 |
 | Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.36% (VDD) and 0.34% (VSS) at sign-off; top 1.53% (VDD) and 1.56% (VSS) at sign-off (T5: 2.07% and 2.37%) | P9, T13E |
 | Spare groups | 2% of cell area, every flop within 30 um | partition 2.22%, 23.9 um; top 2.09%, 25.8 um | P9, T13E |
 | Allow endpoint, revision B | 150 ps of setup slack at SS | +188.4 ps (bank 0), +153.6 ps (bank 1) before the change; +77.3 ps and +95.1 ps through the override | P9, P9B |
 | Scan chains | every chain flushes | copy 4 chains (2,396 flops) clean; top 37 chains (20,698 flops) clean | P9, T13E |
+| Base layers, revision B | XOR clean against revision A below M1 | 16 of 16 layers equal at both levels (own `make xor-base`) | P9B, T13E revision B |
 
 ## Using the repository
 
