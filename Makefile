@@ -74,21 +74,17 @@ check-floorplan: part-gpl
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 
-# Every step runs even when an earlier one fails, and the target fails when
-# any did. The top starts once the partition's views are written, and each
-# revision B is a metal-only ECO on its level's routed revision A. The top is
-# signed off after its timing ECO (top-eco).
-SIGNOFF_CORES ?= 8
+# scripts/signoff_all.sh runs the rest side by side where the inputs allow
+# (its header gives the order): the top through its timing ECO (top-eco),
+# each revision B as a metal-only ECO on its level's routed revision A, the
+# four sign-off runs, every own check and the hand-off views. Every step runs
+# even when an earlier one fails, and the target fails when any did.
+# SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv.
+SIGNOFF_CORES      ?= 8
+SIGNOFF_PART_CORES ?= 4
+SIGNOFF_FLAGS      ?=
 
 signoff: part-views
-	@status=0; \
-	$(MAKE) --no-print-directory top-eco || status=1; \
-	$(MAKE) --no-print-directory eco-tree-b part-synth-b part-eco-b top-synth-b top-eco-b || status=1; \
-	for config in skc_part skc_top skc_part_b skc_top_b; do \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) || status=1; \
-	done; \
-	for target in scan-shift xcheck targets-part targets-top idle-power idle-power-block flat-timing equiv-rest xor-base handoff; do \
-	  $(MAKE) --no-print-directory $$target \
-	    XCHECK_NETLISTS="$(OWN_TOP_FINAL) $(OWN_PART_FINAL)" || { echo "signoff: $$target failed"; status=1; }; \
-	done; \
-	exit $$status
+	MAKE="$(MAKE)" BUILD="$(BUILD)" SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_PART_CORES=$(SIGNOFF_PART_CORES) \
+	  SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" XCHECK_NETLISTS="$(OWN_TOP_FINAL) $(OWN_PART_FINAL)" \
+	  bash scripts/signoff_all.sh
