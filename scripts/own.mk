@@ -30,7 +30,7 @@ OWN_TOP_SPEF_FF  ?= $(BUILD)/signoff/skc_top/parasitics/FF.spef
 # netlists for a gate-level reset check, when wanted: top first, then the partition
 XCHECK_NETLISTS ?=
 
-.PHONY: xor-base xcheck scan-shift scan-shift-part scan-shift-top targets-part targets-top idle-power idle-power-block flat-timing \
+.PHONY: xor-base xcheck xcheck-b scan-shift scan-shift-b scan-shift-part scan-shift-top targets-part targets-top idle-power idle-power-block flat-timing \
         equiv-rest own-bad-inputs
 
 # The database must exist: an absent input fails the check.
@@ -59,6 +59,22 @@ scan-shift-top: scan-shift-part
 	cd $(ROOT) && python3 scripts/sim/scan_shift --odb $(OWN_TOP_ODB) \
 	  --netlist $(OWN_DIR)/scan_part/$(basename $(notdir $(OWN_PART_ODB))).v --top skc_top --chains 37 \
 	  --out $(OWN_DIR)/scan_top
+
+# Revision B: the same flush and four-state check on its databases and
+# sign-off's netlists. Every flop of revision A stays on its chain there, the
+# spare flop that holds the sticky bit included, and the flush counts any flop
+# off the chains.
+OWN_REVB_DIR      := $(BUILD)/own/revb
+OWN_REVB_PART_ODB := $(BUILD)/flow_part/results/asap7/skc_part/revb/6_final.odb
+OWN_REVB_TOP_ODB  := $(BUILD)/flow_top/results/asap7/skc_top/revb/6_final.odb
+
+scan-shift-b:
+	$(MAKE) --no-print-directory scan-shift OWN_DIR=$(OWN_REVB_DIR) \
+	  OWN_PART_ODB=$(OWN_REVB_PART_ODB) OWN_TOP_ODB=$(OWN_REVB_TOP_ODB)
+
+xcheck-b:
+	cd $(ROOT) && python3 scripts/sim/xcheck --netlist $(BUILD)/signoff/skc_top_b/layout/final.v \
+	  --netlist $(BUILD)/signoff/skc_part_b/layout/final.v --out $(OWN_REVB_DIR)/xcheck_netlist
 
 # -----------------------------------------------------------------------------
 # Targets read from the databases

@@ -29,7 +29,7 @@ cores=${SIGNOFF_CORES:-8}
 part_cores=${SIGNOFF_PART_CORES:-4}
 flags=${SIGNOFF_FLAGS:-}
 logs=$build/logs/signoff_all
-own_targets="scan-shift xcheck targets-part targets-top idle-power idle-power-block flat-timing equiv-rest xor-base"
+own_targets="scan-shift xcheck scan-shift-b xcheck-b targets-part targets-top idle-power idle-power-block flat-timing equiv-rest xor-base"
 
 mkdir -p "$logs"
 failed=$logs/failed
