@@ -19,8 +19,12 @@ end. Ports, formats and behaviour are given in the Indigobird-SKC Interface
 Specification, and the floorplan, clocking and budgets in the Indigobird-SKC
 Block Specification.
 
-Revision A is signed off at both levels, and the block is not yet released.
-The partition is signed off as run P9. The top is signed off as run T13E,
+Revision A is signed off at both levels; revision B is not, since its
+copy's equivalence proof is open (the project's open items). Release 1.0 is
+commit ae852fb, whose run R1 (one ``make signoff`` from a clean checkout)
+rebuilt every database named here, gave the same sign-off figures and built
+the hand-off views of both revisions and levels. The partition is signed
+off as run P9. The top is signed off as run T13E,
 which is the routed top T13 at the present outline taken through the timing
 ECO on its routed database (``make top-eco``). The whole sign-off run of
 T13E at commit 0cf9341 reads SIGNOFF PASS. Figures of the top below are

@@ -48,6 +48,7 @@ T14   skc_top      7007517    routed, GDS       -27.0     n/r      -7.0    0    
 T13E  skc_top      7007517    T13 + timing ECO  +1.3      0        +5.1    0          0         1,891      top_t13e
 T14E  skc_top      7007517    T14 + timing ECO  +1.0      n/r      +2.6    0          n/m       n/r        top_t13e
 T13EB skc_top      7007517    T13E + revision B +0.5      0        +4.9    0          0         1,891      top_t13e
+R1    both         7007517    P9, T13E, B again +1.3      0        +5.1    0          0         n/r        release_1_0
 ===== ============ ========== ================= ========= ======== ======= ========== ========= ========== ============
 
 The areas of P1 and P2 were not recorded (n/r). P4's hold is the worst of SS
@@ -78,6 +79,7 @@ T14 is T13's tree through the global route with the constraints read again on ea
 T13E is T13's routed database through the timing ECO; its figures are signoff's, from its whole run (SIGNOFF PASS), hold is the worst corner's (FF), and its area is sign-off's standard-cell area.
 T14E is T14's routed database through the same ECO; its figures are sign-off's slack and electrical checks alone (one slew miss at SS).
 T13EB is T13E through the top's revision B ECO; its figures are signoff's, from its whole run (SIGNOFF OPEN on the copy's revision B only).
+R1 is the release run, one ``make signoff`` from a clean checkout of commit ae852fb; it rebuilt P9, P9B, T13E and T13EB and gave their figures again (the row shows the top's; the copy's are P9's).
 
 2 Function Runs
 ===============

@@ -18,17 +18,23 @@ and the grid's via cells. The routed copy of run P9, at the 54% outline, is
 in `runs/skc_part_routed.png`, and the placed top of run T1 in
 `runs/skc_top_placed.png`.
 
-**Status: revision A is signed off at both levels; the block is not
-released.** The partition `skc_part` reads SIGNOFF PASS at the
-specification's 54% utilization (run P9, 130.464 x 95.580 um, 12,469.7 um2
-against the 12,500 um2 goal, `runs/part_p9.rst`). The top `skc_top` reads
-SIGNOFF PASS on run T13E (commit 0cf9341, whole run with `--record`,
-`runs/top_t13e.rst`): T13, the committed flow's routed top at the block
-outline (554.688 x 211.14 um, 117,117 um2 against 118,000 um2), through the
-timing ECO on its routed database (`make top-eco`), with setup +1.3 ps at
-SS and hold +5.1 ps at FF, no slew miss, clocks, LVS, DRC (0 on the 247 of
-1,232 windows that the deck drew), routing, drop (1.56%), power (172.1 mW),
-mutants, bench and the die goal met.
+**Status: revision A is signed off at both levels; revision B is not
+signed off.** Release 1.0 is recorded at commit ae852fb in that state (run
+R1, `runs/release_1_0.rst`): one `make signoff` from a clean checkout built
+both levels and both revisions to GDS in 199 minutes, ran `signoff` on all
+four configurations, every own check and the hand-off views, and gave the
+figures of the runs below again to the tenth of a picosecond.
+
+The partition `skc_part` reads SIGNOFF PASS at the specification's 54%
+utilization (run P9, 130.464 x 95.580 um, 12,469.7 um2 against the 12,500
+um2 goal, `runs/part_p9.rst`). The top `skc_top` reads SIGNOFF PASS on run
+T13E (commit 0cf9341, whole run with `--record`, `runs/top_t13e.rst`; again
+in R1): T13, the committed flow's routed top at the block outline (554.688
+x 211.14 um, 117,117 um2 against 118,000 um2), through the timing ECO on its
+routed database (`make top-eco`), with setup +1.3 ps at SS and hold +5.1 ps
+at FF, no slew miss, clocks, LVS, DRC (0 on the 247 of 1,232 windows that
+the deck drew), routing, drop (1.56%), power (172.1 mW), mutants, bench and
+the die goal met. Both read SIGNOFF PASS under `signoff run --release` too.
 
 T13 itself had missed setup by 32.2 ps at SS. Its cause was read on the
 routed database: the flow named the port budgets' reference register once,
@@ -39,18 +45,43 @@ that sign-off did not need. The ECO reads the constraints on the extracted
 parasitics, takes out one such buffer on each input that misses setup with
 20 ps of hold to spare, and repairs the rest by sizing and threshold swaps.
 
-Revision B of the copy (run P9B, `runs/part_p9b.rst`) reads SIGNOFF OPEN:
-every check passes except equivalence, where sign-off's prover leaves four
-parity registers undecided that our own SAT run proves (a 'tool:' row,
-tried again under signoff 1.6d). The top's revision B on T13E is in the
-sign-off run recorded in `runs/top_t13e.rst`. The open items stand in
-`signoff/pending`.
+Revision B is not signed off. Its copy (run P9B, `runs/part_p9b.rst`)
+reads SIGNOFF OPEN: every check passes except equivalence, where sign-off's
+prover leaves four parity registers undecided that our own SAT run proves
+(`make equiv-rest`, a 'tool:' row in `signoff/pending`, tried again under
+signoff 1.6d in R1). The top's revision B on T13E (run T13EB) reads SIGNOFF
+OPEN only on its levels check, which reads the copy's revision B as open;
+its frozen items hold, no cell was added, moved, removed or resized, setup
+is +0.5 ps at SS and hold +4.9 ps at FF. Under `signoff run --release`,
+which admits no open item, the copy's revision B reads SIGNOFF FAIL on
+equivalence, and the top's SIGNOFF FAIL on its levels check, which reads
+the copy's release run.
+
+## Release 1.0
+
+Release 1.0 is commit ae852fb, built and judged by run R1
+(`runs/release_1_0.rst`):
+
+| Configuration | `signoff run` | `signoff run --release` |
+|---|---|---|
+| `skc_part` (revision A) | SIGNOFF PASS | SIGNOFF PASS |
+| `skc_top` (revision A) | SIGNOFF PASS | SIGNOFF PASS |
+| `skc_part_b` (revision B) | SIGNOFF OPEN (equivalence, 'tool:' row) | SIGNOFF FAIL (equivalence) |
+| `skc_top_b` (revision B) | SIGNOFF OPEN (levels, through the copy's revision B) | SIGNOFF FAIL (levels, through the copy's revision B) |
+
+Every own check passed in R1 (outline, channels, SLVT, spares, the scan
+flush and the four-state check of both levels, idle power of one copy and
+of the whole block, flat timing, the equivalence stand-in and the base-layer
+XOR of both levels), and the hand-off views of both revisions and levels
+were built. Revision B is delivered as built, not signed off, with its one
+open item in `signoff/pending`.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
 figure, with the run that made it (runs are listed in `runs/README.rst`; P9,
-T5 and T6 rest on RTL commit 7007517).
+T5 and T6 rest on RTL commit 7007517). Run R1, the release run from a clean
+checkout, gave every P9, P9B, T13E and T13EB figure below again.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -98,6 +129,7 @@ installs the Murphi checker `rumur` from the distribution's packages.
 | `make handoff`, `make handoff-bad-inputs` | hand-off views of both levels and revisions into `build/handoff/`, and the target's bad-input checks |
 | `make signoff` | both levels and both revisions from a clean checkout to GDS, `signoff` on all four configurations, every own check and the hand-off views (outside CI) |
 | `make xcheck`, `make targets-part`, `make idle-power`, `make flat-timing` | own checks of targets that `signoff` does not measure |
+| `make scan-shift-b`, `make xcheck-b` | the scan flush and the four-state check on revision B's databases and netlists |
 
 `build/` is a link to a cache folder made by hand, and every stage reruns when
 the content of its inputs changes.
