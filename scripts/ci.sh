@@ -39,6 +39,7 @@ step part_gpl        make -s part-gpl PART_THREADS=2
 step floorplan_check make -s check-floorplan
 step early_part      make -s early-part
 step early_top       make -s early-top-ci
+step gate_liberty    make -s gate-liberty
 
 wait
 

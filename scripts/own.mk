@@ -30,7 +30,7 @@ OWN_TOP_SPEF_FF  ?= $(BUILD)/signoff/skc_top/parasitics/FF.spef
 # netlists for a gate-level reset check, when wanted: top first, then the partition
 XCHECK_NETLISTS ?=
 
-.PHONY: xor-base xcheck xcheck-b scan-shift scan-shift-b scan-shift-part scan-shift-top targets-part targets-top idle-power idle-power-block flat-timing \
+.PHONY: xor-base xcheck xcheck-b scan-shift scan-shift-b scan-shift-part scan-shift-top targets-part targets-top idle-power idle-power-block flat-timing flat-timing-b gate-liberty \
         equiv-rest own-bad-inputs
 
 # The database must exist: an absent input fails the check.
@@ -119,10 +119,30 @@ idle-power-block:
 	cd $(ROOT) && python3 scripts/targets/idle_power.py --top-netlist $(OWN_TOP_FINAL) --part-netlist $(OWN_PART_FINAL) \
 	  --top-spef $(OWN_TOP_SPEF_SS) --part-spef $(OWN_PART_SPEF_SS) --threads $(OWN_THREADS) --out $(OWN_DIR)/idle_power_block
 
+# The clock gates' Liberty copy must pass a rising clock with the test enable
+# held, at both corners (seconds, in CI).
+OWN_GATE_DIR := $(OWN_DIR)/gate_liberty
+
+gate-liberty:
+	@cd $(ROOT) && for corner in SS FF; do \
+	  python3 scripts/targets/gate_liberty.py --corner $$corner --out $(OWN_GATE_DIR)/$$corner | tail -n 1 || exit 1; \
+	  GATE_LIBS="$$(ls $(OWN_GATE_DIR)/$$corner/*.lib)" GATE_NETLIST=tests/cases/targets/gate_shift.v \
+	    sta -no_splash -exit scripts/targets/gate_clock.tcl > $(OWN_GATE_DIR)/$$corner/gate_clock.log 2>&1; \
+	  grep -h '^GATE_CLOCK' $(OWN_GATE_DIR)/$$corner/gate_clock.log | sed "s/^/$$corner: /"; \
+	  grep -q '^GATE_CLOCK PASS' $(OWN_GATE_DIR)/$$corner/gate_clock.log || exit 1; \
+	done
+
+# Both corners in both modes run side by side, four sessions of one thread.
 flat-timing:
 	cd $(ROOT) && python3 scripts/targets/flat_timing.py --top-netlist $(OWN_TOP_FINAL) --part-netlist $(OWN_PART_FINAL) \
 	  --top-spef SS=$(OWN_TOP_SPEF_SS) --top-spef FF=$(OWN_TOP_SPEF_FF) \
 	  --part-spef SS=$(OWN_PART_SPEF_SS) --part-spef FF=$(OWN_PART_SPEF_FF) --out $(OWN_DIR)/flat_timing
+
+flat-timing-b:
+	$(MAKE) --no-print-directory flat-timing OWN_DIR=$(OWN_REVB_DIR) \
+	  OWN_TOP_FINAL=$(BUILD)/signoff/skc_top_b/layout/final.v OWN_PART_FINAL=$(BUILD)/signoff/skc_part_b/layout/final.v \
+	  OWN_TOP_SPEF_SS=$(BUILD)/signoff/skc_top_b/parasitics/SS.spef OWN_TOP_SPEF_FF=$(BUILD)/signoff/skc_top_b/parasitics/FF.spef \
+	  OWN_PART_SPEF_SS=$(BUILD)/signoff/skc_part_b/parasitics/SS.spef OWN_PART_SPEF_FF=$(BUILD)/signoff/skc_part_b/parasitics/FF.spef
 
 # Sign-off's prover leaves four parity registers of revision B's copy
 # undecided at its 50,000 conflicts; this runs SAT longer on the rest of its
@@ -182,6 +202,9 @@ own-bad-inputs:
 	  yosys-abc -q "read_blif $(OWN_CASES)/equiv_rest_differs.blif; strash; write_aiger $(OWN_DIR)/bad/equiv_rest/abc.rest.aig"
 	$(call own_expect_fail,equiv_rest,python3 scripts/targets/equiv_rest.py --equiv $(OWN_DIR)/bad/equiv_rest,\
 	  EQUIV_REST FAIL: [0-9]+ outputs of the rest are satisfiable)
+	$(call own_expect_fail,gate_clock,GATE_LIBS="$$(ls $$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib)" \
+	  GATE_NETLIST=tests/cases/targets/gate_shift.v sta -no_splash -exit scripts/targets/gate_clock.tcl,\
+	  GATE_CLOCK FAIL: no rising clock)
 	$(call own_expect_fail,flat_timing,python3 scripts/targets/flat_timing.py \
 	  --top-netlist $(OWN_DIR)/bad/absent/final.v --part-netlist $(OWN_CASES)/scan_small.v \
 	  --no-spef --out $(OWN_DIR)/bad/flat_timing,FLAT_TIMING FAIL: not run)
@@ -190,4 +213,10 @@ own-bad-inputs:
 	$(call own_expect_fail,flat_timing_skew,python3 scripts/targets/flat_timing.py --top-netlist $(OWN_TOP_FINAL) \
 	  --part-netlist $(OWN_PART_FINAL) --top-spef SS=$(OWN_TOP_SPEF_SS) --part-spef SS=$(OWN_PART_SPEF_SS) \
 	  --corner SS --mode func --limit 50 --out $(OWN_DIR)/bad/flat_timing_skew,\
-	  FLAT_TIMING FAIL: SS: skew across the hierarchy [0-9.]+ ps over the 50 ps limit)
+	  FLAT_TIMING FAIL: SS func: skew across the hierarchy [0-9.]+ ps over the 50 ps limit)
+	# With the kit's clock gate arcs as they are, scan shift leaves every
+	# register behind a gate without a clock, about 12 minutes on one thread.
+	$(call own_expect_fail,flat_timing_unclocked,python3 scripts/targets/flat_timing.py --top-netlist $(OWN_TOP_FINAL) \
+	  --part-netlist $(OWN_PART_FINAL) --top-spef SS=$(OWN_TOP_SPEF_SS) --part-spef SS=$(OWN_PART_SPEF_SS) \
+	  --corner SS --mode shift --stock-gate-arcs --out $(OWN_DIR)/bad/flat_timing_unclocked,\
+	  FLAT_TIMING FAIL: SS shift: [0-9]+ clk sinks without a clock arrival)

@@ -110,3 +110,27 @@ foreach {name kind pins} [list setup max $boundary hold min $boundary broadcast_
     puts "FLAT slack $name none"
   }
 }
+
+# -----------------------------------------------------------------------------
+# Worst path into and out of each copy
+# -----------------------------------------------------------------------------
+# One line a copy, direction and check, with its start and end points, so
+# that the scan paths between the top's chains and each copy's are named.
+for {set copy 0} {$copy < $::env(FLAT_COPIES)} {incr copy} {
+  set inputs [get_pins -quiet u_part$copy/* -filter "direction == input"]
+  set outputs [get_pins -quiet u_part$copy/* -filter "direction == output"]
+  foreach {direction pins} [list into $inputs out_of $outputs] {
+    foreach {check kind} {setup max hold min} {
+      set path [find_timing_paths -path_delay $kind -through $pins]
+      if {[llength $path]} {
+        set path [lindex $path 0]
+        puts [format "FLAT copy u_part%d %s %s %.1f %s %s" $copy $direction $check \
+          [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+          [get_full_name [get_property $path endpoint]]]
+      } else {
+        puts "FLAT copy u_part$copy $direction $check none"
+      }
+    }
+  }
+}
+puts "FLAT copies done"
