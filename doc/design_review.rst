@@ -18,9 +18,26 @@ they could show with a failing case. The specification was then fixed. A
 second round on the fixed specification found six more faults, which are
 entered as DR-17 to DR-22.
 
-The "Covered by" column names the testbench run (``test=NAME``), the flow
-script or report that would catch each fault, or "open" where none exists
-yet.
+The "Covered by" column names the testbench run (``test=NAME``), the model,
+the project's own check (its ``make`` target) or the sign-off check that
+would catch each fault, or "open" where none exists yet. Figures are those of
+the final runs: P9 (the partition, revision A), P9B (its metal-only revision
+B), T13E (the top after its timing ECO) and T13EB (its revision B). The
+release run R1 built all four again unchanged at commit ae852fb and gave the
+same figures.
+
+Every testbench run named below apart from ``test=ce10`` is a run of
+sign-off's bench, which holds ten runs at the partition and twelve at the
+top. Sign-off runs them on the RTL in its bench check and on the level's
+synthesized and final netlists in its gate-level simulation check, and both
+checks passed on P9, P9B, T13E and T13EB in R1. ``test=override`` and
+``test=kperr_sticky`` are the two runs of the top's bench only. They expect
+revision A's behaviour in T13E and revision B's in T13EB, whose bench is
+built with the define ``SKC_REVISION_B``. Sign-off takes at most twelve runs,
+so ``test=ce10`` runs only under ``make bench`` on the RTL and ``make
+bench-b`` on the patched RTL of revision B, and neither target is part of CI
+or of R1. The Murphi models run under ``make model``, which is also outside
+CI and R1.
 
 2 First Round
 =============
@@ -29,7 +46,7 @@ The findings of the first round are given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 9 33 18
+   :widths: 6 28 8 28 30
 
    * - ID
      - Failing case
@@ -98,8 +115,11 @@ The findings of the first round are given in the following table.
      - Reset forces every enable on. The enables take the accepted lookups,
        the fill and ``kcb_valid`` at the pins. The copy's reset lasts at least
        two cycles.
-     - four-state reset script, ``test=review`` (idle then one lookup at t+5,
-       key set with every copy idle)
+     - ``make xcheck``, the four-state reset check, on the RTL and on
+       sign-off's netlists of P9 and T13E, and ``make xcheck-b`` on those of
+       P9B and T13EB, with 37,475 control samples known from reset (R1's
+       build). ``test=review`` (idle then one lookup at t+5, key set
+       with every copy idle).
    * - DR-7
      - Ready rises in the first cycle after reset and a lookup reads random
        valid, tag and parity bits from the SRAMs. Unloaded frames answer with
@@ -117,8 +137,17 @@ The findings of the first round are given in the following table.
      - The request travels whole to P, where its parity check reads ``spo``,
        so revision A carries ``spo`` for a function of its own and revision B
        adds only gates.
-     - ``test=review`` (revision A parity on ``spo``), open (revision B
-       cases and frozen check)
+     - For revision A, ``test=review`` (``spo`` read only by the request
+       parity check). For revision B, ``test=override`` in T13EB's bench,
+       which the copy's own bench leaves out. P9B's ECO found ``spo``'s P
+       register by function on P9's netlist. Sign-off's frozen check holds
+       on P9B, with no cell added, moved, removed or resized. ``make
+       xor-base`` finds P9B equal to P9 on all 16 layers below M1 (R1). The
+       allow paths through the override keep +77.3 ps (bank 0) and +95.1 ps
+       (bank 1) of setup at SS (P9B). P9B reads SIGNOFF OPEN, because
+       sign-off's equivalence leaves four parity registers undecided,
+       ``p_tag_error`` of both banks among them, and ``make equiv-rest``
+       proves all four equal (R1).
    * - DR-9
      - An AHB access during a core reset stalls the bus, because the crossing
        carries only request and acknowledge and ``hclk`` cannot see the reset.
@@ -134,7 +163,9 @@ The findings of the first round are given in the following table.
      - The key change's read goes in cycle 4 ahead of lookups. A
        read-modify-write in flight or an older lookup to the frame counts as
        contention.
-     - ``test=workload`` (interval under full traffic), ``test=errors``
+     - ``test=workload`` (interval under full traffic), ``test=errors``.
+       The key-set interval is 8 cycles in the bench figures of P9, P9B,
+       T13E and T13EB.
    * - DR-11
      - A tree balanced at the copies' clock pins leaves their registers late
        by the copy's insertion delay, 150 to 200 ps at SS. Skew reaches 150 ps
@@ -143,17 +174,15 @@ The findings of the first round are given in the following table.
      - The tree is balanced at the copies' leaves using the insertion delay in
        their abstracts. Top register branches get a matching delay. Skew is
        split 40 ps top, 40 ps copy, 20 ps match.
-     - flat timing script at SS and FF; on T5 with P8, the last signed-off
-       top, 95.2 ps at SS and 111.5 ps at FF (open: late spare flops at the
-       west end), broadcast hold +142.6 ps (SS) and +70.3 ps (FF); T7's tree
-       report, with those flops on leaves of their own, 42.3 ps (SS) and
-       43.2 ps (FF) on its placement, and T10's 61.5 ps (SS) and 47.7 ps
-       (FF) on its placement; flat on T10 with P9 103.1 ps (SS) and 121.1
-       ps (FF), latest g_ks_in[1]'s ks_ready flop behind a clock repeater;
-       flat on T12 with P9 (runs: top_t11) 59.6 ps (SS) and 41.2 ps (FF),
-       met, broadcast hold +157.7 ps (SS) and +86.5 ps (FF); flat on T13,
-       the committed flow's run, 67.8 ps (SS) and 51.8 ps (FF), broadcast
-       hold +161.7 ps (SS) and +85.6 ps (FF)
+     - Sign-off's clocks check reads a skew of 64.5 ps and a port skew of
+       40.6 ps on T13E, and a skew of 26.3 ps on P9. ``make flat-timing``
+       times both levels flat on sign-off's netlists and parasitics at SS
+       and FF. On T13E with P9 (R1), in functional mode, it reads a skew
+       across the hierarchy of 68.1 ps (SS) and 51.8 ps (FF), and setup
+       +6.4 ps at SS and hold +15.0 ps (SS) and +11.5 ps (FF) across the
+       boundary. Hold into the broadcast registers is judged in the same
+       run and met at both corners, and the run record gives no figure for
+       it.
    * - DR-12
      - About 4,000 flops ran on free clocks, and SLVT leaks about six times
        more at SS than at TT. Idle power came to 23 to 28% of full load
@@ -162,9 +191,15 @@ The findings of the first round are given in the following table.
      - Idle power, full load and IR drop are judged at SS. The copy's input
        registers get their own gate enabled by the port valids, the top's
        pipelines are gated on their valids, and leakage at SS is budgeted.
-     - idle-power script; on P9, one copy at SS with extracted parasitics,
-       3.1% of full load with both gates shut; the whole block on T5 with P9
-       6.1% (method only, since T5 was routed with P8's views)
+     - ``make idle-power`` on P9, one copy at SS with extracted
+       parasitics, 3.1% of full load with both gates shut. ``make
+       idle-power-block`` on T13E with P9 (sign-off's netlists and SS
+       parasitics), the whole block 6.0% at SS (2.50 against 41.65 mW) with
+       69 of 69 clock gates shut in the idle window. SLVT is 0.6% of the
+       copy's cells (P9) and 0.0% of the top's (T13E) by ``make
+       targets-part`` and ``make targets-top``. Sign-off's power at SS is
+       21.3 mW (P9) and 172.1 mW (T13E), and its static drop at worst 0.36%
+       (P9) and 1.56% (T13E).
    * - DR-13
      - The tree builder balances gated and free branches of one copy only
        coarsely, and port registers sat on both kinds at both edges, so 40 ps
@@ -173,7 +208,9 @@ The findings of the first round are given in the following table.
      - Two gates of the same cell stand side by side at the clock entry. Only
        the ready and enable registers run free, on a branch padded to a gate's
        delay.
-     - clock-tree report; sign-off's skew of the copy on P9 is port registers within 14.9 ps of the mean arrival at SS (sign-off, at most 62.5 ps)
+     - Sign-off's clocks check on P9 reads a skew of 26.3 ps against the
+       copy's share of 40 ps (R1), and port registers within 14.9 ps of the
+       mean arrival at SS against sign-off's limit of 62.5 ps.
    * - DR-14
      - The SRAM timing and power come from a typical-only view. At SS the
        kit's cells are 1.45 times slower, and the views already give about
@@ -188,12 +225,23 @@ The findings of the first round are given in the following table.
      - The planned spare groups contain a MUX2, which the kit does not have.
      - minor
      - Spare groups use AO22, AOI22 and OAI22.
-     - open
+     - ``make targets-part`` and ``make targets-top`` (spares.py) pass on
+       P9 and T13E (R1). Spares are 2.22% of the cell area with every flop
+       within 23.9 um of a group (P9), and 2.09% within 25.8 um (T13E).
+       The check measures area and reach only, and no check lists the
+       cells of a placed group. The flows' spare scripts name the kit's
+       NAND2, NOR2, INV, AOI22, OAI22 and AO22, and P9B and T13EB built the
+       override and the sticky bit from those cells.
    * - DR-16
      - The top's chains were twice as long as a copy's.
      - minor
      - The top has four chains in the core domain.
-     - scan shift script
+     - ``make scan-shift`` on P9 and T13E (R1) flushes the copy's 4 chains
+       (2,396 flops) and the top's 37 chains (20,698 flops, 10 synchronizer
+       stages exempt) with no flop off a chain, and ``make scan-shift-b``
+       does the same on P9B and T13EB. The check fails on a wrong number of
+       chains but does not judge a chain's length, and no run record gives
+       the lengths.
 
 3 Second Round
 ==============
@@ -202,7 +250,7 @@ The findings of the second round are given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 9 33 18
+   :widths: 6 28 8 28 30
 
    * - ID
      - Failing case
@@ -228,7 +276,17 @@ The findings of the second round are given in the following table.
      - Revision A shows each change's flags in ``STATUS.KPERR_LAST``. The
        sticky bit goes at ``STATUS[0]``, where write-data bit 0 exists because
        ``CTRL[0]`` is writable.
-     - ``test=errors`` (revision A), open (revision B)
+     - For revision A, ``test=errors`` (``STATUS.KPERR_LAST`` after key
+       parity errors in several copies). For revision B,
+       ``test=kperr_sticky`` in T13EB's bench. Sign-off's frozen check holds
+       on T13EB, with no cell added, moved, removed or resized against
+       T13E. ``make xor-base`` finds T13EB equal to T13E on all 16 layers
+       below M1, and ``make scan-shift-b`` keeps the sticky bit's flop
+       ``spare_23_flop1`` on its chain (R1's build). T13EB passed every
+       sign-off check but levels, which reads P9B as open. P9B's
+       equivalence leaves ``u_kchg.kack_perr``, where the return path
+       starts, among four undecided parity registers, and ``make
+       equiv-rest`` proves all four equal (R1).
    * - DR-19
      - A fill cannot finish until its castout is sent on the miss port. A core
        that holds ``miss_ready`` low until its fill is taken deadlocks the
@@ -253,9 +311,12 @@ The findings of the second round are given in the following table.
      - critical for revision B
      - The spare flops beside ``regs`` sit on an ungated ``clk`` leaf. The
        leaf is checked in the placed design.
-     - ``make targets-top`` (spares.py: every top spare flop on a free clock
-       leaf, and one within 30 um of the ungated registers of ``regs``),
-       passed on T3 after the tree; bad input ``spares_gated_bad.def``
+     - ``make targets-top`` (spares.py, which requires every top spare
+       flop on a free clock leaf and one within 30 um of the ungated
+       registers of ``regs``) passes on T13E (R1). T13EB keeps T13E's clock
+       tree under sign-off's frozen check, and ``make scan-shift-b`` keeps
+       the sticky bit's ``spare_23_flop1`` on its chain. Bad input
+       ``spares_gated_bad.def`` (``make own-bad-inputs``).
    * - DR-22
      - ``kcb_commit`` carries no data. A copy's input gate can be shut when it
        arrives and lose it, or stay open for a second edge and take it twice,
@@ -264,7 +325,8 @@ The findings of the second round are given in the following table.
      - ``kcb_commit`` at the pin is in the input gate's enable, and registered
        terms keep the gate open while a skid buffer or input register holds a
        valid or a commit.
-     - ``test=review2`` (commit with every copy idle)
+     - ``test=review2`` (commits reaching copies 0 and 6 while idle and at
+       every offset from the end of a burst)
    * - DR-23
      - A fault that leaves one merge entry too many in use, such as a second
        copy of a bank 1 allocation, should lose an R or C bit once the buffer
@@ -277,8 +339,10 @@ The findings of the second round are given in the following table.
      - note
      - None. The entries above the stop point are the margin for lookups
        already past X.
-     - ``test=review`` (merge buffer filled from one bank and from both);
-       overflow itself is not reachable
+     - ``test=review`` (merge buffer filled from one bank and from both).
+       Overflow itself is not reachable, and sign-off's mutant check on P9
+       leaves the copy's mutant 12, a duplicate merge entry, as a survivor
+       for that reason.
 
 4 Model-Checking Findings
 =========================
@@ -292,7 +356,7 @@ following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 9 33 18
+   :widths: 6 28 8 28 30
 
    * - ID
      - Failing case
@@ -360,5 +424,7 @@ following table.
      - The read of a key change waits for the older-lookup check and for no
        pending castout of the frame, and ``kack`` follows the read by one
        cycle.
-     - ``test=ce10`` (copies 0 and 5; the only run that fails on the RTL
-       with the read issued ahead of the castout check)
+     - ``test=ce10`` (copies 0 and 5), the only run that fails on the RTL
+       with the read issued ahead of the castout check. It runs under
+       ``make bench`` and ``make bench-b`` only, not in sign-off's bench,
+       CI or R1, and no run record gives its result.

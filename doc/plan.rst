@@ -71,7 +71,9 @@ At 32 entries the copy came out 3,800 cells under its estimate, so the depth
 was set to 48, the largest accepted value, which brings the copy nearest to
 22,000 cells. The top's own logic has 1,480 flops, and its placed count
 includes about 2,300 port buffers and 700 repair buffers. The top is planned
-at 9,000 cells from here on, because nothing is padded to reach a size.
+at 9,000 cells from here on, because nothing is padded to reach a size. In
+the final runs sign-off counts 21,350 synthesized cells in the copy (P9) and
+6,014 in the top's own logic (T13E).
 
 1.2 Performance
 ---------------
@@ -396,7 +398,8 @@ in all. No channel is wider than 12 um.
 7.2 Copy
 --------
 
-A copy is about 136 um by 91 um (3:2). The crossbar, the input and output
+A copy is about 136 um by 91 um (3:2). The final outline is taller than
+3:2 and is derived in section 12.1. The crossbar, the input and output
 registers and ``miss_fill`` lie along the core edge. ``kchg``, the two clock
 gates and the spine pins lie along the spine edge, with ``rc_merge`` between
 the key SRAMs and the spine edge. Each bank's compare logic lies between its
@@ -489,7 +492,10 @@ pipelines are gated on their own valids, with enables forced on in reset.
 
 Skew in the core domain is at most 100 ps across the hierarchy at each
 corner, split as derived in section 12.6. Port registers sit within 30 ps of
-the mean clock arrival.
+the mean clock arrival. Sign-off reads the copy's port registers within
+14.9 ps of its mean arrival at SS (P9). At the top it reads a port skew of
+40.6 ps (T13E), which is more than 30 ps and within sign-off's own limit of
+62.5 ps.
 
 9 Power Grid
 ============
@@ -514,7 +520,8 @@ directions, one source point a bump. The two nets alternate along x, 25 um
 apart, and the array is centred on the die. Over the 554 by 211 um die of
 section 12.2 that gives 22 columns by 4 rows, about 88 bumps in all. Each bump feeds
 the nearest M9 strap of its own net. The pitches above are those of the grid
-scripts and are planned values until the drop is analysed.
+scripts and are planned values until the drop is analysed. The drop of the
+final runs is given in section 12.7.
 
 The static drop of 3% at SS is split between the levels as derived in section
 12.7. The SRAMs are assumed to draw 3 mW for each ``fakeram_256x64`` and 2 mW
@@ -522,7 +529,10 @@ for each ``fakeram7_256x32``. Their views already give 2.15 mW of clock power
 at 800 MHz and 0.13 mW of leakage, so the analysis adds 0.7 mW to each
 256x64 and nothing to each 256x32, whose view already exceeds the assumption.
 Both figures rest on a typical-only view and are estimates. The SRAM load is
-then about 16.5 mW a copy and 132 mW for the block (estimate).
+then about 16.5 mW a copy and 132 mW for the block (estimate). No run
+measured the SRAMs' power apart from the rest. Sign-off's power at SS with
+the workload, SRAMs included, is 21.3 mW for a copy (P9) and 172.1 mW for
+the block (T13E).
 
 10 Test
 =======
@@ -545,6 +555,11 @@ RTL the top ties ``scan_out[4:0]`` to 0 and passes each copy's four chains
 straight through. The test enable of each clock gate is ``scan_en`` OR
 ``test_mode``, and the gates are open while the chains shift.
 
+The scan check (``make scan-shift``) flushes the 37 chains of T13E, which
+hold 20,698 flops, and the 4 chains of P9, which hold 2,396, with no flop off
+a chain (R1). It does not judge the length of a chain, and no run record
+gives the length of a single chain.
+
 11 Spares and Revision B
 ========================
 
@@ -559,7 +574,8 @@ chains. Groups are denser beside the P stage of each bank and beside ``regs``.
 
 The spare flops beside ``regs`` are placed on an ungated ``clk`` leaf. A flop
 on a gated leaf would miss a parity error that arrives while its gate is
-shut. Their leaf is checked in the placed design.
+shut. Their leaf is checked in the placed design by the spare check of
+``make targets-top``, which passes on T13E.
 
 11.2 Revision B
 ---------------
@@ -588,6 +604,14 @@ and all layers below M1 stay identical to revision A. Each change is a
 script on the routed revision A database, with its RTL change as a patch in
 ``eco/``. It is proven equivalent to the changed RTL and signed off again,
 with the base layers checked by XOR against revision A.
+
+The base-layer XOR (``make xor-base``) finds all 16 layers below M1 equal at
+both levels, P9B against P9 and T13EB against T13E, and sign-off's frozen
+check finds no cell added, moved, removed or resized in either. Revision B is
+not signed off. Sign-off's prover leaves the next states of four parity
+registers of P9B undecided, which the project's own SAT run (``make
+equiv-rest``) proves equal, and T13EB is open only because its levels check
+reads P9B.
 
 11.3 Override in the partition
 ------------------------------
@@ -672,7 +696,11 @@ In the equivalence proof the spare flop is matched to ``status_kperr`` of
 ==========
 
 The sizes and margins below are derived from the planned cell counts and the
-kit's views. The first synthesis corrects them.
+kit's views. The first synthesis corrects them. Each subsection then gives
+the final figure of its sizes and margins with the run or check that
+measured it. The final runs are P9, P9B, T13E and T13EB, which the release
+run R1 built again unchanged at commit ae852fb with the same figures. A size
+or margin that no run record gives is stated as not measured.
 
 12.1 Partition outline
 ----------------------
@@ -711,6 +739,14 @@ which must stay on the spine edge where the broadcast and reset pins are, so
 the height is kept and the aspect falls below 3:2. The floorplan script
 repeats this derivation from the synthesized area.
 
+P9 was built on this outline. The outline check (``make targets-part``) reads
+54.0% utilization after routing, an aspect of 1.365 and 12,469.7
+um\ :sup:`2` of die. Sign-off reads a core of 12,226.8 um\ :sup:`2` and
+3,044.2 um\ :sup:`2` of standard cells without taps, fill and decaps,
+against the 3,043.1 um\ :sup:`2` planned above for cells, repair and spares.
+The spares are 2.22% of the cell area. The growth from the scan netlist to
+routing was not measured on P9.
+
 12.2 Block outline
 ------------------
 
@@ -729,6 +765,14 @@ points at x = 190.4 um and x = 419.6 um. A quarter point is 114.6 um from
 the centre and at most 75 um from the spine pins of the two copies on each
 side of it, and the commit queue is about 297 um from the centre, reached in
 two register stages. No loop segment therefore spans more than 150 um.
+
+T13E has the same die, and sign-off's die goal passes on it. Its own
+standard cells take 1,890.9 um\ :sup:`2` in sign-off. The channel check
+(``make targets-top``) reads 11.88 um at the widest, the spine, on T13E, and
+the channels measured 8.21 um on T6's floorplan. The lengths of the loop
+segments were not measured on the routed top. The testbench measures the
+key-set interval at 8 cycles in every final run, and T13E meets setup at SS
+with +1.3 ps.
 
 12.3 Port budgets
 -----------------
@@ -758,6 +802,11 @@ is given half the cycle, 625 ps, which leaves the top about 325 ps of margin
 for its own routing. The same budget serves ``rst_n``, whose fan-out to all
 flops of the copy fits in the 590 ps left. All values are planned.
 
+The margins of the port budgets were not measured one by one. Across the
+boundary the flat timing of T13E with P9 (``make flat-timing``) reads +6.4 ps
+of setup at SS and +15.0 ps (SS) and +11.5 ps (FF) of hold, and inside each
+level sign-off reads +6.8 ps (P9) and +1.3 ps (T13E) of setup at SS.
+
 The port valids also drive the clock-gate enables, whose clock arrives earlier
 than the leaves by the copy's tree below the gate, planned at 170 ps. A
 core-edge valid therefore has 1,250 - 530 - 170 - 35 - 30 (gate setup), about
@@ -765,7 +814,9 @@ core-edge valid therefore has 1,250 - 530 - 170 - 35 - 30 (gate setup), about
 about 390 ps, and the gates sit beside the spine pins.
 A registered enable term has about 955 ps. Each enable path starts at a pin
 or a leaf and ends at a gate near the root. It therefore has the period less
-that difference in latency.
+that difference in latency. The copy's tree below the gates was not measured
+on P9, and the enable paths are among the gating checks that sign-off meets
+on P9.
 
 Hold at the copy's inputs is timed at the top through the copy's timing
 view, where each input pin carries one hold and one setup check against the
@@ -795,6 +846,9 @@ buffer and the copy pin. The copy's minimum input delay stays 0 ps. The
 36.5 ps at FF over 629 and 365 ps to the copy pin) is seen by the top's run,
 which times that tree, so the copy need not pad for it.
 
+The views of P9 move 804 input checks a corner, the largest by +35.5 ps at
+SS (``lk0_req[4]`` hold, falling).
+
 12.4 R stage
 ------------
 
@@ -807,7 +861,8 @@ than at TT, so R is planned with 316 ps (estimate). The cycle then leaves:
 
 Because sign-off times the SRAM at 240 ps, each R endpoint must show at least
 the difference, 76 ps, of setup slack at SS. That margin is an estimate resting
-on the typical-only view.
+on the typical-only view. No run record gives the setup slack of the
+R-stage endpoints, so the margin was not measured on P9.
 
 12.5 P stage
 ------------
@@ -817,6 +872,21 @@ decode and the OR take about three gate levels at 40 ps each at SS, plus
 about 30 ps of wire to a spare group within 30 um. The allow endpoint
 therefore keeps at least 150 ps of setup slack at SS after routing in
 revision A.
+
+The worst setup slack through each bank's allow driver was timed with
+OpenSTA on sign-off's exported layout and SS parasitics of the final runs.
+It is given in the following table with the spare group that revision B
+used and its distance in the ECO's report.
+
+====== ======================= ======================= ========================
+Bank   Revision A (P9)         Revision B (P9B)        Spare group (P9B)
+====== ======================= ======================= ========================
+0      +188.4 ps               +77.3 ps                ``spare_08``, 11.9 um
+1      +153.6 ps               +95.1 ps                ``spare_49``, 5.1 um
+====== ======================= ======================= ========================
+
+Both banks keep the 150 ps in P9. The override takes 111.1 ps of it in bank
+0 and 58.5 ps in bank 1, and both paths still meet timing in P9B.
 
 12.6 Skew
 ---------
@@ -851,6 +921,26 @@ The 100 ps limit on skew in the core domain is split as follows:
 * 20 ps for the match between a copy's insertion delay in its abstract and the
   matching delay of the top's own branches
 
+The final figures of the limit and its shares are given in the following
+table.
+
+======================= ========== ============================================ ============
+Item                    Planned    Final                                        Run
+======================= ========== ============================================ ============
+across the hierarchy    100 ps     68.1 ps (SS), 51.8 ps (FF), ``make           T13E with P9
+                                   flat-timing``
+top's tree              40 ps      not measured apart, sign-off's skew over     T13E
+                                   the top's own registers 64.5 ps
+inside a copy           40 ps      26.3 ps, sign-off's skew                     P9
+match                   20 ps      not measured on T13E, the copies' leaves     T13
+                                   13.2 ps after the top registers' mean at
+                                   SS on T13's routed tree
+======================= ========== ============================================ ============
+
+Sign-off's skew over the top's own registers is more than the top's share.
+The shares guide the building of the trees and are not judged one by one.
+The limit on the whole spread is judged, and it is met at both corners.
+
 12.7 IR drop
 ------------
 
@@ -858,6 +948,10 @@ The static drop at SS is at most 3% of 0.63 V, 18.9 mV on each rail. Because
 the drops of the two levels add, the limit is split as 1.0% (6.3 mV) inside a
 copy, from its M6 pins to its cells and macros, and 2.0% (12.6 mV) at the top,
 from the bumps to the copies' M6 pins and to the top's cells.
+
+Sign-off measures 0.36% (VDD) and 0.34% (VSS) in the copy (P9) and 1.53%
+(VDD) and 1.56% (VSS) at the top (T13E). Revision B reads 0.36% in the copy
+(P9B) and 1.564% at the top (T13EB).
 
 12.8 Idle power
 ---------------
@@ -911,44 +1005,62 @@ below the 28% limit. Timing repair is set to keep SLVT under 10% of cells
 section are estimates until the idle-power script measures them on the final
 netlists with parasitics.
 
+The idle-power check measured the whole block on T13E with P9 (``make
+idle-power-block``, sign-off's netlists and SS parasitics). The block draws
+2.50 mW idle against 41.65 mW of standard-cell full load, 6.0%, with 69 of
+69 clock gates shut in the idle window. One copy alone reads 3.1% (``make
+idle-power``, P9). The items of the estimate, such as the trunk, the free
+flops and the leakage of each flavour, were not measured apart.
+
 12.9 Threshold flavours
 ------------------------
 
 RVT gives the flops and clock buffers, with LVT and SLVT used for repair.
 SLVT stays at most 28% of the cells at each level and overall. In practice the
-idle limit of section 12.8 holds it far lower.
+idle limit of section 12.8 holds it far lower. The threshold check (``make
+targets-part``, ``make targets-top``) reads 0.6% SLVT in the copy (P9) and
+0.0% at the top (T13E).
 
 13 Targets
 ==========
 
 The specification's targets are given in the following table, with their
-measured values. The measured column is filled in from the sign-off runs.
+measured values. The measured column gives the final figure of each target
+with the run that made it.
 
-=============================== ============================================= ==========
-Target                          Value                                         Measured
-=============================== ============================================= ==========
-corner                          SS 0.63 V 100 C, hold also at FF               open
-core clock                      800 MHz (1.25 ns)                              open
-AHB fabric clock                400 MHz (2.5 ns), asynchronous                 open
-scan shift clock                100 MHz (10 ns)                                open
-modes                           func and shift                                 open
-setup uncertainty               35 ps core, 75 ps fabric                       open
-hold uncertainty                8 ps                                           open
-core port delay                 470 ps                                         open
-key-commit port delay           680 ps                                         open
-AHB port delay                  1,250 ps                                       open
-partition utilization           54%                                            open
-partition aspect                about 3:2                                      open
-top channel width               at most 12 um                                  open
-core-domain skew                at most 100 ps across the hierarchy            open
-SLVT share                      at most 28% of cells                           open
-idle standard-cell power        at most 15% of full load                       open
-static IR drop                  3% per rail (1.0% copy, 2.0% top)              open
-spare cells                     2% of cell area, every flop within 30 um       open
-lookup rate                     at least 2,000 per copy per 1,000 cycles       open
-lookup latency                  at most 5 cycles without bank conflict         open
-key-set interval                at most 8 cycles with every core requesting    open
-=============================== ============================================= ==========
+=========================== ========================================== ======================================== ================
+Target                      Value                                      Measured                                 Run
+=========================== ========================================== ======================================== ================
+corner                      SS 0.63 V 100 C, hold also at FF           setup and hold met at SS, TT and FF      P9, T13E
+                                                                       in sign-off
+core clock                  800 MHz (1.25 ns)                          setup +6.8 ps (P9) and +1.3 ps (T13E)    P9, T13E
+                                                                       at SS
+AHB fabric clock            400 MHz (2.5 ns), asynchronous             setup +877.4 ps at SS                    T13E
+scan shift clock            100 MHz (10 ns)                            met in sign-off's shift mode, no figure  P9, T13E
+                                                                       recorded
+modes                       func and shift                             both timed by sign-off                   P9, T13E
+setup uncertainty           35 ps core, 75 ps fabric                   held by sign-off's SDC check             P9, T13E
+hold uncertainty            8 ps                                       held by sign-off's SDC check             P9, T13E
+core port delay             470 ps                                     held by sign-off's SDC check             T13E
+key-commit port delay       680 ps                                     held by sign-off's SDC check             T13E
+AHB port delay              1,250 ps                                   held by sign-off's SDC check             T13E
+partition utilization       54%                                        54.0% after routing                      P9
+partition aspect            about 3:2                                  1.365 (section 12.1)                     P9
+top channel width           at most 12 um                              11.88 um at the widest (spine)           T13E
+core-domain skew            at most 100 ps across the hierarchy        68.1 ps (SS), 51.8 ps (FF)               T13E with P9
+SLVT share                  at most 28% of cells                       0.6% (copy), 0.0% (top)                  P9, T13E
+idle standard-cell power    at most 15% of full load                   6.0% (block), 3.1% (copy)                T13E with P9,
+                                                                                                                P9
+static IR drop              3% per rail (1.0% copy, 2.0% top)          0.36% (copy), 1.56% (top), worst rail    P9, T13E
+spare cells                 2% of cell area, every flop within 30 um   2.22% and 23.9 um (copy), 2.09% and      P9, T13E
+                                                                       25.8 um (top)
+lookup rate                 at least 2,000 per copy per 1,000 cycles   2,000                                    P9, P9B, T13E,
+                                                                                                                T13EB
+lookup latency              at most 5 cycles without bank conflict     5 cycles                                 P9, P9B, T13E,
+                                                                                                                T13EB
+key-set interval            at most 8 cycles with every core           8 cycles                                 P9, P9B, T13E,
+                            requesting                                                                          T13EB
+=========================== ========================================== ======================================== ================
 
 The last three are printed by the testbench as ``FIGURE
 lookups_per_kcycle``, ``FIGURE lookup_latency_cycles`` and ``FIGURE
@@ -961,7 +1073,8 @@ gives the activity for the power analysis.
 The testbench is self-checking, works at the top level and is written from
 this specification and the Interface Specification. Its runs are
 ``test=workload``, ``test=reset_core``, ``test=reset_ahb``, ``test=review``,
-``test=review2``, ``test=errors``, ``test=backpressure`` and ``test=retry``.
+``test=review2``, ``test=ce10``, ``test=errors``, ``test=backpressure``,
+``test=retry`` and two runs of ``test=random``.
 The key-change protocol is model-checked in Murphi, once as messages between
 the cores, the top, the copies and memory, and once as one bank's pipeline
 cycle by cycle. What the models find is entered in the Indigobird-SKC Design
@@ -999,3 +1112,6 @@ Level     Die (um)                     Core (um)            Run
 skc_part  130.464 x 95.580             129.384 x 94.500     P9
 skc_top   554.688 x 211.140            554.688 x 210.600    T6
 ========= ============================ ==================== ===================
+
+T13E has the outline of T6, and revision B keeps the outline of both levels
+under sign-off's frozen check (P9B, T13EB).
