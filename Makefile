@@ -51,6 +51,8 @@ include eco/eco.mk
 include eco/eco_part.mk
 include eco/eco_top.mk
 include flow/handoff.mk
+include flow/handoff_readback.mk
+include flow/handoff_views.mk
 
 # ----------------------------------------------------------------------------
 # Constraint checks before routing

@@ -35,7 +35,16 @@ HANDOFF_A_skc_top_MAKE  := make top-eco
 HANDOFF_B_skc_part_MAKE := make part-eco-b
 HANDOFF_B_skc_top_MAKE  := make top-eco-b
 
-.PHONY: handoff handoff-bad-inputs
+.PHONY: handoff handoff-bad-inputs handoff-gate-liberty
+
+# The kit's SEQ Liberty with the clock gates' conditional arcs left out, read
+# by the sessions that resolve the mode SDCs.
+HANDOFF_GATE_LIBERTY := $(HANDOFF)/gate_liberty
+
+handoff-gate-liberty:
+	@for corner in $(HANDOFF_CORNERS); do \
+	  python3 $(HANDOFF_ROOT)/scripts/targets/gate_liberty.py --corner $$corner --out $(HANDOFF_GATE_LIBERTY)/$$corner | tail -n 1 || exit 1; \
+	done
 
 handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),handoff-$(revision)-$(level)))
 
@@ -92,10 +101,11 @@ endef
 # helper to be read.
 # $(1) revision, $(2) level, $(3) mode
 define handoff_sdc
-handoff-$(1)-$(2)-sdc-$(3): handoff-$(1)-$(2)-extract $(if $(filter skc_top,$(2)),$(foreach corner,$(HANDOFF_CORNERS),handoff-$(1)-skc_part-views-$(corner)))
+handoff-$(1)-$(2)-sdc-$(3): handoff-gate-liberty handoff-$(1)-$(2)-extract $(if $(filter skc_top,$(2)),$(foreach corner,$(HANDOFF_CORNERS),handoff-$(1)-skc_part-views-$(corner)))
 	@echo "handoff: revision $(1) $(2) $(3) constraints"
 	@HANDOFF_ODB=$$(HANDOFF_$(1)_$(2)_DIR)/6_final.odb HANDOFF_SPEF=$$(HANDOFF_$(1)_$(2))/$(2).spef \
 	  HANDOFF_MODE_SDC=$(HANDOFF_ROOT)/constraints/$(2).$(3).sdc HANDOFF_OUT=$$(HANDOFF_$(1)_$(2))/$(2).$(3).sdc \
+	  HANDOFF_GATE_LIBERTY=$(HANDOFF_GATE_LIBERTY) \
 	  $(if $(filter skc_top,$(2)),HANDOFF_PART_VIEWS=$$(HANDOFF_$(1)_skc_part)) \
 	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/sdc.tcl > $$(HANDOFF_$(1)_$(2))/logs/sdc_$(3).log 2>&1 \
 	  || { tail -n 20 $$(HANDOFF_$(1)_$(2))/logs/sdc_$(3).log; exit 1; }

@@ -16,8 +16,14 @@ proc read_kit_corner {corner {sta_corner ""}} {
   }
   lappend files fakeram_256x64.lib fakeram7_256x32.lib
 
+  # With scan_en held, the kit's clock gates pass no rising edge in OpenSTA,
+  # so sessions that time shift mode read the gates' run-time copy.
   set where [expr {$sta_corner eq "" ? {} : [list -corner $sta_corner]}]
   foreach file $files {
-    read_liberty {*}$where $lib_dir/$file
+    set path $lib_dir/$file
+    if {[info exists ::env(HANDOFF_GATE_LIBERTY)] && [string match *_SEQ_* $file]} {
+      set path $::env(HANDOFF_GATE_LIBERTY)/$corner/$file
+    }
+    read_liberty {*}$where $path
   }
 }

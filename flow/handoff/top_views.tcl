@@ -27,7 +27,8 @@ if {$corner eq "SS"} {
 # -----------------------------------------------------------------------------
 # Written before any timing update: after one, OpenSTA's model also carries
 # the late derate of the clock path, which the copy's views do not.
-write_timing_model -library_name skc_top_$corner -cell_name skc_top $::env(HANDOFF_DIR)/skc_top_$corner.lib
+set view $::env(HANDOFF_DIR)/skc_top_$corner.lib
+write_timing_model -library_name skc_top_$corner -cell_name skc_top $view.plain
 
 # -----------------------------------------------------------------------------
 # Clock arrival at the top's registers and the copies' clock pins
@@ -57,19 +58,22 @@ puts [format "views: %s clk %.1f to %.1f ps at the copies' clock pins" $corner \
         {*}[latency_range [get_pins u_part*/clk]]]
 
 # -----------------------------------------------------------------------------
-# Derate missing from the view's input checks
+# Derate of the input checks
 # -----------------------------------------------------------------------------
-# write_timing_model ignores set_timing_derate, and the top's view is not
-# corrected for it. The largest change of an input's worst slack between the
-# derated and the plain timing is logged instead, so that the chip can
-# allow for it.
+# write_timing_model ignores set_timing_derate, and the chip derates no check
+# arc, so the view's input checks would lack the top's OCV and that of the
+# copies' paths behind them (up to 62 ps of setup at SS on T13E). Each input
+# check is moved by the change of its input's worst slack between the derated
+# and the plain timing, as in the copy's views.
 proc input_slacks {} {
   set slacks {}
   foreach port [all_inputs] {
     foreach side {min max} {
-      set slack [get_property $port slack_$side]
-      if {[string is double -strict $slack] && abs($slack) < 1e6} {
-        dict set slacks [get_name $port],$side $slack
+      foreach edge {rise fall} {
+        set slack [get_property $port slack_${side}_$edge]
+        if {[string is double -strict $slack] && abs($slack) < 1e6} {
+          dict set slacks [get_name $port],[dict get {min hold max setup} $side],$edge $slack
+        }
       }
     }
   }
@@ -84,15 +88,69 @@ set_timing_derate -late  -cell_delay 1.0 $sram_cells
 set_timing_derate -late  -cell_check 1.0 $sram_cells
 set plain [input_slacks]
 
-foreach side {min max} {
-  set largest {0 ""}
-  dict for {key slack} $derated {
-    if {![string match *,$side $key] || ![dict exists $plain $key]} continue
-    set delta [expr {[dict get $plain $key] - $slack}]
-    if {$delta > [lindex $largest 0]} {
-      set largest [list $delta [lindex [split $key ,] 0]]
+set shift {}
+dict for {key slack} $derated {
+  if {[dict exists $plain $key]} {
+    dict set shift $key [expr {[dict get $plain $key] - $slack}]
+  }
+}
+
+# The SDC bounds the asynchronous resets by a set_max_delay that ignores
+# clock latency, which a check arc cannot carry, and write_timing_model
+# takes the capture latency off their setup checks. These checks are set
+# from the bound and the derated slack instead, as the chip's copy of the
+# exception also leaves the view's clock latency out.
+set bounded {}
+foreach name {rst_n hrst_n} {
+  foreach edge {rise fall} {
+    if {[dict exists $derated $name,setup,$edge]} {
+      dict set bounded $name,setup,$edge [expr {$clock_period - [dict get $derated $name,setup,$edge]}]
     }
   }
-  puts [format "views: %s %s checks of the view lack up to %.1f ps of derate (%s)" $corner \
-          [dict get {min hold max setup} $side] {*}$largest]
 }
+
+# -----------------------------------------------------------------------------
+# Derated input checks into the view
+# -----------------------------------------------------------------------------
+# OpenSTA writes every input check as a scalar group per edge, inside the pin.
+# A check without a timed path keeps its value and is counted.
+set source [open $view.plain]
+set sink [open $view w]
+set pin ""
+set check ""
+set edge ""
+set moved 0
+set kept 0
+set largest {0 ""}
+while {[gets $source line] >= 0} {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set check ""
+  } elseif {[regexp {timing_type : (hold|setup)_rising;} $line -> check]} {
+  } elseif {[regexp {timing_type :} $line]} {
+    set check ""
+  } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
+  } elseif {$check ne "" && [regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head value tail]} {
+    if {[dict exists $bounded $pin,$check,$edge]} {
+      set line [format "%s%.5f%s" $head [dict get $bounded $pin,$check,$edge] $tail]
+      incr moved
+    } elseif {[dict exists $shift $pin,$check,$edge]} {
+      set delta [dict get $shift $pin,$check,$edge]
+      set line [format "%s%.5f%s" $head [expr {$value + $delta}] $tail]
+      incr moved
+      if {abs($delta) > abs([lindex $largest 0])} {
+        set largest [list $delta "$pin $check $edge"]
+      }
+    } else {
+      incr kept
+    }
+  }
+  puts $sink $line
+}
+close $source
+close $sink
+file delete $view.plain
+if {$moved == 0} {
+  error "views: $corner moved no input check of the top's view"
+}
+puts [format "views: %s %d input checks derated, largest %+.1f ps (%s), %d without a timed path kept" \
+        $corner $moved {*}$largest $kept]
