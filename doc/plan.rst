@@ -861,8 +861,47 @@ than at TT, so R is planned with 316 ps (estimate). The cycle then leaves:
 
 Because sign-off times the SRAM at 240 ps, each R endpoint must show at least
 the difference, 76 ps, of setup slack at SS. That margin is an estimate resting
-on the typical-only view. No run record gives the setup slack of the
-R-stage endpoints, so the margin was not measured on P9.
+on the typical-only view.
+
+The factors are derived from the kit's own cells by ``make sram-margin``
+(``scripts/targets/sram_margin.py``), which reads them from the Liberty on
+every run. The cells are taken in the kit's SRAM threshold flavour, the
+bitcell's device, which changes more between corners than the logic
+flavours. Eight gates stand for the macro's clock drivers, decoders and
+output drivers (input A to Y), and two flops for its output latch (CLK to
+QN). Each cell's rise and fall delays are read at nine table points, with an
+input slew of 10, 20 or 40 ps and the second, third or fourth load of the
+cell's own index, which the three corners share. Slews of that size are
+those of the routed copy, and the light loads keep each delay near the
+intrinsic delay that the macro's fixed clock-to-output resembles. The 18
+ratios of a cell are combined by their geometric mean, and the ten cells by
+the geometric mean of theirs, so that each cell weighs the same. The ratios
+are given in the following table.
+
+=========== ========== ================= ========= =========
+Cell        Arc        Loads (fF)        SS / TT   FF / TT
+=========== ========== ================= ========= =========
+INVx1       A to Y     1.44 to 5.76      1.419     0.741
+INVx2       A to Y     2.88 to 11.52     1.414     0.742
+INVx4       A to Y     5.76 to 23.04     1.409     0.744
+BUFx2       A to Y     2.88 to 11.52     1.484     0.719
+BUFx4       A to Y     5.76 to 23.04     1.498     0.722
+BUFx8       A to Y     11.52 to 46.08    1.488     0.726
+NAND2xp5    A to Y     0.72 to 2.88      1.438     0.730
+NOR2xp33    A to Y     0.72 to 2.88      1.479     0.715
+DFFHQNx1    CLK to QN  1.44 to 5.76      1.555     0.689
+DFFHQNx2    CLK to QN  2.88 to 11.52     1.559     0.686
+=========== ========== ================= ========= =========
+
+The late factor (TT to SS) is 1.473 and the early factor (TT to FF) 0.721.
+The same ten cells give 1.410 and 0.743 in RVT, 1.367 and 0.762 in LVT, and
+1.338 and 0.782 in SLVT. At SS the clock-to-output becomes 321 ps and the
+setup time 73.7 ps, against 240 ps and 55 ps under sign-off's derate. At FF
+the clock-to-output becomes 157 ps and the hold time keeps the typical 50
+ps. The 5% on-chip variation of every other cell comes on top. The flops
+alone give 1.56 and bound the estimate; each 0.01 of the late factor moves
+the read by 2.3 ps at SS. The figures measured with these factors are given
+in section 13 (DR-14 in the design review).
 
 12.5 P stage
 ------------

@@ -31,7 +31,7 @@ OWN_TOP_SPEF_FF  ?= $(BUILD)/signoff/skc_top/parasitics/FF.spef
 XCHECK_NETLISTS ?=
 
 .PHONY: xor-base xcheck xcheck-b scan-shift scan-shift-b scan-shift-part scan-shift-top targets-part targets-top idle-power idle-power-block flat-timing flat-timing-b gate-liberty \
-        equiv-rest own-bad-inputs
+        equiv-rest own-bad-inputs sram-margin sram-margin-b
 
 # The database must exist: an absent input fails the check.
 define own_need
@@ -161,6 +161,25 @@ xor-base:
 	cd $(ROOT) && $(PYTHON_EXE) scripts/eco/xor_base.py $(OWN_FLOW_TOP)/eco/6_final.gds $(OWN_FLOW_TOP)/revb/6_final.gds
 
 # -----------------------------------------------------------------------------
+# SRAM margin
+# -----------------------------------------------------------------------------
+# The SRAMs have a typical view only. These time their paths with that view
+# scaled to SS and FF by factors taken from the kit's own cells, on the copy
+# alone and on the block flat, beside the 10% derate that sign-off gives them.
+sram-margin:
+	cd $(ROOT) && python3 scripts/targets/sram_margin.py --part-netlist $(OWN_PART_FINAL) \
+	  --part-spef SS=$(OWN_PART_SPEF_SS) --part-spef FF=$(OWN_PART_SPEF_FF) --top-netlist $(OWN_TOP_FINAL) \
+	  --top-spef SS=$(OWN_TOP_SPEF_SS) --top-spef FF=$(OWN_TOP_SPEF_FF) --out $(OWN_DIR)/sram_margin
+
+sram-margin-b:
+	cd $(ROOT) && python3 scripts/targets/sram_margin.py --part-netlist $(BUILD)/signoff/skc_part_b/layout/final.v \
+	  --part-spef SS=$(BUILD)/signoff/skc_part_b/parasitics/SS.spef \
+	  --part-spef FF=$(BUILD)/signoff/skc_part_b/parasitics/FF.spef \
+	  --top-netlist $(BUILD)/signoff/skc_top_b/layout/final.v \
+	  --top-spef SS=$(BUILD)/signoff/skc_top_b/parasitics/SS.spef \
+	  --top-spef FF=$(BUILD)/signoff/skc_top_b/parasitics/FF.spef --out $(OWN_REVB_DIR)/sram_margin
+
+# -----------------------------------------------------------------------------
 # Each check must fail on its bad input
 # -----------------------------------------------------------------------------
 # A run passes here only when the check prints its own FAIL line for the fault
@@ -220,3 +239,7 @@ own-bad-inputs:
 	  --part-netlist $(OWN_PART_FINAL) --top-spef SS=$(OWN_TOP_SPEF_SS) --part-spef SS=$(OWN_PART_SPEF_SS) \
 	  --corner SS --mode shift --stock-gate-arcs --out $(OWN_DIR)/bad/flat_timing_unclocked,\
 	  FLAT_TIMING FAIL: SS shift: [0-9]+ clk sinks without a clock arrival)
+	# A late factor of 3 on the copy at SS, under a minute on one thread
+	$(call own_expect_fail,sram_margin,python3 scripts/targets/sram_margin.py --part-netlist $(OWN_PART_FINAL) \
+	  --part-spef SS=$(OWN_PART_SPEF_SS) --level copy --corner SS --factors $(OWN_CASES)/sram_margin_late_3.factors \
+	  --out $(OWN_DIR)/bad/sram_margin,SRAM_MARGIN FAIL: .*copy SS setup at the R-stage registers -[0-9.]+ ps)

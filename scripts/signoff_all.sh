@@ -7,14 +7,18 @@
 # working day on 15 cores:
 #
 #   1. the top through its timing ECO (8 threads), beside the partition's
-#      revision B (patched tree, synthesis, metal-only ECO) and then the
-#      partition's two sign-off runs (4 threads each, one after the other);
+#      revision B (patched tree, synthesis, metal-only ECO) and the
+#      partition's two sign-off runs (4 threads each), which run one after
+#      the other while the top's flow runs and side by side once it is done;
 #   2. the top's revision B (needs the partition's revision B views and the
-#      top's ECO database), beside the top's sign-off run, which starts only
-#      once both partition runs have ended, since its levels check reads them;
-#   3. the top's revision B sign-off run, beside the own checks, which read
-#      the netlists that the sign-off runs wrote;
-#   4. the hand-off views.
+#      top's ECO database) and both top sign-off runs, each of which starts
+#      once its level's database and the partition's run of the same
+#      revision are there, since its levels check reads that run;
+#   3. once the top's revision A run has ended, the hand-off views and the
+#      own checks that read revision A's sign-off netlists, beside the top's
+#      revision B run;
+#   4. the own checks that read revision B's sign-off netlists or the
+#      hand-off views, three lanes side by side.
 #
 # Each step writes its log under $BUILD/logs/signoff_all and prints one line
 # with its result and minutes. Every step runs even when an earlier one
@@ -29,7 +33,9 @@ cores=${SIGNOFF_CORES:-8}
 part_cores=${SIGNOFF_PART_CORES:-4}
 flags=${SIGNOFF_FLAGS:-}
 logs=$build/logs/signoff_all
-own_targets="scan-shift xcheck scan-shift-b xcheck-b targets-part targets-top idle-power idle-power-block flat-timing equiv-rest xor-base"
+own_targets="scan-shift xcheck scan-shift-b targets-part targets-top idle-power idle-power-block flat-timing equiv-rest
+             xor-base sram-margin"
+own_lanes=("flat-timing-b xcheck-b" "handoff-readback handoff-identity" "handoff-views-check sram-margin-b")
 
 mkdir -p "$logs"
 failed=$logs/failed
@@ -63,36 +69,55 @@ step top_eco "$make_cmd" --no-print-directory top-eco &
 top_pid=$!
 step part_b "$make_cmd" --no-print-directory eco-tree-b part-synth-b part-eco-b &
 part_b_pid=$!
+signoff_step skc_part "$part_cores" &
+part_a_signoff_pid=$!
+# A subshell cannot wait for a sibling job, so it polls the processes. The
+# copy's revision B run waits for its database, and while the top's flow
+# runs, also for revision A's run, to keep within 15 cores.
 (
-  signoff_step skc_part "$part_cores"
-  # a subshell cannot wait for a sibling job, so it polls the process
-  wait_for=$part_b_pid
-  while kill -0 "$wait_for" 2>/dev/null; do sleep 30; done
+  while kill -0 "$part_b_pid" 2>/dev/null; do sleep 20; done
+  while kill -0 "$top_pid" 2>/dev/null && kill -0 "$part_a_signoff_pid" 2>/dev/null; do sleep 20; done
   signoff_step skc_part_b "$part_cores"
 ) &
-part_signoff_pid=$!
+part_b_signoff_pid=$!
 
 wait "$part_b_pid"
 wait "$top_pid"
 
-# 2. top revision B beside the top's sign-off run
+# 2. top revision B and both top sign-off runs
 step top_b "$make_cmd" --no-print-directory top-synth-b top-eco-b &
 top_b_pid=$!
-wait "$part_signoff_pid"
-signoff_step skc_top "$cores"
-wait "$top_b_pid"
-
-# 3. top revision B sign-off beside the own checks
-signoff_step skc_top_b "$cores" &
+wait "$part_a_signoff_pid"
+signoff_step skc_top "$cores" &
+top_signoff_pid=$!
+(
+  while kill -0 "$top_b_pid" 2>/dev/null || kill -0 "$part_b_signoff_pid" 2>/dev/null; do sleep 20; done
+  signoff_step skc_top_b "$cores"
+) &
 top_b_signoff_pid=$!
+
+# 3. hand-off views and revision A's checks beside the top's revision B run
+wait "$top_signoff_pid"
+wait "$top_b_pid"
+step handoff "$make_cmd" --no-print-directory -j 2 handoff HANDOFF_THREADS=2
 for target in $own_targets; do
   step "own_$target" "$make_cmd" --no-print-directory "$target" \
     XCHECK_NETLISTS="${XCHECK_NETLISTS:-}"
 done
+wait "$part_b_signoff_pid"
 wait "$top_b_signoff_pid"
 
-# 4. hand-off views
-step handoff "$make_cmd" --no-print-directory -j 2 handoff
+# 4. revision B's and the hand-off views' checks
+lane_pids=()
+for lane in "${own_lanes[@]}"; do
+  (
+    for target in $lane; do
+      step "own_$target" "$make_cmd" --no-print-directory "$target"
+    done
+  ) &
+  lane_pids+=($!)
+done
+wait "${lane_pids[@]}"
 
 if [ -s "$failed" ]; then
   echo "signoff-all: failed steps: $(tr '\n' ' ' < "$failed")"
