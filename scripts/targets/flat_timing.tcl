@@ -29,37 +29,10 @@ if {[info exists ::env(FLAT_TOP_SPEF)]} {
 # clock's latency.
 set ::clock_tree_built 1
 
-# The top's port budgets count from the mean arrival at the top's own
-# registers, as the top's run sees them with the copies as views, so the
-# reference register is picked here among those alone.
-create_clock -name clk -period 1250 [get_ports clk]
-set_propagated_clock [get_clocks clk]
-set latencies {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  set name [get_full_name $pin]
-  if {[string match u_part* $name]} {
-    continue
-  }
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  if {[string is double -strict $early] && [string is double -strict $late]} {
-    dict set latencies $name [expr {($early + $late) / 2.0}]
-  }
-}
-if {![dict size $latencies]} {
-  error "flat_timing: no clock arrival at any register of the top"
-}
-set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
-set ::flat_reference_pin ""
-set nearest 1e30
-dict for {name latency} $latencies {
-  if {abs($latency - $mean) < $nearest} {
-    set nearest [expr {abs($latency - $mean)}]
-    set ::flat_reference_pin $name
-  }
-}
+source [file join [file dirname [info script]] flat_reference.tcl]
+lassign [flat_reference] nearest count
 puts [format "FLAT reference %s, %.1f ps from the mean of %d top registers" \
-  $::flat_reference_pin $nearest [dict size $latencies]]
+  $::flat_reference_pin $nearest $count]
 
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]

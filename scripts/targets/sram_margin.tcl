@@ -29,35 +29,10 @@ if {[info exists ::env(MARGIN_TOP_SPEF)]} {
 set ::clock_tree_built 1
 
 # The top's port budgets count from the register of the top nearest the mean
-# arrival of the top's own registers, as in flat timing, because the copies'
-# registers would pull the mean earlier than the top's run sees it.
+# arrival of its own registers, as in flat timing.
 if {$::env(MARGIN_DESIGN) eq "skc_top"} {
-  create_clock -name clk -period 1250 [get_ports clk]
-  set_propagated_clock [get_clocks clk]
-  set latencies {}
-  foreach pin [all_registers -clock clk -clock_pins] {
-    set name [get_full_name $pin]
-    if {[string match u_part* $name]} {
-      continue
-    }
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {[string is double -strict $early] && [string is double -strict $late]} {
-      dict set latencies $name [expr {($early + $late) / 2.0}]
-    }
-  }
-  if {![dict size $latencies]} {
-    error "sram_margin: no clock arrival at any register of the top"
-  }
-  set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
-  set ::flat_reference_pin ""
-  set nearest 1e30
-  dict for {name latency} $latencies {
-    if {abs($latency - $mean) < $nearest} {
-      set nearest [expr {abs($latency - $mean)}]
-      set ::flat_reference_pin $name
-    }
-  }
+  source [file join [file dirname [info script]] flat_reference.tcl]
+  flat_reference
   puts "MARGIN reference $::flat_reference_pin"
 }
 
