@@ -12,6 +12,7 @@ HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 HANDOFF_RULES    := $(HANDOFF_PLATFORM)/rcx_patterns.rules
 HANDOFF_THREADS  ?= 4
 HANDOFF_OPENROAD  = PLATFORM_DIR=$(HANDOFF_PLATFORM) openroad -no_splash -no_init -threads $(HANDOFF_THREADS) -exit
+HANDOFF_STA       = PLATFORM_DIR=$(HANDOFF_PLATFORM) sta -no_splash -threads $(HANDOFF_THREADS) -exit
 
 HANDOFF_REVISIONS := A B
 HANDOFF_LEVELS    := skc_part skc_top
@@ -58,17 +59,18 @@ define handoff_level
 HANDOFF_$(1)_$(2) := $(HANDOFF)/$(1)/$(2)
 
 .PHONY: handoff-$(1)-$(2) handoff-$(1)-$(2)-extract handoff-$(1)-$(2)-gds \
-        $(foreach corner,$(HANDOFF_CORNERS),handoff-$(1)-$(2)-views-$(corner)) \
+        $(foreach corner,$(HANDOFF_CORNERS),handoff-$(1)-$(2)-views-$(corner) handoff-$(1)-$(2)-early-$(corner)) \
         $(foreach mode,$(HANDOFF_MODES),handoff-$(1)-$(2)-sdc-$(mode))
 
 handoff-$(1)-$(2): handoff-$(1)-$(2)-gds \
-                   $(foreach corner,$(HANDOFF_CORNERS),handoff-$(1)-$(2)-views-$(corner)) \
+                   $(foreach corner,$(HANDOFF_CORNERS),handoff-$(1)-$(2)-views-$(corner) handoff-$(1)-$(2)-early-$(corner)) \
                    $(foreach mode,$(HANDOFF_MODES),handoff-$(1)-$(2)-sdc-$(mode))
 	@cd $$(HANDOFF_$(1)_$(2)) && \
 	{ echo "source database $$(HANDOFF_$(1)_$(2)_DIR)/6_final.odb"; \
 	  echo "source layout   $$(HANDOFF_$(1)_$(2)_DIR)/6_final.gds"; \
 	  echo "parasitics      $(2).spef, from $(notdir $(HANDOFF_RULES)), the kit's one RC corner, for SS, TT and FF"; \
-	  sha256sum $(2).gds $(2).lef $(2).v $(2).spef $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib) \
+	  sha256sum $(2).gds $(2).lef $(2).v $(2).spef \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib $(2)_$(corner)_early.lib) \
 	    $(foreach mode,$(HANDOFF_MODES),$(2).$(mode).sdc); } > manifest.txt
 	@echo "handoff: revision $(1) $(2) in $$(HANDOFF_$(1)_$(2))"
 
@@ -91,6 +93,7 @@ handoff-$(1)-$(2)-gds: handoff-$(1)-$(2)-extract
 
 $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(2),$(mode)))
 $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_views_$(2),$(1),$(corner)))
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_early,$(1),$(2),$(corner)))
 endef
 
 # -----------------------------------------------------------------------------
@@ -147,20 +150,49 @@ handoff-$(1)-skc_top-views-$(2): handoff-$(1)-skc_top-extract handoff-$(1)-skc_p
 
 endef
 
+# -----------------------------------------------------------------------------
+# Early timing views, one session a corner
+# -----------------------------------------------------------------------------
+# write_timing_model gives each output one clock-to-output arc per edge,
+# taken from the latest path, and OpenSTA would time hold with it too. The
+# early view moves each of these tables by the output's early less late
+# clock-to-output, timed on the delivered netlist and SPEF of the level (the
+# top flat, with the copy's of the same revision) under the view's
+# conditions. The chip reads it as the min library beside the late view.
+# $(1) revision, $(2) level, $(3) corner
+define handoff_early
+handoff-$(1)-$(2)-early-$(3): handoff-$(1)-$(2)-views-$(3) handoff-$(1)-skc_part-extract
+	@echo "handoff: revision $(1) $(2) $(3) early view"
+	@HANDOFF_CORNER=$(3) HANDOFF_LEVEL=$(2) HANDOFF_SDC=$(HANDOFF_ROOT)/constraints/$(2).sdc \
+	  HANDOFF_PART_NETLIST=$$(HANDOFF_$(1)_skc_part)/skc_part.v HANDOFF_PART_SPEF=$$(HANDOFF_$(1)_skc_part)/skc_part.spef \
+	  $(if $(filter skc_top,$(2)),HANDOFF_TOP_NETLIST=$$(HANDOFF_$(1)_skc_top)/skc_top.v HANDOFF_TOP_SPEF=$$(HANDOFF_$(1)_skc_top)/skc_top.spef) \
+	  HANDOFF_VIEW=$$(HANDOFF_$(1)_$(2))/$(2)_$(3).lib HANDOFF_EARLY_VIEW=$$(HANDOFF_$(1)_$(2))/$(2)_$(3)_early.lib \
+	  $(HANDOFF_STA) $(HANDOFF_SCRIPTS)/early_views.tcl > $$(HANDOFF_$(1)_$(2))/logs/early_$(3).log 2>&1 \
+	  || { tail -n 20 $$(HANDOFF_$(1)_$(2))/logs/early_$(3).log; exit 1; }
+	@grep '^early:' $$(HANDOFF_$(1)_$(2))/logs/early_$(3).log | sed 's/^early:/handoff: $(1) $(2)/'
+	@test -s $$(HANDOFF_$(1)_$(2))/$(2)_$(3)_early.lib
+
+endef
+
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(revision),$(level)))))
 
 # -----------------------------------------------------------------------------
 # Bad inputs
 # -----------------------------------------------------------------------------
-# An empty build folder must stop the target on its first database, and a top
-# layout whose copy was not merged must fail the layout check. The second
-# case needs revision A's top hand-off.
+# An empty build folder must stop the target on its first database, a copy's
+# view with a table wrapped over two lines must stop its early view, and a
+# top layout whose copy was not merged must fail the layout check. The
+# second case needs revision A's copy hand-off, the third its top's.
 HANDOFF_BAD := $(abspath $(BUILD))/own/bad/handoff
 
 handoff-bad-inputs:
 	@mkdir -p $(HANDOFF_BAD)/empty
 	$(call own_expect_fail,handoff_missing,$(MAKE) --no-print-directory handoff-A-skc_part BUILD=$(HANDOFF_BAD)/empty,\
 	  HANDOFF FAIL: revision A skc_part: no .*6_final.odb)
+	$(call own_expect_fail,handoff_early,sed -E -f tests/cases/handoff_early_wrapped.sed $(HANDOFF)/A/skc_part/skc_part_SS.lib \
+	  > $(HANDOFF_BAD)/wrapped_SS.lib && HANDOFF_CORNER=SS HANDOFF_LEVEL=skc_part HANDOFF_VIEW=$(HANDOFF_BAD)/wrapped_SS.lib \
+	  HANDOFF_EARLY_VIEW=$(HANDOFF_BAD)/wrapped_SS_early.lib $(HANDOFF_STA) $(HANDOFF_SCRIPTS)/early_views.tcl,\
+	  early: .*line [0-9]+: unparsed line)
 	$(call own_expect_fail,handoff_gds,$(PYTHON_EXE) tests/cases/handoff_empty_copy.py $(HANDOFF)/A/skc_top/skc_top.gds \
 	  $(HANDOFF_BAD)/empty_copy.gds && $(PYTHON_EXE) flow/handoff/gds_check.py $(HANDOFF_BAD)/empty_copy.gds skc_top,\
 	  HANDOFF_GDS FAIL: .* empty cells placed in skc_top: skc_part)

@@ -26,8 +26,9 @@ handoff-views-check:
 # Bad inputs
 # -----------------------------------------------------------------------------
 # An empty hand-off folder must stop the check before any timing, and a copy's
-# view whose setup check on kcb_valid was cut must fail as optimistic. The
-# second case needs revision A's copy hand-off and takes about a minute.
+# view whose setup check on kcb_valid was cut, or whose early view gives
+# fill_ready a late rise, must fail as optimistic. The last two cases need
+# revision A's copy hand-off and take about a minute each.
 handoff-views-bad-inputs:
 	@mkdir -p $(VIEWS_OUT)/bad/empty
 	$(call own_expect_fail,views_missing,python3 flow/handoff/compare_views.py --handoff $(VIEWS_OUT)/bad/empty \
@@ -36,3 +37,7 @@ handoff-views-bad-inputs:
 	  --revision A --level skc_part --corner SS --edit tests/cases/views_setup_cut.sed --jobs 1 \
 	  --out $(VIEWS_OUT)/bad/optimistic,\
 	  VIEWS FAIL: A skc_part SS: [0-9]+ arcs optimistic beyond [0-9]+ ps. worst kcb_valid setup rise)
+	$(call own_expect_fail,views_early,python3 flow/handoff/compare_views.py --handoff $(VIEWS_HANDOFF) \
+	  --revision A --level skc_part --corner SS --edit-early tests/cases/views_early_late.sed --jobs 1 \
+	  --out $(VIEWS_OUT)/bad/early,\
+	  VIEWS FAIL: A skc_part SS: [0-9]+ arcs optimistic beyond [0-9]+ ps. worst fill_ready early rise)

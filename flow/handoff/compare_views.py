@@ -206,7 +206,8 @@ def session(job, side, out):
         "VIEWS_TABLE": str(table),
     })
     if side == "view":
-        env.update({"VIEWS_VIEW": str(job["view_copy"]), "VIEWS_WRAPPER": str(job["wrapper"])})
+        env.update({"VIEWS_VIEW": str(job["view_copy"]), "VIEWS_EARLY_VIEW": str(job["early_copy"]),
+                    "VIEWS_WRAPPER": str(job["wrapper"])})
     else:
         aliases = re.findall(r"^\s*assign\s+\S+\s*=\s*(\S+?)\s*;", Path(job["part_netlist"]).read_text(), re.M)
         env.update({"VIEWS_PART_NETLIST": str(job["part_netlist"]), "VIEWS_PART_SPEF": str(job["part_spef"]),
@@ -317,7 +318,8 @@ def main():
     parser.add_argument("--revision", action="append", choices=REVISIONS, help="only these, which never passes")
     parser.add_argument("--level", action="append", choices=LEVELS, help="only these, which never passes")
     parser.add_argument("--corner", action="append", choices=CORNERS, help="only these, which never passes")
-    parser.add_argument("--edit", action="append", default=[], help="sed script applied to every view read")
+    parser.add_argument("--edit", action="append", default=[], help="sed script applied to every late view read")
+    parser.add_argument("--edit-early", action="append", default=[], help="sed script applied to every early view read")
     parser.add_argument("--jobs", type=int, default=4, help="sta sessions at a time, one thread each")
     parser.add_argument("--out", default="build/own/views")
     args = parser.parse_args()
@@ -342,14 +344,17 @@ def main():
             for corner in corners:
                 job = {"level": level, "revision": revision, "corner": corner,
                        "view": handoff / revision / level / f"{level}_{corner}.lib",
+                       "early_view": handoff / revision / level / f"{level}_{corner}_early.lib",
                        "part_netlist": part / "skc_part.v", "part_spef": part / "skc_part.spef"}
                 if level == "skc_top":
                     job.update(top_netlist=top / "skc_top.v", top_spef=top / "skc_top.spef")
-                needed = [job[key] for key in ("view", "part_netlist", "part_spef", "top_netlist", "top_spef") if key in job]
+                needed = [job[key] for key in ("view", "early_view", "part_netlist", "part_spef", "top_netlist", "top_spef")
+                          if key in job]
                 absent += [str(path) for path in needed if not path.is_file()]
                 jobs.append(job)
     edits = [Path(edit) for edit in args.edit]
-    absent += [str(edit) for edit in edits if not edit.is_file()]
+    early_edits = [Path(edit) for edit in args.edit_early]
+    absent += [str(edit) for edit in edits + early_edits if not edit.is_file()]
     if absent:
         fail(f"not run, inputs missing: {', '.join(sorted(set(absent)))}")
 
@@ -358,6 +363,10 @@ def main():
         for job in jobs:
             job["view_copy"], ports, _ = read_view(shutil.copyfile(job["view"], out / f"{job['revision']}_{job['view'].name}"),
                                                    job["level"], edits)
+            early = out / f"{job['revision']}_{job['early_view'].name}"
+            job["early_copy"], early_ports, _ = read_view(shutil.copyfile(job["early_view"], early), job["level"], early_edits)
+            if early_ports != ports:
+                raise Problem(f"{job['early_view']}: pins differ from those of {job['view'].name}")
             job["wrapper"] = out / f"{job['revision']}_{job['level']}_{job['corner']}_view.v"
             write_wrapper(job["wrapper"], job["level"], ports)
     except Problem as problem:
@@ -455,8 +464,8 @@ def main():
     scope = (revisions, levels, corners) != (REVISIONS, LEVELS, CORNERS)
     if scope:
         failures.append(f"only revision {', '.join(revisions)}, {', '.join(levels)} at {', '.join(corners)} compared")
-    if edits:
-        failures.append(f"views edited by {', '.join(edit.name for edit in edits)}")
+    if edits or early_edits:
+        failures.append(f"views edited by {', '.join(edit.name for edit in edits + early_edits)}")
     if failures:
         fail("; ".join(failures))
     print(f"VIEWS PASS: both levels and revisions at {' and '.join(CORNERS)} within "

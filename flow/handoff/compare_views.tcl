@@ -3,9 +3,9 @@
 # =============================================================================
 # Environment: VIEWS_LIBS, VIEWS_LEVEL, VIEWS_CLOCKS, VIEWS_LOAD,
 # VIEWS_CLOCK_SLEW, VIEWS_DERATES, VIEWS_EXCEPTIONS, VIEWS_TABLE, and either
-# VIEWS_VIEW with VIEWS_WRAPPER, or VIEWS_PART_NETLIST, VIEWS_PART_SPEF,
-# VIEWS_PORT_ALIASES and, for the top, VIEWS_TOP_NETLIST, VIEWS_TOP_SPEF and
-# VIEWS_COPIES.
+# VIEWS_VIEW with VIEWS_EARLY_VIEW and VIEWS_WRAPPER, or VIEWS_PART_NETLIST,
+# VIEWS_PART_SPEF, VIEWS_PORT_ALIASES and, for the top, VIEWS_TOP_NETLIST,
+# VIEWS_TOP_SPEF and VIEWS_COPIES.
 
 foreach lib $::env(VIEWS_LIBS) {
   read_liberty $lib
@@ -15,11 +15,13 @@ foreach lib $::env(VIEWS_LIBS) {
 # The view in a wrapper, or the netlist with its parasitics
 # -----------------------------------------------------------------------------
 # The view is timed as the chip reads it, so that its output pins' own
-# capacitance and the consumer's table lookup count as they will there.
+# capacitance and the consumer's table lookup count as they will there. The
+# early view serves the min side, the late view the max side.
 set unannotated {}
 set boundary 0
 if {[info exists ::env(VIEWS_VIEW)]} {
-  read_liberty $::env(VIEWS_VIEW)
+  read_liberty -max $::env(VIEWS_VIEW)
+  read_liberty -min $::env(VIEWS_EARLY_VIEW)
   read_verilog $::env(VIEWS_WRAPPER)
   link_design $::env(VIEWS_LEVEL)_view
 } else {

@@ -368,6 +368,7 @@ def main():
                 wrong = [kind for kind, key in (("database", "odb"), ("layout", "gds"))
                          if key not in files or sources.get(kind) != project_path(files[key])]
                 listed = {f"{level}{ending}" for ending in (".gds", ".lef", ".v", ".spef", "_SS.lib", "_TT.lib", "_FF.lib",
+                                                             "_SS_early.lib", "_TT_early.lib", "_FF_early.lib",
                                                              ".func.sdc", ".shift.sdc")}
                 stale = [file for file, digest in sums.items()
                          if not (folder / file).is_file() or sha256(folder / file) != digest]
