@@ -60,18 +60,18 @@ HANDOFF_$(1)_$(2) := $(HANDOFF)/$(1)/$(2)
 
 .PHONY: handoff-$(1)-$(2) handoff-$(1)-$(2)-extract handoff-$(1)-$(2)-gds \
         $(foreach corner,$(HANDOFF_CORNERS),handoff-$(1)-$(2)-views-$(corner) handoff-$(1)-$(2)-early-$(corner)) \
-        $(foreach mode,$(HANDOFF_MODES),handoff-$(1)-$(2)-sdc-$(mode))
+        $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-$(1)-$(2)-sdc-$(mode)-$(corner)))
 
 handoff-$(1)-$(2): handoff-$(1)-$(2)-gds \
                    $(foreach corner,$(HANDOFF_CORNERS),handoff-$(1)-$(2)-views-$(corner) handoff-$(1)-$(2)-early-$(corner)) \
-                   $(foreach mode,$(HANDOFF_MODES),handoff-$(1)-$(2)-sdc-$(mode))
+                   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-$(1)-$(2)-sdc-$(mode)-$(corner)))
 	@cd $$(HANDOFF_$(1)_$(2)) && \
 	{ echo "source database $$(HANDOFF_$(1)_$(2)_DIR)/6_final.odb"; \
 	  echo "source layout   $$(HANDOFF_$(1)_$(2)_DIR)/6_final.gds"; \
 	  echo "parasitics      $(2).spef, from $(notdir $(HANDOFF_RULES)), the kit's one RC corner, for SS, TT and FF"; \
 	  sha256sum $(2).gds $(2).lef $(2).v $(2).spef \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib $(2)_$(corner)_early.lib) \
-	    $(foreach mode,$(HANDOFF_MODES),$(2).$(mode).sdc); } > manifest.txt
+	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(2).$(mode)_$(corner).sdc)); } > manifest.txt
 	@echo "handoff: revision $(1) $(2) in $$(HANDOFF_$(1)_$(2))"
 
 # A missing database stops the level here, before anything is written.
@@ -91,7 +91,7 @@ handoff-$(1)-$(2)-gds: handoff-$(1)-$(2)-extract
 	@$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/gds_check.py $$(HANDOFF_$(1)_$(2)_DIR)/6_final.gds $(2)
 	@cp $$(HANDOFF_$(1)_$(2)_DIR)/6_final.gds $$(HANDOFF_$(1)_$(2))/$(2).gds
 
-$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(2),$(mode)))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(1),$(2),$(mode),$(corner))))
 $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_views_$(2),$(1),$(corner)))
 $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_early,$(1),$(2),$(corner)))
 endef
@@ -101,19 +101,22 @@ endef
 # -----------------------------------------------------------------------------
 # The committed mode SDC is read on the routed level and written out with
 # each budget's reference register resolved, so that it needs no sign-off
-# helper to be read.
-# $(1) revision, $(2) level, $(3) mode
+# helper to be read. One file a mode and corner: sign-off names the register
+# nearest the mean arrival at each corner, and one register for all three
+# corners read the top's setup 3.5 ps and hold 6.2 ps better than sign-off at
+# SS (T13E).
+# $(1) revision, $(2) level, $(3) mode, $(4) corner
 define handoff_sdc
-handoff-$(1)-$(2)-sdc-$(3): handoff-gate-liberty handoff-$(1)-$(2)-extract $(if $(filter skc_top,$(2)),$(foreach corner,$(HANDOFF_CORNERS),handoff-$(1)-skc_part-views-$(corner)))
-	@echo "handoff: revision $(1) $(2) $(3) constraints"
-	@HANDOFF_ODB=$$(HANDOFF_$(1)_$(2)_DIR)/6_final.odb HANDOFF_SPEF=$$(HANDOFF_$(1)_$(2))/$(2).spef \
-	  HANDOFF_MODE_SDC=$(HANDOFF_ROOT)/constraints/$(2).$(3).sdc HANDOFF_OUT=$$(HANDOFF_$(1)_$(2))/$(2).$(3).sdc \
+handoff-$(1)-$(2)-sdc-$(3)-$(4): handoff-gate-liberty handoff-$(1)-$(2)-extract $(if $(filter skc_top,$(2)),handoff-$(1)-skc_part-views-$(4))
+	@echo "handoff: revision $(1) $(2) $(3) $(4) constraints"
+	@HANDOFF_CORNER=$(4) HANDOFF_ODB=$$(HANDOFF_$(1)_$(2)_DIR)/6_final.odb HANDOFF_SPEF=$$(HANDOFF_$(1)_$(2))/$(2).spef \
+	  HANDOFF_MODE_SDC=$(HANDOFF_ROOT)/constraints/$(2).$(3).sdc HANDOFF_OUT=$$(HANDOFF_$(1)_$(2))/$(2).$(3)_$(4).sdc \
 	  HANDOFF_GATE_LIBERTY=$(HANDOFF_GATE_LIBERTY) \
 	  $(if $(filter skc_top,$(2)),HANDOFF_PART_VIEWS=$$(HANDOFF_$(1)_skc_part)) \
-	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/sdc.tcl > $$(HANDOFF_$(1)_$(2))/logs/sdc_$(3).log 2>&1 \
-	  || { tail -n 20 $$(HANDOFF_$(1)_$(2))/logs/sdc_$(3).log; exit 1; }
-	@grep -E '^(sdc:|worst slack)' $$(HANDOFF_$(1)_$(2))/logs/sdc_$(3).log | sed 's/^/handoff: $(1) $(2) $(3): /'
-	@test -s $$(HANDOFF_$(1)_$(2))/$(2).$(3).sdc
+	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/sdc.tcl > $$(HANDOFF_$(1)_$(2))/logs/sdc_$(3)_$(4).log 2>&1 \
+	  || { tail -n 20 $$(HANDOFF_$(1)_$(2))/logs/sdc_$(3)_$(4).log; exit 1; }
+	@grep -E '^(sdc:|worst slack)' $$(HANDOFF_$(1)_$(2))/logs/sdc_$(3)_$(4).log | sed 's/^/handoff: $(1) $(2) $(3) $(4): /'
+	@test -s $$(HANDOFF_$(1)_$(2))/$(2).$(3)_$(4).sdc
 
 endef
 

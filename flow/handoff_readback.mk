@@ -46,7 +46,7 @@ endef
 READBACK_ONE := --revision A --level skc_part --corner SS --signoff $(READBACK_SIGNOFF) --jobs 1
 
 handoff-readback-bad-inputs:
-	$(call readback_doctor,no_derate,skc_part.func.sdc,readback_no_derate.sed)
+	$(call readback_doctor,no_derate,skc_part.func_SS.sdc,readback_no_derate.sed)
 	$(call own_expect_fail,readback_no_derate,python3 flow/handoff/readback.py $(READBACK_ONE) --mode func \
 	  --handoff $(READBACK_BAD)/no_derate --out $(READBACK_BAD)/no_derate/timing,\
 	  READBACK FAIL: skc_part A SS func setup: read-back .* against sign-off)

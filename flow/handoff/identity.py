@@ -369,7 +369,8 @@ def main():
                          if key not in files or sources.get(kind) != project_path(files[key])]
                 listed = {f"{level}{ending}" for ending in (".gds", ".lef", ".v", ".spef", "_SS.lib", "_TT.lib", "_FF.lib",
                                                              "_SS_early.lib", "_TT_early.lib", "_FF_early.lib",
-                                                             ".func.sdc", ".shift.sdc")}
+                                                             ".func_SS.sdc", ".func_TT.sdc", ".func_FF.sdc",
+                                                             ".shift_SS.sdc", ".shift_TT.sdc", ".shift_FF.sdc")}
                 stale = [file for file, digest in sums.items()
                          if not (folder / file).is_file() or sha256(folder / file) != digest]
                 if wrong:

@@ -46,7 +46,7 @@ MACRO_LEFS = [kit.PLATFORM / f"lef/{name}.lef" for name in kit.MACROS]
 def delivered(handoff, revision, level, corner, mode):
     """Files of one session: {role: path}."""
     folder = handoff / revision / level
-    files = {"netlist": folder / f"{level}.v", "spef": folder / f"{level}.spef", "sdc": folder / f"{level}.{mode}.sdc"}
+    files = {"netlist": folder / f"{level}.v", "spef": folder / f"{level}.spef", "sdc": folder / f"{level}.{mode}_{corner}.sdc"}
     if level == "skc_top":
         copy = handoff / revision / "skc_part"
         files["copy_lef"] = copy / "skc_part.lef"

@@ -2,10 +2,10 @@
 # sdc.tcl  Constraints of one mode as timed on the routed level
 # =============================================================================
 
-# All three corners are loaded, so that each port budget's reference
-# register is the one nearest the mean arrival at every corner.
+# One corner a session, so that each port budget's reference register is
+# the one nearest the mean arrival at that corner, as sign-off names it.
 source [file join [file dirname [info script]] libs.tcl]
-set corners {SS TT FF}
+set corners [list $::env(HANDOFF_CORNER)]
 define_corners {*}$corners
 foreach corner $corners {
   read_kit_corner $corner $corner
