@@ -222,6 +222,20 @@ def main():
                 problems.append(f"{corner} {mode}: {check} slack {slack:.1f} ps {direction.replace('_', ' ')} "
                                 f"{copy} ({start} to {end})")
 
+        scans = re.findall(r"^FLAT scan (u_part\d+) (into|out_of) hold (\S+)(?: (\S+) (\S+))?$", text, re.M)
+        if len(scans) != COPIES * 2:
+            fail(f"{corner} {mode}: {len(scans)} of {COPIES * 2} scan path lines in {log.name}")
+        for copy, direction, slack, start, end in scans:
+            slack = None if slack == "none" else float(slack)
+            copies.append((corner, mode, copy, f"scan_{direction}", "hold", slack, start, end))
+            if mode != "shift":
+                continue
+            if slack is None:
+                problems.append(f"{corner} shift: no scan path {direction.replace('_', ' ')} {copy}")
+            elif slack < 0:
+                problems.append(f"{corner} shift: scan hold slack {slack:.1f} ps {direction.replace('_', ' ')} "
+                                f"{copy} ({start} to {end})")
+
     with open(out / "copies.tsv", "w") as table:
         table.write("corner\tmode\tcopy\tdirection\tcheck\tslack_ps\tstartpoint\tendpoint\n")
         for row in copies:
@@ -250,7 +264,7 @@ def main():
     print(f"FLAT_TIMING {'corner':<6} {'mode':<6} {'direction':<9} {'check':<6} {'slack ps':>9} path")
     for corner in corners:
         for mode in modes:
-            for direction in ("into", "out_of"):
+            for direction in ("into", "out_of", "scan_into", "scan_out_of"):
                 for check in ("setup", "hold"):
                     timed = [row for row in copies if row[:2] == (corner, mode) and row[3:5] == (direction, check)
                              and row[5] is not None]

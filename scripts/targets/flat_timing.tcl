@@ -106,4 +106,36 @@ for {set copy 0} {$copy < $::env(FLAT_COPIES)} {incr copy} {
     }
   }
 }
+
+# -----------------------------------------------------------------------------
+# Scan paths across each copy's boundary
+# -----------------------------------------------------------------------------
+# In shift mode the chains run from the top's registers into each copy's
+# scan_in pins and from its scan_out pins back to the top. One search a
+# direction keeps the worst path of each endpoint.
+set scan_in [get_pins -quiet u_part*/scan_in*]
+set scan_out [get_pins -quiet u_part*/scan_out*]
+foreach {direction pins side} [list into $scan_in endpoint out_of $scan_out startpoint] {
+  set worst {}
+  if {[llength $pins]} {
+    foreach path [find_timing_paths -path_delay min -through $pins -group_path_count 1000 -endpoint_path_count 1] {
+      if {![regexp {^(u_part\d+)/} [get_full_name [get_property $path $side]] -> copy]} {
+        continue
+      }
+      set slack [get_property $path slack]
+      if {![dict exists $worst $copy] || $slack < [lindex [dict get $worst $copy] 0]} {
+        dict set worst $copy [list $slack [get_full_name [get_property $path startpoint]] \
+          [get_full_name [get_property $path endpoint]]]
+      }
+    }
+  }
+  for {set copy 0} {$copy < $::env(FLAT_COPIES)} {incr copy} {
+    if {[dict exists $worst u_part$copy]} {
+      lassign [dict get $worst u_part$copy] slack start end
+      puts [format "FLAT scan u_part%d %s hold %.1f %s %s" $copy $direction $slack $start $end]
+    } else {
+      puts "FLAT scan u_part$copy $direction hold none"
+    }
+  }
+}
 puts "FLAT copies done"
