@@ -180,9 +180,14 @@ The findings of the first round are given in the following table.
        and FF. On T13E with P9 (R1), in functional mode, it reads a skew
        across the hierarchy of 68.1 ps (SS) and 51.8 ps (FF), and setup
        +6.4 ps at SS and hold +15.0 ps (SS) and +11.5 ps (FF) across the
-       boundary. Hold into the broadcast registers is judged in the same
-       run and met at both corners, and the run record gives no figure for
-       it.
+       boundary. In R2, on the same databases, the check reads the same
+       figures in shift mode, now over every one of the 20,692 ``clk``
+       sinks (R1's shift run had left the 20,585 behind clock gates
+       unclocked, see the run record Shift-Mode Flat Timing, SRAM Margins
+       and the Delivered Views), and a sink without a clock fails it in
+       every mode. Hold into the broadcast registers reads +161.3 ps (SS)
+       and +85.3 ps (FF). Revision B (T13EB with P9B) reads 68.3
+       and 51.8 ps of skew and the same hold within 0.1 ps, in both modes.
    * - DR-12
      - About 4,000 flops ran on free clocks, and SLVT leaks about six times
        more at SS than at TT. Idle power came to 23 to 28% of full load
@@ -219,8 +224,17 @@ The findings of the first round are given in the following table.
      - R is planned with 316 ps and keeps 76 ps of extra slack at SS. The
        analysis adds 0.7 mW to each 256x64 and nothing to each 256x32. Both
        are marked as estimates.
-     - open (timing with the SRAMs derated by 1.45 at SS, SRAM power per
-       instance from the workload)
+     - ``make sram-margin`` and ``make sram-margin-b`` time the copy alone
+       and the block flat with the SRAMs' typical view scaled by factors
+       from the kit's cells (1.473 to SS, 0.721 to FF, derived in the
+       Block Specification, section 12.4). On P9 and on T13E with P9 (run
+       R2), as estimates: setup at the R-stage registers +138.2 ps at SS
+       (+235.6 ps with sign-off's 10% derate), setup at the SRAM inputs
+       +9.9 ps (+28.5 ps), hold at the SRAM inputs +10.3 ps at FF and hold
+       at the registers behind the SRAM outputs +147.7 ps (+194.6 ps), no
+       miss. Revision B (P9B, T13EB) reads the same
+       figures within 0.2 ps. SRAM power per instance is not measured; sign-off
+       gives the copy's SRAMs 16.3 mW together (P9).
    * - DR-15
      - The planned spare groups contain a MUX2, which the kit does not have.
      - minor

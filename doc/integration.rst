@@ -20,7 +20,8 @@ Specification, and the floorplan, clocking and budgets in the Indigobird-SKC
 Block Specification.
 
 Revision A is signed off at both levels; revision B is not, since its
-copy's equivalence proof is open (the project's open items). Release 1.0 is
+copy's equivalence proof is open (the project's open items). The top's
+timing views are optimistic at some pins (section 5.4). Release 1.0 is
 commit ae852fb, whose run R1 (one ``make signoff`` from a clean checkout)
 rebuilt every database named here, gave the same sign-off figures and built
 the hand-off views of both revisions and levels. The partition is signed
@@ -53,11 +54,13 @@ File                        Content                                             
 ``<level>_SS.lib``          timing view at SS 0.63 V 100 C                          one session with SS alone
 ``<level>_TT.lib``          timing view at TT                                       one session with TT alone
 ``<level>_FF.lib``          timing view at FF                                       one session with FF alone
+``<level>_<corner>_early``  early timing view of each corner (``.lib``), read as    the level's netlist and SPEF timed
+                            the min library                                         at the view's conditions
 ``<level>.v``               netlist with scan stitched, without taps, fill and      the routed database
                             decaps
 ``<level>.spef``            parasitics of the routed level                          extraction of the routed database
-``<level>.func.sdc``        constraints of functional mode                          the committed mode SDC, resolved
-``<level>.shift.sdc``       constraints of scan shift mode                          the committed mode SDC, resolved
+``<level>.func_<corner>``   constraints of functional mode at each corner, ``.sdc`` the committed mode SDC, resolved
+``<level>.shift_<corner>``  constraints of shift mode at each corner, ``.sdc``      the committed mode SDC, resolved
 ``manifest.txt``            source databases and a SHA-256 sum of each file         the target
 ``logs/``                   one log a session                                       the target
 =========================== ======================================================= ==================================
@@ -96,9 +99,23 @@ tree delivers at the copy's pin (Block Specification, section 12.3).
 also gives different clock-to-output arcs when the timing has been updated
 earlier in the session (the copy's ``kack`` reads 493.2 ps against 481.1 ps at
 SS, P9). Both levels' views are therefore written before any timing update,
-as the copy's views have always been. The top's views carry no derate in
-their input checks. The largest amount missing is logged by each session and
-given in section 5.3.
+as the copy's views have always been. Each input check of both levels' views
+is then moved by the change of its input's worst slack between the derated
+and the plain timing, so the views carry the 5% derate of the paths behind
+their inputs (section 5.3). The top's reset inputs (``rst_n``, ``hrst_n``)
+are bounded by a maximum delay that ignores clock latency, which no check
+arc can carry, so their checks are written from that bound.
+
+``write_timing_model`` gives each output one clock-to-output arc per edge,
+taken from the latest path, and OpenSTA times hold with it too. Early and
+late clock-to-output differ even without derate, so each view comes with an
+early view, ``<level>_<corner>_early.lib``. It differs only in the outputs'
+clock-to-output tables, which are moved by the early less late
+clock-to-output of the routed netlist at the view's load (the copy alone,
+the top flat with its copies). The early view must be read as the min
+library (``read_liberty -min``) beside the late view as the max library.
+The late view alone is optimistic for hold by up to 36.4 ps at SS and 20.0
+ps at FF on the copy's outputs (P9).
 
 The kit has a single set of extraction rules, so one SPEF is delivered for
 each level and serves SS, TT and FF, as in sign-off. On P9 the extracted SPEF
@@ -106,10 +123,16 @@ equals sign-off's SS, TT and FF parasitics and the flow's own, and the
 netlist equals the flow's final netlist.
 
 The mode SDC files are the committed constraints read on the routed level
-with all three corners loaded and written out again by OpenSTA. Each port
-budget then names the register whose clock arrival is nearest the mean at
-every corner as its reference pin, and the file needs no helper of the
-sign-off tool. The comments and written reasons of the committed
+with one corner loaded and written out again by OpenSTA, one file a mode and
+corner. Each port budget then names the register whose clock arrival is
+nearest the mean at that corner as its reference pin, as sign-off does, and
+the file needs no helper of the sign-off tool. A single file for all three
+corners named one register for all of them and read the top 3.5 ps better
+in setup and 6.2 ps better in hold at SS than sign-off (T13E). The sessions
+read the kit's sequential Liberty with the clock gates' conditional arcs
+left out, because with ``scan_en`` held at 1 OpenSTA passes no rising edge
+through the kit's gates and would pick the shift files' register among the
+few ungated ones. The comments and written reasons of the committed
 constraints are not carried into the written files.
 
 The kit's SRAMs have an abstract and timing views but no layout, so the
@@ -263,19 +286,27 @@ Figure                                              Measured                  Li
 =================================================== ========================= ======== ============
 copy port registers from the copy's mean arrival    14.9 ps, worst corner     30 ps    P9
 top port registers from the top's mean arrival      40.6 ps, worst corner     62.5 ps  T13E
-sign-off, the top's own ``clk`` registers           64.5 ps SS, 51.8 ps FF    100 ps   T13E
+sign-off, the top's own ``clk`` registers           64.5 ps, worst corner     100 ps   T13E
 flat, every ``clk`` register and SRAM               68.1 ps SS, 51.8 ps FF    100 ps   T13E with P9
 top tree report, top registers and copy leaves      74.0 ps SS, 53.5 ps FF    100 ps   T13E
 clock slew at the top's clock pins                  42.9 ps, TT               60 ps    T13E
 =================================================== ========================= ======== ============
 
 The flat figures come from the project's flat timing of both netlists with
-sign-off's SPEF (T13E with P9), which also reads +6.4 ps of setup at SS and
-+11.5 ps of hold at FF across the boundary. In shift mode that run leaves
-20,585 registers without a clock arrival, because OpenSTA passes no edge
-through a clock gate whose test enable is held at 1. Sign-off times those
-registers itself ('signoff help closing', asap7), and its clock check
-counts the same 1,548 clock pins in shift mode as in functional mode.
+sign-off's SPEF (T13E with P9, run R2), which also reads +6.4 ps of setup at
+SS and +15.0 ps (SS) and +11.5 ps (FF) of hold across the boundary, in
+functional and in shift mode alike. Every one of the 20,692 ``clk`` sinks
+has a clock arrival in both modes, and the spread is the same in both,
+since the tree is the same and shift mode only holds every gate open.
+
+The kit's clock gate gives its rising ``CLK`` to ``GCLK`` delay only in an
+unconditional arc, beside two conditional falling arcs, and OpenSTA
+disables that arc once case analysis holds the gate's ``SE`` or ``ENA`` at
+1. In shift mode every register behind a gate then has no clock in a plain
+OpenSTA session, without an error. Any shift-mode timing of the delivered
+netlists must read the kit's sequential Liberty with the gates' two
+conditional arcs left out, as the project's flat timing and hand-off
+sessions do (``scripts/targets/gate_liberty.py`` writes such a copy).
 
 5 Port Budgets
 ==============
@@ -330,23 +361,53 @@ The copy's constraints assume a ``BUFx4_ASAP7_75t_R`` driving each input and
 5.3 Derate in the top's views
 -----------------------------
 
-The top's views are written without the 5% derate (section 2.2). The
-largest change of an input's worst slack between the derated and the plain
-timing, which the views' input checks therefore lack, is given in the
-following table (T13E).
+``write_timing_model`` leaves the 5% derate out of the model, so each input
+check of both levels' views is moved by the change of its input's worst
+slack between the derated and the plain timing (section 2.2). The largest
+moves in the top's views are given in the following table (T13E, run R2).
+Sixteen checks of the top have no timed path and keep their value.
 
-======== ======================================= =======================================
-Corner   Hold                                    Setup
-======== ======================================= =======================================
-SS       58.0 ps (``core2_ks[40]``)              61.9 ps (``core4_ks_valid``)
-TT       41.1 ps (``core2_ks[40]``)              47.9 ps (``core4_ks_valid``)
-FF       31.8 ps (``core4_ks[33]``)              38.0 ps (``core4_ks_valid``)
-======== ======================================= =======================================
+======== ======================== ========================================
+Corner   Input checks moved       Largest move
+======== ======================== ========================================
+SS       6,412                    +64.2 ps (``core4_ks_valid`` setup)
+TT       6,412                    +47.9 ps (``core4_ks_valid`` setup)
+FF       6,412                    +38.0 ps (``core4_ks_valid`` setup)
+======== ======================== ========================================
 
-The chip must allow this margin at the key-set inputs, or time the block
-flat from the netlists and SPEF of both levels with the delivered mode SDC.
-The copy's views do not have this gap, because their input checks are moved
-by the derate.
+The copy's views move 804 checks each, by at most +35.5 ps (SS), +24.2 ps
+(TT) and +18.0 ps (FF).
+
+5.4 Accuracy of the top's views
+-------------------------------
+
+The top's views are written with the copies as their own views, whose
+input checks are single values without a dependence on the input
+transition and whose clock arcs assume a sharp edge at the copy's clock
+pin. In the block the copies' clock pins see about 27 ps of transition at
+SS, and the test inputs reach the copies through wide buffer trees. Timed
+flat on the netlists and SPEF of both levels (``make
+handoff-views-check``), the top's views are therefore optimistic at SS by
+10 to 12.6 ps on the clock-to-output of the outputs driven from the copies
+and on the setup of the lookup request inputs, and by more on the test
+pins. The worst differences are given in the following table (view less
+netlist, T13E, run R2), where a negative figure is optimistic.
+
+=================================== ==================== ====================
+Pins                                SS                   FF
+=================================== ==================== ====================
+``coreN_lk0_req`` setup             -10.9 to -11.7 ps    within 10 ps
+copy outputs, late clock-to-output  -10.1 to -12.6 ps    within 10 ps
+``scan_out`` late clock-to-output   -13.5 ps             -7.6 ps
+``scan_in`` setup                   -60.6 ps             -31.9 ps
+``scan_en`` setup and hold          -81.5 ps, -47.2 ps   -57.3 ps, -27.7 ps
+``test_mode`` setup and hold        -18.6 ps, -39.9 ps   -9.7 ps, -23.6 ps
+=================================== ==================== ====================
+
+Until the top's views are written from flat timing, the chip must time the
+block flat from the delivered netlists and SPEF of both levels with the
+delivered SDC, or allow these margins at the top's pins. The copy's views
+agree with the copy's own netlist within 2.0 ps at SS and FF.
 
 6 Reset Sequence
 ================
@@ -465,10 +526,34 @@ SRAM power of one copy, workload               16.3 mW            sign-off's pow
 SRAM power of the block                        about 132 mW       specification
 ============================================== ================== ==========================
 
-Each R-stage endpoint of the copy keeps at least 76 ps of setup slack at SS,
-which covers the difference between the derated SRAM view and the planned
-allowance. The whole copy draws 21.3 mW at SS with the workload (P9), and the
-block 172.1 mW (T13E), each counting its SRAMs as above.
+The whole copy draws 21.3 mW at SS with the workload (P9), and the block
+172.1 mW (T13E), each counting its SRAMs as above.
+
+The margin at the slow and fast corners is estimated by timing the copy
+alone and the block flat with the SRAMs' typical view scaled by factors
+taken from the kit's own cells, 1.473 from TT to SS for the clock-to-output
+and the input checks and 0.721 from TT to FF for the clock-to-output, with
+the hold check kept at the typical 50 ps (``make sram-margin``, derived in
+the Block Specification, section 12.4). The read arc then becomes 337.2 ps
+at SS and 149.3 ps at FF, and the setup check 73.7 ps. The worst slacks are
+given in the following table (P9 alone and T13E with P9, run R2), beside
+those with sign-off's 10% derate. They are estimates.
+
+============================================= ============= ============== =============
+Figure (estimate)                             10% derate    Scaled         Run
+============================================= ============= ============== =============
+setup at the R-stage registers, SS            +235.6 ps     +138.2 ps      P9, T13E
+setup at the SRAM inputs, SS                  +28.5 ps      +9.9 ps        P9, T13E
+hold at the SRAM inputs, FF                   +10.3 ps      +10.3 ps       P9, T13E
+hold at the registers behind the outputs, FF  +194.6 ps     +147.7 ps      P9, T13E
+============================================= ============= ============== =============
+
+No path misses. The thinnest is the setup of the tag SRAMs' address inputs
+(``u_tag_low.u_ram/addr_in[1]``, from ``u_miss.fill_data``), since the
+setup check grows by 18.7 ps. The R stage keeps 138.2 ps against the 76 ps
+that the plan sets aside. Revision B (P9B, T13EB) gives the same
+figures within 0.2 ps. The flops alone give a late factor
+of 1.56, which would leave about +5.7 ps at the SRAM inputs.
 
 10 Revisions
 ============
@@ -518,9 +603,10 @@ The block relies on the following from its neighbours:
 12 Verification State
 =====================
 
-``make -j2 handoff`` was run in the signed-off build folder on P9 and T13E as
+``make -j2 handoff`` was run in R2's build folder on P9 and T13E as
 revision A and on P9B and T13E's revision B as revision B. The whole target
-took about 8 minutes there. An earlier run in a build folder of its own, on
+took 19 minutes there on two threads, with one SDC session a mode and
+corner and the early views. An earlier run in a build folder of its own, on
 P9 and T5 (a top built on the copy P8 at an earlier outline), gave the
 session times in the following table, each session on one thread, two at a
 time, on a shared machine. The steps took the times given in the following table.
@@ -537,29 +623,34 @@ mode SDC, top                   2 a revision                    72 to 80 s
 whole target, four levels       24 OpenROAD sessions            11 min 56 s
 =============================== =============================== ====================
 
-The results were compared as follows:
+The delivered files of R2 (P9, P9B, T13E and T13EB rebuilt from a clean
+checkout) were read back by three checks, whose run record is Shift-Mode
+Flat Timing, SRAM Margins and the Delivered Views:
 
-* On P9 the copy's LEF and its SS, TT and FF views are identical to P9's
-  signed-off views apart from their dates. The SPEF equals sign-off's
-  parasitics and the flow's own, and the netlist equals the flow's final
-  netlist.
-* On P9 the session that writes the functional SDC reports +6.8 ps of setup
-  and +10.3 ps of hold slack, sign-off's figures for P9.
-* On T13E the session that writes the functional SDC reports +4.8 ps of
-  setup and +5.1 ps of hold slack over the three corners, against
-  sign-off's +1.3 ps (SS) and +5.1 ps (FF). Revision B of the top reports
-  +4.8 ps and +4.9 ps.
-* On revision B of the copy on P9 the LEF is identical to revision A's, the
-  views give an insertion of 252.2, 177.8 and 136.4 ps at SS, TT and FF, and
-  the session that writes the functional SDC reports +7.0 ps of setup and
-  +10.3 ps of hold slack. Its level took 4 min 9 s.
+* ``make handoff-readback`` times each level of both revisions at SS, TT
+  and FF in both modes in a fresh session that reads only the delivered
+  files and the kit's. All 24 combinations equal sign-off's worst setup and
+  hold within the 1.0 ps tolerance (to the tenth of a picosecond), with
+  every register clock pin clocked.
+* ``make handoff-identity`` finds the delivered GDS byte for byte equal to
+  the layout that sign-off judged, the netlist equal to sign-off's netlist
+  of the layout in ports, cells and connections, and the copy's LEF byte for
+  byte equal to the one that the top's sign-off and flow read, at both
+  levels and revisions.
+* ``make handoff-views-check`` compares each timing view with netlist timing
+  of its level (the copy alone, the top flat with its copies) at SS and FF.
+  The copy's late and early views agree within 2.0 ps. The top's views fail
+  it, optimistic by up to 12.6 ps on the functional pins and up to 81.5 ps
+  on the test pins at SS (section 5.4).
 * ``make handoff-bad-inputs`` stops the target on an empty build folder with
-  ``HANDOFF FAIL`` before anything is written, and fails the layout check on
-  a top GDS whose copy was emptied.
+  ``HANDOFF FAIL`` before anything is written, fails the layout check on a
+  top GDS whose copy was emptied, and stops the early view on a view with a
+  wrapped table. Each read-back check fails on its own doctored input in
+  ``tests/cases/``.
 
 The following were not run:
 
-* a comparison of T13E's delivered netlist and SPEF against the flow's own
-* any tool reading the delivered LEF, Liberty or SDC apart from the session
-  that wrote it, and any sign-off run on the delivered files
-* a comparison of the top's views against flat timing of both levels
+* a sign-off run on the delivered files themselves
+* a comparison of the TT views and of the clock pins' insertion arcs with
+  netlist timing
+* a comparison of the top's delivered LEF, which no run here reads

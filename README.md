@@ -23,7 +23,9 @@ signed off.** Release 1.0 is recorded at commit ae852fb in that state (run
 R1, `runs/release_1_0.rst`): one `make signoff` from a clean checkout built
 both levels and both revisions to GDS in 199 minutes, ran `signoff` on all
 four configurations, every own check and the hand-off views, and gave the
-figures of the runs below again to the tenth of a picosecond.
+figures of the runs below again to the tenth of a picosecond. Run R2 then
+reviewed the hand-off on the same databases (section Hand-off review); the
+top's timing views are open there, and release 1.1 is not yet recorded.
 
 The partition `skc_part` reads SIGNOFF PASS at the specification's 54%
 utilization (run P9, 130.464 x 95.580 um, 12,469.7 um2 against the 12,500
@@ -47,15 +49,55 @@ parasitics, takes out one such buffer on each input that misses setup with
 
 Revision B is not signed off. Its copy (run P9B, `runs/part_p9b.rst`)
 reads SIGNOFF OPEN: every check passes except equivalence, where sign-off's
-prover leaves four parity registers undecided that our own SAT run proves
-(`make equiv-rest`, a 'tool:' row in `signoff/pending`, tried again under
-signoff 1.6d in R1). The top's revision B on T13E (run T13EB) reads SIGNOFF
+prover, which stops each SAT call at 50,000 conflicts, leaves the next
+states of four parity registers undecided (`g_bank[0].u_pipe.p_tag_error`,
+`g_bank[1].u_pipe.p_tag_error`, `u_kchg.kack_perr`, `u_kchg.work_perr`).
+The project's own SAT run on the rest of sign-off's miter, `make
+equiv-rest`, proves all four unsatisfiable at about 600,000 conflicts each
+(86 s on R2's build). The item is a 'tool:' row in `signoff/pending`, tried
+again under signoff 1.6d in R1 and R2 with the same four points. The top's revision B on T13E (run T13EB) reads SIGNOFF
 OPEN only on its levels check, which reads the copy's revision B as open;
 its frozen items hold, no cell was added, moved, removed or resized, setup
 is +0.5 ps at SS and hold +4.9 ps at FF. Under `signoff run --release`,
 which admits no open item, the copy's revision B reads SIGNOFF FAIL on
 equivalence, and the top's SIGNOFF FAIL on its levels check, which reads
 the copy's release run.
+
+## Hand-off review (run R2)
+
+Run R2 (`runs/handoff_review.rst`) rebuilt P9, P9B, T13E and T13EB from a
+clean checkout of commit d7894d3 and gave their sign-off figures again
+(the copy's whole runs, the top's timing group). On those databases:
+
+- Flat timing now clocks every one of the 20,692 `clk` sinks in shift mode
+  too. R1's shift run had left the 20,585 behind clock gates untimed,
+  because OpenSTA disables the kit's clock gate's only rising arc once
+  `scan_en` holds its test enable at 1; the check reads a run-time Liberty
+  copy without the gates' conditional arcs and fails on any unclocked sink.
+  Shift mode reads the functional figures (68.1 / 51.8 ps of skew, hold
+  +15.0 / +11.5 ps across the boundary, scan paths +47.0 ps at worst), so
+  no ECO was needed.
+- The SRAMs scaled by the kit's own corner factors (1.473 to SS, 0.721 to
+  FF) leave +138.2 ps at the R stage and +9.9 ps at the SRAM inputs at SS,
+  and +10.3 ps of hold at FF (estimates, no miss).
+- The delivered views were read back as integration reads them. Timing from
+  the delivered files alone equals sign-off's worst setup and hold at every
+  level, revision, corner and mode, and the delivered GDS, netlists and the
+  copy's LEF equal what sign-off judged. Three faults found on the way were
+  fixed in the hand-off: SDC files now one a mode and corner (one file for
+  all corners read the top 6.2 ps better in hold than sign-off at SS), the
+  top's input checks carry the derate, and each view has an early view for
+  hold (the late view alone was up to 36.4 ps optimistic). The copy's views
+  agree with its netlist within 2.0 ps. **The top's views do not**: they are
+  up to 12.6 ps optimistic on the functional pins and up to 81.5 ps on the
+  test pins at SS, since they are written with the copies as views; this
+  is open (integration datasheet, section 5.4).
+
+Release 1.1 is not recorded. One `make signoff` from a clean checkout with
+these checks in it has not been run: on this machine the flows alone took
+5 hours (the top through its ECO 218 minutes against R1's 84), so R2 ran
+the steps after the copy's views by hand and the top's whole sign-off runs
+were left out.
 
 ## Release 1.0
 
@@ -99,13 +141,15 @@ checkout, gave every P9, P9B, T13E and T13EB figure below again.
 | Partition aspect | about 3:2 | 1.365 (height set by the stacked tag SRAMs, plan section 12.1) | P9 |
 | Block die area | at most 118,000 um2 | 117,117 um2, goal met in the whole sign-off run (SIGNOFF PASS) | T13E |
 | Top channels | at most 12 um | 11.88 um (spine), 8.21 um (channels) | T6 floorplan |
-| Skew in the core domain | at most 100 ps across the hierarchy | flat over every clk register and SRAM 68.1 ps (SS) and 51.8 ps (FF) with P9 (own flat check, which also reads setup +6.4 ps and hold +11.5 ps across the boundary); sign-off's clock items met (skew 64.5 ps, port skew 40.6 ps, clock slew 42.9 ps) | T13E |
-| SLVT share | at most 28% | 0.6% in the partition, 0.0% at the top | P9, T5 |
+| Skew in the core domain | at most 100 ps across the hierarchy | flat over all 20,692 clk registers and SRAMs 68.1 ps (SS) and 51.8 ps (FF) with P9 in both functional and shift mode (own flat check, every sink clocked, which also reads setup +6.4 ps and hold +15.0 ps (SS) and +11.5 ps (FF) across the boundary in both modes); sign-off's clock items met (skew 64.5 ps, port skew 40.6 ps, clock slew 42.9 ps) | T13E (R1, R2) |
+| SLVT share | at most 28% | 0.6% in the partition, 0.0% at the top | P9, T13E |
 | Idle standard-cell power | at most 15% of full load | whole block 6.0% at SS (2.50 against 41.65 mW, extracted, 69 of 69 clock gates shut in the idle window); one copy 3.1% | own checks on T13E with P9, P9 |
 | Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.36% (VDD) and 0.34% (VSS) at sign-off; top 1.53% (VDD) and 1.56% (VSS) at sign-off (T5: 2.07% and 2.37%) | P9, T13E |
+| SRAM margin (estimate) | R stage planned for 1.45 times the typical clock-to-output at SS | SRAMs scaled by the kit's cells (1.473 to SS, 0.721 to FF): R-stage setup +138.2 ps, SRAM input setup +9.9 ps at SS; SRAM input hold +10.3 ps, hold behind the outputs +147.7 ps at FF; no miss (own `make sram-margin`) | P9, T13E (R2) |
 | Spare groups | 2% of cell area, every flop within 30 um | partition 2.22%, 23.9 um; top 2.09%, 25.8 um | P9, T13E |
 | Allow endpoint, revision B | 150 ps of setup slack at SS | +188.4 ps (bank 0), +153.6 ps (bank 1) before the change; +77.3 ps and +95.1 ps through the override | P9, P9B |
 | Scan chains | every chain flushes | copy 4 chains (2,396 flops) clean; top 37 chains (20,698 flops) clean | P9, T13E |
+| Hand-off views read back | (chip integration) | timing from the delivered files within 1.0 ps of sign-off at 24 of 24 level, revision, corner and mode combinations; GDS, netlists and the copy's LEF equal sign-off's inputs; copy's views within 2.0 ps of its netlist; top's views up to 12.6 ps (functional pins) and 81.5 ps (test pins) optimistic at SS, open | P9, P9B, T13E, T13EB (R2) |
 | Base layers, revision B | XOR clean against revision A below M1 | 16 of 16 layers equal at both levels (own `make xor-base`) | P9B, T13E revision B |
 
 ## Using the repository
@@ -130,6 +174,10 @@ installs the Murphi checker `rumur` from the distribution's packages.
 | `make signoff` | both levels and both revisions from a clean checkout to GDS, `signoff` on all four configurations, every own check and the hand-off views (outside CI) |
 | `make xcheck`, `make targets-part`, `make idle-power`, `make flat-timing` | own checks of targets that `signoff` does not measure |
 | `make scan-shift-b`, `make xcheck-b` | the scan flush and the four-state check on revision B's databases and netlists |
+| `make flat-timing-b`, `make sram-margin`, `make sram-margin-b` | flat timing of revision B, and the SRAM margin at SS and FF with the SRAMs scaled by the kit's cells (both levels flat and the copy alone) |
+| `make gate-liberty` | the kit's sequential Liberty with the clock gates' conditional arcs left out, which every shift-mode timing reads, checked on a held gate (in CI) |
+| `make handoff-readback`, `make handoff-identity`, `make handoff-views-check` | the delivered views read back as integration reads them: each level, revision, corner and mode timed from the delivered files against sign-off's slack; the delivered GDS, LEF and netlist against sign-off's inputs; each timing view against netlist timing |
+| `make own-bad-inputs`, `make handoff-readback-bad-inputs`, `make handoff-views-bad-inputs` | each own check run on its doctored input in `tests/cases/`, where it must fail |
 
 `build/` is a link to a cache folder made by hand, and every stage reruns when
 the content of its inputs changes.
