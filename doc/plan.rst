@@ -900,8 +900,11 @@ setup time 73.7 ps, against 240 ps and 55 ps under sign-off's derate. At FF
 the clock-to-output becomes 157 ps and the hold time keeps the typical 50
 ps. The 5% on-chip variation of every other cell comes on top. The flops
 alone give 1.56 and bound the estimate; each 0.01 of the late factor moves
-the read by 2.3 ps at SS. The figures measured with these factors are given
-in section 13 (DR-14 in the design review).
+the read by 2.3 ps at SS. Timed with these factors (``make sram-margin``,
+run R2), the R-stage endpoints keep +138.2 ps of setup at SS on P9 and on
+T13E with P9, the SRAM inputs +9.9 ps of setup at SS and +10.3 ps of hold
+at FF, and the registers behind the SRAM outputs +147.7 ps of hold at FF.
+These are estimates, and revision B reads the same within 0.2 ps.
 
 12.5 P stage
 ------------
