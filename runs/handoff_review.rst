@@ -327,13 +327,14 @@ R2's build proved all four unsatisfiable at 600,797 conflicts on average in
   checks (``flat-timing-b``, ``sram-margin`` and ``-b``, the three hand-off
   checks) and both top sign-off runs side by side, but that order has run
   only in a trial with stand-in commands.
-- The own checks that R1 ran and R2 did not: the four-state
-  check and idle power. Outline, channels, SLVT, spares and the base-layer
+- The own checks that R1 ran and R2 did not: idle power of one copy and of
+  the whole block, and the flush and four-state check of revision B. Outline, channels, SLVT, spares and the base-layer
   XOR of both levels ran on R2's databases and passed with R1's figures
   (54.0% at aspect 1.365, 11.880 um, 0.6% and 0.0%, 2.22% at 23.9 um and
   2.09% at 25.8 um, 16 of 16 layers equal), and so did the scan flush of
   revision A (4 chains of 2,396 flops and 37 chains of 20,698 flops, none
-  off a chain). The whole ``make
+  off a chain) and its four-state check (37,475 control samples known on
+  the RTL and on sign-off's netlists of both levels). The whole ``make
   own-bad-inputs`` target was not run; its new cases (the held clock gate,
   the unclocked flat run, the SRAM factor) were run one by one.
 - The top's views written from flat timing, which would close section 4.3.
