@@ -91,7 +91,9 @@ clean checkout of commit d7894d3 and gave their sign-off figures again
   agree with its netlist within 2.0 ps. **The top's views do not**: they are
   up to 12.6 ps optimistic on the functional pins and up to 81.5 ps on the
   test pins at SS, since they are written with the copies as views; this
-  is open (integration datasheet, section 5.4).
+  is open (integration datasheet, section 5.4). `make signoff` runs the
+  check and lists it as a failed step until the top's views are written
+  from flat timing.
 
 Release 1.1 is not recorded. One `make signoff` from a clean checkout with
 these checks in it has not been run: on this machine the flows alone took
