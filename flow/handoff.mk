@@ -125,8 +125,9 @@ endef
 # -----------------------------------------------------------------------------
 # With several corners loaded the fast view would get the slow corner's
 # delays. Both levels' views are written from the shared SDC with no driving
-# cell on the ports. The copy's come from its own views script, which also
-# derates the input checks.
+# cell on the ports, and both derate their input checks. The copy's come from
+# its own views script. The top's are written from both levels' delivered
+# netlists and parasitics timed flat, and its abstract from its database.
 # $(1) revision, $(2) corner
 define handoff_views_skc_part
 handoff-$(1)-skc_part-views-$(2): handoff-$(1)-skc_part-extract
@@ -141,14 +142,18 @@ handoff-$(1)-skc_part-views-$(2): handoff-$(1)-skc_part-extract
 endef
 
 define handoff_views_skc_top
-handoff-$(1)-skc_top-views-$(2): handoff-$(1)-skc_top-extract handoff-$(1)-skc_part-views-$(2)
+handoff-$(1)-skc_top-views-$(2): handoff-$(1)-skc_top-extract handoff-$(1)-skc_part-extract
 	@echo "handoff: revision $(1) skc_top $(2) views"
-	@HANDOFF_CORNER=$(2) HANDOFF_ODB=$$(HANDOFF_$(1)_skc_top_DIR)/6_final.odb HANDOFF_SPEF=$$(HANDOFF_$(1)_skc_top)/skc_top.spef \
-	  HANDOFF_SDC=$(HANDOFF_ROOT)/constraints/skc_top.sdc HANDOFF_PART_VIEWS=$$(HANDOFF_$(1)_skc_part) \
+	@HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_ROOT)/constraints/skc_top.sdc \
+	  HANDOFF_PART_NETLIST=$$(HANDOFF_$(1)_skc_part)/skc_part.v HANDOFF_PART_SPEF=$$(HANDOFF_$(1)_skc_part)/skc_part.spef \
+	  HANDOFF_TOP_NETLIST=$$(HANDOFF_$(1)_skc_top)/skc_top.v HANDOFF_TOP_SPEF=$$(HANDOFF_$(1)_skc_top)/skc_top.spef \
 	  HANDOFF_DIR=$$(HANDOFF_$(1)_skc_top) \
-	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/top_views.tcl > $$(HANDOFF_$(1)_skc_top)/logs/views_$(2).log 2>&1 \
+	  $(HANDOFF_STA) $(HANDOFF_SCRIPTS)/top_views.tcl > $$(HANDOFF_$(1)_skc_top)/logs/views_$(2).log 2>&1 \
 	  || { tail -n 20 $$(HANDOFF_$(1)_skc_top)/logs/views_$(2).log; exit 1; }
 	@grep '^views:' $$(HANDOFF_$(1)_skc_top)/logs/views_$(2).log | sed 's/^views:/handoff: $(1) skc_top/'
+	$(if $(filter SS,$(2)),@HANDOFF_ODB=$$(HANDOFF_$(1)_skc_top_DIR)/6_final.odb HANDOFF_DIR=$$(HANDOFF_$(1)_skc_top) \
+	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/top_abstract.tcl > $$(HANDOFF_$(1)_skc_top)/logs/abstract.log 2>&1 \
+	  || { tail -n 20 $$(HANDOFF_$(1)_skc_top)/logs/abstract.log; exit 1; })
 	@test -s $$(HANDOFF_$(1)_skc_top)/skc_top_$(2).lib $(if $(filter SS,$(2)),&& test -s $$(HANDOFF_$(1)_skc_top)/skc_top.lef)
 
 endef

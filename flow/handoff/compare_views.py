@@ -22,19 +22,19 @@ CORNERS = ["SS", "FF"]
 COPIES = 8
 TIMEOUT_S = 1800
 
-# Optimism beyond the tolerance fails. Both sides are timed alike, so the
-# copy's view differs from its netlist only where a Liberty arc cannot follow
-# the layout: write_timing_model lumps each output net into the pin's
-# capacitance and leaves its resistance out. Behind the output buffers at the
-# copy's pins that RC delay stays near 1 ps, and on the scan outputs, which
-# the last flop of each chain drives across the copy, it reaches about 4 ps at
-# SS. The top's view holds the copies as views, whose checks are scalars at a
-# 0 ps data slew and whose clock-to-output tables assume a 0 ps slew at the
-# copy's clock pin. In the top both pins see the slew of the top's buffers
-# (27 ps at the copies' clock pins at SS), and by the kit's BUFx12f table the
-# first stage behind such a pin is up to 0.34 ps slower per ps of slew, 9 ps
-# at that transition.
-TOLERANCE_PS = {"skc_part": 5.0, "skc_top": 10.0}
+# Optimism beyond the tolerance fails. Both sides are timed alike, so a view
+# differs from its netlist only where a Liberty arc cannot follow the layout:
+# write_timing_model lumps each output net into the pin's capacitance and
+# leaves its resistance out. Behind the output buffers that RC delay stays
+# near 1 ps, and on the scan outputs, which the last flop of each chain
+# drives across the copy and, at the top, along the top's wires, it reaches
+# about 4 ps at SS (3.8 ps on T13E). The top's views are written from both
+# levels timed flat, as the copy's are from its own netlist, so the same
+# tolerance serves both. Written with the copies as views, whose checks are
+# scalars at a 0 ps data slew and whose clock arcs assume a sharp edge at the
+# copy's clock pin, the top's views were up to 12.6 ps optimistic on the
+# functional pins at SS (T13E, run R2).
+TOLERANCE_PS = {"skc_part": 5.0, "skc_top": 5.0}
 
 # Pessimism is listed, and fails only beyond 30 ps, the largest derate that a
 # view carries in its checks (5% of about 250 ps of insertion and 300 ps of

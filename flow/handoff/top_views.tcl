@@ -1,37 +1,58 @@
 # =============================================================================
-# top_views.tcl  Abstract and timing view of the routed top
+# top_views.tcl  Timing view of the routed top, written from flat timing
 # =============================================================================
+# The view is written from the delivered netlists and parasitics of both
+# levels, the copies timed flat, as integration will time the block. Written
+# with the copies as their own views, it was up to 12.6 ps optimistic on
+# functional pins and 81.5 ps on the test pins at SS (run R2): the copies'
+# views check their inputs as scalars at a 0 ps data slew and launch their
+# outputs from a sharp clock edge at the copy's pin.
 
 set corner $::env(HANDOFF_CORNER)
 source [file join [file dirname [info script]] libs.tcl]
 read_kit_corner $corner
-read_liberty $::env(HANDOFF_PART_VIEWS)/skc_part_$corner.lib
 
-read_db $::env(HANDOFF_ODB)
-read_spef $::env(HANDOFF_SPEF)
+read_verilog $::env(HANDOFF_PART_NETLIST)
+read_verilog $::env(HANDOFF_TOP_NETLIST)
+link_design skc_top
+
+# parasitics, each copy under its own path
+read_spef $::env(HANDOFF_TOP_SPEF)
+set copies [get_cells -quiet -filter "ref_name == skc_part" *]
+if {$copies eq ""} {
+  error "views: no copy of skc_part in the top's netlist"
+}
+foreach copy $copies {
+  read_spef -path [get_full_name $copy] $::env(HANDOFF_PART_SPEF)
+}
 
 # write_timing_model would count the clock port's driving cell into every arc.
+# The SDC is read without ::clock_tree_built, so that the port budgets count
+# from an ideal clock edge. Counted from a register's arrival, the derated
+# slack below also carried the derate of that register's clock latency, and
+# the view's input checks came out up to 40.0 ps pessimistic at SS (T13E).
 set port_drivers 0
 source $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------
-# Abstract
-# -----------------------------------------------------------------------------
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_DIR)/skc_top.lef
-}
-
-# -----------------------------------------------------------------------------
 # Timing view
 # -----------------------------------------------------------------------------
-# Written before any timing update: after one, OpenSTA's model also carries
-# the late derate of the clock path, which the copy's views do not.
+# Written before any timing update, as the copy's views are.
 set view $::env(HANDOFF_DIR)/skc_top_$corner.lib
 write_timing_model -library_name skc_top_$corner -cell_name skc_top $view.plain
 
+set unclocked [lsearch -all -inline -not -regexp \
+                 [lmap pin [all_registers -clock_pins] {
+                   expr {[string is double -strict [get_property $pin arrival_max_rise]]
+                         || [string is double -strict [get_property $pin arrival_max_fall]] ? "" : [get_full_name $pin]}
+                 }] {^$}]
+if {$unclocked ne ""} {
+  error "views: $corner [llength $unclocked] register clock pins without a clock arrival, first [lindex $unclocked 0]"
+}
+
 # -----------------------------------------------------------------------------
-# Clock arrival at the top's registers and the copies' clock pins
+# Clock arrival at the top's registers and the copies' registers
 # -----------------------------------------------------------------------------
 # Each latency is the midpoint of the early and late arrival of the rising
 # edge, as sign-off measures skew.
@@ -42,20 +63,23 @@ proc latency_range {pins} {
   return [list [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
 }
 
-# The copies' views carry checks against their clock pins, so the copies
-# count as registers here and are taken out.
 foreach clock {clk hclk} {
-  set registers {}
+  set top {}
+  set inside {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {![string match u_part* [get_full_name $pin]]} {
-      lappend registers $pin
+    if {[string match u_part* [get_full_name $pin]]} {
+      lappend inside $pin
+    } else {
+      lappend top $pin
     }
   }
-  puts [format "views: %s %s mean %.1f ps, %.1f to %.1f ps over %d top registers" $corner $clock \
-          [mean_clock_arrival $clock] {*}[latency_range $registers] [llength $registers]]
+  puts [format "views: %s %s %.1f to %.1f ps over %d top registers" $corner $clock \
+          {*}[latency_range $top] [llength $top]]
+  if {$inside ne ""} {
+    puts [format "views: %s %s %.1f to %.1f ps over %d registers and SRAMs of the copies" $corner $clock \
+            {*}[latency_range $inside] [llength $inside]]
+  }
 }
-puts [format "views: %s clk %.1f to %.1f ps at the copies' clock pins" $corner \
-        {*}[latency_range [get_pins u_part*/clk]]]
 
 # -----------------------------------------------------------------------------
 # Derate of the input checks
@@ -81,6 +105,27 @@ proc input_slacks {} {
 }
 
 set derated [input_slacks]
+
+# scan_en and test_mode stay free in the shared SDC, so they have no slack,
+# and their checks kept the plain timing: 86.7 ps short of the derated timing
+# in setup and 47.2 ps in hold at SS (T13E). Every data input without a slack
+# is timed here from a virtual clock of one core period at 0 ps, as the views
+# check times each input, for both timings.
+set clock_ports [lmap clock [all_clocks] { get_name [get_property $clock sources] }]
+set free {}
+foreach port [all_inputs] {
+  set name [get_name $port]
+  if {$name ni $clock_ports && ![dict exists $derated $name,setup,rise] && ![dict exists $derated $name,setup,fall]} {
+    lappend free $name
+  }
+}
+if {$free ne ""} {
+  create_clock -name port_launch -period $clock_period
+  set_input_delay 0 -clock port_launch [get_ports $free]
+  set derated [input_slacks]
+}
+puts "views: $corner inputs timed from a virtual clock: [expr {$free eq {} ? {none} : [join $free {, }]}]"
+
 set_timing_derate -early 1.0
 set_timing_derate -late  1.0
 set_timing_derate -early -cell_delay 1.0 $sram_cells
@@ -121,6 +166,7 @@ set check ""
 set edge ""
 set moved 0
 set kept 0
+set kept_checks {}
 set largest {0 ""}
 while {[gets $source line] >= 0} {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
@@ -129,6 +175,9 @@ while {[gets $source line] >= 0} {
   } elseif {[regexp {timing_type :} $line]} {
     set check ""
   } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
+  } elseif {$check ne "" && [regexp {^\s*values\(} $line]
+            && ![regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head value tail]} {
+    error "views: $corner $pin $check: unparsed check table: [string trim $line]"
   } elseif {$check ne "" && [regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head value tail]} {
     if {[dict exists $bounded $pin,$check,$edge]} {
       set line [format "%s%.5f%s" $head [dict get $bounded $pin,$check,$edge] $tail]
@@ -142,6 +191,7 @@ while {[gets $source line] >= 0} {
       }
     } else {
       incr kept
+      lappend kept_checks "$pin $check $edge"
     }
   }
   puts $sink $line
@@ -154,3 +204,4 @@ if {$moved == 0} {
 }
 puts [format "views: %s %d input checks derated, largest %+.1f ps (%s), %d without a timed path kept" \
         $corner $moved {*}$largest $kept]
+puts "views: $corner checks kept: [expr {$kept_checks eq {} ? {none} : [join [lsort -unique $kept_checks] {, }]}]"
