@@ -86,14 +86,18 @@ target that writes it, before anything of that level is written.
 2.2 How the views are written
 -----------------------------
 
-Each timing view is written in an OpenROAD session with only its corner
-loaded. With several corners in one session the fast view would take the
-slow corner's delays and hide hold misses at the level above. The views are
+Each timing view is written in a session with only its corner loaded.
+With several corners in one session the fast view would take the slow
+corner's delays and hide hold misses at the level above. The views are
 written from the shared SDC of the level with no driving cell on the ports,
 because ``write_timing_model`` counts the clock port's driving cell into
-every arc. The copy's views come from its own views script, which moves each
-input check by the copy's 5% derate and the clock transition that the top's
-tree delivers at the copy's pin (Block Specification, section 12.3).
+every arc. The copy's views come from its own views script in OpenROAD,
+which moves each input check by the copy's 5% derate and the clock
+transition that the top's tree delivers at the copy's pin (Block
+Specification, section 12.3). The top's views are written in OpenSTA from
+the delivered netlists and SPEF of both levels, the eight copies timed flat
+with their own paths and clock trees, as the chip will time the block; the
+top's LEF comes from its routed database in OpenROAD.
 
 ``write_timing_model`` leaves ``set_timing_derate`` out of the model, and it
 also gives different clock-to-output arcs when the timing has been updated
@@ -102,9 +106,15 @@ SS, P9). Both levels' views are therefore written before any timing update,
 as the copy's views have always been. Each input check of both levels' views
 is then moved by the change of its input's worst slack between the derated
 and the plain timing, so the views carry the 5% derate of the paths behind
-their inputs (section 5.3). The top's reset inputs (``rst_n``, ``hrst_n``)
-are bounded by a maximum delay that ignores clock latency, which no check
-arc can carry, so their checks are written from that bound.
+their inputs (section 5.3). The shared SDC of the top leaves ``scan_en``
+and ``test_mode`` free, so for this move both are timed from a virtual
+clock of one core period at 0 ps. The top's reset inputs (``rst_n``,
+``hrst_n``) are bounded by a maximum delay that ignores clock latency, which
+no check arc can carry, so their checks are written from that bound. The
+top's SDC is read there without the built tree's flag, so that its port
+budgets count from an ideal clock edge: counted from a register's arrival,
+the derated slack also carried that register's derated clock latency, and
+the checks came out up to 40.0 ps pessimistic at SS.
 
 ``write_timing_model`` gives each output one clock-to-output arc per edge,
 taken from the latest path, and OpenSTA times hold with it too. Early and
@@ -257,10 +267,9 @@ derate, at SS and FF only. The figures are given in the following table.
 Figure                                                 SS                TT                FF                Run
 ====================================================== ================= ================= ================= ======
 copy insertion, in its views                           252.1 ps          177.7 ps          136.3 ps          P9
-top, ``clk`` pin to the copies' ``clk`` pins, views    534.4 to 548.9    394.4 to 402.5    311.9 to 316.5    T13E
-top, ``clk`` mean at its own registers, views          787.9 ps          582.1 ps          461.7 ps          T13E
 top, ``clk`` range at its own registers, views         764.0 to 828.5    554.2 to 607.1    427.1 to 478.9    T13E
-top, ``hclk`` mean at its registers, views             170.0 ps          122.3 ps          94.9 ps           T13E
+top, ``clk`` range at the copies' registers and SRAMs  783.1 to 832.2    568.5 to 602.0    444.3 to 469.1    T13E
+top, ``hclk`` range at its registers, views            146.1 to 172.6    105.1 to 124.1    81.2 to 97.7      T13E
 top, ``clk`` mean at its own registers, sign-off       800.7 ps          590.3 ps          467.5 ps          T13E
 top, ``clk`` range at its own registers, sign-off      776.8 to 841.4    562.4 to 615.4    432.9 to 484.6    T13E
 top, ``hclk`` mean at its registers, sign-off          195.4 ps          137.8 ps          105.4 ps          T13E
@@ -363,51 +372,67 @@ The copy's constraints assume a ``BUFx4_ASAP7_75t_R`` driving each input and
 
 ``write_timing_model`` leaves the 5% derate out of the model, so each input
 check of both levels' views is moved by the change of its input's worst
-slack between the derated and the plain timing (section 2.2). The largest
-moves in the top's views are given in the following table (T13E, run R2).
-Sixteen checks of the top have no timed path and keep their value.
+slack between the derated and the plain timing (section 2.2). The top's
+views are timed flat, so their moves hold the derate of the copies' paths
+and clock trees as well as the top's. The largest moves in the top's views
+are given in the following table (T13E, run R3; revision B within 0.1 ps).
+Every input check of the top has a timed path and is moved.
 
 ======== ======================== ========================================
 Corner   Input checks moved       Largest move
 ======== ======================== ========================================
-SS       6,412                    +64.2 ps (``core4_ks_valid`` setup)
-TT       6,412                    +47.9 ps (``core4_ks_valid`` setup)
-FF       6,412                    +38.0 ps (``core4_ks_valid`` setup)
+SS       6,428                    +89.4 ps (``scan_en`` setup)
+TT       6,428                    +70.5 ps (``scan_en`` setup)
+FF       6,428                    +59.3 ps (``scan_en`` setup)
 ======== ======================== ========================================
 
 The copy's views move 804 checks each, by at most +35.5 ps (SS), +24.2 ps
-(TT) and +18.0 ps (FF).
+(TT) and +18.0 ps (FF) (P9, run R3).
 
 5.4 Accuracy of the top's views
 -------------------------------
 
-The top's views are written with the copies as their own views, whose
-input checks are single values without a dependence on the input
-transition and whose clock arcs assume a sharp edge at the copy's clock
-pin. In the block the copies' clock pins see about 27 ps of transition at
-SS, and the test inputs reach the copies through wide buffer trees. Timed
-flat on the netlists and SPEF of both levels (``make
-handoff-views-check``), the top's views are therefore optimistic at SS by
-10 to 12.6 ps on the clock-to-output of the outputs driven from the copies
-and on the setup of the lookup request inputs, and by more on the test
-pins. The worst differences are given in the following table (view less
-netlist, T13E, run R2), where a negative figure is optimistic.
+``make handoff-views-check`` times each delivered view of the top in a
+wrapper, as the chip reads it (late view as the max library, early view as
+the min library), against flat timing of both levels' delivered netlists
+and SPEF at the block's ports: every input's setup and hold and every
+output's late and early clock-to-output, rising and falling, at SS and FF,
+on both revisions. A view more than 5 ps optimistic, or more than 30 ps
+pessimistic, fails the check. The worst differences are given in the
+following table (view less netlist for checks and late clock-to-output,
+netlist less view for early clock-to-output, so that a negative figure is
+optimistic; run R3).
 
-=================================== ==================== ====================
-Pins                                SS                   FF
-=================================== ==================== ====================
-``coreN_lk0_req`` setup             -10.9 to -11.7 ps    within 10 ps
-copy outputs, late clock-to-output  -10.1 to -12.6 ps    within 10 ps
-``scan_out`` late clock-to-output   -13.5 ps             -7.6 ps
-``scan_in`` setup                   -60.6 ps             -31.9 ps
-``scan_en`` setup and hold          -81.5 ps, -47.2 ps   -57.3 ps, -27.7 ps
-``test_mode`` setup and hold        -18.6 ps, -39.9 ps   -9.7 ps, -23.6 ps
-=================================== ==================== ====================
+======================================== ============= ============= =============
+Pins                                     SS            FF            Revision
+======================================== ============= ============= =============
+every input, setup and hold              0.0 ps        0.0 ps        A and B
+``scan_out``, late clock-to-output       -3.8 ps       -3.2 ps       A and B
+``scan_out``, early clock-to-output      +3.8 ps       +3.2 ps       A and B
+other outputs, late clock-to-output      -2.2 ps       -2.0 ps       A and B
+other outputs, early clock-to-output     +2.2 ps       +2.0 ps       A and B
+======================================== ============= ============= =============
 
-Until the top's views are written from flat timing, the chip must time the
-block flat from the delivered netlists and SPEF of both levels with the
-delivered SDC, or allow these margins at the top's pins. The copy's views
-agree with the copy's own netlist within 2.0 ps at SS and FF.
+The input checks agree to the hundredth of a picosecond: the view's plain
+check is ``write_timing_model``'s own, and its derate is moved in from the
+same flat timing that the check repeats, so this row shows that the plain
+checks equal flat timing and survive the Liberty round trip, while the
+derate itself is not timed independently.
+
+The scan outputs differ most because ``write_timing_model`` lumps each output
+net into the pin's capacitance and leaves its resistance out, and the last
+flop of each chain drives its ``scan_out`` across the copy and along the
+top's wires to the west edge.
+
+Release 1.0's top views were written with the copies as their own views,
+whose input checks are single values at a 0 ps data transition and whose
+clock arcs assume a sharp edge at the copy's clock pin, and they left the
+checks of ``scan_en`` and ``test_mode`` without derate. Timed the same way
+(run R2), they were optimistic at SS by up to 12.6 ps on the functional
+pins (``coreN_lk0_req`` setup and the late clock-to-output of the outputs
+driven from the copies) and by up to 81.5 ps on the test pins (``scan_en``
+setup). A chip that read release 1.0's views of the top should read release
+1.1's.
 
 6 Reset Sequence
 ================
