@@ -20,11 +20,12 @@ Specification, and the floorplan, clocking and budgets in the Indigobird-SKC
 Block Specification.
 
 Revision A is signed off at both levels; revision B is not, since its
-copy's equivalence proof is open (the project's open items). The top's
-timing views are optimistic at some pins (section 5.4). Release 1.0 is
-commit ae852fb, whose run R1 (one ``make signoff`` from a clean checkout)
-rebuilt every database named here, gave the same sign-off figures and built
-the hand-off views of both revisions and levels. The partition is signed
+copy's equivalence proof is open (the project's open items). Release 1.1
+is recorded by run R3, one ``make signoff`` of commit 4f37070 that gave the
+same sign-off figures on the databases named here and built and read back
+the hand-off views of both revisions and levels; the top's views are
+written from flat timing since that commit (section 5.4). Release 1.0 is
+commit ae852fb (run R1). The partition is signed
 off as run P9. The top is signed off as run T13E,
 which is the routed top T13 at the present outline taken through the timing
 ECO on its routed database (``make top-eco``). The whole sign-off run of
@@ -642,7 +643,7 @@ Step                            Sessions                        Time a session
 parasitics and netlist          1 a level                       20 to 30 s
 layout check and copy           1 a level, KLayout              2 to 4 s
 copy's views                    3 a revision                    64 to 84 s
-top's views                     3 a revision                    24 to 31 s
+top's views (R3: flat, OpenSTA)  3 a revision                    about 8.4 min
 mode SDC, copy                  2 a revision                    81 to 121 s
 mode SDC, top                   2 a revision                    72 to 80 s
 whole target, four levels       24 OpenROAD sessions            11 min 56 s
@@ -664,9 +665,12 @@ Flat Timing, SRAM Margins and the Delivered Views:
   levels and revisions.
 * ``make handoff-views-check`` compares each timing view with netlist timing
   of its level (the copy alone, the top flat with its copies) at SS and FF.
-  The copy's late and early views agree within 2.0 ps. The top's views fail
-  it, optimistic by up to 12.6 ps on the functional pins and up to 81.5 ps
-  on the test pins at SS (section 5.4).
+  In R2 the copy's late and early views agreed within 2.0 ps and the top's,
+  then written with the copies as views, were optimistic by up to 12.6 ps
+  on the functional pins and 81.5 ps on the test pins at SS. In R3, with the
+  top's views written from flat timing, every view agrees within 3.8 ps
+  (section 5.4) and the check passes. R3 ran all three checks again on its
+  own hand-off with the same results.
 * ``make handoff-bad-inputs`` stops the target on an empty build folder with
   ``HANDOFF FAIL`` before anything is written, fails the layout check on a
   top GDS whose copy was emptied, and stops the early view on a view with a

@@ -50,6 +50,7 @@ T14E  skc_top      7007517    T14 + timing ECO  +1.0      n/r      +2.6    0    
 T13EB skc_top      7007517    T13E + revision B +0.5      0        +4.9    0          0         1,891      top_t13e
 R1    both         7007517    P9, T13E, B again +1.3      0        +5.1    0          0         n/r        release_1_0
 R2    both         7007517    P9, T13E, B again +1.3      0        +5.1    0          0         n/r        handoff_review
+R3    both         7007517    P9, T13E, B again +1.3      0        +5.1    0          0         n/r        release_1_1
 ===== ============ ========== ================= ========= ======== ======= ========== ========= ========== ============
 
 The areas of P1 and P2 were not recorded (n/r). P4's hold is the worst of SS
@@ -82,6 +83,7 @@ T14E is T14's routed database through the same ECO; its figures are sign-off's s
 T13EB is T13E through the top's revision B ECO; its figures are signoff's, from its whole run (SIGNOFF OPEN on the copy's revision B only).
 R1 is the release run, one ``make signoff`` from a clean checkout of commit ae852fb; it rebuilt P9, P9B, T13E and T13EB and gave their figures again (the row shows the top's; the copy's are P9's).
 R2 rebuilt the same four databases from a clean checkout of commit d7894d3 on a slower machine, with the steps after the copy's views run by hand; its figures are sign-off's timing group on the top and the copy's whole runs, and it carries the shift-mode flat timing, the SRAM margins and the read-back of the delivered views.
+R3 is release 1.1's ``make signoff`` of commit 4f37070 on R2's databases (every flow stage up to date by content); every step passed, its figures equal R1's, and the top's views were written from flat timing.
 
 2 Function Runs
 ===============

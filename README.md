@@ -19,19 +19,20 @@ in `runs/skc_part_routed.png`, and the placed top of run T1 in
 `runs/skc_top_placed.png`.
 
 **Status: revision A is signed off at both levels; revision B is not
-signed off.** Release 1.0 is recorded at commit ae852fb in that state (run
-R1, `runs/release_1_0.rst`): one `make signoff` from a clean checkout built
-both levels and both revisions to GDS in 199 minutes, ran `signoff` on all
-four configurations, every own check and the hand-off views, and gave the
-figures of the runs below again to the tenth of a picosecond. Run R2 then
-reviewed the hand-off on the same databases (section Hand-off review); the
-top's timing views are open there, and release 1.1 is not yet recorded.
+signed off.** Release 1.1 is recorded (run R3, `runs/release_1_1.rst`): one
+`make signoff SIGNOFF_FLAGS=--record` of commit 4f37070 ended with exit 0
+and `signoff-all: every step passed` in 307 minutes on this machine. Its
+flows were R2's, stamped by content and up to date; it ran `signoff` on all
+four configurations, the hand-off of both levels and revisions, and every
+own check, including the read-back of the delivered views, and gave every
+sign-off figure below again to the tenth of a picosecond. Release 1.0 is
+commit ae852fb (run R1, `runs/release_1_0.rst`).
 
 The partition `skc_part` reads SIGNOFF PASS at the specification's 54%
 utilization (run P9, 130.464 x 95.580 um, 12,469.7 um2 against the 12,500
 um2 goal, `runs/part_p9.rst`). The top `skc_top` reads SIGNOFF PASS on run
 T13E (commit 0cf9341, whole run with `--record`, `runs/top_t13e.rst`; again
-in R1): T13, the committed flow's routed top at the block outline (554.688
+in R1 and R3): T13, the committed flow's routed top at the block outline (554.688
 x 211.14 um, 117,117 um2 against 118,000 um2), through the timing ECO on its
 routed database (`make top-eco`), with setup +1.3 ps at SS and hold +5.1 ps
 at FF, no slew miss, clocks, LVS, DRC (0 on the 247 of 1,232 windows that
@@ -88,18 +89,34 @@ clean checkout of commit d7894d3 and gave their sign-off figures again
   all corners read the top 6.2 ps better in hold than sign-off at SS), the
   top's input checks carry the derate, and each view has an early view for
   hold (the late view alone was up to 36.4 ps optimistic). The copy's views
-  agree with its netlist within 2.0 ps. **The top's views do not**: they are
-  up to 12.6 ps optimistic on the functional pins and up to 81.5 ps on the
-  test pins at SS, since they are written with the copies as views; this
-  is open (integration datasheet, section 5.4). `make signoff` runs the
-  check and lists it as a failed step until the top's views are written
-  from flat timing.
+  agree with its netlist within 2.0 ps. The top's views, then written with
+  the copies as views, were up to 12.6 ps optimistic on the functional pins
+  and up to 81.5 ps on the test pins at SS. They are now written from both
+  levels' delivered netlists and SPEF timed flat, with `scan_en` and
+  `test_mode` derated too, and in R3 agree with flat timing within 3.8 ps
+  (SS) and 3.2 ps (FF) on both revisions, no arc optimistic (integration
+  datasheet, section 5.4).
 
-Release 1.1 is not recorded. One `make signoff` from a clean checkout with
-these checks in it has not been run: on this machine the flows alone took
-5 hours (the top through its ECO 218 minutes against R1's 84), so R2 ran
-the steps after the copy's views by hand and the top's whole sign-off runs
-were left out.
+## Release 1.1 (run R3)
+
+Release 1.1 is the commit that records run R3 (`runs/release_1_1.rst`),
+whose code is that of commit 4f37070:
+
+| Configuration | `signoff run` | `signoff run --release` |
+|---|---|---|
+| `skc_part` (revision A) | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
+| `skc_top` (revision A) | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) |
+| `skc_part_b` (revision B) | SIGNOFF OPEN (equivalence, 'tool:' row) | SIGNOFF FAIL (equivalence) |
+| `skc_top_b` (revision B) | SIGNOFF OPEN (levels, through the copy's revision B) | SIGNOFF FAIL (levels, through the copy's revision B) |
+
+Closed in 1.1: shift-mode flat timing over every register, the SRAM margin
+estimates, the read-back and identity of the delivered files, the top's
+views (now within 3.8 ps of flat timing) and the review table's final runs.
+Open: revision B's equivalence (the prover's 50,000-conflict limit, four
+parity registers; the stand-in proves them in 74.4 s on R3's build); one
+surviving control mutant in the copy's revision B draw (a fill matching no
+waiting miss entry, which no case sends); CI over its 20-minute aim on this
+machine (2,163 s in its last run on a shared machine).
 
 ## Release 1.0
 
@@ -124,8 +141,10 @@ open item in `signoff/pending`.
 
 The table gives each target of the specification against the latest measured
 figure, with the run that made it (runs are listed in `runs/README.rst`; P9,
-T5 and T6 rest on RTL commit 7007517). Run R1, the release run from a clean
-checkout, gave every P9, P9B, T13E and T13EB figure below again.
+T5 and T6 rest on RTL commit 7007517). Run R3, release 1.1's `make signoff`
+at commit 4f37070, gave every P9, P9B, T13E and T13EB figure below again,
+sign-off's and the own checks' alike, apart from the mutant draw (see
+`runs/release_1_1.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -137,7 +156,7 @@ checkout, gave every P9, P9B, T13E and T13EB figure below again.
 | Lookups per copy | 2 a cycle (2,000 per kcycle) | 2,000 per kcycle | bench, test=workload |
 | Lookup latency | at most 5 cycles | 5 cycles | bench, test=workload |
 | Key-change loop | 8 cycles grant to grant | 8 cycles | bench, test=workload |
-| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 20 of 20 (P9); top 30 of 30 and 20 of 20 (T13E whole run) | sign-off's mutant check, P9, T13E |
+| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 20 of 20 (P9); top 30 of 30 and 20 of 20 (T13E whole run), 30 of 30 and 19 of 20 in R3's draw (survivor: a power-only gate enable term); revision B 28 of 30 and 19 of 20, 30 of 30 and 18 of 20 | sign-off's mutant check, P9, T13E (R3) |
 | Partition utilization | 54% | 54.0% (routed) | P9 |
 | Partition die area | at most 12,500 um2 | 12,469.7 um2 | P9 |
 | Partition aspect | about 3:2 | 1.365 (height set by the stacked tag SRAMs, plan section 12.1) | P9 |
@@ -151,7 +170,7 @@ checkout, gave every P9, P9B, T13E and T13EB figure below again.
 | Spare groups | 2% of cell area, every flop within 30 um | partition 2.22%, 23.9 um; top 2.09%, 25.8 um | P9, T13E |
 | Allow endpoint, revision B | 150 ps of setup slack at SS | +188.4 ps (bank 0), +153.6 ps (bank 1) before the change; +77.3 ps and +95.1 ps through the override | P9, P9B |
 | Scan chains | every chain flushes | copy 4 chains (2,396 flops) clean; top 37 chains (20,698 flops) clean | P9, T13E |
-| Hand-off views read back | (chip integration) | timing from the delivered files within 1.0 ps of sign-off at 24 of 24 level, revision, corner and mode combinations; GDS, netlists and the copy's LEF equal sign-off's inputs; copy's views within 2.0 ps of its netlist; top's views up to 12.6 ps (functional pins) and 81.5 ps (test pins) optimistic at SS, open | P9, P9B, T13E, T13EB (R2) |
+| Hand-off views read back | (chip integration) | timing from the delivered files within 1.0 ps of sign-off at 24 of 24 level, revision, corner and mode combinations; GDS, netlists and the copy's LEF equal sign-off's inputs; copy's views within 2.0 ps of its netlist; top's views within 3.8 ps of both levels timed flat, none optimistic (R2's, written with the copies as views: 12.6 ps and 81.5 ps optimistic) | P9, P9B, T13E, T13EB (R3, commit 4f37070) |
 | Base layers, revision B | XOR clean against revision A below M1 | 16 of 16 layers equal at both levels (own `make xor-base`) | P9B, T13E revision B |
 
 ## Using the repository
