@@ -43,13 +43,25 @@ module ahb_cdc (
   );
 
   // After a core reset the side arms only once the request is seen low, so a
-  // transfer that straddled the reset is never performed twice. The AHB side
+  // transfer that straddled the reset is not performed after it. The AHB side
   // keeps its request up until it sees either the acknowledge or the core
-  // down, and armed stays low for that whole time.
+  // down, and armed stays low for that whole time. The synchronizer shows its
+  // own reset value until the second edge after the reset, so its output
+  // counts only from then on.
+  logic [1:0] sampled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sampled <= 2'b00;
+    end else begin
+      sampled <= {sampled[0], 1'b1};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
-    end else if (!request_seen) begin
+    end else if (sampled[1] & !request_seen) begin
       armed <= 1'b1;
     end
   end

@@ -91,19 +91,22 @@ module kc_commit (
   // Commit queue, west end
   // --------------------------------------------------------------------------
 
-  // Entry 0 is the head and drives the port directly. The grant limit keeps
-  // the queue from ever holding more than DEPTH changes.
+  // Entry 0 is the head. The grant limit keeps the queue from ever holding
+  // more than DEPTH changes. The head is not offered in the cycle after an
+  // acceptance, so commits are at least two cycles apart and each one gives
+  // its own one-cycle commit pulse to the copies and ks_done to its core.
   logic [DEPTH-1:0]       entry_valid;
   logic [DEPTH-1:0][45:0] entry_data;
   logic [DEPTH-1:0][2:0]  entry_core;
 
   logic push;
   logic pop;
+  logic issued_valid;
 
-  assign kc_valid = entry_valid[0];
+  assign kc_valid = entry_valid[0] & !issued_valid;
   assign kc_data  = entry_data[0];
   assign push     = staged_valid;
-  assign pop      = entry_valid[0] & kc_ready;
+  assign pop      = kc_valid & kc_ready;
 
   logic [DEPTH-1:0]       shifted_valid;
   logic [DEPTH-1:0][45:0] shifted_data;
@@ -171,7 +174,6 @@ module kc_commit (
   // The accepted commit takes two stages back to the spine centre, where it
   // enters the broadcast register. HOLD and the outstanding count are relayed
   // through the same quarter point.
-  logic       issued_valid;
   logic [2:0] issued_core;
 
   logic return_enable;

@@ -206,12 +206,19 @@ module rc_merge #(
   // Drain candidates
   // ---------------------------------------------------------------------------
   // The candidate is registered and may already be retired by a write of its
-  // bank. It is dropped for one cycle after every such write.
+  // bank. It is dropped for one cycle after a write that retires that entry;
+  // a write that retires another entry, or none, leaves it offered.
+  logic [1:0] candidate_retired;
+
+  for (genvar b = 0; b < 2; b++) begin : g_candidate
+    assign candidate_retired[b] = |(retire_at & drain_pick[b]);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_valid <= 2'b00;
     end else begin
-      drain_valid <= drain_found & ~retire;
+      drain_valid <= drain_found & ~candidate_retired;
     end
   end
 
