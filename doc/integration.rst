@@ -618,6 +618,8 @@ The block relies on the following from its neighbours:
 * Memory accepts castouts and commits and applies them in the order it
   accepts them. ``kc_ready`` does not wait for the miss port, and
   ``miss_ready`` does not wait for a commit.
+* After a core reset memory offers no fill for a miss request that it
+  accepted before ``rst_n`` rose (Interface Specification, section 8.4).
 * Each core repeats each key set for which it has not seen ``ks_done`` after
   a core reset, and repeats a lookup answered with the retry code.
 * Each core takes each lookup response in the cycle it is given, since the

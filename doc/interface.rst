@@ -71,7 +71,7 @@ The ports common to all cores are given in the following table.
 Port               Dir   Width Clock    Budget     Use
 ================== ===== ===== ======== ========== ======================================
 clk                in    1              none       core clock, 800 MHz
-hclk               in    1              none       AHB clock, 400 MHz, asynchronous
+hclk               in    1              none       AHB clock, up to 400 MHz, asynchronous
 rst_n              in    1     async    none       core-domain reset, active low
 hrst_n             in    1     async    none       AHB-domain reset, active low
 kc_valid           out   1     clk      680 ps     key commit valid
@@ -369,7 +369,11 @@ request waits at X, and answers later by the same number of cycles, when:
 A request for the same frame as an older request of the other port waits
 until that request has been dispatched. Otherwise, when both ports want one
 bank in one cycle, the port that lost the previous conflict in that bank goes
-first, and port 0 goes first at the first conflict after reset.
+first, and port 0 goes first at the first conflict after reset. Only a cycle
+in which requests of both ports may be dispatched to the bank and one of them
+is counts as a conflict for this order. A wait for an older request of the
+same frame, or a slot taken by a key change, fill or drain, leaves the order
+unchanged.
 
 7.5 What a response reflects
 ----------------------------
@@ -406,6 +410,11 @@ miss request. The miss port sends the oldest castout that is waiting and not
 held. If there is none, it sends the oldest miss request not yet sent. The
 block holds ``miss_valid`` and ``miss`` until they are accepted.
 
+When lookups of both banks miss in one cycle and only one entry is free,
+which of them gets it is free, and the other is answered as with all four
+entries in use. Of two entries allocated in one cycle, bank 0's is the older
+on the miss port.
+
 8.2 Fill
 --------
 
@@ -420,8 +429,10 @@ A matching fill is written as follows:
 #. New lookups to its set are held at X from the cycle after the fill is
    accepted.
 #. The fill waits until no lookup to the set is in R or P.
-#. It reads the set and picks the victim way. An invalid way is picked first,
-   else the next way of the bank's round-robin pointer.
+#. It reads the set and picks the victim way. The lowest-numbered invalid way
+   is picked first. Otherwise the victim is the way that the bank's
+   round-robin pointer names. The pointer is 0 after a core reset and moves to
+   the next way after each fill that evicts a valid way.
 #. If the victim is valid, it makes a castout. Any merge-buffer entry of the
    victim is folded into the castout's R and C and removed.
 #. It writes the new tag and key byte, then releases the set.
@@ -439,6 +450,12 @@ castout register. A castout of a frame on the copy's key-change list is held,
 not offered, until that frame leaves the list. The miss entry is freed when its
 fill is written and its castout, if any, has been accepted.
 
+A lookup can allocate the freed entry in P (cycle t+3 for a lookup accepted
+in cycle t that does not wait) from the latest of these cycles: the cycle
+after ``fill_ready`` is high again following the entry's fill, the second
+cycle after its miss request was accepted, and the second cycle after its
+castout, if any, was accepted.
+
 8.4 Memory side
 ---------------
 
@@ -451,6 +468,12 @@ model does so:
 * a castout ORs its R and C into memory's byte for the frame, because several
   copies may hold the frame
 * a commit replaces memory's byte for the frame with ``kc_data``'s byte
+* after a core reset it offers no fill for a miss request that it accepted
+  before ``rst_n`` rose
+
+A fill matches by frame only, so a fill for a request from before the reset
+could meet a new miss of the same frame and install a byte read before a
+later commit.
 
 9 Key Sets and Commits
 ======================
@@ -476,7 +499,11 @@ cycles apart.
 
 A change enters the four-entry commit queue once all eight copies have
 acknowledged it. The queue offers changes on ``kc_valid`` and ``kc_data`` in
-grant order. When a commit is accepted the block does three things:
+grant order. A change is offered two cycles after all its acknowledgements
+are seen, which is ten cycles after its grant without contention when the
+queue is empty. ``kc_valid`` is low in the cycle after each accepted commit,
+so commits are accepted at least two cycles apart. When a commit is accepted
+the block does three things:
 
 * it counts the commit in ``KSCOUNT``
 * it raises the requesting core's ``ks_done`` for one cycle, at most eight
@@ -521,8 +548,7 @@ Transfer                                       Answer
 ``ahb_trans[1]`` = 0 (IDLE or BUSY)            OKAY, no wait state
 ``ahb_size`` not 3'b010, or ``ahb_addr[1:0]``  ERROR, nothing performed
 not 0
-any transfer once the core reset is seen       ERROR, nothing performed
-in ``hclk``
+any transfer captured while ``rst_n`` is low   ERROR, nothing performed
 word read or write                             wait states while the transfer crosses to ``clk``, then OKAY
 ============================================== =============================================================
 
@@ -581,6 +607,15 @@ low. It must be held low for at least two ``clk`` cycles. The behaviour of
 each port is given in the following table, where r is the first ``clk`` edge
 at which ``rst_n`` is high again.
 
+The reset reaches the copies and the top's units through pipelined
+distribution (Block Specification, section 2.3), so the core ports given as
+low in the table are low from the second ``clk`` edge after ``rst_n`` falls.
+A lookup may still be answered before then. A transfer accepted at either of
+the first two edges is lost as one in flight: a lookup is not answered, a
+fill is dropped, a key set is discarded, a miss request or castout taken by
+memory is forgotten by the block, and a commit taken by memory may lose its
+``ks_done``.
+
 ===================== ================================ ===================================================
 Port                  During the core reset            After it
 ===================== ================================ ===================================================
@@ -603,8 +638,9 @@ At the partition, ``kack`` and ``kack_perr`` are low while the copy's
 ``rst_n`` is low, and the core-edge ports behave as at the top.
 
 The cores repeat each key set for which they have not seen ``ks_done``. A
-key set whose commit was accepted just before the reset may lose its
-``ks_done`` and be repeated, which sets the same byte again.
+key set whose commit was accepted just before the reset, or at either of the
+first two ``clk`` edges after ``rst_n`` falls, may lose its ``ks_done`` and be
+repeated, which sets the same byte again.
 
 11.2 AHB reset
 --------------
@@ -807,8 +843,9 @@ one later.
 ------------------------------------
 
 A read of ``STATUS`` or ``KSCOUNT`` returns the values in the ``clk`` cycle in
-which it is performed. Whether a commit accepted in that same cycle is counted
-is free.
+which it is performed, which is the cycle in which a write would be performed
+(section 12.14). Whether a commit accepted in that same cycle is counted is
+free.
 
 13 Rules Settled by the Protocol Models
 =======================================

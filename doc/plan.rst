@@ -212,8 +212,9 @@ once ``MERGE_DEPTH`` - 6 entries are in use.
 The miss queue holds four outstanding misses for both banks, merged by frame.
 Each entry has its own castout register, and accepting a fill does not
 depend on the miss port. An entry is freed only when its fill is written and its
-castout, if any, has been accepted. The victim is an invalid way if there is
-one, else the next way of a round-robin pointer kept for each bank.
+castout, if any, has been accepted. The victim is the lowest-numbered invalid
+way if there is one, else the way named by a round-robin pointer kept for each
+bank (Interface Specification, section 8.2).
 
 4 Top
 =====
