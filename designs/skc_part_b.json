@@ -60,7 +60,9 @@
       "+test=backpressure",
       "+test=retry",
       "+test=random +seed=1",
-      "+test=random +seed=2 +verilator+rand+reset+2"
+      "+test=random +seed=2 +verilator+rand+reset+2",
+      "+test=commit_pulses",
+      "+test=drain_between_fills"
     ],
     "defines": [
       "SKC_REVISION_B"

@@ -958,19 +958,22 @@ module skc_tb;
     wait_cycles(300);
 
     case (test_name)
-      "workload":     test_workload();
-      "reset_core":   test_reset_core();
-      "reset_ahb":    test_reset_ahb();
-      "review":       test_review();
-      "review2":      test_review2();
-      "ce10":         test_ce10();
-      "errors":       test_errors();
-      "backpressure": test_backpressure();
-      "retry":        test_retry();
-      "random":       test_random();
-      "override":     test_override();
-      "kperr_sticky": test_kperr_sticky();
-      default:        sb.fail($sformatf("unknown test %s", test_name));
+      "workload":            test_workload();
+      "reset_core":          test_reset_core();
+      "reset_ahb":           test_reset_ahb();
+      "review":              test_review();
+      "review2":             test_review2();
+      "ce10":                test_ce10();
+      "errors":              test_errors();
+      "backpressure":        test_backpressure();
+      "retry":               test_retry();
+      "random":              test_random();
+      "override":            test_override();
+      "kperr_sticky":        test_kperr_sticky();
+      "commit_pulses":       test_commit_pulses();
+      "drain_between_fills": test_drain_between_fills();
+      "ahb_write_reset":     test_ahb_write_reset();
+      default:               sb.fail($sformatf("unknown test %s", test_name));
     endcase
 
     stop_traffic();

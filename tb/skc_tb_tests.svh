@@ -1875,3 +1875,262 @@
       end
     end
   endtask
+
+  // ==========================================================================
+  // Commit pulses of one core's key sets
+  // ==========================================================================
+
+  // kcb_commit follows each accepted commit through the broadcast pipeline,
+  // so commits accepted in two cycles in a row would reach every copy as one
+  // pulse two cycles long. The copies' pins lie inside the top, which the
+  // bench cannot reach on netlists, so the check is made at kc_valid and
+  // kc_ready, where commits are at least two cycles apart (Interface
+  // Specification, section 9.2).
+  task automatic commit_pulse_round(int count, int base);
+    longint grants_before;
+    longint accepts [$];
+    longint pulses [$];
+    bit     accept_last;
+    bit     done_last [8];
+
+    // every key set granted and listed, with kc_ready low
+    kc_ready_force = 0;
+    grants_before  = sb.grants;
+    for (int k = 0; k < count; k++) key_set_now(0, make_frame(base + k, 40 + k, k % 2), clean_byte(k + 2));
+    for (int waited = 0; waited < 200 && sb.grants < grants_before + count; waited++) @(posedge clk);
+    if (sb.grants < grants_before + count) sb.fail($sformatf("core 0: %0d of %0d key sets granted with kc_ready low", sb.grants - grants_before, count));
+    wait_offered(100);
+    wait_cycles(40);
+
+    // commits taken in every cycle from here on
+    kc_ready_force = 1;
+    accept_last    = 0;
+    foreach (done_last[c]) done_last[c] = 0;
+    for (int waited = 0; waited < 16 * count + 20; waited++) begin
+      longint now;
+      bit     accepted;
+      @(negedge clk);
+      now      = cycle + 1;
+      accepted = kc_valid && kc_ready;
+      if (accepted) begin
+        if (accept_last) sb.fail($sformatf("cycles %0d and %0d: commits accepted in two cycles in a row, so kcb_commit is high at every copy in two cycles in a row", now - 1, now));
+        accepts.push_back(now);
+      end
+      for (int c = 0; c < 8; c++) begin
+        if (ks_done[c] && done_last[c]) sb.fail($sformatf("core %0d: ks_done high in two cycles in a row (cycles %0d and %0d)", c, now - 1, now));
+        if (c == 0 && ks_done[c] && !done_last[c]) pulses.push_back(now);
+        done_last[c] = ks_done[c];
+      end
+      accept_last = accepted;
+    end
+    kc_ready_force = -1;
+
+    // one pulse for each commit, in order, within eight cycles of it
+    if (accepts.size() != count) sb.fail($sformatf("core 0: %0d of %0d queued key sets committed", accepts.size(), count));
+    if (pulses.size() != accepts.size()) sb.fail($sformatf("core 0: %0d ks_done pulses for %0d accepted commits, expected one for each", pulses.size(), accepts.size()));
+    for (int i = 0; i < accepts.size() && i < pulses.size(); i++) begin
+      if (pulses[i] <= accepts[i] || pulses[i] > accepts[i] + DONE_WINDOW)
+        sb.fail($sformatf("core 0: ks_done pulse %0d in cycle %0d for the commit accepted in cycle %0d, expected 1 to %0d cycles after it", i, pulses[i], accepts[i], DONE_WINDOW));
+    end
+    wait_all(1000);
+  endtask
+
+  task automatic test_commit_pulses();
+    limit_cycles = 3000;
+    commit_pulse_round(2, 3600);
+    commit_pulse_round(4, 3610);
+  endtask
+
+  // ==========================================================================
+  // Merge drains between back-to-back fills
+  // ==========================================================================
+
+  // A lookup on port 0 waits behind at most one older store in the port's
+  // skid buffer. Each of the two may need one drain before X takes it, and a
+  // third drain is allowed as margin. A drain at the high-water mark waits at
+  // most for the fill in flight, which is written within 10 cycles
+  // (Interface Specification, section 13), and then holds the bank for its
+  // own three slots. The bound is the bench's own.
+  localparam int DRAIN_WAIT = 3 * (10 + 3) + LATENCY;
+
+  task automatic test_drain_between_fills();
+    frame_t stored [$];
+    frame_t fetched [$];
+    longint accepted [$];
+    longint start;
+    longint last_store;
+    longint fill_taken;
+    int     busy [8];
+    int     fill_idle;
+    int     answered;
+    int     fetches;
+    int     worst_wait;
+    int     worst_fill;
+    int     fill_count;
+    bit     missing;
+
+    limit_cycles = 5000;
+    fill_min[0] = 1;
+    fill_max[0] = 1;
+
+    // key 1 clean in bank 0, key 2 with R and C in bank 1
+    for (int s = 0; s < 60; s++) begin
+      stored.push_back(make_frame(3700, s, 0));
+      sb.preset(stored[$], {4'd1, 1'b0, 1'b0, 1'b0});
+    end
+    for (int k = 0; k < 8; k++) begin
+      fetched.push_back(make_frame(3710 + k, 20 + k, 1));
+      sb.preset(fetched[$], {4'd2, 1'b0, 1'b1, 1'b1});
+    end
+
+    // one fill alone gives the uncontended figure
+    push_lookup(0, 0, simple_request(stored[0], 1'b0, 1'b1, 4'd0));
+    fill_busy_cycles(8'h01, 200, busy);
+    fill_idle = busy[0];
+    if (fill_idle < 0) sb.fail("copy 0: uncontended fill not taken and written within 200 cycles");
+    wait_idle(8'h01, 500);
+
+    // every frame installed by probes on port 0
+    for (int round = 0; round < 12; round++) begin
+      missing = 0;
+      foreach (stored[i]) if (!cached(0, stored[i])) begin
+        push_lookup(0, 0, simple_request(stored[i], 1'b0, 1'b1, 4'd0));
+        missing = 1;
+      end
+      foreach (fetched[i]) if (!cached(0, fetched[i])) begin
+        push_lookup(0, 0, simple_request(fetched[i], 1'b0, 1'b1, 4'd0));
+        missing = 1;
+      end
+      if (!missing) break;
+      wait_idle(8'h01, 2000);
+    end
+    if (missing) sb.fail("copy 0: frames of the fill stream case could not be installed");
+    wait_cycles(20);
+
+    // port 1 probes new frames of bank 0, port 0 stores to the installed ones
+    for (int k = 0; k < 1600; k++) push_lookup(0, 1, simple_request(make_frame(3800 + k / 100, 100 + k % 100, 0), 1'b0, 1'b1, 4'd0));
+    foreach (stored[i]) push_lookup(0, 0, simple_request(stored[i], 1'b1, 1'b0, 4'd0));
+
+    // fetches of bank 1 after 200 cycles, then 1,000 cycles of measurement
+    start      = cycle + 1;
+    last_store = -1;
+    fill_taken = -1;
+    answered   = 0;
+    fetches    = 0;
+    worst_wait = 0;
+    worst_fill = 0;
+    fill_count = 0;
+    for (int step = 0; step < 1200; step++) begin
+      longint now;
+      if (step == 200) for (int k = 0; k < 400; k++) push_lookup(0, 0, simple_request(fetched[k % 8], 1'b0, 1'b0, 4'd0));
+      @(negedge clk);
+      now = cycle + 1;
+      if (lk_req_valid[0][0] && lk_req_ready[0][0]) accepted.push_back(now);
+      if (lk_rsp_valid[0][0] && accepted.size() != 0) begin
+        int waited;
+        waited = int'(now - accepted.pop_front());
+        if (answered >= stored.size()) fetches++;
+        else last_store = now;
+        if (waited > worst_wait) worst_wait = waited;
+        answered++;
+      end
+      if (fill_taken >= 0 && fill_ready[0]) begin
+        if (now - fill_taken > worst_fill) worst_fill = int'(now - fill_taken);
+        fill_taken = -1;
+      end else if (fill_taken < 0 && fill_valid[0] && fill_ready[0]) begin
+        fill_taken = now;
+        if (step >= 200) fill_count++;
+      end
+    end
+
+    // lookups still waiting count with their age so far
+    foreach (accepted[i]) if (cycle + 1 - accepted[i] > worst_wait) worst_wait = int'(cycle + 1 - accepted[i]);
+    $display("drain between fills: last store answered after %0d cycles, %0d of 400 fetches answered, worst wait %0d cycles, %0d fills, longest fill %0d cycles (%0d alone)",
+             last_store - start, fetches, worst_wait, fill_count, worst_fill, fill_idle);
+    if (directed[0][1].items.size() == 0) sb.fail("copy 0 port 1: probe stream ended before the measurement did");
+    if (fill_count < 60) sb.fail($sformatf("copy 0: %0d fills in 1,000 cycles, so bank 0 was not kept filling", fill_count));
+    if (fetches < 400)
+      sb.fail($sformatf("copy 0 port 0: %0d of 400 fetches to idle bank 1 answered in 1,000 cycles, though a drain at the high-water mark must get bank 0 between two fills", fetches));
+    if (worst_wait > DRAIN_WAIT)
+      sb.fail($sformatf("copy 0 port 0: a lookup waited %0d cycles for its response, at most %0d with a drain at the high-water mark between two fills", worst_wait, DRAIN_WAIT));
+    if (fill_idle >= 0 && worst_fill > fill_idle + 7)
+      sb.fail($sformatf("copy 0: a fill among back-to-back fills held fill_ready low %0d cycles, %0d uncontended, and a fill is written within 10 cycles", worst_fill, fill_idle));
+
+    directed[0][1].items.delete();
+    wait_idle(8'h01, 3000);
+  endtask
+
+  // ==========================================================================
+  // Register write across a short core reset
+  // ==========================================================================
+
+  // time of the last clk edge
+  realtime clk_rise_time;
+
+  always @(posedge clk) clk_rise_time = $realtime;
+
+  // The write's request reaches the core side at the hclk edge that ends its
+  // first data cycle, E0 is the next clk edge, and rst_n is low from just
+  // after E0 to just before E3. A write is performed four clk edges after
+  // that hclk edge at the earliest (Interface Specification, section 12.14),
+  // so this one is not performed before the reset and must end in ERROR with
+  // CTRL left at 0. The hclk edge that starts each attempt is placed at a
+  // chosen phase against clk, in steps of one 25th of a clk cycle.
+  task automatic write_across_reset(int phase);
+    realtime     rise;
+    real         offset;
+    bit          placed;
+    bit          refused;
+    bit          error;
+    int          starts;
+    string       where;
+    logic [31:0] data;
+
+    // crossing idle, then the start edge at its phase
+    repeat (4) @(posedge hclk);
+    placed = 0;
+    for (int waited = 0; waited < 30 && !placed; waited++) begin
+      @(posedge hclk);
+      offset = $realtime - clk_rise_time;
+      placed = offset >= phase * clk_period / 25.0 && offset < (phase + 1) * clk_period / 25.0;
+    end
+    if (!placed) begin
+      sb.fail($sformatf("write across a core reset: no hclk edge at phase %0d of 25 against clk", phase));
+      return;
+    end
+
+    @(negedge hclk);
+    starts = ahb_data_starts;
+    fork
+      begin
+        logic [31:0] unused;
+        ahb_transfer(1'b1, REG_CTRL, 3'b010, 32'd1, unused, refused);
+      end
+      begin
+        do @(posedge clk); while (ahb_data_starts == starts);
+        #0.1 rst_n <= 1'b0;
+        @(posedge clk);
+        @(posedge clk);
+        #(clk_period - 0.1) rst_n <= 1'b1;
+        rise = $realtime;
+      end
+    join
+
+    // first transfer 10 hclk cycles after rst_n rose
+    while ($realtime - rise < 10.0 * hclk_period) @(posedge hclk);
+    @(negedge hclk);
+    ahb_transfer(1'b0, REG_CTRL, 3'b010, 32'd0, data, error);
+
+    where = $sformatf("hclk phase %0d ps", int'(offset * 1000.0));
+    if (!refused) sb.fail($sformatf("%s: CTRL write crossing as rst_n fell answered OKAY, though it cannot have been performed before the reset", where));
+    if (error) sb.fail($sformatf("%s: CTRL read 10 hclk cycles after rst_n rose answered ERROR", where));
+    else if (data !== 32'd0) sb.fail($sformatf("%s: CTRL reads %08h after a core reset, so a write of 1 answered ERROR across it was performed", where, data));
+  endtask
+
+  // hclk at 2.6 ns gains 100 ps on two clk cycles in every hclk cycle, so
+  // each of the 25 phases comes round within 25 hclk cycles.
+  task automatic test_ahb_write_reset();
+    limit_cycles = 8000;
+    hclk_period  = 2.6;
+    for (int phase = 0; phase < 25; phase++) write_across_reset(phase);
+  endtask
