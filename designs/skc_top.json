@@ -74,8 +74,8 @@
       "+test=retry",
       "+test=random +seed=1",
       "+test=random +seed=2 +verilator+rand+reset+2",
-      "+test=override",
-      "+test=kperr_sticky"
+      "+test=revision",
+      "+test=repairs"
     ]
   },
   "spec": "doc/plan.rst",

@@ -936,6 +936,7 @@ package skc_bench_pkg;
   class Scoreboard;
     longint    now;
     int        errors;
+    int        shown;
     bit        txn;
     bit        measure;
     int        latency_max;
@@ -973,6 +974,7 @@ package skc_bench_pkg;
       for (int c = 0; c < COPIES; c++) copies[c] = new(c, this);
       now          = 0;
       errors       = 0;
+      shown        = 0;
       txn          = 0;
       measure      = 0;
       latency_max  = 0;
@@ -988,9 +990,11 @@ package skc_bench_pkg;
       foreach (ks_ready_last[c]) ks_ready_last[c] = 0;
     endfunction
 
+    // the first 20 of each case are shown
     function void fail(string text);
       errors++;
-      if (errors <= 20) $display("ERROR: %s", text);
+      shown++;
+      if (shown <= 20) $display("ERROR: %s", text);
     endfunction
 
     // ------------------------------------------------------------------------

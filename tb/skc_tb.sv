@@ -267,6 +267,7 @@ module skc_tb;
   int        seed;
   longint    cycle;
   longint    limit_cycles;
+  longint    case_start;
 
   // reset tracking
   longint    reset_fall;
@@ -459,7 +460,7 @@ module skc_tb;
 
     drive();
 
-    if (cycle >= limit_cycles) begin
+    if (cycle - case_start >= limit_cycles) begin
       $display("ERROR: watchdog, test %s still running in cycle %0d", test_name, cycle);
       $display("BENCH FAIL");
       $finish;
@@ -893,6 +894,58 @@ module skc_tb;
   `include "tb/skc_tb_revb.svh"
 
   // ==========================================================================
+  // Case boundaries
+  // ==========================================================================
+
+  // every queue drained and every open item checked, as at the end of a run
+  task automatic settle_case();
+    stop_traffic();
+    kc_ready_force = 1;
+    for (int c = 0; c < 8; c++) begin
+      miss_ready_force[c] = 1;
+      fill_min[c] = 4;
+      fill_max[c] = 12;
+    end
+    wait_all(4000);
+    wait_cycles(80);
+    wait_all(4000);
+    sb.final_checks();
+  endtask
+
+  // A later case of a combined run starts as a run does, from the default
+  // settings, a core reset and the sweep. Its watchdog counts from the
+  // reset, which stands in for the power-up reset of its own run.
+  task automatic next_case(string name);
+    settle_case();
+
+    // settings of the start of a run
+    default_settings();
+    hclk_period  = 2.5;
+    stream_watch = 0;
+    for (int c = 0; c < 8; c++) begin
+      for (int p = 0; p < 2; p++) begin
+        pool[c][p].items.delete();
+        hot[c][p].items.delete();
+        directed[c][p].items.delete();
+      end
+      key_queue[c].items.delete();
+    end
+    key_pool.items.delete();
+
+    // core reset and sweep
+    @(posedge clk);
+    case_start   = cycle;
+    limit_cycles = 40000;
+    rst_n <= 1'b0;
+    wait_cycles(32);
+    rst_n <= 1'b1;
+    wait_cycles(300);
+
+    if (!sb.txn) $display("case %s from cycle %0d, %0d errors before it", name, cycle, sb.errors);
+    sb.shown = 0;
+  endtask
+
+  // ==========================================================================
   // Start, test selection and verdict
   // ==========================================================================
 
@@ -945,6 +998,7 @@ module skc_tb;
     sb.txn       = $test$plusargs("txn");
     ahb_trace    = $test$plusargs("ahbtrace");
     limit_cycles = 40000;
+    case_start   = 0;
 
     // power-up reset of both domains
     rst_n  = 1'b0;
@@ -973,20 +1027,12 @@ module skc_tb;
       "commit_pulses":       test_commit_pulses();
       "drain_between_fills": test_drain_between_fills();
       "ahb_write_reset":     test_ahb_write_reset();
+      "repairs":             test_repairs();
+      "revision":            test_revision();
       default:               sb.fail($sformatf("unknown test %s", test_name));
     endcase
 
-    stop_traffic();
-    kc_ready_force = 1;
-    for (int c = 0; c < 8; c++) begin
-      miss_ready_force[c] = 1;
-      fill_min[c] = 4;
-      fill_max[c] = 12;
-    end
-    wait_all(4000);
-    wait_cycles(80);
-    wait_all(4000);
-    sb.final_checks();
+    settle_case();
 
     $display("test %s: %0d cycles, %0d commits, %0d errors", test_name, cycle, sb.commits, sb.errors);
     if (sb.errors == 0) $display("BENCH PASS");

@@ -406,3 +406,13 @@
     wait_cycles(300);
     kperr_expect(1'b0, "STATUS.KPERR after a core reset");
   endtask
+
+  // ==========================================================================
+  // Revision cases in one run
+  // ==========================================================================
+
+  task automatic test_revision();
+    test_override();
+    next_case("kperr_sticky");
+    test_kperr_sticky();
+  endtask

@@ -2134,3 +2134,16 @@
     hclk_period  = 2.6;
     for (int phase = 0; phase < 25; phase++) write_across_reset(phase);
   endtask
+
+  // ==========================================================================
+  // Repair cases in one run
+  // ==========================================================================
+
+  // ahb_write_reset slows hclk, so it goes last
+  task automatic test_repairs();
+    test_commit_pulses();
+    next_case("drain_between_fills");
+    test_drain_between_fills();
+    next_case("ahb_write_reset");
+    test_ahb_write_reset();
+  endtask
