@@ -56,8 +56,9 @@ define part_stage
 	fi
 endef
 
-PART_RTL     := designs/skc_part.json \
-                $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/designs/skc_part.json'))['files']))")
+# The design file also holds the bench's run list, which is no input of the
+# flow, so only the sources it names are hashed.
+PART_RTL     := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/designs/skc_part.json'))['files']))")
 PART_SETUP   := flow/skc_part/config.mk constraints/skc_part.sdc
 
 # -----------------------------------------------------------------------------
