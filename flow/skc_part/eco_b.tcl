@@ -209,6 +209,50 @@ foreach bank {0 1} {
   }
   puts "eco_b: bank $bank uses spare_$best, [format %.1f [expr {double([distance [centre $ao] $here]) / $dbu}]] um\
  from [$driver getName], allow [$allow getName] loads moved: [join $load_names {, }]"
+
+  # Cells that read the complement of a cone term, as NOT allow for a store,
+  # move to the NAND2 of the free group nearest to them, which inverts the
+  # new allow.
+  set complement_uses [dict get $eco_nets $bank side_uses_complement]
+  if {![llength $complement_uses]} continue
+  set pins {}
+  foreach entry $complement_uses {
+    lassign $entry name pin
+    lappend pins [[$block findInst $name] findITerm $pin]
+  }
+  set here [centre [[lindex $pins 0] getInst]]
+  set best ""
+  set best_cost 1e18
+  foreach number $free {
+    if {$number in $used} continue
+    set cost [distance [centre [dict get $groups $number nand]] $here]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $number
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 979 "eco_b: no free spare group left for the complement of bank $bank"
+  }
+  lappend used $best
+  set inverter [dict get [dict get $groups $best] nand]
+  set allow_n [odb::dbNet_create $block ${prefix}_allow_n]
+  $inverter setDoNotTouch 0
+  connect_pin $inverter A $allow_b
+  connect_pin $inverter B $allow_b
+  connect_pin $inverter Y $allow_n
+  $inverter setDoNotTouch 1
+  dict set touched [$allow_n getName] $allow_n
+  set load_names {}
+  foreach iterm $pins {
+    set net [$iterm getNet]
+    dict set touched [$net getName] $net
+    $iterm disconnect
+    $iterm connect $allow_n
+    lappend load_names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  puts "eco_b: bank $bank complement from spare_${best}_nand, [format %.1f [expr {double($best_cost) / $dbu}]] um\
+ from [lindex $load_names 0], loads moved: [join $load_names {, }]"
 }
 
 # -----------------------------------------------------------------------------

@@ -200,8 +200,9 @@ def main():
 
         # Synthesis may also read terms inside the allow cone elsewhere, for
         # example (access_key == 0 | access_key == key) for allow AND store.
-        # Such a cell is moved onto the new allow net when that leaves its
-        # revision A function as it is, and the change stops otherwise.
+        # Such a cell is moved onto the new allow net, or onto its complement,
+        # when that leaves its revision A function as it is, and the change
+        # stops otherwise.
         cone = set()
         stack = [root]
         while stack:
@@ -217,6 +218,7 @@ def main():
                 if output not in cone:
                     side_uses[output] = drivers[output]
         moved = []
+        complemented = []
         for output, (name, master, nets, inputs, code) in sorted(side_uses.items()):
             # other inputs are traced back a few levels, and what lies beyond
             # becomes a free variable
@@ -252,9 +254,15 @@ def main():
             before = eval(code, {}, dict(zip(inputs, [table_of(item) for item in nets]))) & mask
             after = eval(code, {}, dict(zip(inputs, [table_of(root) if item in internal else table_of(item)
                                                      for item in nets]))) & mask
-            if before != after:
+            complement = eval(code, {}, dict(zip(inputs, [mask ^ table_of(root) if item in internal
+                                                          else table_of(item) for item in nets]))) & mask
+            pins = [f"{name} {pin}" for pin, item in zip(inputs, nets) if item in internal]
+            if before == after:
+                moved += pins
+            elif before == complement:
+                complemented += pins
+            else:
                 fail(f"bank {bank}: {name} ({master}) reads the allow cone but is no function of allow")
-            moved += [f"{name} {pin}" for pin, item in zip(inputs, nets) if item in internal]
 
         # An inverted QN (the register's own value on QN) would need an
         # inverter in front of the spare gates, which the cell table lacks.
@@ -267,7 +275,10 @@ def main():
         lines.append(f"dict set eco_nets {bank} allow {{{root}}}")
         lines.append(f"dict set eco_nets {bank} allow_driver {{{drivers[root][0]}}}")
         lines.append(f"dict set eco_nets {bank} side_uses {{{' '.join('{' + item + '}' for item in moved)}}}")
+        lines.append(f"dict set eco_nets {bank} side_uses_complement {{{' '.join('{' + item + '}' for item in complemented)}}}")
         print(f"eco_b_nets: bank {bank} allow read inside its cone by {len(moved)} pins: {', '.join(moved) or 'none'}")
+        print(f"eco_b_nets: bank {bank} complement of allow read inside its cone by {len(complemented)} pins: "
+              f"{', '.join(complemented) or 'none'}")
         for label, key in (("spo", OVERRIDE), ("key6", ("p_key_byte", 6)), ("key5", ("p_key_byte", 5)),
                            ("key4", ("p_key_byte", 4)), ("key3", ("p_key_byte", 3))):
             name, net = registers[(bank,) + key]
