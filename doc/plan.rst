@@ -641,11 +641,18 @@ AO22      A1 = AOI22 output, A2 = NOR2 output, B1, B2 =      revision B allow, t
 ========= ================================================== ============================================
 
 The term takes three gate levels from the registers, and the allow path
-gains one AO22 and the wire to the group. In P8 the allow term of each bank
-is a single net, the output of an OR3, so the AO22 goes between that net and
-its loads. Bank 0's ``p_request[45]`` register was placed about 45 um from
-its allow logic, so one input of that bank's term is longer than the 30 um
-reach assumed in section 12.5.
+gains one AO22 and the wire to the group. In P10 the allow term of each bank
+is a single net (bank 0 the output of an OR3, bank 1 of a NAND2), so the AO22
+goes between that net and its loads. The groups lie 15.3 um and 9.9 um from
+those gates.
+
+Synthesis also reads terms inside the allow cone elsewhere. A cell whose
+revision A function stays the same with the new allow in place of such a term
+moves to the new allow, as bank 0's cell for allow AND store does. Bank 1
+builds one OA211 from NOT (access key = key OR access key = 0), which equals
+NOT allow for a store. Its pin moves to the NAND2 of a second free group,
+with both inputs on the new allow, 10.4 um from the OA211. The equivalence of
+the result with the revision B RTL is judged by sign-off.
 
 11.4 Sticky bit at the top
 --------------------------
