@@ -928,15 +928,26 @@ OpenSTA on sign-off's exported layout and SS parasitics of the final runs.
 It is given in the following table with the spare group that revision B
 used and its distance in the ECO's report.
 
-====== ======================= ======================= ========================
-Bank   Revision A (P9)         Revision B (P9B)        Spare group (P9B)
-====== ======================= ======================= ========================
-0      +188.4 ps               +77.3 ps                ``spare_08``, 11.9 um
-1      +153.6 ps               +95.1 ps                ``spare_49``, 5.1 um
-====== ======================= ======================= ========================
+====== ======================= ======================= ==========================
+Bank   Revision A (P10)        Revision B (P10B)       Spare group (P10B)
+====== ======================= ======================= ==========================
+0      +43.0 ps                -55.4 ps                ``spare_30``, 15.3 um
+1      +188.3 ps               +74.8 ps                ``spare_36``, 9.9 um
+====== ======================= ======================= ==========================
 
-Both banks keep the 150 ps in P9. The override takes 111.1 ps of it in bank
-0 and 58.5 ps in bank 1, and both paths still meet timing in P9B.
+P10 was built by a flow that did not hold the 150 ps. Its bank 0 keeps +43.0
+ps, on the path from ``p_request[41]`` through allow into the merge buffer's
+allocation (``u_merge.entry_set[139]``), and P10B misses setup there by 55.4
+ps. The override takes 98.4 ps in bank 0 and 113.5 ps in bank 1.
+
+The copy's repairs after the clock tree, at global route and in its ECO
+stage now give every path through each allow net a maximum delay of the
+period less 150 ps (``flow/skc_part/allow_margin.tcl``), with the nets found
+by function as revision B's ECO finds them. On P10's synthesis, run to
+global route with this margin, bank 0 reads +160.5 ps and bank 1 +163.3 ps
+on the flow's estimate (P10 at the same stage: +20.7 ps and +162.8 ps), and
+the copy's worst slack stays at +11.1 ps. No routed copy or revision B has
+been built with it yet.
 
 12.6 Skew
 ---------

@@ -161,7 +161,8 @@ endif
 # -----------------------------------------------------------------------------
 # Clock tree, SRAM clocks and repair at both corners
 # -----------------------------------------------------------------------------
-PART_CTS_INPUTS := $(PART_SETUP) flow/skc_part/clock_tree.tcl flow/skc_part/post_cts.tcl
+PART_ALLOW      := flow/skc_part/allow_margin.tcl flow/skc_part/eco_b_nets.py
+PART_CTS_INPUTS := $(PART_SETUP) flow/skc_part/clock_tree.tcl flow/skc_part/post_cts.tcl $(PART_ALLOW)
 
 part-cts: $(PART_STAMPS)/cts
 
@@ -217,7 +218,7 @@ endif
 part-eco: $(PART_STAMPS)/eco
 
 $(PART_STAMPS)/eco: FORCE
-	$(call part_stage,eco,$(PART_STAMPS)/final $(PART_SETUP) flow/skc_part/eco.tcl flow/skc_part/picture.py,$(PART_DONT_USE) $(PART_ECO_MARGINS),$(PART_ECO_GDS),\
+	$(call part_stage,eco,$(PART_STAMPS)/final $(PART_SETUP) flow/skc_part/eco.tcl $(PART_ALLOW) flow/skc_part/picture.py,$(PART_DONT_USE) $(PART_ECO_MARGINS),$(PART_ECO_GDS),\
 	  mkdir -p $(PART_ECO_RESULTS) && rm -f $(PART_ECO_RESULTS)/6_1_fill.odb $(PART_ECO_ODB) $(PART_ECO_GDS) && \
 	  cp $(PART_FINAL_ODB) $(PART_ECO_RESULTS)/5_eco_in.odb && cp $(PART_RESULTS)/6_final.sdc $(PART_ECO_RESULTS)/5_eco_in.sdc && \
 	  $(PART_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(PART_DONT_USE)" $(PART_ECO_MARGINS) ECO_SPEF=$(PART_RESULTS)/6_final.spef \

@@ -13,6 +13,7 @@ set block [ord::get_db_block]
 # routed database's own SPEF.
 set ::clock_tree_built 1
 source $::env(PART_SDC)
+source $::env(PART_FLOW_DIR)/allow_margin.tcl
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)

@@ -228,6 +228,7 @@ estimate_parasitics -placement
 # under PART_SDC.
 set ::clock_tree_built 1
 source $::env(PART_SDC)
+source $::env(PART_FLOW_DIR)/allow_margin.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -249,6 +250,9 @@ puts "post_cts: after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
+dict for {bank nets} $eco_nets {
+  report_checks -path_delay max -through [get_nets [dict get $nets allow]] -scenes slow -format end
+}
 foreach scene {slow fast} {
   report_checks -path_delay min -scenes $scene -format end -group_path_count 3
   report_clock_skew -hold -scenes $scene -digits 1
