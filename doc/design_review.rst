@@ -27,16 +27,20 @@ release run R1 built all four again unchanged at commit ae852fb and gave the
 same figures.
 
 Every testbench run named below apart from ``test=ce10`` is a run of
-sign-off's bench, which holds ten runs at the partition and twelve at the
-top. Sign-off runs them on the RTL in its bench check and on the level's
-synthesized and final netlists in its gate-level simulation check, and both
-checks passed on P9, P9B, T13E and T13EB in R1. ``test=override`` and
-``test=kperr_sticky`` are the two runs of the top's bench only. They expect
-revision A's behaviour in T13E and revision B's in T13EB, whose bench is
-built with the define ``SKC_REVISION_B``. Sign-off takes at most twelve runs,
-so ``test=ce10`` runs only under ``make bench`` on the RTL and ``make
-bench-b`` on the patched RTL of revision B, and neither target is part of CI
-or of R1. The Murphi models run under ``make model``, which is also outside
+sign-off's bench or a case of one. Sign-off takes at most twelve runs a
+configuration, and both levels now hold twelve. The partition's include
+``test=commit_pulses`` and ``test=drain_between_fills``. At the top,
+``test=repairs`` runs those two and ``test=ahb_write_reset`` one after the
+other behind a core reset, and ``test=revision`` runs ``test=override`` and
+``test=kperr_sticky`` in the same way. Those two expect revision A's
+behaviour in revision A's bench and revision B's in revision B's, which is
+built with the define ``SKC_REVISION_B``. Sign-off runs its bench on the RTL
+in its bench check and on the level's synthesized and final netlists in its
+gate-level simulation check. Both checks passed on P9, P9B, T13E and T13EB
+in R1 with the lists of that time, and on P10 in R4. ``test=ce10`` and the
+single cases run only under ``make bench`` on the RTL and ``make bench-b``
+on the patched RTL of revision B, and neither target is part of CI.
+The Murphi models run under ``make model``, which is also outside
 CI and R1.
 
 2 First Round
@@ -144,7 +148,11 @@ The findings of the first round are given in the following table.
        on P9B, with no cell added, moved, removed or resized. ``make
        xor-base`` finds P9B equal to P9 on all 16 layers below M1 (R1). The
        allow paths through the override keep +77.3 ps (bank 0) and +95.1 ps
-       (bank 1) of setup at SS (P9B). P9B reads SIGNOFF OPEN, because
+       (bank 1) of setup at SS (P9B). On the repaired RTL (run R4), P10B's
+       frozen check holds too, but bank 0's allow path through the override
+       misses setup by 55.4 ps at SS, because P10 keeps only +43.0 ps of the
+       150 ps budget of the Block Specification, section 12.5. This miss is
+       open. P9B reads SIGNOFF OPEN, because
        sign-off's equivalence leaves four parity registers undecided,
        ``p_tag_error`` of both banks among them, and ``make equiv-rest``
        proves all four equal (R1).

@@ -2,18 +2,18 @@ name,figure,value
 skc_part,bench_keyset_interval_cycles,8
 skc_part,bench_lookup_latency_cycles,5
 skc_part,bench_lookups_per_kcycle,2000
-skc_part,cell_area_um2,3044.22
-skc_part,core_area_um2,12226.8
-skc_part,die_area_um2,12469.7
+skc_part,cell_area_um2,3015.84
+skc_part,core_area_um2,12186
+skc_part,die_area_um2,12428.5
 skc_part,excepted_endpoints,0
 skc_part,exceptions,4
-skc_part,hold_slack_ns,0.010297
+skc_part,hold_slack_ns,0.011577
 skc_part,period_ns,1.25
-skc_part,power_mw,21.301
-skc_part,setup_slack_ns,0.006831
-skc_part,synth_cells,21350
+skc_part,power_mw,21.2958
+skc_part,setup_slack_ns,0.008846
+skc_part,synth_cells,20986
 skc_part,timed_endpoints,10342
-skc_part,wire_length_um,179420
+skc_part,wire_length_um,177903
 skc_part_b,bench_keyset_interval_cycles,8
 skc_part_b,bench_lookup_latency_cycles,5
 skc_part_b,bench_lookups_per_kcycle,2000

@@ -18,17 +18,25 @@ and the grid's via cells. The routed copy of run P9, at the 54% outline, is
 in `runs/skc_part_routed.png`, and the placed top of run T1 in
 `runs/skc_top_placed.png`.
 
-**Status: revision A is signed off at both levels; revision B is not
-signed off.** Release 1.1 is recorded (run R3, `runs/release_1_1.rst`): one
-`make signoff SIGNOFF_FLAGS=--record` of commit 4f37070 ended with exit 0
-and `signoff-all: every step passed` in 307 minutes on this machine. Its
-flows were R2's, stamped by content and up to date; it ran `signoff` on all
-four configurations, the hand-off of both levels and revisions, and every
-own check, including the read-back of the delivered views, and gave every
-sign-off figure below again to the tenth of a picosecond. Release 1.0 is
-commit ae852fb (run R1, `runs/release_1_0.rst`).
+**Status: the repaired RTL is signed off at the copy only.** Commit d22987a
+repairs three defects of the RTL: two commits of one core accepted back to
+back gave one long `ks_done`, drains at the merge buffer's high-water mark
+were kept out by fills back to back, and a register write answered ERROR
+across a short core reset was performed after it. Run R4
+(`runs/repair_r4.rst`) takes the repaired RTL through a new run of both
+levels. Its copy P10 reads SIGNOFF PASS. Its revision B, P10B, misses
+setup by 55.4 ps at SS on bank 0's allow path, because P10 keeps only +43.0
+ps there of the 150 ps that the plan reserves for the metal-only override
+(Block Specification, section 12.5), a budget that the flow which built
+P10 did not hold (the flow now holds it, commit 6900dde, tried to global
+route only). The top on P10 (T15) was still in detailed routing when this was
+written, so the repaired RTL is not yet
+signed off at the top. Release 1.1 (run R3, commit 4f37070) signed off
+revision A of the RTL before the repairs at both levels; the top's figures
+below are still its T13E figures.
 
-The partition `skc_part` reads SIGNOFF PASS at the specification's 54%
+On the RTL before the repairs (commit 7007517), the partition `skc_part`
+reads SIGNOFF PASS at the specification's 54%
 utilization (run P9, 130.464 x 95.580 um, 12,469.7 um2 against the 12,500
 um2 goal, `runs/part_p9.rst`). The top `skc_top` reads SIGNOFF PASS on run
 T13E (commit 0cf9341, whole run with `--record`, `runs/top_t13e.rst`; again
@@ -48,8 +56,8 @@ that sign-off did not need. The ECO reads the constraints on the extracted
 parasitics, takes out one such buffer on each input that misses setup with
 20 ps of hold to spare, and repairs the rest by sizing and threshold swaps.
 
-Revision B is not signed off. Its copy (run P9B, `runs/part_p9b.rst`)
-reads SIGNOFF OPEN: every check passes except equivalence, where sign-off's
+Revision B of that RTL is not signed off. Its copy (run P9B,
+`runs/part_p9b.rst`) reads SIGNOFF OPEN: every check passes except equivalence, where sign-off's
 prover, which stops each SAT call at 50,000 conflicts, leaves the next
 states of four parity registers undecided (`g_bank[0].u_pipe.p_tag_error`,
 `g_bank[1].u_pipe.p_tag_error`, `u_kchg.kack_perr`, `u_kchg.work_perr`).
@@ -63,6 +71,43 @@ is +0.5 ps at SS and hold +4.9 ps at FF. Under `signoff run --release`,
 which admits no open item, the copy's revision B reads SIGNOFF FAIL on
 equivalence, and the top's SIGNOFF FAIL on its levels check, which reads
 the copy's release run.
+
+## Repairs (run R4)
+
+| Unit | Defect | Repair | Bench case (fails on ee9d9a2, passes on d22987a) |
+|---|---|---|---|
+| `kc_commit` | commits accepted in consecutive cycles gave one long `ks_done` and `kcb_commit` | `kc_valid` low in the cycle after each acceptance | `test=commit_pulses` |
+| `rc_merge` | the drain candidate was dropped after every write of its bank, so fills back to back kept drains and non-probe lookups out | dropped only when its own entry retires | `test=drain_between_fills` |
+| `ahb_cdc` | the core side armed on the synchronizer's reset value, so a write answered ERROR across a short core reset was performed | arms only on a sample taken after the reset | `test=ahb_write_reset` |
+
+The copy's sign-off runs the first two cases; the top's runs all three in
+`test=repairs`, and runs the two revision B cases as `test=revision`, to stay
+within sign-off's twelve runs. All 18 runs of `tb/runs.txt` pass on both
+revisions of the repaired RTL.
+
+| Configuration | Run | `signoff run` in R4 |
+|---|---|---|
+| `skc_part` (revision A) | P10 | SIGNOFF PASS (28 passed): setup +8.8 ps at SS, hold +11.6 ps at FF, mutants 28 of 30 and 20 of 20 |
+| `skc_part_b` (revision B) | P10B | SIGNOFF FAIL (27 passed): slack failed (setup -55.4 ps at SS on bank 0's allow path through the override), equivalence OPEN on the 'tool:' row (the same four parity registers; the stand-in proves them in 166.5 s) |
+| `skc_top` (revision A) | T15 | not run: T15 was in detailed routing (97 router markers after its seventh iteration), before its timing ECO |
+| `skc_top_b` (revision B) | T15B | not run |
+
+R4 changed two flow steps on the way, each in its own commit: the copy's
+synthesis stamp now hashes the sources that `designs/skc_part.json` names
+instead of the whole file (a new bench run list had made every stage of the
+copy stale), and the copy's revision B ECO now moves a cell that reads the
+complement of a term in the allow cone to an inverted new allow from a
+spare NAND2 (bank 1 of the new synthesis builds such a cell). Every earlier
+ECO script and patch runs again on the new layout; none was left out.
+
+Open: the allow budget of the Block Specification, section 12.5, which
+P10 misses in bank 0 (+43.0 ps against 150 ps) and P10B then misses by
+55.4 ps of setup; the top's sign-off of both revisions on the repaired RTL;
+revision B's equivalence 'tool:' row. The copy's flow now keeps the allow
+budget in its repairs (commit 6900dde); tried to global route on P10's
+synthesis, bank 0 reads +160.5 ps there against P10's +20.7 ps, but no
+routed copy has been built with it. The next step is a new run of the copy,
+its revision B and the top on its views, and their sign-off.
 
 ## Hand-off review (run R2)
 
@@ -140,35 +185,35 @@ open item in `signoff/pending`.
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure, with the run that made it (runs are listed in `runs/README.rst`; P9,
-T5 and T6 rest on RTL commit 7007517). Run R3, release 1.1's `make signoff`
-at commit 4f37070, gave every P9, P9B, T13E and T13EB figure below again,
-sign-off's and the own checks' alike, apart from the mutant draw (see
-`runs/release_1_1.rst`).
+figure, with the run that made it (runs are listed in `runs/README.rst`).
+P10 and P10B rest on the repaired RTL of commit d22987a (run R4); P9, P9B,
+T5, T6, T13E and T13EB rest on RTL commit 7007517, before the repairs, and
+run R3, release 1.1's `make signoff` at commit 4f37070, gave each of their
+figures below again apart from the mutant draw (`runs/release_1_1.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 800 MHz (1.25 ns), no negative slack | +6.8 ps at SS, +198.2 ps at TT, +289.5 ps at FF, sign-off | P9 |
-| Hold, partition | no negative slack at SS and FF | +25.6 ps (SS), +17.0 ps (TT), +10.3 ps (FF), sign-off | P9 |
+| Core clock, partition | 800 MHz (1.25 ns), no negative slack | +8.8 ps at SS, +199.2 ps at TT, +278.9 ps at FF, sign-off (SIGNOFF PASS); P9 +6.8 ps at SS | P10 (R4), P9 |
+| Hold, partition | no negative slack at SS and FF | +29.7 ps (SS), +21.8 ps (TT), +11.6 ps (FF), sign-off | P10 (R4) |
 | Core clock, top | 800 MHz, no negative slack | +1.3 ps at SS, +161.2 ps at TT, +251.5 ps at FF (kc_ready into u_kc_commit's queue gate enable; whole sign-off run, SIGNOFF PASS); T13 before the ECO -32.2 ps | T13E, T13 |
 | Hold, top | no negative slack | +9.3 / +8.9 / +5.1 ps at SS / TT / FF, whole sign-off run | T13E |
 | AHB clock | 400 MHz, asynchronous | +877.4 ps at SS, +973.6 ps at TT, +1,029.8 ps at FF (worst hclk setup path in sign-off's report, whole run) | T13E |
 | Lookups per copy | 2 a cycle (2,000 per kcycle) | 2,000 per kcycle | bench, test=workload |
 | Lookup latency | at most 5 cycles | 5 cycles | bench, test=workload |
 | Key-change loop | 8 cycles grant to grant | 8 cycles | bench, test=workload |
-| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 20 of 20 (P9); top 30 of 30 and 20 of 20 (T13E whole run), 30 of 30 and 19 of 20 in R3's draw (survivor: a power-only gate enable term); revision B 28 of 30 and 19 of 20, 30 of 30 and 18 of 20 | sign-off's mutant check, P9, T13E (R3) |
+| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 20 of 20 (P9, and P10 in R4 with the repair cases); top 30 of 30 and 20 of 20 (T13E whole run), 30 of 30 and 19 of 20 in R3's draw (survivor: a power-only gate enable term); revision B 28 of 30 and 19 of 20, 30 of 30 and 18 of 20 | sign-off's mutant check, P9, T13E (R3) |
 | Partition utilization | 54% | 54.0% (routed) | P9 |
-| Partition die area | at most 12,500 um2 | 12,469.7 um2 | P9 |
+| Partition die area | at most 12,500 um2 | 12,428.5 um2 (130.032 x 95.580 um); P9 12,469.7 um2 | P10 (R4), P9 |
 | Partition aspect | about 3:2 | 1.365 (height set by the stacked tag SRAMs, plan section 12.1) | P9 |
 | Block die area | at most 118,000 um2 | 117,117 um2, goal met in the whole sign-off run (SIGNOFF PASS) | T13E |
 | Top channels | at most 12 um | 11.88 um (spine), 8.21 um (channels) | T6 floorplan |
 | Skew in the core domain | at most 100 ps across the hierarchy | flat over all 20,692 clk registers and SRAMs 68.1 ps (SS) and 51.8 ps (FF) with P9 in both functional and shift mode (own flat check, every sink clocked, which also reads setup +6.4 ps and hold +15.0 ps (SS) and +11.5 ps (FF) across the boundary in both modes); sign-off's clock items met (skew 64.5 ps, port skew 40.6 ps, clock slew 42.9 ps) | T13E (R1, R2) |
 | SLVT share | at most 28% | 0.6% in the partition, 0.0% at the top | P9, T13E |
 | Idle standard-cell power | at most 15% of full load | whole block 6.0% at SS (2.50 against 41.65 mW, extracted, 69 of 69 clock gates shut in the idle window); one copy 3.1% | own checks on T13E with P9, P9 |
-| Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.36% (VDD) and 0.34% (VSS) at sign-off; top 1.53% (VDD) and 1.56% (VSS) at sign-off (T5: 2.07% and 2.37%) | P9, T13E |
+| Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.356% at sign-off (P10); P9 0.36% (VDD) and 0.34% (VSS); top 1.53% (VDD) and 1.56% (VSS) at sign-off (T5: 2.07% and 2.37%) | P9, T13E |
 | SRAM margin (estimate) | R stage planned for 1.45 times the typical clock-to-output at SS | SRAMs scaled by the kit's cells (1.473 to SS, 0.721 to FF): R-stage setup +138.2 ps, SRAM input setup +9.9 ps at SS; SRAM input hold +10.3 ps, hold behind the outputs +147.7 ps at FF; no miss (own `make sram-margin`) | P9, T13E (R2) |
 | Spare groups | 2% of cell area, every flop within 30 um | partition 2.22%, 23.9 um; top 2.09%, 25.8 um | P9, T13E |
-| Allow endpoint, revision B | 150 ps of setup slack at SS | +188.4 ps (bank 0), +153.6 ps (bank 1) before the change; +77.3 ps and +95.1 ps through the override | P9, P9B |
+| Allow endpoint, revision B | 150 ps of setup slack at SS | **missed**: +43.0 ps (bank 0) and +188.3 ps (bank 1) before the change; -55.4 ps and +74.8 ps through the override, so P10B fails setup at SS (P9 kept +188.4 and +153.6 ps, P9B +77.3 and +95.1 ps) | P10, P10B (R4) |
 | Scan chains | every chain flushes | copy 4 chains (2,396 flops) clean; top 37 chains (20,698 flops) clean | P9, T13E |
 | Hand-off views read back | (chip integration) | timing from the delivered files within 1.0 ps of sign-off at 24 of 24 level, revision, corner and mode combinations; GDS, netlists and the copy's LEF equal sign-off's inputs; copy's views within 2.0 ps of its netlist; top's views within 3.8 ps of both levels timed flat, none optimistic (R2's, written with the copies as views: 12.6 ps and 81.5 ps optimistic) | P9, P9B, T13E, T13EB (R3, commit 4f37070) |
 | Base layers, revision B | XOR clean against revision A below M1 | 16 of 16 layers equal at both levels (own `make xor-base`) | P9B, T13E revision B |
