@@ -31,7 +31,7 @@ OWN_TOP_SPEF_FF  ?= $(BUILD)/signoff/skc_top/parasitics/FF.spef
 XCHECK_NETLISTS ?=
 
 .PHONY: xor-base xcheck xcheck-b scan-shift scan-shift-b scan-shift-part scan-shift-top targets-part targets-top idle-power idle-power-block flat-timing flat-timing-b gate-liberty \
-        equiv-rest own-bad-inputs sram-margin sram-margin-b
+        equiv-rest own-bad-inputs sram-margin sram-margin-b allow-budget
 
 # The database must exist: an absent input fails the check.
 define own_need
@@ -161,6 +161,16 @@ xor-base:
 	cd $(ROOT) && $(PYTHON_EXE) scripts/eco/xor_base.py $(OWN_FLOW_TOP)/eco/6_final.gds $(OWN_FLOW_TOP)/revb/6_final.gds
 
 # -----------------------------------------------------------------------------
+# Allow budget
+# -----------------------------------------------------------------------------
+# Revision B's override needs 150 ps at SS through each allow net of revision
+# A (Block Specification, section 12.5), timed on sign-off's netlist and SS
+# parasitics of the copy.
+allow-budget:
+	cd $(ROOT) && python3 scripts/targets/allow_budget.py --netlist $(OWN_PART_FINAL) --spef $(OWN_PART_SPEF_SS) \
+	  --out $(OWN_DIR)/allow_budget
+
+# -----------------------------------------------------------------------------
 # SRAM margin
 # -----------------------------------------------------------------------------
 # The SRAMs have a typical view only. These time their paths with that view
@@ -239,6 +249,11 @@ own-bad-inputs:
 	  --part-netlist $(OWN_PART_FINAL) --top-spef SS=$(OWN_TOP_SPEF_SS) --part-spef SS=$(OWN_PART_SPEF_SS) \
 	  --corner SS --mode shift --stock-gate-arcs --out $(OWN_DIR)/bad/flat_timing_unclocked,\
 	  FLAT_TIMING FAIL: SS shift: [0-9]+ clk sinks without a clock arrival)
+	# Revision A's allow nets timed on revision B's layout, where the
+	# override's gates take most of the budget
+	$(call own_expect_fail,allow_budget,python3 scripts/targets/allow_budget.py \
+	  --netlist $(BUILD)/signoff/skc_part_b/layout/final.v --spef $(BUILD)/signoff/skc_part_b/parasitics/SS.spef \
+	  --names-from $(OWN_PART_FINAL) --out $(OWN_DIR)/bad/allow_budget,ALLOW_BUDGET FAIL: bank [01]: .*under the 150 ps budget)
 	# A late factor of 3 on the copy at SS, under a minute on one thread
 	$(call own_expect_fail,sram_margin,python3 scripts/targets/sram_margin.py --part-netlist $(OWN_PART_FINAL) \
 	  --part-spef SS=$(OWN_PART_SPEF_SS) --level copy --corner SS --factors $(OWN_CASES)/sram_margin_late_3.factors \
