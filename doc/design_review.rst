@@ -37,7 +37,7 @@ behaviour in revision A's bench and revision B's in revision B's, which is
 built with the define ``SKC_REVISION_B``. Sign-off runs its bench on the RTL
 in its bench check and on the level's synthesized and final netlists in its
 gate-level simulation check. Both checks passed on P9, P9B, T13E and T13EB
-in R1 with the lists of that time, and on P10 in R4. ``test=ce10`` and the
+in R1 with the lists of that time, on P10 in R4 and on P11 and P11B in R5. ``test=ce10`` and the
 single cases run only under ``make bench`` on the RTL and ``make bench-b``
 on the patched RTL of revision B, and neither target is part of CI.
 The Murphi models run under ``make model``, which is also outside
@@ -148,11 +148,14 @@ The findings of the first round are given in the following table.
        on P9B, with no cell added, moved, removed or resized. ``make
        xor-base`` finds P9B equal to P9 on all 16 layers below M1 (R1). The
        allow paths through the override keep +77.3 ps (bank 0) and +95.1 ps
-       (bank 1) of setup at SS (P9B). On the repaired RTL (run R4), P10B's
-       frozen check holds too, but bank 0's allow path through the override
-       misses setup by 55.4 ps at SS, because P10 keeps only +43.0 ps of the
-       150 ps budget of the Block Specification, section 12.5. This miss is
-       open. P9B reads SIGNOFF OPEN, because
+       (bank 1) of setup at SS (P9B). On the repaired RTL, P10B (run R4)
+       missed setup by 55.4 ps at SS on bank 0's allow path through the
+       override, because P10 kept only +43.0 ps of the 150 ps budget of the
+       Block Specification, section 12.5. The copy's flow now holds that
+       budget, and ``make allow-budget`` checks it on sign-off's netlist and
+       parasitics: P11 (run R5) keeps +161.5 ps and +185.0 ps, and P11B's
+       paths through the override keep +55.8 ps and +74.4 ps, with its
+       frozen check holding. P9B reads SIGNOFF OPEN, because
        sign-off's equivalence leaves four parity registers undecided,
        ``p_tag_error`` of both banks among them, and ``make equiv-rest``
        proves all four equal (R1).

@@ -641,7 +641,7 @@ AO22      A1 = AOI22 output, A2 = NOR2 output, B1, B2 =      revision B allow, t
 ========= ================================================== ============================================
 
 The term takes three gate levels from the registers, and the allow path
-gains one AO22 and the wire to the group. In P10 the allow term of each bank
+gains one AO22 and the wire to the group. In P11 the allow term of each bank
 is a single net (bank 0 the output of an OR3, bank 1 of a NAND2), so the AO22
 goes between that net and its loads. The groups lie 15.3 um and 9.9 um from
 those gates.
@@ -923,31 +923,25 @@ about 30 ps of wire to a spare group within 30 um. The allow endpoint
 therefore keeps at least 150 ps of setup slack at SS after routing in
 revision A.
 
-The worst setup slack through each bank's allow driver was timed with
-OpenSTA on sign-off's exported layout and SS parasitics of the final runs.
-It is given in the following table with the spare group that revision B
-used and its distance in the ECO's report.
-
-====== ======================= ======================= ==========================
-Bank   Revision A (P10)        Revision B (P10B)       Spare group (P10B)
-====== ======================= ======================= ==========================
-0      +43.0 ps                -55.4 ps                ``spare_30``, 15.3 um
-1      +188.3 ps               +74.8 ps                ``spare_36``, 9.9 um
-====== ======================= ======================= ==========================
-
-P10 was built by a flow that did not hold the 150 ps. Its bank 0 keeps +43.0
-ps, on the path from ``p_request[41]`` through allow into the merge buffer's
-allocation (``u_merge.entry_set[139]``), and P10B misses setup there by 55.4
-ps. The override takes 98.4 ps in bank 0 and 113.5 ps in bank 1.
-
 The copy's repairs after the clock tree, at global route and in its ECO
-stage now give every path through each allow net a maximum delay of the
-period less 150 ps (``flow/skc_part/allow_margin.tcl``), with the nets found
-by function as revision B's ECO finds them. On P10's synthesis, run to
-global route with this margin, bank 0 reads +160.5 ps and bank 1 +163.3 ps
-on the flow's estimate (P10 at the same stage: +20.7 ps and +162.8 ps), and
-the copy's worst slack stays at +11.1 ps. No routed copy or revision B has
-been built with it yet.
+stage give every path through each allow net a maximum delay of the period
+less 150 ps (``flow/skc_part/allow_margin.tcl``). The nets are found by
+function, as revision B's ECO finds them. The exception lives only in the
+flow's stage SDC, so sign-off and the views never read it.
+
+The worst setup slack through each bank's allow net is timed on sign-off's
+netlist and SS parasitics of the copy by ``make allow-budget``, which fails
+under 150 ps. It is given in the following table for the final runs, with
+the spare group that revision B used and its distance in the ECO's report.
+
+====== ======================= ======================= ==========================
+Bank   Revision A (P11)        Revision B (P11B)       Spare group (P11B)
+====== ======================= ======================= ==========================
+0      +161.5 ps               +55.8 ps                ``spare_30``, 15.3 um
+1      +185.0 ps               +74.4 ps                ``spare_36``, 9.9 um
+====== ======================= ======================= ==========================
+
+The override takes 105.7 ps in bank 0 and 110.6 ps in bank 1.
 
 12.6 Skew
 ---------

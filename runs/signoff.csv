@@ -2,33 +2,33 @@ name,figure,value
 skc_part,bench_keyset_interval_cycles,8
 skc_part,bench_lookup_latency_cycles,5
 skc_part,bench_lookups_per_kcycle,2000
-skc_part,cell_area_um2,3015.84
+skc_part,cell_area_um2,3015.55
 skc_part,core_area_um2,12186
 skc_part,die_area_um2,12428.5
 skc_part,excepted_endpoints,0
 skc_part,exceptions,4
-skc_part,hold_slack_ns,0.011577
+skc_part,hold_slack_ns,0.010618
 skc_part,period_ns,1.25
-skc_part,power_mw,21.2958
-skc_part,setup_slack_ns,0.008846
+skc_part,power_mw,21.2981
+skc_part,setup_slack_ns,0.006593
 skc_part,synth_cells,20986
 skc_part,timed_endpoints,10342
-skc_part,wire_length_um,177903
+skc_part,wire_length_um,177847
 skc_part_b,bench_keyset_interval_cycles,8
 skc_part_b,bench_lookup_latency_cycles,5
 skc_part_b,bench_lookups_per_kcycle,2000
-skc_part_b,cell_area_um2,3044.22
-skc_part_b,core_area_um2,12226.8
-skc_part_b,die_area_um2,12469.7
+skc_part_b,cell_area_um2,3015.55
+skc_part_b,core_area_um2,12186
+skc_part_b,die_area_um2,12428.5
 skc_part_b,excepted_endpoints,0
 skc_part_b,exceptions,4
-skc_part_b,hold_slack_ns,0.010286
+skc_part_b,hold_slack_ns,0.010658
 skc_part_b,period_ns,1.25
-skc_part_b,power_mw,21.3141
-skc_part_b,setup_slack_ns,0.006996
-skc_part_b,synth_cells,21388
+skc_part_b,power_mw,21.2342
+skc_part_b,setup_slack_ns,0.006308
+skc_part_b,synth_cells,21423
 skc_part_b,timed_endpoints,10342
-skc_part_b,wire_length_um,179557
+skc_part_b,wire_length_um,178025
 skc_top,bench_keyset_interval_cycles,8
 skc_top,bench_lookup_latency_cycles,5
 skc_top,bench_lookups_per_kcycle,2000

@@ -14,7 +14,7 @@ AHB-Lite registers. The block holds eight copies and 48 SRAM macros.
 The picture shows run T13E from its GDS (117,117 um2, router clean): the
 eight copies in two rows (south row mirrored), the top's routing in the
 spine, channels and edge strips, the AHB and commit logic at the west end,
-and the grid's via cells. The routed copy of run P9, at the 54% outline, is
+and the grid's via cells. The routed copy of run P11, at the 54% outline, is
 in `runs/skc_part_routed.png`, and the placed top of run T1 in
 `runs/skc_top_placed.png`.
 
@@ -23,17 +23,20 @@ repairs three defects of the RTL: two commits of one core accepted back to
 back gave one long `ks_done`, drains at the merge buffer's high-water mark
 were kept out by fills back to back, and a register write answered ERROR
 across a short core reset was performed after it. Run R4
-(`runs/repair_r4.rst`) takes the repaired RTL through a new run of both
-levels. Its copy P10 reads SIGNOFF PASS. Its revision B, P10B, misses
-setup by 55.4 ps at SS on bank 0's allow path, because P10 keeps only +43.0
-ps there of the 150 ps that the plan reserves for the metal-only override
-(Block Specification, section 12.5), a budget that the flow which built
-P10 did not hold (the flow now holds it, commit 6900dde, tried to global
-route only). The top on P10 (T15) was still in detailed routing when this was
-written, so the repaired RTL is not yet
-signed off at the top. Release 1.1 (run R3, commit 4f37070) signed off
-revision A of the RTL before the repairs at both levels; the top's figures
-below are still its T13E figures.
+(`runs/repair_r4.rst`) took the repaired RTL through a new run of both
+levels. Its revision B copy P10B missed setup by 55.4 ps at SS on bank 0's
+allow path, because the flow that built P10 did not hold the 150 ps that
+the plan reserves for the metal-only override (Block Specification, section
+12.5). Run R5 (`runs/repair_r5.rst`) rebuilt the copy from its clock tree
+with that budget held in the flow (commit 6900dde). Its copy P11 reads
+SIGNOFF PASS and keeps +161.5 ps and +185.0 ps through the two allow nets
+(own `make allow-budget`). Its revision B, P11B, reads SIGNOFF OPEN: every
+check passes, setup included, but equivalence, which stays on the same
+'tool:' row as P9B's. The top on P11 (T16) was in its detailed route when
+this was written, so the repaired RTL is not yet signed off at the top.
+Release 1.1 (run R3, commit 4f37070) signed off revision A of the RTL before
+the repairs at both levels; the top's figures below are still its T13E
+figures.
 
 On the RTL before the repairs (commit 7007517), the partition `skc_part`
 reads SIGNOFF PASS at the specification's 54%
@@ -72,7 +75,7 @@ which admits no open item, the copy's revision B reads SIGNOFF FAIL on
 equivalence, and the top's SIGNOFF FAIL on its levels check, which reads
 the copy's release run.
 
-## Repairs (run R4)
+## Repairs (runs R4 and R5)
 
 | Unit | Defect | Repair | Bench case (fails on ee9d9a2, passes on d22987a) |
 |---|---|---|---|
@@ -85,29 +88,28 @@ The copy's sign-off runs the first two cases; the top's runs all three in
 within sign-off's twelve runs. All 18 runs of `tb/runs.txt` pass on both
 revisions of the repaired RTL.
 
-| Configuration | Run | `signoff run` in R4 |
+| Configuration | `signoff run` in R4 | `signoff run` in R5 |
 |---|---|---|
-| `skc_part` (revision A) | P10 | SIGNOFF PASS (28 passed): setup +8.8 ps at SS, hold +11.6 ps at FF, mutants 28 of 30 and 20 of 20 |
-| `skc_part_b` (revision B) | P10B | SIGNOFF FAIL (27 passed): slack failed (setup -55.4 ps at SS on bank 0's allow path through the override), equivalence OPEN on the 'tool:' row (the same four parity registers; the stand-in proves them in 166.5 s) |
-| `skc_top` (revision A) | T15 | not run: T15 was in detailed routing (97 router markers after its seventh iteration), before its timing ECO |
-| `skc_top_b` (revision B) | T15B | not run |
+| `skc_part` (revision A) | P10: SIGNOFF PASS (28 passed), setup +8.8 ps at SS, hold +11.6 ps at FF | P11: SIGNOFF PASS (28 passed), setup +6.6 ps at SS, hold +10.6 ps at FF, mutants 28 of 30 and 20 of 20 |
+| `skc_part_b` (revision B) | P10B: SIGNOFF FAIL (27 passed), setup -55.4 ps at SS on bank 0's allow path through the override, equivalence OPEN | P11B: SIGNOFF OPEN (28 passed), setup +6.3 ps at SS, hold +10.7 ps at FF, equivalence OPEN on the 'tool:' row (the same four parity registers; the stand-in proves them in 122.3 s) |
+| `skc_top` (revision A) | T15 on P10: not run, stopped in detailed routing | T16 on P11: not run, in detailed routing when this was written |
+| `skc_top_b` (revision B) | not run | not run |
 
 R4 changed two flow steps on the way, each in its own commit: the copy's
 synthesis stamp now hashes the sources that `designs/skc_part.json` names
 instead of the whole file (a new bench run list had made every stage of the
 copy stale), and the copy's revision B ECO now moves a cell that reads the
 complement of a term in the allow cone to an inverted new allow from a
-spare NAND2 (bank 1 of the new synthesis builds such a cell). Every earlier
-ECO script and patch runs again on the new layout; none was left out.
+spare NAND2 (bank 1 of the new synthesis builds such a cell). R5 added the
+allow margin to the copy's repairs and the own check `make allow-budget`,
+which fails on revision A's allow nets timed on P11B's layout (+55.8 ps in
+bank 0). Every earlier ECO script and patch runs again on the new layout;
+none was left out.
 
-Open: the allow budget of the Block Specification, section 12.5, which
-P10 misses in bank 0 (+43.0 ps against 150 ps) and P10B then misses by
-55.4 ps of setup; the top's sign-off of both revisions on the repaired RTL;
-revision B's equivalence 'tool:' row. The copy's flow now keeps the allow
-budget in its repairs (commit 6900dde); tried to global route on P10's
-synthesis, bank 0 reads +160.5 ps there against P10's +20.7 ps, but no
-routed copy has been built with it. The next step is a new run of the copy,
-its revision B and the top on its views, and their sign-off.
+Open: the top's sign-off of both revisions on the repaired RTL (T16 is on
+its way through the flow that `make signoff` runs), revision B's
+equivalence 'tool:' row, and the own checks that read the top and the
+hand-off views on R5's databases.
 
 ## Hand-off review (run R2)
 
@@ -186,34 +188,34 @@ open item in `signoff/pending`.
 
 The table gives each target of the specification against the latest measured
 figure, with the run that made it (runs are listed in `runs/README.rst`).
-P10 and P10B rest on the repaired RTL of commit d22987a (run R4); P9, P9B,
+P11 and P11B rest on the repaired RTL of commit d22987a (run R5, with P10 and P10B of R4 before them); P9, P9B,
 T5, T6, T13E and T13EB rest on RTL commit 7007517, before the repairs, and
 run R3, release 1.1's `make signoff` at commit 4f37070, gave each of their
 figures below again apart from the mutant draw (`runs/release_1_1.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 800 MHz (1.25 ns), no negative slack | +8.8 ps at SS, +199.2 ps at TT, +278.9 ps at FF, sign-off (SIGNOFF PASS); P9 +6.8 ps at SS | P10 (R4), P9 |
-| Hold, partition | no negative slack at SS and FF | +29.7 ps (SS), +21.8 ps (TT), +11.6 ps (FF), sign-off | P10 (R4) |
+| Core clock, partition | 800 MHz (1.25 ns), no negative slack | +6.6 ps at SS, +192.7 ps at TT, +272.6 ps at FF, sign-off (SIGNOFF PASS); P10 +8.8 ps, P9 +6.8 ps at SS | P11 (R5), P10, P9 |
+| Hold, partition | no negative slack at SS and FF | +30.4 ps (SS), +22.2 ps (TT), +10.6 ps (FF), sign-off | P11 (R5) |
 | Core clock, top | 800 MHz, no negative slack | +1.3 ps at SS, +161.2 ps at TT, +251.5 ps at FF (kc_ready into u_kc_commit's queue gate enable; whole sign-off run, SIGNOFF PASS); T13 before the ECO -32.2 ps | T13E, T13 |
 | Hold, top | no negative slack | +9.3 / +8.9 / +5.1 ps at SS / TT / FF, whole sign-off run | T13E |
 | AHB clock | 400 MHz, asynchronous | +877.4 ps at SS, +973.6 ps at TT, +1,029.8 ps at FF (worst hclk setup path in sign-off's report, whole run) | T13E |
 | Lookups per copy | 2 a cycle (2,000 per kcycle) | 2,000 per kcycle | bench, test=workload |
 | Lookup latency | at most 5 cycles | 5 cycles | bench, test=workload |
 | Key-change loop | 8 cycles grant to grant | 8 cycles | bench, test=workload |
-| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 20 of 20 (P9, and P10 in R4 with the repair cases); top 30 of 30 and 20 of 20 (T13E whole run), 30 of 30 and 19 of 20 in R3's draw (survivor: a power-only gate enable term); revision B 28 of 30 and 19 of 20, 30 of 30 and 18 of 20 | sign-off's mutant check, P9, T13E (R3) |
+| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 20 of 20 (P9, and P10 and P11 with the repair cases); top 30 of 30 and 20 of 20 (T13E whole run), 30 of 30 and 19 of 20 in R3's draw (survivor: a power-only gate enable term); revision B 28 of 30 and 19 of 20, 30 of 30 and 18 of 20 | sign-off's mutant check, P9, T13E (R3) |
 | Partition utilization | 54% | 54.0% (routed) | P9 |
-| Partition die area | at most 12,500 um2 | 12,428.5 um2 (130.032 x 95.580 um); P9 12,469.7 um2 | P10 (R4), P9 |
+| Partition die area | at most 12,500 um2 | 12,428.5 um2 (130.032 x 95.580 um); P9 12,469.7 um2 | P11 (R5), P10, P9 |
 | Partition aspect | about 3:2 | 1.365 (height set by the stacked tag SRAMs, plan section 12.1) | P9 |
 | Block die area | at most 118,000 um2 | 117,117 um2, goal met in the whole sign-off run (SIGNOFF PASS) | T13E |
 | Top channels | at most 12 um | 11.88 um (spine), 8.21 um (channels) | T6 floorplan |
 | Skew in the core domain | at most 100 ps across the hierarchy | flat over all 20,692 clk registers and SRAMs 68.1 ps (SS) and 51.8 ps (FF) with P9 in both functional and shift mode (own flat check, every sink clocked, which also reads setup +6.4 ps and hold +15.0 ps (SS) and +11.5 ps (FF) across the boundary in both modes); sign-off's clock items met (skew 64.5 ps, port skew 40.6 ps, clock slew 42.9 ps) | T13E (R1, R2) |
 | SLVT share | at most 28% | 0.6% in the partition, 0.0% at the top | P9, T13E |
 | Idle standard-cell power | at most 15% of full load | whole block 6.0% at SS (2.50 against 41.65 mW, extracted, 69 of 69 clock gates shut in the idle window); one copy 3.1% | own checks on T13E with P9, P9 |
-| Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.356% at sign-off (P10); P9 0.36% (VDD) and 0.34% (VSS); top 1.53% (VDD) and 1.56% (VSS) at sign-off (T5: 2.07% and 2.37%) | P9, T13E |
+| Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.356% at sign-off (P11, as P10); P9 0.36% (VDD) and 0.34% (VSS); top 1.53% (VDD) and 1.56% (VSS) at sign-off (T5: 2.07% and 2.37%) | P9, T13E |
 | SRAM margin (estimate) | R stage planned for 1.45 times the typical clock-to-output at SS | SRAMs scaled by the kit's cells (1.473 to SS, 0.721 to FF): R-stage setup +138.2 ps, SRAM input setup +9.9 ps at SS; SRAM input hold +10.3 ps, hold behind the outputs +147.7 ps at FF; no miss (own `make sram-margin`) | P9, T13E (R2) |
 | Spare groups | 2% of cell area, every flop within 30 um | partition 2.22%, 23.9 um; top 2.09%, 25.8 um | P9, T13E |
-| Allow endpoint, revision B | 150 ps of setup slack at SS | **missed**: +43.0 ps (bank 0) and +188.3 ps (bank 1) before the change; -55.4 ps and +74.8 ps through the override, so P10B fails setup at SS (P9 kept +188.4 and +153.6 ps, P9B +77.3 and +95.1 ps) | P10, P10B (R4) |
+| Allow endpoint, revision B | 150 ps of setup slack at SS | +161.5 ps (bank 0) and +185.0 ps (bank 1) in revision A, own `make allow-budget` on sign-off's netlist and SS parasitics; +55.8 ps and +74.4 ps through the override in revision B, whose setup passes at SS (P10 had kept +43.0 ps in bank 0, and P10B failed by 55.4 ps) | P11, P11B (R5) |
 | Scan chains | every chain flushes | copy 4 chains (2,396 flops) clean; top 37 chains (20,698 flops) clean | P9, T13E |
 | Hand-off views read back | (chip integration) | timing from the delivered files within 1.0 ps of sign-off at 24 of 24 level, revision, corner and mode combinations; GDS, netlists and the copy's LEF equal sign-off's inputs; copy's views within 2.0 ps of its netlist; top's views within 3.8 ps of both levels timed flat, none optimistic (R2's, written with the copies as views: 12.6 ps and 81.5 ps optimistic) | P9, P9B, T13E, T13EB (R3, commit 4f37070) |
 | Base layers, revision B | XOR clean against revision A below M1 | 16 of 16 layers equal at both levels (own `make xor-base`) | P9B, T13E revision B |
@@ -241,6 +243,7 @@ installs the Murphi checker `rumur` from the distribution's packages.
 | `make xcheck`, `make targets-part`, `make idle-power`, `make flat-timing` | own checks of targets that `signoff` does not measure |
 | `make scan-shift-b`, `make xcheck-b` | the scan flush and the four-state check on revision B's databases and netlists |
 | `make flat-timing-b`, `make sram-margin`, `make sram-margin-b` | flat timing of revision B, and the SRAM margin at SS and FF with the SRAMs scaled by the kit's cells (both levels flat and the copy alone) |
+| `make allow-budget` | setup slack at SS through each bank's allow net on sign-off's copy netlist and parasitics, against the 150 ps that revision B's override needs |
 | `make gate-liberty` | the kit's sequential Liberty with the clock gates' conditional arcs left out, which every shift-mode timing reads, checked on a held gate (in CI) |
 | `make handoff-readback`, `make handoff-identity`, `make handoff-views-check` | the delivered views read back as integration reads them: each level, revision, corner and mode timed from the delivered files against sign-off's slack; the delivered GDS, LEF and netlist against sign-off's inputs; each timing view against netlist timing |
 | `make own-bad-inputs`, `make handoff-readback-bad-inputs`, `make handoff-views-bad-inputs` | each own check run on its doctored input in `tests/cases/`, where it must fail |
