@@ -54,7 +54,8 @@ copy revision B (P11B)          23       patched tree, synthesis, metal-only ECO
 signoff ``skc_part``            129      SIGNOFF PASS, 28 passed
 signoff ``skc_part_b``          129      SIGNOFF OPEN, 28 passed, open: equiv
 top to global route (T16)       96       hold repair at global route 68 minutes
-top detailed route              running  38 router markers after iteration 10
+top detailed route              109      5 router markers left after 20 iterations
+top timing ECO                  running  first attempt stopped at DRT-1231
 =============================== ======== ==========================================
 
 3 Sign-off
@@ -147,8 +148,15 @@ full load, extracted).
   global route took 68 minutes, nearly all of it hold buffers on the
   ``ks_in`` request registers, and left setup at -7.0 ps and hold at +5.4
   ps on the fresh route's estimate (one slew miss of 0.9 ps at
-  ``u_part0/scan_in[0]``). Its detailed route was in its eleventh iteration
-  when this record was written, before the top's timing ECO and revision B.
+  ``u_part0/scan_in[0]``). The detailed route left 5 markers on M3 and M4
+  near x = 298.5 um, y = 106 um in the spine, and the flow's final report
+  on extracted parasitics read setup -66.3 ps at SS (TNS -80.0 ps, from
+  ``g_ks_in[1].u_ks_in/request_valid`` to ``u_ks_arb/outstanding[1]``) and
+  hold -21.9 ps. The top's timing ECO, which also reroutes the markers'
+  nets, estimated +15.8 ps of setup and -5.6 ps of hold after its repair.
+  Its first attempt stopped at DRT-1231 on a scan enable pin of
+  ``g_ks_in[1]``, and its second attempt was routing 1,813 nets when this
+  record was written. The top's revision B had not started.
 - No sign-off run of ``skc_top`` or ``skc_top_b`` exists on the repaired
   RTL, and the top's figures in the documents are T13E's.
 - The own checks that read the top (flat timing, idle power of the whole

@@ -32,8 +32,9 @@ with that budget held in the flow (commit 6900dde). Its copy P11 reads
 SIGNOFF PASS and keeps +161.5 ps and +185.0 ps through the two allow nets
 (own `make allow-budget`). Its revision B, P11B, reads SIGNOFF OPEN: every
 check passes, setup included, but equivalence, which stays on the same
-'tool:' row as P9B's. The top on P11 (T16) was in its detailed route when
-this was written, so the repaired RTL is not yet signed off at the top.
+'tool:' row as P9B's. The top on P11 (T16) is routed and was in its timing
+ECO when this was written, so the repaired RTL is not yet signed off at the
+top.
 Release 1.1 (run R3, commit 4f37070) signed off revision A of the RTL before
 the repairs at both levels; the top's figures below are still its T13E
 figures.
@@ -92,7 +93,7 @@ revisions of the repaired RTL.
 |---|---|---|
 | `skc_part` (revision A) | P10: SIGNOFF PASS (28 passed), setup +8.8 ps at SS, hold +11.6 ps at FF | P11: SIGNOFF PASS (28 passed), setup +6.6 ps at SS, hold +10.6 ps at FF, mutants 28 of 30 and 20 of 20 |
 | `skc_part_b` (revision B) | P10B: SIGNOFF FAIL (27 passed), setup -55.4 ps at SS on bank 0's allow path through the override, equivalence OPEN | P11B: SIGNOFF OPEN (28 passed), setup +6.3 ps at SS, hold +10.7 ps at FF, equivalence OPEN on the 'tool:' row (the same four parity registers; the stand-in proves them in 122.3 s) |
-| `skc_top` (revision A) | T15 on P10: not run, stopped in detailed routing | T16 on P11: not run, in detailed routing when this was written |
+| `skc_top` (revision A) | T15 on P10: not run, stopped in detailed routing | T16 on P11: not run; routed (final report setup -66.3 ps, hold -21.9 ps, 5 router markers), in its timing ECO when this was written |
 | `skc_top_b` (revision B) | not run | not run |
 
 R4 changed two flow steps on the way, each in its own commit: the copy's
