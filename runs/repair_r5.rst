@@ -155,8 +155,8 @@ full load, extracted).
   hold -21.9 ps. The top's timing ECO, which also reroutes the markers'
   nets, estimated +15.8 ps of setup and -5.6 ps of hold after its repair.
   Its first attempt stopped at DRT-1231 on a scan enable pin of
-  ``g_ks_in[1]``, and its second attempt was routing 1,813 nets when this
-  record was written. The top's revision B had not started.
+  ``g_ks_in[1]``, and its second attempt, rerouting 1,813 nets, had 48
+  router markers after its fourth iteration when this record was written. The top's revision B had not started.
 - No sign-off run of ``skc_top`` or ``skc_top_b`` exists on the repaired
   RTL, and the top's figures in the documents are T13E's.
 - The own checks that read the top (flat timing, idle power of the whole
