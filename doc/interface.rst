@@ -592,7 +592,8 @@ KSCOUNT      31:0    COUNT           RO            number of commits accepted on
 ============ ======= =============== ============= ================================================================
 
 Register values are sampled in the ``clk`` domain when the transfer is
-performed. All registers are in the core domain. A core reset sets each to
+performed; section 12.15 gives the cycles that ``STATUS`` and ``KSCOUNT`` then
+show. All registers are in the core domain. A core reset sets each to
 its reset value and an AHB reset alone leaves them as they are. Section 14.2
 gives the set and clear rules of ``STATUS.KPERR``.
 
@@ -842,10 +843,12 @@ one later.
 12.15 Register reads during key sets
 ------------------------------------
 
-A read of ``STATUS`` or ``KSCOUNT`` returns the values in the ``clk`` cycle in
-which it is performed, which is the cycle in which a write would be performed
-(section 12.14). Whether a commit accepted in that same cycle is counted is
-free.
+A read of ``STATUS`` or ``KSCOUNT`` is performed in the ``clk`` cycle in which
+a write would be (section 12.14). In that cycle ``COMMIT_WAIT`` shows
+``kc_valid`` and ``kc_ready`` of the cycle before, ``KSCOUNT`` counts each
+commit from the second cycle after the one in which it was accepted, and
+``OUTSTANDING`` counts each change from the third cycle after its grant to the
+fourth cycle after its commit was accepted.
 
 13 Rules Settled by the Protocol Models
 =======================================
