@@ -46,6 +46,7 @@ include models/model.mk
 include flow/part.mk
 include flow/top.mk
 include flow/top_eco.mk
+include flow/top_eco2.mk
 include scripts/own.mk
 include eco/eco.mk
 include eco/eco_part.mk
@@ -77,7 +78,7 @@ check-floorplan: part-gpl
 # ----------------------------------------------------------------------------
 
 # scripts/signoff_all.sh runs the rest side by side where the inputs allow
-# (its header gives the order): the top through its timing ECO (top-eco),
+# (its header gives the order): the top through its timing ECOs (top-eco2),
 # each revision B as a metal-only ECO on its level's routed revision A, the
 # four sign-off runs, every own check and the hand-off views. Every step runs
 # even when an earlier one fails, and the target fails when any did.

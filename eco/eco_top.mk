@@ -2,7 +2,7 @@
 # eco_top.mk  Revision B top, synthesis and metal-only ECO
 # ============================================================================
 
-TOP_ECO_B_START   ?= $(TOP_ECO_RESULTS)
+TOP_ECO_B_START   ?= $(TOP_ECO2_RESULTS)
 TOP_ECO_B_RESULTS := $(TOP_BUILD)/results/asap7/skc_top/revb
 TOP_ECO_B_ODB     := $(TOP_ECO_B_RESULTS)/6_final.odb
 TOP_ECO_B_GDS     := $(TOP_ECO_B_RESULTS)/6_final.gds
@@ -43,8 +43,8 @@ top-synth-b: top-part-views $(ECO_TREE)/applied
 # can stop with DRT-1231 on an untouched pin whose access a rerouted wire
 # took ('signoff help closing', asap7); the stage then runs again with that
 # pin's net rerouted too, up to four attempts, and fails on a repeated pin.
-top-eco-b: top-eco part-eco-b $(ECO_TREE)/applied
-	@$(call top_stage_hash,$(TOP_BUILD)/eco.stamp $(PART_STAMPS)/eco_b $(TOP_ECO_B_TOOLS) $(TOP_ECO_B_RTL) \
+top-eco-b: top-eco2 part-eco-b $(ECO_TREE)/applied
+	@$(call top_stage_hash,$(TOP_BUILD)/eco2.stamp $(PART_STAMPS)/eco_b $(TOP_ECO_B_TOOLS) $(TOP_ECO_B_RTL) \
 	    $(abspath $(ROOT))/eco/eco_top.mk,$(TOP_BUILD)/eco_b.stamp,$(TOP_ECO_B_GDS)); \
 	mkdir -p $(TOP_ECO_B_RESULTS) && rm -f $(TOP_ECO_B_RESULTS)/6_1_fill.odb $(TOP_ECO_B_ODB) $(TOP_ECO_B_GDS) && \
 	cp $(TOP_ECO_B_START)/6_final.odb $(TOP_ECO_B_RESULTS)/5_eco_b_in.odb && \

@@ -8,7 +8,7 @@ BUILD ?= build
 OWN_DIR      := $(BUILD)/own
 OWN_PART_DIR := $(BUILD)/flow_part/results/asap7/skc_part/base
 OWN_TOP_DIR  := $(BUILD)/flow_top/results/asap7/skc_top/base
-OWN_TOP_ECO  := $(BUILD)/flow_top/results/asap7/skc_top/eco
+OWN_TOP_ECO  := $(BUILD)/flow_top/results/asap7/skc_top/eco2
 OWN_ODB      = openroad -python -no_splash -exit
 OWN_CASES    := tests/cases/targets
 

@@ -6,7 +6,7 @@
 # run side by side where their inputs allow, so that the whole run fits in a
 # working day on 15 cores:
 #
-#   1. the top through its timing ECO (8 threads), beside the partition's
+#   1. the top through its two timing ECOs (8 threads), beside the partition's
 #      revision B (patched tree, synthesis, metal-only ECO) and the
 #      partition's two sign-off runs (4 threads each), which run one after
 #      the other while the top's flow runs and side by side once it is done;
@@ -65,7 +65,7 @@ signoff_step() {
 }
 
 # 1. top to its ECO, beside the partition's revision B and sign-off runs
-step top_eco "$make_cmd" --no-print-directory top-eco &
+step top_eco "$make_cmd" --no-print-directory top-eco2 &
 top_pid=$!
 step part_b "$make_cmd" --no-print-directory eco-tree-b part-synth-b part-eco-b &
 part_b_pid=$!

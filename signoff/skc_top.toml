@@ -10,13 +10,14 @@ patience = 4
 # Results of the flow
 # ----------------------------------------------------------------------------
 
-# The routed top after its timing ECO (make top-eco), which repairs the last
-# setup and hold misses on the extracted parasitics and reroutes only the
-# nets it changed.
+# The routed top after its two timing ECOs (make top-eco, then make
+# top-eco2 on the first one's routed result), which repair the last setup
+# and hold misses on the extracted parasitics and reroute only the nets
+# they changed.
 [files]
 synth = "build/flow_top/results/asap7/skc_top/base/1_2_yosys.v"
-odb   = "build/flow_top/results/asap7/skc_top/eco/6_final.odb"
-gds   = "build/flow_top/results/asap7/skc_top/eco/6_final.gds"
+odb   = "build/flow_top/results/asap7/skc_top/eco2/6_final.odb"
+gds   = "build/flow_top/results/asap7/skc_top/eco2/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -23,7 +23,7 @@ gds   = "build/flow_top/results/asap7/skc_top/revb/6_final.gds"
 # Only spare cells are rewired, so every cell stays where revision A's
 # routed top, the database that skc_top signs off, placed it.
 [frozen]
-start = "build/flow_top/results/asap7/skc_top/eco/6_final.odb"
+start = "build/flow_top/results/asap7/skc_top/eco2/6_final.odb"
 keep  = ["base_layers", "placement", "ports", "pins", "outline", "clock_tree"]
 
 [[goal]]
