@@ -73,12 +73,12 @@ table, with the target that builds each.
 Revision  Level      Database and layout                                        Built by
 ========= ========== ========================================================== ==========================
 A         skc_part   ``build/flow_part/results/asap7/skc_part/eco/6_final.*``    ``make part-eco``
-A         skc_top    ``build/flow_top/results/asap7/skc_top/eco/6_final.*``      ``make top-eco``
+A         skc_top    ``build/flow_top/results/asap7/skc_top/eco2/6_final.*``     ``make top-eco2``
 B         skc_part   ``build/flow_part/results/asap7/skc_part/revb/6_final.*``   ``make part-eco-b``
 B         skc_top    ``build/flow_top/results/asap7/skc_top/revb/6_final.*``     ``make top-eco-b``
 ========= ========== ========================================================== ==========================
 
-The top's revision A database is the routed top after its timing ECO, and
+The top's revision A database is the routed top after its two timing ECOs, and
 revision B of each level starts from the signed-off database of revision A.
 The target does not build the databases. A missing database or layout stops
 its level with a line starting ``HANDOFF FAIL`` that names the file and the

@@ -13,7 +13,7 @@
 # cells' pins as the nets to route again. Its result is the top that
 # sign-off and revision B read.
 
-TOP_ECO2_SETTINGS := ECO_INPUT_HOLD=3 $(TOP_ECO_SETTINGS)
+TOP_ECO2_SETTINGS := ECO_INPUT_HOLD=3 ECO_SKIP_PIN_SWAP=1 $(TOP_ECO_SETTINGS)
 TOP_ECO2_RESULTS  := $(TOP_BUILD)/results/asap7/skc_top/eco2
 TOP_ECO2_ODB      := $(TOP_ECO2_RESULTS)/6_final.odb
 TOP_ECO2_GDS      := $(TOP_ECO2_RESULTS)/6_final.gds

@@ -158,10 +158,15 @@ puts "eco: [dict size $removable] hold buffers taken out"
 # crashes here), then hold, which does not break setup.
 # A second round takes back the setup that the hold buffers' load costs
 # (T13: kc_ready's hold buffers left u_kc_commit's queue gate enable at
-# +5.1 ps after the first).
+# +5.1 ps after the first). With ECO_SKIP_PIN_SWAP set, no pins are swapped:
+# a swap moves a wire to a pin that the net's extracted parasitics do not
+# name, and the estimate then leaves that wire out (T16E2: the swap on
+# u_ks_arb's full adder _1255_ read +32.6 ps at SS and gave +9.7 ps
+# routed). Cells that eco_inputs.tcl set do not touch stay as they are.
+set eco_pin_swap [expr {[info exists ::env(ECO_SKIP_PIN_SWAP)] && $::env(ECO_SKIP_PIN_SWAP) ? {-skip_pin_swap} : {}}]
 foreach round {1 2} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning \
-    -skip_buffer_removal -repair_tns 100 -verbose
+    -skip_buffer_removal {*}$eco_pin_swap -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
 eco_report "after the repair, on the routed parasitics of unchanged nets"

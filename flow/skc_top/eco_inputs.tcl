@@ -18,7 +18,8 @@
 # Each copy input whose hold at FF is under ECO_INPUT_HOLD (ps) is therefore
 # tried with each of the moves below on the routed parasitics, and keeps the
 # one that gives the largest of the smaller of its hold at FF and its setup
-# at SS, if that is above the present one and its hold is at least 0. A new
+# at SS, if that is above the present one and its hold is at least 0. The
+# path's cells are then set do not touch for the repair in eco.tcl. A new
 # buffer stands at the copy's pin, so that the existing net keeps its route
 # and only a short net is new. The result is written for the second timing
 # ECO (eco.tcl), and the pins of every changed net go to its list of pins
@@ -227,6 +228,13 @@ foreach pin_name $pins {
   }
   apply_move $pin_name $best
   set after [input_slacks $pin_name]
+  # The path's cells are not to be touched by the repair that follows,
+  # whose setup margin would otherwise swap them back to faster ones (on
+  # T16E2 its threshold swaps took the fill_valid paths from 4.8 to 8.3 ps
+  # of hold down to 3.5 ps and under).
+  foreach name [input_drivers $pin_name] {
+    [$block findInst $name] setDoNotTouch 1
+  }
   puts [format "eco_inputs: %s takes {%s}: setup %.1f -> %.1f ps at SS, hold %.1f -> %.1f ps at FF" \
           $pin_name $best [lindex $now 0] [lindex $after 0] [lindex $now 1] [lindex $after 1]]
   # Every pin of the changed cells names a net that is routed again.

@@ -237,7 +237,7 @@ installs the Murphi checker `rumur` from the distribution's packages.
 | `make model` | the Murphi models of the key-change protocol (outside CI) |
 | `make part-place`, `make top-place` | each level through detailed placement |
 | `make part-eco`, `make part-views` | the partition to its ECO'd GDS, then its LEF and timing views |
-| `make top-final`, `make top-eco` | the top to its routed GDS, then the timing ECO on the routed database with its extracted parasitics (whose GDS sign-off reads) |
+| `make top-final`, `make top-eco`, `make top-eco2` | the top to its routed GDS, then the timing ECO on the routed database with its extracted parasitics, then the second ECO on the first one's routed result, with finer moves for the copies' narrow inputs first (whose GDS sign-off reads) |
 | `make eco-tree-b`, `make bench-b`, `make part-eco-b`, `make top-eco-b` | revision B: the patched tree, its bench, and each level's metal-only ECO on revision A's signed-off database |
 | `make handoff`, `make handoff-bad-inputs` | hand-off views of both levels and revisions into `build/handoff/`, and the target's bad-input checks |
 | `make signoff` | both levels and both revisions from a clean checkout to GDS, `signoff` on all four configurations, every own check and the hand-off views (outside CI) |
