@@ -170,6 +170,7 @@ puts "eco_inputs: [llength $pins] copy inputs under $::env(ECO_INPUT_HOLD) ps of
 
 set changed_pins {}
 set changed_cells [dict create]
+set kept_cells {}
 foreach pin_name $pins {
   set now [input_slacks $pin_name]
   set drivers [input_drivers $pin_name]
@@ -231,10 +232,9 @@ foreach pin_name $pins {
   # The path's cells are not to be touched by the repair that follows,
   # whose setup margin would otherwise swap them back to faster ones (on
   # T16E2 its threshold swaps took the fill_valid paths from 4.8 to 8.3 ps
-  # of hold down to 3.5 ps and under).
-  foreach name [input_drivers $pin_name] {
-    [$block findInst $name] setDoNotTouch 1
-  }
+  # of hold down to 3.5 ps and under). They are set so below, once their
+  # supplies are tied.
+  lappend kept_cells {*}[input_drivers $pin_name]
   puts [format "eco_inputs: %s takes {%s}: setup %.1f -> %.1f ps at SS, hold %.1f -> %.1f ps at FF" \
           $pin_name $best [lindex $now 0] [lindex $after 0] [lindex $now 1] [lindex $after 1]]
   # Every pin of the changed cells names a net that is routed again.
@@ -266,6 +266,13 @@ foreach name $unlocked {
   [$block findInst $name] setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Supplies first: global_connect leaves do-not-touch cells alone (T16E3:
+# sign-off's grid check found the new buffers' VDD and VSS on no net).
+global_connect
+foreach name [lsort -unique $kept_cells] {
+  [$block findInst $name] setDoNotTouch 1
+}
 
 set stream [open $::env(ECO_ACCESS_PINS) w]
 foreach pin_name [lsort -unique $changed_pins] {
