@@ -9,16 +9,17 @@ requests from the eight cores, broadcasts each change to all copies, collects
 the eight acknowledgements, commits the key toward memory and holds the
 AHB-Lite registers. The block holds eight copies and 48 SRAM macros.
 
-![Routed top level, run T13E](runs/skc_top_routed.png)
+![Routed top level, run T16E4](runs/skc_top_routed.png)
 
-The picture shows run T13E from its GDS (117,117 um2, router clean): the
+The picture shows run T16E4, the top of the repaired RTL after both timing
+ECOs, from its GDS (117,117 um2, router clean): the
 eight copies in two rows (south row mirrored), the top's routing in the
 spine, channels and edge strips, the AHB and commit logic at the west end,
 and the grid's via cells. The routed copy of run P11, at the 54% outline, is
 in `runs/skc_part_routed.png`, and the placed top of run T1 in
 `runs/skc_top_placed.png`.
 
-**Status: the repaired RTL is signed off at the copy only.** Commit d22987a
+**Status: the repaired RTL is signed off at the copy; the top's sign-off run on T16E4 passes every check that had ended when this was written.** Commit d22987a
 repairs three defects of the RTL: two commits of one core accepted back to
 back gave one long `ks_done`, drains at the merge buffer's high-water mark
 were kept out by fills back to back, and a register write answered ERROR
@@ -32,12 +33,22 @@ with that budget held in the flow (commit 6900dde). Its copy P11 reads
 SIGNOFF PASS and keeps +161.5 ps and +185.0 ps through the two allow nets
 (own `make allow-budget`). Its revision B, P11B, reads SIGNOFF OPEN: every
 check passes, setup included, but equivalence, which stays on the same
-'tool:' row as P9B's. The top on P11 (T16) is routed and was in its timing
-ECO when this was written, so the repaired RTL is not yet signed off at the
-top.
+'tool:' row as P9B's. Run R6 (`runs/repair_r6.rst`) took the top on P11
+(T16) through its timing ECO (`make top-eco`) and a second ECO on that
+result (`make top-eco2`), which first gives the copies' `fill_valid` inputs
+finer moves than a BUFx2 hold buffer (their window is about 20 ps wide, and
+a BUFx2 costs 30 ps at SS for 12 ps at FF) and then repairs without pin
+swaps, whose estimate on extracted parasitics left out the moved wire. Its
+result T16E4 passes sign-off's slack check: setup +3.6 ps at SS (the
+`fill_valid` inputs of copies 1 and 5), hold +2.2 ps at FF (`lk1_req_valid`
+into copies 2 and 6). Its whole sign-off run had passed 25 checks, among
+them slack, electrical, clocks, grid, LVS, equivalence, routing, IR drop,
+power and bench, with DRC and the mutant draw still running when this was
+written; its revision B, T16E4B (no cell added, moved, removed or resized),
+had passed its frozen, equivalence, slack and LVS checks among others, with
+its run still going.
 Release 1.1 (run R3, commit 4f37070) signed off revision A of the RTL before
-the repairs at both levels; the top's figures below are still its T13E
-figures.
+the repairs at both levels, with the top T13E.
 
 On the RTL before the repairs (commit 7007517), the partition `skc_part`
 reads SIGNOFF PASS at the specification's 54%
@@ -76,7 +87,7 @@ which admits no open item, the copy's revision B reads SIGNOFF FAIL on
 equivalence, and the top's SIGNOFF FAIL on its levels check, which reads
 the copy's release run.
 
-## Repairs (runs R4 and R5)
+## Repairs (runs R4 to R6)
 
 | Unit | Defect | Repair | Bench case (fails on ee9d9a2, passes on d22987a) |
 |---|---|---|---|
@@ -89,12 +100,12 @@ The copy's sign-off runs the first two cases; the top's runs all three in
 within sign-off's twelve runs. All 18 runs of `tb/runs.txt` pass on both
 revisions of the repaired RTL.
 
-| Configuration | `signoff run` in R4 | `signoff run` in R5 |
-|---|---|---|
-| `skc_part` (revision A) | P10: SIGNOFF PASS (28 passed), setup +8.8 ps at SS, hold +11.6 ps at FF | P11: SIGNOFF PASS (28 passed), setup +6.6 ps at SS, hold +10.6 ps at FF, mutants 28 of 30 and 20 of 20 |
-| `skc_part_b` (revision B) | P10B: SIGNOFF FAIL (27 passed), setup -55.4 ps at SS on bank 0's allow path through the override, equivalence OPEN | P11B: SIGNOFF OPEN (28 passed), setup +6.3 ps at SS, hold +10.7 ps at FF, equivalence OPEN on the 'tool:' row (the same four parity registers; the stand-in proves them in 122.3 s) |
-| `skc_top` (revision A) | T15 on P10: not run, stopped in detailed routing | T16 on P11: not run; routed (final report setup -66.3 ps, hold -21.9 ps, 5 router markers), in its timing ECO when this was written |
-| `skc_top_b` (revision B) | not run | not run |
+| Configuration | `signoff run` in R4 | `signoff run` in R5 | `signoff run` in R6 |
+|---|---|---|---|
+| `skc_part` (revision A) | P10: SIGNOFF PASS (28 passed), setup +8.8 ps at SS, hold +11.6 ps at FF | P11: SIGNOFF PASS (28 passed), setup +6.6 ps at SS, hold +10.6 ps at FF, mutants 28 of 30 and 20 of 20 | (R5's P11 stands) |
+| `skc_part_b` (revision B) | P10B: SIGNOFF FAIL (27 passed), setup -55.4 ps at SS on bank 0's allow path through the override, equivalence OPEN | P11B: SIGNOFF OPEN (28 passed), setup +6.3 ps at SS, hold +10.7 ps at FF, equivalence OPEN on the 'tool:' row (the same four parity registers; the stand-in proves them in 122.3 s) | (R5's P11B stands) |
+| `skc_top` (revision A) | T15 on P10: not run, stopped in detailed routing | T16 on P11: routed (final report setup -66.3 ps, hold -21.9 ps, 5 router markers), not signed off | T16E4 (T16 through both timing ECOs): run not ended when this was written, 25 checks passed, DRC and mutants running; setup +3.6 ps at SS, hold +2.2 ps at FF; T16E after the first ECO alone failed slack (setup -15.3 ps, hold -7.6 ps) |
+| `skc_top_b` (revision B) | not run | not run | T16E4B: run not ended when this was written; frozen, equivalence, slack and LVS among the checks passed |
 
 R4 changed two flow steps on the way, each in its own commit: the copy's
 synthesis stamp now hashes the sources that `designs/skc_part.json` names
@@ -107,10 +118,14 @@ which fails on revision A's allow nets timed on P11B's layout (+55.8 ps in
 bank 0). Every earlier ECO script and patch runs again on the new layout;
 none was left out.
 
-Open: the top's sign-off of both revisions on the repaired RTL (T16 is on
-its way through the flow that `make signoff` runs), revision B's
-equivalence 'tool:' row, and the own checks that read the top and the
-hand-off views on R5's databases.
+R6 added the second ECO stage (`make top-eco2`, `flow/top_eco2.mk` and
+`flow/skc_top/eco_inputs.tcl`), which sign-off, revision B, the hand-off
+views and the own checks now read.
+
+Open: the verdicts of both top sign-off runs of R6 (running when this was
+written), the own checks that read the top and the hand-off views on R6's
+databases, and revision B's equivalence 'tool:' row at the copy. The
+top's figures in the targets table below are still T13E's.
 
 ## Hand-off review (run R2)
 
