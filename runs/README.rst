@@ -61,7 +61,7 @@ T16   skc_top      d22987a    routed, GDS       -66.3     -80.0    -21.9   0    
 T16E  skc_top      d22987a    T16 + timing ECO  -15.3     -15.3    -7.6    0          0         n/r        repair_r6
 T16E2 skc_top      d22987a    T16E + 2nd ECO    -5.6      -5.6     +1.4    0          0         n/r        repair_r6
 T16E3 skc_top      d22987a    T16E + 2nd ECO    +3.6      0        +2.2    0          0         n/r        repair_r6
-T16E4 skc_top      d22987a    T16E + 2nd ECO    +3.6      0        +2.2    0          n/r       n/r        repair_r6
+T16E4 skc_top      d22987a    T16E + 2nd ECO    +3.6      0        +2.2    0          0         1,836      repair_r6
 ===== ============ ========== ================= ========= ======== ======= ========== ========= ========== ============
 
 The areas of P1 and P2 were not recorded (n/r). P4's hold is the worst of SS
@@ -97,7 +97,7 @@ R2 rebuilt the same four databases from a clean checkout of commit d7894d3 on a 
 R3 is release 1.1's ``make signoff`` of commit 4f37070 on R2's databases (every flow stage up to date by content); every step passed, its figures equal R1's, and the top's views were written from flat timing.
 P10 is the copy of the repaired RTL (run R4); its figures are signoff's, from its whole run (SIGNOFF PASS). P10B is P10 through revision B's metal-only ECO; its figures are signoff's (SIGNOFF FAIL on setup at SS, bank 0's allow path through the override, and OPEN on the equivalence tool row). T15 is the top of the repaired RTL on P10's views; its figures are the flow's estimate on the fresh global route after the repairs; its detailed route was stopped before it ended, and the top was rebuilt on P11 (T16).
 P11 is P10's placement rebuilt from the clock tree with the allow margin in the copy's repairs (run R5); its figures are signoff's, from its whole run (SIGNOFF PASS). P11B is P11 through revision B's metal-only ECO; its figures are signoff's, from its whole run (SIGNOFF OPEN on the equivalence tool row only). T16 is the top of the repaired RTL on P11's views; its first row gives the flow's estimate on the fresh global route after the repairs, its second the flow's final report on extracted parasitics and the router's markers.
-T16E is T16 through the timing ECO (run R6); its slack and hold are signoff's slack check (the run was stopped before its verdict), its TNS the flow's final report, its DRC count the router's. T16E2 and T16E3 are T16E through the second ECO at commits a0f08ad and 2e6f1c9, with sign-off's slack check (both runs stopped: T16E2 on setup, T16E3 on the grid check); T16E4 is the same stage at commit b9d32cd; its figures are signoff's slack check from its whole run, whose DRC and mutant checks were still running when the row was written; hold is the worst corner's (FF).
+T16E is T16 through the timing ECO (run R6); its slack and hold are signoff's slack check (the run was stopped before its verdict), its TNS the flow's final report, its DRC count the router's. T16E2 and T16E3 are T16E through the second ECO at commits a0f08ad and 2e6f1c9, with sign-off's slack check (both runs stopped: T16E2 on setup, T16E3 on the grid check); T16E4 is the same stage at commit b9d32cd; its figures are signoff's, from its whole run (SIGNOFF PASS), hold is the worst corner's (FF), DRC the deck's on the 247 of 1,232 windows it drew, and its area is sign-off's standard-cell area.
 
 2 Function Runs
 ===============

@@ -40,7 +40,7 @@ signoff ``skc_top`` on T16E3    stopped  slack passed (setup +3.6 ps at SS, hold
 (T16E4)                                  (1,378 s)
 ``make top-synth-b top-eco-b``  30       T16E4B: no cell added, moved, removed or
 on T16E4                                 resized
-signoff ``skc_top`` on T16E4    running  25 checks passed at the time of writing
+signoff ``skc_top`` on T16E4    96       SIGNOFF PASS, 29 passed
 signoff ``skc_top_b`` on        running  20 checks passed at the time of writing
 T16E4B
 =============================== ======== =============================================
@@ -176,12 +176,17 @@ rerouted nets (127) and router sequence (171, 21, 14, 8, 8 and 0
 violations after its six iterations, 1,378 s) are T16E3's, and sign-off's
 slack check reads the same figures.
 
-``signoff run signoff/skc_top.toml -j 8 --record`` on T16E4, checks passed
-when this record was written: lock, placement, size, structure, design,
-parasitics, electrical, slack, corners, grid, clocks, exceptions,
-constrained, sdc, lvs, equiv, crossings, macros, power, bench, routing, ir,
-rtl, coverage and gate-level simulation. DRC (175 of 247 windows drawn) and
-the mutant draw were still running.
+``signoff run signoff/skc_top.toml -j 8 --record`` on T16E4 at commit
+b9d32cd read SIGNOFF PASS with 29 checks passed (96 minutes beside the
+revision B ECO and sign-off). Its figures went to ``runs/signoff.csv``:
+die 116,752 um2 (T13E 117,117 um2, the copy's outline being P11's),
+standard-cell area 1,835.9 um2, 172.1 mW, static drop 1.40% (VDD) and 1.57%
+(VSS), DRC clean on the 247 of 1,232 windows that the deck drew. The mutant
+draw caught 30 of 30 and 18 of 20 in control; the survivors are 96
+(``u_rst_pipe.rst_n`` stuck at 0 in ``!rst_n``) and 97 (``outstanding !=
+outstanding_relay`` stuck at 1), both terms of ``u_kc_commit``'s return
+gate enable (``rtl/kc_commit.sv``, line 182). The flow's report of the
+tree reads skew across the hierarchy 83.8 ps at SS and 69.6 ps at FF.
 
 Setup and hold in ps, functional mode (shift mode reads +818.1 / +924.5 /
 +989.7 ps of setup and the same hold):
@@ -207,13 +212,18 @@ rtl and power when this record was written.
 6 Not Run and Open
 ==================
 
-- The verdicts of both sign-off runs above, which were still running.
+- The verdict of the revision B run above, which was still running.
+- The two surviving control mutants at the top (96 and 97) have no bench
+  case that catches them yet.
 - The own checks that read the top (flat timing, idle power of the whole
   block, SRAM margins, the top's scan flush, spares and channels, the
   four-state check), the base-layer XOR of both levels and the hand-off
   views, on R6's databases.
-- The top's figures in the README's targets table and in the integration
-  and design review documents are still T13E's.
+- The top's figures from own checks in the README's targets table, and the
+  integration and design review documents' top figures, are still T13E's.
+- The second ECO's recipe repeats the first one's retry loop, and
+  ``eco_inputs.tcl`` repeats ``eco.tcl``'s loading of the parasitics and
+  constraints; both were left so that the first ECO's stage stays as run.
 - The fill_valid inputs keep 3.6 ps of setup at SS and the lk1_req_valid
   inputs 2.2 ps of hold at FF: the window of the copies' port inputs is
   narrow, and the moves were judged on the flow's parasitics.

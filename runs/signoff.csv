@@ -32,19 +32,19 @@ skc_part_b,wire_length_um,178025
 skc_top,bench_keyset_interval_cycles,8
 skc_top,bench_lookup_latency_cycles,5
 skc_top,bench_lookups_per_kcycle,2000
-skc_top,cell_area_um2,1890.91
-skc_top,core_area_um2,116817
-skc_top,die_area_um2,117117
+skc_top,cell_area_um2,1835.9
+skc_top,core_area_um2,116453
+skc_top,die_area_um2,116752
 skc_top,excepted_endpoints,308
 skc_top,exceptions,10
-skc_top,hold_slack_ns,0.005148
+skc_top,hold_slack_ns,0.002166
 skc_top,max_delays_ns,1.25
 skc_top,period_ns,1.25
-skc_top,power_mw,172.146
-skc_top,setup_slack_ns,0.00128
-skc_top,synth_cells,6014
-skc_top,timed_endpoints,10760
-skc_top,wire_length_um,240068
+skc_top,power_mw,172.112
+skc_top,setup_slack_ns,0.003583
+skc_top,synth_cells,5949
+skc_top,timed_endpoints,10764
+skc_top,wire_length_um,239802
 skc_top_b,bench_keyset_interval_cycles,8
 skc_top_b,bench_lookup_latency_cycles,5
 skc_top_b,bench_lookups_per_kcycle,2000

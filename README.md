@@ -19,7 +19,7 @@ and the grid's via cells. The routed copy of run P11, at the 54% outline, is
 in `runs/skc_part_routed.png`, and the placed top of run T1 in
 `runs/skc_top_placed.png`.
 
-**Status: the repaired RTL is signed off at the copy; the top's sign-off run on T16E4 passes every check that had ended when this was written.** Commit d22987a
+**Status: the repaired RTL is signed off in revision A at both levels; revision B's top run had not ended when this was written.** Commit d22987a
 repairs three defects of the RTL: two commits of one core accepted back to
 back gave one long `ks_done`, drains at the merge buffer's high-water mark
 were kept out by fills back to back, and a register write answered ERROR
@@ -39,14 +39,12 @@ result (`make top-eco2`), which first gives the copies' `fill_valid` inputs
 finer moves than a BUFx2 hold buffer (their window is about 20 ps wide, and
 a BUFx2 costs 30 ps at SS for 12 ps at FF) and then repairs without pin
 swaps, whose estimate on extracted parasitics left out the moved wire. Its
-result T16E4 passes sign-off's slack check: setup +3.6 ps at SS (the
+result T16E4 reads SIGNOFF PASS, 29 checks passed: setup +3.6 ps at SS (the
 `fill_valid` inputs of copies 1 and 5), hold +2.2 ps at FF (`lk1_req_valid`
-into copies 2 and 6). Its whole sign-off run had passed 25 checks, among
-them slack, electrical, clocks, grid, LVS, equivalence, routing, IR drop,
-power and bench, with DRC and the mutant draw still running when this was
-written; its revision B, T16E4B (no cell added, moved, removed or resized),
-had passed its frozen, equivalence, slack and LVS checks among others, with
-its run still going.
+into copies 2 and 6), die 116,752 um2, drop 1.40% (VDD) and 1.57% (VSS),
+172.1 mW, mutants 30 of 30 and 18 of 20 in control. Its revision B, T16E4B
+(no cell added, moved, removed or resized), had passed 23 checks, its frozen,
+equivalence, slack and LVS checks among them, with its run still going.
 Release 1.1 (run R3, commit 4f37070) signed off revision A of the RTL before
 the repairs at both levels, with the top T13E.
 
@@ -104,7 +102,7 @@ revisions of the repaired RTL.
 |---|---|---|---|
 | `skc_part` (revision A) | P10: SIGNOFF PASS (28 passed), setup +8.8 ps at SS, hold +11.6 ps at FF | P11: SIGNOFF PASS (28 passed), setup +6.6 ps at SS, hold +10.6 ps at FF, mutants 28 of 30 and 20 of 20 | (R5's P11 stands) |
 | `skc_part_b` (revision B) | P10B: SIGNOFF FAIL (27 passed), setup -55.4 ps at SS on bank 0's allow path through the override, equivalence OPEN | P11B: SIGNOFF OPEN (28 passed), setup +6.3 ps at SS, hold +10.7 ps at FF, equivalence OPEN on the 'tool:' row (the same four parity registers; the stand-in proves them in 122.3 s) | (R5's P11B stands) |
-| `skc_top` (revision A) | T15 on P10: not run, stopped in detailed routing | T16 on P11: routed (final report setup -66.3 ps, hold -21.9 ps, 5 router markers), not signed off | T16E4 (T16 through both timing ECOs): run not ended when this was written, 25 checks passed, DRC and mutants running; setup +3.6 ps at SS, hold +2.2 ps at FF; T16E after the first ECO alone failed slack (setup -15.3 ps, hold -7.6 ps) |
+| `skc_top` (revision A) | T15 on P10: not run, stopped in detailed routing | T16 on P11: routed (final report setup -66.3 ps, hold -21.9 ps, 5 router markers), not signed off | T16E4 (T16 through both timing ECOs): SIGNOFF PASS (29 passed), setup +3.6 ps at SS, hold +2.2 ps at FF, mutants 30 of 30 and 18 of 20 (survivors 96 and 97, terms of `u_kc_commit`'s return gate enable); T16E after the first ECO alone failed slack (setup -15.3 ps, hold -7.6 ps) |
 | `skc_top_b` (revision B) | not run | not run | T16E4B: run not ended when this was written; frozen, equivalence, slack and LVS among the checks passed |
 
 R4 changed two flow steps on the way, each in its own commit: the copy's
@@ -122,10 +120,11 @@ R6 added the second ECO stage (`make top-eco2`, `flow/top_eco2.mk` and
 `flow/skc_top/eco_inputs.tcl`), which sign-off, revision B, the hand-off
 views and the own checks now read.
 
-Open: the verdicts of both top sign-off runs of R6 (running when this was
+Open: the verdict of the top's revision B run of R6 (running when this was
 written), the own checks that read the top and the hand-off views on R6's
-databases, and revision B's equivalence 'tool:' row at the copy. The
-top's figures in the targets table below are still T13E's.
+databases, the two surviving control mutants at the top, and revision B's
+equivalence 'tool:' row at the copy. The targets table below gives T16E4's
+sign-off figures for the top; its rows from own checks are still T13E's.
 
 ## Hand-off review (run R2)
 
@@ -213,22 +212,22 @@ figures below again apart from the mutant draw (`runs/release_1_1.rst`).
 |---|---|---|---|
 | Core clock, partition | 800 MHz (1.25 ns), no negative slack | +6.6 ps at SS, +192.7 ps at TT, +272.6 ps at FF, sign-off (SIGNOFF PASS); P10 +8.8 ps, P9 +6.8 ps at SS | P11 (R5), P10, P9 |
 | Hold, partition | no negative slack at SS and FF | +30.4 ps (SS), +22.2 ps (TT), +10.6 ps (FF), sign-off | P11 (R5) |
-| Core clock, top | 800 MHz, no negative slack | +1.3 ps at SS, +161.2 ps at TT, +251.5 ps at FF (kc_ready into u_kc_commit's queue gate enable; whole sign-off run, SIGNOFF PASS); T13 before the ECO -32.2 ps | T13E, T13 |
-| Hold, top | no negative slack | +9.3 / +8.9 / +5.1 ps at SS / TT / FF, whole sign-off run | T13E |
+| Core clock, top | 800 MHz, no negative slack | +3.6 ps at SS, +181.6 ps at TT, +269.4 ps at FF (the fill_valid inputs of copies 1 and 5; whole sign-off run, SIGNOFF PASS); T16E after the first ECO -15.3 ps; T13E +1.3 ps on the RTL before the repairs | T16E4 (R6), T16E, T13E |
+| Hold, top | no negative slack | +7.5 / +4.3 / +2.2 ps at SS / TT / FF, whole sign-off run (T16E -7.6 ps at FF) | T16E4 (R6) |
 | AHB clock | 400 MHz, asynchronous | +877.4 ps at SS, +973.6 ps at TT, +1,029.8 ps at FF (worst hclk setup path in sign-off's report, whole run) | T13E |
 | Lookups per copy | 2 a cycle (2,000 per kcycle) | 2,000 per kcycle | bench, test=workload |
 | Lookup latency | at most 5 cycles | 5 cycles | bench, test=workload |
 | Key-change loop | 8 cycles grant to grant | 8 cycles | bench, test=workload |
-| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 20 of 20 (P9, and P10 and P11 with the repair cases); top 30 of 30 and 20 of 20 (T13E whole run), 30 of 30 and 19 of 20 in R3's draw (survivor: a power-only gate enable term); revision B 28 of 30 and 19 of 20, 30 of 30 and 18 of 20 | sign-off's mutant check, P9, T13E (R3) |
+| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 20 of 20 (P9, and P10 and P11 with the repair cases); top 30 of 30 and 18 of 20 on the repaired RTL (T16E4 whole run; survivors 96 and 97, terms of `u_kc_commit`'s return gate enable), 30 of 30 and 20 of 20 (T13E), 30 of 30 and 19 of 20 in R3's draw (survivor: a power-only gate enable term); revision B 28 of 30 and 19 of 20, 30 of 30 and 18 of 20 | sign-off's mutant check, P9, T16E4 (R6), T13E (R3) |
 | Partition utilization | 54% | 54.0% (routed) | P9 |
 | Partition die area | at most 12,500 um2 | 12,428.5 um2 (130.032 x 95.580 um); P9 12,469.7 um2 | P11 (R5), P10, P9 |
 | Partition aspect | about 3:2 | 1.365 (height set by the stacked tag SRAMs, plan section 12.1) | P9 |
-| Block die area | at most 118,000 um2 | 117,117 um2, goal met in the whole sign-off run (SIGNOFF PASS) | T13E |
+| Block die area | at most 118,000 um2 | 116,752 um2 on P11's copy outline, goal met in the whole sign-off run (SIGNOFF PASS); T13E 117,117 um2 | T16E4 (R6), T13E |
 | Top channels | at most 12 um | 11.88 um (spine), 8.21 um (channels) | T6 floorplan |
 | Skew in the core domain | at most 100 ps across the hierarchy | flat over all 20,692 clk registers and SRAMs 68.1 ps (SS) and 51.8 ps (FF) with P9 in both functional and shift mode (own flat check, every sink clocked, which also reads setup +6.4 ps and hold +15.0 ps (SS) and +11.5 ps (FF) across the boundary in both modes); sign-off's clock items met (skew 64.5 ps, port skew 40.6 ps, clock slew 42.9 ps) | T13E (R1, R2) |
 | SLVT share | at most 28% | 0.6% in the partition, 0.0% at the top | P9, T13E |
 | Idle standard-cell power | at most 15% of full load | whole block 6.0% at SS (2.50 against 41.65 mW, extracted, 69 of 69 clock gates shut in the idle window); one copy 3.1% | own checks on T13E with P9, P9 |
-| Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.356% at sign-off (P11, as P10); P9 0.36% (VDD) and 0.34% (VSS); top 1.53% (VDD) and 1.56% (VSS) at sign-off (T5: 2.07% and 2.37%) | P9, T13E |
+| Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.356% at sign-off (P11, as P10); P9 0.36% (VDD) and 0.34% (VSS); top 1.40% (VDD) and 1.57% (VSS) at sign-off (T16E4; T13E 1.53% and 1.56%, T5 2.07% and 2.37%) | P9, P11, T16E4 (R6) |
 | SRAM margin (estimate) | R stage planned for 1.45 times the typical clock-to-output at SS | SRAMs scaled by the kit's cells (1.473 to SS, 0.721 to FF): R-stage setup +138.2 ps, SRAM input setup +9.9 ps at SS; SRAM input hold +10.3 ps, hold behind the outputs +147.7 ps at FF; no miss (own `make sram-margin`) | P9, T13E (R2) |
 | Spare groups | 2% of cell area, every flop within 30 um | partition 2.22%, 23.9 um; top 2.09%, 25.8 um | P9, T13E |
 | Allow endpoint, revision B | 150 ps of setup slack at SS | +161.5 ps (bank 0) and +185.0 ps (bank 1) in revision A, own `make allow-budget` on sign-off's netlist and SS parasitics; +55.8 ps and +74.4 ps through the override in revision B, whose setup passes at SS (P10 had kept +43.0 ps in bank 0, and P10B failed by 55.4 ps) | P11, P11B (R5) |
