@@ -124,7 +124,8 @@ Open: the verdict of the top's revision B run of R6 (running when this was
 written), the own checks that read the top and the hand-off views on R6's
 databases, the two surviving control mutants at the top, and revision B's
 equivalence 'tool:' row at the copy. The targets table below gives T16E4's
-sign-off figures for the top; its rows from own checks are still T13E's.
+sign-off figures for the top and those of the own checks that had ended on
+it; its other rows from own checks are still T13E's.
 
 ## Hand-off review (run R2)
 
@@ -223,13 +224,13 @@ figures below again apart from the mutant draw (`runs/release_1_1.rst`).
 | Partition die area | at most 12,500 um2 | 12,428.5 um2 (130.032 x 95.580 um); P9 12,469.7 um2 | P11 (R5), P10, P9 |
 | Partition aspect | about 3:2 | 1.365 (height set by the stacked tag SRAMs, plan section 12.1) | P9 |
 | Block die area | at most 118,000 um2 | 116,752 um2 on P11's copy outline, goal met in the whole sign-off run (SIGNOFF PASS); T13E 117,117 um2 | T16E4 (R6), T13E |
-| Top channels | at most 12 um | 11.88 um (spine), 8.21 um (channels) | T6 floorplan |
+| Top channels | at most 12 um | 11.88 um (spine), 8.21 um (channels), own `make targets-top` on T16E4 | T16E4 (R6), T6 floorplan |
 | Skew in the core domain | at most 100 ps across the hierarchy | flat over all 20,692 clk registers and SRAMs 68.1 ps (SS) and 51.8 ps (FF) with P9 in both functional and shift mode (own flat check, every sink clocked, which also reads setup +6.4 ps and hold +15.0 ps (SS) and +11.5 ps (FF) across the boundary in both modes); sign-off's clock items met (skew 64.5 ps, port skew 40.6 ps, clock slew 42.9 ps) | T13E (R1, R2) |
-| SLVT share | at most 28% | 0.6% in the partition, 0.0% at the top | P9, T13E |
+| SLVT share | at most 28% | 0.6% in the partition, 0.0% at the top, 0.6% overall (own `make targets-top` on T16E4 with P11) | P11, T16E4 (R6) |
 | Idle standard-cell power | at most 15% of full load | whole block 6.0% at SS (2.50 against 41.65 mW, extracted, 69 of 69 clock gates shut in the idle window); one copy 3.1% | own checks on T13E with P9, P9 |
 | Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.356% at sign-off (P11, as P10); P9 0.36% (VDD) and 0.34% (VSS); top 1.40% (VDD) and 1.57% (VSS) at sign-off (T16E4; T13E 1.53% and 1.56%, T5 2.07% and 2.37%) | P9, P11, T16E4 (R6) |
 | SRAM margin (estimate) | R stage planned for 1.45 times the typical clock-to-output at SS | SRAMs scaled by the kit's cells (1.473 to SS, 0.721 to FF): R-stage setup +138.2 ps, SRAM input setup +9.9 ps at SS; SRAM input hold +10.3 ps, hold behind the outputs +147.7 ps at FF; no miss (own `make sram-margin`) | P9, T13E (R2) |
-| Spare groups | 2% of cell area, every flop within 30 um | partition 2.22%, 23.9 um; top 2.09%, 25.8 um | P9, T13E |
+| Spare groups | 2% of cell area, every flop within 30 um | partition 2.22%, 23.6 um (P11); top 2.08%, 27.0 um (T16E4, 54 of 54 spare flops on a free clock leaf) | P11 (R5), T16E4 (R6) |
 | Allow endpoint, revision B | 150 ps of setup slack at SS | +161.5 ps (bank 0) and +185.0 ps (bank 1) in revision A, own `make allow-budget` on sign-off's netlist and SS parasitics; +55.8 ps and +74.4 ps through the override in revision B, whose setup passes at SS (P10 had kept +43.0 ps in bank 0, and P10B failed by 55.4 ps) | P11, P11B (R5) |
 | Scan chains | every chain flushes | copy 4 chains (2,396 flops) clean; top 37 chains (20,698 flops) clean | P9, T13E |
 | Hand-off views read back | (chip integration) | timing from the delivered files within 1.0 ps of sign-off at 24 of 24 level, revision, corner and mode combinations; GDS, netlists and the copy's LEF equal sign-off's inputs; copy's views within 2.0 ps of its netlist; top's views within 3.8 ps of both levels timed flat, none optimistic (R2's, written with the copies as views: 12.6 ps and 81.5 ps optimistic) | P9, P9B, T13E, T13EB (R3, commit 4f37070) |
