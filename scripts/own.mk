@@ -158,7 +158,7 @@ OWN_FLOW_PART := $(BUILD)/flow_part/results/asap7/skc_part
 
 xor-base:
 	cd $(ROOT) && $(PYTHON_EXE) scripts/eco/xor_base.py $(OWN_FLOW_PART)/eco/6_final.gds $(OWN_FLOW_PART)/revb/6_final.gds
-	cd $(ROOT) && $(PYTHON_EXE) scripts/eco/xor_base.py $(OWN_FLOW_TOP)/eco/6_final.gds $(OWN_FLOW_TOP)/revb/6_final.gds
+	cd $(ROOT) && $(PYTHON_EXE) scripts/eco/xor_base.py $(OWN_TOP_ECO)/6_final.gds $(OWN_FLOW_TOP)/revb/6_final.gds
 
 # -----------------------------------------------------------------------------
 # Allow budget
