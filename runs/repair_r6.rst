@@ -209,8 +209,39 @@ size, placement, structure, crossings, design, frozen, parasitics, equiv,
 electrical, slack, corners, grid, clocks, exceptions, constrained, sdc, lvs,
 rtl and power when this record was written.
 
+Own checks on R6's databases (T16E4 and T16E4B with P11 and P11B), from
+``make`` in the clone once sign-off's runs had written their netlists:
+
+- ``targets-top``: channels 11.88 um (spine) and 8.21 um, threshold share
+  SLVT 0.0% at the top and 0.6% overall, spares 2.08% of the top's
+  standard-cell area with every flop within 27.0 um of a group, 54 of 54
+  spare flops on a free clock leaf. PASS.
+- ``flat-timing``: skew across the hierarchy 81.9 ps at SS and 67.8 ps at
+  FF, setup +7.1 ps at SS and hold +19.9 ps (SS) and +4.0 ps (FF) across the
+  boundary, every clk sink clocked, in both modes. PASS.
+- ``scan-shift``: 5,017 bits through the top's 37 chains (20,698 flops).
+  PASS. ``xcheck``: 37,475 control samples known on the RTL and on both
+  levels' sign-off netlists. PASS.
+- ``xor-base``: 16 of 16 base layers equal at both levels. Its first run
+  failed on 7 of 16 layers at the top, because the target still compared
+  revision B with the first ECO's GDS; it now reads the second ECO's (the
+  start of revision B), and passed.
+- ``sram-margin``: **FAIL**. With the SRAMs' arcs scaled by the kit's cells
+  (1.473 from TT to SS), setup at the SRAM inputs of P11 reads -12.1 ps at
+  SS on 7 endpoints (worst ``g_bank[0].u_bank.u_tag_high.u_ram/addr_in[0]``,
+  +6.6 ps with sign-off's view), and -12.0 ps flat with T16E4 (56 endpoints
+  over the eight copies). The other figures hold: R-stage setup +51.7 ps,
+  SRAM input hold +10.6 ps and hold behind the outputs +149.4 ps at FF. P9
+  kept +9.9 ps there; P11's worst setup path, from ``u_kchg.input_data`` to
+  that address, is P11's own (run R5), so this is a miss of the copy's
+  estimate, not of R6's top.
+
 6 Not Run and Open
 ==================
+
+- The SRAM margin estimate misses on P11 (above). The copy would have to be
+  repaired with the scaled SRAM setup as its margin, which needs a new run
+  of the copy from its tree and of the top.
 
 - The verdict of the revision B run above, which was still running.
 - The two surviving control mutants at the top (96 and 97) have no bench

@@ -225,16 +225,16 @@ figures below again apart from the mutant draw (`runs/release_1_1.rst`).
 | Partition aspect | about 3:2 | 1.365 (height set by the stacked tag SRAMs, plan section 12.1) | P9 |
 | Block die area | at most 118,000 um2 | 116,752 um2 on P11's copy outline, goal met in the whole sign-off run (SIGNOFF PASS); T13E 117,117 um2 | T16E4 (R6), T13E |
 | Top channels | at most 12 um | 11.88 um (spine), 8.21 um (channels), own `make targets-top` on T16E4 | T16E4 (R6), T6 floorplan |
-| Skew in the core domain | at most 100 ps across the hierarchy | flat over all 20,692 clk registers and SRAMs 68.1 ps (SS) and 51.8 ps (FF) with P9 in both functional and shift mode (own flat check, every sink clocked, which also reads setup +6.4 ps and hold +15.0 ps (SS) and +11.5 ps (FF) across the boundary in both modes); sign-off's clock items met (skew 64.5 ps, port skew 40.6 ps, clock slew 42.9 ps) | T13E (R1, R2) |
+| Skew in the core domain | at most 100 ps across the hierarchy | flat over every clk register and SRAM of T16E4 with P11, 81.9 ps (SS) and 67.8 ps (FF) in both functional and shift mode (own `make flat-timing` on sign-off's netlists and SPEF, every sink clocked; setup +7.1 ps at SS, hold +19.9 ps (SS) and +4.0 ps (FF) across the boundary); T13E with P9 68.1 ps and 51.8 ps; sign-off's clock items met on T16E4 | T16E4 (R6), T13E |
 | SLVT share | at most 28% | 0.6% in the partition, 0.0% at the top, 0.6% overall (own `make targets-top` on T16E4 with P11) | P11, T16E4 (R6) |
 | Idle standard-cell power | at most 15% of full load | whole block 6.0% at SS (2.50 against 41.65 mW, extracted, 69 of 69 clock gates shut in the idle window); one copy 3.1% | own checks on T13E with P9, P9 |
 | Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.356% at sign-off (P11, as P10); P9 0.36% (VDD) and 0.34% (VSS); top 1.40% (VDD) and 1.57% (VSS) at sign-off (T16E4; T13E 1.53% and 1.56%, T5 2.07% and 2.37%) | P9, P11, T16E4 (R6) |
-| SRAM margin (estimate) | R stage planned for 1.45 times the typical clock-to-output at SS | SRAMs scaled by the kit's cells (1.473 to SS, 0.721 to FF): R-stage setup +138.2 ps, SRAM input setup +9.9 ps at SS; SRAM input hold +10.3 ps, hold behind the outputs +147.7 ps at FF; no miss (own `make sram-margin`) | P9, T13E (R2) |
+| SRAM margin (estimate) | R stage planned for 1.45 times the typical clock-to-output at SS | **missed on P11**: with the SRAMs scaled by the kit's cells (1.473 to SS, 0.721 to FF), SRAM input setup -12.1 ps at SS at the copy (7 endpoints, worst bank 0's upper tag SRAM address; +6.6 ps with sign-off's view), -12.0 ps flat with T16E4; R-stage setup +51.7 ps, SRAM input hold +10.6 ps, hold behind the outputs +149.4 ps at FF (own `make sram-margin`, FAIL); P9 with T13E passed (+9.9 ps) | P11, T16E4 (R6); P9, T13E (R2) |
 | Spare groups | 2% of cell area, every flop within 30 um | partition 2.22%, 23.6 um (P11); top 2.08%, 27.0 um (T16E4, 54 of 54 spare flops on a free clock leaf) | P11 (R5), T16E4 (R6) |
 | Allow endpoint, revision B | 150 ps of setup slack at SS | +161.5 ps (bank 0) and +185.0 ps (bank 1) in revision A, own `make allow-budget` on sign-off's netlist and SS parasitics; +55.8 ps and +74.4 ps through the override in revision B, whose setup passes at SS (P10 had kept +43.0 ps in bank 0, and P10B failed by 55.4 ps) | P11, P11B (R5) |
-| Scan chains | every chain flushes | copy 4 chains (2,396 flops) clean; top 37 chains (20,698 flops) clean | P9, T13E |
+| Scan chains | every chain flushes | copy 4 chains (2,396 flops) clean (P11); top 37 chains (20,698 flops) clean (T16E4) | P11 (R5), T16E4 (R6) |
 | Hand-off views read back | (chip integration) | timing from the delivered files within 1.0 ps of sign-off at 24 of 24 level, revision, corner and mode combinations; GDS, netlists and the copy's LEF equal sign-off's inputs; copy's views within 2.0 ps of its netlist; top's views within 3.8 ps of both levels timed flat, none optimistic (R2's, written with the copies as views: 12.6 ps and 81.5 ps optimistic) | P9, P9B, T13E, T13EB (R3, commit 4f37070) |
-| Base layers, revision B | XOR clean against revision A below M1 | 16 of 16 layers equal at both levels (own `make xor-base`) | P9B, T13E revision B |
+| Base layers, revision B | XOR clean against revision A below M1 | 16 of 16 layers equal at both levels (own `make xor-base`: P11 against P11B, T16E4 against T16E4B) | P11B (R5), T16E4B (R6) |
 
 ## Using the repository
 
