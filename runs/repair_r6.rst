@@ -41,7 +41,7 @@ signoff ``skc_top`` on T16E3    stopped  slack passed (setup +3.6 ps at SS, hold
 ``make top-synth-b top-eco-b``  30       T16E4B: no cell added, moved, removed or
 on T16E4                                 resized
 signoff ``skc_top`` on T16E4    96       SIGNOFF PASS, 29 passed
-signoff ``skc_top_b`` on        running  20 checks passed at the time of writing
+signoff ``skc_top_b`` on        116      SIGNOFF OPEN, 29 passed, open: levels
 T16E4B
 =============================== ======== =============================================
 
@@ -204,10 +204,15 @@ FF        +269.4                     +2.2 (``core2_lk1_req_valid`` and
 
 ``make top-synth-b top-eco-b`` on T16E4 (30 minutes) rewired the spares
 for revision B with no cell added, moved, removed or resized. Its sign-off
-run (``signoff run signoff/skc_top_b.toml -j 6 --record``) had passed lock,
-size, placement, structure, crossings, design, frozen, parasitics, equiv,
-electrical, slack, corners, grid, clocks, exceptions, constrained, sdc, lvs,
-rtl and power when this record was written.
+run (``signoff run signoff/skc_top_b.toml -j 6 --record``, 116 minutes)
+read SIGNOFF OPEN with 29 checks passed: its frozen items held (base
+layers, placement, ports, pins, outline and clock tree), equivalence with
+the patched RTL passed, setup read +3.6 ps at SS and hold +2.2 ps at FF, DRC
+was clean on the drawn windows, 171.6 mW, and its mutant draw caught 30 of
+30 and 18 of 20 in control (survivors 97 and 98, the same two terms of
+``u_kc_commit``'s return gate enable). Its levels check alone is open: it
+reads the copy's revision B run P11B, which is OPEN on the equivalence
+'tool:' row (run R5).
 
 Own checks on R6's databases (T16E4 and T16E4B with P11 and P11B), from
 ``make`` in the clone once sign-off's runs had written their netlists:
@@ -219,6 +224,8 @@ Own checks on R6's databases (T16E4 and T16E4B with P11 and P11B), from
 - ``flat-timing``: skew across the hierarchy 81.9 ps at SS and 67.8 ps at
   FF, setup +7.1 ps at SS and hold +19.9 ps (SS) and +4.0 ps (FF) across the
   boundary, every clk sink clocked, in both modes. PASS.
+- ``idle-power-block``: idle 6.0% of full load at SS (2.48 against 41.37
+  mW, extracted, 69 of 69 clock gates shut in the idle window). PASS.
 - ``scan-shift``: 5,017 bits through the top's 37 chains (20,698 flops).
   PASS. ``xcheck``: 37,475 control samples known on the RTL and on both
   levels' sign-off netlists. PASS.
@@ -243,9 +250,10 @@ Own checks on R6's databases (T16E4 and T16E4B with P11 and P11B), from
   repaired with the scaled SRAM setup as its margin, which needs a new run
   of the copy from its tree and of the top.
 
-- The verdict of the revision B run above, which was still running.
-- The two surviving control mutants at the top (96 and 97) have no bench
-  case that catches them yet.
+- The two surviving control mutants at the top (96 and 97; 97 and 98 in
+  revision B's draw) have no bench case that catches them yet.
+- Revision B's equivalence at the copy stays on its 'tool:' row, and the
+  top's revision B is OPEN through its levels check for that reason.
 - The own checks that read the top (flat timing, idle power of the whole
   block, SRAM margins, the top's scan flush, spares and channels, the
   four-state check), the base-layer XOR of both levels and the hand-off

@@ -48,16 +48,16 @@ skc_top,wire_length_um,239802
 skc_top_b,bench_keyset_interval_cycles,8
 skc_top_b,bench_lookup_latency_cycles,5
 skc_top_b,bench_lookups_per_kcycle,2000
-skc_top_b,cell_area_um2,1890.91
-skc_top_b,core_area_um2,116817
-skc_top_b,die_area_um2,117117
+skc_top_b,cell_area_um2,1835.9
+skc_top_b,core_area_um2,116453
+skc_top_b,die_area_um2,116752
 skc_top_b,excepted_endpoints,308
 skc_top_b,exceptions,10
-skc_top_b,hold_slack_ns,0.004859
+skc_top_b,hold_slack_ns,0.002166
 skc_top_b,max_delays_ns,1.25
 skc_top_b,period_ns,1.25
-skc_top_b,power_mw,172.261
-skc_top_b,setup_slack_ns,0.000492
-skc_top_b,synth_cells,6026
-skc_top_b,timed_endpoints,10762
-skc_top_b,wire_length_um,240242
+skc_top_b,power_mw,171.557
+skc_top_b,setup_slack_ns,0.003583
+skc_top_b,synth_cells,5961
+skc_top_b,timed_endpoints,10766
+skc_top_b,wire_length_um,239958

@@ -19,7 +19,7 @@ and the grid's via cells. The routed copy of run P11, at the 54% outline, is
 in `runs/skc_part_routed.png`, and the placed top of run T1 in
 `runs/skc_top_placed.png`.
 
-**Status: the repaired RTL is signed off in revision A at both levels; revision B's top run had not ended when this was written.** Commit d22987a
+**Status: the repaired RTL is signed off in revision A at both levels; revision B reads SIGNOFF OPEN at both, on the copy's equivalence 'tool:' row alone.** Commit d22987a
 repairs three defects of the RTL: two commits of one core accepted back to
 back gave one long `ks_done`, drains at the merge buffer's high-water mark
 were kept out by fills back to back, and a register write answered ERROR
@@ -43,8 +43,10 @@ result T16E4 reads SIGNOFF PASS, 29 checks passed: setup +3.6 ps at SS (the
 `fill_valid` inputs of copies 1 and 5), hold +2.2 ps at FF (`lk1_req_valid`
 into copies 2 and 6), die 116,752 um2, drop 1.40% (VDD) and 1.57% (VSS),
 172.1 mW, mutants 30 of 30 and 18 of 20 in control. Its revision B, T16E4B
-(no cell added, moved, removed or resized), had passed 23 checks, its frozen,
-equivalence, slack and LVS checks among them, with its run still going.
+(no cell added, moved, removed or resized, base layers equal to T16E4's),
+reads SIGNOFF OPEN: 29 checks pass, frozen, equivalence and slack among them,
+and only its levels check is open, because it reads the copy's revision B
+run P11B as open.
 Release 1.1 (run R3, commit 4f37070) signed off revision A of the RTL before
 the repairs at both levels, with the top T13E.
 
@@ -103,7 +105,7 @@ revisions of the repaired RTL.
 | `skc_part` (revision A) | P10: SIGNOFF PASS (28 passed), setup +8.8 ps at SS, hold +11.6 ps at FF | P11: SIGNOFF PASS (28 passed), setup +6.6 ps at SS, hold +10.6 ps at FF, mutants 28 of 30 and 20 of 20 | (R5's P11 stands) |
 | `skc_part_b` (revision B) | P10B: SIGNOFF FAIL (27 passed), setup -55.4 ps at SS on bank 0's allow path through the override, equivalence OPEN | P11B: SIGNOFF OPEN (28 passed), setup +6.3 ps at SS, hold +10.7 ps at FF, equivalence OPEN on the 'tool:' row (the same four parity registers; the stand-in proves them in 122.3 s) | (R5's P11B stands) |
 | `skc_top` (revision A) | T15 on P10: not run, stopped in detailed routing | T16 on P11: routed (final report setup -66.3 ps, hold -21.9 ps, 5 router markers), not signed off | T16E4 (T16 through both timing ECOs): SIGNOFF PASS (29 passed), setup +3.6 ps at SS, hold +2.2 ps at FF, mutants 30 of 30 and 18 of 20 (survivors 96 and 97, terms of `u_kc_commit`'s return gate enable); T16E after the first ECO alone failed slack (setup -15.3 ps, hold -7.6 ps) |
-| `skc_top_b` (revision B) | not run | not run | T16E4B: run not ended when this was written; frozen, equivalence, slack and LVS among the checks passed |
+| `skc_top_b` (revision B) | not run | not run | T16E4B: SIGNOFF OPEN (29 passed), open only on levels (it reads P11B's OPEN); setup +3.6 ps at SS, hold +2.2 ps at FF, frozen items held, mutants 30 of 30 and 18 of 20 |
 
 R4 changed two flow steps on the way, each in its own commit: the copy's
 synthesis stamp now hashes the sources that `designs/skc_part.json` names
@@ -120,12 +122,13 @@ R6 added the second ECO stage (`make top-eco2`, `flow/top_eco2.mk` and
 `flow/skc_top/eco_inputs.tcl`), which sign-off, revision B, the hand-off
 views and the own checks now read.
 
-Open: the verdict of the top's revision B run of R6 (running when this was
-written), the own checks that read the top and the hand-off views on R6's
-databases, the two surviving control mutants at the top, and revision B's
-equivalence 'tool:' row at the copy. The targets table below gives T16E4's
-sign-off figures for the top and those of the own checks that had ended on
-it; its other rows from own checks are still T13E's.
+Open: revision B's equivalence 'tool:' row at the copy (and with it the
+top's levels check in revision B), the SRAM margin estimate that P11 misses
+(own `make sram-margin`, -12.1 ps), the two surviving control mutants at the
+top (96 and 97, terms of `u_kc_commit`'s return gate enable), and the
+hand-off views and the own checks of revision B's netlists on R6's
+databases, which were running when this was written. The targets table
+below gives R6's figures for the top wherever a run made them.
 
 ## Hand-off review (run R2)
 
@@ -227,7 +230,7 @@ figures below again apart from the mutant draw (`runs/release_1_1.rst`).
 | Top channels | at most 12 um | 11.88 um (spine), 8.21 um (channels), own `make targets-top` on T16E4 | T16E4 (R6), T6 floorplan |
 | Skew in the core domain | at most 100 ps across the hierarchy | flat over every clk register and SRAM of T16E4 with P11, 81.9 ps (SS) and 67.8 ps (FF) in both functional and shift mode (own `make flat-timing` on sign-off's netlists and SPEF, every sink clocked; setup +7.1 ps at SS, hold +19.9 ps (SS) and +4.0 ps (FF) across the boundary); T13E with P9 68.1 ps and 51.8 ps; sign-off's clock items met on T16E4 | T16E4 (R6), T13E |
 | SLVT share | at most 28% | 0.6% in the partition, 0.0% at the top, 0.6% overall (own `make targets-top` on T16E4 with P11) | P11, T16E4 (R6) |
-| Idle standard-cell power | at most 15% of full load | whole block 6.0% at SS (2.50 against 41.65 mW, extracted, 69 of 69 clock gates shut in the idle window); one copy 3.1% | own checks on T13E with P9, P9 |
+| Idle standard-cell power | at most 15% of full load | whole block 6.0% at SS (2.48 against 41.37 mW, extracted, 69 of 69 clock gates shut in the idle window; T13E with P9 also 6.0%); one copy 3.2% (P11) | own `make idle-power-block` on T16E4 with P11 (R6), P11 (R5) |
 | Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.356% at sign-off (P11, as P10); P9 0.36% (VDD) and 0.34% (VSS); top 1.40% (VDD) and 1.57% (VSS) at sign-off (T16E4; T13E 1.53% and 1.56%, T5 2.07% and 2.37%) | P9, P11, T16E4 (R6) |
 | SRAM margin (estimate) | R stage planned for 1.45 times the typical clock-to-output at SS | **missed on P11**: with the SRAMs scaled by the kit's cells (1.473 to SS, 0.721 to FF), SRAM input setup -12.1 ps at SS at the copy (7 endpoints, worst bank 0's upper tag SRAM address; +6.6 ps with sign-off's view), -12.0 ps flat with T16E4; R-stage setup +51.7 ps, SRAM input hold +10.6 ps, hold behind the outputs +149.4 ps at FF (own `make sram-margin`, FAIL); P9 with T13E passed (+9.9 ps) | P11, T16E4 (R6); P9, T13E (R2) |
 | Spare groups | 2% of cell area, every flop within 30 um | partition 2.22%, 23.6 um (P11); top 2.08%, 27.0 um (T16E4, 54 of 54 spare flops on a free clock leaf) | P11 (R5), T16E4 (R6) |
