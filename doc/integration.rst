@@ -20,19 +20,21 @@ Specification, and the floorplan, clocking and budgets in the Indigobird-SKC
 Block Specification.
 
 Revision A is signed off at both levels; revision B is not, since its
-copy's equivalence proof is open (the project's open items). Release 1.1
-is recorded by run R3, one ``make signoff`` of commit 4f37070 that gave the
-same sign-off figures on the databases named here and built and read back
-the hand-off views of both revisions and levels; the top's views are
-written from flat timing since that commit (section 5.4). Release 1.0 is
-commit ae852fb (run R1). The partition is signed
-off as run P9. The top is signed off as run T13E,
-which is the routed top T13 at the present outline taken through the timing
-ECO on its routed database (``make top-eco``). The whole sign-off run of
-T13E at commit 0cf9341 reads SIGNOFF PASS. Figures of the top below are
-T13E's unless another run is named. The hand-off views were built from
-T13E and P9 for revision A and from their revision B databases for
-revision B.
+copy's equivalence proof is open (the project's open items). The RTL of
+commit d22987a, which repairs three defects, is signed off as the copy P11
+(run R5) and the top T16E4 (run R6), the routed top taken through both
+timing ECOs on its routed database (``make top-eco``, then ``make
+top-eco2``); both whole sign-off runs read SIGNOFF PASS, and their revision
+B runs (P11B, T16E4B) read SIGNOFF OPEN on the copy's equivalence alone.
+Release 1.1 is recorded by run R3, one ``make signoff`` of commit 4f37070,
+on the RTL before the repairs, that built and read back the hand-off views
+of both revisions and levels; the top's views are written from flat timing
+since that commit (section 5.4). Release 1.0 is commit ae852fb (run R1).
+In those releases the partition is signed off as run P9 and the top as run
+T13E (whole sign-off run at commit 0cf9341, SIGNOFF PASS). Figures below are
+release 1.1's (T13E and P9) unless another run is named, and the hand-off
+views described here were built from T13E and P9 for revision A and from
+their revision B databases for revision B.
 
 2 Deliverables
 ==============
