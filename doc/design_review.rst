@@ -24,7 +24,9 @@ would catch each fault, or "open" where none exists yet. Figures are those of
 the final runs: P9 (the partition, revision A), P9B (its metal-only revision
 B), T13E (the top after its timing ECO) and T13EB (its revision B). The
 release run R1 built all four again unchanged at commit ae852fb and gave the
-same figures.
+same figures. The RTL repaired in commit d22987a is signed off as P11 and
+P11B (run R5) and T16E4 and T16E4B (run R6); a row that gives a figure of
+those runs names it.
 
 Every testbench run named below apart from ``test=ce10`` is a run of
 sign-off's bench or a case of one. Sign-off takes at most twelve runs a
