@@ -229,6 +229,12 @@ Own checks on R6's databases (T16E4 and T16E4B with P11 and P11B), from
 - ``scan-shift``: 5,017 bits through the top's 37 chains (20,698 flops).
   PASS. ``xcheck``: 37,475 control samples known on the RTL and on both
   levels' sign-off netlists. PASS.
+- ``handoff`` (43 minutes on two threads) wrote the views of both levels
+  and revisions; ``handoff-readback`` (all 24 level, revision, corner and
+  mode combinations within 1.0 ps of sign-off), ``handoff-identity`` (the
+  delivered GDS, netlists and LEF equal sign-off's inputs) and
+  ``handoff-views-check`` (every view within 5 ps of its netlist's timing,
+  no arc more than 30 ps pessimistic) passed.
 - ``xor-base``: 16 of 16 base layers equal at both levels. Its first run
   failed on 7 of 16 layers at the top, because the target still compared
   revision B with the first ECO's GDS; it now reads the second ECO's (the
@@ -254,10 +260,9 @@ Own checks on R6's databases (T16E4 and T16E4B with P11 and P11B), from
   revision B's draw) have no bench case that catches them yet.
 - Revision B's equivalence at the copy stays on its 'tool:' row, and the
   top's revision B is OPEN through its levels check for that reason.
-- The own checks that read the top (flat timing, idle power of the whole
-  block, SRAM margins, the top's scan flush, spares and channels, the
-  four-state check), the base-layer XOR of both levels and the hand-off
-  views, on R6's databases.
+- The own checks of revision B's netlists (flat timing, four-state check,
+  SRAM margins and scan flush of revision B), which were running when this
+  record was written.
 - The top's figures from own checks in the README's targets table, and the
   integration and design review documents' top figures, are still T13E's.
 - The second ECO's recipe repeats the first one's retry loop, and

@@ -125,9 +125,9 @@ views and the own checks now read.
 Open: revision B's equivalence 'tool:' row at the copy (and with it the
 top's levels check in revision B), the SRAM margin estimate that P11 misses
 (own `make sram-margin`, -12.1 ps), the two surviving control mutants at the
-top (96 and 97, terms of `u_kc_commit`'s return gate enable), and the
-hand-off views and the own checks of revision B's netlists on R6's
-databases, which were running when this was written. The targets table
+top (96 and 97, terms of `u_kc_commit`'s return gate enable), and the own
+checks of revision B's netlists on R6's databases, which were running when
+this was written. The targets table
 below gives R6's figures for the top wherever a run made them.
 
 ## Hand-off review (run R2)
@@ -236,7 +236,7 @@ figures below again apart from the mutant draw (`runs/release_1_1.rst`).
 | Spare groups | 2% of cell area, every flop within 30 um | partition 2.22%, 23.6 um (P11); top 2.08%, 27.0 um (T16E4, 54 of 54 spare flops on a free clock leaf) | P11 (R5), T16E4 (R6) |
 | Allow endpoint, revision B | 150 ps of setup slack at SS | +161.5 ps (bank 0) and +185.0 ps (bank 1) in revision A, own `make allow-budget` on sign-off's netlist and SS parasitics; +55.8 ps and +74.4 ps through the override in revision B, whose setup passes at SS (P10 had kept +43.0 ps in bank 0, and P10B failed by 55.4 ps) | P11, P11B (R5) |
 | Scan chains | every chain flushes | copy 4 chains (2,396 flops) clean (P11); top 37 chains (20,698 flops) clean (T16E4) | P11 (R5), T16E4 (R6) |
-| Hand-off views read back | (chip integration) | timing from the delivered files within 1.0 ps of sign-off at 24 of 24 level, revision, corner and mode combinations; GDS, netlists and the copy's LEF equal sign-off's inputs; copy's views within 2.0 ps of its netlist; top's views within 3.8 ps of both levels timed flat, none optimistic (R2's, written with the copies as views: 12.6 ps and 81.5 ps optimistic) | P9, P9B, T13E, T13EB (R3, commit 4f37070) |
+| Hand-off views read back | (chip integration) | on R6's databases: timing from the delivered files within 1.0 ps of sign-off at 24 of 24 level, revision, corner and mode combinations; GDS, netlists and the copy's LEF equal sign-off's inputs; both levels' views within 5 ps of their netlist timing, no arc more than 30 ps pessimistic (own `make handoff`, `handoff-readback`, `handoff-identity`, `handoff-views-check`); R3 gave the same checks on P9 and T13E | P11, P11B, T16E4, T16E4B (R6); P9, T13E (R3) |
 | Base layers, revision B | XOR clean against revision A below M1 | 16 of 16 layers equal at both levels (own `make xor-base`: P11 against P11B, T16E4 against T16E4B) | P11B (R5), T16E4B (R6) |
 
 ## Using the repository
