@@ -249,10 +249,16 @@ Own checks on R6's databases (T16E4 and T16E4B with P11 and P11B), from
   that address, is P11's own (run R5), so this is a miss of the copy's
   estimate, not of R6's top.
 
+On revision B's netlists (T16E4B with P11B): ``flat-timing-b`` passed
+(skew 81.9 ps at SS and 67.8 ps at FF, boundary setup +7.0 ps at SS and
+hold +3.8 ps at FF) and ``xcheck-b`` passed; ``sram-margin-b`` failed as
+revision A does (SRAM input setup -12.4 ps at SS with the scaled view, the
+same bank 0 address).
+
 6 Not Run and Open
 ==================
 
-- The SRAM margin estimate misses on P11 (above). The copy would have to be
+- The SRAM margin estimate misses on P11 and P11B (above). The copy would have to be
   repaired with the scaled SRAM setup as its margin, which needs a new run
   of the copy from its tree and of the top.
 
@@ -260,8 +266,7 @@ Own checks on R6's databases (T16E4 and T16E4B with P11 and P11B), from
   revision B's draw) have no bench case that catches them yet.
 - Revision B's equivalence at the copy stays on its 'tool:' row, and the
   top's revision B is OPEN through its levels check for that reason.
-- The own checks of revision B's netlists (flat timing, four-state check,
-  SRAM margins and scan flush of revision B), which were running when this
+- The scan flush of revision B (``scan-shift-b``), running when this
   record was written.
 - The top's figures from own checks in the README's targets table, and the
   integration and design review documents' top figures, are still T13E's.
