@@ -251,7 +251,8 @@ Own checks on R6's databases (T16E4 and T16E4B with P11 and P11B), from
 
 On revision B's netlists (T16E4B with P11B): ``flat-timing-b`` passed
 (skew 81.9 ps at SS and 67.8 ps at FF, boundary setup +7.0 ps at SS and
-hold +3.8 ps at FF) and ``xcheck-b`` passed; ``sram-margin-b`` failed as
+hold +3.8 ps at FF), ``xcheck-b`` and ``scan-shift-b`` (4 chains of the
+copy, 37 of the top) passed; ``sram-margin-b`` failed as
 revision A does (SRAM input setup -12.4 ps at SS with the scaled view, the
 same bank 0 address).
 
@@ -266,8 +267,6 @@ same bank 0 address).
   revision B's draw) have no bench case that catches them yet.
 - Revision B's equivalence at the copy stays on its 'tool:' row, and the
   top's revision B is OPEN through its levels check for that reason.
-- The scan flush of revision B (``scan-shift-b``), running when this
-  record was written.
 - The top's figures from own checks in the README's targets table, and the
   integration and design review documents' top figures, are still T13E's.
 - The second ECO's recipe repeats the first one's retry loop, and

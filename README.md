@@ -125,10 +125,9 @@ views and the own checks now read.
 Open: revision B's equivalence 'tool:' row at the copy (and with it the
 top's levels check in revision B), the SRAM margin estimate that P11 misses
 (own `make sram-margin`, -12.1 ps), the two surviving control mutants at the
-top (96 and 97, terms of `u_kc_commit`'s return gate enable), and revision
-B's scan flush on R6's databases, which was running when this was written
-(revision B's flat timing and four-state check passed, and its SRAM margin
-misses as revision A's). The targets table
+top (96 and 97, terms of `u_kc_commit`'s return gate enable). Revision B's
+own checks on R6's databases (flat timing, four-state, scan flush) pass, and
+its SRAM margin misses as revision A's. The targets table
 below gives R6's figures for the top wherever a run made them.
 
 ## Hand-off review (run R2)
