@@ -46,7 +46,10 @@ into copies 2 and 6), die 116,752 um2, drop 1.40% (VDD) and 1.57% (VSS),
 (no cell added, moved, removed or resized, base layers equal to T16E4's),
 reads SIGNOFF OPEN: 29 checks pass, frozen, equivalence and slack among them,
 and only its levels check is open, because it reads the copy's revision B
-run P11B as open.
+run P11B as open. One target of the plan is missed: P11 fails the
+project's SRAM margin estimate (own `make sram-margin`, SRAM input setup
+-12.1 ps at SS with the SRAM arcs scaled by the kit's cells, +6.6 ps with
+sign-off's view), which P9 had met; see the targets table.
 Release 1.1 (run R3, commit 4f37070) signed off revision A of the RTL before
 the repairs at both levels, with the top T13E.
 
