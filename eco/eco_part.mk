@@ -2,7 +2,7 @@
 # eco_part.mk  Revision B partition, synthesis and metal-only ECO
 # ============================================================================
 
-ECO_PART_START   ?= $(PART_ECO_RESULTS)
+ECO_PART_START   ?= $(PART_SRAM_RESULTS)
 ECO_PART_RESULTS := $(PART_WORK)/results/asap7/skc_part/revb
 ECO_PART_ODB     := $(ECO_PART_RESULTS)/6_final.odb
 ECO_PART_GDS     := $(ECO_PART_RESULTS)/6_final.gds

@@ -22,17 +22,17 @@ HANDOFF_MODES     := func shift
 # -----------------------------------------------------------------------------
 # Routed databases
 # -----------------------------------------------------------------------------
-# The same databases that sign-off reads: each level after its timing ECO.
+# The same databases that sign-off reads: each level after its last ECO.
 HANDOFF_PART_RESULTS := $(abspath $(BUILD))/flow_part/results/asap7/skc_part
 HANDOFF_TOP_RESULTS  := $(abspath $(BUILD))/flow_top/results/asap7/skc_top
 
-HANDOFF_A_skc_part_DIR ?= $(HANDOFF_PART_RESULTS)/eco
+HANDOFF_A_skc_part_DIR ?= $(HANDOFF_PART_RESULTS)/sram
 HANDOFF_A_skc_top_DIR  ?= $(HANDOFF_TOP_RESULTS)/eco2
 HANDOFF_B_skc_part_DIR ?= $(HANDOFF_PART_RESULTS)/revb
 HANDOFF_B_skc_top_DIR  ?= $(HANDOFF_TOP_RESULTS)/revb
 
 HANDOFF_A_skc_part_MAKE := make part-eco
-HANDOFF_A_skc_top_MAKE  := make top-eco2
+HANDOFF_A_skc_top_MAKE  := make top-merge
 HANDOFF_B_skc_part_MAKE := make part-eco-b
 HANDOFF_B_skc_top_MAKE  := make top-eco-b
 

@@ -64,7 +64,7 @@ PART_SETUP   := flow/skc_part/config.mk constraints/skc_part.sdc
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
-.PHONY: part-synth part-floorplan part-gpl part-place part-cts part-grt part-route part-final part-eco part-views FORCE
+.PHONY: part-synth part-floorplan part-gpl part-place part-cts part-grt part-route part-final part-eco part-sram part-views FORCE
 
 part-synth: $(PART_STAMPS)/synth
 
@@ -155,7 +155,7 @@ $(PART_STAMPS)/cts: $(PART_STAMPS)/place
 $(PART_STAMPS)/grt: $(PART_STAMPS)/cts
 $(PART_STAMPS)/route: $(PART_STAMPS)/grt
 $(PART_STAMPS)/final: $(PART_STAMPS)/route
-$(PART_STAMPS)/views: $(PART_STAMPS)/eco
+$(PART_STAMPS)/views: $(PART_STAMPS)/sram
 endif
 
 # -----------------------------------------------------------------------------
@@ -229,6 +229,40 @@ $(PART_STAMPS)/eco: FORCE
 	    -rd lefs="$(PART_LEFS)" -r $(PART_FLOW)/picture.py)
 
 # -----------------------------------------------------------------------------
+# SRAM input margin on the routed database
+# -----------------------------------------------------------------------------
+# The SRAMs have a typical view only. Gates on the paths into them take the LVT
+# cell of the same footprint until those paths meet the setup check scaled to
+# the slow corner, as the SRAM margin estimate scales it, with
+# PART_SRAM_TARGET to spare. Gates on the copy's boundary paths are left out,
+# so that its timing view stays as it was. Placement and wires stand, and the
+# flow's final report and GDS follow as the sram variant, which is the copy's
+# final result.
+PART_SRAM_RESULTS := $(PART_WORK)/results/asap7/skc_part/sram
+PART_SRAM_ODB     := $(PART_SRAM_RESULTS)/6_final.odb
+PART_SRAM_GDS     := $(PART_SRAM_RESULTS)/6_final.gds
+PART_SRAM_TARGET  := 5
+
+ifeq ($(PART_UPSTREAM),1)
+$(PART_STAMPS)/sram: $(PART_STAMPS)/eco
+endif
+
+part-sram: $(PART_STAMPS)/sram
+
+$(PART_STAMPS)/sram: FORCE
+	$(call part_stage,sram,$(PART_STAMPS)/eco $(PART_SETUP) flow/skc_part/sram_inputs.tcl $(PART_ALLOW) \
+	    scripts/targets/sram_margin.py scripts/targets/kit.py flow/skc_part/picture.py,$(PART_DONT_USE) SRAM_TARGET=$(PART_SRAM_TARGET),$(PART_SRAM_GDS),\
+	  mkdir -p $(PART_SRAM_RESULTS) && rm -f $(PART_SRAM_RESULTS)/6_1_fill.odb $(PART_SRAM_ODB) $(PART_SRAM_GDS) && \
+	  cp $(PART_ECO_ODB) $(PART_SRAM_RESULTS)/5_sram_in.odb && cp $(PART_ECO_RESULTS)/6_1_fill.sdc $(PART_SRAM_RESULTS)/5_sram_in.sdc && \
+	  late=$$(python3 $(ROOT)/scripts/targets/sram_margin.py --print-factors | sed -n 's/^late //p') && test -n "$$late" && \
+	  $(PART_ORFS) FLOW_VARIANT=sram DONT_USE_CELLS="$(PART_DONT_USE)" SRAM_SPEF=$(PART_ECO_RESULTS)/6_final.spef \
+	    SRAM_LATE=$$late SRAM_TARGET=$(PART_SRAM_TARGET) run RUN_SCRIPT=$(PART_FLOW)/sram_inputs.tcl RUN_LOG_NAME_STEM=5_sram && \
+	  test -s $(PART_SRAM_RESULTS)/6_1_fill.odb && \
+	  $(PART_ORFS) FLOW_VARIANT=sram DONT_USE_CELLS="$(PART_DONT_USE)" do-6_report do-gds && \
+	  klayout -zz -rd layout=$(PART_SRAM_RESULTS)/6_final.def -rd png=$(PART_WORK)/skc_part_routed.png -rd routed=1 \
+	    -rd lefs="$(PART_LEFS)" -r $(PART_FLOW)/picture.py)
+
+# -----------------------------------------------------------------------------
 # Abstract and timing views for the top
 # -----------------------------------------------------------------------------
 # One session a corner: with several loaded, every view would get the slow
@@ -238,12 +272,12 @@ PART_VIEWS_INPUTS := constraints/skc_part.sdc flow/skc_part/views.tcl
 part-views: $(PART_STAMPS)/views
 
 $(PART_STAMPS)/views: FORCE
-	$(call part_stage,views,$(PART_STAMPS)/eco $(PART_VIEWS_INPUTS),SS TT FF,$(PART_VIEWS)/skc_part_FF.lib,\
+	$(call part_stage,views,$(PART_STAMPS)/sram $(PART_VIEWS_INPUTS),SS TT FF,$(PART_VIEWS)/skc_part_FF.lib,\
 	  mkdir -p $(PART_VIEWS) && \
 	  for corner in SS TT FF; do \
-	    VIEWS_CORNER=$$corner VIEWS_ODB=$(PART_ECO_ODB) VIEWS_SPEF=$(PART_ECO_RESULTS)/6_final.spef \
+	    VIEWS_CORNER=$$corner VIEWS_ODB=$(PART_SRAM_ODB) VIEWS_SPEF=$(PART_SRAM_RESULTS)/6_final.spef \
 	      VIEWS_SDC=$(ROOT)/constraints/skc_part.sdc VIEWS_DIR=$(PART_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	      $(PART_OPENROAD) $(PART_FLOW)/views.tcl > $(PART_LOGS)/views_$$corner.log 2>&1 || { tail -n 30 $(PART_LOGS)/views_$$corner.log; exit 1; }; \
 	    grep '^views:' $(PART_LOGS)/views_$$corner.log; \
 	  done && \
-	  cp $(PART_VIEWS)/skc_part.lef $(PART_ECO_RESULTS)/skc_part.lef)
+	  cp $(PART_VIEWS)/skc_part.lef $(PART_SRAM_RESULTS)/skc_part.lef)

@@ -14,7 +14,7 @@ OWN_CASES    := tests/cases/targets
 
 # the latest database of each level, final first
 OWN_STAGES   := 6_final.odb 5_route.odb 4_cts.odb 3_place.odb 3_3_place_gp.odb
-OWN_PART_ODB ?= $(firstword $(wildcard $(BUILD)/flow_part/results/asap7/skc_part/eco/6_final.odb \
+OWN_PART_ODB ?= $(firstword $(wildcard $(BUILD)/flow_part/results/asap7/skc_part/sram/6_final.odb \
                   $(addprefix $(OWN_PART_DIR)/,$(OWN_STAGES))))
 # the top after its timing ECO, as signoff reads it
 OWN_TOP_ODB  ?= $(firstword $(wildcard $(OWN_TOP_ECO)/6_final.odb $(addprefix $(OWN_TOP_DIR)/,$(OWN_STAGES))))
@@ -157,7 +157,7 @@ OWN_FLOW_TOP := $(BUILD)/flow_top/results/asap7/skc_top
 OWN_FLOW_PART := $(BUILD)/flow_part/results/asap7/skc_part
 
 xor-base:
-	cd $(ROOT) && $(PYTHON_EXE) scripts/eco/xor_base.py $(OWN_FLOW_PART)/eco/6_final.gds $(OWN_FLOW_PART)/revb/6_final.gds
+	cd $(ROOT) && $(PYTHON_EXE) scripts/eco/xor_base.py $(OWN_FLOW_PART)/sram/6_final.gds $(OWN_FLOW_PART)/revb/6_final.gds
 	cd $(ROOT) && $(PYTHON_EXE) scripts/eco/xor_base.py $(OWN_TOP_ECO)/6_final.gds $(OWN_FLOW_TOP)/revb/6_final.gds
 
 # -----------------------------------------------------------------------------
@@ -203,7 +203,7 @@ define own_expect_fail
 endef
 
 OWN_SYNTH_NETLIST ?= $(OWN_PART_DIR)/1_2_yosys.v
-OWN_PART_GDS      ?= $(BUILD)/flow_part/results/asap7/skc_part/eco/6_final.gds
+OWN_PART_GDS      ?= $(BUILD)/flow_part/results/asap7/skc_part/sram/6_final.gds
 
 own-bad-inputs:
 	$(call own_expect_fail,xcheck,python3 scripts/sim/xcheck --patch $(OWN_CASES)/xcheck_ks_in_no_reset.patch \

@@ -65,7 +65,7 @@ signoff_step() {
 }
 
 # 1. top to its ECO, beside the partition's revision B and sign-off runs
-step top_eco "$make_cmd" --no-print-directory top-eco2 &
+step top_eco "$make_cmd" --no-print-directory top-merge &
 top_pid=$!
 step part_b "$make_cmd" --no-print-directory eco-tree-b part-synth-b part-eco-b &
 part_b_pid=$!

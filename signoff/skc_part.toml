@@ -11,8 +11,8 @@ design  = "designs/skc_part.json"
 
 [files]
 synth = "build/flow_part/results/asap7/skc_part/base/1_2_yosys.v"
-odb   = "build/flow_part/results/asap7/skc_part/eco/6_final.odb"
-gds   = "build/flow_part/results/asap7/skc_part/eco/6_final.gds"
+odb   = "build/flow_part/results/asap7/skc_part/sram/6_final.odb"
+gds   = "build/flow_part/results/asap7/skc_part/sram/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

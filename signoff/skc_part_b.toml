@@ -21,7 +21,7 @@ gds   = "build/flow_part/results/asap7/skc_part/revb/6_final.gds"
 
 # Only spare gates are rewired, so every cell stays where revision A placed it.
 [frozen]
-start = "build/flow_part/results/asap7/skc_part/eco/6_final.odb"
+start = "build/flow_part/results/asap7/skc_part/sram/6_final.odb"
 keep  = ["base_layers", "placement", "ports", "pins", "outline", "clock_tree"]
 
 [[goal]]

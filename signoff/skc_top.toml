@@ -45,8 +45,8 @@ model = ["tb/models/sram_fault_pkg.sv", "tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "skc_part"
-lef  = "build/flow_part/results/asap7/skc_part/eco/skc_part.lef"
-gds  = "build/flow_part/results/asap7/skc_part/eco/6_final.gds"
+lef  = "build/flow_part/results/asap7/skc_part/sram/skc_part.lef"
+gds  = "build/flow_part/results/asap7/skc_part/sram/6_final.gds"
 lib  = { slow = "build/flow_part/views/skc_part_SS.lib", typical = "build/flow_part/views/skc_part_TT.lib", fast = "build/flow_part/views/skc_part_FF.lib" }
 
 # ----------------------------------------------------------------------------

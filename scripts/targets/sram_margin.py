@@ -268,7 +268,8 @@ def judge(level, corner, text, late, early, expected_srams):
 
 def main():
     parser = argparse.ArgumentParser(description="SRAM margin with their typical view scaled to SS and FF")
-    parser.add_argument("--part-netlist", required=True)
+    parser.add_argument("--part-netlist")
+    parser.add_argument("--print-factors", action="store_true", help="print the kit's late and early factors and stop")
     parser.add_argument("--part-spef", action="append", default=[], help="CORNER=PATH")
     parser.add_argument("--top-netlist")
     parser.add_argument("--top-spef", action="append", default=[], help="CORNER=PATH")
@@ -280,10 +281,6 @@ def main():
 
     levels = [level for level in LEVELS if level in (args.level or LEVELS)]
     corners = [corner for corner in CORNERS if corner in (args.corner or CORNERS)]
-    out = (ROOT / args.out).resolve()
-    shutil.rmtree(out, ignore_errors=True)
-    out.mkdir(parents=True)
-
     # factors
     texts = {}
     spread = {flavour: derive_factors(flavour, texts) for flavour in FLAVOURS}
@@ -297,6 +294,14 @@ def main():
     for flavour, (slow, fast, _) in spread.items():
         print(f"SRAM_MARGIN flavour {flavour:<5} SS/TT {slow:.3f}  FF/TT {fast:.3f}")
     print(f"SRAM_MARGIN factors from the kit's {FLAVOUR} flavour: late (TT to SS) {late:.3f}, early (TT to FF) {early:.3f}")
+    if args.print_factors:
+        print(f"late {late:.6f}\nearly {early:.6f}")
+        return
+    if not args.part_netlist:
+        fail("not run, no --part-netlist")
+    out = (ROOT / args.out).resolve()
+    shutil.rmtree(out, ignore_errors=True)
+    out.mkdir(parents=True)
     if args.factors:
         if not Path(args.factors).is_file():
             fail(f"not run, factor file missing: {args.factors}")
