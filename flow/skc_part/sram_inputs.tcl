@@ -47,7 +47,9 @@ puts [format "sram_inputs: before, SRAM input setup %.1f ps, design setup %.1f p
 # Cells that the timing view sees
 # -----------------------------------------------------------------------------
 # Cells on a path from an input port or to an output port are left as they
-# are, so that the copy's timing view and the top's timing stay unchanged.
+# are, and so is every cell that shares a net with one of them: an LVT input
+# loads its net differently, which moves the slew on that net. The copy's
+# timing view and the top's timing so stay exactly as they were.
 set boundary [dict create]
 foreach port [all_inputs] {
   if {[get_name $port] in {clk scan_en test_mode}} continue
@@ -61,6 +63,19 @@ foreach port [all_outputs] {
   }
 }
 puts "sram_inputs: [dict size $boundary] cells on boundary paths"
+
+proc beside_boundary {name boundary} {
+  foreach pin [[[ord::get_db_block] findInst $name] getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach other [$net getITerms] {
+      if {[dict exists $boundary [[$other getInst] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 
 # -----------------------------------------------------------------------------
 # Swaps
@@ -79,7 +94,7 @@ proc swap_candidates {path boundary refused} {
       set name [get_full_name $cell]
       set master [get_property $cell ref_name]
       if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base] && ![regexp {^(DFF|SDF|ICG|DHL|DLL)} $base] &&
-          ![dict exists $boundary $name] && ![dict exists $refused $name] &&
+          ![dict exists $boundary $name] && ![beside_boundary $name $boundary] && ![dict exists $refused $name] &&
           ![string match spare_* $name] && ![[[ord::get_db_block] findInst $name] isDoNotTouch]} {
         lappend candidates [list [expr {$arrival - $previous}] $name $master ${base}_ASAP7_75t_L]
       }
