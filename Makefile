@@ -44,6 +44,7 @@ ci:
 include tb/bench.mk
 include models/model.mk
 include flow/part.mk
+include flow/top_merge.mk
 include flow/top.mk
 include flow/top_eco.mk
 include flow/top_eco2.mk

@@ -31,7 +31,7 @@ TOP_SDC ?= $(abspath $(ROOT))/constraints/skc_top.sdc
 # written. Until then stand-ins are made here from its placed database, one
 # corner a session.
 TOP_PART_ODB   ?= $(abspath $(BUILD))/flow_part/results/asap7/skc_part/base/3_place.odb
-TOP_PART_GDS   ?= $(abspath $(BUILD))/flow_part/results/asap7/skc_part/sram/6_final.gds
+TOP_PART_GDS   ?= $(abspath $(BUILD))/flow_part/results/asap7/skc_part/eco/6_final.gds
 TOP_PART_REAL  := $(abspath $(BUILD))/flow_part/views
 TOP_PART_REAL_FILES := $(TOP_PART_REAL)/skc_part.lef $(TOP_PART_REAL)/skc_part_SS.lib $(TOP_PART_REAL)/skc_part_FF.lib
 ifeq ($(words $(wildcard $(TOP_PART_REAL_FILES))),3)
