@@ -141,11 +141,13 @@ if {$setup_after < $target} {
 # -----------------------------------------------------------------------------
 # Result
 # -----------------------------------------------------------------------------
-# A swap keeps the footprint and the pins, so placement and wires stand.
+# A swap keeps the footprint and the pins, so placement and wires stand. The
+# constraints are the input's: written from this session, they would carry
+# the scaled SRAM check into every later stage.
 set report [open $::env(REPORTS_DIR)/5_sram_swaps.txt w]
 foreach swap $swapped {
   puts $report [join $swap " "]
 }
 close $report
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/5_sram_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
