@@ -31,7 +31,7 @@ OWN_TOP_SPEF_FF  ?= $(BUILD)/signoff/skc_top/parasitics/FF.spef
 XCHECK_NETLISTS ?=
 
 .PHONY: xor-base xcheck xcheck-b scan-shift scan-shift-b scan-shift-part scan-shift-top targets-part targets-top idle-power idle-power-block flat-timing flat-timing-b gate-liberty \
-        equiv-rest own-bad-inputs sram-margin sram-margin-b allow-budget
+        equiv-rest own-bad-inputs sram-margin sram-margin-b allow-budget gate-check gate-check-bad-inputs
 
 # The database must exist: an absent input fails the check.
 define own_need
@@ -75,6 +75,41 @@ scan-shift-b:
 xcheck-b:
 	cd $(ROOT) && python3 scripts/sim/xcheck --netlist $(BUILD)/signoff/skc_top_b/layout/final.v \
 	  --netlist $(BUILD)/signoff/skc_part_b/layout/final.v --out $(OWN_REVB_DIR)/xcheck_netlist
+
+# -----------------------------------------------------------------------------
+# Clock gates
+# -----------------------------------------------------------------------------
+# The bench built again with tb/gate_watch.sv, which binds an edge count into
+# every kit clock gate. Sign-off's bench must not reach inside dut, so this is
+# a second program in its own folder, and test clock_gates fails without it.
+GATE_CHECK_DIR     ?= $(OWN_DIR)/gate_check
+GATE_CHECK_RTL_DIR ?= $(ROOT)/rtl
+GATE_CHECK_RTL     := $(sort $(wildcard $(GATE_CHECK_RTL_DIR)/*.sv))
+GATE_CHECK_FILES   := $(BENCH_FILES) $(ROOT)/tb/gate_watch.sv
+GATE_CHECK_PROGRAM := $(GATE_CHECK_DIR)/obj/skc_tb
+GATE_CHECK_SOURCES := $(BENCH_MODELS) $(GATE_CHECK_RTL) $(GATE_CHECK_FILES)
+
+# rebuilt when the list of sources changes, not only their dates
+$(GATE_CHECK_DIR)/sources.txt: FORCE
+	@mkdir -p $(@D) && echo '$(GATE_CHECK_SOURCES)' | cmp -s - $@ || echo '$(GATE_CHECK_SOURCES)' > $@
+
+$(GATE_CHECK_PROGRAM): $(GATE_CHECK_DIR)/sources.txt $(BENCH_DIR)/cells.sv $(GATE_CHECK_SOURCES) \
+                       $(ROOT)/tb/skc_tb_tests.svh $(ROOT)/tb/skc_tb_revb.svh
+	cd $(ROOT) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j $(OWN_THREADS) \
+	  -CFLAGS $(BENCH_OPT) --top-module skc_tb -I$(ROOT) --Mdir $(abspath $(GATE_CHECK_DIR))/obj -o skc_tb \
+	  $(BENCH_MODELS) $(abspath $(BENCH_DIR))/cells.sv $(GATE_CHECK_RTL) $(GATE_CHECK_FILES) \
+	  > $(abspath $(GATE_CHECK_DIR))/build.log 2>&1 || (tail -n 30 $(abspath $(GATE_CHECK_DIR))/build.log; exit 1)
+
+# As in a bench run, the run passes only when its last line is BENCH PASS.
+gate-check: $(GATE_CHECK_PROGRAM)
+	@cd $(ROOT) && log=$(abspath $(GATE_CHECK_DIR))/clock_gates.log; \
+	timeout 300 $(abspath $(GATE_CHECK_PROGRAM)) +test=clock_gates +period_ns=1.25 > $$log 2>&1; status=$$?; \
+	grep -h -E '^(ERROR|clock gates):' $$log | head -n 20; \
+	last=$$(grep -v -E '^(FIGURE |- )' $$log | grep -v '^[[:space:]]*$$' | tail -n 1); \
+	if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q -E 'BENCH FAIL|%(Error|Fatal)' $$log; then \
+	  echo "GATE_CHECK FAIL: exit code $$status, last line '$$last' ($$log)"; exit 1; fi; \
+	echo "GATE_CHECK PASS: test clock_gates"
 
 # -----------------------------------------------------------------------------
 # Targets read from the databases
@@ -205,7 +240,7 @@ endef
 OWN_SYNTH_NETLIST ?= $(OWN_PART_DIR)/1_2_yosys.v
 OWN_PART_GDS      ?= $(BUILD)/flow_part/results/asap7/skc_part/sram/6_final.gds
 
-own-bad-inputs:
+own-bad-inputs: gate-check-bad-inputs
 	$(call own_expect_fail,xcheck,python3 scripts/sim/xcheck --patch $(OWN_CASES)/xcheck_ks_in_no_reset.patch \
 	  --out $(OWN_DIR)/bad/xcheck,XCHECK FAIL: [0-9]+ unknown)
 	$(call own_expect_fail,scan_shift,python3 scripts/sim/scan_shift --netlist $(OWN_CASES)/scan_small_broken.v \
@@ -258,3 +293,18 @@ own-bad-inputs:
 	$(call own_expect_fail,sram_margin,python3 scripts/targets/sram_margin.py --part-netlist $(OWN_PART_FINAL) \
 	  --part-spef SS=$(OWN_PART_SPEF_SS) --level copy --corner SS --factors $(OWN_CASES)/sram_margin_late_3.factors \
 	  --out $(OWN_DIR)/bad/sram_margin,SRAM_MARGIN FAIL: .*copy SS setup at the R-stage registers -[0-9.]+ ps)
+
+# The clock gate check on a copy of rtl/ in a scratch folder, patched
+# $(1) patch in the cases, $(2) folder under bad/
+define gate_check_patched
+( rm -rf $(OWN_DIR)/bad/$(2) && mkdir -p $(OWN_DIR)/bad/$(2) && cp -r rtl $(OWN_DIR)/bad/$(2)/ && \
+  patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -d $(OWN_DIR)/bad/$(2) < $(OWN_CASES)/$(1) && \
+  $(MAKE) --no-print-directory gate-check GATE_CHECK_DIR=$(OWN_DIR)/bad/$(2) \
+    GATE_CHECK_RTL_DIR=$(abspath $(OWN_DIR)/bad/$(2)/rtl) )
+endef
+
+gate-check-bad-inputs:
+	$(call own_expect_fail,gate_always_open,$(call gate_check_patched,gate_check_always_open.patch,gate_always_open),\
+	  u_kc_commit\.u_return_gate\.u_icg\.u_gate_watch opened [0-9]+ times in 64 idle cycles)
+	$(call own_expect_fail,gate_no_reset,$(call gate_check_patched,gate_check_no_reset.patch,gate_no_reset),\
+	  u_kc_commit\.u_return_gate\.u_icg\.u_gate_watch stayed closed through a core reset)

@@ -1255,4 +1255,13 @@ package skc_bench_pkg;
 
   endclass
 
+  // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  // Filled under each gate's instance name by the gate_watch that the clock
+  // gate check binds into the kit cells. Sign-off's bench leaves them empty.
+  int  gate_edges  [string];
+  real gate_period [string];
+
 endpackage

@@ -1029,6 +1029,7 @@ module skc_tb;
       "ahb_write_reset":     test_ahb_write_reset();
       "repairs":             test_repairs();
       "revision":            test_revision();
+      "clock_gates":         test_clock_gates();
       default:               sb.fail($sformatf("unknown test %s", test_name));
     endcase
 

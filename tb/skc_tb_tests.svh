@@ -337,6 +337,52 @@
     probe_expect(8'h01, frame, 1'b1, "refill after a key set committed in the sweep");
   endtask
 
+  function automatic bit has_text(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) if (text.substr(i, i + part.len() - 1) == part) return 1;
+    return 0;
+  endfunction
+
+  // With the block idle every clock gate must stay closed. A core reset must
+  // then open every gate on the core clock, because the registers behind a
+  // gate are reset only through it. Gates on hclk are told apart by their
+  // clock's period, since they do not see the core reset. The gate watches
+  // are bound only by the clock gate check's build (tb/gate_watch.sv), so in
+  // sign-off's bench this test fails.
+  task automatic test_clock_gates();
+    int earlier [string];
+    int core_gates;
+
+    limit_cycles = 4000;
+    if (gate_edges.size() == 0) sb.fail("no clock gate is watched");
+    wait_all(1000);
+
+    // closed while idle
+    earlier = gate_edges;
+    wait_cycles(64);
+    foreach (gate_edges[name]) begin
+      if (gate_edges[name] != earlier[name])
+        sb.fail($sformatf("cycle %0d: %s opened %0d times in 64 idle cycles", cycle, name, gate_edges[name] - earlier[name]));
+    end
+
+    // opened by a core reset
+    earlier = gate_edges;
+    rst_n <= 1'b0;
+    wait_cycles(16);
+    rst_n <= 1'b1;
+    core_gates = 0;
+    foreach (gate_edges[name]) begin
+      if (gate_period[name] < 0.99 * clk_period || gate_period[name] > 1.01 * clk_period) continue;
+      // The read data of the AHB bridge has no reset, so its gate opens
+      // only for a read.
+      if (has_text(name, "u_ahb_cdc.u_response_gate")) continue;
+      core_gates++;
+      if (gate_edges[name] == earlier[name]) sb.fail($sformatf("cycle %0d: %s stayed closed through a core reset", cycle, name));
+    end
+    if (core_gates == 0) sb.fail("no clock gate on the core clock");
+    $display("clock gates: %0d watched, %0d of them on the core clock", gate_edges.size(), core_gates);
+    wait_cycles(300);
+  endtask
+
   task automatic test_reset_core();
     longint fall;
     longint rise;
