@@ -24,9 +24,11 @@ would catch each fault, or "open" where none exists yet. Figures are those of
 the final runs: P9 (the partition, revision A), P9B (its metal-only revision
 B), T13E (the top after its timing ECO) and T13EB (its revision B). The
 release run R1 built all four again unchanged at commit ae852fb and gave the
-same figures. The RTL repaired in commit d22987a is signed off as P11 and
-P11B (run R5) and T16E4 and T16E4B (run R6); a row that gives a figure of
-those runs names it.
+same figures. The RTL repaired in commit d22987a is signed off as P12 and
+P12B and T16E4M and T16E4MB (run R7), which are P11 and P11B (run R5) with
+threshold swaps on the copy's SRAM input paths and T16E4 and T16E4B (run
+R6) with the new copy merged; a row that gives a figure of those runs names
+it.
 
 Every testbench run named below apart from ``test=ce10`` is a run of
 sign-off's bench or a case of one. Sign-off takes at most twelve runs a
@@ -155,7 +157,7 @@ The findings of the first round are given in the following table.
        override, because P10 kept only +43.0 ps of the 150 ps budget of the
        Block Specification, section 12.5. The copy's flow now holds that
        budget, and ``make allow-budget`` checks it on sign-off's netlist and
-       parasitics: P11 (run R5) keeps +161.5 ps and +185.0 ps, and P11B's
+       parasitics: P11 (run R5) and P12 (run R7) keep +161.5 ps and +185.0 ps, and P11B's
        paths through the override keep +55.8 ps and +74.4 ps, with its
        frozen check holding. P9B reads SIGNOFF OPEN, because
        sign-off's equivalence leaves four parity registers undecided,
@@ -246,7 +248,13 @@ The findings of the first round are given in the following table.
        +9.9 ps (+28.5 ps), hold at the SRAM inputs +10.3 ps at FF and hold
        at the registers behind the SRAM outputs +147.7 ps (+194.6 ps), no
        miss. Revision B (P9B, T13EB) reads the same
-       figures within 0.2 ps. SRAM power per instance is not measured; sign-off
+       figures within 0.2 ps. On the repaired RTL, P11 missed by 12.1 ps
+       at the SRAM inputs at SS (run R6). ``make part-sram`` gives seven
+       gates on those paths the LVT cell of the same footprint, and P12
+       alone and flat with T16E4M reads +7.2 ps there (+25.9 ps), +51.7 ps
+       at the R-stage registers, +10.6 ps of hold at the SRAM inputs and
+       +149.4 ps behind the outputs (run R7). Revision B (P12B, T16E4MB)
+       reads +6.9 ps at the SRAM inputs and +51.4 ps at the R stage. SRAM power per instance is not measured; sign-off
        gives the copy's SRAMs 16.3 mW together (P9).
    * - DR-15
      - The planned spare groups contain a MUX2, which the kit does not have.

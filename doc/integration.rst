@@ -21,11 +21,16 @@ Block Specification.
 
 Revision A is signed off at both levels; revision B is not, since its
 copy's equivalence proof is open (the project's open items). The RTL of
-commit d22987a, which repairs three defects, is signed off as the copy P11
-(run R5) and the top T16E4 (run R6), the routed top taken through both
-timing ECOs on its routed database (``make top-eco``, then ``make
-top-eco2``); both whole sign-off runs read SIGNOFF PASS, and their revision
-B runs (P11B, T16E4B) read SIGNOFF OPEN on the copy's equivalence alone.
+commit d22987a, which repairs three defects, is signed off as the copy P12
+and the top T16E4M (run R7). P12 is the copy P11 of run R5 with seven
+threshold swaps on its SRAM input paths (``make part-sram``), which its
+timing view does not see. T16E4M is the top T16E4 of run R6, the routed top
+taken through both timing ECOs on its routed database (``make top-eco``,
+then ``make top-eco2``), with its GDS streamed again with P12's (``make
+top-merge``). Both whole sign-off runs read SIGNOFF PASS. The copy's
+revision B (P12B) reads SIGNOFF OPEN on its equivalence alone, which leaves
+the top's revision B (T16E4MB) open through its levels check. The hand-off
+views of run R7 were built from these four databases.
 Release 1.1 is recorded by run R3, one ``make signoff`` of commit 4f37070,
 on the RTL before the repairs, that built and read back the hand-off views
 of both revisions and levels; the top's views are written from flat timing
@@ -74,14 +79,17 @@ table, with the target that builds each.
 ========= ========== ========================================================== ==========================
 Revision  Level      Database and layout                                        Built by
 ========= ========== ========================================================== ==========================
-A         skc_part   ``build/flow_part/results/asap7/skc_part/eco/6_final.*``    ``make part-eco``
-A         skc_top    ``build/flow_top/results/asap7/skc_top/eco2/6_final.*``     ``make top-eco2``
+A         skc_part   ``build/flow_part/results/asap7/skc_part/sram/6_final.*``   ``make part-sram``
+A         skc_top    ``build/flow_top/results/asap7/skc_top/eco2/6_final.*``     ``make top-merge``
 B         skc_part   ``build/flow_part/results/asap7/skc_part/revb/6_final.*``   ``make part-eco-b``
 B         skc_top    ``build/flow_top/results/asap7/skc_top/revb/6_final.*``     ``make top-eco-b``
 ========= ========== ========================================================== ==========================
 
-The top's revision A database is the routed top after its two timing ECOs, and
-revision B of each level starts from the signed-off database of revision A.
+The copy's revision A database is the routed copy after its timing ECO and
+the threshold swaps on its SRAM input paths. The top's is the routed top
+after its two timing ECOs, with its GDS streamed again with the copy's final
+GDS. Revision B of each level starts from the signed-off database of
+revision A.
 The target does not build the databases. A missing database or layout stops
 its level with a line starting ``HANDOFF FAIL`` that names the file and the
 target that writes it, before anything of that level is written.

@@ -10,7 +10,7 @@ skc_part,exceptions,4
 skc_part,hold_slack_ns,0.010618
 skc_part,period_ns,1.25
 skc_part,power_mw,21.2981
-skc_part,setup_slack_ns,0.006593
+skc_part,setup_slack_ns,0.007868
 skc_part,synth_cells,20986
 skc_part,timed_endpoints,10342
 skc_part,wire_length_um,177847
@@ -24,8 +24,8 @@ skc_part_b,excepted_endpoints,0
 skc_part_b,exceptions,4
 skc_part_b,hold_slack_ns,0.010658
 skc_part_b,period_ns,1.25
-skc_part_b,power_mw,21.2342
-skc_part_b,setup_slack_ns,0.006308
+skc_part_b,power_mw,21.2343
+skc_part_b,setup_slack_ns,0.007855
 skc_part_b,synth_cells,21423
 skc_part_b,timed_endpoints,10342
 skc_part_b,wire_length_um,178025

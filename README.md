@@ -9,17 +9,17 @@ requests from the eight cores, broadcasts each change to all copies, collects
 the eight acknowledgements, commits the key toward memory and holds the
 AHB-Lite registers. The block holds eight copies and 48 SRAM macros.
 
-![Routed top level, run T16E4](runs/skc_top_routed.png)
+![Routed top level, run T16E4M](runs/skc_top_routed.png)
 
-The picture shows run T16E4, the top of the repaired RTL after both timing
-ECOs, from its GDS (117,117 um2, router clean): the
+The picture shows run T16E4M, the top of the repaired RTL after both timing
+ECOs with the final copy's GDS merged (116,752 um2, router clean): the
 eight copies in two rows (south row mirrored), the top's routing in the
 spine, channels and edge strips, the AHB and commit logic at the west end,
-and the grid's via cells. The routed copy of run P11, at the 54% outline, is
+and the grid's via cells. The routed copy of run P12, at the 54% outline, is
 in `runs/skc_part_routed.png`, and the placed top of run T1 in
 `runs/skc_top_placed.png`.
 
-**Status: the repaired RTL is signed off in revision A at both levels; revision B reads SIGNOFF OPEN at both, on the copy's equivalence 'tool:' row alone.** Commit d22987a
+**Status: the repaired RTL is signed off in revision A at both levels and meets every target of the plan; revision B is not signed off: the copy reads SIGNOFF OPEN on its equivalence 'tool:' row alone.** Commit d22987a
 repairs three defects of the RTL: two commits of one core accepted back to
 back gave one long `ks_done`, drains at the merge buffer's high-water mark
 were kept out by fills back to back, and a register write answered ERROR
@@ -29,27 +29,34 @@ levels. Its revision B copy P10B missed setup by 55.4 ps at SS on bank 0's
 allow path, because the flow that built P10 did not hold the 150 ps that
 the plan reserves for the metal-only override (Block Specification, section
 12.5). Run R5 (`runs/repair_r5.rst`) rebuilt the copy from its clock tree
-with that budget held in the flow (commit 6900dde). Its copy P11 reads
-SIGNOFF PASS and keeps +161.5 ps and +185.0 ps through the two allow nets
-(own `make allow-budget`). Its revision B, P11B, reads SIGNOFF OPEN: every
-check passes, setup included, but equivalence, which stays on the same
-'tool:' row as P9B's. Run R6 (`runs/repair_r6.rst`) took the top on P11
-(T16) through its timing ECO (`make top-eco`) and a second ECO on that
-result (`make top-eco2`), which first gives the copies' `fill_valid` inputs
-finer moves than a BUFx2 hold buffer (their window is about 20 ps wide, and
-a BUFx2 costs 30 ps at SS for 12 ps at FF) and then repairs without pin
+with that budget held in the flow (commit 6900dde); its copy P11 kept
++161.5 ps and +185.0 ps through the two allow nets (own `make
+allow-budget`). Run R6 (`runs/repair_r6.rst`) took the top on P11 (T16)
+through its timing ECO (`make top-eco`) and a second ECO on that result
+(`make top-eco2`), which first gives the copies' `fill_valid` inputs finer
+moves than a BUFx2 hold buffer (their window is about 20 ps wide, and a
+BUFx2 costs 30 ps at SS for 12 ps at FF) and then repairs without pin
 swaps, whose estimate on extracted parasitics left out the moved wire. Its
-result T16E4 reads SIGNOFF PASS, 29 checks passed: setup +3.6 ps at SS (the
-`fill_valid` inputs of copies 1 and 5), hold +2.2 ps at FF (`lk1_req_valid`
-into copies 2 and 6), die 116,752 um2, drop 1.40% (VDD) and 1.57% (VSS),
-172.1 mW, mutants 30 of 30 and 18 of 20 in control. Its revision B, T16E4B
-(no cell added, moved, removed or resized, base layers equal to T16E4's),
-reads SIGNOFF OPEN: 29 checks pass, frozen, equivalence and slack among them,
-and only its levels check is open, because it reads the copy's revision B
-run P11B as open. One target of the plan is missed: P11 fails the
-project's SRAM margin estimate (own `make sram-margin`, SRAM input setup
--12.1 ps at SS with the SRAM arcs scaled by the kit's cells, +6.6 ps with
-sign-off's view), which P9 had met; see the targets table.
+top T16E4 read SIGNOFF PASS, but P11 failed the project's SRAM margin
+estimate (own `make sram-margin`, SRAM input setup -12.1 ps at SS with the
+SRAM arcs scaled by the kit's cells). Run R7 (`runs/repair_r7.rst`) added
+the copy stage `make part-sram`, which swaps seven RVT gates on P11's SRAM
+input paths to LVT in place (P12, +7.2 ps with the scaled SRAMs) and leaves
+every boundary path and its nets alone, so the copy's LEF and timing views
+stay byte for byte as P11's and the top needed no new run; `make top-merge`
+streams T16E4's GDS again with P12's (T16E4M). P12 reads SIGNOFF PASS
+(setup +7.9 ps at SS, hold +10.6 ps at FF). T16E4M reads SIGNOFF PASS, 29 checks passed, in its second whole run
+(setup +3.6 ps at SS, hold +2.2 ps at FF, die 116,752 um2, drop 1.40% and
+1.57%, 172.1 mW, mutants 30 of 30 and 19 of 20); its first had failed only
+the levels check, because it started before P12's run had ended.
+Its revision B, T16E4MB (no cell added, moved, removed or resized, base
+layers equal to T16E4M's), read SIGNOFF FAIL on its levels
+check alone in its first whole run (29 passed), which started before P12B's
+run had ended; the levels check run alone afterwards reads OPEN on P12B's
+equivalence row, and its second whole run had not ended when this was
+written. The copy's revision B, P12B,
+reads SIGNOFF OPEN: every check passes but equivalence, on the same
+'tool:' row as P9B's.
 Release 1.1 (run R3, commit 4f37070) signed off revision A of the RTL before
 the repairs at both levels, with the top T13E.
 
@@ -90,7 +97,7 @@ which admits no open item, the copy's revision B reads SIGNOFF FAIL on
 equivalence, and the top's SIGNOFF FAIL on its levels check, which reads
 the copy's release run.
 
-## Repairs (runs R4 to R6)
+## Repairs (runs R4 to R7)
 
 | Unit | Defect | Repair | Bench case (fails on ee9d9a2, passes on d22987a) |
 |---|---|---|---|
@@ -103,12 +110,12 @@ The copy's sign-off runs the first two cases; the top's runs all three in
 within sign-off's twelve runs. All 18 runs of `tb/runs.txt` pass on both
 revisions of the repaired RTL.
 
-| Configuration | `signoff run` in R4 | `signoff run` in R5 | `signoff run` in R6 |
-|---|---|---|---|
-| `skc_part` (revision A) | P10: SIGNOFF PASS (28 passed), setup +8.8 ps at SS, hold +11.6 ps at FF | P11: SIGNOFF PASS (28 passed), setup +6.6 ps at SS, hold +10.6 ps at FF, mutants 28 of 30 and 20 of 20 | (R5's P11 stands) |
-| `skc_part_b` (revision B) | P10B: SIGNOFF FAIL (27 passed), setup -55.4 ps at SS on bank 0's allow path through the override, equivalence OPEN | P11B: SIGNOFF OPEN (28 passed), setup +6.3 ps at SS, hold +10.7 ps at FF, equivalence OPEN on the 'tool:' row (the same four parity registers; the stand-in proves them in 122.3 s) | (R5's P11B stands) |
-| `skc_top` (revision A) | T15 on P10: not run, stopped in detailed routing | T16 on P11: routed (final report setup -66.3 ps, hold -21.9 ps, 5 router markers), not signed off | T16E4 (T16 through both timing ECOs): SIGNOFF PASS (29 passed), setup +3.6 ps at SS, hold +2.2 ps at FF, mutants 30 of 30 and 18 of 20 (survivors 96 and 97, terms of `u_kc_commit`'s return gate enable); T16E after the first ECO alone failed slack (setup -15.3 ps, hold -7.6 ps) |
-| `skc_top_b` (revision B) | not run | not run | T16E4B: SIGNOFF OPEN (29 passed), open only on levels (it reads P11B's OPEN); setup +3.6 ps at SS, hold +2.2 ps at FF, frozen items held, mutants 30 of 30 and 18 of 20 |
+| Configuration | `signoff run` in R4 | `signoff run` in R5 | `signoff run` in R6 | `signoff run` in R7 |
+|---|---|---|---|---|
+| `skc_part` (revision A) | P10: SIGNOFF PASS (28 passed), setup +8.8 ps at SS, hold +11.6 ps at FF | P11: SIGNOFF PASS (28 passed), setup +6.6 ps at SS, hold +10.6 ps at FF, mutants 28 of 30 and 20 of 20 | (R5's P11 stands) | P12 (P11 with the SRAM input swaps): SIGNOFF PASS (28 passed), setup +7.9 ps at SS, hold +10.6 ps at FF, mutants 28 of 30 and 20 of 20 |
+| `skc_part_b` (revision B) | P10B: SIGNOFF FAIL (27 passed), setup -55.4 ps at SS on bank 0's allow path through the override, equivalence OPEN | P11B: SIGNOFF OPEN (28 passed), setup +6.3 ps at SS, hold +10.7 ps at FF, equivalence OPEN on the 'tool:' row (the same four parity registers; the stand-in proves them in 122.3 s) | (R5's P11B stands) | P12B: SIGNOFF OPEN (28 passed), setup +7.9 ps at SS, hold +10.7 ps at FF, equivalence OPEN on the 'tool:' row (the same four registers; the stand-in proves them in 119.4 s) |
+| `skc_top` (revision A) | T15 on P10: not run, stopped in detailed routing | T16 on P11: routed (final report setup -66.3 ps, hold -21.9 ps, 5 router markers), not signed off | T16E4 (T16 through both timing ECOs): SIGNOFF PASS (29 passed), setup +3.6 ps at SS, hold +2.2 ps at FF, mutants 30 of 30 and 18 of 20 (survivors 96 and 97, terms of `u_kc_commit`'s return gate enable); T16E after the first ECO alone failed slack (setup -15.3 ps, hold -7.6 ps) | T16E4M (T16E4 with P12's GDS): SIGNOFF PASS (29 passed) in its second whole run, setup +3.6 ps at SS, hold +2.2 ps at FF, mutants 30 of 30 and 19 of 20 (96 proved equivalent, 97 survives); the first failed only levels, having started before P12's run ended |
+| `skc_top_b` (revision B) | not run | not run | T16E4B: SIGNOFF OPEN (29 passed), open only on levels (it reads P11B's OPEN); setup +3.6 ps at SS, hold +2.2 ps at FF, frozen items held, mutants 30 of 30 and 18 of 20 | T16E4MB: SIGNOFF FAIL (29 passed) on levels alone, having started before P12B's run ended (levels alone afterwards: OPEN through P12B); setup +3.6 ps at SS, hold +2.2 ps at FF, frozen items held, mutants 30 of 30 and 20 of 20; second whole run not ended |
 
 R4 changed two flow steps on the way, each in its own commit: the copy's
 synthesis stamp now hashes the sources that `designs/skc_part.json` names
@@ -122,16 +129,20 @@ bank 0). Every earlier ECO script and patch runs again on the new layout;
 none was left out.
 
 R6 added the second ECO stage (`make top-eco2`, `flow/top_eco2.mk` and
-`flow/skc_top/eco_inputs.tcl`), which sign-off, revision B, the hand-off
-views and the own checks now read.
+`flow/skc_top/eco_inputs.tcl`). R7 added the copy's `make part-sram`
+(`flow/skc_part/sram_inputs.tcl`) and the top's `make top-merge`
+(`flow/top_merge.mk`); sign-off, revision B, the hand-off views and the own
+checks read their results.
 
 Open: revision B's equivalence 'tool:' row at the copy (and with it the
-top's levels check in revision B), the SRAM margin estimate that P11 misses
-(own `make sram-margin`, -12.1 ps), the two surviving control mutants at the
-top (96 and 97, terms of `u_kc_commit`'s return gate enable). Revision B's
-own checks on R6's databases (flat timing, four-state, scan flush) pass, and
-its SRAM margin misses as revision A's. The targets table
-below gives R6's figures for the top wherever a run made them.
+top's levels check in revision B). Control mutant 97 at the top survives
+sign-off's draw (96, the other term of `u_kc_commit`'s return gate enable
+that R6 left, was proved equivalent in T16E4M's second run). Both leave the
+return gate always open and change no port. Sign-off's bench may not reach
+inside the design, so the own check `make gate-check` (a watch bound into
+every clock gate, idle and core-reset windows) catches both, outside
+sign-off. The integration datasheet's figures are still release 1.1's
+wherever it names no other run.
 
 ## Hand-off review (run R2)
 
@@ -210,37 +221,37 @@ open item in `signoff/pending`.
 
 The table gives each target of the specification against the latest measured
 figure, with the run that made it (runs are listed in `runs/README.rst`).
-P11 and P11B rest on the repaired RTL of commit d22987a (run R5, with P10 and P10B of R4 before them); P9, P9B,
+P12, P12B, T16E4M and T16E4MB (run R7) rest on the repaired RTL of commit d22987a, as do P11 and P11B (run R5, with P10 and P10B of R4 before them) and T16E4 (run R6); P9, P9B,
 T5, T6, T13E and T13EB rest on RTL commit 7007517, before the repairs, and
 run R3, release 1.1's `make signoff` at commit 4f37070, gave each of their
 figures below again apart from the mutant draw (`runs/release_1_1.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 800 MHz (1.25 ns), no negative slack | +6.6 ps at SS, +192.7 ps at TT, +272.6 ps at FF, sign-off (SIGNOFF PASS); P10 +8.8 ps, P9 +6.8 ps at SS | P11 (R5), P10, P9 |
-| Hold, partition | no negative slack at SS and FF | +30.4 ps (SS), +22.2 ps (TT), +10.6 ps (FF), sign-off | P11 (R5) |
-| Core clock, top | 800 MHz, no negative slack | +3.6 ps at SS, +181.6 ps at TT, +269.4 ps at FF (the fill_valid inputs of copies 1 and 5; whole sign-off run, SIGNOFF PASS); T16E after the first ECO -15.3 ps; T13E +1.3 ps on the RTL before the repairs | T16E4 (R6), T16E, T13E |
-| Hold, top | no negative slack | +7.5 / +4.3 / +2.2 ps at SS / TT / FF, whole sign-off run (T16E -7.6 ps at FF) | T16E4 (R6) |
+| Core clock, partition | 800 MHz (1.25 ns), no negative slack | +7.9 ps at SS, +192.7 ps at TT, +272.6 ps at FF, sign-off (SIGNOFF PASS); P11 +6.6 ps, P10 +8.8 ps, P9 +6.8 ps at SS | P12 (R7), P11, P10, P9 |
+| Hold, partition | no negative slack at SS and FF | +30.4 ps (SS), +22.2 ps (TT), +10.6 ps (FF), sign-off | P12 (R7) |
+| Core clock, top | 800 MHz, no negative slack | +3.6 ps at SS, +181.6 ps at TT, +269.4 ps at FF (the fill_valid inputs of copies 1 and 5; whole sign-off run, SIGNOFF PASS; the same in T16E4); T16E after the first ECO -15.3 ps; T13E +1.3 ps on the RTL before the repairs | T16E4M (R7), T16E4, T16E, T13E |
+| Hold, top | no negative slack | +7.5 / +4.3 / +2.2 ps at SS / TT / FF, whole sign-off run (T16E -7.6 ps at FF) | T16E4M (R7) |
 | AHB clock | 400 MHz, asynchronous | +877.4 ps at SS, +973.6 ps at TT, +1,029.8 ps at FF (worst hclk setup path in sign-off's report, whole run) | T13E |
 | Lookups per copy | 2 a cycle (2,000 per kcycle) | 2,000 per kcycle | bench, test=workload |
 | Lookup latency | at most 5 cycles | 5 cycles | bench, test=workload |
 | Key-change loop | 8 cycles grant to grant | 8 cycles | bench, test=workload |
-| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 20 of 20 (P9, and P10 and P11 with the repair cases); top 30 of 30 and 18 of 20 on the repaired RTL (T16E4 whole run; survivors 96 and 97, terms of `u_kc_commit`'s return gate enable), 30 of 30 and 20 of 20 (T13E), 30 of 30 and 19 of 20 in R3's draw (survivor: a power-only gate enable term); revision B 28 of 30 and 19 of 20, 30 of 30 and 18 of 20 | sign-off's mutant check, P9, T16E4 (R6), T13E (R3) |
+| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 20 of 20 (P9, and P10, P11 and P12 with the repair cases); top 30 of 30 and 19 of 20 on the repaired RTL (T16E4M whole run; survivor 97, a term of `u_kc_commit`'s return gate enable that holds the gate open, which the own `make gate-check` catches outside sign-off; T16E4 18 of 20 with 96 also surviving), 30 of 30 and 20 of 20 (T13E), 30 of 30 and 19 of 20 in R3's draw (survivor: a power-only gate enable term); revision B 28 of 30 and 19 of 20 (P12B), 30 of 30 and 20 of 20 (T16E4MB's first run, two set aside) | sign-off's mutant check, P9, T16E4M (R7), T13E (R3) |
 | Partition utilization | 54% | 54.0% (routed) | P9 |
-| Partition die area | at most 12,500 um2 | 12,428.5 um2 (130.032 x 95.580 um); P9 12,469.7 um2 | P11 (R5), P10, P9 |
+| Partition die area | at most 12,500 um2 | 12,428.5 um2 (130.032 x 95.580 um); P9 12,469.7 um2 | P12 (R7), P11, P10, P9 |
 | Partition aspect | about 3:2 | 1.365 (height set by the stacked tag SRAMs, plan section 12.1) | P9 |
-| Block die area | at most 118,000 um2 | 116,752 um2 on P11's copy outline, goal met in the whole sign-off run (SIGNOFF PASS); T13E 117,117 um2 | T16E4 (R6), T13E |
-| Top channels | at most 12 um | 11.88 um (spine), 8.21 um (channels), own `make targets-top` on T16E4 | T16E4 (R6), T6 floorplan |
-| Skew in the core domain | at most 100 ps across the hierarchy | flat over every clk register and SRAM of T16E4 with P11, 81.9 ps (SS) and 67.8 ps (FF) in both functional and shift mode (own `make flat-timing` on sign-off's netlists and SPEF, every sink clocked; setup +7.1 ps at SS, hold +19.9 ps (SS) and +4.0 ps (FF) across the boundary); T13E with P9 68.1 ps and 51.8 ps; sign-off's clock items met on T16E4 | T16E4 (R6), T13E |
-| SLVT share | at most 28% | 0.6% in the partition, 0.0% at the top, 0.6% overall (own `make targets-top` on T16E4 with P11) | P11, T16E4 (R6) |
-| Idle standard-cell power | at most 15% of full load | whole block 6.0% at SS (2.48 against 41.37 mW, extracted, 69 of 69 clock gates shut in the idle window; T13E with P9 also 6.0%); one copy 3.2% (P11) | own `make idle-power-block` on T16E4 with P11 (R6), P11 (R5) |
-| Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.356% at sign-off (P11, as P10); P9 0.36% (VDD) and 0.34% (VSS); top 1.40% (VDD) and 1.57% (VSS) at sign-off (T16E4; T13E 1.53% and 1.56%, T5 2.07% and 2.37%) | P9, P11, T16E4 (R6) |
-| SRAM margin (estimate) | R stage planned for 1.45 times the typical clock-to-output at SS | **missed on P11**: with the SRAMs scaled by the kit's cells (1.473 to SS, 0.721 to FF), SRAM input setup -12.1 ps at SS at the copy (7 endpoints, worst bank 0's upper tag SRAM address; +6.6 ps with sign-off's view), -12.0 ps flat with T16E4; R-stage setup +51.7 ps, SRAM input hold +10.6 ps, hold behind the outputs +149.4 ps at FF (own `make sram-margin`, FAIL); P9 with T13E passed (+9.9 ps) | P11, T16E4 (R6); P9, T13E (R2) |
-| Spare groups | 2% of cell area, every flop within 30 um | partition 2.22%, 23.6 um (P11); top 2.08%, 27.0 um (T16E4, 54 of 54 spare flops on a free clock leaf) | P11 (R5), T16E4 (R6) |
-| Allow endpoint, revision B | 150 ps of setup slack at SS | +161.5 ps (bank 0) and +185.0 ps (bank 1) in revision A, own `make allow-budget` on sign-off's netlist and SS parasitics; +55.8 ps and +74.4 ps through the override in revision B, whose setup passes at SS (P10 had kept +43.0 ps in bank 0, and P10B failed by 55.4 ps) | P11, P11B (R5) |
-| Scan chains | every chain flushes | copy 4 chains (2,396 flops) clean (P11); top 37 chains (20,698 flops) clean (T16E4) | P11 (R5), T16E4 (R6) |
-| Hand-off views read back | (chip integration) | on R6's databases: timing from the delivered files within 1.0 ps of sign-off at 24 of 24 level, revision, corner and mode combinations; GDS, netlists and the copy's LEF equal sign-off's inputs; both levels' views within 5 ps of their netlist timing, no arc more than 30 ps pessimistic (own `make handoff`, `handoff-readback`, `handoff-identity`, `handoff-views-check`); R3 gave the same checks on P9 and T13E | P11, P11B, T16E4, T16E4B (R6); P9, T13E (R3) |
-| Base layers, revision B | XOR clean against revision A below M1 | 16 of 16 layers equal at both levels (own `make xor-base`: P11 against P11B, T16E4 against T16E4B) | P11B (R5), T16E4B (R6) |
+| Block die area | at most 118,000 um2 | 116,752 um2 on the copy outline of P11 and P12, goal met in the whole sign-off run; T13E 117,117 um2 | T16E4M (R7), T13E |
+| Top channels | at most 12 um | 11.88 um (spine), 8.21 um (channels), own `make targets-top` on T16E4M | T16E4M (R7), T6 floorplan |
+| Skew in the core domain | at most 100 ps across the hierarchy | flat over every clk register and SRAM of T16E4M with P12, 81.9 ps (SS) and 67.8 ps (FF) in both functional and shift mode (own `make flat-timing` on sign-off's netlists and SPEF, every sink clocked; setup +7.1 ps at SS, hold +19.9 ps (SS) and +4.0 ps (FF) across the boundary); revision B the same within 0.2 ps (own `make flat-timing-b`); T16E4 with P11 gave the same figures, T13E with P9 68.1 ps and 51.8 ps; sign-off's clock items met on T16E4M | T16E4M (R7), T13E |
+| SLVT share | at most 28% | 0.6% in the partition, 0.0% at the top, 0.6% overall (own `make targets-top` on T16E4M with P12) | P12, T16E4M (R7) |
+| Idle standard-cell power | at most 15% of full load | whole block 6.0% at SS (2.48 against 41.37 mW, extracted, 69 of 69 clock gates shut in the idle window; T13E with P9 also 6.0%); one copy 3.2% (P12) | own `make idle-power-block` on T16E4M with P12 (R7; T16E4 with P11 the same), P12 (R7) |
+| Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.356% (VDD) and 0.339% (VSS) at sign-off (P12, as P11 and P10); P9 0.36% and 0.34%; top 1.40% (VDD) and 1.57% (VSS) at sign-off (T16E4M, as T16E4; T13E 1.53% and 1.56%, T5 2.07% and 2.37%) | P9, P12, T16E4M (R7) |
+| SRAM margin (estimate) | R stage planned for 1.45 times the typical clock-to-output at SS | with the SRAMs scaled by the kit's cells (1.473 to SS, 0.721 to FF): SRAM input setup +7.2 ps at SS at the copy and flat with T16E4M (bank 0's upper tag SRAM address; +25.9 ps with sign-off's view), R-stage setup +51.7 ps, SRAM input hold +10.6 ps, hold behind the outputs +149.4 ps at FF (own `make sram-margin`; revision B +6.9 ps, `make sram-margin-b`); P11 had missed by -12.1 ps at SS before the threshold swaps of `make part-sram` | P12, T16E4M, P12B, T16E4MB (R7); P11 (R6) |
+| Spare groups | 2% of cell area, every flop within 30 um | partition 2.22%, 23.6 um (P12); top 2.08%, 27.0 um (T16E4M, 54 of 54 spare flops on a free clock leaf) | P12, T16E4M (R7) |
+| Allow endpoint, revision B | 150 ps of setup slack at SS | +161.5 ps (bank 0) and +185.0 ps (bank 1) in revision A, own `make allow-budget` on sign-off's netlist and SS parasitics (P12, as P11); +55.8 ps and +74.4 ps through the override in revision B (P11B), whose setup passes at SS (P12B +7.9 ps; P10 had kept +43.0 ps in bank 0, and P10B failed by 55.4 ps) | P12, P12B (R7), P11B (R5) |
+| Scan chains | every chain flushes | copy 4 chains (2,396 flops) clean (P12); top 37 chains (20,698 flops) clean (T16E4M), and the same on revision B's netlists | P12, T16E4M (R7) |
+| Hand-off views read back | (chip integration) | on R7's databases: timing from the delivered files within 1.0 ps of sign-off at 24 of 24 level, revision, corner and mode combinations; GDS, netlists and the copy's LEF equal sign-off's inputs; both levels' views within 5 ps of their netlist timing, no arc more than 30 ps pessimistic (own `make handoff`, `handoff-readback`, `handoff-identity`, `handoff-views-check`, read against the top's first R7 runs); R6 on P11 and T16E4 and R3 on P9 and T13E gave the same checks | P12, P12B, T16E4M, T16E4MB (R7); P9, T13E (R3) |
+| Base layers, revision B | XOR clean against revision A below M1 | 16 of 16 layers equal at both levels (own `make xor-base`: P12 against P12B, T16E4M against T16E4MB) | P12B, T16E4MB (R7) |
 
 ## Using the repository
 
@@ -257,8 +268,8 @@ installs the Murphi checker `rumur` from the distribution's packages.
 | `make model-check` | the reference model against the workload's transaction log |
 | `make model` | the Murphi models of the key-change protocol (outside CI) |
 | `make part-place`, `make top-place` | each level through detailed placement |
-| `make part-eco`, `make part-views` | the partition to its ECO'd GDS, then its LEF and timing views |
-| `make top-final`, `make top-eco`, `make top-eco2` | the top to its routed GDS, then the timing ECO on the routed database with its extracted parasitics, then the second ECO on the first one's routed result, with finer moves for the copies' narrow inputs first (whose GDS sign-off reads) |
+| `make part-eco`, `make part-sram`, `make part-views` | the partition to its ECO'd GDS, then the threshold swaps that give the paths into the SRAMs the SRAM margin estimate's setup (the copy's final GDS), then its LEF and timing views |
+| `make top-final`, `make top-eco`, `make top-eco2`, `make top-merge` | the top to its routed GDS, then the timing ECO on the routed database with its extracted parasitics, then the second ECO on the first one's routed result, with finer moves for the copies' narrow inputs first, then its GDS streamed again with the copy's final GDS (which sign-off reads) |
 | `make eco-tree-b`, `make bench-b`, `make part-eco-b`, `make top-eco-b` | revision B: the patched tree, its bench, and each level's metal-only ECO on revision A's signed-off database |
 | `make handoff`, `make handoff-bad-inputs` | hand-off views of both levels and revisions into `build/handoff/`, and the target's bad-input checks |
 | `make signoff` | both levels and both revisions from a clean checkout to GDS, `signoff` on all four configurations, every own check and the hand-off views (outside CI) |
@@ -268,6 +279,7 @@ installs the Murphi checker `rumur` from the distribution's packages.
 | `make allow-budget` | setup slack at SS through each bank's allow net on sign-off's copy netlist and parasitics, against the 150 ps that revision B's override needs |
 | `make gate-liberty` | the kit's sequential Liberty with the clock gates' conditional arcs left out, which every shift-mode timing reads, checked on a held gate (in CI) |
 | `make handoff-readback`, `make handoff-identity`, `make handoff-views-check` | the delivered views read back as integration reads them: each level, revision, corner and mode timed from the delivered files against sign-off's slack; the delivered GDS, LEF and netlist against sign-off's inputs; each timing view against netlist timing |
+| `make gate-check` | the bench built again with a watch bound into every kit clock gate: every gate closed while the block is idle, every core-clock gate opened by a core reset (outside sign-off, whose bench may not reach inside the design) |
 | `make own-bad-inputs`, `make handoff-readback-bad-inputs`, `make handoff-views-bad-inputs` | each own check run on its doctored input in `tests/cases/`, where it must fail |
 
 `build/` is a link to a cache folder made by hand, and every stage reruns when
