@@ -37,9 +37,12 @@ of both revisions and levels; the top's views are written from flat timing
 since that commit (section 5.4). Release 1.0 is commit ae852fb (run R1).
 In those releases the partition is signed off as run P9 and the top as run
 T13E (whole sign-off run at commit 0cf9341, SIGNOFF PASS). Figures below are
-release 1.1's (T13E and P9) unless another run is named, and the hand-off
-views described here were built from T13E and P9 for revision A and from
-their revision B databases for revision B.
+those of P12 and T16E4M (run R7), and for revision B those of P12B and
+T16E4MB, unless another run is named. Release 1.1's figures (P9, T13E) are
+kept, with their run named, only where no record of R7 gives the quantity.
+These are the clock-to-output, tree flag and single-file SDC trials and the
+parasitics comparison in section 2.2, the flops' own SRAM factor in section
+9 and the run times of the hand-off target in section 12.
 
 2 Deliverables
 ==============
@@ -125,7 +128,7 @@ no check arc can carry, so their checks are written from that bound. The
 top's SDC is read there without the built tree's flag, so that its port
 budgets count from an ideal clock edge: counted from a register's arrival,
 the derated slack also carried that register's derated clock latency, and
-the checks came out up to 40.0 ps pessimistic at SS.
+the checks came out up to 40.0 ps pessimistic at SS (T13E, run R3).
 
 ``write_timing_model`` gives each output one clock-to-output arc per edge,
 taken from the latest path, and OpenSTA times hold with it too. Early and
@@ -135,8 +138,8 @@ clock-to-output tables, which are moved by the early less late
 clock-to-output of the routed netlist at the view's load (the copy alone,
 the top flat with its copies). The early view must be read as the min
 library (``read_liberty -min``) beside the late view as the max library.
-The late view alone is optimistic for hold by up to 36.4 ps at SS and 20.0
-ps at FF on the copy's outputs (P9).
+The late view alone is optimistic for hold by up to 35.0 ps at SS and 17.5
+ps at FF on the copy's outputs (P12).
 
 The kit has a single set of extraction rules, so one SPEF is delivered for
 each level and serves SS, TT and FF, as in sign-off. On P9 the extracted SPEF
@@ -173,9 +176,13 @@ The outlines are given in the following table.
 =========== ============================ ===================== ========================
 Level       Die (um)                     Area (um2)            Run
 =========== ============================ ===================== ========================
-skc_part    130.464 x 95.580             12,469.7              P9
-skc_top     554.688 x 211.140            117,117               T13E
+skc_part    130.032 x 95.580             12,428.5              P12
+skc_top     552.960 x 211.140            116,752               T16E4M
 =========== ============================ ===================== ========================
+
+The copy of P12 is 0.432 um narrower than P9's, so the block is 1.728 um
+narrower than T13E's and the copies of each row sit closer together (section
+3.3).
 
 The top routes signals on M2 to M7, and M8 and M9 carry its supply mesh. The
 copy routes signals on M1 to M6 and is blocked through M6. The chip routes no
@@ -208,19 +215,19 @@ buffer in the 4.05 um strip along the north or south edge.
 ----------
 
 The copies are placed as given in the following table, in block coordinates
-with the origin at the south-west corner (T6 floorplan).
+with the origin at the south-west corner (T16E4M).
 
 =========== ======== =================== ============ ================
 Instance    Core     Lower-left (um)     Orientation  Core edge faces
 =========== ======== =================== ============ ================
 u_part0     0        (8.208, 111.510)    R0           north
-u_part1     1        (146.880, 111.510)  R0           north
-u_part2     2        (285.552, 111.510)  R0           north
-u_part3     3        (424.224, 111.510)  R0           north
+u_part1     1        (146.448, 111.510)  R0           north
+u_part2     2        (284.688, 111.510)  R0           north
+u_part3     3        (422.928, 111.510)  R0           north
 u_part4     4        (8.208, 4.050)      MX           south
-u_part5     5        (146.880, 4.050)    MX           south
-u_part6     6        (285.552, 4.050)    MX           south
-u_part7     7        (424.224, 4.050)    MX           south
+u_part5     5        (146.448, 4.050)    MX           south
+u_part6     6        (284.688, 4.050)    MX           south
+u_part7     7        (422.928, 4.050)    MX           south
 =========== ======== =================== ============ ================
 
 The spine, 11.88 um wide, runs between the two rows. West of each copy lies
@@ -255,12 +262,16 @@ level, is given in the following table.
 =========== ================================ ================================ ======
 Level       Setup, SS / TT / FF              Hold, SS / TT / FF               Run
 =========== ================================ ================================ ======
-skc_part    +6.8 / +198.2 / +289.5 ps        +25.6 / +17.0 / +10.3 ps         P9
-skc_top     +1.3 / +161.2 / +251.5 ps        +9.3 / +8.9 / +5.1 ps            T13E
+skc_part    +7.9 / +192.7 / +272.6 ps        +30.4 / +22.2 / +10.6 ps         P12
+skc_top     +3.6 / +181.6 / +269.4 ps        +7.5 / +4.3 / +2.2 ps            T16E4M
 =========== ================================ ================================ ======
 
-The top's worst setup path at every corner runs from ``kc_ready`` to the
-enable of the clock gate of ``u_kc_commit``'s queue (T13E).
+The top's worst setup path at SS now enters a copy. It runs from
+``core5_fill_valid`` to ``u_part5/fill_valid``, one of the copies'
+``fill_valid`` inputs that the second timing ECO buffered. At TT and FF it
+runs from ``kc_ready`` to the enable of ``u_kc_commit``'s return clock gate
+(T16E4M). In T13E the worst path at every corner ran from ``kc_ready`` to
+the enable of the clock gate of ``u_kc_commit``'s queue.
 
 4.2 Insertion delay and skew
 ----------------------------
@@ -272,19 +283,21 @@ The rows of the hand-off views script have no driving cell and no transition
 at the clock pin, as in the timing views. Sign-off's rows have the
 ``BUFx4_ASAP7_75t_R`` that the constraints assume on the clock pins. The tree
 report gives late arrivals with the constraints' driving cell and late
-derate, at SS and FF only. The figures are given in the following table.
+derate, at SS and FF only. It is written by the second timing ECO's stage
+(T16E4), whose tree ``make top-merge`` leaves as it is. The figures are given
+in the following table.
 
 ====================================================== ================= ================= ================= ======
 Figure                                                 SS                TT                FF                Run
 ====================================================== ================= ================= ================= ======
-copy insertion, in its views                           252.1 ps          177.7 ps          136.3 ps          P9
-top, ``clk`` range at its own registers, views         764.0 to 828.5    554.2 to 607.1    427.1 to 478.9    T13E
-top, ``clk`` range at the copies' registers and SRAMs  783.1 to 832.2    568.5 to 602.0    444.3 to 469.1    T13E
-top, ``hclk`` range at its registers, views            146.1 to 172.6    105.1 to 124.1    81.2 to 97.7      T13E
-top, ``clk`` mean at its own registers, sign-off       800.7 ps          590.3 ps          467.5 ps          T13E
-top, ``clk`` range at its own registers, sign-off      776.8 to 841.4    562.4 to 615.4    432.9 to 484.6    T13E
-top, ``hclk`` mean at its registers, sign-off          195.4 ps          137.8 ps          105.4 ps          T13E
-top, ``clk`` late at the copies' ``clk`` pins, tree    579.2 to 594.2    not reported      330.6 to 336.4    T13E
+copy insertion, in its views                           257.5 ps          182.2 ps          140.4 ps          P12
+top, ``clk`` range at its own registers, views         776.5 to 849.1    551.8 to 620.2    423.7 to 491.5    T16E4M
+top, ``clk`` range at the copies' registers and SRAMs  804.0 to 858.5    581.2 to 624.7    452.0 to 489.0    T16E4M
+top, ``hclk`` range at its registers, views            146.0 to 171.9    104.7 to 123.0    80.8 to 96.7      T16E4M
+top, ``clk`` mean at its own registers, sign-off       812.7 ps          596.2 ps          470.5 ps          T16E4M
+top, ``clk`` range at its own registers, sign-off      789.5 to 862.1    560.2 to 628.5    429.6 to 497.3    T16E4M
+top, ``hclk`` mean at its registers, sign-off          194.1 ps          137.0 ps          104.8 ps          T16E4M
+top, ``clk`` late at the copies' ``clk`` pins, tree    600.6 to 615.3    not reported      342.1 to 350.0    T16E4
 ====================================================== ================= ================= ================= ======
 
 These insertion delays lie inside the block and are part of every
@@ -301,23 +314,25 @@ copy's port registers must lie within 30 ps of its mean arrival. The
 measured figures are given in the following table, where the limits of the
 top's port registers and clock slew are sign-off's.
 
-=================================================== ========================= ======== ============
+=================================================== ========================= ======== ================
 Figure                                              Measured                  Limit    Run
-=================================================== ========================= ======== ============
-copy port registers from the copy's mean arrival    14.9 ps, worst corner     30 ps    P9
-top port registers from the top's mean arrival      40.6 ps, worst corner     62.5 ps  T13E
-sign-off, the top's own ``clk`` registers           64.5 ps, worst corner     100 ps   T13E
-flat, every ``clk`` register and SRAM               68.1 ps SS, 51.8 ps FF    100 ps   T13E with P9
-top tree report, top registers and copy leaves      74.0 ps SS, 53.5 ps FF    100 ps   T13E
-clock slew at the top's clock pins                  42.9 ps, TT               60 ps    T13E
-=================================================== ========================= ======== ============
+=================================================== ========================= ======== ================
+copy port registers from the copy's mean arrival    12.9 ps, worst corner     30 ps    P12
+top port registers from the top's mean arrival      36.1 ps, worst corner     62.5 ps  T16E4M
+sign-off, the top's own ``clk`` registers           72.6 ps, worst corner     100 ps   T16E4M
+flat, every ``clk`` register and SRAM               81.9 ps SS, 67.8 ps FF    100 ps   T16E4M with P12
+top tree report, top registers and copy leaves      83.8 ps SS, 69.6 ps FF    100 ps   T16E4
+clock slew at the top's clock pins                  37.0 ps, TT               60 ps    T16E4M
+=================================================== ========================= ======== ================
 
 The flat figures come from the project's flat timing of both netlists with
-sign-off's SPEF (T13E with P9, run R2), which also reads +6.4 ps of setup at
-SS and +15.0 ps (SS) and +11.5 ps (FF) of hold across the boundary, in
-functional and in shift mode alike. Every one of the 20,692 ``clk`` sinks
-has a clock arrival in both modes, and the spread is the same in both,
-since the tree is the same and shift mode only holds every gate open.
+sign-off's SPEF (T16E4M with P12, run R7), which also reads +7.1 ps of setup
+at SS and +19.9 ps (SS) and +4.0 ps (FF) of hold across the boundary, in
+functional and in shift mode alike. Revision B reads the same skew, +7.0
+ps of setup and +3.8 ps of hold at FF (T16E4MB with P12B). Every one of the
+20,692 ``clk`` sinks has a clock arrival in both modes, and the spread is
+the same in both, since the tree is the same and shift mode only holds
+every gate open.
 
 The kit's clock gate gives its rising ``CLK`` to ``GCLK`` delay only in an
 unconditional arc, beside two conditional falling arcs, and OpenSTA
@@ -386,19 +401,19 @@ check of both levels' views is moved by the change of its input's worst
 slack between the derated and the plain timing (section 2.2). The top's
 views are timed flat, so their moves hold the derate of the copies' paths
 and clock trees as well as the top's. The largest moves in the top's views
-are given in the following table (T13E, run R3; revision B within 0.1 ps).
+are given in the following table (T16E4M, run R7; revision B within 0.1 ps).
 Every input check of the top has a timed path and is moved.
 
 ======== ======================== ========================================
 Corner   Input checks moved       Largest move
 ======== ======================== ========================================
-SS       6,428                    +89.4 ps (``scan_en`` setup)
-TT       6,428                    +70.5 ps (``scan_en`` setup)
-FF       6,428                    +59.3 ps (``scan_en`` setup)
+SS       6,428                    +89.8 ps (``scan_en`` setup)
+TT       6,428                    +71.2 ps (``scan_en`` setup)
+FF       6,428                    +59.9 ps (``scan_en`` setup)
 ======== ======================== ========================================
 
-The copy's views move 804 checks each, by at most +35.5 ps (SS), +24.2 ps
-(TT) and +18.0 ps (FF) (P9, run R3).
+The copy's views move 804 checks each, by at most +36.9 ps (SS), +25.1 ps
+(TT) and +18.5 ps (FF) (P12, run R7).
 
 5.4 Accuracy of the top's views
 -------------------------------
@@ -412,16 +427,16 @@ on both revisions. A view more than 5 ps optimistic, or more than 30 ps
 pessimistic, fails the check. The worst differences are given in the
 following table (view less netlist for checks and late clock-to-output,
 netlist less view for early clock-to-output, so that a negative figure is
-optimistic; run R3).
+optimistic; T16E4M and T16E4MB with their copies, run R7).
 
 ======================================== ============= ============= =============
 Pins                                     SS            FF            Revision
 ======================================== ============= ============= =============
 every input, setup and hold              0.0 ps        0.0 ps        A and B
-``scan_out``, late clock-to-output       -3.8 ps       -3.2 ps       A and B
-``scan_out``, early clock-to-output      +3.8 ps       +3.2 ps       A and B
-other outputs, late clock-to-output      -2.2 ps       -2.0 ps       A and B
-other outputs, early clock-to-output     +2.2 ps       +2.0 ps       A and B
+``scan_out``, late clock-to-output       -4.0 ps       -3.2 ps       A and B
+``scan_out``, early clock-to-output      +4.0 ps       +3.2 ps       A and B
+other outputs, late clock-to-output      -2.3 ps       -1.9 ps       A and B
+other outputs, early clock-to-output     +2.3 ps       +1.9 ps       A and B
 ======================================== ============= ============= =============
 
 The input checks agree to the hundredth of a picosecond: the view's plain
@@ -442,8 +457,8 @@ checks of ``scan_en`` and ``test_mode`` without derate. Timed the same way
 (run R2), they were optimistic at SS by up to 12.6 ps on the functional
 pins (``coreN_lk0_req`` setup and the late clock-to-output of the outputs
 driven from the copies) and by up to 81.5 ps on the test pins (``scan_en``
-setup). A chip that read release 1.0's views of the top should read release
-1.1's.
+setup). A chip that read release 1.0's views of the top should read the
+views described here.
 
 6 Reset Sequence
 ================
@@ -483,8 +498,8 @@ enters through bumps on M9, one source point a bump, each feeding the nearest
 M9 strap of its net. The bumps lie at 50 um pitch for each net in both
 directions, with the two nets alternating along x about 25 um apart, and each
 is moved onto the nearest strap of its net. The copy's supply pins are its
-M6 straps, which the top's M7 straps reach. The 88 bumps of the T6
-floorplan are given in the following table, in block coordinates.
+M6 straps, which the top's M7 straps reach. The 88 bumps, placed as in the
+T6 floorplan, are given in the following table, in block coordinates.
 
 ====== ================================================================================== ===================================
 Net    x (um)                                                                             y (um)
@@ -493,10 +508,10 @@ VDD    14.5, 63.1, 117.1, 165.7, 214.3, 262.9, 316.9, 365.5, 414.1, 462.7, 516.7
 VSS    38.8, 87.4, 141.4, 190.0, 238.6, 287.2, 341.2, 389.8, 438.4, 492.4, 541.0            30.57, 80.57, 130.57, 180.57
 ====== ================================================================================== ===================================
 
-T13E's drop was measured from these 88 bumps, 44 on each net. A floorplan
+T16E4M's drop was measured from these 88 bumps, 44 on each net. A floorplan
 that moves the M9 straps moves the bumps, and the list is then written
 again. The top's LEF gives its supply pins only as the grid's ends at the
-die edge on M1, M2, M6 and M8 (T13E), and holds no bump, so the table above is
+die edge on M1, M2, M6 and M8 (T16E4M), and holds no bump, so the table above is
 the supply interface of the block.
 
 7.2 Drop shares
@@ -510,8 +525,8 @@ in the following table.
 ============================================ ============ ==================== ========
 Share                                        Limit        Measured VDD / VSS   Run
 ============================================ ============ ==================== ========
-top, bumps to the copies' M6 pins and cells  2.0%         1.53% / 1.56%        T13E
-copy, M6 pins to its cells and macros        1.0%         0.36% / 0.34%        P9
+top, bumps to the copies' M6 pins and cells  2.0%         1.40% / 1.57%        T16E4M
+copy, M6 pins to its cells and macros        1.0%         0.36% / 0.34%        P12
 ============================================ ============ ==================== ========
 
 Both levels are within their shares.
@@ -530,15 +545,16 @@ Bits            Chain                               Clock
 5+4n+c          copy n, chain c, for c = 0 to 3     clk
 =============== =================================== =========
 
-T13E's 37 chains hold 20,698 flops. Each copy holds 2,396 of them on its
-four chains (P9), which leaves 1,530 on the top's five chains.
+T16E4M's 37 chains hold 20,698 flops. Each copy holds 2,396 of them on its
+four chains (P12), which leaves 1,530 on the top's five chains.
 
 ``scan_en`` and ``test_mode`` are both held at 1 while the chains shift, at
 100 MHz on both clock ports. Every clock gate is open while either is high.
 The synchronizers are on no chain, and no chain crosses a clock domain. The
 kit's scan flop has only an inverted output, so each chain inverts along its
-length. Every chain of T13E and of P9 was flushed in simulation by the
-project's own scan check (``make scan-shift``).
+length. Every chain of T16E4M and of P12 was flushed in simulation by the
+project's own scan check (``make scan-shift``), and so was every chain of
+T16E4MB and P12B (``make scan-shift-b``).
 
 9 SRAMs
 =======
@@ -558,12 +574,12 @@ R-stage allowance at SS                        316 ps             1.45 times the
 power of a ``fakeram_256x64`` at 800 MHz       3 mW               specification
 power of a ``fakeram7_256x32`` at 800 MHz      2 mW               specification, exceeded by
                                                                   its own view
-SRAM power of one copy, workload               16.3 mW            sign-off's power, P9
+SRAM power of one copy, workload               16.3 mW            sign-off's power, P12
 SRAM power of the block                        about 132 mW       specification
 ============================================== ================== ==========================
 
-The whole copy draws 21.3 mW at SS with the workload (P9), and the block
-172.1 mW (T13E), each counting its SRAMs as above.
+The whole copy draws 21.3 mW at SS with the workload (P12), and the block
+172.1 mW (T16E4M), each counting its SRAMs as above.
 
 The margin at the slow and fast corners is estimated by timing the copy
 alone and the block flat with the SRAMs' typical view scaled by factors
@@ -572,24 +588,32 @@ and the input checks and 0.721 from TT to FF for the clock-to-output, with
 the hold check kept at the typical 50 ps (``make sram-margin``, derived in
 the Block Specification, section 12.4). The read arc then becomes 337.2 ps
 at SS and 149.3 ps at FF, and the setup check 73.7 ps. The worst slacks are
-given in the following table (P9 alone and T13E with P9, run R2), beside
-those with sign-off's 10% derate. They are estimates.
+given in the following table (P12 alone and T16E4M with P12, run R7),
+beside those with sign-off's 10% derate. The copy alone and the block flat
+give the same figures. They are estimates.
 
 ============================================= ============= ============== =============
 Figure (estimate)                             10% derate    Scaled         Run
 ============================================= ============= ============== =============
-setup at the R-stage registers, SS            +235.6 ps     +138.2 ps      P9, T13E
-setup at the SRAM inputs, SS                  +28.5 ps      +9.9 ps        P9, T13E
-hold at the SRAM inputs, FF                   +10.3 ps      +10.3 ps       P9, T13E
-hold at the registers behind the outputs, FF  +194.6 ps     +147.7 ps      P9, T13E
+setup at the R-stage registers, SS            +149.2 ps     +51.7 ps       P12, T16E4M
+setup at the SRAM inputs, SS                  +25.9 ps      +7.2 ps        P12, T16E4M
+hold at the SRAM inputs, FF                   +10.6 ps      +10.6 ps       P12, T16E4M
+hold at the registers behind the outputs, FF  +196.3 ps     +149.4 ps      P12, T16E4M
 ============================================= ============= ============== =============
 
-No path misses. The thinnest is the setup of the tag SRAMs' address inputs
-(``u_tag_low.u_ram/addr_in[1]``, from ``u_miss.fill_data``), since the
-setup check grows by 18.7 ps. The R stage keeps 138.2 ps against the 76 ps
-that the plan sets aside. Revision B (P9B, T13EB) gives the same
-figures within 0.2 ps. The flops alone give a late factor
-of 1.56, which would leave about +5.7 ps at the SRAM inputs.
+No path misses. The thinnest is the setup of bank 0's upper tag SRAM
+address (``g_bank[0].u_bank.u_tag_high.u_ram/addr_in[0]``, from
+``u_xbar.g_port[1].frame[4]``), since the setup check grows by 18.7 ps.
+In P9 the thinnest was the lower tag SRAM's address, from
+``u_miss.fill_data``. On P11 the upper tag paths missed by 12.1 ps with the
+scaled SRAMs, and P12 holds them positive with seven threshold swaps on its
+SRAM input paths (``make part-sram``). The R stage keeps +51.7 ps
+(``u_kchg.work_perr``, from the upper tag SRAM's read data), although the
+scaled read arc is 97.4 ps longer than sign-off's, more than the 76 ps that
+the plan sets aside. Revision B (P12B, T16E4MB) gives the same figures
+within 0.4 ps (+6.9 ps at the SRAM inputs). The flops alone give a late
+factor of 1.56, which would have left about +5.7 ps at the SRAM inputs of
+P9.
 
 10 Revisions
 ============
@@ -606,19 +630,22 @@ layers            as built                                          identical be
                                                                     in M1 and above
 outline, pins     as in section 3                                   identical to revision A
 timing views      written from revision A                           written again from revision B's database
-state             signed off at both levels (P9, T13E)              copy SIGNOFF OPEN (P9B), top's sign-off
-                                                                    recorded with T13E
+state             signed off at both levels (P12, T16E4M)           copy SIGNOFF OPEN (P12B), top open
+                                                                    through its levels check (T16E4MB)
 ================= ================================================= =========================================
 
 Revision B's pins and outline do not change, so the chip's floorplan holds
-for both. The LEF written from revision B of the copy on P9 is identical to
-revision A's. Its timing views and SPEF are its own. Revision B of the copy
-(P9B) reads SIGNOFF OPEN on equivalence alone, where sign-off's prover leaves
-the next states of four parity registers undecided. The project's own SAT
+for both. The LEF written from revision B of the copy on P12B is identical
+to revision A's. Its timing views and SPEF are its own. Revision B of the
+copy (P12B) reads SIGNOFF OPEN on equivalence alone, where sign-off's prover
+leaves the next states of four parity registers undecided. The project's own SAT
 run proves all four equal, and the item is held open as a limit of the
 tool.
-Revision B of the top is built by ``make top-eco-b`` from T13E's database,
-and its sign-off is recorded in the run record Top Level, T13E and T14.
+Revision B of the top is built by ``make top-eco-b`` from T16E4M's
+database. Its first whole sign-off run passed every check but levels, which
+failed only because it started before P12B's run had ended. Its levels
+check run alone afterwards reads OPEN through P12B. Both are recorded in the
+run record SRAM Input Margin on the Routed Copy (R7), section 4.
 
 11 What the Chip Must Provide
 =============================
@@ -641,13 +668,13 @@ The block relies on the following from its neighbours:
 12 Verification State
 =====================
 
-``make -j2 handoff`` was run in R2's build folder on P9 and T13E as
-revision A and on P9B and T13E's revision B as revision B. The whole target
-took 19 minutes there on two threads, with one SDC session a mode and
-corner and the early views. An earlier run in a build folder of its own, on
-P9 and T5 (a top built on the copy P8 at an earlier outline), gave the
-session times in the following table, each session on one thread, two at a
-time, on a shared machine. The steps took the times given in the following table.
+``make handoff`` was run in R7's build on P12 and T16E4M as revision A and
+on P12B and T16E4MB as revision B, and took about 40 minutes. In R2's build
+folder, on P9 and T13E, ``make -j2 handoff`` took 19 minutes on two
+threads, with one SDC session a mode and corner and the early views. An
+earlier run in a build folder of its own, on P9 and T5 (a top built on the
+copy P8 at an earlier outline), gave the session times in the following
+table, each session on one thread, two at a time, on a shared machine. The steps took the times given in the following table.
 
 =============================== =============================== ====================
 Step                            Sessions                        Time a session
@@ -661,15 +688,19 @@ mode SDC, top                   2 a revision                    72 to 80 s
 whole target, four levels       24 OpenROAD sessions            11 min 56 s
 =============================== =============================== ====================
 
-The delivered files of R2 (P9, P9B, T13E and T13EB rebuilt from a clean
-checkout) were read back by three checks, whose run record is Shift-Mode
-Flat Timing, SRAM Margins and the Delivered Views:
+The delivered files of R7 were read back by three checks, recorded in the
+run record SRAM Input Margin on the Routed Copy (R7), section 4. For the
+top they read sign-off's netlist, SPEF and results from its first R7 runs,
+which judged the same databases as the runs that passed. The checks were
+first run on R2's files, whose run record is Shift-Mode Flat Timing, SRAM
+Margins and the Delivered Views:
 
 * ``make handoff-readback`` times each level of both revisions at SS, TT
   and FF in both modes in a fresh session that reads only the delivered
   files and the kit's. All 24 combinations equal sign-off's worst setup and
-  hold within the 1.0 ps tolerance (to the tenth of a picosecond), with
-  every register clock pin clocked.
+  hold within the 1.0 ps tolerance, with every register clock pin clocked.
+  They agree to the tenth of a picosecond, apart from the hold of the
+  top's revision B, which reads back up to 0.2 ps lower than sign-off.
 * ``make handoff-identity`` finds the delivered GDS byte for byte equal to
   the layout that sign-off judged, the netlist equal to sign-off's netlist
   of the layout in ports, cells and connections, and the copy's LEF byte for
@@ -679,10 +710,10 @@ Flat Timing, SRAM Margins and the Delivered Views:
   of its level (the copy alone, the top flat with its copies) at SS and FF.
   In R2 the copy's late and early views agreed within 2.0 ps and the top's,
   then written with the copies as views, were optimistic by up to 12.6 ps
-  on the functional pins and 81.5 ps on the test pins at SS. In R3, with the
-  top's views written from flat timing, every view agrees within 3.8 ps
-  (section 5.4) and the check passes. R3 ran all three checks again on its
-  own hand-off with the same results.
+  on the functional pins and 81.5 ps on the test pins at SS. With the top's
+  views written from flat timing, the copy's views agree within 2.0 ps and
+  the top's within 4.0 ps in R7 (section 5.4), and the check passes. R3 on
+  P9 and T13E and R6 on P11 and T16E4 passed the same three checks.
 * ``make handoff-bad-inputs`` stops the target on an empty build folder with
   ``HANDOFF FAIL`` before anything is written, fails the layout check on a
   top GDS whose copy was emptied, and stops the early view on a view with a
