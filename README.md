@@ -141,8 +141,8 @@ that R6 left, was proved equivalent in T16E4M's second run). Both leave the
 return gate always open and change no port. Sign-off's bench may not reach
 inside the design, so the own check `make gate-check` (a watch bound into
 every clock gate, idle and core-reset windows) catches both, outside
-sign-off. The integration datasheet's figures are still release 1.1's
-wherever it names no other run.
+sign-off. The integration datasheet gives R7's figures, apart from a few
+trials that R7 did not repeat, which keep their run named.
 
 ## Hand-off review (run R2)
 
