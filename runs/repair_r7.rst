@@ -43,7 +43,7 @@ signoff ``skc_top`` on T16E4M                   179      SIGNOFF FAIL, 28 passed
 signoff ``skc_top_b`` on T16E4MB                175      SIGNOFF FAIL, 29 passed, failed: levels
                                                          (started before P12B's run had ended)
 signoff ``skc_top`` on T16E4M, again            96       SIGNOFF PASS, 29 passed
-signoff ``skc_top_b`` on T16E4MB, again         running  not ended when this record was written
+signoff ``skc_top_b`` on T16E4MB, again         170      SIGNOFF OPEN, 29 passed, open: levels
 =============================================== ======== ==========================================
 
 The first four sign-off runs ran at ``-j 4`` side by side with ``--record``;
@@ -150,8 +150,14 @@ R6. Timing and DRC read as in the first run. Its mutant draw caught 30 of
 (``outstanding != outstanding_relay`` stuck at 1) survives as in R6. Both
 hold the return gate of ``u_kc_commit`` open and change no output. The own
 check ``make gate-check`` (commit f51f387) catches both outside sign-off,
-whose bench may not reach inside the design. T16E4MB's second whole run
-had not ended when this record was written.
+whose bench may not reach inside the design.
+
+T16E4MB's second whole run (``-j 3``, beside CI on a clean clone) read
+SIGNOFF OPEN with 29 checks passed in 170 minutes, open only on its levels
+check, which reads P12B's OPEN. Its figures are the first run's: setup +3.6
+ps at SS, hold +2.2 ps at FF, frozen items held, DRC clean on the drawn
+windows, mutants 30 of 30 and 20 of 20, and with the copies counted again
+171.6 mW.
 
 Own checks on R7's databases (sign-off's netlists and SPEF, the top's from
 its first runs):
@@ -203,7 +209,8 @@ Check                             Result
 - The flat timing, idle power and hand-off read-back steps read the top's
   netlist, SPEF and report from the top's first R7 runs, saved before the
   runs started again; the runs again judge the same databases.
-- CI was not run on this machine in R7.
+- CI (``.ci/run`` on a clean clone of commit 87b48b0, empty home) passed
+  its 9 steps in 44 minutes on this machine, beside T16E4MB's second run.
 - ``make gate-check`` ran in a scratch build, not in R7's clone, whose
   sign-off runs used the bench of commit 6962a64 (the check's commit adds a
   dormant test to that bench and changes none of its runs).

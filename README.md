@@ -19,7 +19,7 @@ and the grid's via cells. The routed copy of run P12, at the 54% outline, is
 in `runs/skc_part_routed.png`, and the placed top of run T1 in
 `runs/skc_top_placed.png`.
 
-**Status: the repaired RTL is signed off in revision A at both levels and meets every target of the plan; revision B is not signed off: the copy reads SIGNOFF OPEN on its equivalence 'tool:' row alone.** Commit d22987a
+**Status: the repaired RTL is signed off in revision A at both levels and meets every target of the plan; revision B is not signed off: it reads SIGNOFF OPEN at both levels, on the copy's equivalence 'tool:' row alone.** Commit d22987a
 repairs three defects of the RTL: two commits of one core accepted back to
 back gave one long `ks_done`, drains at the merge buffer's high-water mark
 were kept out by fills back to back, and a register write answered ERROR
@@ -50,11 +50,11 @@ streams T16E4's GDS again with P12's (T16E4M). P12 reads SIGNOFF PASS
 1.57%, 172.1 mW, mutants 30 of 30 and 19 of 20); its first had failed only
 the levels check, because it started before P12's run had ended.
 Its revision B, T16E4MB (no cell added, moved, removed or resized, base
-layers equal to T16E4M's), read SIGNOFF FAIL on its levels
-check alone in its first whole run (29 passed), which started before P12B's
-run had ended; the levels check run alone afterwards reads OPEN on P12B's
-equivalence row, and its second whole run had not ended when this was
-written. The copy's revision B, P12B,
+layers equal to T16E4M's), reads SIGNOFF OPEN, 29 checks passed, in its
+second whole run, open only on its levels check, which reads P12B's OPEN
+(setup +3.6 ps at SS, hold +2.2 ps at FF, mutants 30 of 30 and 20 of 20);
+its first had failed only levels, having started before P12B's run
+ended. The copy's revision B, P12B,
 reads SIGNOFF OPEN: every check passes but equivalence, on the same
 'tool:' row as P9B's.
 Release 1.1 (run R3, commit 4f37070) signed off revision A of the RTL before
@@ -115,7 +115,7 @@ revisions of the repaired RTL.
 | `skc_part` (revision A) | P10: SIGNOFF PASS (28 passed), setup +8.8 ps at SS, hold +11.6 ps at FF | P11: SIGNOFF PASS (28 passed), setup +6.6 ps at SS, hold +10.6 ps at FF, mutants 28 of 30 and 20 of 20 | (R5's P11 stands) | P12 (P11 with the SRAM input swaps): SIGNOFF PASS (28 passed), setup +7.9 ps at SS, hold +10.6 ps at FF, mutants 28 of 30 and 20 of 20 |
 | `skc_part_b` (revision B) | P10B: SIGNOFF FAIL (27 passed), setup -55.4 ps at SS on bank 0's allow path through the override, equivalence OPEN | P11B: SIGNOFF OPEN (28 passed), setup +6.3 ps at SS, hold +10.7 ps at FF, equivalence OPEN on the 'tool:' row (the same four parity registers; the stand-in proves them in 122.3 s) | (R5's P11B stands) | P12B: SIGNOFF OPEN (28 passed), setup +7.9 ps at SS, hold +10.7 ps at FF, equivalence OPEN on the 'tool:' row (the same four registers; the stand-in proves them in 119.4 s) |
 | `skc_top` (revision A) | T15 on P10: not run, stopped in detailed routing | T16 on P11: routed (final report setup -66.3 ps, hold -21.9 ps, 5 router markers), not signed off | T16E4 (T16 through both timing ECOs): SIGNOFF PASS (29 passed), setup +3.6 ps at SS, hold +2.2 ps at FF, mutants 30 of 30 and 18 of 20 (survivors 96 and 97, terms of `u_kc_commit`'s return gate enable); T16E after the first ECO alone failed slack (setup -15.3 ps, hold -7.6 ps) | T16E4M (T16E4 with P12's GDS): SIGNOFF PASS (29 passed) in its second whole run, setup +3.6 ps at SS, hold +2.2 ps at FF, mutants 30 of 30 and 19 of 20 (96 proved equivalent, 97 survives); the first failed only levels, having started before P12's run ended |
-| `skc_top_b` (revision B) | not run | not run | T16E4B: SIGNOFF OPEN (29 passed), open only on levels (it reads P11B's OPEN); setup +3.6 ps at SS, hold +2.2 ps at FF, frozen items held, mutants 30 of 30 and 18 of 20 | T16E4MB: SIGNOFF FAIL (29 passed) on levels alone, having started before P12B's run ended (levels alone afterwards: OPEN through P12B); setup +3.6 ps at SS, hold +2.2 ps at FF, frozen items held, mutants 30 of 30 and 20 of 20; second whole run not ended |
+| `skc_top_b` (revision B) | not run | not run | T16E4B: SIGNOFF OPEN (29 passed), open only on levels (it reads P11B's OPEN); setup +3.6 ps at SS, hold +2.2 ps at FF, frozen items held, mutants 30 of 30 and 18 of 20 | T16E4MB: SIGNOFF OPEN (29 passed) in its second whole run, open only on levels (it reads P12B's OPEN); setup +3.6 ps at SS, hold +2.2 ps at FF, frozen items held, mutants 30 of 30 and 20 of 20; the first failed only levels, having started before P12B's run ended |
 
 R4 changed two flow steps on the way, each in its own commit: the copy's
 synthesis stamp now hashes the sources that `designs/skc_part.json` names
@@ -236,7 +236,7 @@ figures below again apart from the mutant draw (`runs/release_1_1.rst`).
 | Lookups per copy | 2 a cycle (2,000 per kcycle) | 2,000 per kcycle | bench, test=workload |
 | Lookup latency | at most 5 cycles | 5 cycles | bench, test=workload |
 | Key-change loop | 8 cycles grant to grant | 8 cycles | bench, test=workload |
-| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 20 of 20 (P9, and P10, P11 and P12 with the repair cases); top 30 of 30 and 19 of 20 on the repaired RTL (T16E4M whole run; survivor 97, a term of `u_kc_commit`'s return gate enable that holds the gate open, which the own `make gate-check` catches outside sign-off; T16E4 18 of 20 with 96 also surviving), 30 of 30 and 20 of 20 (T13E), 30 of 30 and 19 of 20 in R3's draw (survivor: a power-only gate enable term); revision B 28 of 30 and 19 of 20 (P12B), 30 of 30 and 20 of 20 (T16E4MB's first run, two set aside) | sign-off's mutant check, P9, T16E4M (R7), T13E (R3) |
+| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 20 of 20 (P9, and P10, P11 and P12 with the repair cases); top 30 of 30 and 19 of 20 on the repaired RTL (T16E4M whole run; survivor 97, a term of `u_kc_commit`'s return gate enable that holds the gate open, which the own `make gate-check` catches outside sign-off; T16E4 18 of 20 with 96 also surviving), 30 of 30 and 20 of 20 (T13E), 30 of 30 and 19 of 20 in R3's draw (survivor: a power-only gate enable term); revision B 28 of 30 and 19 of 20 (P12B), 30 of 30 and 20 of 20 (T16E4MB) | sign-off's mutant check, P9, T16E4M (R7), T13E (R3) |
 | Partition utilization | 54% | 54.0% (routed) | P9 |
 | Partition die area | at most 12,500 um2 | 12,428.5 um2 (130.032 x 95.580 um); P9 12,469.7 um2 | P12 (R7), P11, P10, P9 |
 | Partition aspect | about 3:2 | 1.365 (height set by the stacked tag SRAMs, plan section 12.1) | P9 |
