@@ -19,30 +19,36 @@ end. Ports, formats and behaviour are given in the Indigobird-SKC Interface
 Specification, and the floorplan, clocking and budgets in the Indigobird-SKC
 Block Specification.
 
-Revision A is signed off at both levels; revision B is not, since its
-copy's equivalence proof is open (the project's open items). The RTL of
-commit d22987a, which repairs three defects, is signed off as the copy P12
-and the top T16E4M (run R7). P12 is the copy P11 of run R5 with seven
-threshold swaps on its SRAM input paths (``make part-sram``), which its
-timing view does not see. T16E4M is the top T16E4 of run R6, the routed top
-taken through both timing ECOs on its routed database (``make top-eco``,
-then ``make top-eco2``), with its GDS streamed again with P12's (``make
-top-merge``). Both whole sign-off runs read SIGNOFF PASS. The copy's
-revision B (P12B) reads SIGNOFF OPEN on its equivalence alone, which leaves
-the top's revision B (T16E4MB) open through its levels check. The hand-off
-views of run R7 were built from these four databases.
-Release 1.1 is recorded by run R3, one ``make signoff`` of commit 4f37070,
-on the RTL before the repairs, that built and read back the hand-off views
-of both revisions and levels; the top's views are written from flat timing
-since that commit (section 5.4). Release 1.0 is commit ae852fb (run R1).
-In those releases the partition is signed off as run P9 and the top as run
-T13E (whole sign-off run at commit 0cf9341, SIGNOFF PASS). Figures below are
-those of P12 and T16E4M (run R7), and for revision B those of P12B and
-T16E4MB, unless another run is named. Release 1.1's figures (P9, T13E) are
-kept, with their run named, only where no record of R7 gives the quantity.
-These are the clock-to-output, tree flag and single-file SDC trials and the
-parasitics comparison in section 2.2, the flops' own SRAM factor in section
-9 and the run times of the hand-off target in section 12.
+The RTL of commit d22987a is delivered as four databases, all built in run
+R7:
+
+========= ========== ======== ==========================================================
+Database  Level      Revision Sign-off state
+========= ========== ======== ==========================================================
+P12       skc_part   A        SIGNOFF PASS
+T16E4M    skc_top    A        SIGNOFF PASS
+P12B      skc_part   B        SIGNOFF OPEN on equivalence alone: sign-off's prover
+                              leaves four parity registers undecided (a limit of the
+                              tool, section 10)
+T16E4MB   skc_top    B        SIGNOFF OPEN on its levels check alone, which reads
+                              P12B's state
+========= ========== ======== ==========================================================
+
+P12 is the routed copy with seven threshold swaps on its SRAM input paths
+(``make part-sram``). The swaps touch no path into or out of the copy, so
+its LEF and timing views equal those of the copy before them byte for
+byte. T16E4M is the routed top through two timing ECOs on its routed
+database (``make top-eco``, ``make top-eco2``), with its GDS streamed with
+P12's (``make top-merge``). P12B and T16E4MB are their metal-only changes (``make
+part-eco-b``, ``make top-eco-b``). The hand-off views were built from these
+four databases.
+
+Figures below are those of P12 and T16E4M, and for revision B those of P12B
+and T16E4MB, unless another run is named. A few rest on earlier runs of the
+RTL before the repairs, copy P9 and top T13E, where R7 did not measure the
+quantity again: the clock-to-output, tree flag and single-file SDC trials
+and the parasitics comparison in section 2.2, the flops' own SRAM factor in
+section 9 and the run times of the hand-off target in section 12.
 
 2 Deliverables
 ==============
@@ -635,17 +641,13 @@ state             signed off at both levels (P12, T16E4M)           copy SIGNOFF
 ================= ================================================= =========================================
 
 Revision B's pins and outline do not change, so the chip's floorplan holds
-for both. The LEF written from revision B of the copy on P12B is identical
-to revision A's. Its timing views and SPEF are its own. Revision B of the
-copy (P12B) reads SIGNOFF OPEN on equivalence alone, where sign-off's prover
-leaves the next states of four parity registers undecided. The project's own SAT
-run proves all four equal, and the item is held open as a limit of the
-tool.
-Revision B of the top is built by ``make top-eco-b`` from T16E4M's
-database. Its first whole sign-off run passed every check but levels, which
-failed only because it started before P12B's run had ended. Its levels
-check run alone afterwards reads OPEN through P12B. Both are recorded in the
-run record SRAM Input Margin on the Routed Copy (R7), section 4.
+for both. The copy's LEF written from P12B is identical to revision A's;
+its timing views and SPEF are its own. P12B reads SIGNOFF OPEN on
+equivalence alone: sign-off's prover leaves the next states of four parity
+registers undecided, the project's own SAT run (``make equiv-rest``) proves
+all four equal, and the item is held open as a limit of the tool. T16E4MB,
+built by ``make top-eco-b`` from T16E4M's database, passes every sign-off
+check but levels, which reads P12B's OPEN.
 
 11 What the Chip Must Provide
 =============================

@@ -150,7 +150,10 @@ R6. Timing and DRC read as in the first run. Its mutant draw caught 30 of
 (``outstanding != outstanding_relay`` stuck at 1) survives as in R6. Both
 hold the return gate of ``u_kc_commit`` open and change no output. The own
 check ``make gate-check`` (commit f51f387) catches both outside sign-off,
-whose bench may not reach inside the design.
+whose bench may not reach inside the design. Read afterwards from that
+run's setup reports, the worst ``hclk`` path is ``ahb_ready`` into the AHB
+capture gate's enable check: +870.8 ps at SS, +970.1 ps at TT and +1,027.5
+ps at FF.
 
 T16E4MB's second whole run (``-j 3``, beside CI on a clean clone) read
 SIGNOFF OPEN with 29 checks passed in 170 minutes, open only on its levels
