@@ -949,7 +949,13 @@ module skc_tb;
   // Start, test selection and verdict
   // ==========================================================================
 
-  initial begin
+  // Every test runs the same start and verdict in a process of its own,
+  // chosen by +test at time zero. Verilator inlines every task into the
+  // process that calls it: with one process calling all tests, the bench
+  // was one C++ function of about 400,000 lines, whose compile set the build
+  // time. Only the chosen process runs, so the order of events, and with it
+  // every random draw, is that of one process calling the test.
+  task automatic bench_start();
     sb = new();
     cycle      = 0;
     hcycle     = 0;
@@ -1010,35 +1016,66 @@ module skc_tb;
     @(posedge clk);
     rst_n <= 1'b1;
     wait_cycles(300);
+  endtask
 
-    case (test_name)
-      "workload":            test_workload();
-      "reset_core":          test_reset_core();
-      "reset_ahb":           test_reset_ahb();
-      "review":              test_review();
-      "review2":             test_review2();
-      "ce10":                test_ce10();
-      "errors":              test_errors();
-      "backpressure":        test_backpressure();
-      "retry":               test_retry();
-      "random":              test_random();
-      "override":            test_override();
-      "kperr_sticky":        test_kperr_sticky();
-      "commit_pulses":       test_commit_pulses();
-      "drain_between_fills": test_drain_between_fills();
-      "ahb_write_reset":     test_ahb_write_reset();
-      "repairs":             test_repairs();
-      "revision":            test_revision();
-      "clock_gates":         test_clock_gates();
-      default:               sb.fail($sformatf("unknown test %s", test_name));
-    endcase
-
+  task automatic bench_verdict();
     settle_case();
 
     $display("test %s: %0d cycles, %0d commits, %0d errors", test_name, cycle, sb.commits, sb.errors);
     if (sb.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
+  endtask
+
+  function automatic string chosen_test();
+    string name;
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    return name;
+  endfunction
+
+  function automatic bit known_test(string name);
+    return name inside {"workload", "reset_core", "reset_ahb", "review", "review2", "ce10",
+                        "errors", "backpressure", "retry", "random", "override", "kperr_sticky",
+                        "commit_pulses", "drain_between_fills", "ahb_write_reset", "repairs",
+                        "revision", "clock_gates"};
+  endfunction
+
+`define SKC_TB_TEST(NAME, TASK) \
+  initial begin \
+    if (chosen_test() == NAME) begin \
+      bench_start(); \
+      TASK(); \
+      bench_verdict(); \
+    end \
+  end
+
+  `SKC_TB_TEST("workload",            test_workload)
+  `SKC_TB_TEST("reset_core",          test_reset_core)
+  `SKC_TB_TEST("reset_ahb",           test_reset_ahb)
+  `SKC_TB_TEST("review",              test_review)
+  `SKC_TB_TEST("review2",             test_review2)
+  `SKC_TB_TEST("ce10",                test_ce10)
+  `SKC_TB_TEST("errors",              test_errors)
+  `SKC_TB_TEST("backpressure",        test_backpressure)
+  `SKC_TB_TEST("retry",               test_retry)
+  `SKC_TB_TEST("random",              test_random)
+  `SKC_TB_TEST("override",            test_override)
+  `SKC_TB_TEST("kperr_sticky",        test_kperr_sticky)
+  `SKC_TB_TEST("commit_pulses",       test_commit_pulses)
+  `SKC_TB_TEST("drain_between_fills", test_drain_between_fills)
+  `SKC_TB_TEST("ahb_write_reset",     test_ahb_write_reset)
+  `SKC_TB_TEST("repairs",             test_repairs)
+  `SKC_TB_TEST("revision",            test_revision)
+  `SKC_TB_TEST("clock_gates",         test_clock_gates)
+
+`undef SKC_TB_TEST
+
+  initial begin
+    if (!known_test(chosen_test())) begin
+      bench_start();
+      sb.fail($sformatf("unknown test %s", test_name));
+      bench_verdict();
+    end
   end
 
 endmodule
