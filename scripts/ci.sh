@@ -25,11 +25,10 @@ step() {
 step tools make -s tools
 
 # Function and mutants at both levels and the reference model run in the
-# background. In a clean-clone trial with the top on six cores, the top's
-# function step took 1,434 s and set the whole run's time, the copy's took
-# 1,052 s on five, the model 526 s on two and the copy's placement 636 s on
-# four. The top's twelve runs and fifty mutants now get eight cores, and the
-# model and placement, which had time to spare, get fewer (15 in all).
+# background, on 4, 8 and 1 cores, beside the copy's placement on 2 (15 in
+# all). In a clean-clone run of commit 601c30a with an empty home on this
+# machine, the copy's function step took 647 s, the top's 623 s, the model
+# 632 s and the placement 470 s; the whole run took 10 min 48 s.
 step signoff_part_function signoff run signoff/skc_part.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_part -j 4 &
 step signoff_top_function  signoff run signoff/skc_top.toml  --only lock,design,bench,coverage,mutants --out build/ci/signoff_top -j 8 &
 step model_check           make -s model-check BENCH_THREADS=1 &

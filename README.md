@@ -36,7 +36,6 @@ Also open:
   `make gate-check` catches it.
 - The top's setup and hold pass by 3.6 ps and 2.2 ps, at the `fill_valid`
   and `lk1_req_valid` inputs of the copies.
-- CI's last run took 2,551 s (43 minutes), against its aim of 20 minutes.
 
 Every run is listed in `runs/README.rst`, which names its record. Releases
 1.0 (commit ae852fb, `runs/release_1_0.rst`) and 1.1 (commit 4f37070,
