@@ -671,12 +671,11 @@ The block relies on the following from its neighbours:
 =====================
 
 ``make handoff`` was run in R7's build on P12 and T16E4M as revision A and
-on P12B and T16E4MB as revision B, and took about 40 minutes. In R2's build
-folder, on P9 and T13E, ``make -j2 handoff`` took 19 minutes on two
-threads, with one SDC session a mode and corner and the early views. An
-earlier run in a build folder of its own, on P9 and T5 (a top built on the
-copy P8 at an earlier outline), gave the session times in the following
-table, each session on one thread, two at a time, on a shared machine. The steps took the times given in the following table.
+on P12B and T16E4MB as revision B, and took about 40 minutes. The session
+times in the following table were measured on P9 and T5, a top built on
+the copy P8 at an earlier outline, each session on one thread, two at a
+time, on a shared machine, apart from the top's views, whose time R3
+measured on P9 and T13E with the views written from flat timing.
 
 =============================== =============================== ====================
 Step                            Sessions                        Time a session
@@ -684,7 +683,7 @@ Step                            Sessions                        Time a session
 parasitics and netlist          1 a level                       20 to 30 s
 layout check and copy           1 a level, KLayout              2 to 4 s
 copy's views                    3 a revision                    64 to 84 s
-top's views (R3: flat, OpenSTA)  3 a revision                    about 8.4 min
+top's views (flat, OpenSTA)     3 a revision                    about 8.4 min
 mode SDC, copy                  2 a revision                    81 to 121 s
 mode SDC, top                   2 a revision                    72 to 80 s
 whole target, four levels       24 OpenROAD sessions            11 min 56 s
@@ -692,10 +691,9 @@ whole target, four levels       24 OpenROAD sessions            11 min 56 s
 
 The delivered files of R7 were read back by three checks, recorded in the
 run record SRAM Input Margin on the Routed Copy (R7), section 4. For the
-top they read sign-off's netlist, SPEF and results from its first R7 runs,
-which judged the same databases as the runs that passed. The checks were
-first run on R2's files, whose run record is Shift-Mode Flat Timing, SRAM
-Margins and the Delivered Views:
+top they read sign-off's netlist, SPEF and results of R7's first sign-off
+runs of T16E4M and T16E4MB, which judged the same databases as the runs
+that passed:
 
 * ``make handoff-readback`` times each level of both revisions at SS, TT
   and FF in both modes in a fresh session that reads only the delivered
@@ -710,12 +708,8 @@ Margins and the Delivered Views:
   levels and revisions.
 * ``make handoff-views-check`` compares each timing view with netlist timing
   of its level (the copy alone, the top flat with its copies) at SS and FF.
-  In R2 the copy's late and early views agreed within 2.0 ps and the top's,
-  then written with the copies as views, were optimistic by up to 12.6 ps
-  on the functional pins and 81.5 ps on the test pins at SS. With the top's
-  views written from flat timing, the copy's views agree within 2.0 ps and
-  the top's within 4.0 ps in R7 (section 5.4), and the check passes. R3 on
-  P9 and T13E and R6 on P11 and T16E4 passed the same three checks.
+  The copy's views agree within 2.0 ps and the top's, written from flat
+  timing (section 5.4), within 4.0 ps, and the check passes.
 * ``make handoff-bad-inputs`` stops the target on an empty build folder with
   ``HANDOFF FAIL`` before anything is written, fails the layout check on a
   top GDS whose copy was emptied, and stops the early view on a view with a
