@@ -20,7 +20,7 @@ Specification, and the floorplan, clocking and budgets in the Indigobird-SKC
 Block Specification.
 
 The RTL of commit d22987a is delivered as four databases, all built in run
-R7:
+R7 and judged again by whole sign-off runs of the present bench in run R8:
 
 ========= ========== ======== ==========================================================
 Database  Level      Revision Sign-off state

@@ -67,6 +67,7 @@ P12     skc_part     d22987a    P11 + SRAM swaps  +7.9      0        +10.6   0  
 P12B    skc_part     d22987a    P12 + revision B  +7.9      0        +10.7   0          0         3,016      repair_r7
 T16E4M  skc_top      d22987a    T16E4 + P12 GDS   +3.6      0        +2.2    0          0         1,836      repair_r7
 T16E4MB skc_top      d22987a    T16E4M + rev. B   +3.6      0        +2.2    0          0         1,836      repair_r7
+R8      both         d22987a    R7's four again   +3.6      0        +2.2    0          0         n/r        signoff_r8
 ======= ============ ========== ================= ========= ======== ======= ========== ========= ========== ============
 
 The areas of P1 and P2 were not recorded (n/r). P4's hold is the worst of SS
@@ -104,6 +105,7 @@ P10 is the copy of the repaired RTL (run R4); its figures are signoff's, from it
 P11 is P10's placement rebuilt from the clock tree with the allow margin in the copy's repairs (run R5); its figures are signoff's, from its whole run (SIGNOFF PASS). P11B is P11 through revision B's metal-only ECO; its figures are signoff's, from its whole run (SIGNOFF OPEN on the equivalence tool row only). T16 is the top of the repaired RTL on P11's views; its first row gives the flow's estimate on the fresh global route after the repairs, its second the flow's final report on extracted parasitics and the router's markers.
 T16E is T16 through the timing ECO (run R6); its slack and hold are signoff's slack check (the run was stopped before its verdict), its TNS the flow's final report, its DRC count the router's. T16E2 and T16E3 are T16E through the second ECO at commits a0f08ad and 2e6f1c9, with sign-off's slack check (both runs stopped: T16E2 on setup, T16E3 on the grid check); T16E4 is the same stage at commit b9d32cd; its figures are signoff's, from its whole run (SIGNOFF PASS), hold is the worst corner's (FF), DRC the deck's on the 247 of 1,232 windows it drew, and its area is sign-off's standard-cell area. T16E4B is T16E4 through the top's revision B ECO; its figures are signoff's, from its whole run (SIGNOFF OPEN on its levels check only, which reads P11B).
 P12 is P11 with seven RVT gates on its SRAM input paths swapped to LVT by ``make part-sram`` (run R7), which the SRAM margin estimate had asked for; its figures are signoff's, from its whole run (SIGNOFF PASS). P12B is P12 through revision B's metal-only ECO; its figures are signoff's, from its whole run (SIGNOFF OPEN on the equivalence tool row only). T16E4M is T16E4's database with its GDS streamed again with P12's (``make top-merge``); its figures are signoff's, from its second whole run (SIGNOFF PASS; the first failed only levels, having started before P12's run ended). T16E4MB is T16E4M through the top's revision B ECO with P12B's GDS; its figures are signoff's, from its second whole run (SIGNOFF OPEN on its levels check only, which reads P12B; the first failed only levels, having started before P12B's run ended).
+R8 is the four whole sign-off runs of commit 9ebf350, whose bench runs each test in a process of its own, on R7's databases P12, P12B, T16E4M and T16E4MB; every figure equals R7's (the row shows the top's; the copy's are P12's), apart from T16E4MB's control mutants, 19 of 20 against R7's 20 of 20.
 
 2 Function Runs
 ===============

@@ -19,8 +19,9 @@ routed copy, run P12, is in `runs/skc_part_routed.png`.
 ## Status
 
 Revision A is signed off at both levels on the RTL of commit d22987a: the
-copy P12 and the top T16E4M read SIGNOFF PASS (run R7, record
-`runs/repair_r7.rst`).
+copy P12 and the top T16E4M, built in run R7 (`runs/repair_r7.rst`), read
+SIGNOFF PASS in whole runs of the present bench (run R8,
+`runs/signoff_r8.rst`).
 
 Revision B reads SIGNOFF OPEN at both levels, on one item alone. Sign-off's
 equivalence prover leaves the next states of four parity registers of the
@@ -31,9 +32,10 @@ which reads the copy's OPEN. Every other check of both revisions passes.
 
 Also open:
 - Control mutant 97 at the top survives sign-off's draw (19 of 20, against
-  14 of 20). It holds `u_kc_commit`'s return clock gate open and changes no
-  port. Sign-off's bench may not reach inside the design; the own check
-  `make gate-check` catches it.
+  14 of 20), as does the same term (98) in revision B's. It holds
+  `u_kc_commit`'s return clock gate open and changes no port. Sign-off's
+  bench may not reach inside the design; the own check `make gate-check`
+  catches it.
 - The top's setup and hold pass by 3.6 ps and 2.2 ps, at the `fill_valid`
   and `lk1_req_valid` inputs of the copies.
 
@@ -46,28 +48,29 @@ of commit d22987a (`runs/repair_r4.rst`).
 
 Each row gives the latest measured figure and the run that made it. Figures
 marked "sign-off" come from the whole `signoff run` of that run; the others
-come from the project's own checks on its databases.
+come from the project's own checks on the databases of run R7, which R8
+signed off again unchanged.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 800 MHz (1.25 ns), no negative slack | +7.9 ps at SS, +192.7 ps at TT, +272.6 ps at FF, sign-off | P12 (R7) |
-| Hold, partition | no negative slack at SS and FF | +30.4 ps (SS), +22.2 ps (TT), +10.6 ps (FF), sign-off | P12 (R7) |
-| Core clock, top | 800 MHz, no negative slack | +3.6 ps at SS (the `fill_valid` inputs of copies 1 and 5), +181.6 ps at TT, +269.4 ps at FF, sign-off | T16E4M (R7) |
-| Hold, top | no negative slack | +7.5 ps (SS), +4.3 ps (TT), +2.2 ps (FF), sign-off | T16E4M (R7) |
-| AHB clock | 400 MHz, asynchronous | +870.8 ps at SS, +970.1 ps at TT, +1,027.5 ps at FF (worst `hclk` path, `ahb_ready` into the capture gate), sign-off | T16E4M (R7) |
-| Lookups per copy | 2 a cycle (2,000 per kcycle) | 2,000 per kcycle, sign-off's bench (`test=workload`) | T16E4M (R7) |
-| Lookup latency | at most 5 cycles | 5 cycles, sign-off's bench | T16E4M (R7) |
-| Key-change loop | 8 cycles grant to grant | 8 cycles, sign-off's bench | T16E4M (R7) |
-| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 20 of 20; top 30 of 30 and 19 of 20 (survivor 97, see Status) | P12, T16E4M (R7) |
+| Core clock, partition | 800 MHz (1.25 ns), no negative slack | +7.9 ps at SS, +192.7 ps at TT, +272.6 ps at FF, sign-off | P12 (R8) |
+| Hold, partition | no negative slack at SS and FF | +30.4 ps (SS), +22.2 ps (TT), +10.6 ps (FF), sign-off | P12 (R8) |
+| Core clock, top | 800 MHz, no negative slack | +3.6 ps at SS (the `fill_valid` inputs of copies 1 and 5), +181.6 ps at TT, +269.4 ps at FF, sign-off | T16E4M (R8) |
+| Hold, top | no negative slack | +7.5 ps (SS), +4.3 ps (TT), +2.2 ps (FF), sign-off | T16E4M (R8) |
+| AHB clock | 400 MHz, asynchronous | +870.8 ps at SS, +970.1 ps at TT, +1,027.5 ps at FF (worst `hclk` path, `ahb_ready` into the capture gate), sign-off | T16E4M (R8) |
+| Lookups per copy | 2 a cycle (2,000 per kcycle) | 2,000 per kcycle, sign-off's bench (`test=workload`) | T16E4M (R8) |
+| Lookup latency | at most 5 cycles | 5 cycles, sign-off's bench | T16E4M (R8) |
+| Key-change loop | 8 cycles grant to grant | 8 cycles, sign-off's bench | T16E4M (R8) |
+| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 20 of 20; top 30 of 30 and 19 of 20 (survivor 97, see Status) | P12, T16E4M (R8) |
 | Partition utilization | 54% | 53.9%, own `make targets-part` | P12 (R7) |
-| Partition die area | at most 12,500 um2 | 12,428.5 um2 (130.032 x 95.580 um), sign-off | P12 (R7) |
+| Partition die area | at most 12,500 um2 | 12,428.5 um2 (130.032 x 95.580 um), sign-off | P12 (R8) |
 | Partition aspect | about 3:2 | 1.360 (height set by the stacked tag SRAMs, plan section 12.1), own `make targets-part` | P12 (R7) |
-| Block die area | at most 118,000 um2 | 116,752 um2 (552.96 x 211.14 um), sign-off | T16E4M (R7) |
+| Block die area | at most 118,000 um2 | 116,752 um2 (552.96 x 211.14 um), sign-off | T16E4M (R8) |
 | Top channels | at most 12 um | 11.88 um (spine), 8.21 um (between copies), own `make targets-top` | T16E4M (R7) |
 | Skew in the core domain | at most 100 ps across the hierarchy | 81.9 ps (SS) and 67.8 ps (FF) over every `clk` register and SRAM, flat, in functional and shift mode, own `make flat-timing` | T16E4M with P12 (R7) |
 | SLVT share | at most 28% | 0.6% in the partition, 0.0% at the top, 0.6% overall, own `make targets-top` | P12, T16E4M (R7) |
 | Idle standard-cell power | at most 15% of full load | 6.0% at SS (2.48 against 41.37 mW, all 69 clock gates shut), own `make idle-power-block` | T16E4M with P12 (R7) |
-| Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.356% (VDD) and 0.339% (VSS); top 1.40% (VDD) and 1.57% (VSS), sign-off | P12, T16E4M (R7) |
+| Static IR drop | 3% (1.0% copy, 2.0% top) | copy 0.356% (VDD) and 0.339% (VSS); top 1.40% (VDD) and 1.57% (VSS), sign-off | P12, T16E4M (R8) |
 | SRAM margin (estimate) | R stage planned for 1.45 times the typical clock-to-output at SS | SRAM input setup +7.2 ps at SS and hold +10.6 ps at FF with the SRAMs scaled by the kit's cells, copy and flat, own `make sram-margin` | P12, T16E4M (R7) |
 | Spare groups | 2% of cell area, every flop within 30 um | partition 2.22%, 23.6 um; top 2.08%, 27.0 um, own `make targets-part` and `make targets-top` | P12, T16E4M (R7) |
 | Allow endpoint, revision B | 150 ps of setup slack at SS | +161.5 ps (bank 0) and +185.0 ps (bank 1) in revision A, own `make allow-budget` | P12 (R7) |
