@@ -80,6 +80,13 @@ On the changed bench, CI (``.ci/run`` on a clean clone of commit 601c30a,
 empty home) passed its 9 steps in 10 min 48 s on this machine. ``make
 gate-check`` passed, and its two bad inputs failed as expected, with the
 watch's report the same as before (69 gates watched, 65 on the core clock).
+The revision checks ran on the changed bench too: ``make bench-b`` passed
+its 18 runs on the patched tree, ``make model-check-b`` passed revision
+B's model on the workload (294,787 transactions) and the override case
+(902) and failed revision A's model on the latter (206 mismatches),
+``make bench-revisions-a`` failed revision B's model on revision A's
+override log (205 mismatches) as it should, and ``make bench-b-mutant``
+saw both revision cases fail on the mutant tree.
 
 3 What Failed or Was Not Run
 ============================
