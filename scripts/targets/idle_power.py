@@ -110,7 +110,7 @@ def apply_edit(netlist, edit, out, name=None):
 
 
 def write_if_changed(path, text):
-    """An unchanged file keeps its date, so that Verilator can skip a build."""
+    """An unchanged file keeps its date."""
     if not path.is_file() or path.read_text() != text:
         path.write_text(text)
     return path
@@ -834,11 +834,13 @@ def main():
     parser.add_argument("--out", default="build/own/idle_power")
     args = parser.parse_args()
 
-    # The whole block's builds and their generated sources are kept, so
-    # that Verilator skips a build while its inputs are unchanged.
+    # The whole block's generated sources are kept, and its two benches are
+    # built afresh (150 s on ten threads). A kept hierarchical build, rebuilt
+    # in place after the bench had changed, had 4,648 Verilator processes
+    # running 25 minutes later and was stopped.
     out = (ROOT / args.out).resolve()
     block = bool(args.top_netlist or args.part_netlist)
-    kept = {"obj_idle", "obj_load", "cells.v", "cycle_cells.v", "skc_top.probed.v", "skc_part.probed.v",
+    kept = {"cells.v", "cycle_cells.v", "skc_top.probed.v", "skc_part.probed.v",
             "activity.cpp", "copies.vlt", "skc_top.renamed.v", "skc_top.renamed.spef"} if block else set()
     if out.is_dir():
         for path in out.iterdir():

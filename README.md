@@ -30,7 +30,7 @@ copy's revision B (P12B) undecided. The item is a 'tool:' row in
 all four. The top's revision B (T16E4MB) passes every check but levels,
 which reads the copy's OPEN. Every other check of both revisions passes.
 
-Also open:
+Weaknesses, with every target met:
 - Control mutant 97 at the top survives sign-off's draw (19 of 20, against
   14 of 20), as does the same term (98) in revision B's. It holds
   `u_kc_commit`'s return clock gate open and changes no port. Sign-off's
