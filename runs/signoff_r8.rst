@@ -86,7 +86,10 @@ B's model on the workload (294,787 transactions) and the override case
 (902) and failed revision A's model on the latter (206 mismatches),
 ``make bench-revisions-a`` failed revision B's model on revision A's
 override log (205 mismatches) as it should, and ``make bench-b-mutant``
-saw both revision cases fail on the mutant tree.
+saw both revision cases fail on the mutant tree. ``make idle-power-block``,
+whose load bench is this bench, passed at commit b2d3a3b with the same
+figures as R7: idle 6.0% of full load at SS (2.4804 against 41.3747 mW),
+69 of 69 clock gates shut in the idle window, in 8 minutes.
 
 3 What Failed or Was Not Run
 ============================
@@ -105,7 +108,13 @@ saw both revision cases fail on the mutant tree.
   meet this.
 - No flow stage, ECO or hand-off view was run again: the databases are
   R7's, and the views were built from them in R7.
-- Of the own checks, only ``make gate-check`` and its bad inputs ran again.
+- The first ``make idle-power-block`` of R8 rebuilt, in place, the
+  hierarchical build that R7 had kept in its folder. After 25 minutes it
+  had 4,648 Verilator processes running, and it was stopped by hand. A run
+  into an empty folder passed; the check now builds both benches afresh
+  each run (commit b2d3a3b), and so passed in the old folder too.
+- Of the own checks, only ``make gate-check`` with its bad inputs and
+  ``make idle-power-block`` ran again, besides the revision checks above.
   The others read databases, netlists and SPEF that R8 did not change, and
   their R7 results stand (run record SRAM Input Margin on the Routed Copy
   (R7), section 4).
