@@ -89,7 +89,9 @@ override log (205 mismatches) as it should, and ``make bench-b-mutant``
 saw both revision cases fail on the mutant tree. ``make idle-power-block``,
 whose load bench is this bench, passed at commit b2d3a3b with the same
 figures as R7: idle 6.0% of full load at SS (2.4804 against 41.3747 mW),
-69 of 69 clock gates shut in the idle window, in 8 minutes.
+69 of 69 clock gates shut in the idle window, in 8 minutes. ``make
+own-bad-inputs`` at that commit saw each of its 19 doctored inputs fail as
+expected (38 minutes).
 
 3 What Failed or Was Not Run
 ============================
@@ -113,8 +115,9 @@ figures as R7: idle 6.0% of full load at SS (2.4804 against 41.3747 mW),
   had 4,648 Verilator processes running, and it was stopped by hand. A run
   into an empty folder passed; the check now builds both benches afresh
   each run (commit b2d3a3b), and so passed in the old folder too.
-- Of the own checks, only ``make gate-check`` with its bad inputs and
-  ``make idle-power-block`` ran again, besides the revision checks above.
+- Of the own checks, only ``make gate-check``, ``make idle-power-block``
+  and ``make own-bad-inputs`` ran again, besides the revision checks
+  above.
   The others read databases, netlists and SPEF that R8 did not change, and
   their R7 results stand (run record SRAM Input Margin on the Routed Copy
   (R7), section 4).
