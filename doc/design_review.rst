@@ -136,7 +136,13 @@ The findings of the first round are given in the following table.
      - After every core reset each bank writes all 256 sets invalid with good
        parity. Lookup and fill ready stay low for those 256 cycles. A core
        reset discards uncommitted key sets, which the cores repeat.
-     - ``test=reset_core``
+     - ``test=reset_core``: after a core reset in mid-traffic the first
+       lookup is accepted 256 to 271 cycles after the reset ends, and frames
+       cached before it miss. Its last case caches frames in sets 00, 01,
+       7f, 80, fe and ff of both banks in every copy, resets the core, and
+       expects each to miss after the sweep. ``make bench-mutants`` sees the
+       run fail with a sweep that stops after set fe
+       (``tests/cases/mutant_sweep_last_set.patch``).
    * - DR-8
      - Synthesis removes the unread ``spo`` bit from the skid buffers and
        pipeline registers. Spare flops cannot hold it for a request that waits

@@ -20,7 +20,11 @@ Specification, and the floorplan, clocking and budgets in the Indigobird-SKC
 Block Specification.
 
 The RTL of commit d22987a is delivered as four databases, all built in run
-R7 and judged again by whole sign-off runs of the present bench in run R8:
+R7 and judged again by whole sign-off runs in run R8, on the bench of commit
+9ebf350. The present bench adds one case to ``test=reset_core`` (frames in
+the first, middle and last sets must miss after a core reset's sweep), and
+passes sign-off's bench, coverage and mutant checks at both levels; the
+whole runs were not made on it:
 
 ========= ========== ======== ==========================================================
 Database  Level      Revision Sign-off state

@@ -19,17 +19,9 @@ ECO_BENCH_FILES := $(ROOT)/tb/skc_tb_tests.svh $(ROOT)/tb/skc_tb_revb.svh
 
 .PHONY: eco-tree-b bench-b-build bench-b model-check-b bench-revisions-a bench-b-mutant
 
-# The same build as the revision A bench, from a tree given as $(1) into the
-# object folder $(2), with SKC_REVISION_B selecting the revision cases' side.
-define eco_verilate
-cd $(1) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  -Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j $(BENCH_THREADS) \
-  -CFLAGS $(BENCH_OPT) --top-module skc_tb -I$(abspath $(1)) +define+SKC_REVISION_B \
-  --Mdir $(abspath $(2))/obj -o skc_tb \
-  $(subst $(ROOT)/,,$(BENCH_MODELS)) $(abspath $(BENCH_DIR))/cells.sv rtl/*.sv \
-  $(subst $(ROOT)/,,$(BENCH_FILES)) > $(abspath $(2))/build.log 2>&1 \
-  || (tail -n 30 $(abspath $(2))/build.log; exit 1)
-endef
+# The bench build of tb/bench.mk, from a tree given as $(1) into the object
+# folder $(2), with SKC_REVISION_B selecting the revision cases' side.
+eco_verilate = $(call bench_verilate,$(1),$(2),+define+SKC_REVISION_B)
 
 # ----------------------------------------------------------------------------
 # Patched tree

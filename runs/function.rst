@@ -127,6 +127,48 @@ skc_top 96   return_enable reset term  power only (the return gate's enable)
 skc_top 97   return_enable outstanding power only (the return gate's enable)
 ============ ========================= ============================================
 
+Sign-off draws its mutants itself, and a fault outside its draw can pass
+every run. One such fault is the reset sweep ending after set fe instead of
+ff (``sweep_set == 8'hfe`` in ``skc_part``): set ff of every bank keeps what
+it held before a core reset. It passed every run of the bench of commit
+062b497, since no run looked up a frame in set ff: neither the frame
+pools nor the cases of any run name it. ``test=reset_core`` now ends with the case
+``sweep_clears_every_set``. It caches frames in sets 00, 01, 7f, 80, fe and
+ff of both banks in every copy, resets the core for 16 cycles, and expects
+each frame to miss after the sweep.
+
+The fault is kept as ``tests/cases/mutant_sweep_last_set.patch``. ``make
+bench-mutants``, in CI, builds the bench on a copy of the RTL with the patch
+applied and passes only if ``test=reset_core`` fails with an error on a
+frame of set ff. The following was run at the commit that added the case:
+
+* With the fault, the run fails in every copy. Verilator starts the SRAM
+  models at zero, which the copy reads as a malformed word, so the first
+  fetch of a frame in set ff already fails after the power-on sweep (cycle
+  5585). In a trial build, not committed, the tag SRAM models started at
+  the swept word ``64'h8000_0000_8000_0000``. The frames were then cached,
+  and the probes after the core reset hit in every copy (cycle 6467), which
+  the case reports as misses expected.
+* On the bench of commit 062b497 the target fails, since the run passes
+  with the fault.
+* The target's bad input, a patch that changes a comment alone
+  (``tests/cases/mutant_comment_only.patch``), makes it fail, and ``make
+  own-bad-inputs`` expects that.
+* ``make bench`` passes all 18 runs, and sign-off's function checks
+  (``signoff run --only lock,design,bench,coverage,mutants`` on the RTL)
+  pass at both levels. The copy's bench passes 15 of 15 items, coverage 3
+  of 3, and mutants 28 of 30 and 20 of 20, survivors 9 and 12. Every
+  verdict and catching run equals that of the same check at 062b497. The
+  top's bench passes 16 of 16 items, coverage 3 of 3, and mutants 30 of 30
+  and 20 of 20, where the check on the RTL finds 96 and 97 equivalent.
+
+Only ``test=reset_core`` catches the copy's control mutant 100
+(``u_miss.fill_hit`` stuck at 1). It does so through a fill that arrives,
+after the core reset in mid-traffic, for a miss sent before it, and no case
+sends such a fill on purpose. A change to the traffic before that reset can
+therefore put 100 out of reach while every run passes. For that reason the
+new case stands at the end of the run, after the traffic.
+
 3 Protocol Models
 =================
 

@@ -33,6 +33,10 @@ step signoff_part_function signoff run signoff/skc_part.toml --only lock,design,
 step signoff_top_function  signoff run signoff/skc_top.toml  --only lock,design,bench,coverage,mutants --out build/ci/signoff_top -j 8 &
 step model_check           make -s model-check BENCH_THREADS=1 &
 
+# The RTL faults outside sign-off's draw (BENCH_MUTANTS in tb/bench.mk), each
+# built on 2 more cores and run with the case that must fail on it.
+step bench_mutants make -s bench-mutants BENCH_THREADS=2 &
+
 # partition placement, floorplan and constraint checks
 step part_gpl        make -s part-gpl PART_THREADS=2
 step floorplan_check make -s check-floorplan

@@ -241,6 +241,8 @@ OWN_SYNTH_NETLIST ?= $(OWN_PART_DIR)/1_2_yosys.v
 OWN_PART_GDS      ?= $(BUILD)/flow_part/results/asap7/skc_part/sram/6_final.gds
 
 own-bad-inputs: gate-check-bad-inputs
+	$(call own_expect_fail,bench_mutant,$(MAKE) -s --no-print-directory bench-mutant-comment_only,\
+	  mutant comment_only: test=reset_core did not fail on it as expected)
 	$(call own_expect_fail,xcheck,python3 scripts/sim/xcheck --patch $(OWN_CASES)/xcheck_ks_in_no_reset.patch \
 	  --out $(OWN_DIR)/bad/xcheck,XCHECK FAIL: [0-9]+ unknown)
 	$(call own_expect_fail,scan_shift,python3 scripts/sim/scan_shift --netlist $(OWN_CASES)/scan_small_broken.v \

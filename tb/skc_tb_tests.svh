@@ -337,6 +337,30 @@
     probe_expect(8'h01, frame, 1'b1, "refill after a key set committed in the sweep");
   endtask
 
+  // Frames in the first and last two sets of each bank and the two either
+  // side of the middle, cached in every copy, must miss after a core reset
+  // and its sweep. The pools use none of sets 7f, 80, fe and ff, so these
+  // frames show that the sweep clears every set of the 256, up to the last.
+  task automatic sweep_clears_every_set();
+    FrameList edge_list;
+    int       edge_sets[6] = '{8'h00, 8'h01, 8'h7f, 8'h80, 8'hfe, 8'hff};
+
+    stop_traffic();
+    wait_all(3000);
+    edge_list = new();
+    foreach (edge_sets[s]) for (int b = 0; b < 2; b++) edge_list.items.push_back(make_frame(3000 + s, edge_sets[s], b));
+    foreach (edge_list.items[i]) bring_in_copies(8'hFF, edge_list.items[i], 1'b0);
+    foreach (edge_list.items[i])
+      for (int c = 0; c < 8; c++)
+        if (!cached(c, edge_list.items[i])) sb.fail($sformatf("copy %0d: frame %010h not cached before the core reset", c, edge_list.items[i]));
+
+    rst_n <= 1'b0;
+    wait_cycles(16);
+    rst_n <= 1'b1;
+    @(posedge clk);
+    foreach (edge_list.items[i]) probe_expect(8'hFF, edge_list.items[i], 1'b0, "frame cached before the core reset, probed after the sweep");
+  endtask
+
   function automatic bit has_text(string text, string part);
     for (int i = 0; i + part.len() <= text.len(); i++) if (text.substr(i, i + part.len() - 1) == part) return 1;
     return 0;
@@ -494,6 +518,7 @@
     end
     wait_cycles(300);
     sweep_change_refill();
+    sweep_clears_every_set();
   endtask
 
   // ==========================================================================

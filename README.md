@@ -20,8 +20,12 @@ routed copy, run P12, is in `runs/skc_part_routed.png`.
 
 Revision A is signed off at both levels on the RTL of commit d22987a: the
 copy P12 and the top T16E4M, built in run R7 (`runs/repair_r7.rst`), read
-SIGNOFF PASS in whole runs of the present bench (run R8,
-`runs/signoff_r8.rst`).
+SIGNOFF PASS in whole runs of the bench of commit 9ebf350 (run R8,
+`runs/signoff_r8.rst`). The present bench adds one case to
+`test=reset_core`: frames in the first, middle and last sets, cached before
+a core reset, must miss after its sweep. On it sign-off's bench, coverage
+and mutant checks pass at both levels (`runs/function.rst`, section 2); the
+whole runs were not made again.
 
 Revision B reads SIGNOFF OPEN at both levels, on one item alone. Sign-off's
 equivalence prover leaves the next states of four parity registers of the
@@ -38,6 +42,10 @@ Weaknesses, with every target met:
   catches it.
 - The top's setup and hold pass by 3.6 ps and 2.2 ps, at the `fill_valid`
   and `lk1_req_valid` inputs of the copies.
+- The copy's control mutant 100 (`u_miss.fill_hit` stuck at 1) is caught
+  only by `test=reset_core`, through a fill that arrives after its core
+  reset in mid-traffic for a miss sent before it. No case sends such a fill
+  on purpose, so a change to that run's traffic can put 100 out of reach.
 
 Every run is listed in `runs/README.rst`, which names its record. Releases
 1.0 (commit ae852fb, `runs/release_1_0.rst`) and 1.1 (commit 4f37070,
@@ -104,6 +112,7 @@ installs the Murphi checker `rumur` from the distribution's packages.
 | `make allow-budget` | setup slack at SS through each bank's allow net on sign-off's copy netlist and parasitics, against the 150 ps that revision B's override needs |
 | `make gate-liberty` | the kit's sequential Liberty with the clock gates' conditional arcs left out, which every shift-mode timing reads, checked on a held gate (in CI) |
 | `make handoff-readback`, `make handoff-identity`, `make handoff-views-check` | the delivered views read back as integration reads them: each level, revision, corner and mode timed from the delivered files against sign-off's slack; the delivered GDS, LEF and netlist against sign-off's inputs; each timing view against netlist timing |
+| `make bench-mutants` | each RTL fault of `BENCH_MUTANTS` (`tb/bench.mk`) outside sign-off's mutant draw, applied as its patch in `tests/cases/` to a copy of the RTL, with the run that must fail on it (in CI) |
 | `make gate-check` | the bench built again with a watch bound into every kit clock gate: every gate closed while the block is idle, every core-clock gate opened by a core reset (outside sign-off, whose bench may not reach inside the design) |
 | `make own-bad-inputs`, `make handoff-readback-bad-inputs`, `make handoff-views-bad-inputs` | each own check run on its doctored input in `tests/cases/`, where it must fail |
 
