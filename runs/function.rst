@@ -154,13 +154,21 @@ frame of set ff. The following was run at the commit that added the case:
 * The target's bad input, a patch that changes a comment alone
   (``tests/cases/mutant_comment_only.patch``), makes it fail, and ``make
   own-bad-inputs`` expects that.
-* ``make bench`` passes all 18 runs, and sign-off's function checks
-  (``signoff run --only lock,design,bench,coverage,mutants`` on the RTL)
-  pass at both levels. The copy's bench passes 15 of 15 items, coverage 3
-  of 3, and mutants 28 of 30 and 20 of 20, survivors 9 and 12. Every
-  verdict and catching run equals that of the same check at 062b497. The
-  top's bench passes 16 of 16 items, coverage 3 of 3, and mutants 30 of 30
-  and 20 of 20, where the check on the RTL finds 96 and 97 equivalent.
+* ``make bench`` and ``make bench-b`` pass all 18 runs. Sign-off's function
+  checks (``signoff run --only lock,design,bench,coverage,mutants`` on the
+  RTL) pass at both levels, in a run beside the other checks and in CI on
+  a clean clone of commit 6478f1c (10 of 10 steps, 13 min 1 s).
+* The copy's bench passes 15 of 15 items and coverage 3 of 3. Its mutants
+  are 28 of 30 and 20 of 20 in both runs, with survivors 9 and 12, and
+  every verdict and catching run equals that of the same check at 062b497.
+* The top's bench passes 16 of 16 items and coverage 3 of 3. Its mutants
+  are 30 of 30, and 18 of 20 in control in both runs, with survivors 96
+  and 97, the return gate terms of the table above.
+* 96's verdict varies between runs of the same check: of two runs on the
+  bench of 062b497, one set it aside and drew another mutant in its place
+  (19 of 20), and one left it a survivor (18 of 20). In each run that left
+  it a survivor, the log of its set-aside analysis is empty. ``make
+  gate-check`` catches both survivors.
 
 Only ``test=reset_core`` catches the copy's control mutant 100
 (``u_miss.fill_hit`` stuck at 1). It does so through a fill that arrives,

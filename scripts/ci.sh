@@ -26,9 +26,10 @@ step tools make -s tools
 
 # Function and mutants at both levels and the reference model run in the
 # background, on 4, 8 and 1 cores, beside the copy's placement on 2 (15 in
-# all). In a clean-clone run of commit 601c30a with an empty home on this
-# machine, the copy's function step took 647 s, the top's 623 s, the model
-# 632 s and the placement 470 s; the whole run took 10 min 48 s.
+# all), and the RTL faults below take 2 more. In a clean-clone run of commit
+# 6478f1c with an empty home on this machine, the copy's function step took
+# 774 s, the top's 736 s, the model 781 s, the RTL faults 441 s and the
+# placement 585 s; the whole run took 13 min 1 s.
 step signoff_part_function signoff run signoff/skc_part.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_part -j 4 &
 step signoff_top_function  signoff run signoff/skc_top.toml  --only lock,design,bench,coverage,mutants --out build/ci/signoff_top -j 8 &
 step model_check           make -s model-check BENCH_THREADS=1 &

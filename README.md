@@ -35,11 +35,13 @@ all four. The top's revision B (T16E4MB) passes every check but levels,
 which reads the copy's OPEN. Every other check of both revisions passes.
 
 Weaknesses, with every target met:
-- Control mutant 97 at the top survives sign-off's draw (19 of 20, against
-  14 of 20), as does the same term (98) in revision B's. It holds
+- Control mutant 97 at the top survives sign-off's draw (19 of 20 in R8,
+  against 14 of 20), as does the same term (98) in revision B's. It holds
   `u_kc_commit`'s return clock gate open and changes no port. Sign-off's
   bench may not reach inside the design; the own check `make gate-check`
-  catches it.
+  catches it. Mutant 96, the gate's reset term, is set aside in some runs
+  of the check and survives in others, on the same bench. It survives in
+  CI at commit 6478f1c (18 of 20), and `make gate-check` catches it too.
 - The top's setup and hold pass by 3.6 ps and 2.2 ps, at the `fill_valid`
   and `lk1_req_valid` inputs of the copies.
 - The copy's control mutant 100 (`u_miss.fill_hit` stuck at 1) is caught
@@ -69,7 +71,7 @@ signed off again unchanged.
 | Lookups per copy | 2 a cycle (2,000 per kcycle) | 2,000 per kcycle, sign-off's bench (`test=workload`) | T16E4M (R8) |
 | Lookup latency | at most 5 cycles | 5 cycles, sign-off's bench | T16E4M (R8) |
 | Key-change loop | 8 cycles grant to grant | 8 cycles, sign-off's bench | T16E4M (R8) |
-| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 20 of 20; top 30 of 30 and 19 of 20 (survivor 97, see Status) | P12, T16E4M (R8) |
+| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30 and 20 of 20; top 30 of 30 and 18 of 20 (survivors 96 and 97, see Status), sign-off's RTL check of the present bench | CI of 6478f1c |
 | Partition utilization | 54% | 53.9%, own `make targets-part` | P12 (R7) |
 | Partition die area | at most 12,500 um2 | 12,428.5 um2 (130.032 x 95.580 um), sign-off | P12 (R8) |
 | Partition aspect | about 3:2 | 1.360 (height set by the stacked tag SRAMs, plan section 12.1), own `make targets-part` | P12 (R7) |
