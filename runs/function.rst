@@ -132,8 +132,8 @@ every run. One such fault is the reset sweep ending after set fe instead of
 ff (``sweep_set == 8'hfe`` in ``skc_part``): set ff of every bank keeps what
 it held before a core reset. It passed every run of the bench of commit
 062b497, since no run looked up a frame in set ff: neither the frame
-pools nor the cases of any run name it. ``test=reset_core`` now ends with the case
-``sweep_clears_every_set``. It caches frames in sets 00, 01, 7f, 80, fe and
+pools nor the cases of any run name it. ``test=reset_core`` now ends with
+the case ``sweep_clears_every_set``. It caches frames in sets 00, 01, 7f, 80, fe and
 ff of both banks in every copy, resets the core for 16 cycles, and expects
 each frame to miss after the sweep.
 
@@ -143,24 +143,27 @@ applied and passes only if ``test=reset_core`` fails with an error on a
 frame of set ff. The following was run at the commit that added the case:
 
 * With the fault, the run fails in every copy. Verilator starts the SRAM
-  models at zero, which the copy reads as a malformed word, so the first
-  fetch of a frame in set ff already fails after the power-on sweep (cycle
-  5585). In a trial build, not committed, the tag SRAM models started at
+  models at zero, and the copy answers the first fetch of a frame in set ff
+  after the power-on sweep from that word, with a response that the bench
+  finds malformed (cycle 5585). In a trial build, not committed, the tag SRAM models started at
   the swept word ``64'h8000_0000_8000_0000``. The frames were then cached,
   and the probes after the core reset hit in every copy (cycle 6467), which
   the case reports as misses expected.
 * On the bench of commit 062b497 the target fails, since the run passes
   with the fault.
 * The target's bad input, a patch that changes a comment alone
-  (``tests/cases/mutant_comment_only.patch``), makes it fail, and ``make
-  own-bad-inputs`` expects that.
+  (``tests/cases/mutant_comment_only.patch``), makes it fail with its own
+  message, run as ``make own-bad-inputs`` runs it. That target was not run
+  whole, since its idle-power case needs the copy's synthesis netlist,
+  which the build at hand did not hold.
 * ``make bench`` and ``make bench-b`` pass all 18 runs. Sign-off's function
   checks (``signoff run --only lock,design,bench,coverage,mutants`` on the
   RTL) pass at both levels, in a run beside the other checks and in CI on
   a clean clone of commit 6478f1c (10 of 10 steps, 13 min 1 s).
 * The copy's bench passes 15 of 15 items and coverage 3 of 3. Its mutants
-  are 28 of 30 and 20 of 20 in both runs, with survivors 9 and 12, and
-  every verdict and catching run equals that of the same check at 062b497.
+  are 28 of 30 and 20 of 20 in both runs, with survivors 9 and 12. Every
+  verdict equals that of the same check at 062b497, and ``test=reset_core``
+  catches control mutant 100 in both runs, as it did there.
 * The top's bench passes 16 of 16 items and coverage 3 of 3. Its mutants
   are 30 of 30, and 18 of 20 in control in both runs, with survivors 96
   and 97, the return gate terms of the table above.
