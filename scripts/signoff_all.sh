@@ -34,7 +34,7 @@ part_cores=${SIGNOFF_PART_CORES:-4}
 flags=${SIGNOFF_FLAGS:-}
 logs=$build/logs/signoff_all
 own_targets="scan-shift xcheck scan-shift-b targets-part targets-top idle-power idle-power-block flat-timing equiv-rest allow-budget
-             xor-base sram-margin gate-check"
+             xor-base sram-margin gate-check bench-mutants"
 own_lanes=("flat-timing-b xcheck-b" "handoff-readback handoff-identity" "handoff-views-check sram-margin-b")
 
 mkdir -p "$logs"
